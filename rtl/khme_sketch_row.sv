@@ -1,0 +1,253 @@
+// ============================================================================
+// khme_sketch_row.sv
+// Count-min sketch row with one-cycle counter loop
+// ============================================================================
+
+module khme_sketch_row (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        acc_valid,
+  input  logic        count_enable,
+  input  logic [10:0] index,
+  input  logic [2:0]  epoch,
+  output logic [7:0]  count_q,
+  output logic        sweep_due
+);
+
+  // ==========================================================================
+  // Update request and clock gate
+  // ==========================================================================
+
+  logic update_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_q <= 1'b0;
+    end else begin
+      update_q <= acc_valid & count_enable;
+    end
+  end
+
+  logic [1:0] read_q;
+  logic [1:0] sweep_run;
+  logic       gate_enable;
+  logic       gclk;
+
+  assign gate_enable = update_q | (|read_q) | (|sweep_run);
+
+  khme_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (gate_enable),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // ==========================================================================
+  // Word state: epoch stamp and valid bit per word
+  // ==========================================================================
+
+  logic [1:0][127:0][2:0] stamp_q;
+  logic [1:0][127:0]      valid_q;
+
+  // ==========================================================================
+  // Sweep pointer and pass bookkeeping
+  // ==========================================================================
+
+  // A pass visits the 128 words of a macro in pointer order, one per idle
+  // read cycle. When a pass that began in epoch P ends, every valid word of
+  // the macro carries a stamp of P or later, so bound_q holds P.
+  logic [1:0][6:0] pointer_q;
+  logic [1:0][2:0] pass_start_q;
+  logic [1:0][2:0] bound_q;
+
+  logic [1:0]      update_hit;
+  logic [1:0]      step;
+  logic [1:0]      restart;
+  logic [1:0][2:0] pass_age;
+  logic [1:0][2:0] bound_age;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      update_hit[m] = update_q & (index[10] == 1'(m));
+      sweep_run[m]  = bound_q[m] != epoch;
+      step[m]       = sweep_run[m] & ~update_hit[m];
+      pass_age[m]   = epoch - pass_start_q[m];
+      bound_age[m]  = epoch - bound_q[m];
+      restart[m]    = (pointer_q[m] != 7'd0) & (pass_age[m][2:1] == 2'b11);
+    end
+  end
+
+  // A pass older than six epochs can no longer clear the stall, so it starts over.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pointer_q    <= '0;
+      pass_start_q <= '0;
+      bound_q      <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (restart[m]) begin
+          pointer_q[m] <= 7'd0;
+        end else if (step[m]) begin
+          pointer_q[m] <= pointer_q[m] + 7'd1;
+          if (pointer_q[m] == 7'd0) begin
+            pass_start_q[m] <= epoch;
+          end
+          if (pointer_q[m] == 7'd127) begin
+            bound_q[m] <= pass_start_q[m];
+          end
+        end
+      end
+    end
+  end
+
+  assign sweep_due = (bound_age[0][2:1] == 2'b11) | (bound_age[1][2:1] == 2'b11);
+
+  // ==========================================================================
+  // Cycle 2: stamp lookup, forward check, read
+  // ==========================================================================
+
+  logic [1:0][6:0] lookup_addr;
+  logic [1:0][2:0] lookup_stamp;
+  logic [1:0]      lookup_valid;
+  logic [1:0][2:0] lookup_lag;
+  logic [1:0]      lookup_stale;
+  logic [1:0]      read_en;
+  logic [1:0]      forward_hit;
+  logic [1:0][6:0] read_addr_q;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      lookup_addr[m]  = update_hit[m] ? index[9:3] : pointer_q[m];
+      lookup_stamp[m] = stamp_q[m][lookup_addr[m]];
+      lookup_valid[m] = valid_q[m][lookup_addr[m]];
+      lookup_lag[m]   = epoch - lookup_stamp[m];
+      lookup_stale[m] = lookup_valid[m] & (lookup_lag[m] != 3'd0);
+      read_en[m]      = update_hit[m] | (step[m] & lookup_stale[m]);
+      forward_hit[m]  = read_q[m] & (read_addr_q[m] == lookup_addr[m]);
+    end
+  end
+
+  // Stamps change at the read edge, so a lookup in the next cycle already
+  // sees the stamp of the word being written.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        for (int w = 0; w < 128; w++) begin
+          if (read_en[m] && (lookup_addr[m] == 7'(w))) begin
+            valid_q[m][w] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 2; m++) begin
+      for (int w = 0; w < 128; w++) begin
+        if (read_en[m] && (lookup_addr[m] == 7'(w))) begin
+          stamp_q[m][w] <= epoch;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 2 to 3 pipeline registers, decoded for a shallow cycle 3
+  // ==========================================================================
+
+  logic [1:0]      use_read_q;
+  logic [1:0]      use_forward_q;
+  logic [1:0][7:0] lag_q;
+  logic [1:0][7:0] increment_q;
+  logic [1:0]      whole_q;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      read_q <= '0;
+    end else begin
+      read_q <= read_en;
+    end
+  end
+
+  // An invalid word reads as zero and is written whole.
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 2; m++) begin
+      read_addr_q[m]   <= lookup_addr[m];
+      use_read_q[m]    <= lookup_valid[m] & ~forward_hit[m];
+      use_forward_q[m] <= forward_hit[m];
+      whole_q[m]       <= ~lookup_valid[m] | (lookup_lag[m] != 3'd0);
+      lag_q[m]         <= lookup_valid[m] ? (8'd1 << lookup_lag[m]) : 8'd1;
+      increment_q[m]   <= update_hit[m] ? (8'd1 << index[2:0]) : 8'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Cycle 3: forward, halve, increment, write
+  // ==========================================================================
+
+  logic [1:0][63:0] read_data;
+  logic [1:0][63:0] forward_q;
+  logic [1:0][63:0] source;
+  logic [1:0][63:0] new_word;
+  logic [1:0][63:0] write_mask;
+  logic [1:0][7:0][7:0] halved;
+  logic [1:0][7:0][7:0] incremented;
+  logic [7:0]       count_next;
+
+  always_comb begin
+    count_next = 8'd0;
+    for (int m = 0; m < 2; m++) begin
+      source[m] = (read_data[m] & {64{use_read_q[m]}}) | (forward_q[m] & {64{use_forward_q[m]}});
+      for (int c = 0; c < 8; c++) begin
+        halved[m][c] = 8'd0;
+        for (int l = 0; l < 8; l++) begin
+          halved[m][c] = halved[m][c] | ((source[m][c * 8 +: 8] >> l) & {8{lag_q[m][l]}});
+        end
+        incremented[m][c] = (halved[m][c] == 8'hff) ? 8'hff : (halved[m][c] + 8'd1);
+        new_word[m][c * 8 +: 8]   = increment_q[m][c] ? incremented[m][c] : halved[m][c];
+        write_mask[m][c * 8 +: 8] = {8{whole_q[m] | increment_q[m][c]}};
+        count_next = count_next | (incremented[m][c] & {8{increment_q[m][c]}});
+      end
+    end
+  end
+
+  // The forward register takes every computed word; it is only used when the
+  // previous read of the macro was valid and to the same word.
+  always_ff @(posedge gclk) begin
+    forward_q <= new_word;
+    count_q   <= count_next;
+  end
+
+  // ==========================================================================
+  // Macros, index bit 10 selects
+  // ==========================================================================
+
+  khme_sketch_ram u_ram0 (
+    .rclk  (gclk),
+    .ren   (read_en[0]),
+    .raddr (lookup_addr[0]),
+    .rdata (read_data[0]),
+    .wclk  (gclk),
+    .wen   (read_q[0]),
+    .waddr (read_addr_q[0]),
+    .wdata (new_word[0]),
+    .wmask (write_mask[0])
+  );
+
+  khme_sketch_ram u_ram1 (
+    .rclk  (gclk),
+    .ren   (read_en[1]),
+    .raddr (lookup_addr[1]),
+    .rdata (read_data[1]),
+    .wclk  (gclk),
+    .wen   (read_q[1]),
+    .waddr (read_addr_q[1]),
+    .wdata (new_word[1]),
+    .wmask (write_mask[1])
+  );
+
+endmodule
