@@ -1,0 +1,788 @@
+=============================
+Kersantite-HME Specification
+=============================
+
+Kersantite-HME (``kersantite_hme``) is the hot-line migration engine of a
+CXL-attached flash memory expander. It observes one host access per core cycle,
+counts accesses per 64-byte line in a count-min sketch, keeps lines whose
+estimate crosses a threshold in a candidate filter, and moves each hot line from
+flash into a slot of the DRAM region. The line that held the slot is demoted
+into a 4 KB flash page. A host store that hits a line being moved aborts that
+move, and the line is tried again later. The block is one flat level in ASAP7 at
+1.125 GHz with about 50,000 placed cells and 14 SRAM macros.
+
+The ports, the register map, the ring packet and the outcome of every collision
+of requests are given in the interface specification. This document gives the
+units, the pipelines, the memories, the clocks and resets, and the physical
+plan with its budgets.
+
+
+=========
+1 Design
+=========
+
+1.1 Units
+---------
+
+The block is built from the units below. Each unit is one module in its own
+file, and its instance name is the one that the floorplan scripts search for.
+The flop and cell figures are first estimates, which the first synthesis
+replaces (recorded in ``runs/``).
+
+======================  ===============  ===============================================  ======  ======
+Unit                    Instance         Function                                         Flops   Cells
+======================  ===============  ===============================================  ======  ======
+Host front end          ``u_host``       request register, store check, hit response         150   1,500
+Hash units              ``u_hash0..3``   H3 hash of the line to an 11-bit index            1,760   4,500
+Sketch rows             ``u_row0..3``    two macros per row, counter loop, epoch stamps    2,600   8,000
+Estimate                ``u_estimate``   minimum of four counters, threshold compare          60     400
+Candidate filter        ``u_filter``     32 candidate lines, lookup, insert, pick          1,800   6,500
+In-flight table         ``u_inflight``   32 moves, hot and victim compare                  4,000   9,000
+Move unit               ``u_move``       grant, copy order, pages, updates, aborts           400   2,500
+Flash interface         ``u_flash``      hot-line reads, page packing, page program          500   3,000
+Staging                 ``u_staging``    four two-clock macros, 16 lines each way
+DRAM side               ``u_dram``       slot reads and writes on ``clk_dram``               500   2,500
+Registers               ``u_registers``  register file, event counters                       500   2,500
+Ring station            ``u_ring``       ring forwarding on ``clk_ring``                     100     500
+Clock tree and repair                    clock buffers, repair and hold buffers                    9,000
+Total                                                                                     12,370  49,900
+======================  ===============  ===============================================  ======  ======
+
+The staging unit holds the pointers and crossings of the four staging macros,
+and its logic is counted with the flash interface and the DRAM side. The
+candidate filter size is the parameter ``CANDIDATE_ENTRIES`` (default 32, range
+16 to 48). It is set after the first synthesis to bring the placed cell count
+nearest to 50,000, and it changes only how many hot lines can wait, not the
+access rate.
+
+1.2 Widths
+----------
+
+The widths below are fixed and are held as localparams in ``rtl/khme_pkg.sv``.
+
+=============  =======  ===============================================
+Name           Value    Meaning
+=============  =======  ===============================================
+``LINE_W``     40       host line address (64-byte lines)
+``SLOT_W``     24       DRAM slot index
+``PAGE_W``     34       flash page number (4 KB page, 64 lines)
+``ENTRY_W``    5        in-flight entry id (32 entries)
+``BEAT``       128 bit  one media beat, a line is 4 beats, beat 0 first
+=============  =======  ===============================================
+
+1.3 Data flow
+-------------
+
+Every accepted access is compared with the lines of the in-flight table and is
+hashed into the sketch. A line in the flash tier whose estimate reaches the
+threshold enters the candidate filter. When migration is enabled and resources
+are free, the filter offers its highest-estimate line H to the move unit. The
+move unit asks the directory for a victim slot S, copies the victim line V out
+of S through outbound staging into the open page buffer, programs the page into
+flash, demotes V to its page position, reads H from flash through inbound
+staging, writes it into S and promotes H to S.
+
+
+=====================================
+2 Clocks, Resets and Modes
+=====================================
+
+2.1 Clocks
+----------
+
+The block has three clocks, each from its own pin, asynchronous to one another.
+None is generated inside the block.
+
+=============  ====================  =========  ================  ===========================================
+Clock          Source                Period     Uncertainty       Logic
+                                                (setup / hold)
+=============  ====================  =========  ================  ===========================================
+``clk_core``   fabric clock pin      888.8 ps   25 / 10 ps        engine, host, directory and flash ports,
+                                                                  registers
+``clk_dram``   DRAM controller       1.25 ns    35 / 10 ps        DRAM port, DRAM side of staging
+``clk_ring``   ring clock pin        4.0 ns     100 / 10 ps       ring station
+=============  ====================  =========  ================  ===========================================
+
+``clk_core`` has five clock gates, one per sketch row and one in the move unit.
+A sketch row gate is enabled while an update or sweep step is pending in that
+row or epoch work is due. The move unit gate is enabled while an entry is valid,
+an offer is pending, or a grant or media event is in flight. Every gate is forced
+open while its domain is in reset and while ``scan_en`` is 1.
+
+2.2 Crossings
+-------------
+
+Every crossing uses the synchronizer wrappers and no other path. The table
+lists them.
+
+=======================================  ====================  ===========================================
+Crossing                                 Domains               Method
+=======================================  ====================  ===========================================
+Outbound staging (victim lines)          dram to core          two-clock macros, Gray pointers
+Inbound staging (hot lines)              core to dram          two-clock macros, Gray pointers
+Copy and fetch commands, completions     both ways             Gray-coded pointers or counts
+Register access                          ring to core          4-phase ``ring_req`` and ``core_ack``,
+                                                               data held while the request is high
+Reset flags                              every pair in use     ``khme_sync``, two flops
+Ring error event                         ring to core          toggle through ``khme_sync``
+DRAM up flag                             dram to core          ``khme_sync`` (``media_dram_up``)
+=======================================  ====================  ===========================================
+
+2.3 Reset behaviour
+-------------------
+
+Each domain has its own active-low reset pin. The pin is sampled as data by the
+two plain flops of ``khme_reset_sync`` (``reset_stage1_q``, ``reset_stage2_q``),
+so the internal reset asserts and releases only after a clock edge and is a
+timed net. Every register is reset synchronously from the internal reset,
+because no ASAP7 scan flop has an asynchronous clear. Each domain's in-reset
+flag is carried by ``khme_sync`` into each domain that it talks to.
+
+The clock of a domain must run while its reset pin is asserted. Every clock
+gate is forced open by the internal reset (``ENA = enable | !rst_n``), so gated
+registers are cleared at the same edge as ungated ones. The stamp valid bits of
+the sketch are flops and are cleared in that edge too, so the sketch macros need
+no clearing pass and every word reads as zero after reset.
+
+The effect of each reset asserted alone is given below. No port accepts a
+transfer while the logic behind it is in reset.
+
+===============  ==========================================================================
+Reset            Effect
+===============  ==========================================================================
+``rst_core_n``   All core state is cleared. The sketch reads as zero, the filter and the
+                 in-flight table are empty, the page buffers are empty and every register
+                 returns to its reset value. ``host_req_ready``, ``dir_grant_ready`` and
+                 every core output valid are 0. The host, directory and flash neighbours
+                 are held in the same reset and drop their transfers in progress (section
+                 5 of the interface specification). The DRAM side sees the
+                 flag, drops its command queue, clears its pointers, completes the beats of
+                 a DRAM write command already accepted with the data staged for it, and
+                 discards DRAM read beats still due for commands accepted before the flag.
+                 The ring station answers requests to this station at once with data 0x00
+                 and no register effect.
+``rst_dram_n``   The DRAM side is cleared and ``dram_cmd_valid`` and ``dram_wdata_valid``
+                 are 0. The core sees the flag as ``media_flush``. Every entry with staging
+                 work pending (victim copy sent and not done, or hot fetch sent and not
+                 done) is aborted (section 6.4), the core clears its staging pointers, and
+                 no new staging work is sent until the DRAM side is up again. Entries
+                 waiting for a grant or a page go on unchanged. The host port and the
+                 sketch keep running.
+``rst_ring_n``   The ring station is cleared, ``ring_in_ready`` and ``ring_out_valid`` are
+                 0, and a packet partly received or held is lost. A register access already
+                 seen by the core completes in the core, and its response is lost. The core
+                 sees ``ring_req`` fall and ends the handshake normally.
+===============  ==========================================================================
+
+Leaving reset is a handshake between the core and the DRAM side. The DRAM side
+raises its up flag only when it is out of its own reset, sees the core out of
+reset, and has finished the write beats it owed. The core sends staging work
+only while the synchronized up flag (``media_dram_up``) is 1. Because both
+pointers were cleared before either side could restart, the staging pointers
+start together at zero. The host port accepts the first access at the first
+edge after the core internal reset releases, and that access is handled as any
+other. The ring station takes a new packet at the first edge after its internal
+reset releases, and it raises ``ring_req`` again only after it sees ``core_ack``
+at 0.
+
+2.4 Minimum reset length
+------------------------
+
+The minimum length of each reset is the time for the reset to reach every flop
+of its own domain and for its flag to be seen and acted on in every domain that
+must clear its side. Worst-case edge counts are used. A signal from another
+domain is registered by the first synchronizer flop at most two edges after it
+changes (one edge of resolution included), by the second flop one edge later,
+and is acted on one edge after that. The same count applies to the pin of the
+own domain, whose reset synchronizer output is the flag.
+
+=====================  ============================  =============================================
+Step                   Edges of the receiving clock  Reason
+=====================  ============================  =============================================
+Own reset asserted     3                             two synchronizer flops, one edge of
+                                                     resolution
+Own registers clear    1                             synchronous reset, gates forced open in the
+                                                     same edge
+Flag seen elsewhere    3                             two-flop ``khme_sync``, one edge of
+                                                     resolution
+Flag acted on          1                             abort, queue drop or pointer clear
+=====================  ============================  =============================================
+
+These counts give the derivations below. The DRAM reset is the one whose flag
+must also reach the core before the up flag can rise again, and the core reset
+must reach the slow ring station.
+
+==============  ============================================  ==========  ==================================
+Reset           Longest path to clear                         Derived     Minimum at the pin
+==============  ============================================  ==========  ==================================
+``rst_core_n``  3 core edges, then 4 ``clk_ring`` edges        18.7 ns    24 ``clk_core`` cycles (21.3 ns)
+                (2.7 + 16.0 ns)
+``rst_dram_n``  3 ``clk_dram`` edges, then 4 core edges        7.3 ns     8 ``clk_dram`` cycles (10.0 ns)
+                (3.75 + 3.56 ns)
+``rst_ring_n``  4 ``clk_ring`` edges (own clear)               16.0 ns    6 ``clk_ring`` cycles (24.0 ns)
+==============  ============================================  ==========  ==================================
+
+Each derived figure is rounded up to whole cycles of the own clock, and two
+cycles are added for the skew between the pin and the synchronizer clock. The
+core reset also covers the return of the DRAM up flag (3 core edges, 4 DRAM
+edges and 3 core edges, 10.3 ns), so ``media_dram_up`` is already 0 when the
+core leaves reset. The DRAM side needs no ring flag, and the core needs none
+from the ring, because the 4-phase handshake ends safely when ``ring_req``
+falls at any point. When the resets are asserted together, each pin is held at
+least its own minimum and they may be released in any order. With the 100 MHz
+test clocks the same counts give 9 periods (90 ns) for every reset.
+
+After power-up the reset synchronizers and the stamp valid bits start at random
+values. Up to 4 edges of the own clock can pass after the pin is asserted before
+the outputs reach their reset values. The neighbours of each port are held in
+the same reset and ignore the port over that time.
+
+2.5 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run at the frequencies of
+section 2.1 and ``scan_en`` is 0. In ``shift`` every clock pin runs at 100 MHz
+and ``scan_en`` is held at 1 by case analysis. The clock gates take ``scan_en``
+on their test enable (``SE``), so every register shifts. The shift mode port
+budget is 3 ns in and out.
+
+
+==================
+3 Access Pipeline
+==================
+
+An access is accepted at an edge where ``host_req_valid`` and
+``host_req_ready`` are both 1, and that edge is counted as edge 0. The block
+takes one access per cycle. The table gives the work of each cycle.
+
+===========  ============================================  ====================================================
+Edge/cycle   Store check and response                      Sketch and filter
+===========  ============================================  ====================================================
+Edge 0       request registered (valid, line, store,
+             flash), line copied once per table quarter
+Cycle 1      line compared with the 32 hot lines H and     four H3 hashes
+             the live victim lines V
+Edge 1       one hot match and one victim match bit per    four 11-bit indices registered
+             entry registered
+Cycle 2      matches reduced
+Edge 2       a store match aborts the entry                macro read (address from the edge 1 index)
+Cycle 3                                                    forward, halve, select, increment with saturation
+Edge 3       response register loaded                      macro write, four new counter values registered
+             (``host_rsp_valid``, ``host_rsp_hit``)
+Cycle 4                                                    minimum of four, compare with THRESHOLD
+Edge 4                                                     candidate registered (``cand_valid``, line,
+                                                           estimate, hot, flash)
+Edge 5 on                                                  filter lookup, then insert or replace
+===========  ============================================  ====================================================
+
+The response is visible in the cycle after edge 3, within the 4 cycles
+allowed. The 40-bit compare against 64 lines fans out from four copies of the
+line register, one per quarter of the table. An access counts in the sketch only
+when CTRL.count is 1 in the cycle in which it is accepted. Loads and stores count
+alike. An access that does not count gives no candidate.
+
+Index bit 10 selects the macro of a row (``u_row<r>/u_ram<k>``), bits 9 to 3 the
+word (128 words) and bits 2 to 0 the counter. Counter c occupies word bits
+8c+7 to 8c. Index bit j of hash h is the XOR over i of ``line[i] AND
+seed[h][j][i]``.
+
+
+==========================
+4 Sketch and Epoch Halving
+==========================
+
+4.1 Counter loop
+----------------
+
+Each row reads one word at edge 2 and writes it back at edge 3. When the word
+written at edge 2 (by the previous update or by a sweep step) is the one just
+read, the macro still returns the old contents, because the read clock is
+earlier than the write clock. The row then takes the forward register in place
+of the macro data. The forward register holds the whole 64-bit word and its
+epoch stamp, so an update to any counter of that word, in the same or another
+epoch, sees every earlier increment. A word read two or more cycles after its
+write comes from the macro with the new contents.
+
+4.2 Stamps
+----------
+
+Each word has a 3-bit epoch stamp and a valid bit in flops beside its macro. A
+word whose valid bit is 0 reads as zero. The epoch counter is 3 bits and counts
+modulo 8. It advances at the first edge at which the epoch cycle counter reaches
+the effective epoch length, max(EPOCH_LEN, 1024), and the cycle counter then
+starts again. A read applies (epoch minus stamp) modulo 8 halvings, each a right
+shift of every counter of the word. The stamp is taken at the read edge and
+written with the word, so a word read just before an advance is written with
+the older stamp and is halved once more at its next read.
+
+In idle read cycles each macro runs a sweep, which reads and rewrites any valid
+word whose lag is 1 or more. The sweep skips a word that is in the update
+pipeline. With ordinary traffic each macro is idle for a large part of every
+epoch, so the lag stays below 4.
+
+4.3 Sweep stall
+---------------
+
+A valid word is never allowed to reach a lag of 7. A lag of 8 would read as 0,
+and the one code of margin covers a word read in the cycle of an advance. Before
+an advance that would give some valid word a lag of 7, ``host_req_ready`` is held
+low while the macros holding such words rewrite every valid word with a lag of 1
+or more. The bound on that stall is derived as follows.
+
+1. A macro holds 128 words. While the host is held, the read port of the macro
+   serves either an access already accepted or a sweep step, and each of these
+   leaves one more word with a fresh stamp. So 128 cycles rewrite every word.
+2. Every macro has its own read port, and all of them are idle while the host is
+   held, so the macros that need a stall sweep in parallel. One stall holds the
+   host for at most 128 cycles, however many macros take part.
+3. A row reads exactly one of its two macros for each access. Over an epoch of
+   at least 1,024 cycles at least one macro of the row is idle for 512 cycles or
+   more and is fully swept. So only one macro per row can be starved in an epoch.
+4. After a stall every valid word of the macro has lag 0, and 1 after the
+   advance. It takes five more advances to reach lag 6, so the next stall of that
+   macro comes six epochs later at the earliest, and only if the macro was
+   starved through all six.
+5. In any six consecutive epochs there are therefore at most four stalls (one
+   per row), at most 512 cycles.
+
+The table gives the resulting loss of throughput.
+
+======================  =================  ==============================  ==========================
+EPOCH_LEN               Six epochs         One stall per six epochs        Four stalls per six epochs
+                                           (two-line loop)                 (worst case)
+======================  =================  ==============================  ==========================
+65,536 (reset value)    393,216 cycles     128 cycles, 0.033%              512 cycles, 0.13%
+1,024 (smallest)        6,144 cycles       128 cycles, 2.1%                512 cycles, 8.3%
+======================  =================  ==============================  ==========================
+
+Invalid words never cause a stall, so the first six epochs after reset have no
+stall at all. Stall cycles are counted by EVENT[7].
+
+
+===================
+5 Candidate Filter
+===================
+
+The filter holds ``CANDIDATE_ENTRIES`` lines with their estimates and at most
+one copy of a line. A candidate (edge 4) is looked up from edge 5. It is
+inserted only when it is hot (estimate at least max(THRESHOLD, 1)), is in the
+flash tier, does not match an in-flight hot line (live or in the freed-entry
+hold), and is not one of the lines offered in the last 8 edges. A line already
+present takes the new estimate. A new line takes a free place, or replaces the
+lowest estimate when the filter is full and the new estimate is higher, and is
+dropped otherwise.
+
+The filter offers its highest-estimate line when the move unit signals
+``offer_ready``, which needs CTRL.migrate, a free in-flight entry, a free
+outbound staging line and a free line of the open page. The offered line leaves
+the filter at the offer edge. When a promote of H is presented, any filter copy
+of H is deleted. After an abort H is put back with estimate THRESHOLD.
+
+
+===============================
+6 Move Protocol and Store Check
+===============================
+
+6.1 Steps
+---------
+
+A move runs through the steps below. The in-flight entry of the move is named
+by its id (0 to 31), which is also the tag of its flash read.
+
+1. Offer. The entry is written with H and state WAIT_GRANT at the offer edge,
+   and every access accepted from that edge is compared with H.
+2. Grant. The move unit presents ``dir_req`` for the oldest entry waiting for a
+   grant and holds it until ``dir_req_ready``. At most one request is
+   outstanding, and the next is presented only after its grant is accepted. The
+   grant {S, V, occupied} is written into the entry at the edge that accepts it,
+   and V is compared from that edge when the slot is occupied.
+3. Victim copy. For an occupied slot the entry takes page position (P, i) in the
+   open page, and a DRAM read of S brings V through outbound staging into line i
+   of the page buffer. An empty slot skips this step and the demote.
+4. Page. The page is closed by the rules of section 7 once all its victim copies
+   are done, and is streamed to flash. When the flash port takes the last beat,
+   each live entry of that page presents its demote of V to (P, i), one per cycle.
+5. Hot fetch. After its demote, or at once for an empty slot, the entry reserves
+   an inbound staging line and sends a flash read of H (tag = entry id). The four
+   beats go into inbound staging and then to a DRAM write of S.
+6. Promote. When the four write beats of S have been accepted on the DRAM port,
+   the entry presents the promote of H to S and is freed.
+
+6.2 Update rule
+---------------
+
+The directory takes an update in the cycle in which it is presented (there is
+no ready) and applies it ahead of the host access accepted at the same edge. The
+update port is driven from flops, so the decision to present an update at edge p
+is registered at edge p-1. An entry presents an update only when no store
+accepted at or before edge p-1 matches it. Three comparisons cover that range:
+
+* the main compare, whose match bits cover stores accepted at p-3 and earlier,
+* a comparator for the committing entry on the first stage register, for the
+  store accepted at p-2,
+* the same comparator on the host pins, for the store accepted at p-1.
+
+Loads never hold back an update and never abort a move. A load that matches H
+only keeps H out of the filter, so continuous reads of a hot line cannot hold
+back its promote. The outcome of a store at each offset around each step is
+tabled in the interface specification (section 7).
+
+6.3 Freed-entry hold
+--------------------
+
+A freed entry keeps matching (hot and victim) and is not reused for 8 cycles.
+The deepest pipelines that read the table are the store check (abort at edge 2)
+and the filter insertion (from edge 5, with the offer history of 8 edges), so an
+access already in flight when the entry is freed can never hit a new move in the
+same entry.
+
+6.4 Abort
+---------
+
+A store that matches H in any state before its promote, or V from the grant
+until its demote, aborts the move. The entry goes to state DRAIN and stays
+allocated until every media transfer sent for it has finished and its data has
+been discarded. A flash read of H still returns its four beats, which are
+dropped. A DRAM transfer that a DRAM reset removed counts as finished. Then the
+entry is freed and releases its slot:
+
+* with V (op 1) when the slot was occupied and the demote was not presented,
+* empty (op 0) when the slot was empty or the demote was presented.
+
+H goes back into the filter with estimate THRESHOLD. If V already has a line in
+a page that has not been sent, that line is marked void. It is programmed but
+never demoted, and it is counted by EVENT[9]. An entry aborted while waiting for
+its grant still takes the grant once its request has been presented, and
+releases the slot at once. If the request was not yet presented, none is made.
+
+The same abort is applied to every entry with staging work pending when the
+core sees a DRAM reset (section 2.3). A slot is never written while the
+directory maps a line to it, because S is written only after the demote or for
+an empty slot.
+
+
+=======
+7 Pages
+=======
+
+Two page buffers (``u_flash/u_page_ram0..1``) work in turn. One is open and
+takes victim lines, and the other may be closed and streaming. A page takes its
+number from the page counter when it receives its first line, and the counter
+then advances by one. Writing PAGE_BASE byte 0x10 loads the counter, and the
+open page keeps its number.
+
+The open page is closed, once all its victim copies are done, when one of the
+following holds:
+
+* it holds 64 lines,
+* every in-flight entry is valid and every valid entry waits on this page,
+* it has held at least one line for PAGE_TIMER cycles (PAGE_TIMER 0 disables
+  this rule).
+
+The program command carries the line count (1 to 64, void lines included), and
+the beats follow in line order. The page has gone when the flash port accepts
+the beat with ``flash_wdata_last``.
+
+An entry holds its victim until its page has gone, and the table has 32
+entries. Under sustained migration without aborts a page therefore closes by the
+second rule with at most 32 lines. Only void lines of aborted moves, whose
+entries are freed before the page goes, let a page grow past 32 toward 64. Pages
+with fewer than 64 lines are counted by EVENT[6]. With PAGE_TIMER at 0 a page
+that is not full closes only by the second rule, so a partly filled page waits
+until further moves fill the table.
+
+
+==========
+8 Memories
+==========
+
+All 14 macros are the kit's, used at full size. Each is reached only through its
+wrapper, and the behavioural models carry the pins of the LEF.
+
+=========================  =====  ======================  =============  =======================  =====
+Use                        Count  Macro                   Size (um)      Clocks                   mW
+=========================  =====  ======================  =============  =======================  =====
+Sketch rows, two per row   8      ``fakeregfile_128x64``  8.36 x 33.60   read and write on core   2.5
+Staging, 2 per direction   4      ``fakeregfile_64x64``   8.36 x 28.00   write on one clock,      1.5
+                                                                         read on the other
+Page buffers, ping-pong    2      ``fakeram_256x128``     16.72 x 84.00  core                     3.0
+=========================  =====  ======================  =============  =======================  =====
+
+The macro area is 5,992 um2 (2,247 um2 of sketch, 936 um2 of staging and
+2,809 um2 of page buffers). Every macro pin is on the left edge in M4, so each
+macro is placed R0 or MY with its pin edge toward its logic. A staging direction
+holds 128 bits by 64 beats (16 lines) in two macros side by side, bits 63 to 0
+in macro 0. The Liberty of the macros is a single typical view (218 ps access,
+50 ps setup and hold). Sign-off derates it by 10%, and every figure that rests
+on it is an estimate.
+
+
+=============
+9 Floorplan
+=============
+
+9.1 Outline
+-----------
+
+The core is a 3:2 rectangle (width to height) at 56% starting utilization,
+taken as synthesized cell area plus macro area over core area. The planned
+figures follow from about 7,500 um2 of synthesized cells.
+
+1. Cells and macros: 7,500 + 5,992 = 13,492 um2.
+2. Core area at 56%: 13,492 / 0.56 = 24,094 um2.
+3. Width at 3:2: the square root of 1.5 x 24,094, which is 190.1 um. Height
+   190.1 / 1.5 = 126.7 um.
+4. Snapped to the placement grid (0.054 um sites, 0.270 um rows): 3,520 sites
+   by 469 rows, 190.08 x 126.63 um, 24,070 um2 and 56.1%.
+
+The die is the core grown on each side by the core margin of the floorplan
+script. The first synthesis repeats the derivation with its own cell area, and
+the die and core values are frozen at RTL freeze. They are recorded in ``runs/``
+with the synthesis that set them and join the sign-off limits.
+
+9.2 Placement
+-------------
+
+The floorplan follows the data flow from west to east. Macros keep 2 um halos,
+and every channel between macros is at least 18 um wide or closed, so no row
+shorter than 14 um is left beside a macro. The groups are listed below.
+
+===========================  ==================  ==========================================================
+Group                        Macro footprint     Place
+===========================  ==================  ==========================================================
+Host, in-flight table        no macro            strip along the west edge, beside the host and directory
+                                                 pins
+Sketch bank                  73.4 x 71.2 um      south-west quarter, flush with the south edge
+Hash, estimate, filter       no macro            north of the sketch bank
+Move unit, flash interface   no macro            between the filters and the media group
+Page buffers                 51.4 x 84.0 um      east half, facing across the page packer, toward the
+                                                 flash pins
+Staging pairs, each          34.7 x 28.0 um      east half, toward the DRAM strip
+DRAM side                    no macro            strip along the east edge
+Ring station                 no macro            south edge, east of the sketch bank
+===========================  ==================  ==========================================================
+
+The sketch bank is two tiers of two facing pairs. In each pair the left macro
+is MY and the right R0, so both pin edges face an 18 um channel (14 um of rows
+between the halos) that holds the counter loop of that row. A pair is
+8.36 + 18 + 8.36 = 34.72 um wide, two pairs back to back with a closed 4 um gap
+make 73.4 um, and two tiers of 33.6 um with a closed gap make 71.2 um. The page
+buffers face each other across an 18 um channel (16.72 + 18 + 16.72 = 51.4 um).
+The two staging directions are facing pairs whose channel holds the pointer and
+data logic of both clocks. The floorplan-only run decides the arrangement of
+the six media macros in the east half, and its figures (macro boxes, channel
+rows, blockages) are recorded in ``runs/``.
+
+9.3 Pins
+--------
+
+Every port is placed on the edge of its interface, and no pin is placed over a
+macro. The pin counts are approximate until the pin placement log gives them.
+The pin density is far from the track limit on every edge.
+
+=========  ===========================  ======  ===========  ====================
+Edge       Interfaces                   Pins    Edge (um)    Pitch per pin (um)
+=========  ===========================  ======  ===========  ====================
+West       host, directory              200     126.6        0.63
+North      flash                        330     190.1        0.58
+East       DRAM, ``clk_dram``           300     126.6        0.42
+South      ring, scan, clocks, resets   50      190.1        3.80
+=========  ===========================  ======  ===========  ====================
+
+The pin layers M4 (west and east) and M5 (north and south) have a 0.048 um
+track pitch, so even the east edge uses fewer than one track in eight.
+``clk_core`` is placed near the middle of the south edge.
+
+
+===============================
+10 Clock Plan and Skew Schedule
+===============================
+
+10.1 Trees
+----------
+
+Each clock has its own tree, built after placement with its wires on M5 and
+above. Insertion delay at the slow corner is at most 350 ps for ``clk_core`` and
+``clk_dram``, scheduled offsets included, and skew outside the written schedule
+is at most 80 ps. No macro pin and no sink with a scheduled offset lies on a
+port path.
+
+10.2 Written schedule
+---------------------
+
+Each group of sinks has a planned offset from the mean register arrival of its
+clock at each sign-off corner. The cells that make an offset are about 0.7 times
+as slow at TT and 0.5 times at FF as at SS, so the plan is scaled per corner. The
+planned offsets are given in the table.
+
+=====================  ========================================  ========  ========  ========
+Group                  Sinks                                     SS (ps)   TT (ps)   FF (ps)
+=====================  ========================================  ========  ========  ========
+Sketch read            8 read clocks (``rclk``)                  -60       -42       -30
+Sketch write           8 write clocks (``wclk``)                 +40       +28       +20
+Media, core side       2 page buffer clocks, 4 core-side          -40       -28       -20
+                       staging clocks
+Media, DRAM side       4 DRAM-side staging clocks                -40       -28       -20
+=====================  ========================================  ========  ========  ========
+
+The early read clock starts the counter loop sooner and the late write clock
+extends it. The early media clocks ease the 50 ps input hold of the macros and
+their read paths. Every realized offset must lie within 15 ps of plan at every
+corner and none may exceed 120 ps. The trial placement sets the final plan, and
+the realized offsets per corner are recorded in ``runs/`` by the offset script
+on the clock-tree database.
+
+10.3 Counter-loop budget
+------------------------
+
+The loop runs from the read clock of a sketch macro, through its read data and
+the forward, halve, select and increment logic, to the write port of the same
+macro. Its budget at SS with 5% OCV is derived below.
+
+========================================================  ==========  ==========
+Step                                                      Change      Remaining
+========================================================  ==========  ==========
+Clock period                                                          888.8 ps
+Macro access, 218 ps with 10% derate and 5% OCV           -252 ps     636.8 ps
+Write setup, 50 ps with 10% derate                        -55 ps      581.8 ps
+Setup uncertainty                                         -25 ps      556.8 ps
+Schedule, 100 ps planned less 2 x 15 ps possible miss     +70 ps      626.8 ps
+OCV on the clock paths below the common point             -13 ps      613.8 ps
+5% OCV on the logic and wires (divide by 1.05)            -29 ps      584.6 ps
+========================================================  ==========  ==========
+
+About 585 ps is left for forwarding, halving, select, increment, lane drive and
+wires, which is about 12 to 15 gates at SS. The RTL is sized to 585 ps, not to
+the planned schedule. The 13 ps is 5% of the roughly 260 ps of read and write
+clock path below their last common point, offset cells included. The read data
+to write data paths of all eight sketch macros are checked with 5% OCV at SS on
+the trial placement, and the result is recorded in ``runs/``.
+
+10.4 Hold budget
+----------------
+
+The late write clock costs hold at FF on the write address, write enable and
+bit mask of every sketch macro, and on the write data from the forward
+register. At FF with the SS offsets that hold need is up to 90 ps. With the FF
+offset of +20 ps in place of +40 ps it is 70 ps. The budget is derived with the
+hold buffer ``HB1xp67`` (0.0583 um2, about 17 ps at FF under light load), counted
+per pin as an upper bound.
+
+======================================  ======  ===========  =======  ===========
+Paths                                   Pins    Hold need    Cells    Area (um2)
+======================================  ======  ===========  =======  ===========
+Write address, enable, mask (8 macros)  576     70 ps        2,304    134
+Write data from forward (8 macros)      512     50 ps        1,536     90
+Total                                                        3,840    224
+Budget, 10% of 7,500 um2                                                750
+======================================  ======  ===========  =======  ===========
+
+The write data need is smaller because at least 20 ps of forward mux lies
+between the forward register and the pins. The estimate is 3.0% of cell area,
+which leaves the rest of the budget for ordinary repair. Scan chains are ordered
+by clock leaf, to keep shift paths off this budget. The measured hold-buffer
+area after repair is recorded in ``runs/``.
+
+
+=============
+11 Power Plan
+=============
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that are
+the supply pins of the block, since signals use M1 to M7 only. The macro grids
+join the M4 rails of the macros from M5.
+
+The feed model for static IR drop feeds each net at points on its M9 straps on a
+regular pitch of about 50 um in both directions, matching a bump pitch of about
+50 um. On the planned core that is four columns by three rows, twelve points per
+net. The power grid run writes the exact points, and they are recorded in
+``runs/`` with the drop.
+
+The limit is 2.5% of the supply on each rail at the typical corner, which is
+17.5 mV at 0.7 V for VDD and for VSS separately. The block is flat, so the whole
+limit belongs to this level. The macros draw 32 mW (8 x 2.5, 4 x 1.5 and 2 x
+3.0 mW), about 46 mA. The cells are analysed with the activity of the sustained
+workload, and their power and the drop per rail are recorded in ``runs/``.
+
+
+=======
+12 Scan
+=======
+
+Scan is full. Plain flops are swapped for ``SDFH`` cells after floorplan, and
+the chains are stitched by location after the first global placement. Each
+chain stays in one clock domain, so no lockup latch is needed, and holds at most
+1,000 flops. The chains are assigned as follows.
+
+===========  =============  ==================  ==========================
+Chains       Clock          Planned flops       Flops per chain
+===========  =============  ==================  ==========================
+0 to 15      ``clk_core``   about 11,800        about 740
+16           ``clk_dram``   about 500           about 500
+17           ``clk_ring``   about 100           about 100
+===========  =============  ==================  ==========================
+
+The reset synchronizer flops (``reset_stage1_q``, ``reset_stage2_q``) and the
+first stage of every synchronizer (``stage1_q``) are left out of the chains.
+The scan ports stand in the RTL, and ``scan_out`` is tied low until stitching.
+The flop counts per chain after stitching are recorded in ``runs/``.
+
+
+==========
+13 Budgets
+==========
+
+The budgets set by the targets are collected below. Each figure that sign-off
+does not report is measured by a project script.
+
+====================================  ===============================  ================================
+Budget                                Value                            Measured by
+====================================  ===============================  ================================
+Placed cells                          about 50,000                     sign-off placement figures
+Utilization at floorplan              56%                              project script
+Hold buffers                          under 10% of cell area           project script
+SLVT cells                            at most 32% of cells             project script
+Insertion delay, core and DRAM        at most 350 ps, offsets in       project script
+Skew outside the schedule             at most 80 ps                    project script
+Scheduled offsets                     within 15 ps of plan, <= 120 ps  project script
+Static IR drop                        2.5% per rail                    sign-off
+Signal layers                         M1 to M7                         sign-off
+Throughput                            1,000 accesses per 1,000 cycles  bench figure
+                                      in the sustained workload        ``accesses_per_kcycle``
+====================================  ===============================  ================================
+
+Several figures of this document are plans until a run sets them. They are
+listed below with the run that sets each one. The value is recorded in
+``runs/``.
+
+=======================================  ==========================================
+Figure                                   Set by
+=======================================  ==========================================
+Cell area, die and core outline          first synthesis, frozen at RTL freeze
+``CANDIDATE_ENTRIES``                    first synthesis
+Macro boxes, channel rows, blockages     floorplan-only run
+Feed points of the M9 straps             power grid run
+Realized offsets at SS, TT and FF        offset script on the clock-tree database
+Counter-loop slack at SS                 timing of the trial placement
+Hold-buffer area                         hold repair
+Static IR drop per rail                  power analysis with the workload activity
+Flops per scan chain                     scan stitching
+Accesses per 1,000 cycles                bench run ``workload``
+=======================================  ==========================================
+
+
+===============
+14 Verification
+===============
+
+The specification and a SystemVerilog reference model come before the RTL. The
+self-checking testbench is written from this document and the interface
+specification. Its runs are selected with ``+test=NAME``, and the sustained
+workload prints ``FIGURE accesses_per_kcycle``. The move and store-check protocol
+is model-checked in Murphi at the smallest size at which requests collide (three
+lines, two slots, two entries, one page of two lines), with a second model of the
+store-check and commit pipeline cycle by cycle. Both run under ``make model``.
+Resets are tested alone, together, in mid-traffic, at their minimum length, from
+a random start state and in every cycle of a transfer between clocks. The
+findings of the design review and the test of each are listed in the design
+review table.
