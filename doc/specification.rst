@@ -155,7 +155,7 @@ Reset            Effect
                  returns to its reset value. ``host_req_ready``, ``dir_grant_ready`` and
                  every core output valid are 0. The host, directory and flash neighbours
                  are held in the same reset and drop their transfers in progress (section
-                 5 of the interface specification). The DRAM side sees the
+                 8 of the interface specification). The DRAM side sees the
                  flag, drops its command queue, clears its pointers, completes the beats of
                  a DRAM write command already accepted with the data staged for it, and
                  discards DRAM read beats still due for commands accepted before the flag.
@@ -425,7 +425,7 @@ accepted at or before edge p-1 matches it. Three comparisons cover that range:
 Loads never hold back an update and never abort a move. A load that matches H
 only keeps H out of the filter, so continuous reads of a hot line cannot hold
 back its promote. The outcome of a store at each offset around each step is
-tabled in the interface specification (section 7).
+tabled in the interface specification, section 6.1.
 
 6.3 Freed-entry hold
 --------------------
