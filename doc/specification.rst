@@ -123,9 +123,11 @@ Inbound staging (hot lines)              core to dram          two-clock macros,
 Copy and fetch commands, completions     both ways             Gray-coded pointers or counts
 Register access                          ring to core          4-phase ``ring_req`` and ``core_ack``,
                                                                data held while the request is high
-Reset flags                              every pair in use     ``khme_sync``, two flops
+Staging link (``link_req``)              core to dram          ``khme_sync``, two flops
+Staging link (``side_alive``,            dram to core          ``khme_sync``, two flops
+``side_ack``)
+Core reset flag                          core to ring          ``khme_sync``, two flops
 Ring error event                         ring to core          toggle through ``khme_sync``
-DRAM up flag                             dram to core          ``khme_sync`` (``media_dram_up``)
 =======================================  ====================  ===========================================
 
 2.3 Reset behaviour
@@ -155,31 +157,37 @@ Reset            Effect
                  returns to its reset value. ``host_req_ready``, ``dir_grant_ready`` and
                  every core output valid are 0. The host, directory and flash neighbours
                  are held in the same reset and drop their transfers in progress (section
-                 8 of the interface specification). The DRAM side sees the
-                 flag, drops its command queue, clears its pointers, completes the beats of
-                 a DRAM write command already accepted with the data staged for it, and
-                 discards DRAM read beats still due for commands accepted before the flag.
-                 The ring station answers requests to this station at once with data 0x00
-                 and no register effect.
+                 8 of the interface specification). The DRAM side sees ``link_req``
+                 fall. It drops its command queue, clears its pointers, completes the
+                 beats of a DRAM write command already accepted with the data staged for
+                 it, and discards DRAM read beats still due. The ring station answers
+                 requests to this station at once with data 0x00 and no register effect.
 ``rst_dram_n``   The DRAM side is cleared and ``dram_cmd_valid`` and ``dram_wdata_valid``
-                 are 0. The core sees the flag as ``media_flush``. Every entry with staging
-                 work pending (victim copy sent and not done, or hot fetch sent and not
-                 done) is aborted (section 6.4), the core clears its staging pointers, and
-                 no new staging work is sent until the DRAM side is up again. Entries
-                 waiting for a grant or a page go on unchanged. The host port and the
-                 sketch keep running.
+                 are 0. The core sees the link drop as ``media_flush``. Every entry with
+                 staging work pending (victim copy sent and not done, or hot fetch sent
+                 and not done) is aborted (section 6.4), the core clears its staging
+                 pointers, and no new staging work is sent until the link is up again.
+                 Entries waiting for a grant or a page go on unchanged. The host port and
+                 the sketch keep running.
 ``rst_ring_n``   The ring station is cleared, ``ring_in_ready`` and ``ring_out_valid`` are
                  0, and a packet partly received or held is lost. A register access already
                  seen by the core completes in the core, and its response is lost. The core
                  sees ``ring_req`` fall and ends the handshake normally.
 ===============  ==========================================================================
 
-Leaving reset is a handshake between the core and the DRAM side. The DRAM side
-raises its up flag only when it is out of its own reset, sees the core out of
-reset, and has finished the write beats it owed. The core sends staging work
-only while the synchronized up flag (``media_dram_up``) is 1. Because both
-pointers were cleared before either side could restart, the staging pointers
-start together at zero. The host port accepts the first access at the first
+The core and the DRAM side are joined by a link handshake, which is how each
+sees the reset of the other. The core raises ``link_req`` when it sees the DRAM
+side alive with its acknowledge low. The DRAM side answers with ``side_ack``, and
+the link is up (``media_dram_up``) while both stay high. A core reset drops
+``link_req``. The DRAM side then finishes the write beats it owes and drops its
+acknowledge, and the core raises ``link_req`` again only after that. A DRAM reset
+drops ``side_alive`` and ``side_ack``, which the core sees as the end of the link
+(``media_flush``). After its own reset the DRAM side stays down until it has seen
+``link_req`` low, so even a short DRAM reset is seen by the core. Both sides clear
+their staging pointers while the link is down, so the pointers restart together
+at zero.
+
+The host port accepts the first access at the first
 edge after the core internal reset releases, and that access is handled as any
 other. The ring station takes a new packet at the first edge after its internal
 reset releases, and it raises ``ring_req`` again only after it sees ``core_ack``
@@ -208,9 +216,7 @@ Flag seen elsewhere    3                             two-flop ``khme_sync``, one
 Flag acted on          1                             abort, queue drop or pointer clear
 =====================  ============================  =============================================
 
-These counts give the derivations below. The DRAM reset is the one whose flag
-must also reach the core before the up flag can rise again, and the core reset
-must reach the slow ring station.
+These counts give the derivations below.
 
 ==============  ============================================  ==========  ==================================
 Reset           Longest path to clear                         Derived     Minimum at the pin
@@ -223,14 +229,15 @@ Reset           Longest path to clear                         Derived     Minimu
 ==============  ============================================  ==========  ==================================
 
 Each derived figure is rounded up to whole cycles of the own clock, and two
-cycles are added for the skew between the pin and the synchronizer clock. The
-core reset also covers the return of the DRAM up flag (3 core edges, 4 DRAM
-edges and 3 core edges, 10.3 ns), so ``media_dram_up`` is already 0 when the
-core leaves reset. The DRAM side needs no ring flag, and the core needs none
-from the ring, because the 4-phase handshake ends safely when ``ring_req``
-falls at any point. When the resets are asserted together, each pin is held at
-least its own minimum and they may be released in any order. With the 100 MHz
-test clocks the same counts give 9 periods (90 ns) for every reset.
+cycles are added for the skew between the pin and the synchronizer clock. For
+the DRAM reset the crossing is counted although the link handshake would hold
+the DRAM side down until the core has seen it, so staging work is aborted while
+the pin is still held. The core reset must reach the ring station, which is the
+slowest domain. The DRAM side needs no ring flag, and the core needs none from
+the ring, because the 4-phase handshake ends safely when ``ring_req`` falls at
+any point. When the resets are asserted together, each pin is held at least its
+own minimum and they may be released in any order. With the 100 MHz test clocks
+the same counts give 9 periods (90 ns) for every reset.
 
 After power-up the reset synchronizers and the stamp valid bits start at random
 values. Up to 4 edges of the own clock can pass after the pin is asserted before
@@ -329,21 +336,22 @@ an advance that would give some valid word a lag of 7, ``host_req_ready`` is hel
 low while the macros holding such words rewrite every valid word with a lag of 1
 or more. The bound on that stall is derived as follows.
 
-1. A macro holds 128 words. While the host is held, the read port of the macro
-   serves either an access already accepted or a sweep step, and each of these
-   leaves one more word with a fresh stamp. So 128 cycles rewrite every word.
-2. Every macro has its own read port, and all of them are idle while the host is
+1. A macro holds 128 words, and the sweep rewrites one word in each idle cycle
+   of the read port, so a stalled macro needs at most 128 idle cycles.
+2. Up to 3 accesses accepted before ``host_req_ready`` falls still take the
+   read port. So ``host_req_ready`` is low for at most 131 cycles in one stall.
+3. Every macro has its own read port, and all of them are idle while the host is
    held, so the macros that need a stall sweep in parallel. One stall holds the
-   host for at most 128 cycles, however many macros take part.
-3. A row reads exactly one of its two macros for each access. Over an epoch of
+   host for at most 131 cycles, however many macros take part.
+4. A row reads exactly one of its two macros for each access. Over an epoch of
    at least 1,024 cycles at least one macro of the row is idle for 512 cycles or
    more and is fully swept. So only one macro per row can be starved in an epoch.
-4. After a stall every valid word of the macro has lag 0, and 1 after the
+5. After a stall every valid word of the macro has lag 0, and 1 after the
    advance. It takes five more advances to reach lag 6, so the next stall of that
    macro comes six epochs later at the earliest, and only if the macro was
    starved through all six.
-5. In any six consecutive epochs there are therefore at most four stalls (one
-   per row), at most 512 cycles.
+6. In any six consecutive epochs there are therefore at most four stalls (one
+   per row), at most 524 cycles.
 
 The table gives the resulting loss of throughput.
 
@@ -351,12 +359,13 @@ The table gives the resulting loss of throughput.
 EPOCH_LEN               Six epochs         One stall per six epochs        Four stalls per six epochs
                                            (two-line loop)                 (worst case)
 ======================  =================  ==============================  ==========================
-65,536 (reset value)    393,216 cycles     128 cycles, 0.033%              512 cycles, 0.13%
-1,024 (smallest)        6,144 cycles       128 cycles, 2.1%                512 cycles, 8.3%
+65,536 (reset value)    393,216 cycles     131 cycles, 0.033%              524 cycles, 0.13%
+1,024 (smallest)        6,144 cycles       131 cycles, 2.1%                524 cycles, 8.5%
 ======================  =================  ==============================  ==========================
 
-Invalid words never cause a stall, so the first six epochs after reset have no
-stall at all. Stall cycles are counted by EVENT[7].
+At the reset value of EPOCH_LEN the two-line loop therefore keeps at least 999.6
+accesses per 1,000 cycles. Invalid words never cause a stall, so the first six
+epochs after reset have no stall at all. Stall cycles are counted by EVENT[7].
 
 
 ===================
