@@ -159,9 +159,9 @@ while the core is in reset and during a sweep stall, which lasts at most 131
 cycles (the specification, section 4.3).
 
 ``host_rsp_hit`` is 1 when, in the cycle after acceptance, the line equals the
-hot line H of an allocated entry, or the victim line V of an allocated entry
-whose slot was granted occupied and whose demote has not been presented. An
-entry is allocated from its offer edge until it is freed, DRAIN included.
+hot line H of an allocated entry, or the victim line V of an entry that is
+between its grant of an occupied slot and its demote and has not been aborted.
+An entry is allocated from its offer edge until it is freed, DRAIN included.
 Entries in the freed-entry hold do not set the hit flag. Loads and stores alike
 set it.
 
@@ -461,18 +461,21 @@ Same line in two consecutive accesses               each counter of the line ris
 ----------
 
 The filter takes one candidate and makes at most one offer per cycle. The
-outcomes are as follows.
+offered line has the highest estimate among the lines held three edges before
+the offer. The outcomes are as follows.
 
 ================================================  ==================================================
 Case                                              Outcome
 ================================================  ==================================================
 Insert of X and offer of X in one cycle           X leaves at the offer, the insert is dropped
-Insert of Y and offer of another line in one      Y is held after the edge, and the pick chose among
-cycle                                             the lines held before it
-Full filter, Y replaces the line that is offered  Y is held, the offered line leaves, and whether a
-in the same cycle                                 further line was replaced is free
+Insert of Y and offer of another line in one      Y is held after the edge, and the offer is not
+cycle                                             changed by it
+Full filter, Y would replace a place written in   Y is dropped
+the last three edges
 Equal highest estimates at a pick                 the choice is free
-Re-insertion of H and insert of H in one cycle    one copy of H, its estimate is either value
+Candidate in a cycle in which a promote deletion  the candidate is dropped
+or a re-insertion takes the lookup stage
+Re-insertion of H and insert of H close together  one copy of H, its estimate is either value
 Promote of H and insert of H in one cycle         no copy of H remains (H is in the freed-entry
                                                   hold)
 ================================================  ==================================================

@@ -379,13 +379,19 @@ flash tier, does not match an in-flight hot line (live or in the freed-entry
 hold), and is not one of the lines offered in the last 8 edges. A line already
 present takes the new estimate. A new line takes a free place, or replaces the
 lowest estimate when the filter is full and the new estimate is higher, and is
-dropped otherwise.
+dropped otherwise. A place written in the last three edges is not replaced.
+
+The lookup stage serves, in this order, the deletion of a promoted line, the
+re-insertion of an aborted line and the candidate. A candidate that meets one of
+the other two is dropped, and the next access of a hot line brings it back.
 
 The filter offers its highest-estimate line when the move unit signals
 ``offer_ready``, which needs CTRL.migrate, a free in-flight entry, a free
-outbound staging line and a free line of the open page. The offered line leaves
-the filter at the offer edge. When a promote of H is presented, any filter copy
-of H is deleted. After an abort H is put back with estimate THRESHOLD.
+outbound staging line and a free line of the open page. The pick is a reduction
+tree three edges deep, so a line inserted or changed in the last three edges may
+be passed over. The offered line leaves the filter at the offer edge. When a
+promote of H is presented, any filter copy of H is deleted. After an abort H is
+put back with estimate THRESHOLD.
 
 
 ===============================
