@@ -245,8 +245,8 @@ A packet is 4 bytes, sent one byte per transfer, byte 0 first, with
 ======  ==========  =======================================================
 Byte    Bits        Field
 ======  ==========  =======================================================
-0       7:6         op: 0 read request, 1 write request, 2 read response,
-                    3 write acknowledge
+0       7:6         op (0 read request, 1 write request, 2 read response,
+                    3 write acknowledge)
 0       5:0         station id
 1       7:0         register address bits 15:8
 2       7:0         register address bits 7:0
@@ -338,7 +338,7 @@ before it counts, so the pattern only has to be fixed and known.
 5.3 Event counters
 ------------------
 
-Each event counter is 32 bits and saturates at 2^32 - 1. Reading byte 0
+Each event counter is 32 bits and saturates at 2^32 minus 1. Reading byte 0
 snapshots all 4 bytes, and bytes 1 to 3 read that snapshot. Writing byte 0
 clears the counter whatever the data, and writes to bytes 1 to 3 are ignored.
 The events are listed below.
@@ -368,9 +368,10 @@ k    Event                 Counted
 6.1 Stores against a move
 -------------------------
 
-The steps of a move happen at these edges: the offer edge o (entry written with
-H), the grant edge g (``dir_grant_valid`` and ``dir_grant_ready`` both 1), and
-the demote edge d and promote edge p at which the directory takes the update. A
+The steps of a move are counted from four edges. The offer edge o is the edge
+at which the entry is written with H, and the grant edge g is the edge at which
+``dir_grant_valid`` and ``dir_grant_ready`` are both 1. The demote edge d and
+the promote edge p are the edges at which the directory takes the update. A
 store accepted at edge step + k has the outcome given below for k from -3 to +1.
 "Before" means that the store is performed by the neighbours ahead of the
 engine's own transfer and the move goes on with its data. "After" means that the
@@ -550,7 +551,7 @@ changes EPOCH_LEN and PAGE_TIMER while the feature is idle or accepts that.
 =========================
 
 Each reset may be asserted alone, in any cycle of traffic. Its minimum length
-is given in the specification, section 2.4 (24 ``clk_core`` cycles, 8
+is given in the specification, section 2.4 (24 ``clk_core`` cycles, 9
 ``clk_dram`` cycles and 6 ``clk_ring`` cycles). The outcome at each port is
 given below.
 

@@ -202,7 +202,9 @@ must clear its side. Worst-case edge counts are used. A signal from another
 domain is registered by the first synchronizer flop at most two edges after it
 changes (one edge of resolution included), by the second flop one edge later,
 and is acted on one edge after that. The same count applies to the pin of the
-own domain, whose reset synchronizer output is the flag.
+own domain. The core reset flag seen by the ring station is the output of the
+core reset synchronizer. The link flags (``link_req``, ``side_alive``,
+``side_ack``) are registers, which the reset clears one edge later.
 
 =====================  ============================  =============================================
 Step                   Edges of the receiving clock  Reason
@@ -223,8 +225,8 @@ Reset           Longest path to clear                         Derived     Minimu
 ==============  ============================================  ==========  ==================================
 ``rst_core_n``  3 core edges, then 4 ``clk_ring`` edges        18.7 ns    24 ``clk_core`` cycles (21.3 ns)
                 (2.7 + 16.0 ns)
-``rst_dram_n``  3 ``clk_dram`` edges, then 4 core edges        7.3 ns     8 ``clk_dram`` cycles (10.0 ns)
-                (3.75 + 3.56 ns)
+``rst_dram_n``  4 ``clk_dram`` edges, then 4 core edges        8.6 ns     9 ``clk_dram`` cycles (11.25 ns)
+                (5.0 + 3.6 ns)
 ``rst_ring_n``  4 ``clk_ring`` edges (own clear)               16.0 ns    6 ``clk_ring`` cycles (24.0 ns)
 ==============  ============================================  ==========  ==================================
 
@@ -233,11 +235,13 @@ cycles are added for the skew between the pin and the synchronizer clock. For
 the DRAM reset the crossing is counted although the link handshake would hold
 the DRAM side down until the core has seen it, so staging work is aborted while
 the pin is still held. The core reset must reach the ring station, which is the
-slowest domain. The DRAM side needs no ring flag, and the core needs none from
+slowest domain. Its path to the DRAM side (4 core edges, then 4 ``clk_dram``
+edges, 8.6 ns) is shorter. The DRAM side needs no ring flag, and the core needs none from
 the ring, because the 4-phase handshake ends safely when ``ring_req`` falls at
 any point. When the resets are asserted together, each pin is held at least its
 own minimum and they may be released in any order. With the 100 MHz test clocks
-the same counts give 9 periods (90 ns) for every reset.
+the same counts give at most 8 periods, so every reset is held 10 periods
+(100 ns).
 
 After power-up the reset synchronizers and the stamp valid bits start at random
 values. Up to 4 edges of the own clock can pass after the pin is asserted before
@@ -543,12 +547,12 @@ The core is a 3:2 rectangle (width to height) at 56% starting utilization,
 taken as synthesized cell area plus macro area over core area. The planned
 figures follow from about 7,500 um2 of synthesized cells.
 
-1. Cells and macros: 7,500 + 5,992 = 13,492 um2.
-2. Core area at 56%: 13,492 / 0.56 = 24,094 um2.
-3. Width at 3:2: the square root of 1.5 x 24,094, which is 190.1 um. Height
-   190.1 / 1.5 = 126.7 um.
-4. Snapped to the placement grid (0.054 um sites, 0.270 um rows): 3,520 sites
-   by 469 rows, 190.08 x 126.63 um, 24,070 um2 and 56.1%.
+1. Cells and macros together take 7,500 + 5,992 = 13,492 um2.
+2. At 56% the core area is 13,492 / 0.56 = 24,094 um2.
+3. At 3:2 the width is the square root of 1.5 x 24,094, which is 190.1 um, and
+   the height is 190.1 / 1.5 = 126.7 um.
+4. Snapped to the placement grid of 0.054 um sites and 0.270 um rows, the core
+   is 3,520 sites by 469 rows, 190.08 x 126.63 um, 24,070 um2 at 56.1%.
 
 The die is the core grown on each side by the core margin of the floorplan
 script. The first synthesis repeats the derivation with its own cell area, and
