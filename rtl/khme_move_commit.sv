@@ -1,0 +1,374 @@
+// ============================================================================
+// khme_move_commit.sv
+// Directory updates with the committing-entry store check
+// ============================================================================
+
+module khme_move_commit (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          acc_valid,
+  input  logic          acc_store,
+  input  logic [39:0]   acc_line,
+  input  logic          pin_accept,
+  input  logic          pin_store,
+  input  logic [39:0]   pin_line,
+
+  input  logic [31:0]   entry_want_finish,
+  input  logic [31:0]   entry_want_demote,
+  input  logic [31:0]   entry_want_promote,
+  input  logic [31:0]   entry_aborted,
+  input  logic [31:0]   entry_abort_pending,
+  input  logic [31:0]   entry_has_slot,
+  input  logic [31:0]   entry_with_victim,
+  input  logic [31:0]   entry_void,
+  input  logic [31:0]   entry_buf,
+  input  logic [191:0]  entry_index,
+  input  logic [1279:0] entry_hot,
+  input  logic [1279:0] entry_victim,
+  input  logic [767:0]  entry_slot,
+  input  logic [67:0]   buf_page,
+
+  output logic          dir_upd_valid,
+  output logic [1:0]    dir_upd_op,
+  output logic [39:0]   dir_upd_line,
+  output logic [23:0]   dir_upd_slot,
+  output logic [33:0]   dir_upd_page,
+  output logic [5:0]    dir_upd_index,
+  output logic          retry_valid,
+  output logic [39:0]   retry_line,
+  output logic          promote_valid,
+  output logic [39:0]   promote_line,
+
+  output logic          commit_valid,
+  output logic [4:0]    commit_entry,
+  output logic [1:0]    commit_kind,
+
+  output logic          event_commit,
+  output logic          event_abort,
+  output logic          event_void,
+  output logic          active
+);
+
+  // commit kinds, as the table reads them
+  localparam logic [1:0] KIND_DEMOTE  = 2'd1;
+  localparam logic [1:0] KIND_PROMOTE = 2'd2;
+  localparam logic [1:0] KIND_FINISH  = 2'd3;
+
+  // selected entry
+  logic              sel_valid_q;
+  logic [31:0]       sel_onehot_q;
+  logic [4:0]        sel_entry_q;
+  logic [1:0]        sel_kind_q;
+
+  // two update slots, presented in turn
+  logic              cur_q;
+  logic [1:0]        slot_valid_q;
+  logic [1:0][31:0]  slot_onehot_q;
+  logic [1:0][4:0]   slot_entry_q;
+  logic [1:0][1:0]   slot_kind_q;
+  logic [1:0]        slot_update_q;
+  logic [1:0][1:0]   slot_op_q;
+  logic [1:0][39:0]  slot_line_q;
+  logic [1:0][39:0]  slot_hot_q;
+  logic [1:0][23:0]  slot_s_q;
+  logic [1:0]        slot_buf_q;
+  logic [1:0][5:0]   slot_index_q;
+  logic [1:0]        slot_void_q;
+
+  // port and commit registers
+  logic              upd_valid_q;
+  logic [1:0]        upd_op_q;
+  logic [39:0]       upd_line_q;
+  logic [23:0]       upd_slot_q;
+  logic [33:0]       upd_page_q;
+  logic [5:0]        upd_index_q;
+  logic              retry_valid_q;
+  logic              promote_valid_q;
+  logic [39:0]       hot_out_q;
+  logic              commit_valid_q;
+  logic [31:0]       commit_onehot_q;
+  logic [4:0]        commit_entry_q;
+  logic [1:0]        commit_kind_q;
+  logic              commit_void_q;
+  logic              event_commit_q;
+  logic              event_abort_q;
+  logic              event_void_q;
+
+  logic [31:0][39:0] hots;
+  logic [31:0][39:0] victims;
+  logic [31:0][23:0] slots;
+  logic [31:0][5:0]  indexes;
+  logic [1:0][33:0]  pages;
+
+  logic [31:0]       busy;
+  logic [31:0]       finish_free;
+  logic [31:0]       demote_free;
+  logic [31:0]       promote_free;
+  logic [31:0]       request;
+  logic [1:0]        request_kind;
+  logic              pick_valid;
+  logic [31:0]       pick_onehot;
+  logic [4:0]        pick_index;
+  logic              sel_load;
+  logic              sel_move;
+  logic              next_free;
+
+  logic [39:0]       sel_hot;
+  logic [39:0]       sel_victim;
+  logic [23:0]       sel_slot;
+  logic [5:0]        sel_index;
+  logic              sel_buf;
+  logic              sel_has_slot;
+  logic              sel_with_victim;
+  logic              sel_void;
+
+  logic [1:0]        pin_hit;
+  logic [1:0]        first_hit;
+  logic [1:0]        table_hit;
+  logic [1:0]        gone;
+  logic              cur_valid;
+  logic              cur_finish;
+  logic              cur_block;
+  logic              cur_drop;
+  logic              present;
+  logic              done;
+
+  assign hots    = entry_hot;
+  assign victims = entry_victim;
+  assign slots   = entry_slot;
+  assign indexes = entry_index;
+  assign pages   = buf_page;
+
+  // ---------------------------------------------------------------------------
+  // Select: releases first, then demotes, then promotes
+  // ---------------------------------------------------------------------------
+
+  assign busy = ({32{sel_valid_q}} & sel_onehot_q) |
+                ({32{slot_valid_q[0]}} & slot_onehot_q[0]) |
+                ({32{slot_valid_q[1]}} & slot_onehot_q[1]) |
+                ({32{commit_valid_q}} & commit_onehot_q);
+
+  assign finish_free  = entry_want_finish & ~busy;
+  assign demote_free  = entry_want_demote & ~busy;
+  assign promote_free = entry_want_promote & ~busy;
+
+  always_comb begin
+    if (|finish_free) begin
+      request      = finish_free;
+      request_kind = KIND_FINISH;
+    end else if (|demote_free) begin
+      request      = demote_free;
+      request_kind = KIND_DEMOTE;
+    end else begin
+      request      = promote_free;
+      request_kind = KIND_PROMOTE;
+    end
+  end
+
+  khme_move_pick u_pick (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (request),
+    .advance     (sel_load),
+    .pick_valid  (pick_valid),
+    .pick_onehot (pick_onehot),
+    .pick_index  (pick_index)
+  );
+
+  // The selected entry moves into the slot after the current one.
+  assign next_free = !slot_valid_q[!cur_q];
+  assign sel_move  = sel_valid_q && next_free;
+  assign sel_load  = pick_valid && (!sel_valid_q || sel_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_valid_q <= 1'b0;
+    end else if (sel_load) begin
+      sel_valid_q <= 1'b1;
+    end else if (sel_move) begin
+      sel_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_load) begin
+      sel_onehot_q <= pick_onehot;
+      sel_entry_q  <= pick_index;
+      sel_kind_q   <= request_kind;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot load
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    sel_hot         = '0;
+    sel_victim      = '0;
+    sel_slot        = '0;
+    sel_index       = '0;
+    for (int e = 0; e < 32; e++) begin
+      sel_hot    = sel_hot | ({40{sel_onehot_q[e]}} & hots[e]);
+      sel_victim = sel_victim | ({40{sel_onehot_q[e]}} & victims[e]);
+      sel_slot   = sel_slot | ({24{sel_onehot_q[e]}} & slots[e]);
+      sel_index  = sel_index | ({6{sel_onehot_q[e]}} & indexes[e]);
+    end
+  end
+
+  assign sel_buf         = |(sel_onehot_q & entry_buf);
+  assign sel_has_slot    = |(sel_onehot_q & entry_has_slot);
+  assign sel_with_victim = |(sel_onehot_q & entry_with_victim);
+  assign sel_void        = |(sel_onehot_q & entry_void);
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (sel_move && (s[0] != cur_q)) begin
+        slot_onehot_q[s] <= sel_onehot_q;
+        slot_entry_q[s]  <= sel_entry_q;
+        slot_kind_q[s]   <= sel_kind_q;
+        slot_line_q[s]   <= (sel_kind_q == KIND_PROMOTE) ? sel_hot : sel_victim;
+        slot_hot_q[s]    <= sel_hot;
+        slot_s_q[s]      <= sel_slot;
+        slot_buf_q[s]    <= sel_buf;
+        slot_index_q[s]  <= sel_index;
+        slot_void_q[s]   <= sel_void;
+        case (sel_kind_q)
+          KIND_DEMOTE: begin
+            slot_update_q[s] <= 1'b1;
+            slot_op_q[s]     <= khme_pkg::UPD_DEMOTE;
+          end
+          KIND_PROMOTE: begin
+            slot_update_q[s] <= 1'b1;
+            slot_op_q[s]     <= khme_pkg::UPD_PROMOTE;
+          end
+          default: begin
+            slot_update_q[s] <= sel_has_slot;
+            slot_op_q[s]     <= sel_with_victim ? khme_pkg::UPD_RELEASE_VICTIM : khme_pkg::UPD_RELEASE_EMPTY;
+          end
+        endcase
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Store check of the current slot
+  // ---------------------------------------------------------------------------
+
+  // Stores accepted at p-1 (pins), p-2 (first stage) and earlier (table match
+  // bits and abort flag) all hold back an update presented at edge p.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      pin_hit[s]   = pin_accept && pin_store && (pin_line == slot_line_q[s]);
+      first_hit[s] = acc_valid && acc_store && (acc_line == slot_line_q[s]);
+      table_hit[s] = |(entry_abort_pending & slot_onehot_q[s]);
+      gone[s]      = |(entry_aborted & slot_onehot_q[s]);
+    end
+  end
+
+  assign cur_valid  = slot_valid_q[cur_q];
+  assign cur_finish = slot_kind_q[cur_q] == KIND_FINISH;
+  assign cur_block  = pin_hit[cur_q] || first_hit[cur_q] || table_hit[cur_q];
+  assign cur_drop   = !cur_finish && gone[cur_q];
+  assign present    = cur_valid && (cur_finish || (!cur_block && !cur_drop));
+  assign done       = present || (cur_valid && cur_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_q        <= 1'b0;
+      slot_valid_q <= '0;
+    end else begin
+      if (!cur_valid || done) begin
+        cur_q <= !cur_q;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (sel_move && (s[0] != cur_q)) begin
+          slot_valid_q[s] <= 1'b1;
+        end else if (done && (s[0] == cur_q)) begin
+          slot_valid_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Update port and commit
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid_q     <= 1'b0;
+      upd_op_q        <= '0;
+      upd_line_q      <= '0;
+      upd_slot_q      <= '0;
+      upd_page_q      <= '0;
+      upd_index_q     <= '0;
+      retry_valid_q   <= 1'b0;
+      promote_valid_q <= 1'b0;
+      hot_out_q       <= '0;
+      commit_valid_q  <= 1'b0;
+    end else begin
+      upd_valid_q     <= present && slot_update_q[cur_q];
+      retry_valid_q   <= present && cur_finish;
+      promote_valid_q <= present && (slot_kind_q[cur_q] == KIND_PROMOTE);
+      commit_valid_q  <= present;
+      if (cur_valid) begin
+        upd_op_q    <= slot_op_q[cur_q];
+        upd_line_q  <= slot_line_q[cur_q];
+        upd_slot_q  <= slot_s_q[cur_q];
+        upd_page_q  <= pages[slot_buf_q[cur_q]];
+        upd_index_q <= slot_index_q[cur_q];
+        hot_out_q   <= slot_hot_q[cur_q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cur_valid) begin
+      commit_onehot_q <= slot_onehot_q[cur_q];
+      commit_entry_q  <= slot_entry_q[cur_q];
+      commit_kind_q   <= slot_kind_q[cur_q];
+      commit_void_q   <= slot_void_q[cur_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_commit_q <= 1'b0;
+      event_abort_q  <= 1'b0;
+      event_void_q   <= 1'b0;
+    end else begin
+      event_commit_q <= commit_valid_q && (commit_kind_q == KIND_PROMOTE);
+      event_abort_q  <= commit_valid_q && (commit_kind_q == KIND_FINISH);
+      event_void_q   <= commit_valid_q && (commit_kind_q == KIND_FINISH) && commit_void_q;
+    end
+  end
+
+  assign dir_upd_valid = upd_valid_q;
+  assign dir_upd_op    = upd_op_q;
+  assign dir_upd_line  = upd_line_q;
+  assign dir_upd_slot  = upd_slot_q;
+  assign dir_upd_page  = upd_page_q;
+  assign dir_upd_index = upd_index_q;
+  assign retry_valid   = retry_valid_q;
+  assign retry_line    = hot_out_q;
+  assign promote_valid = promote_valid_q;
+  assign promote_line  = hot_out_q;
+  assign commit_valid  = commit_valid_q;
+  assign commit_entry  = commit_entry_q;
+  assign commit_kind   = commit_kind_q;
+  assign event_commit  = event_commit_q;
+  assign event_abort   = event_abort_q;
+  assign event_void    = event_void_q;
+
+  assign active = sel_valid_q ||
+                  (|slot_valid_q) ||
+                  upd_valid_q ||
+                  retry_valid_q ||
+                  promote_valid_q ||
+                  commit_valid_q ||
+                  event_commit_q ||
+                  event_abort_q ||
+                  event_void_q;
+
+endmodule

@@ -1,0 +1,99 @@
+// ============================================================================
+// khme_move_fetch.sv
+// Hot line fetch command
+// ============================================================================
+
+module khme_move_fetch (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          media_dram_up,
+  input  logic [4:0]    media_in_free,
+
+  input  logic [31:0]   entry_want_fetch,
+  input  logic [1279:0] entry_hot,
+  input  logic [767:0]  entry_slot,
+
+  output logic          hfetch_valid,
+  input  logic          hfetch_ready,
+  output logic [4:0]    hfetch_entry,
+  output logic [39:0]   hfetch_line,
+  output logic [23:0]   hfetch_slot,
+
+  output logic          fetch_start_valid,
+  output logic [4:0]    fetch_start_entry,
+  output logic          fetch_accept_valid,
+  output logic [4:0]    fetch_accept_entry,
+
+  output logic          active
+);
+
+  logic              valid_q;
+  logic [4:0]        entry_q;
+  logic [39:0]       line_q;
+  logic [23:0]       slot_q;
+
+  logic [31:0][39:0] hots;
+  logic [31:0][23:0] slots;
+  logic              pick_valid;
+  logic [31:0]       pick_onehot;
+  logic [4:0]        pick_index;
+  logic [39:0]       pick_line;
+  logic [23:0]       pick_slot;
+  logic              start;
+
+  assign hots  = entry_hot;
+  assign slots = entry_slot;
+
+  khme_move_pick u_pick (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (entry_want_fetch),
+    .advance     (start),
+    .pick_valid  (pick_valid),
+    .pick_onehot (pick_onehot),
+    .pick_index  (pick_index)
+  );
+
+  always_comb begin
+    pick_line = '0;
+    pick_slot = '0;
+    for (int e = 0; e < 32; e++) begin
+      pick_line = pick_line | ({40{pick_onehot[e]}} & hots[e]);
+      pick_slot = pick_slot | ({24{pick_onehot[e]}} & slots[e]);
+    end
+  end
+
+  // The staging takes the command only with an inbound line free; the count
+  // here only keeps the command from waiting on a full buffer.
+  assign start = pick_valid && !valid_q && media_dram_up && (media_in_free != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else if (start) begin
+      valid_q <= 1'b1;
+    end else if (hfetch_ready) begin
+      valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      entry_q <= pick_index;
+      line_q  <= pick_line;
+      slot_q  <= pick_slot;
+    end
+  end
+
+  assign hfetch_valid       = valid_q;
+  assign hfetch_entry       = entry_q;
+  assign hfetch_line        = line_q;
+  assign hfetch_slot        = slot_q;
+  assign fetch_start_valid  = start;
+  assign fetch_start_entry  = pick_index;
+  assign fetch_accept_valid = valid_q && hfetch_ready;
+  assign fetch_accept_entry = entry_q;
+  assign active             = valid_q;
+
+endmodule
