@@ -1,0 +1,162 @@
+// ============================================================================
+// khme_tb_host.sv
+// Host request driver with random and directed traffic
+// ============================================================================
+
+module khme_tb_host
+  import khme_ref_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  longint      core_edge,
+  output logic        host_req_valid,
+  input  logic        host_req_ready,
+  output logic [39:0] host_req_line,
+  output logic        host_req_store,
+  output logic        host_req_flash
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  // random traffic
+  bit        random_enable;
+  int        valid_percent;
+  int        store_percent;
+  int        hot_percent;
+  int        resident_percent;
+  bit [39:0] hot_lines [$];
+  bit [39:0] resident_lines [$];
+  bit [39:0] cold_base;
+  int        cold_span;
+
+  // directed traffic: each request waits for its edge
+  typedef struct {
+    bit [39:0] line;
+    bit        store;
+    longint    at_edge;
+    int        id;
+  } directed_t;
+  directed_t directed [$];
+
+  // ==========================================================================
+  // Observed
+  // ==========================================================================
+
+  longint accepted_count;
+  longint offered_cycles;
+  longint ready_low_cycles;
+  longint accepted_edge [int];
+  int     last_accepted_id;
+
+  bit        current_valid;
+  bit        current_flash;
+  bit        current_directed;
+  directed_t current;
+
+  initial begin
+    random_enable = 0;
+    valid_percent = 100;
+    store_percent = 10;
+    hot_percent = 60;
+    resident_percent = 20;
+    cold_base = 40'h00_1000_0000;
+    cold_span = 1 << 20;
+    accepted_count = 0;
+    offered_cycles = 0;
+    ready_low_cycles = 0;
+    last_accepted_id = -1;
+    current_valid = 0;
+    current_flash = 0;
+    current_directed = 0;
+    current.line = 0;
+    current.store = 0;
+    current.at_edge = 0;
+    current.id = -1;
+    host_req_valid = 0;
+    host_req_line = 0;
+    host_req_store = 0;
+    host_req_flash = 0;
+  end
+
+  function automatic void push(bit [39:0] line, bit store, longint at_edge, int id);
+    directed_t item;
+    item.line = line;
+    item.store = store;
+    item.at_edge = at_edge;
+    item.id = id;
+    directed.push_back(item);
+  endfunction
+
+  function automatic bit idle();
+    return !current_valid && directed.size() == 0;
+  endfunction
+
+  function automatic bit [39:0] random_line();
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < hot_percent && hot_lines.size() > 0) begin
+      return hot_lines[$urandom_range(hot_lines.size() - 1)];
+    end
+    if (pick < hot_percent + resident_percent && resident_lines.size() > 0) begin
+      return resident_lines[$urandom_range(resident_lines.size() - 1)];
+    end
+    return cold_base + 40'($urandom_range(cold_span - 1));
+  endfunction
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      // held in reset with the block: nothing is transferred
+    end else if (host_req_valid === 1'b1) begin
+      offered_cycles++;
+      if (host_req_ready !== 1'b1) begin
+        ready_low_cycles++;
+      end
+    end
+    if (rst_core_n === 1'b1 && host_req_valid === 1'b1 && host_req_ready === 1'b1) begin
+      accepted_count++;
+      if (current_directed) begin
+        accepted_edge[current.id] = core_edge;
+        last_accepted_id = current.id;
+      end
+      current_valid = 0;
+      current_directed = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Drive
+  // ==========================================================================
+
+  // A request keeps its line, opcode and tier until it is taken.
+  always @(negedge clk_core) begin
+    if (!current_valid) begin
+      if (directed.size() > 0 && directed[0].at_edge <= core_edge) begin
+        current = directed.pop_front();
+        current_valid = 1;
+        current_directed = 1;
+      end else if (random_enable && $urandom_range(99) < valid_percent) begin
+        current.line = random_line();
+        current.store = $urandom_range(99) < store_percent;
+        current.at_edge = core_edge;
+        current.id = -1;
+        current_valid = 1;
+        current_directed = 0;
+      end
+      current_flash = memory.line_in_flash(current.line);
+    end
+    host_req_valid <= current_valid && rst_core_n === 1'b1;
+    host_req_line <= current.line;
+    host_req_store <= current.store;
+    host_req_flash <= current_flash;
+  end
+
+endmodule
