@@ -67,6 +67,7 @@ module khme_sketch_row (
   logic [1:0]      restart;
   logic [1:0][2:0] pass_age;
   logic [1:0][2:0] bound_age;
+  logic [1:0]      due;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -75,11 +76,14 @@ module khme_sketch_row (
       step[m]       = sweep_run[m] & ~update_hit[m];
       pass_age[m]   = epoch - pass_start_q[m];
       bound_age[m]  = epoch - bound_q[m];
-      restart[m]    = (pointer_q[m] != 7'd0) & (pass_age[m][2:1] == 2'b11);
+      due[m]        = bound_age[m][2:1] == 2'b11;
+      restart[m]    = (pointer_q[m] != 7'd0) & due[m] & (pass_age[m] != 3'd0);
     end
   end
 
-  // A pass older than six epochs can no longer clear the stall, so it starts over.
+  // A macro six epochs behind restarts a pass begun in an earlier epoch, so
+  // that the pass which ends the stall leaves it fully current and the
+  // stall does not come back at the next boundary.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       pointer_q    <= '0;
@@ -102,7 +106,7 @@ module khme_sketch_row (
     end
   end
 
-  assign sweep_due = (bound_age[0][2:1] == 2'b11) | (bound_age[1][2:1] == 2'b11);
+  assign sweep_due = |due;
 
   // ==========================================================================
   // Cycle 2: stamp lookup, forward check, read
