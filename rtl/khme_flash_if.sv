@@ -113,7 +113,8 @@ module khme_flash_if (
   // Reads come back in request order. Reads still out when the link drops are
   // counted as discards, so their beats never land in a line allocated after
   // the link is back. A beat of a kept read must carry the tag of the line it
-  // fills; any other beat is stray and dropped.
+  // fills; any other beat is stray and dropped. The tag is not checked while
+  // the link is down, because the fill pointer is already cleared then.
   logic [5:0]   outstanding_q;
   logic [5:0]   discard_q;
   logic [1:0]   fetch_beat_q;
@@ -125,7 +126,7 @@ module khme_flash_if (
   logic [5:0]   discard_next;
 
   assign beat_owned = rdata_valid_q & (outstanding_q != 6'd0) &
-                      ((discard_q != 6'd0) | (rdata_tag_q == fill_tag));
+                      ((discard_q != 6'd0) | !media_up | (rdata_tag_q == fill_tag));
   assign beat_kept  = beat_owned & (discard_q == 6'd0) & media_up;
   assign read_end   = beat_owned & (fetch_beat_q == 2'd3);
 

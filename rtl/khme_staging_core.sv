@@ -76,6 +76,8 @@ module khme_staging_core (
   logic         ack_sync;
   logic [4:0]   out_fill_sync;
   logic [4:0]   in_done_sync;
+  logic [4:0]   out_fill_late_q;
+  logic [4:0]   in_done_late_q;
   logic [4:0]   out_fill_seen;
   logic [4:0]   in_done_seen;
 
@@ -103,8 +105,16 @@ module khme_staging_core (
     .q   (in_done_sync)
   );
 
-  assign out_fill_seen = binary_of(out_fill_sync);
-  assign in_done_seen  = binary_of(in_done_sync);
+  // A DRAM reset clears the pointers and the link flags at one edge. The
+  // pointers take one stage more than the flags, so a jump of a pointer is
+  // never seen before the link has dropped.
+  always_ff @(posedge clk) begin
+    out_fill_late_q <= out_fill_sync;
+    in_done_late_q  <= in_done_sync;
+  end
+
+  assign out_fill_seen = binary_of(out_fill_late_q);
+  assign in_done_seen  = binary_of(in_done_late_q);
 
   // ---------------------------------------------------------------------------
   // Link handshake

@@ -49,6 +49,8 @@ module khme_staging_dram (
   logic         req_sync;
   logic [4:0]   out_cmd_sync;
   logic [4:0]   in_fill_sync;
+  logic [4:0]   out_cmd_late_q;
+  logic [4:0]   in_fill_late_q;
   logic [4:0]   out_cmd_seen;
   logic [4:0]   in_fill_seen;
 
@@ -76,8 +78,16 @@ module khme_staging_dram (
     .q   (in_fill_sync)
   );
 
-  assign out_cmd_seen = binary_of(out_cmd_sync);
-  assign in_fill_seen = binary_of(in_fill_sync);
+  // A core reset clears the pointers and the request at one edge. The
+  // pointers take one stage more than the request, so a jump of a pointer is
+  // never seen before the request has dropped.
+  always_ff @(posedge clk) begin
+    out_cmd_late_q <= out_cmd_sync;
+    in_fill_late_q <= in_fill_sync;
+  end
+
+  assign out_cmd_seen = binary_of(out_cmd_late_q);
+  assign in_fill_seen = binary_of(in_fill_late_q);
 
   // ---------------------------------------------------------------------------
   // Link handshake
@@ -150,9 +160,11 @@ module khme_staging_dram (
   logic [4:0]   in_done_gray_q;
   logic [4:0]   out_fill_next;
   logic [4:0]   in_done_next;
+  logic         link_live;
 
-  assign vread_valid   = up_q & (out_issue_q != out_cmd_seen);
-  assign hwrite_valid  = up_q & (in_issue_q != in_fill_seen);
+  assign link_live     = up_q & req_sync;
+  assign vread_valid   = link_live & (out_issue_q != out_cmd_seen);
+  assign hwrite_valid  = link_live & (in_issue_q != in_fill_seen);
   assign out_fill_next = up_q ? out_fill_q + {4'd0, vfill_done} : 5'd0;
   assign in_done_next  = up_q ? in_done_q + {4'd0, hwrite_done} : 5'd0;
 
