@@ -29,12 +29,12 @@ module khme_sketch_row (
     end
   end
 
-  logic [1:0] read_q;
+  logic [1:0] write_q;
   logic [1:0] sweep_run;
   logic       gate_enable;
   logic       gclk;
 
-  assign gate_enable = update_q | (|read_q) | (|sweep_run);
+  assign gate_enable = update_q | (|write_q) | (|sweep_run);
 
   khme_clock_gate u_gate (
     .clk     (clk),
@@ -118,6 +118,7 @@ module khme_sketch_row (
   logic [1:0][2:0] lookup_lag;
   logic [1:0]      lookup_stale;
   logic [1:0]      read_en;
+  logic [1:0]      write_en;
   logic [1:0]      forward_hit;
   logic [1:0][6:0] read_addr_q;
 
@@ -128,20 +129,23 @@ module khme_sketch_row (
       lookup_valid[m] = valid_q[m][lookup_addr[m]];
       lookup_lag[m]   = epoch - lookup_stamp[m];
       lookup_stale[m] = lookup_valid[m] & (lookup_lag[m] != 3'd0);
-      read_en[m]      = update_hit[m] | (step[m] & lookup_stale[m]);
-      forward_hit[m]  = read_q[m] & (read_addr_q[m] == lookup_addr[m]);
+      read_en[m]      = update_hit[m] | step[m];
+      write_en[m]     = update_hit[m] | (step[m] & lookup_stale[m]);
+      forward_hit[m]  = write_q[m] & (read_addr_q[m] == lookup_addr[m]);
     end
   end
 
   // Stamps change at the read edge, so a lookup in the next cycle already
-  // sees the stamp of the word being written.
+  // sees the stamp of the word being written. A sweep step also stamps a
+  // current word (no change) or an invalid one (unused), which keeps the
+  // stamp lookup off the enable path.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         for (int w = 0; w < 128; w++) begin
-          if (read_en[m] && (lookup_addr[m] == 7'(w))) begin
+          if (update_hit[m] && (lookup_addr[m] == 7'(w))) begin
             valid_q[m][w] <= 1'b1;
           end
         end
@@ -167,23 +171,24 @@ module khme_sketch_row (
   logic [1:0]      use_forward_q;
   logic [1:0][7:0] lag_q;
   logic [1:0][7:0] increment_q;
-  logic [1:0]      whole_q;
+  logic [1:0][7:0] mask_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      read_q <= '0;
+      write_q <= '0;
     end else begin
-      read_q <= read_en;
+      write_q <= write_en;
     end
   end
 
-  // An invalid word reads as zero and is written whole.
+  // An invalid or aged word reads as zero or halved and is written whole,
+  // else only the byte of the counter.
   always_ff @(posedge gclk) begin
     for (int m = 0; m < 2; m++) begin
       read_addr_q[m]   <= lookup_addr[m];
       use_read_q[m]    <= lookup_valid[m] & ~forward_hit[m];
       use_forward_q[m] <= forward_hit[m];
-      whole_q[m]       <= ~lookup_valid[m] | (lookup_lag[m] != 3'd0);
+      mask_q[m]        <= (~lookup_valid[m] | (lookup_lag[m] != 3'd0)) ? 8'hff : (8'd1 << index[2:0]);
       lag_q[m]         <= lookup_valid[m] ? (8'd1 << lookup_lag[m]) : 8'd1;
       increment_q[m]   <= update_hit[m] ? (8'd1 << index[2:0]) : 8'd0;
     end
@@ -213,7 +218,7 @@ module khme_sketch_row (
         end
         incremented[m][c] = (halved[m][c] == 8'hff) ? 8'hff : (halved[m][c] + 8'd1);
         new_word[m][c * 8 +: 8]   = increment_q[m][c] ? incremented[m][c] : halved[m][c];
-        write_mask[m][c * 8 +: 8] = {8{whole_q[m] | increment_q[m][c]}};
+        write_mask[m][c * 8 +: 8] = {8{mask_q[m][c]}};
         count_next = count_next | (incremented[m][c] & {8{increment_q[m][c]}});
       end
     end
@@ -236,7 +241,7 @@ module khme_sketch_row (
     .raddr (lookup_addr[0]),
     .rdata (read_data[0]),
     .wclk  (gclk),
-    .wen   (read_q[0]),
+    .wen   (write_q[0]),
     .waddr (read_addr_q[0]),
     .wdata (new_word[0]),
     .wmask (write_mask[0])
@@ -248,7 +253,7 @@ module khme_sketch_row (
     .raddr (lookup_addr[1]),
     .rdata (read_data[1]),
     .wclk  (gclk),
-    .wen   (read_q[1]),
+    .wen   (write_q[1]),
     .waddr (read_addr_q[1]),
     .wdata (new_word[1]),
     .wmask (write_mask[1])
