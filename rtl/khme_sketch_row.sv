@@ -224,8 +224,9 @@ module khme_sketch_row (
     end
   end
 
-  // The forward register takes every computed word; it is only used when the
-  // previous read of the macro was valid and to the same word.
+  // The forward register takes every computed word and is used only when the
+  // macro writes the same word at the read edge. That covers update after
+  // sweep and sweep after update too, so the sweep skips no word.
   always_ff @(posedge gclk) begin
     forward_q <= new_word;
     count_q   <= count_next;
