@@ -256,11 +256,12 @@ module khme_move_commit (
   // ---------------------------------------------------------------------------
 
   // Stores accepted at p-1 (pins), p-2 (first stage) and earlier (table match
-  // bits and abort flag) all hold back an update presented at edge p.
+  // bits and abort flag) all hold back an update presented at edge p. Both H
+  // and V are compared, so a demote also waits for a store to H.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      pin_hit[s]   = pin_accept && pin_store && (pin_line == slot_line_q[s]);
-      first_hit[s] = acc_valid && acc_store && (acc_line == slot_line_q[s]);
+      pin_hit[s]   = pin_accept && pin_store && ((pin_line == slot_line_q[s]) || (pin_line == slot_hot_q[s]));
+      first_hit[s] = acc_valid && acc_store && ((acc_line == slot_line_q[s]) || (acc_line == slot_hot_q[s]));
       table_hit[s] = |(entry_abort_pending & slot_onehot_q[s]);
       gone[s]      = |(entry_aborted & slot_onehot_q[s]);
     end
