@@ -127,8 +127,9 @@ foreach {pattern clock input output} $interface_table {
   set_output_delay {*}$reference -min 0       $outputs
 }
 
-# Scan chains: 0 to 15 on clk_core, 16 on clk_dram, 17 on clk_ring. In the
-# functional mode the chain ports keep half a period each way.
+# Scan chains: 0 to 15 on clk_core, 16 on clk_dram, 17 on clk_ring. Outside
+# shift the chain ports carry no data, and keep a tenth of the period each
+# way so that a chain may end far from its port.
 for {set chain 0} {$chain < 18} {incr chain} {
   if {$chain < 16} {
     set clock clk_core
@@ -140,7 +141,7 @@ for {set chain 0} {$chain < 18} {incr chain} {
   if {$mode eq "shift"} {
     set budget 3000
   } else {
-    set budget [expr {$clock_period($clock) / 2}]
+    set budget [expr {$clock_period($clock) / 10}]
   }
   set reference [at_mean_arrival $clock]
   set_input_delay  {*}$reference -max $budget [get_ports "scan_in\[$chain\]"]
