@@ -109,8 +109,13 @@ module khme_staging_core (
   // pointers take one stage more than the flags, so a jump of a pointer is
   // never seen before the link has dropped.
   always_ff @(posedge clk) begin
-    out_fill_late_q <= out_fill_sync;
-    in_done_late_q  <= in_done_sync;
+    if (!rst_n) begin
+      out_fill_late_q <= '0;
+      in_done_late_q  <= '0;
+    end else begin
+      out_fill_late_q <= out_fill_sync;
+      in_done_late_q  <= in_done_sync;
+    end
   end
 
   assign out_fill_seen = binary_of(out_fill_late_q);
@@ -120,18 +125,21 @@ module khme_staging_core (
   // Link handshake
   // ---------------------------------------------------------------------------
 
-  // The request rises only after the DRAM side shows it is out of reset and
-  // has dropped its acknowledge, and falls when the DRAM side goes away. After
-  // a drop the request stays low until the DRAM side has been seen in reset,
-  // so both sides restart their pointers from zero together.
-  localparam logic [1:0] LINK_WAIT = 2'd0;
-  localparam logic [1:0] LINK_REQ  = 2'd1;
-  localparam logic [1:0] LINK_UP   = 2'd2;
-  localparam logic [1:0] LINK_DOWN = 2'd3;
+  // The request rises only while the DRAM side is out of reset and shows
+  // its acknowledge low, and falls when the DRAM side goes away or dies while
+  // being asked. After each fall the request stays low for QUIET_CYCLES
+  // (14.2 ns), longer than a round trip through both synchronizers (about
+  // 8 ns), so any answer to an earlier request has arrived before the
+  // acknowledge is trusted again, and the DRAM side surely sees the low.
+  localparam logic [1:0] LINK_WAIT    = 2'd0;
+  localparam logic [1:0] LINK_REQ     = 2'd1;
+  localparam logic [1:0] LINK_UP      = 2'd2;
+  localparam logic [4:0] QUIET_CYCLES = 5'd16;
 
   logic [1:0]   link_state_q;
   logic         link_req_q;
   logic         link_up_q;
+  logic [4:0]   quiet_q;
   logic         flush_q;
   logic         link_live;
   logic         link_drop;
@@ -146,20 +154,16 @@ module khme_staging_core (
       link_state_q <= LINK_WAIT;
       link_req_q   <= 1'b0;
       link_up_q    <= 1'b0;
+      quiet_q      <= QUIET_CYCLES;
       flush_q      <= 1'b0;
     end else begin
       flush_q <= link_drop;
       case (link_state_q)
-        LINK_WAIT: begin
-          if (alive_sync && !ack_sync) begin
-            link_state_q <= LINK_REQ;
-            link_req_q   <= 1'b1;
-          end
-        end
         LINK_REQ: begin
           if (!alive_sync) begin
-            link_state_q <= LINK_DOWN;
+            link_state_q <= LINK_WAIT;
             link_req_q   <= 1'b0;
+            quiet_q      <= QUIET_CYCLES;
           end else if (ack_sync) begin
             link_state_q <= LINK_UP;
             link_up_q    <= 1'b1;
@@ -167,14 +171,18 @@ module khme_staging_core (
         end
         LINK_UP: begin
           if (link_drop) begin
-            link_state_q <= LINK_DOWN;
+            link_state_q <= LINK_WAIT;
             link_req_q   <= 1'b0;
             link_up_q    <= 1'b0;
+            quiet_q      <= QUIET_CYCLES;
           end
         end
         default: begin
-          if (!alive_sync) begin
-            link_state_q <= LINK_WAIT;
+          if (quiet_q != 5'd0) begin
+            quiet_q <= quiet_q - 5'd1;
+          end else if (alive_sync && !ack_sync) begin
+            link_state_q <= LINK_REQ;
+            link_req_q   <= 1'b1;
           end
         end
       endcase

@@ -82,8 +82,13 @@ module khme_staging_dram (
   // pointers take one stage more than the request, so a jump of a pointer is
   // never seen before the request has dropped.
   always_ff @(posedge clk) begin
-    out_cmd_late_q <= out_cmd_sync;
-    in_fill_late_q <= in_fill_sync;
+    if (!rst_n) begin
+      out_cmd_late_q <= '0;
+      in_fill_late_q <= '0;
+    end else begin
+      out_cmd_late_q <= out_cmd_sync;
+      in_fill_late_q <= in_fill_sync;
+    end
   end
 
   assign out_cmd_seen = binary_of(out_cmd_late_q);
@@ -93,10 +98,10 @@ module khme_staging_dram (
   // Link handshake
   // ---------------------------------------------------------------------------
 
-  // After its own reset this side stays dead (alive low) until it has seen
-  // the core request low, so a short DRAM reset is never missed by the core.
-  // When the request falls, the port finishes what it owes before the
-  // acknowledge drops.
+  // After its own reset this side stays out of the link (alive low) until it
+  // has seen the core request low, so a short DRAM reset is never missed by
+  // the core. When the request falls, the port finishes what it owes before
+  // the acknowledge drops.
   localparam logic [1:0] SIDE_DEAD  = 2'd0;
   localparam logic [1:0] SIDE_IDLE  = 2'd1;
   localparam logic [1:0] SIDE_UP    = 2'd2;
