@@ -129,6 +129,28 @@ module khme_move (
   logic        open_line_free;
   logic [67:0] buf_page;
 
+  logic        copy_read_valid;
+  logic [31:0] copy_read_onehot;
+  logic        copy_read_grant;
+  logic        fetch_read_valid;
+  logic [31:0] fetch_read_onehot;
+  logic        fetch_read_grant;
+  logic [31:0] commit_read_onehot;
+  logic        commit_read_grant;
+  logic [31:0] read_onehot;
+  logic [31:0][39:0] hots;
+  logic [31:0][39:0] victims;
+  logic [31:0][23:0] slots;
+  logic [31:0][5:0]  indexes;
+  logic [39:0] read_hot;
+  logic [39:0] read_victim;
+  logic [23:0] read_slot;
+  logic [5:0]  read_index;
+  logic        read_buf;
+  logic        read_has_slot;
+  logic        read_with_victim;
+  logic        read_void;
+
   logic        event_start;
   logic        event_commit;
   logic        event_abort;
@@ -145,7 +167,7 @@ module khme_move (
     y = y | {y[27:0], 4'b0};
     y = y | {y[23:0], 8'b0};
     y = y | {y[15:0], 16'b0};
-    return y;
+    lower_or = y;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -233,6 +255,49 @@ module khme_move (
   assign alloc_line  = offer_line;
 
   // ---------------------------------------------------------------------------
+  // Shared table read port
+  // ---------------------------------------------------------------------------
+
+  // One entry is read per cycle: a started victim copy first, then a started
+  // hot fetch, then the update selected for presentation.
+  assign copy_read_grant   = copy_read_valid;
+  assign fetch_read_grant  = fetch_read_valid && !copy_read_valid;
+  assign commit_read_grant = !copy_read_valid && !fetch_read_valid;
+
+  always_comb begin
+    if (copy_read_valid) begin
+      read_onehot = copy_read_onehot;
+    end else if (fetch_read_valid) begin
+      read_onehot = fetch_read_onehot;
+    end else begin
+      read_onehot = commit_read_onehot;
+    end
+  end
+
+  assign hots    = entry_hot;
+  assign victims = entry_victim;
+  assign slots   = entry_slot;
+  assign indexes = entry_index;
+
+  always_comb begin
+    read_hot    = '0;
+    read_victim = '0;
+    read_slot   = '0;
+    read_index  = '0;
+    for (int e = 0; e < 32; e++) begin
+      read_hot    = read_hot | ({40{read_onehot[e]}} & hots[e]);
+      read_victim = read_victim | ({40{read_onehot[e]}} & victims[e]);
+      read_slot   = read_slot | ({24{read_onehot[e]}} & slots[e]);
+      read_index  = read_index | ({6{read_onehot[e]}} & indexes[e]);
+    end
+  end
+
+  assign read_buf         = |(read_onehot & entry_buf);
+  assign read_has_slot    = |(read_onehot & entry_has_slot);
+  assign read_with_victim = |(read_onehot & entry_with_victim);
+  assign read_void        = |(read_onehot & entry_void);
+
+  // ---------------------------------------------------------------------------
   // Sequencing units
   // ---------------------------------------------------------------------------
 
@@ -266,7 +331,10 @@ module khme_move (
     .entry_page_wait   (entry_page_wait),
     .entry_demote_open (entry_demote_open),
     .entry_buf         (entry_buf),
-    .entry_slot        (entry_slot),
+    .copy_read_valid   (copy_read_valid),
+    .copy_read_onehot  (copy_read_onehot),
+    .copy_read_grant   (copy_read_grant),
+    .read_slot         (read_slot),
     .vcopy_valid       (vcopy_valid),
     .vcopy_ready       (vcopy_ready),
     .vcopy_entry       (vcopy_entry),
@@ -299,8 +367,11 @@ module khme_move (
     .media_dram_up      (media_dram_up),
     .media_in_free      (media_in_free),
     .entry_want_fetch   (entry_want_fetch),
-    .entry_hot          (entry_hot),
-    .entry_slot         (entry_slot),
+    .fetch_read_valid   (fetch_read_valid),
+    .fetch_read_onehot  (fetch_read_onehot),
+    .fetch_read_grant   (fetch_read_grant),
+    .read_hot           (read_hot),
+    .read_slot          (read_slot),
     .hfetch_valid       (hfetch_valid),
     .hfetch_ready       (hfetch_ready),
     .hfetch_entry       (hfetch_entry),
@@ -327,14 +398,16 @@ module khme_move (
     .entry_want_promote  (entry_want_promote),
     .entry_aborted       (entry_aborted),
     .entry_abort_pending (entry_abort_pending),
-    .entry_has_slot      (entry_has_slot),
-    .entry_with_victim   (entry_with_victim),
-    .entry_void          (entry_void),
-    .entry_buf           (entry_buf),
-    .entry_index         (entry_index),
-    .entry_hot           (entry_hot),
-    .entry_victim        (entry_victim),
-    .entry_slot          (entry_slot),
+    .commit_read_onehot  (commit_read_onehot),
+    .commit_read_grant   (commit_read_grant),
+    .read_hot            (read_hot),
+    .read_victim         (read_victim),
+    .read_slot           (read_slot),
+    .read_index          (read_index),
+    .read_buf            (read_buf),
+    .read_has_slot       (read_has_slot),
+    .read_with_victim    (read_with_victim),
+    .read_void           (read_void),
     .buf_page            (buf_page),
     .dir_upd_valid       (dir_upd_valid),
     .dir_upd_op          (dir_upd_op),

@@ -19,14 +19,17 @@ module khme_move_commit (
   input  logic [31:0]   entry_want_promote,
   input  logic [31:0]   entry_aborted,
   input  logic [31:0]   entry_abort_pending,
-  input  logic [31:0]   entry_has_slot,
-  input  logic [31:0]   entry_with_victim,
-  input  logic [31:0]   entry_void,
-  input  logic [31:0]   entry_buf,
-  input  logic [191:0]  entry_index,
-  input  logic [1279:0] entry_hot,
-  input  logic [1279:0] entry_victim,
-  input  logic [767:0]  entry_slot,
+
+  output logic [31:0]   commit_read_onehot,
+  input  logic          commit_read_grant,
+  input  logic [39:0]   read_hot,
+  input  logic [39:0]   read_victim,
+  input  logic [23:0]   read_slot,
+  input  logic [5:0]    read_index,
+  input  logic          read_buf,
+  input  logic          read_has_slot,
+  input  logic          read_with_victim,
+  input  logic          read_void,
   input  logic [67:0]   buf_page,
 
   output logic          dir_upd_valid,
@@ -95,10 +98,6 @@ module khme_move_commit (
   logic              event_abort_q;
   logic              event_void_q;
 
-  logic [31:0][39:0] hots;
-  logic [31:0][39:0] victims;
-  logic [31:0][23:0] slots;
-  logic [31:0][5:0]  indexes;
   logic [1:0][33:0]  pages;
 
   logic [31:0]       busy;
@@ -114,15 +113,6 @@ module khme_move_commit (
   logic              sel_move;
   logic              next_free;
 
-  logic [39:0]       sel_hot;
-  logic [39:0]       sel_victim;
-  logic [23:0]       sel_slot;
-  logic [5:0]        sel_index;
-  logic              sel_buf;
-  logic              sel_has_slot;
-  logic              sel_with_victim;
-  logic              sel_void;
-
   logic [1:0]        pin_hit;
   logic [1:0]        first_hit;
   logic [1:0]        table_hit;
@@ -134,11 +124,7 @@ module khme_move_commit (
   logic              present;
   logic              done;
 
-  assign hots    = entry_hot;
-  assign victims = entry_victim;
-  assign slots   = entry_slot;
-  assign indexes = entry_index;
-  assign pages   = buf_page;
+  assign pages = buf_page;
 
   // ---------------------------------------------------------------------------
   // Select: releases first, then demotes, then promotes
@@ -176,9 +162,10 @@ module khme_move_commit (
     .pick_index  (pick_index)
   );
 
-  // The selected entry moves into the slot after the current one.
+  // The selected entry moves into the slot after the current one, reading
+  // its fields through the shared read port.
   assign next_free = !slot_valid_q[!cur_q];
-  assign sel_move  = sel_valid_q && next_free;
+  assign sel_move  = sel_valid_q && next_free && commit_read_grant;
   assign sel_load  = pick_valid && (!sel_valid_q || sel_move);
 
   always_ff @(posedge clk) begin
@@ -203,23 +190,7 @@ module khme_move_commit (
   // Slot load
   // ---------------------------------------------------------------------------
 
-  always_comb begin
-    sel_hot         = '0;
-    sel_victim      = '0;
-    sel_slot        = '0;
-    sel_index       = '0;
-    for (int e = 0; e < 32; e++) begin
-      sel_hot    = sel_hot | ({40{sel_onehot_q[e]}} & hots[e]);
-      sel_victim = sel_victim | ({40{sel_onehot_q[e]}} & victims[e]);
-      sel_slot   = sel_slot | ({24{sel_onehot_q[e]}} & slots[e]);
-      sel_index  = sel_index | ({6{sel_onehot_q[e]}} & indexes[e]);
-    end
-  end
-
-  assign sel_buf         = |(sel_onehot_q & entry_buf);
-  assign sel_has_slot    = |(sel_onehot_q & entry_has_slot);
-  assign sel_with_victim = |(sel_onehot_q & entry_with_victim);
-  assign sel_void        = |(sel_onehot_q & entry_void);
+  assign commit_read_onehot = sel_onehot_q;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -227,12 +198,12 @@ module khme_move_commit (
         slot_onehot_q[s] <= sel_onehot_q;
         slot_entry_q[s]  <= sel_entry_q;
         slot_kind_q[s]   <= sel_kind_q;
-        slot_line_q[s]   <= (sel_kind_q == KIND_PROMOTE) ? sel_hot : sel_victim;
-        slot_hot_q[s]    <= sel_hot;
-        slot_s_q[s]      <= sel_slot;
-        slot_buf_q[s]    <= sel_buf;
-        slot_index_q[s]  <= sel_index;
-        slot_void_q[s]   <= sel_void;
+        slot_line_q[s]   <= (sel_kind_q == KIND_PROMOTE) ? read_hot : read_victim;
+        slot_hot_q[s]    <= read_hot;
+        slot_s_q[s]      <= read_slot;
+        slot_buf_q[s]    <= read_buf;
+        slot_index_q[s]  <= read_index;
+        slot_void_q[s]   <= read_void;
         case (sel_kind_q)
           KIND_DEMOTE: begin
             slot_update_q[s] <= 1'b1;
@@ -243,8 +214,8 @@ module khme_move_commit (
             slot_op_q[s]     <= khme_pkg::UPD_PROMOTE;
           end
           default: begin
-            slot_update_q[s] <= sel_has_slot;
-            slot_op_q[s]     <= sel_with_victim ? khme_pkg::UPD_RELEASE_VICTIM : khme_pkg::UPD_RELEASE_EMPTY;
+            slot_update_q[s] <= read_has_slot;
+            slot_op_q[s]     <= read_with_victim ? khme_pkg::UPD_RELEASE_VICTIM : khme_pkg::UPD_RELEASE_EMPTY;
           end
         endcase
       end

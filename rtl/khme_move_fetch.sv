@@ -11,8 +11,12 @@ module khme_move_fetch (
   input  logic [4:0]    media_in_free,
 
   input  logic [31:0]   entry_want_fetch,
-  input  logic [1279:0] entry_hot,
-  input  logic [767:0]  entry_slot,
+
+  output logic          fetch_read_valid,
+  output logic [31:0]   fetch_read_onehot,
+  input  logic          fetch_read_grant,
+  input  logic [39:0]   read_hot,
+  input  logic [23:0]   read_slot,
 
   output logic          hfetch_valid,
   input  logic          hfetch_ready,
@@ -28,22 +32,17 @@ module khme_move_fetch (
   output logic          active
 );
 
+  logic              pending_q;
+  logic [31:0]       pending_onehot_q;
   logic              valid_q;
   logic [4:0]        entry_q;
   logic [39:0]       line_q;
   logic [23:0]       slot_q;
 
-  logic [31:0][39:0] hots;
-  logic [31:0][23:0] slots;
   logic              pick_valid;
   logic [31:0]       pick_onehot;
   logic [4:0]        pick_index;
-  logic [39:0]       pick_line;
-  logic [23:0]       pick_slot;
   logic              start;
-
-  assign hots  = entry_hot;
-  assign slots = entry_slot;
 
   khme_move_pick u_pick (
     .clk         (clk),
@@ -55,34 +54,39 @@ module khme_move_fetch (
     .pick_index  (pick_index)
   );
 
-  always_comb begin
-    pick_line = '0;
-    pick_slot = '0;
-    for (int e = 0; e < 32; e++) begin
-      pick_line = pick_line | ({40{pick_onehot[e]}} & hots[e]);
-      pick_slot = pick_slot | ({24{pick_onehot[e]}} & slots[e]);
-    end
-  end
-
   // The staging takes the command only with an inbound line free; the count
   // here only keeps the command from waiting on a full buffer.
-  assign start = pick_valid && !valid_q && media_dram_up && (media_in_free != 5'd0);
+  assign start = pick_valid && !pending_q && !valid_q && media_dram_up && (media_in_free != 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-    end else if (start) begin
-      valid_q <= 1'b1;
-    end else if (hfetch_ready) begin
-      valid_q <= 1'b0;
+      pending_q <= 1'b0;
+      valid_q   <= 1'b0;
+    end else begin
+      if (start) begin
+        pending_q <= 1'b1;
+      end else if (fetch_read_grant) begin
+        pending_q <= 1'b0;
+      end
+      if (fetch_read_grant) begin
+        valid_q <= 1'b1;
+      end else if (hfetch_ready) begin
+        valid_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      entry_q <= pick_index;
-      line_q  <= pick_line;
-      slot_q  <= pick_slot;
+      pending_onehot_q <= pick_onehot;
+      entry_q          <= pick_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_read_grant) begin
+      line_q <= read_hot;
+      slot_q <= read_slot;
     end
   end
 
@@ -94,6 +98,8 @@ module khme_move_fetch (
   assign fetch_start_entry  = pick_index;
   assign fetch_accept_valid = valid_q && hfetch_ready;
   assign fetch_accept_entry = entry_q;
-  assign active             = valid_q;
+  assign fetch_read_valid   = pending_q;
+  assign fetch_read_onehot  = pending_onehot_q;
+  assign active             = pending_q || valid_q;
 
 endmodule

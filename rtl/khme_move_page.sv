@@ -17,7 +17,11 @@ module khme_move_page (
   input  logic [31:0]   entry_page_wait,
   input  logic [31:0]   entry_demote_open,
   input  logic [31:0]   entry_buf,
-  input  logic [767:0]  entry_slot,
+
+  output logic          copy_read_valid,
+  output logic [31:0]   copy_read_onehot,
+  input  logic          copy_read_grant,
+  input  logic [23:0]   read_slot,
 
   output logic          vcopy_valid,
   input  logic          vcopy_ready,
@@ -64,6 +68,12 @@ module khme_move_page (
   logic [31:0]       timer_q;
   logic              last_q;
 
+  logic              pending_q;
+  logic [31:0]       pending_onehot_q;
+  logic [4:0]        pending_entry_q;
+  logic              pending_buf_q;
+  logic [5:0]        pending_index_q;
+
   logic              vcopy_valid_q;
   logic [4:0]        vcopy_entry_q;
   logic [23:0]       vcopy_slot_q;
@@ -77,7 +87,6 @@ module khme_move_page (
   logic              event_page_q;
   logic              event_short_q;
 
-  logic [31:0][23:0] slots;
   logic              open_any;
   logic              open_buf;
   logic [6:0]        open_count;
@@ -92,15 +101,12 @@ module khme_move_page (
   logic              pick_valid;
   logic [31:0]       pick_onehot;
   logic [4:0]        pick_index;
-  logic [23:0]       pick_slot;
   logic [1:0]        copies_done;
   logic [1:0]        demotes_done;
   logic [1:0]        launch_ready;
   logic              launch_buf;
   logic              launch;
   logic              accepted;
-
-  assign slots = entry_slot;
 
   // ---------------------------------------------------------------------------
   // Open buffer
@@ -131,34 +137,49 @@ module khme_move_page (
     .pick_index  (pick_index)
   );
 
-  always_comb begin
-    pick_slot = '0;
-    for (int e = 0; e < 32; e++) begin
-      pick_slot = pick_slot | ({24{pick_onehot[e]}} & slots[e]);
-    end
-  end
-
-  assign start    = pick_valid && open_line_free && !vcopy_valid_q && media_dram_up;
+  // The line is assigned at the start; the slot is read from the table in a
+  // later cycle through the shared read port.
+  assign start    = pick_valid && open_line_free && !pending_q && !vcopy_valid_q && media_dram_up;
   assign accepted = vcopy_valid_q && vcopy_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pending_q     <= 1'b0;
       vcopy_valid_q <= 1'b0;
-    end else if (start) begin
-      vcopy_valid_q <= 1'b1;
-    end else if (vcopy_ready) begin
-      vcopy_valid_q <= 1'b0;
+    end else begin
+      if (start) begin
+        pending_q <= 1'b1;
+      end else if (copy_read_grant) begin
+        pending_q <= 1'b0;
+      end
+      if (copy_read_grant) begin
+        vcopy_valid_q <= 1'b1;
+      end else if (vcopy_ready) begin
+        vcopy_valid_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      vcopy_entry_q <= pick_index;
-      vcopy_slot_q  <= pick_slot;
-      vcopy_buf_q   <= open_buf;
-      vcopy_index_q <= open_count[5:0];
+      pending_onehot_q <= pick_onehot;
+      pending_entry_q  <= pick_index;
+      pending_buf_q    <= open_buf;
+      pending_index_q  <= open_count[5:0];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (copy_read_grant) begin
+      vcopy_entry_q <= pending_entry_q;
+      vcopy_slot_q  <= read_slot;
+      vcopy_buf_q   <= pending_buf_q;
+      vcopy_index_q <= pending_index_q;
+    end
+  end
+
+  assign copy_read_valid  = pending_q;
+  assign copy_read_onehot = pending_onehot_q;
 
   assign copy_start_valid  = start;
   assign copy_start_entry  = pick_index;
@@ -321,6 +342,7 @@ module khme_move_page (
                   !open_first ||
                   (state_q[0] > BUF_OPEN) ||
                   (state_q[1] > BUF_OPEN) ||
+                  pending_q ||
                   vcopy_valid_q ||
                   page_valid_q ||
                   event_page_q ||
