@@ -106,7 +106,7 @@ module khme_dram_side (
   // Read beats into outbound staging
   // ---------------------------------------------------------------------------
 
-  // Beats of reads issued before the link dropped are counted off and dropped.
+  // Beats of reads started before the link dropped are counted off and dropped.
   logic [4:0]   reads_q;
   logic [1:0]   read_beat_q;
   logic         beat_owned;

@@ -157,9 +157,9 @@ module khme_staging_dram (
   // Line pointers
   // ---------------------------------------------------------------------------
 
-  logic [4:0]   out_issue_q;
+  logic [4:0]   out_read_q;
   logic [4:0]   out_fill_q;
-  logic [4:0]   in_issue_q;
+  logic [4:0]   in_write_q;
   logic [4:0]   in_done_q;
   logic [4:0]   out_fill_gray_q;
   logic [4:0]   in_done_gray_q;
@@ -168,16 +168,16 @@ module khme_staging_dram (
   logic         link_live;
 
   assign link_live     = up_q & req_sync;
-  assign vread_valid   = link_live & (out_issue_q != out_cmd_seen);
-  assign hwrite_valid  = link_live & (in_issue_q != in_fill_seen);
+  assign vread_valid   = link_live & (out_read_q != out_cmd_seen);
+  assign hwrite_valid  = link_live & (in_write_q != in_fill_seen);
   assign out_fill_next = up_q ? out_fill_q + {4'd0, vfill_done} : 5'd0;
   assign in_done_next  = up_q ? in_done_q + {4'd0, hwrite_done} : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_issue_q     <= '0;
+      out_read_q      <= '0;
       out_fill_q      <= '0;
-      in_issue_q      <= '0;
+      in_write_q      <= '0;
       in_done_q       <= '0;
       out_fill_gray_q <= '0;
       in_done_gray_q  <= '0;
@@ -187,18 +187,18 @@ module khme_staging_dram (
       out_fill_gray_q <= gray_of(out_fill_next);
       in_done_gray_q  <= gray_of(in_done_next);
       if (!up_q) begin
-        out_issue_q <= '0;
-        in_issue_q  <= '0;
+        out_read_q <= '0;
+        in_write_q <= '0;
       end else begin
-        out_issue_q <= out_issue_q + {4'd0, vread_valid & vread_ready};
-        in_issue_q  <= in_issue_q + {4'd0, hwrite_valid & hwrite_ready};
+        out_read_q <= out_read_q + {4'd0, vread_valid & vread_ready};
+        in_write_q <= in_write_q + {4'd0, hwrite_valid & hwrite_ready};
       end
     end
   end
 
-  assign vread_index   = out_issue_q[3:0];
-  assign hwrite_index  = in_issue_q[3:0];
-  assign hwrite_line   = in_issue_q[3:0];
+  assign vread_index   = out_read_q[3:0];
+  assign hwrite_index  = in_write_q[3:0];
+  assign hwrite_line   = in_write_q[3:0];
   assign vfill_line    = out_fill_q[3:0];
   assign out_fill_gray = out_fill_gray_q;
   assign in_done_gray  = in_done_gray_q;
