@@ -154,7 +154,18 @@ for {set chain 0} {$chain < 18} {incr chain} {
 # Asynchronous inputs
 # ============================================================================
 
+# Each of them starts from its clock, at the mode's input budget, so that
+# its paths are timed; the bound below then replaces the clock relation.
+if {$mode eq "shift"} {
+  set async_budget 3000
+} else {
+  set async_budget 0
+}
+
 foreach {reset clock} {rst_core_n clk_core rst_dram_n clk_dram rst_ring_n clk_ring} {
+  set reference [at_mean_arrival $clock]
+  set_input_delay {*}$reference -max $async_budget [get_ports $reset]
+  set_input_delay {*}$reference -min 0             [get_ports $reset]
   # The reset pin is sampled as data by its domain's reset synchronizer. One
   # period of that clock keeps its arrival predictable to a cycle, which the
   # minimum reset length counts on.
@@ -163,6 +174,9 @@ foreach {reset clock} {rst_core_n clk_core rst_dram_n clk_dram rst_ring_n clk_ri
   set_false_path -hold -from [get_ports $reset]
 }
 
+set reference [at_mean_arrival clk_core]
+set_input_delay {*}$reference -max $async_budget [get_ports scan_en]
+set_input_delay {*}$reference -min 0             [get_ports scan_en]
 if {$mode eq "flow"} {
   # Static in the layout flow: scan_en changes only between shift and
   # capture, with the clocks stopped. One core period bounds its buffer tree.

@@ -47,12 +47,13 @@ include tools/flow.mk
 # Layout flow
 # ============================================================================
 
-# The netlist and constraints enter the flow as its synthesis results, so
-# the flow's own synthesis step never runs.
+# The netlist and constraints enter the flow as its synthesis results. Its
+# own synthesis step is taken as done, and the later stages follow these
+# two files.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
   RTL_FILES="$(RTL_PATHS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS) \
-  $(FLOW_TOOL_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+  $(FLOW_TOOL_VARS) -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 .PHONY: synth flow-floorplan flow-place flow-check flow-check-test flow-timing flow-clean
 

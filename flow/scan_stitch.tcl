@@ -18,6 +18,15 @@ set limit $::env(SCAN_CHAIN_LIMIT)
 # Clock domain of each scan flop
 # ============================================================================
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # From a flop's clock pin back through clock gates and buffers to a port.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -26,12 +35,7 @@ proc clock_source {net} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq ""} {
       return ""
     }
@@ -112,15 +116,6 @@ proc net_of {iterm name} {
     $iterm connect $net
   }
   return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # A buffer between a port and the chain, placed at the port
