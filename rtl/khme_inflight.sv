@@ -90,7 +90,7 @@ module khme_inflight (
 
   logic [31:0][3:0]  state_q;
   logic [31:0]       aborted_q;
-  logic [31:0][2:0]  hold_q;
+  logic [31:0][3:0]  hold_q;
   logic [31:0][39:0] hot_q;
   logic [31:0][39:0] victim_q;
   logic [31:0][23:0] slot_q;
@@ -151,7 +151,7 @@ module khme_inflight (
   always_comb begin
     for (int e = 0; e < 32; e++) begin
       live[e]         = state_q[e] != ST_FREE;
-      held[e]         = hold_q[e] != 3'd0;
+      held[e]         = hold_q[e] != 4'd0;
       victim_live[e]  = (state_q[e] >= ST_COPY_WAIT) && (state_q[e] <= ST_DEMOTE);
       hot_equal[e]    = acc_line_copy[40*(e/8) +: 40] == hot_q[e];
       victim_equal[e] = acc_line_copy[40*(e/8) +: 40] == victim_q[e];
@@ -287,9 +287,9 @@ module khme_inflight (
           aborted_q[e] <= 1'b1;
         end
         if (freeing[e]) begin
-          hold_q[e] <= 3'd7;
+          hold_q[e] <= 4'd8;
         end else if (held[e]) begin
-          hold_q[e] <= hold_q[e] - 3'd1;
+          hold_q[e] <= hold_q[e] - 4'd1;
         end
       end
     end
