@@ -23,6 +23,8 @@
     "rtl/khme_move_fetch.sv",
     "rtl/khme_move_page.sv",
     "rtl/khme_move_pick.sv",
+    "rtl/khme_registers.sv",
+    "rtl/khme_ring_station.sv",
     "rtl/khme_sketch_row.sv",
     "rtl/khme_staging.sv",
     "rtl/khme_staging_core.sv",
