@@ -152,12 +152,14 @@ module khme_move_commit (
     end
   end
 
+  assign pick_valid = |request;
+
   khme_move_pick u_pick (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (request),
     .advance     (sel_load),
-    .pick_valid  (pick_valid),
+    .taken       (pick_onehot[30:0]),
     .pick_onehot (pick_onehot),
     .pick_index  (pick_index)
   );

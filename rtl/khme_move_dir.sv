@@ -32,6 +32,8 @@ module khme_move_dir (
   logic [31:0][5:0]  ticket_q;
   logic [5:0]        head_q;
   logic [5:0]        tail_q;
+  logic [31:0]       oldest_q;
+  logic [4:0]        oldest_index_q;
 
   logic [31:0]       oldest;
   logic [31:0]       oldest_lower;
@@ -80,7 +82,14 @@ module khme_move_dir (
     end
   end
 
-  assign raise = (|oldest) && !req_valid_q && !grant_open_q;
+  // The oldest entry is registered, so the request starts from a register
+  // and is checked against the table once more.
+  always_ff @(posedge clk) begin
+    oldest_q       <= oldest & ~oldest_lower;
+    oldest_index_q <= oldest_index;
+  end
+
+  assign raise = (|(oldest_q & entry_want_request)) && !req_valid_q && !grant_open_q;
   assign skip  = !(|oldest) && (head_q != tail_q);
 
   always_ff @(posedge clk) begin
@@ -123,14 +132,14 @@ module khme_move_dir (
 
   always_ff @(posedge clk) begin
     if (raise) begin
-      entry_q <= oldest_index;
+      entry_q <= oldest_index_q;
     end
   end
 
   assign dir_req_valid       = req_valid_q;
   assign dir_grant_ready     = grant_open_q;
   assign request_issue_valid = raise;
-  assign request_issue_entry = oldest_index;
+  assign request_issue_entry = oldest_index_q;
   assign grant_open          = grant_open_q;
   assign grant_entry         = entry_q;
   assign event_start         = event_start_q;

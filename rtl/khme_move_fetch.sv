@@ -32,6 +32,8 @@ module khme_move_fetch (
   output logic          active
 );
 
+  logic [31:0]       pick_onehot_q;
+  logic [4:0]        pick_index_q;
   logic              pending_q;
   logic [31:0]       pending_onehot_q;
   logic              valid_q;
@@ -39,7 +41,6 @@ module khme_move_fetch (
   logic [39:0]       line_q;
   logic [23:0]       slot_q;
 
-  logic              pick_valid;
   logic [31:0]       pick_onehot;
   logic [4:0]        pick_index;
   logic              start;
@@ -49,14 +50,25 @@ module khme_move_fetch (
     .rst_n       (rst_n),
     .request     (entry_want_fetch),
     .advance     (start),
-    .pick_valid  (pick_valid),
+    .taken       (pick_onehot_q[30:0]),
     .pick_onehot (pick_onehot),
     .pick_index  (pick_index)
   );
 
   // The staging takes the command only with an inbound line free; the count
   // here only keeps the command from waiting on a full buffer.
-  assign start = pick_valid && !pending_q && !valid_q && media_dram_up && (media_in_free != 5'd0);
+  // The pick is registered and checked again against the table when used, so
+  // the entry index reaches the table straight from a register.
+  always_ff @(posedge clk) begin
+    pick_onehot_q <= pick_onehot;
+    pick_index_q  <= pick_index;
+  end
+
+  assign start = (|(pick_onehot_q & entry_want_fetch)) &&
+                 !pending_q &&
+                 !valid_q &&
+                 media_dram_up &&
+                 (media_in_free != 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,8 +90,8 @@ module khme_move_fetch (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      pending_onehot_q <= pick_onehot;
-      entry_q          <= pick_index;
+      pending_onehot_q <= pick_onehot_q;
+      entry_q          <= pick_index_q;
     end
   end
 
@@ -95,7 +107,7 @@ module khme_move_fetch (
   assign hfetch_line        = line_q;
   assign hfetch_slot        = slot_q;
   assign fetch_start_valid  = start;
-  assign fetch_start_entry  = pick_index;
+  assign fetch_start_entry  = pick_index_q;
   assign fetch_accept_valid = valid_q && hfetch_ready;
   assign fetch_accept_entry = entry_q;
   assign fetch_read_valid   = pending_q;

@@ -68,6 +68,8 @@ module khme_move_page (
   logic [31:0]       timer_q;
   logic              last_q;
 
+  logic [31:0]       pick_onehot_q;
+  logic [4:0]        pick_index_q;
   logic              pending_q;
   logic [31:0]       pending_onehot_q;
   logic [4:0]        pending_entry_q;
@@ -98,7 +100,6 @@ module khme_move_page (
   logic              all_wait;
   logic [31:0]       on_open;
   logic              start;
-  logic              pick_valid;
   logic [31:0]       pick_onehot;
   logic [4:0]        pick_index;
   logic [1:0]        copies_done;
@@ -132,14 +133,25 @@ module khme_move_page (
     .rst_n       (rst_n),
     .request     (entry_want_copy),
     .advance     (start),
-    .pick_valid  (pick_valid),
+    .taken       (pick_onehot_q[30:0]),
     .pick_onehot (pick_onehot),
     .pick_index  (pick_index)
   );
 
-  // The line is assigned at the start; the slot is read from the table in a
-  // later cycle through the shared read port.
-  assign start    = pick_valid && open_line_free && !pending_q && !vcopy_valid_q && media_dram_up;
+  // The pick is registered and checked against the table again when used,
+  // so the entry index reaches the table straight from a register.
+  always_ff @(posedge clk) begin
+    pick_onehot_q <= pick_onehot;
+    pick_index_q  <= pick_index;
+  end
+
+  // The line is assigned at the start, and the slot is read from the table
+  // in a later cycle through the shared read port.
+  assign start    = (|(pick_onehot_q & entry_want_copy)) &&
+                    open_line_free &&
+                    !pending_q &&
+                    !vcopy_valid_q &&
+                    media_dram_up;
   assign accepted = vcopy_valid_q && vcopy_ready;
 
   always_ff @(posedge clk) begin
@@ -162,8 +174,8 @@ module khme_move_page (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      pending_onehot_q <= pick_onehot;
-      pending_entry_q  <= pick_index;
+      pending_onehot_q <= pick_onehot_q;
+      pending_entry_q  <= pick_index_q;
       pending_buf_q    <= open_buf;
       pending_index_q  <= open_count[5:0];
     end
@@ -182,7 +194,7 @@ module khme_move_page (
   assign copy_read_onehot = pending_onehot_q;
 
   assign copy_start_valid  = start;
-  assign copy_start_entry  = pick_index;
+  assign copy_start_entry  = pick_index_q;
   assign copy_start_buf    = open_buf;
   assign copy_start_index  = open_count[5:0];
   assign copy_accept_valid = accepted;

@@ -9,8 +9,8 @@ module khme_move_pick (
 
   input  logic [31:0] request,
   input  logic        advance,
+  input  logic [30:0] taken,
 
-  output logic        pick_valid,
   output logic [31:0] pick_onehot,
   output logic [4:0]  pick_index
 );
@@ -47,7 +47,6 @@ module khme_move_pick (
   assign masked_first = masked & ~masked_lower;
   assign plain_first  = request & ~plain_lower;
   assign pick_onehot  = (|masked) ? masked_first : plain_first;
-  assign pick_valid   = |request;
 
   always_comb begin
     pick_index = '0;
@@ -60,7 +59,7 @@ module khme_move_pick (
   // Pointer, kept as the mask of entries above the last one taken
   // ---------------------------------------------------------------------------
 
-  assign taken_lower = lower_or(pick_onehot[30:0]);
+  assign taken_lower = lower_or(taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
