@@ -64,7 +64,6 @@ export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placed_def.tcl
 
-export SCAN_CORE_CHAINS       = 16
 export SCAN_CHAIN_LIMIT       = 1000
 
 # ============================================================================

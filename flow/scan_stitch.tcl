@@ -3,10 +3,10 @@
 # Scan chains stitched by clock domain and location
 # ============================================================================
 
-# After global placement each scan flop joins a chain of its own clock:
-# SCAN_CORE_CHAINS chains on clk_core, one on clk_dram and one on clk_ring,
-# in that order on scan_in and scan_out. The core's flops are cut into
-# regions of equal count, and each chain snakes through its region. SI takes
+# After global placement each scan flop joins a chain of its own clock. The
+# last two scan_in and scan_out bits serve clk_dram and clk_ring, all others
+# clk_core. The core's flops are cut into bands and the bands into regions
+# of equal count, and each chain snakes through its region. SI takes
 # the previous flop's QN, so every stage inverts. The chains go to
 # RESULTS_DIR/scan_chains.txt.
 
@@ -94,11 +94,23 @@ proc snake {flops} {
   return $order
 }
 
-set core_chains $::env(SCAN_CORE_CHAINS)
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr ports
+  }
+}
+set core_chains [expr {$ports - 2}]
+set core_flops [lsort -integer -index 2 [dict get $domains clk_core]]
+set total [llength $core_flops]
 set bands [expr {int(sqrt($core_chains))}]
 set chains {}
-foreach band [split_by [dict get $domains clk_core] 2 $bands] {
-  foreach region [split_by $band 1 [expr {$core_chains / $bands}]] {
+for {set band 0} {$band < $bands} {incr band} {
+  set first_chain [expr {$band * $core_chains / $bands}]
+  set next_chain  [expr {($band + 1) * $core_chains / $bands}]
+  set first [expr {$first_chain * $total / $core_chains}]
+  set last  [expr {$next_chain * $total / $core_chains - 1}]
+  foreach region [split_by [lrange $core_flops $first $last] 1 [expr {$next_chain - $first_chain}]] {
     lappend chains [list clk_core [snake $region]]
   }
 }

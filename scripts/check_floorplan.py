@@ -32,10 +32,6 @@ PIN_EDGES = [
     ("rst_ring_n", "bottom"),
 ]
 
-# Clock of each scan chain, by scan_in and scan_out index
-CORE_CHAINS = 16
-CHAIN_CLOCKS = ["clk_core"] * CORE_CHAINS + ["clk_dram", "clk_ring"]
-
 # Cells that repair and clock tree synthesis put on a net, single input A
 BUFFERS = r"(BUF|INV|CKINV|HB)"
 
@@ -479,12 +475,15 @@ def check_chains(report, design, masters, limit):
                 found.append(("flop", owner))
         return found
 
+    # The last two chains serve clk_dram and clk_ring, all others clk_core.
+    ports = sum(1 for name in design["pins"] if name.startswith("scan_in["))
+    chain_clocks = ["clk_core"] * (ports - 2) + ["clk_dram", "clk_ring"]
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
     plain_flops = sorted(name for name, component in components.items() if component["master"].startswith("DFF"))
     stitched = set()
     bad = []
     lengths = []
-    for index, expected_clock in enumerate(CHAIN_CLOCKS):
+    for index, expected_clock in enumerate(chain_clocks):
         port = "scan_in[%d]" % index
         net = next((name for name, terminals in design["nets"].items() if ("PIN", port) in terminals), None)
         if net is None:
@@ -531,9 +530,9 @@ def check_chains(report, design, masters, limit):
     if lengths:
         report.figure("chains: %d, %d to %d flops, %d scan flops, %d plain flops left out"
                       % (len(lengths), min(lengths), max(lengths), len(stitched), len(plain_flops)))
-    report.result("chains", not bad and len(lengths) == len(CHAIN_CLOCKS),
+    report.result("chains", not bad and len(lengths) == len(chain_clocks),
                   "%d chains of at most %d flops, one clock each%s"
-                  % (len(CHAIN_CLOCKS), limit, (": " + "; ".join(bad[:5])) if bad else ""))
+                  % (len(chain_clocks), limit, (": " + "; ".join(bad[:5])) if bad else ""))
 
     # The scan enable reaches every scan pin through a buffer tree, with no
     # net of the tree driving more than 64 loads.
