@@ -46,26 +46,31 @@ module khme_filter #(
 
   localparam int N       = CANDIDATE_ENTRIES;
   localparam int IDX_W   = index_width(N);
-  localparam int NODE_W  = 1 + 8 + IDX_W;
   localparam int GROUPS1 = (N + 3) / 4;
   localparam int GROUPS2 = (GROUPS1 + 3) / 4;
   localparam int HISTORY = 8;
 
-  // Tree node: {valid, estimate, entry index}
-  function automatic logic [NODE_W-1:0] max_node(input logic [NODE_W-1:0] a,
-                                                 input logic [NODE_W-1:0] b);
-    logic take_b;
-    take_b = b[NODE_W-1] & (!a[NODE_W-1] | (b[NODE_W-2 -: 8] > a[NODE_W-2 -: 8]));
-    return take_b ? b : a;
+  // Winner of four {valid, estimate} children, as the child number. The pick
+  // takes the highest estimate and the lower number on a tie; the victim
+  // takes the lowest and the higher number, so with two or more valid
+  // entries they never name the same slot from one snapshot.
+  function automatic logic [1:0] pick4(input logic [3:0] valid, input logic [31:0] est,
+                                       input logic lowest);
+    logic       take_high;
+    logic [1:0] low;
+    logic [1:0] high;
+    low       = better(valid[0], est[7:0], valid[1], est[15:8], lowest) ? 2'd1 : 2'd0;
+    high      = better(valid[2], est[23:16], valid[3], est[31:24], lowest) ? 2'd3 : 2'd2;
+    take_high = better(valid[low], est[8*low +: 8], valid[high], est[8*high +: 8], lowest);
+    return take_high ? high : low;
   endfunction
 
-  // Ties go to the higher index here and to the lower one in max_node, so
-  // the victim and the pick only meet when a single entry is valid.
-  function automatic logic [NODE_W-1:0] min_node(input logic [NODE_W-1:0] a,
-                                                 input logic [NODE_W-1:0] b);
-    logic take_b;
-    take_b = b[NODE_W-1] & (!a[NODE_W-1] | (b[NODE_W-2 -: 8] <= a[NODE_W-2 -: 8]));
-    return take_b ? b : a;
+  function automatic logic better(input logic valid_a, input logic [7:0] est_a,
+                                  input logic valid_b, input logic [7:0] est_b,
+                                  input logic lowest);
+    logic wins;
+    wins = lowest ? (est_b <= est_a) : (est_b > est_a);
+    return valid_b & (!valid_a | wins);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -153,89 +158,172 @@ module khme_filter #(
   // Pick trees
   // ---------------------------------------------------------------------------
 
-  logic [NODE_W-1:0] leaf [GROUPS1*4];
-  logic [NODE_W-1:0] max1_q [GROUPS1];
-  logic [NODE_W-1:0] min1_q [GROUPS1];
-  logic [NODE_W-1:0] max1_pad [GROUPS2*4];
-  logic [NODE_W-1:0] min1_pad [GROUPS2*4];
-  logic [NODE_W-1:0] max2_q [GROUPS2];
-  logic [NODE_W-1:0] min2_q [GROUPS2];
-  logic [NODE_W-1:0] max2_pad [4];
-  logic [NODE_W-1:0] min2_pad [4];
-  logic [NODE_W-1:0] best_q;
-  logic [NODE_W-1:0] worst_q;
-  logic              best_valid;
-  logic [IDX_W-1:0]  best_idx;
-  logic              worst_valid;
-  logic [IDX_W-1:0]  worst_idx;
+  // Each level keeps the winner's valid, estimate and child number; the
+  // slot index is put together from the child numbers at the last level.
+  logic [3:0]       leaf_valid [GROUPS1];
+  logic [31:0]      leaf_est [GROUPS1];
+  logic [GROUPS1-1:0] max1_valid_q;
+  logic [7:0]       max1_est_q [GROUPS1];
+  logic [1:0]       max1_sel_q [GROUPS1];
+  logic [GROUPS1-1:0] min1_valid_q;
+  logic [7:0]       min1_est_q [GROUPS1];
+  logic [1:0]       min1_sel_q [GROUPS1];
+  logic [3:0]       mid_max_valid [GROUPS2];
+  logic [31:0]      mid_max_est [GROUPS2];
+  logic [3:0]       mid_min_valid [GROUPS2];
+  logic [31:0]      mid_min_est [GROUPS2];
+  logic [GROUPS2-1:0] max2_valid_q;
+  logic [7:0]       max2_est_q [GROUPS2];
+  logic [3:0]       max2_sel_q [GROUPS2];
+  logic [GROUPS2-1:0] min2_valid_q;
+  logic [7:0]       min2_est_q [GROUPS2];
+  logic [3:0]       min2_sel_q [GROUPS2];
+  logic [3:0]       top_max_valid;
+  logic [31:0]      top_max_est;
+  logic [3:0]       top_min_valid;
+  logic [31:0]      top_min_est;
+  logic [1:0]       max1_pick [GROUPS1];
+  logic [1:0]       min1_pick [GROUPS1];
+  logic [1:0]       max2_pick [GROUPS2];
+  logic [1:0]       min2_pick [GROUPS2];
+  logic [1:0]       top_max_pick;
+  logic [1:0]       top_min_pick;
+  logic [1:0]       mid_max_sel [GROUPS2][4];
+  logic [1:0]       mid_min_sel [GROUPS2][4];
+  logic [3:0]       top_max_sel [4];
+  logic [3:0]       top_min_sel [4];
+  logic [7:0]       best_est_q;
+  logic [7:0]       worst_est_q;
+  logic             best_valid_q;
+  logic [IDX_W-1:0] best_idx_q;
+  logic             worst_valid_q;
+  logic [IDX_W-1:0] worst_idx_q;
+  logic             best_valid;
+  logic [IDX_W-1:0] best_idx;
+  logic             worst_valid;
+  logic [IDX_W-1:0] worst_idx;
 
-  // leaves and padding
+  // children and padding
   always_comb begin
-    for (int m = 0; m < GROUPS1 * 4; m++) begin
-      if (m < N) begin
-        leaf[m] = {valid_q[m], est_q[m], IDX_W'(m)};
-      end else begin
-        leaf[m] = '0;
+    for (int g = 0; g < GROUPS1; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (4 * g + k < N) begin
+          leaf_valid[g][k]       = valid_q[4*g+k];
+          leaf_est[g][8*k +: 8] = est_q[4*g+k];
+        end else begin
+          leaf_valid[g][k]       = 1'b0;
+          leaf_est[g][8*k +: 8] = 8'd0;
+        end
       end
     end
-    for (int g = 0; g < GROUPS2 * 4; g++) begin
-      if (g < GROUPS1) begin
-        max1_pad[g] = max1_q[g];
-        min1_pad[g] = min1_q[g];
-      end else begin
-        max1_pad[g] = '0;
-        min1_pad[g] = '0;
+    for (int g = 0; g < GROUPS2; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (4 * g + k < GROUPS1) begin
+          mid_max_sel[g][k]        = max1_sel_q[4*g+k];
+          mid_min_sel[g][k]        = min1_sel_q[4*g+k];
+          mid_max_valid[g][k]      = max1_valid_q[4*g+k];
+          mid_max_est[g][8*k +: 8] = max1_est_q[4*g+k];
+          mid_min_valid[g][k]      = min1_valid_q[4*g+k];
+          mid_min_est[g][8*k +: 8] = min1_est_q[4*g+k];
+        end else begin
+          mid_max_sel[g][k]        = 2'd0;
+          mid_min_sel[g][k]        = 2'd0;
+          mid_max_valid[g][k]      = 1'b0;
+          mid_max_est[g][8*k +: 8] = 8'd0;
+          mid_min_valid[g][k]      = 1'b0;
+          mid_min_est[g][8*k +: 8] = 8'd0;
+        end
       end
     end
-    for (int g = 0; g < 4; g++) begin
-      if (g < GROUPS2) begin
-        max2_pad[g] = max2_q[g];
-        min2_pad[g] = min2_q[g];
+    for (int k = 0; k < 4; k++) begin
+      if (k < GROUPS2) begin
+        top_max_sel[k]        = max2_sel_q[k];
+        top_min_sel[k]        = min2_sel_q[k];
+        top_max_valid[k]      = max2_valid_q[k];
+        top_max_est[8*k +: 8] = max2_est_q[k];
+        top_min_valid[k]      = min2_valid_q[k];
+        top_min_est[8*k +: 8] = min2_est_q[k];
       end else begin
-        max2_pad[g] = '0;
-        min2_pad[g] = '0;
+        top_max_sel[k]        = 4'd0;
+        top_min_sel[k]        = 4'd0;
+        top_max_valid[k]      = 1'b0;
+        top_max_est[8*k +: 8] = 8'd0;
+        top_min_valid[k]      = 1'b0;
+        top_min_est[8*k +: 8] = 8'd0;
       end
     end
   end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS1; g++) begin
+      max1_pick[g] = pick4(leaf_valid[g], leaf_est[g], 1'b0);
+      min1_pick[g] = pick4(leaf_valid[g], leaf_est[g], 1'b1);
+    end
+    for (int g = 0; g < GROUPS2; g++) begin
+      max2_pick[g] = pick4(mid_max_valid[g], mid_max_est[g], 1'b0);
+      min2_pick[g] = pick4(mid_min_valid[g], mid_min_est[g], 1'b1);
+    end
+  end
+
+  assign top_max_pick = pick4(top_max_valid, top_max_est, 1'b0);
+  assign top_min_pick = pick4(top_min_valid, top_min_est, 1'b1);
 
   // Three registered levels of 4-way reduction: the pick and the victim
   // follow the array three edges late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      max1_valid_q  <= '0;
+      min1_valid_q  <= '0;
+      max2_valid_q  <= '0;
+      min2_valid_q  <= '0;
+      best_valid_q  <= 1'b0;
+      best_idx_q    <= '0;
+      best_est_q    <= '0;
+      worst_valid_q <= 1'b0;
+      worst_idx_q   <= '0;
+      worst_est_q   <= '0;
       for (int g = 0; g < GROUPS1; g++) begin
-        max1_q[g] <= '0;
-        min1_q[g] <= '0;
+        max1_est_q[g] <= '0;
+        max1_sel_q[g] <= '0;
+        min1_est_q[g] <= '0;
+        min1_sel_q[g] <= '0;
       end
       for (int g = 0; g < GROUPS2; g++) begin
-        max2_q[g] <= '0;
-        min2_q[g] <= '0;
+        max2_est_q[g] <= '0;
+        max2_sel_q[g] <= '0;
+        min2_est_q[g] <= '0;
+        min2_sel_q[g] <= '0;
       end
-      best_q  <= '0;
-      worst_q <= '0;
     end else begin
       for (int g = 0; g < GROUPS1; g++) begin
-        max1_q[g] <= max_node(max_node(leaf[4*g], leaf[4*g+1]),
-                              max_node(leaf[4*g+2], leaf[4*g+3]));
-        min1_q[g] <= min_node(min_node(leaf[4*g], leaf[4*g+1]),
-                              min_node(leaf[4*g+2], leaf[4*g+3]));
+        max1_valid_q[g] <= leaf_valid[g][max1_pick[g]];
+        max1_est_q[g]   <= leaf_est[g][8*max1_pick[g] +: 8];
+        max1_sel_q[g]   <= max1_pick[g];
+        min1_valid_q[g] <= leaf_valid[g][min1_pick[g]];
+        min1_est_q[g]   <= leaf_est[g][8*min1_pick[g] +: 8];
+        min1_sel_q[g]   <= min1_pick[g];
       end
       for (int g = 0; g < GROUPS2; g++) begin
-        max2_q[g] <= max_node(max_node(max1_pad[4*g], max1_pad[4*g+1]),
-                              max_node(max1_pad[4*g+2], max1_pad[4*g+3]));
-        min2_q[g] <= min_node(min_node(min1_pad[4*g], min1_pad[4*g+1]),
-                              min_node(min1_pad[4*g+2], min1_pad[4*g+3]));
+        max2_valid_q[g] <= mid_max_valid[g][max2_pick[g]];
+        max2_est_q[g]   <= mid_max_est[g][8*max2_pick[g] +: 8];
+        max2_sel_q[g]   <= {max2_pick[g], mid_max_sel[g][max2_pick[g]]};
+        min2_valid_q[g] <= mid_min_valid[g][min2_pick[g]];
+        min2_est_q[g]   <= mid_min_est[g][8*min2_pick[g] +: 8];
+        min2_sel_q[g]   <= {min2_pick[g], mid_min_sel[g][min2_pick[g]]};
       end
-      best_q  <= max_node(max_node(max2_pad[0], max2_pad[1]),
-                          max_node(max2_pad[2], max2_pad[3]));
-      worst_q <= min_node(min_node(min2_pad[0], min2_pad[1]),
-                          min_node(min2_pad[2], min2_pad[3]));
+      best_valid_q  <= top_max_valid[top_max_pick];
+      best_idx_q    <= IDX_W'({top_max_pick, top_max_sel[top_max_pick]});
+      best_est_q    <= top_max_est[8*top_max_pick +: 8];
+      worst_valid_q <= top_min_valid[top_min_pick];
+      worst_idx_q   <= IDX_W'({top_min_pick, top_min_sel[top_min_pick]});
+      worst_est_q   <= top_min_est[8*top_min_pick +: 8];
     end
   end
 
-  assign best_valid  = best_q[NODE_W-1];
-  assign best_idx    = best_q[IDX_W-1:0];
-  assign worst_valid = worst_q[NODE_W-1];
-  assign worst_idx   = worst_q[IDX_W-1:0];
+  assign best_valid  = best_valid_q;
+  assign best_idx    = best_idx_q;
+  assign worst_valid = worst_valid_q;
+  assign worst_idx   = worst_idx_q;
 
   // ---------------------------------------------------------------------------
   // Offer register
@@ -247,6 +335,8 @@ module khme_filter #(
   logic [7:0]       offer_est_q;
   logic             offer_fire;
   logic             offer_load;
+  logic             best_slot_valid;
+  logic [39:0]      best_slot_line;
   logic             s2_delete_q;
 
   assign offer_valid    = offer_valid_q & !s2_delete_q;
@@ -256,9 +346,21 @@ module khme_filter #(
 
   // The slot being loaded is never a replacement victim at the same edge,
   // so the offered line is in the filter at every transfer edge.
+  // slot read
+  always_comb begin
+    best_slot_valid = 1'b0;
+    best_slot_line  = '0;
+    for (int j = 0; j < N; j++) begin
+      if (best_idx == IDX_W'(j)) begin
+        best_slot_valid = valid_q[j];
+        best_slot_line  = line_q[j];
+      end
+    end
+  end
+
   assign offer_load = ctrl_migrate
                     & best_valid
-                    & valid_q[best_idx]
+                    & best_slot_valid
                     & !(offer_fire & (best_idx == offer_idx_q))
                     & !s2_delete_q;
 
@@ -272,8 +374,8 @@ module khme_filter #(
       offer_valid_q <= offer_load;
       if (offer_load) begin
         offer_idx_q  <= best_idx;
-        offer_line_q <= line_q[best_idx];
-        offer_est_q  <= est_q[best_idx];
+        offer_line_q <= best_slot_line;
+        offer_est_q  <= best_est_q;
       end
     end
   end
@@ -354,14 +456,15 @@ module khme_filter #(
   end
 
   // The victim tree lags the array by three edges. A slot written in that
-  // time is not replaced, because it would often be the line just inserted.
+  // time is not replaced, because it would often be the line just inserted,
+  // so the tree's estimate of a victim that may be replaced is still exact.
   assign s1_young = (prev_wrote_q & (prev_slot_q == worst_idx))
                   | (older_wrote_q[0] & (older_slot_q[0] == worst_idx))
                   | (older_wrote_q[1] & (older_slot_q[1] == worst_idx));
 
   assign s1_valid     = promote_pend_q | take_retry | (s1_cand & !hist_hit);
   assign s1_prev_same = s2_valid_q & !s2_delete_q & (s2_line_q == s1_line);
-  assign s1_gt        = worst_valid & (s1_est > est_q[worst_idx]) & !s1_young;
+  assign s1_gt        = worst_valid & (s1_est > worst_est_q) & !s1_young;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
