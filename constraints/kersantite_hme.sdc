@@ -127,27 +127,41 @@ foreach {pattern clock input output} $interface_table {
   set_output_delay {*}$reference -min 0       $outputs
 }
 
-# Scan chains: 0 to 15 on clk_core, 16 on clk_dram, 17 on clk_ring. Outside
-# shift the chain ports carry no data, and keep a tenth of the period each
-# way so that a chain may end far from its port.
-for {set chain 0} {$chain < 18} {incr chain} {
-  if {$chain < 16} {
+# Scan chains: the last two serve clk_dram and clk_ring, all others
+# clk_core. Outside shift the chain ports carry no data.
+set chains [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain < $chains - 2} {
     set clock clk_core
-  } elseif {$chain == 16} {
+  } elseif {$chain == $chains - 2} {
     set clock clk_dram
   } else {
     set clock clk_ring
   }
-  if {$mode eq "shift"} {
-    set budget 3000
-  } else {
-    set budget [expr {$clock_period($clock) / 10}]
-  }
+  set scan_input  [get_ports "scan_in\[$chain\]"]
+  set scan_output [get_ports "scan_out\[$chain\]"]
   set reference [at_mean_arrival $clock]
-  set_input_delay  {*}$reference -max $budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay  {*}$reference -min 0       [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$reference -max $budget [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$reference -min 0       [get_ports "scan_out\[$chain\]"]
+  if {$mode eq "shift"} {
+    set_input_delay  {*}$reference -max 3000 $scan_input
+    set_input_delay  {*}$reference -min 0    $scan_input
+    set_output_delay {*}$reference -max 3000 $scan_output
+    set_output_delay {*}$reference -min 0    $scan_output
+    continue
+  }
+  set_input_delay  {*}$reference -max 0 $scan_input
+  set_input_delay  {*}$reference -min 0 $scan_input
+  set_output_delay {*}$reference -max 0 $scan_output
+  set_output_delay {*}$reference -min 0 $scan_output
+  # No shift outside the shift mode: a chain port carries no data, so one
+  # period of its chain's clock bounds it in place of a port budget, and a
+  # chain may end far from its port.
+  set_max_delay $clock_period($clock) -ignore_clock_latency -from $scan_input
+  # The same bound from the chain's last flop to its output port.
+  set_max_delay $clock_period($clock) -ignore_clock_latency -to $scan_output
+  # A chain port outside shift has no hold relation.
+  set_false_path -hold -from $scan_input
+  # Neither has the output port of a chain.
+  set_false_path -hold -to $scan_output
 }
 
 # ============================================================================
