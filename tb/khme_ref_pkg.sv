@@ -314,9 +314,17 @@ package khme_ref_pkg;
     bit          page_programmed [bit [33:0]];
     bit          page_sequence_known;
     bit [33:0]   expected_page;
+    bit          page_base_pending;
+    bit [33:0]   pending_base;
 
     // moves, keyed by the granted slot
     khme_move_rec held [bit [23:0]];
+
+    // Slots of moves cleared by a core reset may still see one DRAM command
+    // until the DRAM side has seen the reset (4 core edges and 4 clk_dram
+    // edges, 8.6 ns); later commands for them are errors.
+    realtime      reset_grace [bit [23:0]];
+    realtime      core_reset_grace_ns;
     longint       promote_edge [bit [39:0]];
     longint       map_change_edge [bit [39:0]];
 
@@ -366,6 +374,7 @@ package khme_ref_pkg;
     longint dram_reads;
     longint dram_writes;
     longint hits_seen;
+    int     last_estimate;
     longint stale_tier_accesses;
     longint updates_seen;
     longint first_grant_edge;
@@ -378,9 +387,11 @@ package khme_ref_pkg;
       reset_counts();
       exact_sketch = 0;
       count_enable = 0;
+      core_reset_grace_ns = 10.0;
       keep_count_log = 1;
       program_open = 0;
       page_sequence_known = 0;
+      page_base_pending = 0;
     endfunction
 
     // rebuild the sketch from the log with the phase now known
@@ -698,6 +709,7 @@ package khme_ref_pkg;
           count_log.push_back(item);
         end
         estimate_value = sketch.update(line, at_cycle);
+        last_estimate = estimate_value;
         if (flash_tier) begin
           if (!exact_sketch || sketch.is_hot(estimate_value)) begin
             hot_possible[line] = 1;
@@ -798,6 +810,14 @@ package khme_ref_pkg;
       tag_busy[tag] = 0;
     endfunction
 
+    // the page open when PAGE_BASE is loaded keeps its old number
+    function void page_base_loaded(bit [33:0] base);
+      page_base_pending = page_sequence_known;
+      pending_base = expected_page;
+      page_sequence_known = 1;
+      expected_page = base;
+    endfunction
+
     function void flash_program(longint at_cycle, bit [33:0] page, int lines);
       if (program_open) begin
         tb_error("page program command while the previous page is still streaming");
@@ -811,11 +831,15 @@ package khme_ref_pkg;
           break;
         end
       end
-      if (page_sequence_known && page != expected_page) begin
-        tb_error($sformatf("page %h programmed, page counter expected %h", page, expected_page));
+      // Pages take rising numbers from PAGE_BASE; each is programmed once. The
+      // order of programming may differ from the order of numbering.
+      if (page_programmed.exists(page)) begin
+        tb_error($sformatf("page %h programmed a second time", page));
       end
-      page_sequence_known = 1;
-      expected_page = page + 1;
+      if (page_sequence_known && !(page >= expected_page && page < expected_page + 34'd4096) &&
+          !(page_base_pending && page >= pending_base && page < pending_base + 34'd4096)) begin
+        tb_error($sformatf("page %h programmed, outside the page numbers from PAGE_BASE %h", page, expected_page));
+      end
       program_open = 1;
       program_page = page;
       program_lines = lines;
@@ -858,9 +882,15 @@ package khme_ref_pkg;
     // DRAM
     // ------------------------------------------------------------------------
 
+    function bit in_reset_grace(bit [23:0] slot);
+      return !held.exists(slot) && reset_grace.exists(slot) && $realtime <= reset_grace[slot];
+    endfunction
+
     function bit [511:0] dram_read(bit [23:0] slot);
       dram_reads++;
-      if (!held.exists(slot)) begin
+      if (in_reset_grace(slot)) begin
+        // a command already on its way when the core reset began
+      end else if (!held.exists(slot)) begin
         tb_error($sformatf("DRAM read of slot %h, which the block does not hold", slot));
       end else if (!held[slot].occupied) begin
         tb_error($sformatf("DRAM read of empty granted slot %h", slot));
@@ -874,7 +904,9 @@ package khme_ref_pkg;
 
     function void dram_write_command(bit [23:0] slot);
       dram_writes++;
-      if (!held.exists(slot)) begin
+      if (in_reset_grace(slot)) begin
+        // a command already on its way when the core reset began
+      end else if (!held.exists(slot)) begin
         tb_error($sformatf("DRAM write of slot %h, which the block does not hold", slot));
       end else begin
         held[slot].write_commands++;
@@ -916,6 +948,7 @@ package khme_ref_pkg;
         slots.push_back(slot);
       end
       foreach (slots[k]) begin
+        reset_grace[slots[k]] = $realtime + core_reset_grace_ns;
         held.delete(slots[k]);
       end
       for (int t = 0; t < 32; t++) begin
@@ -925,6 +958,7 @@ package khme_ref_pkg;
       responses.delete();
       program_open = 0;
       page_sequence_known = 0;
+      page_base_pending = 0;
       count_enable = 0;
       first_grant_edge = -1;
       hot_possible.delete();

@@ -323,12 +323,22 @@ module khme_tb;
   // and the synchronized reset stays low until the second edge after release.
   int core_low_edges;
   int core_high_edges;
+  longint bench_stall_cycles;
+  int     stall_run;
+  int     stall_run_max;
+  int     stall_episodes;
+  bit     waiting_ready;
   int dram_low_edges;
   int dram_high_edges;
 
   initial begin
     core_low_edges = 0;
     core_high_edges = 100;
+    bench_stall_cycles = 0;
+    stall_run = 0;
+    stall_run_max = 0;
+    stall_episodes = 0;
+    waiting_ready = 0;
     dram_low_edges = 0;
     dram_high_edges = 100;
   end
@@ -344,6 +354,28 @@ module khme_tb;
     end else begin
       core_low_edges = 0;
       core_high_edges++;
+    end
+    if (rst_core_n === 1'b1 && core_high_edges >= 4) begin
+      if (host_req_ready === 1'b0) begin
+        bench_stall_cycles++;
+        stall_run++;
+      end else if (stall_run > 0) begin
+        stall_episodes++;
+        if (stall_run > stall_run_max) begin
+          stall_run_max = stall_run;
+        end
+        stall_run = 0;
+      end
+    end
+    if (rst_core_n !== 1'b1) begin
+      bench_stall_cycles = 0;
+      stall_run = 0;
+      waiting_ready = 1;
+    end else if (waiting_ready && host_req_ready === 1'b1) begin
+      waiting_ready = 0;
+      if (core_high_edges > 6) begin
+        tb_error($sformatf("host_req_ready first high %0d edges after the core reset pin released", core_high_edges));
+      end
     end
     if (in_reset_window(core_low_edges, core_high_edges)) begin
       if (host_req_ready !== 1'b0 || host_rsp_valid !== 1'b0 || dir_req_valid !== 1'b0 ||
@@ -408,51 +440,88 @@ module khme_tb;
   endtask
 
   task automatic wait_ring(int id);
-    int waited;
-    waited = 0;
-    while (!u_ring.done(id)) begin
-      @(negedge clk_ring);
-      waited++;
-      if (waited > 2000) begin
-        tb_error($sformatf("ring packet %0d not answered after 2000 ring cycles", id));
-        finish_run();
-      end
-    end
+    wait (u_ring.completed_id >= id);
   endtask
 
   // ==========================================================================
   // Register access through the ring
   // ==========================================================================
 
-  // a request whose response was lost in a ring reset is sent again
+  // Every register access goes through one process, so a caller only posts
+  // its request and waits for its number. A request whose response was lost
+  // in a ring reset is sent again.
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [7:0]  data;
+  } register_op_t;
+
+  register_op_t register_queue [$];
+  int           register_posted;
+  int           register_done;
+  bit [7:0]     register_result [int];
+
+  initial begin
+    register_posted = 0;
+    register_done = 0;
+  end
+
+  function automatic int register_post(bit write, bit [15:0] address, bit [7:0] data);
+    register_op_t op;
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    register_queue.push_back(op);
+    register_posted++;
+    return register_posted - 1;
+  endfunction
+
+  initial begin : register_server
+    forever begin
+      register_op_t op;
+      int           id;
+      wait (register_queue.size() > 0);
+      op = register_queue.pop_front();
+      // Counting is taken as on from the request and as off only from its
+      // acknowledge, so the model's set of counted lines is never too small.
+      if (op.write && op.address == REG_CTRL && op.data[1]) begin
+        memory.count_enable = 1'b1;
+      end
+      do begin
+        id = u_ring.request(op.write, op.address, op.data);
+        wait (u_ring.completed_id >= id);
+      end while (u_ring.response_lost[id]);
+      if (op.write && op.address == REG_CTRL) begin
+        shadow_ctrl = op.data;
+        memory.count_enable = op.data[1];
+      end
+      if (op.write && op.address == REG_THRESHOLD) begin
+        memory.sketch.threshold = op.data;
+      end
+      register_result[register_done] = u_ring.response_data[id];
+      register_done++;
+    end
+  end
+
   task automatic reg_write(bit [15:0] address, bit [7:0] data);
-    int id;
-    do begin
-      id = u_ring.request(1'b1, address, data);
-      wait_ring(id);
-    end while (u_ring.response_lost[id]);
-    if (address == REG_CTRL) begin
-      shadow_ctrl = data;
-      memory.count_enable = data[1];
-    end
-    if (address == REG_THRESHOLD) begin
-      memory.sketch.threshold = data;
-    end
+    int number;
+    number = register_post(1'b1, address, data);
+    wait (register_done > number);
   endtask
 
   task automatic reg_read(bit [15:0] address, output bit [7:0] data);
-    int id;
-    do begin
-      id = u_ring.request(1'b0, address, 8'h00);
-      wait_ring(id);
-    end while (u_ring.response_lost[id]);
-    data = u_ring.response_data[id];
+    int number;
+    number = register_post(1'b0, address, 8'h00);
+    wait (register_done > number);
+    data = register_result[number];
   endtask
 
   task automatic reg_write32(bit [15:0] address, bit [31:0] value);
+    int number;
     for (int b = 0; b < 4; b++) begin
-      reg_write(address + 16'(b), value[8*b +: 8]);
+      number = register_post(1'b1, address + 16'(b), value[8*b +: 8]);
     end
+    wait (register_done > number);
   endtask
 
   task automatic reg_read32(bit [15:0] address, output bit [31:0] value);
@@ -482,11 +551,14 @@ module khme_tb;
 
   // a fresh page range, so pages of earlier runs never get programmed again
   task automatic set_page_base();
+    int number;
     for (int b = 0; b < 5; b++) begin
       bit [39:0] value;
       value = {6'd0, next_page_base};
-      reg_write(REG_PAGE_BASE + 16'(b), value[8*b +: 8]);
+      number = register_post(1'b1, REG_PAGE_BASE + 16'(b), value[8*b +: 8]);
     end
+    wait (register_done > number);
+    memory.page_base_loaded(next_page_base);
     next_page_base += 34'h0_0001_0000;
   endtask
 
@@ -500,10 +572,11 @@ module khme_tb;
     $readmemh(file_name, bytes);
     for (int h = 0; h < 4; h++) begin
       for (int b = 0; b < 55; b++) begin
-        reg_write(REG_SEED + 16'(64 * h + b), bytes[55 * h + b]);
+        void'(register_post(1'b1, REG_SEED + 16'(64 * h + b), bytes[55 * h + b]));
         memory.sketch.set_seed_byte(h, b, bytes[55 * h + b]);
       end
     end
+    wait (register_done == register_posted);
   endtask
 
   // index bit j of every hash is line bit j
@@ -513,9 +586,10 @@ module khme_tb;
         memory.sketch.seed[h][j] = 40'd1 << j;
       end
       for (int b = 0; b < 55; b++) begin
-        reg_write(REG_SEED + 16'(64 * h + b), memory.sketch.seed_byte(h, b));
+        void'(register_post(1'b1, REG_SEED + 16'(64 * h + b), memory.sketch.seed_byte(h, b)));
       end
     end
+    wait (register_done == register_posted);
   endtask
 
   task automatic check_seed_readback(int h, int b);
@@ -556,6 +630,9 @@ module khme_tb;
   task automatic pulse_core_reset(int cycles);
     @(negedge clk_core);
     #(core_period_ns * 0.3);
+    if ($test$plusargs("trace")) begin
+      $display("[%0t] core reset pin low for %0d cycles", $time, cycles);
+    end
     rst_core_n = 1'b0;
     #(core_period_ns * cycles);
     rst_core_n = 1'b1;
@@ -564,6 +641,9 @@ module khme_tb;
   task automatic pulse_dram_reset(int cycles);
     @(negedge clk_dram);
     #(DRAM_PERIOD_NS * 0.3);
+    if ($test$plusargs("trace")) begin
+      $display("[%0t] DRAM reset pin low for %0d cycles", $time, cycles);
+    end
     rst_dram_n = 1'b0;
     #(DRAM_PERIOD_NS * cycles);
     rst_dram_n = 1'b1;
@@ -732,45 +812,40 @@ module khme_tb;
     end
   endtask
 
-  task automatic check_events(bit check_stalls);
-    bit [31:0] value;
-    longint    void_lines_max;
-    read_event(EVENT_ACCESSES, value);
-    if (value != 32'(memory.accesses)) begin
-      tb_error($sformatf("EVENT accesses %0d, bench accepted %0d", value, memory.accesses));
+  task automatic check_events();
+    longint expected [10];
+    string  names [10];
+    bit [31:0] counts [10];
+    expected[EVENT_ACCESSES] = memory.accesses;
+    expected[EVENT_INSERTS] = -1;
+    expected[EVENT_STARTED] = memory.grants;
+    expected[EVENT_COMMITTED] = memory.promotes;
+    // an entry aborted before its request was presented releases nothing
+    expected[EVENT_ABORTS] = -1;
+    expected[EVENT_PAGES] = memory.pages;
+    expected[EVENT_SHORT_PAGES] = memory.short_pages;
+    expected[EVENT_STALLS] = bench_stall_cycles;
+    expected[EVENT_RING_ERRORS] = u_ring.malformed_sent;
+    expected[EVENT_VOID_LINES] = -1;
+    names = '{"accesses", "filter inserts", "moves started", "moves committed", "aborts", "pages programmed",
+              "short pages", "stall cycles", "ring errors", "void lines"};
+    for (int k = 0; k < 10; k++) begin
+      read_event(k, counts[k]);
+      if (expected[k] >= 0 && counts[k] != 32'(expected[k])) begin
+        tb_error($sformatf("EVENT[%0d] %s reads %0d, the bench counted %0d", k, names[k], counts[k], expected[k]));
+      end
     end
-    read_event(EVENT_STARTED, value);
-    if (value != 32'(memory.grants)) begin
-      tb_error($sformatf("EVENT moves started %0d, grants accepted %0d", value, memory.grants));
+    if (counts[EVENT_ABORTS] < 32'(memory.releases)) begin
+      tb_error($sformatf("EVENT[4] aborts reads %0d, but %0d slots were released", counts[EVENT_ABORTS], memory.releases));
     end
-    read_event(EVENT_COMMITTED, value);
-    if (value != 32'(memory.promotes)) begin
-      tb_error($sformatf("EVENT moves committed %0d, promotes %0d", value, memory.promotes));
+    if (counts[EVENT_VOID_LINES] > 32'(memory.page_lines_total - memory.demotes)) begin
+      tb_error($sformatf("EVENT[9] void lines %0d, but only %0d page lines were never demoted",
+                         counts[EVENT_VOID_LINES], memory.page_lines_total - memory.demotes));
     end
-    read_event(EVENT_ABORTS, value);
-    if (value != 32'(memory.releases)) begin
-      tb_error($sformatf("EVENT aborts %0d, slot releases %0d", value, memory.releases));
-    end
-    read_event(EVENT_PAGES, value);
-    if (value != 32'(memory.pages)) begin
-      tb_error($sformatf("EVENT pages %0d, pages programmed %0d", value, memory.pages));
-    end
-    read_event(EVENT_SHORT_PAGES, value);
-    if (value != 32'(memory.short_pages)) begin
-      tb_error($sformatf("EVENT short pages %0d, short pages programmed %0d", value, memory.short_pages));
-    end
-    read_event(EVENT_RING_ERRORS, value);
-    if (value != 32'(u_ring.malformed_sent)) begin
-      tb_error($sformatf("EVENT ring errors %0d, malformed packets sent %0d", value, u_ring.malformed_sent));
-    end
-    read_event(EVENT_VOID_LINES, value);
-    void_lines_max = memory.page_lines_total - memory.demotes;
-    if (value > 32'(void_lines_max)) begin
-      tb_error($sformatf("EVENT void lines %0d, at most %0d page lines were never demoted", value, void_lines_max));
-    end
-    tb_note($sformatf("moves: %0d grants (%0d empty), %0d demotes, %0d promotes, %0d releases (%0d with victim), %0d pages of %0d lines, %0d void",
+    tb_note($sformatf("moves: %0d grants (%0d empty), %0d demotes, %0d promotes, %0d releases (%0d with victim), %0d pages of %0d lines, %0d void, %0d inserts",
                       memory.grants, memory.empty_grants, memory.demotes, memory.promotes, memory.releases,
-                      memory.releases_with_victim, memory.pages, memory.page_lines_total, value));
+                      memory.releases_with_victim, memory.pages, memory.page_lines_total,
+                      counts[EVENT_VOID_LINES], counts[EVENT_INSERTS]));
   endtask
 
   task automatic final_checks();
@@ -813,27 +888,112 @@ module khme_tb;
   endtask
 
   // ==========================================================================
+  // Common set-up
+  // ==========================================================================
+
+  localparam int SEEDS_RESET    = 0;
+  localparam int SEEDS_WORKLOAD = 1;
+  localparam int SEEDS_IDENTITY = 2;
+
+  int next_directed_id;
+  initial begin
+    next_directed_id = 0;
+  end
+
+  function automatic int directed_ids(int count);
+    next_directed_id += count;
+    return next_directed_id - count;
+  endfunction
+
+  // registers after a core reset, seeds as the reset pattern leaves them
+  task automatic configure(int seeds, int unsigned epoch_len, int threshold, int unsigned page_timer);
+    case (seeds)
+      SEEDS_WORKLOAD: load_seeds("tests/cases/seeds_workload.hex");
+      SEEDS_IDENTITY: load_identity_seeds();
+      default: check_seed_readback(3, 54);
+    endcase
+    if (epoch_len != 65536) begin
+      set_epoch_len(epoch_len);
+    end
+    if (page_timer != 32'h1000) begin
+      reg_write32(REG_PAGE_TIMER, page_timer);
+    end
+    set_page_base();
+    if (threshold != 16) begin
+      reg_write(REG_THRESHOLD, 8'(threshold));
+    end
+  endtask
+
+  task automatic traffic(int hot_percent, int resident_percent, int store_percent);
+    u_host.hot_percent = hot_percent;
+    u_host.resident_percent = resident_percent;
+    u_host.store_percent = store_percent;
+    u_host.random_enable = 1;
+  endtask
+
+  task automatic media_pressure(int ready_percent, int latency_min, int latency_max);
+    u_flash.read_ready_percent = ready_percent;
+    u_flash.program_ready_percent = ready_percent;
+    u_flash.wdata_ready_percent = ready_percent;
+    u_flash.read_latency_min = latency_min;
+    u_flash.read_latency_max = latency_max;
+    u_dram.command_ready_percent = ready_percent;
+    u_dram.wdata_ready_percent = ready_percent;
+    u_dram.read_latency_min = latency_min;
+    u_dram.read_latency_max = latency_max;
+    u_directory.request_ready_percent = ready_percent;
+  endtask
+
+  task automatic wait_host_idle();
+    while (!u_host.idle()) begin
+      core_cycles(1);
+    end
+    core_cycles(8);
+  endtask
+
+  task automatic wait_moves_idle(int limit_cycles);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 40) begin
+      core_cycles(1);
+      waited++;
+      if (memory.held.size() == 0 && !u_directory.grant_pending && dir_req_valid !== 1'b1) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (waited > limit_cycles) begin
+        tb_error($sformatf("moves still open %0d cycles later: %0d slots held", limit_cycles, memory.held.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic report_stats();
+    tb_note($sformatf("accesses %0d, hits %0d, flash reads %0d, DRAM reads %0d (at most %0d out), DRAM writes %0d, stale tier %0d, stall cycles %0d (longest %0d)",
+                      memory.accesses, memory.hits_seen, memory.flash_reads, memory.dram_reads,
+                      u_dram.max_reads_outstanding, memory.dram_writes,
+                      memory.stale_tier_accesses, bench_stall_cycles, stall_run_max));
+  endtask
+
+  task automatic finish_checks();
+    drain(30000);
+    check_events();
+    report_stats();
+    final_checks();
+  endtask
+
+  // ==========================================================================
   // Run: sustained workload
   // ==========================================================================
 
   task automatic run_workload();
     longint start_edge;
     longint start_accepted;
-    load_seeds("tests/cases/seeds_workload.hex");
-    check_seed_readback(2, 17);
-    set_epoch_len(2048);
-    reg_write32(REG_PAGE_TIMER, 32'd400);
-    set_page_base();
-    reg_write(REG_THRESHOLD, 8'd16);
-    build_lines(48, 192, 256);
-    set_ctrl(1'b0, 1'b1);
-    calibrate_epoch();
-    set_ctrl(1'b1, 1'b1);
 
-    u_host.store_percent = 8;
-    u_host.hot_percent = 55;
-    u_host.resident_percent = 20;
-    u_host.random_enable = 1;
+    traffic(55, 20, 8);
     core_cycles(1500);
 
     start_edge = core_edge;
@@ -843,9 +1003,996 @@ module khme_tb;
     figure_cycles = core_edge - start_edge;
     $display("FIGURE accesses_per_kcycle %0d", (figure_accesses * 1000) / figure_cycles);
 
-    drain(20000);
-    check_events(1'b1);
-    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Run: two-line loop starving one macro per row
+  // ==========================================================================
+
+  // two lines in the same macro of every row, in different words
+  task automatic pick_loop_pair(output bit [39:0] first, output bit [39:0] second);
+    for (int tries = 0; tries < 100000; tries++) begin
+      bit same;
+      first = {8'h6A, $urandom()};
+      second = {8'h6B, $urandom()};
+      same = 1;
+      for (int h = 0; h < 4; h++) begin
+        int index_first;
+        int index_second;
+        index_first = memory.sketch.hash(h, first);
+        index_second = memory.sketch.hash(h, second);
+        if (index_first[10] != index_second[10] || index_first[10:3] == index_second[10:3]) begin
+          same = 0;
+        end
+      end
+      if (same) begin
+        return;
+      end
+    end
+    tb_error("no line pair shares a macro in every row");
+  endtask
+
+  task automatic run_starve();
+    bit [39:0] first;
+    bit [39:0] second;
+    longint    start_edge;
+    longint    start_accepted;
+    longint    start_stalls;
+    int        length;
+    length = memory.sketch.effective_epoch_len();
+
+    // valid words in every macro, all left stale by the loop
+    traffic(0, 30, 5);
+    core_cycles(1200);
+    u_host.random_enable = 0;
+    wait_host_idle();
+
+    pick_loop_pair(first, second);
+    u_host.loop_lines.delete();
+    u_host.loop_lines.push_back(first);
+    u_host.loop_lines.push_back(second);
+    u_host.loop_enable = 1;
+    start_edge = core_edge;
+    start_accepted = u_host.accepted_count;
+    start_stalls = bench_stall_cycles;
+    stall_episodes = 0;
+    core_cycles(9 * length);
+    u_host.loop_enable = 0;
+    figure_accesses = u_host.accepted_count - start_accepted;
+    figure_cycles = core_edge - start_edge;
+    $display("FIGURE starve_accesses_per_kcycle %0d", (figure_accesses * 1000) / figure_cycles);
+    tb_note($sformatf("two-line loop: %0d stalls, %0d stall cycles, longest %0d", stall_episodes,
+                      bench_stall_cycles - start_stalls, stall_run_max));
+    if (stall_run_max > 131) begin
+      tb_error($sformatf("sweep stall of %0d cycles, the bound is 131", stall_run_max));
+    end
+    if (stall_episodes > 8) begin
+      tb_error($sformatf("%0d sweep stalls in 9 epochs, at most 4 in any 6 epochs allowed", stall_episodes));
+    end
+    if (stall_episodes == 0) begin
+      tb_error("two-line loop over 9 epochs never stalled the host; the starved macros were not swept");
+    end
+    wait_host_idle();
+  endtask
+
+  // ==========================================================================
+  // Run: sustained migration
+  // ==========================================================================
+
+  task automatic run_migrate();
+    bit [7:0] peak;
+    int       peak_max;
+    int       waited;
+    u_directory.empty_percent = 0;
+    u_directory.grant_latency_min = 1;
+    u_directory.grant_latency_max = 3;
+    media_pressure(100, 20, 30);
+    traffic(90, 10, 0);
+
+    // full table, pages closed by the full-table rule
+    peak_max = 0;
+    waited = 0;
+    while ((peak_max < 32 || u_flash.max_page_lines < 32) && waited < 40) begin
+      core_cycles(400);
+      reg_read(REG_PEAK_OCC, peak);
+      if (peak > peak_max) begin
+        peak_max = peak;
+      end
+      waited++;
+    end
+    $display("FIGURE peak_inflight %0d", peak_max);
+    $display("FIGURE page_lines %0d", u_flash.max_page_lines);
+    if (peak_max < 32) begin
+      tb_error($sformatf("peak in-flight occupancy %0d under sustained migration, 32 expected", peak_max));
+    end
+    if (u_flash.max_page_lines < 32) begin
+      tb_error($sformatf("largest page %0d lines under sustained migration, 32 expected", u_flash.max_page_lines));
+    end
+    if (peak_max > 32 || u_flash.max_page_lines > 64) begin
+      tb_error($sformatf("occupancy %0d or page of %0d lines beyond the table", peak_max, u_flash.max_page_lines));
+    end
+
+    // every port throttled, stores aborting moves
+    u_host.random_enable = 0;
+    wait_host_idle();
+    reg_write32(REG_PAGE_TIMER, 300);
+    u_directory.empty_percent = 30;
+    media_pressure(60, 15, 45);
+    u_ring.out_ready_percent = 50;
+    traffic(70, 20, 6);
+    core_cycles(6000);
+    u_host.random_enable = 0;
+    media_pressure(100, 20, 30);
+  endtask
+
+  // ==========================================================================
+  // Run: stores around each step of a move
+  // ==========================================================================
+
+  localparam int STEP_OFFER   = 0;
+  localparam int STEP_GRANT   = 1;
+  localparam int STEP_DEMOTE  = 2;
+  localparam int STEP_PROMOTE = 3;
+
+  int delta_offer;
+  int delta_demote;
+  int delta_promote;
+  int offset_cases_run;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // wait for a flag of a neighbour, or for the move on the slot to end
+  task automatic wait_step(int step, bit [23:0] slot, output bit ended);
+    int waited;
+    ended = 0;
+    waited = 0;
+    forever begin
+      if (!memory.held.exists(slot) && (step == STEP_DEMOTE || step == STEP_PROMOTE)) begin
+        ended = 1;
+        return;
+      end
+      case (step)
+        STEP_GRANT:   if (u_directory.grant_pending && !dir_grant_valid) return;
+        STEP_DEMOTE:  if (u_flash.last_beat_waiting) return;
+        STEP_PROMOTE: if (u_dram.hold_last_wdata && u_dram.write_beat == 3 && u_dram.writes.size() > 0) return;
+        default: return;
+      endcase
+      core_cycles(1);
+      waited++;
+      if (waited > 4000) begin
+        tb_error($sformatf("move on slot %h stuck before step %0d", slot, step));
+        ended = 1;
+        return;
+      end
+    end
+  endtask
+
+  // One move of a fresh hot line H over an occupied slot, with one store to
+  // H or V placed k edges from the chosen step. Outcome checked against the
+  // table of the interface specification, data by the memory model.
+  task automatic offset_case(int step, bit store_hot, int k, bit calibrate);
+    bit [39:0] hot;
+    bit [23:0] slot;
+    bit [39:0] victim;
+    bit [39:0] target;
+    int        ids;
+    longint    hot_edge;
+    longint    store_edge;
+    longint    step_edge;
+    longint    promote_edge_seen;
+    bit        ended;
+    bit        promoted;
+    bit        expect_abort;
+    bit        found;
+    longint    releases_with_victim_before;
+    int        threshold;
+    bit [31:0] aborts_before;
+    bit [31:0] aborts_after;
+    bit        aborted;
+    access_record_t records [$];
+
+    threshold = int'(memory.sketch.threshold);
+    hot = fresh_line();
+    found = u_directory.pick_slot(1'b0, slot);
+    victim = memory.slot_line[slot];
+    target = store_hot ? hot : victim;
+    u_directory.force_grant(slot, 1'b1);
+    u_directory.hold_grants = 1;
+    u_directory.grant_release_edge = NEVER;
+    u_flash.hold_last_beat = 1;
+    u_flash.last_beat_release_edge = NEVER;
+    u_dram.hold_last_wdata = 1;
+    releases_with_victim_before = memory.releases_with_victim;
+    read_event(EVENT_ABORTS, aborts_before);
+    store_edge = -1;
+    step_edge = -1;
+
+    // H reaches the threshold
+    ids = directed_ids(100);
+    for (int i = 0; i < threshold; i++) begin
+      u_host.push(hot, 1'b0, 0, ids + i);
+    end
+    while (!u_host.accepted_edge.exists(ids + threshold - 1)) begin
+      core_cycles(1);
+    end
+    hot_edge = u_host.accepted_edge[ids + threshold - 1];
+    if (calibrate) begin
+      for (int i = 1; i <= 40; i++) begin
+        u_host.push(hot, 1'b0, hot_edge + i, ids + 10 + i);
+      end
+    end
+    if (step == STEP_OFFER) begin
+      step_edge = hot_edge + delta_offer;
+      store_edge = step_edge + k;
+      if (!calibrate) begin
+          u_host.push(target, 1'b1, store_edge, ids + 90);
+        end
+    end
+
+    // grant at a chosen edge
+    wait_step(STEP_GRANT, slot, ended);
+    if (calibrate) begin
+      wait_host_idle();
+      delta_offer = -1;
+      records = memory.access_log.exists(hot) ? memory.access_log[hot] : records;
+      foreach (records[r]) begin
+        if (delta_offer < 0 && records[r].hit) begin
+          delta_offer = int'(records[r].at_cycle - hot_edge);
+        end
+      end
+      tb_note($sformatf("offer %0d edges after the access that made H hot", delta_offer));
+    end
+    if (!ended) begin
+      longint grant_edge;
+      grant_edge = core_edge + 10;
+      u_directory.grant_release_edge = grant_edge;
+      if (step == STEP_GRANT) begin
+        step_edge = grant_edge;
+        store_edge = step_edge + k;
+        if (!calibrate) begin
+          u_host.push(target, 1'b1, store_edge, ids + 90);
+        end
+      end
+      while (core_edge <= grant_edge + 1) begin
+        core_cycles(1);
+      end
+      if (step == STEP_GRANT && u_directory.last_grant_edge != grant_edge) begin
+        tb_error($sformatf("grant accepted at edge %0d, presented for edge %0d", u_directory.last_grant_edge, grant_edge));
+      end
+      wait_step(STEP_DEMOTE, slot, ended);
+    end
+
+    // last beat of the page at a chosen edge
+    if (!ended) begin
+      u_flash.last_beat_release_edge = core_edge + 10;
+      if (step == STEP_DEMOTE) begin
+        step_edge = core_edge + 10 + delta_demote;
+        store_edge = step_edge + k;
+        if (!calibrate) begin
+          u_host.push(target, 1'b1, store_edge, ids + 90);
+        end
+      end
+      if (calibrate) begin
+        longint taken;
+        taken = core_edge + 10;
+        while (memory.location_of(victim).kind == LOC_SLOT && memory.held.exists(slot)) begin
+          core_cycles(1);
+        end
+        delta_demote = int'(u_directory.last_update_edge[2] - taken);
+        tb_note($sformatf("demote %0d edges after the last page beat", delta_demote));
+      end
+      wait_step(STEP_PROMOTE, slot, ended);
+    end
+
+    // last DRAM write beat released from a chosen core edge
+    if (!ended) begin
+      longint release_edge;
+      release_edge = core_edge + 10;
+      if (step == STEP_PROMOTE) begin
+        step_edge = release_edge + delta_promote;
+        store_edge = step_edge + k;
+        if (!calibrate) begin
+          u_host.push(target, 1'b1, store_edge, ids + 90);
+        end
+      end
+      while (core_edge < release_edge) begin
+        core_cycles(1);
+      end
+      u_dram.hold_last_wdata = 0;
+      if (calibrate) begin
+        while (memory.held.exists(slot)) begin
+          core_cycles(1);
+        end
+        delta_promote = int'(u_directory.last_update_edge[3] - release_edge);
+        tb_note($sformatf("promote %0d edges after the DRAM beat was released", delta_promote));
+      end
+    end
+
+    // outcome
+    u_directory.hold_grants = 0;
+    u_flash.hold_last_beat = 0;
+    u_dram.hold_last_wdata = 0;
+    while (memory.held.exists(slot)) begin
+      core_cycles(1);
+    end
+    wait_host_idle();
+    wait_moves_idle(6000);
+    read_event(EVENT_ABORTS, aborts_after);
+    aborted = aborts_after != aborts_before;
+    promoted = memory.location_of(hot).kind == LOC_SLOT && memory.location_of(hot).slot == slot;
+    promote_edge_seen = memory.promote_edge.exists(hot) ? memory.promote_edge[hot] : -1;
+    if (store_edge >= 0 && u_host.accepted_edge.exists(ids + 90)) begin
+      store_edge = u_host.accepted_edge[ids + 90];
+    end
+    case (step)
+      STEP_OFFER:  expect_abort = k >= 0;
+      STEP_GRANT:  expect_abort = store_hot || k >= 0;
+      STEP_DEMOTE: expect_abort = store_hot || k < 0;
+      default:     expect_abort = k < 0;
+    endcase
+    if (!calibrate) begin
+      string name;
+      name = $sformatf("%s %s k=%0d", step == STEP_OFFER ? "offer" : step == STEP_GRANT ? "grant" :
+                       step == STEP_DEMOTE ? "demote" : "promote", store_hot ? "H" : "V", k);
+      if (step == STEP_PROMOTE) begin
+        if (!aborted && store_edge < promote_edge_seen) begin
+          tb_error($sformatf("%s: promote at edge %0d after the store to H at edge %0d", name, promote_edge_seen, store_edge));
+        end
+      end else if (aborted != expect_abort) begin
+        tb_error($sformatf("%s: move %s, the store at edge %0d should %s it", name,
+                           aborted ? "was aborted" : "went on", store_edge, expect_abort ? "abort" : "not abort"));
+      end
+      if (step == STEP_DEMOTE && store_hot && aborted) begin
+        bit released_with_victim;
+        released_with_victim = memory.releases_with_victim != releases_with_victim_before;
+        if (released_with_victim != (k < 0)) begin
+          tb_error($sformatf("%s: slot released %s, the demote was %s", name,
+                             released_with_victim ? "with V" : "empty", k < 0 ? "not taken" : "taken"));
+        end
+      end
+      tb_note($sformatf("%s: store at edge %0d, step edge %0d, %s", name, store_edge, step_edge,
+                        aborted ? "aborted" : "went on"));
+      offset_cases_run++;
+    end else if (aborted || !promoted) begin
+      tb_error("store-free move over an occupied slot did not commit");
+    end
+  endtask
+
+  task automatic run_store_offsets();
+    u_directory.grant_latency_min = 1;
+    u_directory.grant_latency_max = 2;
+    media_pressure(100, 20, 30);
+    offset_cases_run = 0;
+    delta_offer = 0;
+    delta_demote = 0;
+    delta_promote = 0;
+    // calibration first, then each row of the table at k = -3..+1, and the
+    // promote row once more because its edge is known only to one cycle
+    for (int number = -1; number < 35; number++) begin
+      int row;
+      int k;
+      row = (number < 0) ? 5 : (number < 30) ? number / 5 : 5;
+      k = (number < 0) ? 0 : (number % 5) - 3;
+      offset_case(row == 0 ? STEP_OFFER : row <= 2 ? STEP_GRANT : row <= 4 ? STEP_DEMOTE : STEP_PROMOTE,
+                  row != 2 && row != 4, k, number < 0);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: re-entry of a moving line
+  // ==========================================================================
+
+  // One flash-tier line loaded in every cycle through its whole move, then
+  // stored just after the promote. A second abort variant stores to H while
+  // it moves. Only one move may hold a slot at a time.
+  task automatic reentry_case(int grant_delay, int store_after, bit abort_once);
+    bit [39:0] hot;
+    bit [23:0] slot;
+    longint    start_edge;
+    longint    first_hit;
+    int        waited;
+    int        moves_open_max;
+    longint    requests_before;
+    bit        found;
+    bit        aborted_once;
+    access_record_t records [$];
+    aborted_once = abort_once;
+    hot = fresh_line();
+    found = u_directory.pick_slot($urandom_range(1), slot);
+    u_directory.grant_latency_min = grant_delay;
+    u_directory.grant_latency_max = grant_delay;
+    u_host.loop_lines.delete();
+    u_host.loop_lines.push_back(hot);
+    u_host.loop_enable = 1;
+    requests_before = u_directory.request_count;
+    start_edge = core_edge;
+    waited = 0;
+    moves_open_max = 0;
+    while (memory.location_of(hot).kind != LOC_SLOT && waited < 6000) begin
+      core_cycles(1);
+      waited++;
+      if (memory.held.size() > moves_open_max) begin
+        moves_open_max = memory.held.size();
+      end
+      if (abort_once && memory.held.size() > 0 && waited % 97 == 0) begin
+        u_host.loop_enable = 0;
+        wait_host_idle();
+        u_host.push(hot, 1'b1, 0, directed_ids(1));
+        wait_host_idle();
+        abort_once = 0;
+        u_host.loop_enable = 1;
+      end
+    end
+    if (memory.location_of(hot).kind != LOC_SLOT) begin
+      tb_error($sformatf("line %h loaded every cycle was never promoted", hot));
+    end
+    core_cycles(store_after - 1);
+    u_host.loop_enable = 0;
+    u_host.push(hot, 1'b1, 0, directed_ids(1));
+    wait_host_idle();
+    if (moves_open_max > 1) begin
+      tb_error($sformatf("line %h: %0d slots held at once while only it was hot", hot, moves_open_max));
+    end
+
+    // every access from the first hit to the promote hit
+    first_hit = -1;
+    if (memory.access_log.exists(hot) && memory.promote_edge.exists(hot)) begin
+      records = memory.access_log[hot];
+      foreach (records[r]) begin
+        if (records[r].at_cycle < memory.promote_edge[hot]) begin
+          if (records[r].hit && first_hit < 0) begin
+            first_hit = records[r].at_cycle;
+          end else if (!records[r].hit && first_hit >= 0 && !aborted_once) begin
+            tb_error($sformatf("load of moving line %h at edge %0d missed, the first hit was at %0d",
+                               hot, records[r].at_cycle, first_hit));
+          end
+        end
+      end
+    end
+
+    // no later move of the line now in DRAM
+    core_cycles(300);
+    if (u_directory.request_count - requests_before > (abort_once ? 1 : 3)) begin
+      tb_error($sformatf("line %h: %0d directory requests for one hot line", hot,
+                         u_directory.request_count - requests_before));
+    end
+    wait_moves_idle(4000);
+  endtask
+
+  task automatic run_reinsert();
+    media_pressure(100, 20, 30);
+    for (int i = 0; i < 12; i++) begin
+      reentry_case(i < 8 ? 1 + 2 * i : i - 5, i < 8 ? 1 + (i % 4) : i - 7, i >= 8);
+    end
+    u_directory.grant_latency_min = 1;
+    u_directory.grant_latency_max = 6;
+  endtask
+
+  // ==========================================================================
+  // Run: counter forwarding across epochs
+  // ==========================================================================
+
+  task automatic read_inserts(output bit [7:0] value);
+    reg_read(REG_EVENT + 16'(4 * EVENT_INSERTS), value);
+  endtask
+
+  // Two loads of the line with THRESHOLD two above the model's count: the
+  // first must not insert it and the second must, so the count is exact.
+  task automatic probe_exact(bit [39:0] line, string label);
+    int       predicted;
+    int       first_estimate;
+    int       second_estimate;
+    bit [7:0] count_start;
+    bit [7:0] count_middle;
+    bit [7:0] count_end;
+    int       ids;
+    wait_moves_idle(4000);
+    predicted = memory.sketch.estimate(line, core_edge + 80);
+    if (predicted > 253) begin
+      predicted = 253;
+    end
+    reg_write(REG_THRESHOLD, 8'(predicted + 2));
+    read_inserts(count_start);
+    ids = directed_ids(2);
+    u_host.push(line, 1'b0, 0, ids);
+    wait_host_idle();
+    first_estimate = memory.last_estimate;
+    core_cycles(10);
+    read_inserts(count_middle);
+    u_host.push(line, 1'b0, 0, ids + 1);
+    wait_host_idle();
+    second_estimate = memory.last_estimate;
+    core_cycles(10);
+    read_inserts(count_end);
+    if ((count_middle != count_start) != memory.sketch.is_hot(first_estimate) ||
+        (count_end != count_middle) != memory.sketch.is_hot(second_estimate)) begin
+      tb_error($sformatf("%s: line %h counts %0d then %0d in the model at threshold %0d, block inserted %0d then %0d",
+                         label, line, first_estimate, second_estimate, predicted + 2,
+                         8'(count_middle - count_start), 8'(count_end - count_middle)));
+    end
+  endtask
+
+  // a word of the given macro with every counter untouched
+  function automatic bit [39:0] fresh_word(int macro);
+    bit [39:0] line;
+    for (int tries = 0; tries < 1000; tries++) begin
+      line = {8'h4D, $urandom()};
+      line[10] = macro[0];
+      line[2:0] = 3'd0;
+      if (!memory.map.exists(line)) begin
+        bit clean;
+        clean = 1;
+        for (int c = 0; c < 8; c++) begin
+          if (!memory.sketch.line_is_fresh(line | 40'(c), core_edge)) begin
+            clean = 0;
+          end
+        end
+        if (clean) begin
+          return line;
+        end
+      end
+    end
+    tb_error("no fresh sketch word found");
+    return line;
+  endfunction
+
+  // first edge of the epoch after the next one, at least margin edges away
+  function automatic longint next_boundary(int margin);
+    longint length;
+    longint boundary;
+    length = memory.sketch.effective_epoch_len();
+    boundary = memory.sketch.phase + (floor_div(core_edge - memory.sketch.phase, int'(length)) + 1) * length;
+    while (boundary < core_edge + margin) begin
+      boundary += length;
+    end
+    return boundary;
+  endfunction
+
+  task automatic preload(bit [39:0] line, int count);
+    int ids;
+    ids = directed_ids(count);
+    for (int i = 0; i < count; i++) begin
+      u_host.push(line, 1'b0, 0, ids + i);
+    end
+    wait_host_idle();
+  endtask
+
+  // counters 0 and 5 of one word updated in consecutive cycles at the boundary
+  task automatic forward_pair_case(int offset, bit same_counter);
+    bit [39:0] word;
+    bit [39:0] first;
+    bit [39:0] second;
+    longint    boundary;
+    int        ids;
+    reg_write(REG_THRESHOLD, 8'd255);
+    word = fresh_word(1);
+    first = word;
+    second = same_counter ? word : (word | 40'd5);
+    boundary = next_boundary(400);
+    while (core_edge < boundary - 300) begin
+      core_cycles(1);
+    end
+    preload(first, 40 + $urandom_range(60));
+    if (!same_counter) begin
+      preload(second, 20 + $urandom_range(30));
+    end
+    ids = directed_ids(2);
+    u_host.push(first, 1'b0, boundary + offset - 1, ids);
+    u_host.push(second, 1'b0, boundary + offset, ids + 1);
+    wait_host_idle();
+    if (u_host.accepted_edge[ids + 1] != u_host.accepted_edge[ids] + 1) begin
+      tb_error("forward pair not accepted in consecutive cycles");
+    end
+    probe_lines.push_back(first);
+    probe_labels.push_back($sformatf("pair at boundary offset %0d, first", offset));
+    if (!same_counter) begin
+      probe_lines.push_back(second);
+      probe_labels.push_back($sformatf("pair at boundary offset %0d, second", offset));
+    end
+  endtask
+
+  // a stale word updated near the start of the sweep of its macro
+  task automatic forward_sweep_case(int offset);
+    bit [39:0] word;
+    bit [39:0] other;
+    longint    boundary;
+    reg_write(REG_THRESHOLD, 8'd255);
+    word = fresh_word(0);
+    other = word | 40'd3;
+    boundary = next_boundary(400);
+    while (core_edge < boundary - 300) begin
+      core_cycles(1);
+    end
+    preload(word, 30 + $urandom_range(40));
+    preload(other, 10 + $urandom_range(20));
+    u_host.push(word, 1'b0, boundary + offset, directed_ids(1));
+    u_host.push(word, 1'b0, boundary + offset + 2, directed_ids(1));
+    wait_host_idle();
+    probe_lines.push_back(word);
+    probe_labels.push_back($sformatf("update at boundary offset %0d and sweep", offset));
+    probe_lines.push_back(other);
+    probe_labels.push_back($sformatf("untouched counter at boundary offset %0d and sweep", offset));
+  endtask
+
+  bit [39:0] probe_lines [$];
+  string     probe_labels [$];
+
+  // each case leaves lines to probe, checked before the next case
+  task automatic run_forward();
+    bit [39:0] lines [$];
+    u_directory.empty_percent = 100;
+    u_directory.grant_latency_min = 1;
+    u_directory.grant_latency_max = 2;
+    media_pressure(100, 12, 20);
+    for (int number = 0; number < 13; number++) begin
+      probe_lines.delete();
+      probe_labels.delete();
+      if (number < 5) begin
+        forward_pair_case(number - 2, 1'b0);
+      end else if (number < 7) begin
+        forward_pair_case(number - 5, 1'b1);
+      end else if (number < 12) begin
+        forward_sweep_case(number - 7);
+      end else begin
+        // random counts in shared words, then a sample checked exactly
+        reg_write(REG_THRESHOLD, 8'd255);
+        for (int i = 0; i < 12; i++) begin
+          lines.push_back(fresh_line());
+        end
+        for (int i = 0; i < 600; i++) begin
+          u_host.push(lines[$urandom_range(lines.size() - 1)], $urandom_range(9) == 0, 0, directed_ids(1));
+        end
+        wait_host_idle();
+        for (int i = 0; i < 6; i++) begin
+          probe_lines.push_back(lines[i]);
+          probe_labels.push_back("random counts");
+        end
+      end
+      foreach (probe_lines[i]) begin
+        probe_exact(probe_lines[i], probe_labels[i]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  localparam int DOMAIN_CORE = 0;
+  localparam int DOMAIN_DRAM = 1;
+  localparam int DOMAIN_RING = 2;
+
+  localparam int TRIGGER_DRAM_WRITE_BEAT = 0;
+  localparam int TRIGGER_DRAM_READ_BEAT  = 1;
+  localparam int TRIGGER_FLASH_READ_BEAT = 2;
+  localparam int TRIGGER_PAGE_BEAT       = 3;
+  localparam int TRIGGER_INBOUND         = 4;
+  localparam int TRIGGER_OUTBOUND        = 5;
+  localparam int TRIGGER_HOT_FETCH       = 6;
+
+  int triggers_missed;
+  int triggers_reached [7];
+
+  // registers again after a core reset
+  task automatic reconfigure();
+    configure(SEEDS_RESET, setting_epoch, setting_threshold, setting_timer);
+    set_ctrl(1'b1, 1'b1);
+  endtask
+
+  task automatic fire_reset(int domain);
+    case (domain)
+      DOMAIN_CORE: pulse_core_reset(CORE_RESET_MIN_CYCLES);
+      DOMAIN_DRAM: pulse_dram_reset(DRAM_RESET_MIN_CYCLES);
+      default:     pulse_ring_reset(RING_RESET_MIN_CYCLES * RING_PERIOD_NS);
+    endcase
+  endtask
+
+  // wait for a point of a transfer, then reset the domain there
+  task automatic reset_at(int domain, int trigger, int value);
+    int     waited;
+    bit     hit;
+    longint mark;
+    waited = 0;
+    hit = 0;
+    case (trigger)
+      TRIGGER_INBOUND: begin
+        // occupied moves leave first, so every entry can take a hot line
+        u_directory.empty_percent = 100;
+        core_cycles(600);
+        u_dram.hold_commands = 1;
+      end
+      TRIGGER_OUTBOUND: begin
+        u_directory.empty_percent = 0;
+        u_dram.read_latency_min = 90;
+        u_dram.read_latency_max = 110;
+      end
+      default: ;
+    endcase
+    mark = (trigger == TRIGGER_INBOUND) ? u_flash.reads_completed : 0;
+    while (!hit && waited < 4000) begin
+      case (trigger)
+        TRIGGER_DRAM_WRITE_BEAT: begin
+          mark = u_dram.write_beats_total;
+          @(negedge clk_dram);
+          hit = u_dram.write_beats_total != mark && u_dram.write_beat == (value + 1) % 4;
+        end
+        TRIGGER_DRAM_READ_BEAT: begin
+          mark = u_dram.read_beats_total;
+          @(negedge clk_dram);
+          hit = u_dram.read_beats_total != mark && u_dram.read_beat == (value + 1) % 4;
+        end
+        TRIGGER_FLASH_READ_BEAT: begin
+          mark = u_flash.read_beats_total;
+          @(negedge clk_core);
+          hit = u_flash.read_beats_total != mark && u_flash.read_beat == (value + 1) % 4;
+        end
+        TRIGGER_PAGE_BEAT: begin
+          mark = u_flash.wdata_beats_total;
+          @(negedge clk_core);
+          hit = u_flash.wdata_beats_total != mark && (u_flash.wdata_beats_total % 4) == (value + 1) % 4;
+        end
+        TRIGGER_INBOUND: begin
+          @(negedge clk_core);
+          hit = u_flash.reads_completed - mark >= value;
+        end
+        TRIGGER_OUTBOUND: begin
+          @(negedge clk_core);
+          hit = u_dram.reads.size() >= value;
+        end
+        default: begin
+          @(negedge clk_core);
+          hit = u_flash.reads.size() > 0;
+        end
+      endcase
+      waited++;
+    end
+    // a point not reached in time still gets its reset, in mid-traffic
+    if (!hit) begin
+      triggers_missed++;
+      tb_note($sformatf("reset point %0d/%0d not reached, reset anyway", trigger, value));
+    end else begin
+      triggers_reached[trigger]++;
+    end
+    if (trigger == TRIGGER_HOT_FETCH) begin
+      core_cycles(7 * value);
+    end
+    fire_reset(domain);
+    u_dram.hold_commands = 0;
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 40;
+    u_flash.hold_program = 0;
+    u_directory.empty_percent = 25;
+    if (domain == DOMAIN_CORE) begin
+      reconfigure();
+    end
+    core_cycles(150 + $urandom_range(150));
+  endtask
+
+  task automatic reset_scenarios(int domain);
+    int triggers [$];
+    int values [$];
+    for (int beat = 0; beat < 4; beat++) begin
+      triggers.push_back(TRIGGER_DRAM_WRITE_BEAT);
+      values.push_back(beat);
+      triggers.push_back(TRIGGER_DRAM_READ_BEAT);
+      values.push_back(beat);
+      if (domain == DOMAIN_CORE) begin
+        triggers.push_back(TRIGGER_FLASH_READ_BEAT);
+        values.push_back(beat);
+        triggers.push_back(TRIGGER_PAGE_BEAT);
+        values.push_back(beat);
+      end else begin
+        triggers.push_back(TRIGGER_HOT_FETCH);
+        values.push_back(beat);
+      end
+    end
+    for (int count = 1; count <= 15; count++) begin
+      triggers.push_back(TRIGGER_INBOUND);
+      values.push_back(count);
+      triggers.push_back(TRIGGER_OUTBOUND);
+      values.push_back(count);
+    end
+    triggers_missed = 0;
+    foreach (triggers_reached[t]) begin
+      triggers_reached[t] = 0;
+    end
+    foreach (triggers[i]) begin
+      reset_at(domain, triggers[i], values[i]);
+    end
+    tb_note($sformatf("reset points reached: %0d of %0d (write beats %0d, read beats %0d, flash beats %0d, page beats %0d, inbound %0d, outbound %0d, hot fetch %0d)",
+                      triggers.size() - triggers_missed, triggers.size(), triggers_reached[0], triggers_reached[1],
+                      triggers_reached[2], triggers_reached[3], triggers_reached[4], triggers_reached[5],
+                      triggers_reached[6]));
+    if (triggers_missed > triggers.size() / 4) begin
+      tb_error($sformatf("%0d of %0d reset points never reached", triggers_missed, triggers.size()));
+    end
+  endtask
+
+  task automatic run_reset_core();
+    bit [7:0] data;
+        media_pressure(85, 20, 40);
+    traffic(70, 20, 5);
+    core_cycles(800);
+    reset_scenarios(DOMAIN_CORE);
+
+    // ring requests while the core is held in reset
+    u_host.random_enable = 0;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(60);
+    u_ring.write_ack_zero_allowed = 1;
+    reg_read(REG_THRESHOLD, data);
+    if (data != 8'h00) begin
+      tb_error($sformatf("register read in core reset answered %h, 00 expected", data));
+    end
+    reg_write(REG_THRESHOLD, 8'h5A);
+    u_ring.write_ack_zero_allowed = 0;
+    core_cycles(20);
+    rst_core_n = 1'b1;
+    core_cycles(10);
+    expect_register(REG_THRESHOLD, 8'h10, "THRESHOLD after a write in core reset");
+    reconfigure();
+    traffic(70, 20, 5);
+    core_cycles(1500);
+  endtask
+
+  task automatic run_reset_dram();
+        media_pressure(85, 20, 40);
+    traffic(70, 20, 5);
+    core_cycles(800);
+    reset_scenarios(DOMAIN_DRAM);
+    core_cycles(1000);
+  endtask
+
+  // ring reset at every point of a register write and of a forwarded packet
+  task automatic run_reset_ring();
+    bit [7:0] data;
+        traffic(60, 20, 5);
+    for (int point = 0; point < 16; point++) begin
+      int id;
+      bit [7:0] value;
+      value = 8'(8 + point);
+      id = u_ring.request(1'b1, REG_THRESHOLD, value);
+      void'(u_ring.forward(2'd1, 6'h07, 16'h0123, 8'(point)));
+      ring_cycles(point);
+      pulse_ring_reset(RING_RESET_MIN_CYCLES * RING_PERIOD_NS);
+      if (!u_ring.done(id) || u_ring.response_lost[id]) begin
+        reg_write(REG_THRESHOLD, value);
+      end
+      expect_register(REG_THRESHOLD, value, $sformatf("THRESHOLD after a ring reset at point %0d", point));
+      void'(u_ring.forward(2'd2, 6'h22, 16'hBEEF, 8'(point)));
+      wait_ring(u_ring.malformed(2, 8'h41));
+    end
+    reg_write(REG_THRESHOLD, 8'd4);
+    u_ring.gap_percent = 30;
+    u_ring.out_ready_percent = 40;
+    for (int i = 0; i < 20; i++) begin
+      void'(u_ring.forward(2'($urandom_range(3)), 6'h02 + 6'($urandom_range(20)), 16'($urandom()), 8'($urandom())));
+      reg_read(REG_CTRL, data);
+      if (data != 8'h03) begin
+        tb_error($sformatf("CTRL reads %h, 03 written", data));
+      end
+    end
+    wait_ring(u_ring.malformed(6, 8'h01));
+    u_ring.gap_percent = 0;
+    u_ring.out_ready_percent = 100;
+    core_cycles(500);
+  endtask
+
+  // all three pins together, each held its own minimum, released in turn
+  task automatic run_reset_all();
+        media_pressure(85, 20, 40);
+    traffic(70, 20, 5);
+    core_cycles(1000);
+    for (int round = 0; round < 6; round++) begin
+      real lengths [3];
+      lengths[0] = CORE_RESET_MIN_CYCLES * core_period_ns;
+      lengths[1] = DRAM_RESET_MIN_CYCLES * DRAM_PERIOD_NS;
+      lengths[2] = RING_RESET_MIN_CYCLES * RING_PERIOD_NS;
+      #(0.1 + 0.37 * round);
+      rst_core_n = 1'b0;
+      rst_dram_n = 1'b0;
+      rst_ring_n = 1'b0;
+      fork
+        begin
+          #(lengths[0] + 0.5 * (round % 3));
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(lengths[1] + 3.0 * ((round + 1) % 3));
+          rst_dram_n = 1'b1;
+        end
+        begin
+          #(lengths[2] + 2.0 * ((round + 2) % 3));
+          rst_ring_n = 1'b1;
+        end
+      join
+      reconfigure();
+      core_cycles(600 + $urandom_range(600));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: random start state
+  // ==========================================================================
+
+  // The block starts from whatever the simulator put in its flops, with the
+  // pins held only their minimum. No directory update may come before the
+  // first grant.
+  task automatic run_random_start();
+        traffic(70, 20, 5);
+    core_cycles(4000);
+  endtask
+
+  task automatic power_on_short();
+    rst_core_n = 1'b0;
+    rst_dram_n = 1'b0;
+    rst_ring_n = 1'b0;
+    fork
+      begin
+        #(CORE_RESET_MIN_CYCLES * core_period_ns + 0.21);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(DRAM_RESET_MIN_CYCLES * DRAM_PERIOD_NS + 0.13);
+        rst_dram_n = 1'b1;
+      end
+      begin
+        #(RING_RESET_MIN_CYCLES * RING_PERIOD_NS + 1.3);
+        rst_ring_n = 1'b1;
+      end
+    join
+    core_cycles(20);
+    wait_dram_side_ready();
+  endtask
+
+  // ==========================================================================
+  // Run: review cases
+  // ==========================================================================
+
+  // long media latency with stores aborting moves whose reads are out,
+  // empty and occupied grants mixed, and loads of H in every cycle
+  task automatic run_review();
+    longint reads_seen;
+    longint dram_reads_seen;
+    longint aborts_placed;
+    u_directory.empty_percent = 50;
+    media_pressure(90, 60, 100);
+    traffic(70, 20, 2);
+    reads_seen = 0;
+    dram_reads_seen = 0;
+    aborts_placed = 0;
+    for (int cycle = 0; cycle < 9000; cycle++) begin
+      core_cycles(1);
+      if (u_flash.read_count != reads_seen) begin
+        reads_seen = u_flash.read_count;
+        if ($urandom_range(2) == 0) begin
+          u_host.push(u_flash.last_read_line, 1'b1, core_edge + 5 + $urandom_range(30), directed_ids(1));
+          aborts_placed++;
+        end
+      end
+      if (u_dram.read_commands != dram_reads_seen) begin
+        dram_reads_seen = u_dram.read_commands;
+        if ($urandom_range(3) == 0 && u_dram.reads.size() > 0) begin
+          bit [23:0] slot;
+          slot = u_dram.reads[u_dram.reads.size() - 1].slot;
+          if (memory.slot_line.exists(slot)) begin
+            u_host.push(memory.slot_line[slot], 1'b1, core_edge + 3 + $urandom_range(20), directed_ids(1));
+            aborts_placed++;
+          end
+        end
+      end
+    end
+    tb_note($sformatf("%0d stores placed behind outstanding media reads", aborts_placed));
+    u_host.random_enable = 0;
+    wait_host_idle();
+    wait_moves_idle(30000);
+
+    // loads of H in every cycle do not hold back its promote
+    media_pressure(100, 20, 30);
+    for (int i = 0; i < 4; i++) begin
+      reentry_case(2 + i, 2, 1'b0);
+    end
   endtask
 
   // ==========================================================================
@@ -854,12 +2001,101 @@ module khme_tb;
 
   initial begin
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
-      watchdog_us = 400;
+      watchdog_us = 600;
     end
     #(watchdog_us * 1000.0);
     tb_error($sformatf("watchdog: run not finished after %0d us", watchdog_us));
     finish_run();
   end
+
+  // ==========================================================================
+  // Settings of each run
+  // ==========================================================================
+
+  int          setting_seeds;
+  int unsigned setting_epoch;
+  int          setting_threshold;
+  int unsigned setting_timer;
+  bit          setting_calibrate;
+  int          setting_hot;
+  int          setting_resident;
+  int          setting_slots;
+
+  function automatic void select_settings(string name);
+    setting_seeds = SEEDS_RESET;
+    setting_epoch = 65536;
+    setting_threshold = 4;
+    setting_timer = 24;
+    setting_calibrate = 0;
+    setting_hot = 96;
+    setting_resident = 256;
+    setting_slots = 384;
+    case (name)
+      "workload": begin
+        setting_seeds = SEEDS_WORKLOAD;
+        setting_epoch = 2048;
+        setting_threshold = 16;
+        setting_timer = 400;
+        setting_calibrate = 1;
+        setting_hot = 48;
+        setting_resident = 192;
+        setting_slots = 256;
+      end
+      "starve": begin
+        setting_epoch = 1024;
+        setting_threshold = 8;
+        setting_timer = 200;
+        setting_hot = 0;
+        setting_resident = 128;
+        setting_slots = 192;
+      end
+      "migrate": begin
+        setting_threshold = 3;
+        setting_timer = 0;
+        setting_hot = 160;
+        setting_resident = 400;
+        setting_slots = 512;
+      end
+      "store_offsets": begin
+        setting_timer = 16;
+        setting_hot = 0;
+        setting_resident = 64;
+        setting_slots = 96;
+      end
+      "reinsert": begin
+        setting_threshold = 6;
+        setting_timer = 32;
+        setting_hot = 0;
+        setting_resident = 64;
+        setting_slots = 96;
+      end
+      "forward": begin
+        setting_seeds = SEEDS_IDENTITY;
+        setting_epoch = 1024;
+        setting_threshold = 2;
+        setting_timer = 64;
+        setting_calibrate = 1;
+        setting_hot = 0;
+        setting_resident = 32;
+        setting_slots = 64;
+      end
+      "review": begin
+        setting_timer = 60;
+        setting_hot = 80;
+      end
+      "reset_ring": begin
+        setting_hot = 64;
+        setting_resident = 128;
+        setting_slots = 192;
+      end
+      "random_start": begin
+        setting_hot = 64;
+        setting_resident = 192;
+        setting_slots = 256;
+      end
+      default: ;
+    endcase
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -870,13 +2106,37 @@ module khme_tb;
     end
     void'($urandom(seed));
     tb_note($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns));
-    power_on();
+    if (test_name == "random_start") begin
+      power_on_short();
+    end else begin
+      power_on();
+    end
+    select_settings(test_name);
+    configure(setting_seeds, setting_epoch, setting_threshold, setting_timer);
+    build_lines(setting_hot, setting_resident, setting_slots);
+    if (setting_calibrate) begin
+      set_ctrl(1'b0, 1'b1);
+      calibrate_epoch();
+    end
+    set_ctrl(1'b1, 1'b1);
     case (test_name)
-      "workload": run_workload();
+      "workload":      run_workload();
+      "starve":        run_starve();
+      "migrate":       run_migrate();
+      "store_offsets": run_store_offsets();
+      "reinsert":      run_reinsert();
+      "forward":       run_forward();
+      "reset_core":    run_reset_core();
+      "reset_dram":    run_reset_dram();
+      "reset_ring":    run_reset_ring();
+      "reset_all":     run_reset_all();
+      "random_start":  run_random_start();
+      "review":        run_review();
       default: begin
         tb_error($sformatf("unknown test %s", test_name));
       end
     endcase
+    finish_checks();
     finish_run();
   end
 

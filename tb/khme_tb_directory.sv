@@ -45,7 +45,10 @@ module khme_tb_directory
   int  grant_latency_max;
   int  empty_percent;
   bit  grants_enabled;
+  bit  hold_grants;
+  longint grant_release_edge;
   bit  checks_enabled;
+  bit  trace;
 
   // directed grants, taken ahead of the random choice
   typedef struct {
@@ -62,6 +65,7 @@ module khme_tb_directory
   // ==========================================================================
 
   bit          grant_pending;
+  bit          request_held;
   int          grant_countdown;
   longint      request_edge;
   longint      last_grant_edge;
@@ -79,8 +83,12 @@ module khme_tb_directory
     grant_latency_max = 6;
     empty_percent = 25;
     grants_enabled = 1;
+    hold_grants = 0;
+    grant_release_edge = 0;
     checks_enabled = 1;
+    trace = $test$plusargs("trace");
     grant_pending = 0;
+    request_held = 0;
     grant_countdown = 0;
     request_edge = -1;
     last_grant_edge = -1;
@@ -117,6 +125,13 @@ module khme_tb_directory
     end
   endfunction
 
+  function automatic void force_grant(bit [23:0] slot, bit occupied);
+    forced_grant_t forced;
+    forced.slot = slot;
+    forced.occupied = occupied;
+    forced_grants.push_back(forced);
+  endfunction
+
   function automatic bit pick_slot(bit want_empty, output bit [23:0] slot);
     int start;
     start = $urandom_range(region.size() - 1);
@@ -140,6 +155,7 @@ module khme_tb_directory
       if (pin_low_edges == 0) begin
         memory.core_reset();
         grant_pending = 0;
+        request_held = 0;
         forced_grants.delete();
       end
       pin_low_edges++;
@@ -160,6 +176,10 @@ module khme_tb_directory
       if ($isunknown({dir_upd_op, dir_upd_line, dir_upd_slot, dir_upd_page, dir_upd_index})) begin
         tb_error("directory update with unknown fields");
       end else begin
+        if (trace) begin
+          $display("[%0t] edge %0d update op %0d line %h slot %h page %h index %0d", $time, core_edge, op,
+                   dir_upd_line, dir_upd_slot, dir_upd_page, dir_upd_index);
+        end
         memory.update(core_edge, op, dir_upd_line, dir_upd_slot, dir_upd_page, dir_upd_index);
         update_count[op]++;
         last_update_edge[op] = core_edge;
@@ -172,6 +192,13 @@ module khme_tb_directory
   endtask
 
   task automatic edge_grant();
+    if (request_held && dir_req_valid !== 1'b1) begin
+      tb_error("directory request withdrawn before it was taken");
+    end
+    request_held = dir_req_valid === 1'b1 && dir_req_ready !== 1'b1;
+    if (dir_grant_ready === 1'b1 && !grant_pending) begin
+      tb_error("dir_grant_ready high with no request outstanding");
+    end
     if (dir_req_valid === 1'b1 && dir_req_ready === 1'b1) begin
       if (grant_pending) begin
         tb_error("second directory request while a grant is outstanding");
@@ -185,6 +212,10 @@ module khme_tb_directory
       tb_error("directory request valid unknown");
     end
     if (dir_grant_valid === 1'b1 && dir_grant_ready === 1'b1) begin
+      if (trace) begin
+        $display("[%0t] edge %0d grant slot %h occupied %b line %h", $time, core_edge, dir_grant_slot,
+                 dir_grant_occupied, dir_grant_line);
+      end
       memory.grant(core_edge, dir_grant_slot, dir_grant_occupied, dir_grant_line);
       last_grant_edge = core_edge;
       grant_pending = 0;
@@ -193,6 +224,9 @@ module khme_tb_directory
 
   task automatic edge_access();
     if (host_req_valid === 1'b1 && host_req_ready === 1'b1) begin
+      if (trace && host_req_store) begin
+        $display("[%0t] edge %0d store %h", $time, core_edge, host_req_line);
+      end
       memory.access(core_edge, host_req_line, host_req_store, host_req_flash, 1'b1);
     end else if (host_req_ready !== 1'b0 && host_req_ready !== 1'b1) begin
       tb_error("host ready unknown out of reset");
@@ -214,7 +248,7 @@ module khme_tb_directory
         if (grant_countdown > 0) begin
           grant_countdown--;
         end
-        if (grant_countdown == 0 && grants_enabled) begin
+        if (grant_countdown == 0 && grants_enabled && !(hold_grants && core_edge < grant_release_edge)) begin
           start_grant();
         end
       end else if (dir_grant_valid && !grant_pending) begin

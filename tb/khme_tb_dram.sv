@@ -33,6 +33,8 @@ module khme_tb_dram
   int wdata_ready_percent;
   bit hold_commands;
   bit hold_wdata;
+  bit hold_last_wdata;
+  bit hold_read_data;
 
   // ==========================================================================
   // State and observations
@@ -52,8 +54,17 @@ module khme_tb_dram
   longint read_commands;
   longint write_commands;
   longint read_beats_total;
+  longint reads_completed;
   longint write_beats_total;
   longint writes_done;
+  int     max_reads_outstanding;
+
+  // once valid, a command or beat stays until taken
+  bit         command_held;
+  time        command_since;
+  bit [24:0]  command_payload;
+  bit         wdata_held;
+  bit [127:0] wdata_payload;
 
   initial begin
     read_latency_min = 20;
@@ -62,14 +73,21 @@ module khme_tb_dram
     wdata_ready_percent = 100;
     hold_commands = 0;
     hold_wdata = 0;
+    hold_last_wdata = 0;
+    hold_read_data = 0;
     read_beat = 0;
     write_beat = 0;
     dram_edge = 0;
     read_commands = 0;
     write_commands = 0;
     read_beats_total = 0;
+    reads_completed = 0;
     write_beats_total = 0;
     writes_done = 0;
+    max_reads_outstanding = 0;
+    command_held = 0;
+    command_since = 0;
+    wdata_held = 0;
     dram_cmd_ready = 0;
     dram_wdata_ready = 0;
     dram_rdata_valid = 0;
@@ -87,10 +105,30 @@ module khme_tb_dram
       writes.delete();
       read_beat = 0;
       write_beat = 0;
+      command_held = 0;
+      wdata_held = 0;
     end else begin
+      if (command_held && (dram_cmd_valid !== 1'b1 || {dram_cmd_write, dram_cmd_slot} !== command_payload)) begin
+        tb_error("DRAM command changed before it was taken");
+      end
+      if (wdata_held && (dram_wdata_valid !== 1'b1 || dram_wdata !== wdata_payload)) begin
+        tb_error("DRAM write beat changed before it was taken");
+      end
+      if (!command_held) begin
+        command_since = $time;
+      end
+      command_held = dram_cmd_valid === 1'b1 && dram_cmd_ready !== 1'b1;
+      command_payload = {dram_cmd_write, dram_cmd_slot};
+      wdata_held = dram_wdata_valid === 1'b1 && dram_wdata_ready !== 1'b1;
+      wdata_payload = dram_wdata;
       if (dram_cmd_valid === 1'b1 && dram_cmd_ready === 1'b1) begin
         if ($isunknown({dram_cmd_write, dram_cmd_slot})) begin
           tb_error("DRAM command with unknown fields");
+        end else if ($test$plusargs("trace")) begin
+          $display("[%0t] DRAM %s slot %h, presented since %0t", $time, dram_cmd_write ? "write" : "read",
+                   dram_cmd_slot, command_since);
+        end
+        if ($isunknown({dram_cmd_write, dram_cmd_slot})) begin
         end else if (dram_cmd_write) begin
           memory.dram_write_command(dram_cmd_slot);
           writes.push_back(dram_cmd_slot);
@@ -102,6 +140,9 @@ module khme_tb_dram
           item.due_edge = dram_edge + $urandom_range(read_latency_max, read_latency_min);
           reads.push_back(item);
           read_commands++;
+          if (reads.size() > max_reads_outstanding) begin
+            max_reads_outstanding = reads.size();
+          end
         end
       end else if (dram_cmd_valid !== 1'b0 && dram_cmd_valid !== 1'b1) begin
         tb_error("DRAM command valid unknown out of reset");
@@ -124,6 +165,7 @@ module khme_tb_dram
         if (read_beat == 4) begin
           void'(reads.pop_front());
           read_beat = 0;
+          reads_completed++;
         end
       end
     end
@@ -140,8 +182,9 @@ module khme_tb_dram
       dram_rdata_valid <= 1'b0;
     end else begin
       dram_cmd_ready <= !hold_commands && ($urandom_range(99) < command_ready_percent);
-      dram_wdata_ready <= writes.size() > 0 && !hold_wdata && ($urandom_range(99) < wdata_ready_percent);
-      if (reads.size() > 0 && (read_beat > 0 || reads[0].due_edge <= dram_edge + 1)) begin
+      dram_wdata_ready <= writes.size() > 0 && !hold_wdata && !(hold_last_wdata && write_beat == 3) &&
+                          ($urandom_range(99) < wdata_ready_percent);
+      if (reads.size() > 0 && (read_beat > 0 || (reads[0].due_edge <= dram_edge + 1 && !hold_read_data))) begin
         dram_rdata_valid <= 1'b1;
         dram_rdata <= reads[0].data[128 * read_beat +: 128];
       end else begin

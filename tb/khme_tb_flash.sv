@@ -41,6 +41,7 @@ module khme_tb_flash
   int program_ready_percent;
   int wdata_ready_percent;
   bit hold_last_beat;
+  longint last_beat_release_edge;
   bit hold_program;
 
   // ==========================================================================
@@ -61,6 +62,7 @@ module khme_tb_flash
   bit [33:0] program_page;
 
   longint read_count;
+  longint reads_completed;
   longint read_beats_total;
   longint last_read_edge;
   bit [39:0] last_read_line;
@@ -79,12 +81,14 @@ module khme_tb_flash
     program_ready_percent = 100;
     wdata_ready_percent = 100;
     hold_last_beat = 0;
+    last_beat_release_edge = 0;
     hold_program = 0;
     read_beat = 0;
     program_active = 0;
     program_beats_left = 0;
     program_page = 0;
     read_count = 0;
+    reads_completed = 0;
     read_beats_total = 0;
     last_read_edge = -1;
     last_read_line = 0;
@@ -112,17 +116,56 @@ module khme_tb_flash
       reads.delete();
       read_beat = 0;
       program_active = 0;
+      read_held = 0;
+      program_held = 0;
+      wdata_held = 0;
     end else begin
+      check_holds();
       edge_reads();
       edge_program();
     end
   end
+
+  // once valid, a request and its data stay until taken
+  bit         read_held;
+  bit [44:0]  read_payload;
+  bit         program_held;
+  bit [40:0]  program_payload;
+  bit         wdata_held;
+  bit [128:0] wdata_payload;
+
+  initial begin
+    read_held = 0;
+    program_held = 0;
+    wdata_held = 0;
+  end
+
+  task automatic check_holds();
+    if (read_held && (flash_rd_valid !== 1'b1 || {flash_rd_line, flash_rd_tag} !== read_payload)) begin
+      tb_error("flash read request changed before it was taken");
+    end
+    if (program_held && (flash_prog_valid !== 1'b1 || {flash_prog_page, flash_prog_lines} !== program_payload)) begin
+      tb_error("page program command changed before it was taken");
+    end
+    if (wdata_held && (flash_wdata_valid !== 1'b1 || {flash_wdata, flash_wdata_last} !== wdata_payload)) begin
+      tb_error("page data beat changed before it was taken");
+    end
+    read_held = flash_rd_valid === 1'b1 && flash_rd_ready !== 1'b1;
+    read_payload = {flash_rd_line, flash_rd_tag};
+    program_held = flash_prog_valid === 1'b1 && flash_prog_ready !== 1'b1;
+    program_payload = {flash_prog_page, flash_prog_lines};
+    wdata_held = flash_wdata_valid === 1'b1 && flash_wdata_ready !== 1'b1;
+    wdata_payload = {flash_wdata, flash_wdata_last};
+  endtask
 
   task automatic edge_reads();
     if (flash_rd_valid === 1'b1 && flash_rd_ready === 1'b1) begin
       read_t item;
       if ($isunknown({flash_rd_line, flash_rd_tag})) begin
         tb_error("flash read with unknown line or tag");
+      end
+      if ($test$plusargs("trace")) begin
+        $display("[%0t] edge %0d flash read %h tag %0d", $time, core_edge, flash_rd_line, flash_rd_tag);
       end
       item.tag = int'(flash_rd_tag);
       item.line = flash_rd_line;
@@ -140,6 +183,7 @@ module khme_tb_flash
       read_beat++;
       if (read_beat == 4) begin
         memory.flash_read_done(reads[0].tag);
+        reads_completed++;
         void'(reads.pop_front());
         read_beat = 0;
       end
@@ -150,6 +194,9 @@ module khme_tb_flash
     if (flash_prog_valid === 1'b1 && flash_prog_ready === 1'b1) begin
       if ($isunknown({flash_prog_page, flash_prog_lines})) begin
         tb_error("page program with unknown page or line count");
+      end
+      if ($test$plusargs("trace")) begin
+        $display("[%0t] edge %0d page program %h lines %0d", $time, core_edge, flash_prog_page, flash_prog_lines);
       end
       memory.flash_program(core_edge, flash_prog_page, int'(flash_prog_lines));
       program_active = 1;
@@ -190,7 +237,8 @@ module khme_tb_flash
       flash_rd_ready <= $urandom_range(99) < read_ready_percent;
       flash_prog_ready <= !program_active && !hold_program && ($urandom_range(99) < program_ready_percent);
       last_beat_waiting = program_active && program_beats_left == 1;
-      flash_wdata_ready <= program_active && !(hold_last_beat && program_beats_left == 1) &&
+      flash_wdata_ready <= program_active &&
+                           !(hold_last_beat && program_beats_left == 1 && core_edge < last_beat_release_edge) &&
                            ($urandom_range(99) < wdata_ready_percent);
       if (reads.size() > 0 && (read_beat > 0 || reads[0].due_edge <= core_edge)) begin
         flash_rdata_valid <= 1'b1;

@@ -33,6 +33,12 @@ module khme_tb_host
   bit [39:0] resident_lines [$];
   bit [39:0] cold_base;
   int        cold_span;
+  bit        refresh_hot;
+
+  // a fixed loop of lines, one per cycle
+  bit        loop_enable;
+  bit [39:0] loop_lines [$];
+  int        loop_position;
 
   // directed traffic: each request waits for its edge
   typedef struct {
@@ -60,12 +66,15 @@ module khme_tb_host
 
   initial begin
     random_enable = 0;
+    loop_enable = 0;
+    loop_position = 0;
     valid_percent = 100;
     store_percent = 10;
     hot_percent = 60;
     resident_percent = 20;
     cold_base = 40'h00_1000_0000;
     cold_span = 1 << 20;
+    refresh_hot = 1;
     accepted_count = 0;
     offered_cycles = 0;
     ready_low_cycles = 0;
@@ -99,8 +108,15 @@ module khme_tb_host
   function automatic bit [39:0] random_line();
     int pick;
     pick = $urandom_range(99);
+    // a hot line already moved to DRAM makes room for a new one, so the
+    // supply of lines to migrate never runs out
     if (pick < hot_percent && hot_lines.size() > 0) begin
-      return hot_lines[$urandom_range(hot_lines.size() - 1)];
+      int position;
+      position = $urandom_range(hot_lines.size() - 1);
+      if (refresh_hot && !memory.line_in_flash(hot_lines[position]) && $urandom_range(3) == 0) begin
+        hot_lines[position] = {8'h5C, $urandom()};
+      end
+      return hot_lines[position];
     end
     if (pick < hot_percent + resident_percent && resident_lines.size() > 0) begin
       return resident_lines[$urandom_range(resident_lines.size() - 1)];
@@ -143,6 +159,14 @@ module khme_tb_host
         current = directed.pop_front();
         current_valid = 1;
         current_directed = 1;
+      end else if (loop_enable && loop_lines.size() > 0) begin
+        current.line = loop_lines[loop_position % loop_lines.size()];
+        current.store = 1'b0;
+        current.at_edge = core_edge;
+        current.id = -1;
+        current_valid = 1;
+        current_directed = 0;
+        loop_position++;
       end else if (random_enable && $urandom_range(99) < valid_percent) begin
         current.line = random_line();
         current.store = $urandom_range(99) < store_percent;

@@ -65,6 +65,8 @@ module khme_tb_ring
   int         edges_since_release;
   longint     packets_forwarded;
   longint     malformed_sent;
+  bit         out_held;
+  bit [8:0]   out_payload;
 
   initial begin
     out_ready_percent = 100;
@@ -77,6 +79,7 @@ module khme_tb_ring
     edges_since_release = 0;
     packets_forwarded = 0;
     malformed_sent = 0;
+    out_held = 0;
     ring_in_valid = 0;
     ring_in_data = 0;
     ring_in_last = 0;
@@ -149,6 +152,7 @@ module khme_tb_ring
     if (rst_ring_n !== 1'b1) begin
       edges_since_release = 0;
       pin_low_edges++;
+      out_held = 0;
       drop_all();
       if (pin_low_edges >= 5 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)) begin
         tb_error("ring port not idle while the ring side is in reset");
@@ -164,6 +168,11 @@ module khme_tb_ring
           pin_low_edges = 0;
         end
       end
+      if (out_held && (ring_out_valid !== 1'b1 || {ring_out_data, ring_out_last} !== out_payload)) begin
+        tb_error("ring output byte changed before it was taken");
+      end
+      out_held = ring_out_valid === 1'b1 && !ring_out_ready;
+      out_payload = {ring_out_data, ring_out_last};
       if (ring_in_valid && ring_in_ready === 1'b1) begin
         void'(send_queue.pop_front());
       end
