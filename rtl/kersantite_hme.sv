@@ -4,7 +4,7 @@
 // ============================================================================
 
 module kersantite_hme #(
-  parameter int         CANDIDATE_ENTRIES = 32,
+  parameter int         CANDIDATE_ENTRIES = 16,
   parameter logic [5:0] STATION_ID        = 6'h01
 ) (
   // clocks and resets
@@ -17,8 +17,8 @@ module kersantite_hme #(
 
   // scan
   input  logic           scan_en,
-  input  logic [17:0]    scan_in,
-  output logic [17:0]    scan_out,
+  input  logic [21:0]    scan_in,
+  output logic [21:0]    scan_out,
 
   // host
   input  logic           host_req_valid,

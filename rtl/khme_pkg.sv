@@ -21,8 +21,8 @@ package khme_pkg;
   localparam int STAMP_W   = 3;
 
   // scan chains
-  localparam int CORE_CHAINS = 16;
-  localparam int SCAN_CHAINS = 18;
+  localparam int CORE_CHAINS = 20;
+  localparam int SCAN_CHAINS = 22;
 
   // directory update operations
   localparam logic [1:0] UPD_RELEASE_EMPTY  = 2'd0;
