@@ -8,7 +8,7 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
-FLOW_BUILD    := $(abspath build/flow)
+FLOW_BUILD    ?= $(abspath build/flow)
 FLOW_CONFIG   := $(abspath flow/config.mk)
 FLOW_SDC      := $(abspath constraints/kersantite_hme.sdc)
 FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/kersantite_hme/base
