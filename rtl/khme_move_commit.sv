@@ -200,24 +200,29 @@ module khme_move_commit (
         slot_onehot_q[s] <= sel_onehot_q;
         slot_entry_q[s]  <= sel_entry_q;
         slot_kind_q[s]   <= sel_kind_q;
-        slot_line_q[s]   <= (sel_kind_q == KIND_PROMOTE) ? read_hot : read_victim;
         slot_hot_q[s]    <= read_hot;
         slot_s_q[s]      <= read_slot;
         slot_buf_q[s]    <= read_buf;
-        slot_index_q[s]  <= read_index;
         slot_void_q[s]   <= read_void;
+        // fields that the operation does not use are sent as zero
         case (sel_kind_q)
           KIND_DEMOTE: begin
             slot_update_q[s] <= 1'b1;
             slot_op_q[s]     <= khme_pkg::UPD_DEMOTE;
+            slot_line_q[s]   <= read_victim;
+            slot_index_q[s]  <= read_index;
           end
           KIND_PROMOTE: begin
             slot_update_q[s] <= 1'b1;
             slot_op_q[s]     <= khme_pkg::UPD_PROMOTE;
+            slot_line_q[s]   <= read_hot;
+            slot_index_q[s]  <= '0;
           end
           default: begin
             slot_update_q[s] <= read_has_slot;
             slot_op_q[s]     <= read_with_victim ? khme_pkg::UPD_RELEASE_VICTIM : khme_pkg::UPD_RELEASE_EMPTY;
+            slot_line_q[s]   <= read_with_victim ? read_victim : '0;
+            slot_index_q[s]  <= '0;
           end
         endcase
       end
@@ -290,7 +295,7 @@ module khme_move_commit (
         upd_op_q    <= slot_op_q[cur_q];
         upd_line_q  <= slot_line_q[cur_q];
         upd_slot_q  <= slot_s_q[cur_q];
-        upd_page_q  <= pages[slot_buf_q[cur_q]];
+        upd_page_q  <= (slot_kind_q[cur_q] == KIND_DEMOTE) ? pages[slot_buf_q[cur_q]] : '0;
         upd_index_q <= slot_index_q[cur_q];
         hot_out_q   <= slot_hot_q[cur_q];
       end
