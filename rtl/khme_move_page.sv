@@ -299,12 +299,14 @@ module khme_move_page (
     end
   end
 
+  // The timer needs no saturation: it reaches any PAGE_TIMER value before it
+  // could wrap, and the page closes there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_q <= '0;
     end else if (start && open_first) begin
       timer_q <= 32'd1;
-    end else if (open_any && !open_first && (timer_q != 32'hffff_ffff)) begin
+    end else if (open_any && !open_first) begin
       timer_q <= timer_q + 32'd1;
     end
   end
