@@ -99,8 +99,8 @@ module khme_tb;
   // ==========================================================================
 
   logic         scan_en;
-  logic [17:0]  scan_in;
-  logic [17:0]  scan_out;
+  logic [21:0]  scan_in;
+  logic [21:0]  scan_out;
 
   logic         host_req_valid;
   logic         host_req_ready;
@@ -1706,6 +1706,11 @@ module khme_tb;
         u_dram.read_latency_min = 90;
         u_dram.read_latency_max = 110;
       end
+      // The next beat is offered as the pin falls; the DRAM controller,
+      // already in reset, ignores it even if the block sees it taken.
+      TRIGGER_DRAM_WRITE_BEAT: begin
+        u_dram.wdata_ready_percent = 100;
+      end
       default: ;
     endcase
     mark = (trigger == TRIGGER_INBOUND) ? u_flash.reads_completed : 0;
@@ -1757,6 +1762,7 @@ module khme_tb;
       core_cycles(7 * value);
     end
     fire_reset(domain);
+    u_dram.wdata_ready_percent = 85;
     u_dram.hold_commands = 0;
     u_dram.read_latency_min = 20;
     u_dram.read_latency_max = 40;

@@ -173,8 +173,13 @@ module khme_tb_directory
     if (dir_upd_valid === 1'b1) begin
       int op;
       op = int'(dir_upd_op);
-      if ($isunknown({dir_upd_op, dir_upd_line, dir_upd_slot, dir_upd_page, dir_upd_index})) begin
-        tb_error("directory update with unknown fields");
+      // only the fields that the operation names must be known
+      if ($isunknown(dir_upd_op) ||
+          (dir_upd_op != 2'd0 && $isunknown(dir_upd_line)) ||
+          (dir_upd_op != 2'd2 && $isunknown(dir_upd_slot)) ||
+          (dir_upd_op == 2'd2 && $isunknown({dir_upd_page, dir_upd_index}))) begin
+        tb_error($sformatf("directory update op %b with unknown fields: line %h slot %h page %h index %h",
+                           dir_upd_op, dir_upd_line, dir_upd_slot, dir_upd_page, dir_upd_index));
       end else begin
         if (trace) begin
           $display("[%0t] edge %0d update op %0d line %h slot %h page %h index %0d", $time, core_edge, op,
