@@ -1066,11 +1066,11 @@ module khme_tb;
     if (stall_run_max > 131) begin
       tb_error($sformatf("sweep stall of %0d cycles, the bound is 131", stall_run_max));
     end
-    if (stall_episodes > 8) begin
-      tb_error($sformatf("%0d sweep stalls in 9 epochs, at most 4 in any 6 epochs allowed", stall_episodes));
-    end
-    if (stall_episodes == 0) begin
-      tb_error("two-line loop over 9 epochs never stalled the host; the starved macros were not swept");
+    // EPOCH_LEN 512 acts as 1,024: one stall in nine epochs, six epochs after
+    // the prefill left the starved words stale
+    if (stall_episodes != 1) begin
+      tb_error($sformatf("%0d sweep stalls in the two-line loop over 9 epochs of 1,024 cycles, 1 expected",
+                         stall_episodes));
     end
     wait_host_idle();
   endtask
@@ -1614,6 +1614,22 @@ module khme_tb;
     probe_labels.push_back($sformatf("untouched counter at boundary offset %0d and sweep", offset));
   endtask
 
+  // THRESHOLD 0 acts as 1: a first access is hot
+  task automatic threshold_zero_check();
+    bit [7:0] count_start;
+    bit [7:0] count_end;
+    wait_moves_idle(4000);
+    reg_write(REG_THRESHOLD, 8'd0);
+    read_inserts(count_start);
+    preload(fresh_line(), 1);
+    core_cycles(10);
+    read_inserts(count_end);
+    if (count_end != count_start + 8'd1) begin
+      tb_error($sformatf("THRESHOLD 0: first access of a line inserted %0d lines, 1 expected", 8'(count_end - count_start)));
+    end
+    reg_write(REG_THRESHOLD, 8'd255);
+  endtask
+
   bit [39:0] probe_lines [$];
   string     probe_labels [$];
 
@@ -1647,6 +1663,7 @@ module khme_tb;
           probe_lines.push_back(lines[i]);
           probe_labels.push_back("random counts");
         end
+        threshold_zero_check();
       end
       foreach (probe_lines[i]) begin
         probe_exact(probe_lines[i], probe_labels[i]);
@@ -1816,7 +1833,7 @@ module khme_tb;
 
   task automatic run_reset_core();
     bit [7:0] data;
-        media_pressure(85, 20, 40);
+    media_pressure(85, 20, 40);
     traffic(70, 20, 5);
     core_cycles(800);
     reset_scenarios(DOMAIN_CORE);
@@ -1843,17 +1860,99 @@ module khme_tb;
   endtask
 
   task automatic run_reset_dram();
-        media_pressure(85, 20, 40);
+    bit [7:0] status;
+    media_pressure(85, 20, 40);
     traffic(70, 20, 5);
     core_cycles(800);
     reset_scenarios(DOMAIN_DRAM);
+
+    // a long DRAM reset shows in STATUS, and the host keeps running
+    @(negedge clk_dram);
+    rst_dram_n = 1'b0;
+    ring_cycles(20);
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b0) begin
+      tb_error($sformatf("STATUS reads %h while the DRAM side is in reset", status));
+    end
+    rst_dram_n = 1'b1;
+    wait_dram_side_ready();
     core_cycles(1000);
   endtask
 
   // ring reset at every point of a register write and of a forwarded packet
+  // register map rules: read-only bits, unlisted addresses, clamps, clears
+  task automatic register_checks();
+    bit [7:0]  data;
+    bit [31:0] value;
+    reg_write(REG_CTRL, 8'hFF);
+    expect_register(REG_CTRL, 8'h03, "CTRL with every bit written");
+    set_ctrl(1'b1, 1'b1);
+    reg_write(REG_THRESHOLD, 8'h00);
+    expect_register(REG_THRESHOLD, 8'h00, "THRESHOLD 0");
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    reg_write(16'h0010, 8'hFF);
+    reg_read(16'h0010, data);
+    if (data[7:2] != 6'd0) begin
+      tb_error($sformatf("PAGE_BASE byte 0x10 reads %h, bits 7:2 must read 0", data));
+    end
+    set_page_base();
+    reg_write32(REG_EPOCH_LEN, 32'd300);
+    reg_read32(REG_EPOCH_LEN, value);
+    if (value != 32'd300) begin
+      tb_error($sformatf("EPOCH_LEN reads %0d, 300 written", value));
+    end
+    reg_write32(REG_EPOCH_LEN, setting_epoch);
+    reg_write32(REG_PAGE_TIMER, 32'h0102_0304);
+    reg_read32(REG_PAGE_TIMER, value);
+    if (value != 32'h0102_0304) begin
+      tb_error($sformatf("PAGE_TIMER reads %h, 01020304 written", value));
+    end
+    reg_write32(REG_PAGE_TIMER, setting_timer);
+    reg_write(REG_SEED + 16'd55, 8'hA5);
+    expect_register(REG_SEED + 16'd55, 8'h00, "SEED[0] byte 55");
+    expect_register(REG_SEED + 16'(64 * 3 + 63), 8'h00, "SEED[3] byte 63");
+    for (int k = 0; k < 8; k++) begin
+      bit [15:0] address;
+      address = (k < 4) ? 16'h0012 + 16'(k * 9) : (k < 6) ? 16'h0068 + 16'(k * 29) : 16'h0200 + 16'(k * 16'h3F00);
+      reg_write(address, 8'h5A);
+      expect_register(address, 8'h00, $sformatf("unlisted %h", address));
+    end
+    reg_write(REG_STATUS, 8'hFF);
+    reg_read(REG_STATUS, data);
+    if (data[1:0] != 2'b11) begin
+      tb_error($sformatf("STATUS reads %h with the core and DRAM side up", data));
+    end
+
+    // event clear and snapshot, with the host held still
+    u_host.random_enable = 0;
+    wait_host_idle();
+    reg_write(REG_EVENT + 16'(4 * EVENT_ACCESSES), 8'h00);
+    memory.accesses = 0;
+    read_event(EVENT_ACCESSES, value);
+    if (value != 0) begin
+      tb_error($sformatf("EVENT[0] reads %0d after its clear", value));
+    end
+    preload({8'h77, $urandom()}, 300);
+    reg_read(REG_EVENT + 16'(4 * EVENT_ACCESSES) + 16'd1, data);
+    if (data != 8'h00) begin
+      tb_error($sformatf("EVENT[0] byte 1 reads %h before a new snapshot", data));
+    end
+    read_event(EVENT_ACCESSES, value);
+    if (value != 32'd300) begin
+      tb_error($sformatf("EVENT[0] reads %0d after 300 accesses", value));
+    end
+    wait_moves_idle(4000);
+    reg_read(REG_PEAK_OCC, data);
+    reg_read(REG_PEAK_OCC, data);
+    if (data != 8'h00) begin
+      tb_error($sformatf("PEAK_OCC reads %0d twice in a row with no move open", data));
+    end
+  endtask
+
   task automatic run_reset_ring();
     bit [7:0] data;
-        traffic(60, 20, 5);
+    register_checks();
+    traffic(60, 20, 5);
     for (int point = 0; point < 16; point++) begin
       int id;
       bit [7:0] value;
@@ -1873,7 +1972,9 @@ module khme_tb;
     u_ring.gap_percent = 30;
     u_ring.out_ready_percent = 40;
     for (int i = 0; i < 20; i++) begin
+      // other stations, and responses addressed to this one, pass unchanged
       void'(u_ring.forward(2'($urandom_range(3)), 6'h02 + 6'($urandom_range(20)), 16'($urandom()), 8'($urandom())));
+      void'(u_ring.forward(2'd2 + 2'(i % 2), 6'h01, 16'($urandom()), 8'($urandom())));
       reg_read(REG_CTRL, data);
       if (data != 8'h03) begin
         tb_error($sformatf("CTRL reads %h, 03 written", data));
@@ -1887,7 +1988,7 @@ module khme_tb;
 
   // all three pins together, each held its own minimum, released in turn
   task automatic run_reset_all();
-        media_pressure(85, 20, 40);
+    media_pressure(85, 20, 40);
     traffic(70, 20, 5);
     core_cycles(1000);
     for (int round = 0; round < 6; round++) begin
@@ -1926,7 +2027,7 @@ module khme_tb;
   // pins held only their minimum. No directory update may come before the
   // first grant.
   task automatic run_random_start();
-        traffic(70, 20, 5);
+    traffic(70, 20, 5);
     core_cycles(4000);
   endtask
 
@@ -2048,7 +2149,7 @@ module khme_tb;
         setting_slots = 256;
       end
       "starve": begin
-        setting_epoch = 1024;
+        setting_epoch = 512;
         setting_threshold = 8;
         setting_timer = 200;
         setting_hot = 0;
