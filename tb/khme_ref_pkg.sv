@@ -326,6 +326,8 @@ package khme_ref_pkg;
     realtime      reset_grace [bit [23:0]];
     realtime      core_reset_grace_ns;
     longint       promote_edge [bit [39:0]];
+    realtime      promote_time [bit [39:0]];
+    bit [23:0]    promote_slot [bit [39:0]];
     longint       map_change_edge [bit [39:0]];
 
     // hot-line tracking
@@ -646,6 +648,8 @@ package khme_ref_pkg;
       map_change_edge[line] = at_cycle;
       slot_line[slot] = line;
       promote_edge[line] = at_cycle;
+      promote_time[line] = $realtime;
+      promote_slot[line] = slot;
       hot_possible.delete(line);
       hot_flagged.delete(line);
       held.delete(slot);

@@ -1385,6 +1385,11 @@ module khme_tb;
   // One flash-tier line loaded in every cycle through its whole move, then
   // stored just after the promote. A second abort variant stores to H while
   // it moves. Only one move may hold a slot at a time.
+  // DRAM beats seen in the core (4 clk_dram and 4 core edges) and the update
+  // register, with room to spare; loads of H must not stretch it
+  localparam real PROMOTE_LATENCY_NS = 30.0;
+  realtime promote_latency_max = 0.0;
+
   task automatic reentry_case(int grant_delay, int store_after, bit abort_once);
     bit [39:0] hot;
     bit [23:0] slot;
@@ -1425,6 +1430,13 @@ module khme_tb;
     end
     if (memory.location_of(hot).kind != LOC_SLOT) begin
       tb_error($sformatf("line %h loaded every cycle was never promoted", hot));
+    end else if (u_dram.write_done_time.exists(memory.promote_slot[hot]) &&
+                 memory.promote_time[hot] - u_dram.write_done_time[memory.promote_slot[hot]] > promote_latency_max) begin
+      promote_latency_max = memory.promote_time[hot] - u_dram.write_done_time[memory.promote_slot[hot]];
+    end
+    if (promote_latency_max > PROMOTE_LATENCY_NS) begin
+      tb_error($sformatf("line %h loaded every cycle: promote %0.1f ns after its DRAM write was taken", hot,
+                         promote_latency_max));
     end
     core_cycles(store_after - 1);
     u_host.loop_enable = 0;
@@ -1466,6 +1478,7 @@ module khme_tb;
     end
     u_directory.grant_latency_min = 1;
     u_directory.grant_latency_max = 6;
+    tb_note($sformatf("promote at most %0.1f ns after the DRAM write of a line loaded every cycle", promote_latency_max));
   endtask
 
   // ==========================================================================

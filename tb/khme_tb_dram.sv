@@ -58,6 +58,7 @@ module khme_tb_dram
   longint write_beats_total;
   longint writes_done;
   int     max_reads_outstanding;
+  realtime write_done_time [bit [23:0]];
 
   // once valid, a command or beat stays until taken
   bit         command_held;
@@ -153,6 +154,7 @@ module khme_tb_dram
         write_beats_total++;
         write_beat++;
         if (write_beat == 4) begin
+          write_done_time[writes[0]] = $realtime;
           void'(writes.pop_front());
           write_beat = 0;
           writes_done++;
