@@ -112,26 +112,74 @@ module khme_sketch_row (
   // Cycle 2: stamp lookup, forward check, read
   // ==========================================================================
 
-  logic [1:0][6:0] lookup_addr;
-  logic [1:0][2:0] lookup_stamp;
-  logic [1:0]      lookup_valid;
-  logic [1:0][2:0] lookup_lag;
-  logic [1:0]      lookup_stale;
-  logic [1:0]      read_en;
-  logic [1:0]      write_en;
-  logic [1:0]      forward_hit;
+  // Both candidates of a macro, the update's word and the sweep pointer's
+  // word, are looked up side by side, and index bit 10 picks one at the
+  // cycle 2 registers. The late index then drives only that last select.
+  logic [127:0]    word_hit;
+  logic [7:0][2:0] epoch_minus;
   logic [1:0][6:0] read_addr_q;
 
   always_comb begin
+    for (int w = 0; w < 128; w++) begin
+      word_hit[w] = index[9:3] == 7'(w);
+    end
+    for (int l = 0; l < 8; l++) begin
+      epoch_minus[l] = epoch - 3'(l);
+    end
+  end
+
+  logic [1:0][2:0] index_stamp;
+  logic [1:0]      index_valid;
+  logic [1:0][2:0] pointer_stamp;
+  logic [1:0]      pointer_valid;
+
+  // update word, one-hot select shared with the stamp write
+  always_comb begin
     for (int m = 0; m < 2; m++) begin
-      lookup_addr[m]  = update_hit[m] ? index[9:3] : pointer_q[m];
-      lookup_stamp[m] = stamp_q[m][lookup_addr[m]];
-      lookup_valid[m] = valid_q[m][lookup_addr[m]];
-      lookup_lag[m]   = epoch - lookup_stamp[m];
-      lookup_stale[m] = lookup_valid[m] & (lookup_lag[m] != 3'd0);
-      read_en[m]      = update_hit[m] | step[m];
-      write_en[m]     = update_hit[m] | (step[m] & lookup_stale[m]);
-      forward_hit[m]  = write_q[m] & (read_addr_q[m] == lookup_addr[m]);
+      index_stamp[m] = 3'd0;
+      index_valid[m] = 1'b0;
+      for (int w = 0; w < 128; w++) begin
+        index_stamp[m] = index_stamp[m] | (stamp_q[m][w] & {3{word_hit[w]}});
+        index_valid[m] = index_valid[m] | (valid_q[m][w] & word_hit[w]);
+      end
+      pointer_stamp[m] = stamp_q[m][pointer_q[m]];
+      pointer_valid[m] = valid_q[m][pointer_q[m]];
+    end
+  end
+
+  // Lag bit l is set when the stamp equals epoch minus l. An invalid word
+  // reads as zero and takes no halving.
+  logic [1:0][7:0] index_lag;
+  logic [1:0][7:0] pointer_lag;
+  logic [1:0]      index_current;
+  logic [1:0]      pointer_current;
+  logic [1:0]      index_forward;
+  logic [1:0]      pointer_forward;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      for (int l = 0; l < 8; l++) begin
+        index_lag[m][l]   = index_valid[m] ? (index_stamp[m] == epoch_minus[l]) : (l == 0);
+        pointer_lag[m][l] = pointer_valid[m] ? (pointer_stamp[m] == epoch_minus[l]) : (l == 0);
+      end
+      index_current[m]   = index_valid[m] & (index_stamp[m] == epoch);
+      pointer_current[m] = pointer_valid[m] & (pointer_stamp[m] == epoch);
+      index_forward[m]   = write_q[m] & (read_addr_q[m] == index[9:3]);
+      pointer_forward[m] = write_q[m] & (read_addr_q[m] == pointer_q[m]);
+    end
+  end
+
+  logic [1:0][6:0] lookup_addr;
+  logic [1:0]      pointer_stale;
+  logic [1:0]      read_en;
+  logic [1:0]      write_en;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      lookup_addr[m]   = update_hit[m] ? index[9:3] : pointer_q[m];
+      pointer_stale[m] = pointer_valid[m] & ~pointer_current[m];
+      read_en[m]       = update_hit[m] | sweep_run[m];
+      write_en[m]      = update_hit[m] | (sweep_run[m] & pointer_stale[m]);
     end
   end
 
@@ -145,7 +193,7 @@ module khme_sketch_row (
     end else begin
       for (int m = 0; m < 2; m++) begin
         for (int w = 0; w < 128; w++) begin
-          if (update_hit[m] && (lookup_addr[m] == 7'(w))) begin
+          if (update_hit[m] && word_hit[w]) begin
             valid_q[m][w] <= 1'b1;
           end
         end
@@ -156,7 +204,7 @@ module khme_sketch_row (
   always_ff @(posedge gclk) begin
     for (int m = 0; m < 2; m++) begin
       for (int w = 0; w < 128; w++) begin
-        if (read_en[m] && (lookup_addr[m] == 7'(w))) begin
+        if ((update_hit[m] && word_hit[w]) || (step[m] && (pointer_q[m] == 7'(w)))) begin
           stamp_q[m][w] <= epoch;
         end
       end
@@ -172,6 +220,9 @@ module khme_sketch_row (
   logic [1:0][7:0] lag_q;
   logic [1:0][7:0] increment_q;
   logic [1:0][7:0] mask_q;
+  logic [7:0]      counter_mask;
+
+  assign counter_mask = 8'd1 << index[2:0];
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -185,12 +236,20 @@ module khme_sketch_row (
   // else only the byte of the counter.
   always_ff @(posedge gclk) begin
     for (int m = 0; m < 2; m++) begin
-      read_addr_q[m]   <= lookup_addr[m];
-      use_read_q[m]    <= lookup_valid[m] & ~forward_hit[m];
-      use_forward_q[m] <= forward_hit[m];
-      mask_q[m]        <= (~lookup_valid[m] | (lookup_lag[m] != 3'd0)) ? 8'hff : (8'd1 << index[2:0]);
-      lag_q[m]         <= lookup_valid[m] ? (8'd1 << lookup_lag[m]) : 8'd1;
-      increment_q[m]   <= update_hit[m] ? (8'd1 << index[2:0]) : 8'd0;
+      read_addr_q[m] <= lookup_addr[m];
+      if (update_hit[m]) begin
+        use_read_q[m]    <= index_valid[m] & ~index_forward[m];
+        use_forward_q[m] <= index_forward[m];
+        mask_q[m]        <= index_current[m] ? counter_mask : 8'hff;
+        lag_q[m]         <= index_lag[m];
+        increment_q[m]   <= counter_mask;
+      end else begin
+        use_read_q[m]    <= pointer_valid[m] & ~pointer_forward[m];
+        use_forward_q[m] <= pointer_forward[m];
+        mask_q[m]        <= pointer_current[m] ? counter_mask : 8'hff;
+        lag_q[m]         <= pointer_lag[m];
+        increment_q[m]   <= 8'd0;
+      end
     end
   end
 
