@@ -1526,8 +1526,10 @@ module khme_tb;
     second_estimate = memory.last_estimate;
     core_cycles(10);
     read_inserts(count_end);
+    // a line inserted by the first access is only looked up by the second
     if ((count_middle != count_start) != memory.sketch.is_hot(first_estimate) ||
-        (count_end != count_middle) != memory.sketch.is_hot(second_estimate)) begin
+        (count_end != count_middle) != (memory.sketch.is_hot(second_estimate) &&
+                                        !memory.sketch.is_hot(first_estimate))) begin
       tb_error($sformatf("%s: line %h counts %0d then %0d in the model at threshold %0d, block inserted %0d then %0d",
                          label, line, first_estimate, second_estimate, predicted + 2,
                          8'(count_middle - count_start), 8'(count_end - count_middle)));
@@ -1636,6 +1638,29 @@ module khme_tb;
     probe_labels.push_back($sformatf("untouched counter at boundary offset %0d and sweep", offset));
   endtask
 
+  // A counter held at 255 stays there, and halves to 127 at the boundary. Its
+  // value is read through another line with the same index in every row.
+  task automatic saturation_case(bit across_boundary);
+    bit [39:0] word;
+    bit [39:0] alias_line;
+    longint    boundary;
+    reg_write(REG_THRESHOLD, 8'd255);
+    word = fresh_word(1) | 40'd6;
+    boundary = next_boundary(700);
+    while (core_edge < boundary - 650) begin
+      core_cycles(1);
+    end
+    preload(word, 300);
+    if (across_boundary) begin
+      while (core_edge < boundary + 10) begin
+        core_cycles(1);
+      end
+    end
+    alias_line = {8'h4E, 21'($urandom()), word[10:0]};
+    probe_lines.push_back(alias_line);
+    probe_labels.push_back(across_boundary ? "saturated counter halved" : "saturated counter");
+  endtask
+
   // THRESHOLD 0 acts as 1: a first access is hot
   task automatic threshold_zero_check();
     bit [7:0] count_start;
@@ -1662,7 +1687,7 @@ module khme_tb;
     u_directory.grant_latency_min = 1;
     u_directory.grant_latency_max = 2;
     media_pressure(100, 12, 20);
-    for (int number = 0; number < 13; number++) begin
+    for (int number = 0; number < 15; number++) begin
       probe_lines.delete();
       probe_labels.delete();
       if (number < 5) begin
@@ -1671,6 +1696,8 @@ module khme_tb;
         forward_pair_case(number - 5, 1'b1);
       end else if (number < 12) begin
         forward_sweep_case(number - 7);
+      end else if (number < 14) begin
+        saturation_case(number == 13);
       end else begin
         // random counts in shared words, then a sample checked exactly
         reg_write(REG_THRESHOLD, 8'd255);
