@@ -330,6 +330,7 @@ module khme_filter #(
   // ---------------------------------------------------------------------------
 
   logic             offer_valid_q;
+  logic             offer_port_q;
   logic [IDX_W-1:0] offer_idx_q;
   logic [39:0]      offer_line_q;
   logic [7:0]       offer_est_q;
@@ -339,10 +340,10 @@ module khme_filter #(
   logic [39:0]      best_slot_line;
   logic             s2_delete_q;
 
-  assign offer_valid    = offer_valid_q & !s2_delete_q;
+  assign offer_valid    = offer_port_q;
   assign offer_line     = offer_line_q;
   assign offer_estimate = offer_est_q;
-  assign offer_fire     = offer_valid & offer_ready;
+  assign offer_fire     = offer_valid_q & offer_ready;
 
   // The slot being loaded is never a replacement victim at the same edge,
   // so the offered line is in the filter at every transfer edge.
@@ -364,14 +365,19 @@ module khme_filter #(
                     & !(offer_fire & (best_idx == offer_idx_q))
                     & !s2_delete_q;
 
+  // A promote delete at the next edge withdraws the offer for one cycle.
+  // The port copy drives the move unit alone and the other copy the
+  // filter's own transfer logic, so each can be placed near its loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid_q <= 1'b0;
+      offer_port_q  <= 1'b0;
       offer_idx_q   <= '0;
       offer_line_q  <= '0;
       offer_est_q   <= '0;
     end else begin
-      offer_valid_q <= offer_load;
+      offer_valid_q <= offer_load & !promote_pend_q;
+      offer_port_q  <= offer_load & !promote_pend_q;
       if (offer_load) begin
         offer_idx_q  <= best_idx;
         offer_line_q <= best_slot_line;
@@ -442,10 +448,12 @@ module khme_filter #(
                  & cand_flash
                  & !hot_delay_q[2];
 
+  // Only a candidate is checked against the history, so the compare takes
+  // cand_line straight and stays off the stage 1 source select.
   always_comb begin
-    hist_hit = offer_fire & (offer_line_q == s1_line);
+    hist_hit = offer_fire & (offer_line_q == cand_line);
     for (int i = 0; i < HISTORY; i++) begin
-      hist_hit = hist_hit | (hist_valid_q[i] & (hist_line_q[i] == s1_line));
+      hist_hit = hist_hit | (hist_valid_q[i] & (hist_line_q[i] == cand_line));
     end
   end
 
