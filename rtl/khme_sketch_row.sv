@@ -253,6 +253,27 @@ module khme_sketch_row (
     end
   end
 
+  // The counter sent to the estimate has its own byte selects and lag copy,
+  // so its path does not wait on the fan-out of the whole-word controls.
+  logic [1:0][7:0] count_read_q;
+  logic [1:0][7:0] count_forward_q;
+  logic [7:0]      count_lag_q;
+  logic            count_update_q;
+
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (update_hit[m]) begin
+        count_read_q[m]    <= counter_mask & {8{index_valid[m] & ~index_forward[m]}};
+        count_forward_q[m] <= counter_mask & {8{index_forward[m]}};
+      end else begin
+        count_read_q[m]    <= 8'd0;
+        count_forward_q[m] <= 8'd0;
+      end
+    end
+    count_lag_q    <= index[10] ? index_lag[1] : index_lag[0];
+    count_update_q <= update_q;
+  end
+
   // ==========================================================================
   // Cycle 3: forward, halve, increment, write
   // ==========================================================================
@@ -264,10 +285,11 @@ module khme_sketch_row (
   logic [1:0][63:0] write_mask;
   logic [1:0][7:0][7:0] halved;
   logic [1:0][7:0][7:0] incremented;
+  logic [7:0]       count_source;
+  logic [7:0]       count_halved;
   logic [7:0]       count_next;
 
   always_comb begin
-    count_next = 8'd0;
     for (int m = 0; m < 2; m++) begin
       source[m] = (read_data[m] & {64{use_read_q[m]}}) | (forward_q[m] & {64{use_forward_q[m]}});
       for (int c = 0; c < 8; c++) begin
@@ -278,8 +300,29 @@ module khme_sketch_row (
         incremented[m][c] = (halved[m][c] == 8'hff) ? 8'hff : (halved[m][c] + 8'd1);
         new_word[m][c * 8 +: 8]   = increment_q[m][c] ? incremented[m][c] : halved[m][c];
         write_mask[m][c * 8 +: 8] = {8{mask_q[m][c]}};
-        count_next = count_next | (incremented[m][c] & {8{increment_q[m][c]}});
       end
+    end
+  end
+
+  always_comb begin
+    count_source = 8'd0;
+    for (int m = 0; m < 2; m++) begin
+      for (int c = 0; c < 8; c++) begin
+        count_source = count_source
+                     | (read_data[m][c * 8 +: 8] & {8{count_read_q[m][c]}})
+                     | (forward_q[m][c * 8 +: 8] & {8{count_forward_q[m][c]}});
+      end
+    end
+    count_halved = 8'd0;
+    for (int l = 0; l < 8; l++) begin
+      count_halved = count_halved | ((count_source >> l) & {8{count_lag_q[l]}});
+    end
+    if (!count_update_q) begin
+      count_next = 8'd0;
+    end else if (count_halved == 8'hff) begin
+      count_next = 8'hff;
+    end else begin
+      count_next = count_halved + 8'd1;
     end
   end
 
