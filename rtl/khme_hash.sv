@@ -87,12 +87,15 @@ module khme_hash #(
     end
   end
 
+  // The index is loaded every cycle and has no reset, which keeps the hash
+  // path free of gates after the parity tree. The rows use it only when the
+  // access register, which is reset, is valid.
+  logic unused_valid;
+
+  assign unused_valid = acc_valid;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      index_q <= '0;
-    end else if (acc_valid) begin
-      index_q <= index_next;
-    end
+    index_q <= index_next;
   end
 
 endmodule
