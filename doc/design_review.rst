@@ -36,7 +36,7 @@ R3     Two updates to different counters of one word   serious   The forward reg
 R4     Two hot lines alternating every cycle kept one  serious   Lazy halving with a 3-bit stamp and a valid     ``+test=starve``,               to be run
        macro read port busy, so its words were never             bit per word. The sweep only keeps stamps from  ``+test=workload``
        halved in time and the host stalled 126 cycles            wrapping, and the remaining stall is at most
-       in every epoch.                                           131 cycles per row in six epochs.
+       in every epoch.                                           132 cycles per row in six epochs.
 R5     Inbound staging held each hot line from the     serious   The hot line is read from flash, and inbound    ``+test=migrate``               to be run
        copy until after its page had gone, so only 16            staging reserved, only after the demote. A
        moves could be in flight and pages closed at              page then carries up to 32 lines.

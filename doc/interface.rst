@@ -155,7 +155,7 @@ An access is accepted at an edge where ``host_req_valid`` and
 ``host_req_ready`` are both 1 (edge 0). ``host_rsp_valid`` is loaded at edge 3
 and is 1 for exactly the cycle after edge 3, with ``host_rsp_hit``. Responses
 come in acceptance order, one per accepted access. ``host_req_ready`` is low only
-while the core is in reset and during a sweep stall, which lasts at most 131
+while the core is in reset and during a sweep stall, which lasts at most 132
 cycles (the specification, section 4.3).
 
 ``host_rsp_hit`` is 1 when, in the cycle after acceptance, the line equals the

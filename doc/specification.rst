@@ -343,10 +343,12 @@ or more. The bound on that stall is derived as follows.
 1. A macro holds 128 words, and the sweep rewrites one word in each idle cycle
    of the read port, so a stalled macro needs at most 128 idle cycles.
 2. Up to 3 accesses accepted before ``host_req_ready`` falls still take the
-   read port. So ``host_req_ready`` is low for at most 131 cycles in one stall.
+   read port, and ``host_req_ready`` is a port register, so it rises one edge
+   after the sweep ends. So ``host_req_ready`` is low for at most 132 cycles in
+   one stall.
 3. Every macro has its own read port, and all of them are idle while the host is
    held, so the macros that need a stall sweep in parallel. One stall holds the
-   host for at most 131 cycles, however many macros take part.
+   host for at most 132 cycles, however many macros take part.
 4. A row reads exactly one of its two macros for each access. Over an epoch of
    at least 1,024 cycles at least one macro of the row is idle for 512 cycles or
    more and is fully swept. So only one macro per row can be starved in an epoch.
@@ -355,7 +357,7 @@ or more. The bound on that stall is derived as follows.
    macro comes six epochs later at the earliest, and only if the macro was
    starved through all six.
 6. In any six consecutive epochs there are therefore at most four stalls (one
-   per row), at most 524 cycles.
+   per row), at most 528 cycles.
 
 The table gives the resulting loss of throughput.
 
@@ -363,8 +365,8 @@ The table gives the resulting loss of throughput.
 EPOCH_LEN               Six epochs         One stall per six epochs        Four stalls per six epochs
                                            (two-line loop)                 (worst case)
 ======================  =================  ==============================  ==========================
-65,536 (reset value)    393,216 cycles     131 cycles, 0.033%              524 cycles, 0.13%
-1,024 (smallest)        6,144 cycles       131 cycles, 2.1%                524 cycles, 8.5%
+65,536 (reset value)    393,216 cycles     132 cycles, 0.034%              528 cycles, 0.13%
+1,024 (smallest)        6,144 cycles       132 cycles, 2.1%                528 cycles, 8.6%
 ======================  =================  ==============================  ==========================
 
 At the reset value of EPOCH_LEN the two-line loop therefore keeps at least 999.6
