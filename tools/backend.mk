@@ -1,0 +1,12 @@
+# ============================================================================
+# backend.mk
+# Router options of the clock tree and routing stages
+# ============================================================================
+
+# Included by flow/backend.mk. The tree builder spends skew on setup unless
+# a limit bounds it, so its skew is capped well inside the 80 ps target.
+CTS_MAX_SKEW_PS ?= 40
+CTS_BUFFERS     ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
+BACKEND_TOOL_VARS = \
+  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -buf_list {$(CTS_BUFFERS)}"
