@@ -1,0 +1,105 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing, final views and ECO targets
+# ============================================================================
+
+# Included from the top Makefile after flow/flow.mk, whose FLOW_MAKE runs
+# each stage. Stages run by their do- targets, so a stage is redone only
+# when asked and never pulls the placement along.
+
+include tools/backend.mk
+
+BACKEND_DIR := $(abspath flow)
+
+# ============================================================================
+# Stage settings
+# ============================================================================
+
+# Clock tree: macros off the tree in the pre hook, schedule, constraints
+# and repair in the post hook. Margins are in ps, as in the libraries.
+BACKEND_CTS_VARS = \
+  PRE_CTS_TCL=$(BACKEND_DIR)/cts_pre.tcl \
+  POST_CTS_TCL=$(BACKEND_DIR)/cts_post.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  BACKEND_SDC=$(FLOW_SDC) \
+  SETUP_SLACK_MARGIN=0 \
+  HOLD_SLACK_MARGIN=5
+
+# Global routing: clocks on M5 and above. The stock repair after global
+# routing is replaced by the post hook's, which counts the hold cells.
+BACKEND_GRT_VARS = \
+  PRE_GLOBAL_ROUTE_TCL=$(BACKEND_DIR)/grt_pre.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(BACKEND_DIR)/grt_post.tcl \
+  SKIP_INCREMENTAL_REPAIR=1
+
+# Final report: resistance of M8 and M9, and slack with parasitics read
+# for each corner
+BACKEND_FINAL_VARS = \
+  PRE_FINAL_REPORT_TCL=$(BACKEND_DIR)/final_pre.tcl \
+  POST_FINAL_REPORT_TCL=$(BACKEND_DIR)/final_post.tcl
+
+BACKEND_VARS = $(BACKEND_CTS_VARS) $(BACKEND_GRT_VARS) $(BACKEND_FINAL_VARS) $(BACKEND_TOOL_VARS)
+
+.PHONY: flow-cts flow-grt flow-route flow-final flow-image flow-eco views
+
+flow-cts: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) $(BACKEND_VARS) do-cts
+
+# Global routing alone, to judge a change before detailed routing
+flow-grt: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) $(BACKEND_VARS) do-5_1_grt
+
+flow-route: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) $(BACKEND_VARS) do-route
+
+# Fill, extraction, final report, DEF and GDS
+flow-final: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) $(BACKEND_VARS) do-finish do-gds
+
+# Picture of the routed layout
+BACKEND_IMAGE := $(FLOW_REPORTS)/final_layout.png
+
+flow-image: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(BACKEND_IMAGE) IMAGE_LEFS="$(FLOW_LEFS)" \
+	  openroad -no_splash -exit $(BACKEND_DIR)/layout_image.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repair on the routed database, written as the filled database of the eco
+# variant, whose final report, DEF and GDS the flow then makes. Set
+# ECO_SPEF_DIR to a sign-off run's parasitics folder to repair on those.
+ECO_RESULTS  := $(FLOW_BUILD)/results/asap7/kersantite_hme/eco
+ECO_SPEF_DIR ?=
+
+flow-eco: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/*_hold_cells.txt $(ECO_RESULTS)/
+	$(FLOW_MAKE) $(BACKEND_VARS) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_DB=$< ECO_OUT=$(ECO_RESULTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(FLOW_MAKE) $(BACKEND_VARS) FLOW_VARIANT=eco do-6_report do-gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, abstract, netlist, a Liberty view and parasitics per corner, and the
+# constraints of both modes. Each corner is written in a session of its
+# own, from constraints without the driving cell, which write_timing_model
+# would count into every arc.
+VIEWS_DIR   := $(abspath build/views)
+VIEWS_SDC   := $(VIEWS_DIR)/constraints_without_driver.sdc
+VIEWS_FINAL ?= $(FLOW_RESULTS)
+
+views: $(VIEWS_FINAL)/6_final.odb $(VIEWS_FINAL)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(FLOW_SDC) > $(VIEWS_SDC)
+	for corner in SS TT FF; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(BACKEND_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DB=$< VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_SDC) || exit 1; \
+	done
+	$(FLOW_MAKE) run RUN_SCRIPT=$(BACKEND_DIR)/views.tcl RUN_LOG_NAME_STEM=views_shift \
+	  VIEW_CORNER=SS VIEW_MODE=shift VIEW_DB=$< VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_SDC)
+	cp $(VIEWS_FINAL)/6_final.gds $(VIEWS_DIR)/kersantite_hme.gds
+	ls -l $(VIEWS_DIR)

@@ -1,0 +1,111 @@
+# ============================================================================
+# backend_report.tcl
+# Slack, clock and hold cell figures of a stage
+# ============================================================================
+
+# Sourced by the stage hooks. Each figure line starts with "Figure:" so that
+# the run record can collect them from the logs.
+
+proc backend_timing_report {stage} {
+  foreach corner $::env(CORNERS) {
+    foreach {delay label} {max setup min hold} {
+      set worst {}
+      set total {}
+      set count {}
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set clock [get_name [get_property $path endpoint_clock]]
+        if {$clock eq ""} {
+          set clock unclocked
+        }
+        set slack [get_property $path slack]
+        dict set worst $clock [expr {[dict exists $worst $clock] ? min([dict get $worst $clock], $slack) : $slack}]
+        dict set total $clock [expr {[dict exists $total $clock] ? [dict get $total $clock] + $slack : $slack}]
+        dict incr count $clock
+      }
+      foreach clock [lsort -unique [concat {clk_core clk_dram clk_ring} [dict keys $worst]]] {
+        if {[dict exists $worst $clock]} {
+          puts [format "Figure: %-6s %-5s %-5s %-9s WNS %8.1f ps  TNS %10.1f ps  %6d endpoints" $stage \
+            $corner $label $clock [dict get $worst $clock] [dict get $total $clock] [dict get $count $clock]]
+        } else {
+          puts [format "Figure: %-6s %-5s %-5s %-9s met" $stage $corner $label $clock]
+        }
+      }
+    }
+  }
+}
+
+# Register clock arrival at the slow corner, derates included, and its
+# spread, per clock
+proc backend_clock_report {stage} {
+  foreach clock [all_clocks] {
+    set values {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lappend values [get_property $pin arrival_max_rise]
+    }
+    if {![llength $values]} {
+      continue
+    }
+    set values [lsort -real $values]
+    puts [format "Figure: %-6s clock %-9s %5d registers, arrival %.1f to %.1f ps, mean %.1f, spread %.1f" \
+      $stage [get_name $clock] [llength $values] [lindex $values 0] [lindex $values end] \
+      [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}] \
+      [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+}
+
+# Cells that hold repair added, listed by name in RESULTS_DIR by stage
+proc backend_hold_report {stage} {
+  set names {}
+  foreach file [glob -nocomplain $::env(RESULTS_DIR)/*_hold_cells.txt] {
+    set channel [open $file]
+    lappend names {*}[split [string trim [read $channel]] \n]
+    close $channel
+  }
+  set count 0
+  set area 0.0
+  set cell_area 0.0
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    incr count
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts [format "Figure: %-6s hold cells %d, %.1f um2, %.2f%% of %.1f um2 standard-cell area" \
+    $stage $count $area [expr {100.0 * $area / max($cell_area, 1.0)}] $cell_area]
+}
+
+# Writes the cells made since a list of names was taken as the hold cells
+# of a stage, to a file in RESULTS_DIR or at a full path
+proc backend_note_new_cells {before list} {
+  set known {}
+  foreach name $before {
+    dict set known $name 1
+  }
+  set channel [open [file join $::env(RESULTS_DIR) $list] w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      puts $channel [$inst getName]
+    }
+  }
+  close $channel
+}
+
+proc backend_instance_names {} {
+  lmap inst [[ord::get_db_block] getInsts] {$inst getName}
+}
