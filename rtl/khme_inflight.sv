@@ -90,6 +90,7 @@ module khme_inflight (
 
   logic [31:0][3:0]  state_q;
   logic [31:0]       aborted_q;
+  logic [31:0]       void_q;
   logic [31:0][3:0]  hold_q;
   logic [31:0][39:0] hot_q;
   logic [31:0][39:0] victim_q;
@@ -273,10 +274,13 @@ module khme_inflight (
     end
   end
 
+  // A line is void when its move aborts before the page holding it is sent.
+  // A page sent at the abort edge has gone, so the next state decides.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q   <= '0;
       aborted_q <= '0;
+      void_q    <= '0;
       hold_q    <= '0;
     end else begin
       state_q <= state_d;
@@ -285,6 +289,11 @@ module khme_inflight (
           aborted_q[e] <= 1'b0;
         end else if (abort_now[e] || flush_drop[e]) begin
           aborted_q[e] <= 1'b1;
+        end
+        if (alloc_hit[e] || freeing[e]) begin
+          void_q[e] <= 1'b0;
+        end else if ((abort_now[e] || flush_drop[e]) && (state_d[e] >= ST_COPY_START) && (state_d[e] <= ST_PAGE)) begin
+          void_q[e] <= 1'b1;
         end
         if (freeing[e]) begin
           hold_q[e] <= 4'd8;
@@ -370,11 +379,11 @@ module khme_inflight (
       entry_demote_open[e]  = !aborted_q[e] && (state_q[e] == ST_DEMOTE);
       entry_has_slot[e]     = state_q[e] >= ST_COPY_WAIT;
       entry_with_victim[e]  = victim_live[e];
-      entry_void[e]         = (state_q[e] >= ST_COPY_START) && (state_q[e] <= ST_DEMOTE);
     end
   end
 
   assign entry_aborted       = aborted_q;
+  assign entry_void          = void_q;
   assign entry_abort_pending = abort_now;
   assign entry_buf           = buf_q;
   assign entry_index         = index_q;
