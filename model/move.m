@@ -423,7 +423,7 @@ begin
 end;
 
 ruleset e : Entry do
-  rule "victim copy issued"
+  rule "victim copy sent"
     entry[e].state = GRANTED & dram_up & page_count < PAGE_LINES
   ==>
   begin
@@ -453,8 +453,8 @@ begin
   e := dram_queue[0].owner;
   s := entry[e].slot;
   if dram_queue[0].kind = DRAM_READ then
-    assert entry[e].copy_out "victim copy done without a copy";
     assert entry[e].state = COPYING | entry[e].state = DRAIN "vdone in an unexpected state";
+    assert entry[e].copy_out "victim copy done without a copy";
     -- the copy of a void line still lands in its page line
     page[entry[e].index].data := slot_data[s];
     page[entry[e].index].pending := false;
@@ -466,8 +466,8 @@ begin
       entry[e].state := WAIT_PAGE;
     end;
   else
-    assert entry[e].fetch_out "hot fetch done without a fetch";
     assert entry[e].state = FETCHING | entry[e].state = DRAIN "hdone in an unexpected state";
+    assert entry[e].fetch_out "hot fetch done without a fetch";
     assert !slot_mapped(s) "slot written while the directory maps a line to it";
     slot_data[s] := dram_queue[0].data;
     entry[e].fetch_out := false;
@@ -564,7 +564,7 @@ ruleset e : Entry do
     entry[e].state := FETCH_WAIT;
   end;
 
-  rule "hot fetch issued"
+  rule "hot fetch sent"
     entry[e].state = FETCH_WAIT & dram_up & flash_count < FLASH_DEPTH
   ==>
   begin
@@ -632,8 +632,8 @@ var h : Line;
 begin
   e := flash_queue[0].owner;
   if !flash_queue[0].dropped then
-    assert entry[e].fetch_out "flash data for an entry without a fetch";
     assert entry[e].state = FETCHING | entry[e].state = DRAIN "flash data in an unexpected state";
+    assert entry[e].fetch_out "flash data for an entry without a fetch";
     h := entry[e].hot;
     assert map[h].place = IN_FLASH "hot line read after it left flash";
     dram_push(DRAM_WRITE, e);

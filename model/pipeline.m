@@ -293,7 +293,7 @@ begin
       if old_s1.store_match[f] & hot_live(entry[f].state) then
         assert entry[f].hot = old_s1.line
              | (victim_live(entry[f].state) & entry[f].victim = old_s1.line)
-          "abort of a reused entry by a stale match";
+          "abort by a match the entry no longer has";
         aborted[f] := true;
       end;
     end;
