@@ -337,7 +337,9 @@ package khme_ref_pkg;
     bit          count_enable;
     int          flash_reads_open [bit [39:0]];
     bit [39:0]   tag_line [32];
-    bit          tag_busy [32];
+    int          tag_busy [32];
+    int          tag_flushed [32];
+    int          line_flushed [bit [39:0]];
     access_record_t access_log [bit [39:0]][$];
 
     // counted accesses, replayed once the epoch phase is known
@@ -790,7 +792,7 @@ package khme_ref_pkg;
       if (location.kind == LOC_SLOT) begin
         tb_error($sformatf("flash read of line %h, which is mapped to slot %h", line, location.slot));
       end
-      if (flash_reads_open.exists(line) && flash_reads_open[line] > 0) begin
+      if (flash_reads_open.exists(line) && flash_reads_open[line] > (line_flushed.exists(line) ? line_flushed[line] : 0)) begin
         tb_error($sformatf("second flash read of line %h while one is outstanding", line));
       end
       if (exact_sketch && !hot_flagged.exists(line)) begin
@@ -798,20 +800,39 @@ package khme_ref_pkg;
       end else if (!exact_sketch && !hot_possible.exists(line)) begin
         tb_error($sformatf("flash read of line %h, which was never counted in the flash tier", line));
       end
-      if (tag_busy[tag]) begin
+      // A read out at a DRAM reset is discarded when it returns, so its tag
+      // may be taken again at once; any other reuse is an error.
+      if (tag_busy[tag] > tag_flushed[tag]) begin
         tb_error($sformatf("flash read tag %0d reused while its read is outstanding", tag));
       end
-      tag_busy[tag] = 1;
+      tag_busy[tag]++;
       tag_line[tag] = line;
       flash_reads_open[line] = flash_reads_open.exists(line) ? flash_reads_open[line] + 1 : 1;
       return content_at(line, location);
     endfunction
 
-    function void flash_read_done(int tag);
-      if (tag_busy[tag]) begin
-        flash_reads_open[tag_line[tag]]--;
+    function void flash_read_done(int tag, bit [39:0] line);
+      if (tag_busy[tag] > 0) begin
+        tag_busy[tag]--;
+        if (tag_flushed[tag] > 0) begin
+          tag_flushed[tag]--;
+        end
       end
-      tag_busy[tag] = 0;
+      if (flash_reads_open.exists(line) && flash_reads_open[line] > 0) begin
+        flash_reads_open[line]--;
+        if (line_flushed.exists(line) && line_flushed[line] > 0) begin
+          line_flushed[line]--;
+        end
+      end
+    endfunction
+
+    function void dram_reset();
+      for (int t = 0; t < 32; t++) begin
+        tag_flushed[t] = tag_busy[t];
+      end
+      foreach (flash_reads_open[line]) begin
+        line_flushed[line] = flash_reads_open[line];
+      end
     endfunction
 
     // the page open when PAGE_BASE is loaded keeps its old number
@@ -957,8 +978,10 @@ package khme_ref_pkg;
       end
       for (int t = 0; t < 32; t++) begin
         tag_busy[t] = 0;
+        tag_flushed[t] = 0;
       end
       flash_reads_open.delete();
+      line_flushed.delete();
       responses.delete();
       program_open = 0;
       page_sequence_known = 0;

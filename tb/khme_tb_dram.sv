@@ -58,6 +58,7 @@ module khme_tb_dram
   longint write_beats_total;
   longint writes_done;
   int     max_reads_outstanding;
+  bit     in_reset;
   realtime write_done_time [bit [23:0]];
 
   // once valid, a command or beat stays until taken
@@ -86,6 +87,7 @@ module khme_tb_dram
     write_beats_total = 0;
     writes_done = 0;
     max_reads_outstanding = 0;
+    in_reset = 0;
     command_held = 0;
     command_since = 0;
     wdata_held = 0;
@@ -102,6 +104,10 @@ module khme_tb_dram
   always @(posedge clk_dram) begin
     dram_edge++;
     if (rst_dram_n !== 1'b1) begin
+      if (!in_reset) begin
+        memory.dram_reset();
+      end
+      in_reset = 1;
       reads.delete();
       writes.delete();
       read_beat = 0;
@@ -109,6 +115,7 @@ module khme_tb_dram
       command_held = 0;
       wdata_held = 0;
     end else begin
+      in_reset = 0;
       if (command_held && (dram_cmd_valid !== 1'b1 || {dram_cmd_write, dram_cmd_slot} !== command_payload)) begin
         tb_error("DRAM command changed before it was taken");
       end

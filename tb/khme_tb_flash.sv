@@ -66,6 +66,7 @@ module khme_tb_flash
   longint read_beats_total;
   longint last_read_edge;
   bit [39:0] last_read_line;
+  int     last_read_tag;
   longint page_count;
   longint wdata_beats_total;
   longint last_page_edge;
@@ -92,6 +93,7 @@ module khme_tb_flash
     read_beats_total = 0;
     last_read_edge = -1;
     last_read_line = 0;
+    last_read_tag = 0;
     page_count = 0;
     wdata_beats_total = 0;
     last_page_edge = -1;
@@ -175,6 +177,7 @@ module khme_tb_flash
       read_count++;
       last_read_edge = core_edge;
       last_read_line = flash_rd_line;
+      last_read_tag = int'(flash_rd_tag);
     end else if (flash_rd_valid !== 1'b0 && flash_rd_valid !== 1'b1) begin
       tb_error("flash read valid unknown out of reset");
     end
@@ -182,7 +185,7 @@ module khme_tb_flash
       read_beats_total++;
       read_beat++;
       if (read_beat == 4) begin
-        memory.flash_read_done(reads[0].tag);
+        memory.flash_read_done(reads[0].tag, reads[0].line);
         reads_completed++;
         void'(reads.pop_front());
         read_beat = 0;
