@@ -434,7 +434,6 @@ module khme_tb;
   int          setting_slots;
 
   int     seed;
-  bit [7:0] shadow_ctrl;
   bit [33:0] next_page_base;
   longint figure_accesses;
   longint figure_cycles;
@@ -442,7 +441,6 @@ module khme_tb;
   bit     finished;
 
   initial begin
-    shadow_ctrl = 0;
     next_page_base = 34'h0_0000_1000;
     figure_accesses = 0;
     figure_cycles = 0;
@@ -517,7 +515,6 @@ module khme_tb;
         wait (u_ring.completed_id >= id);
       end while (u_ring.response_lost[id]);
       if (op.write && op.address == REG_CTRL) begin
-        shadow_ctrl = op.data;
         memory.count_enable = op.data[1];
       end
       if (op.write && op.address == REG_THRESHOLD) begin
@@ -1398,6 +1395,9 @@ module khme_tb;
       k = (number < 0) ? 0 : (number % 5) - 3;
       offset_case(row == 0 ? STEP_OFFER : row <= 2 ? STEP_GRANT : row <= 4 ? STEP_DEMOTE : STEP_PROMOTE,
                   row != 2 && row != 4, k, number < 0);
+    end
+    if (offset_cases_run != 35) begin
+      tb_error($sformatf("%0d store offset cases ran, 35 planned", offset_cases_run));
     end
   endtask
 
