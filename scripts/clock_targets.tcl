@@ -55,6 +55,10 @@ if {$column < 0} {
 # Design and timing
 # ============================================================================
 
+foreach lib [env_value CHECK_LIBS] {
+  read_liberty $lib
+}
+
 set database [env_value CHECK_DB]
 if {![file exists $database]} {
   fail_to_run "$database not found"
@@ -68,14 +72,16 @@ if {[file extension $database] eq ".def"} {
   read_db $database
 }
 
-foreach lib [env_value CHECK_LIBS] {
-  read_liberty $lib
-}
-
-# The SDC's ideal macro latencies stand only until the tree is built.
-set ::clock_tree_built 1
+# The SDC is read as before the tree, since its port budgets then skip a
+# search of every register that changes no clock arrival. Its ideal macro
+# latencies are taken off again for the propagated clocks.
 set ::SIGNOFF_MODE func
 read_sdc [env_value CHECK_SDC]
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[[$instance getMaster] isBlock]} {
+    unset_clock_latency [get_pins -of_objects [get_cells [$instance getName]]]
+  }
+}
 set_propagated_clock [all_clocks]
 
 set spef [env_value CHECK_SPEF none]

@@ -34,8 +34,6 @@ module khme_reset_check;
   // Handshake inputs sit idle with every ready high, and every data input
   // stays unknown, so an output that follows data shows it.
   logic          scan_en            = 1'b0;
-  logic [17:0]   scan_in            = '0;
-  logic [17:0]   scan_out;
 
   logic          host_req_valid     = 1'b0;
   logic          host_req_ready;
@@ -94,7 +92,11 @@ module khme_reset_check;
   logic [7:0]    ring_out_data;
   logic          ring_out_last;
 
-  kersantite_hme dut (.*);
+  kersantite_hme dut (
+    .*,
+    .scan_in  ('0),
+    .scan_out ()
+  );
 
   // ==========================================================================
   // Control outputs by clock

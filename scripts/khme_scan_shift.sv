@@ -5,9 +5,10 @@
 
 `timescale 1ns/1ps
 
-module khme_scan_shift;
+module khme_scan_shift #(
+  parameter int CHAINS = 22
+);
 
-  localparam int CHAINS     = 18;
   localparam int MAX_CYCLES = 8192;
   localparam int SHOWN      = 10;
 
