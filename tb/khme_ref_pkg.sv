@@ -1030,7 +1030,7 @@ package khme_ref_pkg;
 
   endclass
 
-  // one model shared by every neighbour of the block
+  // one model used by every neighbour of the block
   khme_memory_ref memory = new();
 
 endpackage

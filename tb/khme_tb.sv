@@ -1713,7 +1713,7 @@ module khme_tb;
       end else if (number < 14) begin
         saturation_case(number == 13);
       end else begin
-        // random counts in shared words, then a sample checked exactly
+        // random counts in common words, then a sample checked exactly
         reg_write(REG_THRESHOLD, 8'd255);
         for (int i = 0; i < 12; i++) begin
           lines.push_back(fresh_line());
