@@ -77,7 +77,9 @@
       "tb/khme_tb_ring.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/seeds_workload.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -90,7 +92,7 @@
       "+test=reset_dram",
       "+test=reset_ring",
       "+test=reset_all",
-      "+test=random_start",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=review"
     ],
     "timescale": "1ns/1ps"
