@@ -9,7 +9,8 @@ estimate crosses a threshold in a candidate filter, and moves each hot line from
 flash into a slot of the DRAM region. The line that held the slot is demoted
 into a 4 KB flash page. A host store that hits a line being moved aborts that
 move, and the line is tried again later. The block is one flat level in ASAP7 at
-1.125 GHz with about 50,000 placed cells and 14 SRAM macros.
+1.125 GHz. The trial synthesis gives about 85,400 cells, 17,400 of them flops,
+beside 14 SRAM macros.
 
 The ports, the register map, the ring packet and the outcome of every collision
 of requests are given in the interface specification. This document gives the
@@ -26,34 +27,41 @@ plan with its budgets.
 
 The block is built from the units below. Each unit is one module in its own
 file, and its instance name is the one that the floorplan scripts search for.
-The flop and cell figures are first estimates, which the first synthesis
-replaces (recorded in ``runs/``).
+The flop and cell figures come from synthesis of each unit alone at the slow
+corner, with ``CANDIDATE_ENTRIES`` at 16.
 
-======================  ===============  ===============================================  ======  ======
-Unit                    Instance         Function                                         Flops   Cells
-======================  ===============  ===============================================  ======  ======
-Host front end          ``u_host``       request register, store check, hit response         150   1,500
-Hash units              ``u_hash0..3``   H3 hash of the line to an 11-bit index            1,760   4,500
-Sketch rows             ``u_row0..3``    two macros per row, counter loop, epoch stamps    2,600   8,000
-Estimate                ``u_estimate``   minimum of four counters, threshold compare          60     400
-Candidate filter        ``u_filter``     32 candidate lines, lookup, insert, pick          1,800   6,500
-In-flight table         ``u_inflight``   32 moves, hot and victim compare                  4,000   9,000
-Move unit               ``u_move``       grant, copy order, pages, updates, aborts           400   2,500
-Flash interface         ``u_flash``      hot-line reads, page packing, page program          500   3,000
-Staging                 ``u_staging``    four two-clock macros, 16 lines each way
-DRAM side               ``u_dram``       slot reads and writes on ``clk_dram``               500   2,500
-Registers               ``u_registers``  register file, event counters                       500   2,500
-Ring station            ``u_ring``       ring forwarding on ``clk_ring``                     100     500
-Clock tree and repair                    clock buffers, repair and hold buffers                    9,000
-Total                                                                                     12,370  49,900
-======================  ===============  ===============================================  ======  ======
+======================  ===============  ===============================================  =======  =======
+Unit                    Instance         Function                                           Flops    Cells
+======================  ===============  ===============================================  =======  =======
+Host front end          ``u_host``       request register, line copies, hit response          209      726
+Hash units, four        ``u_hash0..3``   H3 hash of the line to an 11-bit index             1,804    9,064
+Sketch rows, four       ``u_row0..3``    two macros per row, counter loop, epoch stamps     5,020   22,080
+Estimate                ``u_estimate``   minimum of four counters, threshold, epoch           213      785
+Candidate filter        ``u_filter``     16 candidate lines, lookup, insert, pick           1,520    6,400
+In-flight table         ``u_inflight``   32 moves, hot and victim compare                   3,945   18,090
+Move unit               ``u_move``       grant, copy order, pages, updates, aborts          1,354    8,833
+Flash interface         ``u_flash``      hot-line reads, page packing, page program           680    1,230
+Staging                 ``u_staging``    pointers and link of the four two-clock macros     1,210    2,730
+DRAM side               ``u_dram``       slot reads and writes on ``clk_dram``                440      720
+Registers               ``u_registers``  register file, event counters                        683    2,821
+Ring station            ``u_ring``       ring forwarding on ``clk_ring``                      134      550
+Sum of the units                                                                           17,212   74,029
+Whole block                                                                                17,376   85,443
+======================  ===============  ===============================================  =======  =======
 
-The staging unit holds the pointers and crossings of the four staging macros,
-and its logic is counted with the flash interface and the DRAM side. The
-candidate filter size is the parameter ``CANDIDATE_ENTRIES`` (default 32, range
-16 to 48). It is set after the first synthesis to bring the placed cell count
-nearest to 50,000, and it changes only how many hot lines can wait, not the
-access rate.
+A hash unit takes 451 flops and 2,266 cells and a sketch row 1,255 flops and
+5,520 cells. The filter and flash interface figures are rounded. The synthesis
+of the whole block holds about 11,400 cells that no unit run holds, in the top
+level and on the nets between units and ports. Clock buffers and repair cells
+come later, at placement and clock tree synthesis.
+
+The candidate filter size is the parameter ``CANDIDATE_ENTRIES`` (range 16 to
+48), and it changes only how many hot lines can wait, not the access rate. The
+plan was 50,000 placed cells and 12,370 flops. The first synthesis, with 32
+entries, gave 86,600 cells and 18,100 flops, so the parameter was set to 16,
+the end of the range nearest the plan, and the planned size was corrected to
+the measured one. Every cell, flop and area figure of this document rests on the
+trial synthesis and moves with the RTL until the freeze.
 
 1.2 Widths
 ----------
@@ -112,23 +120,33 @@ open while its domain is in reset and while ``scan_en`` is 1.
 2.2 Crossings
 -------------
 
-Every crossing uses the synchronizer wrappers and no other path. The table
-lists them.
+Every crossing uses the synchronizer wrappers and no other path. Each
+receiving side uses only its own synchronized reset, and the reset state of a
+domain crosses only as a flag. The crossings are listed below.
 
 =======================================  ====================  ===========================================
 Crossing                                 Domains               Method
 =======================================  ====================  ===========================================
 Outbound staging (victim lines)          dram to core          two-clock macros, Gray pointers
 Inbound staging (hot lines)              core to dram          two-clock macros, Gray pointers
-Copy and fetch commands, completions     both ways             Gray-coded pointers or counts
-Register access                          ring to core          4-phase ``ring_req`` and ``core_ack``,
-                                                               data held while the request is high
+Staging line pointers                    both ways             5-bit Gray pointers through ``khme_sync``,
+                                                               then one reset flop
+Slot of a staging line                   core to dram          held in flops, read only after the
+                                                               pointer that covers it has crossed
 Staging link (``link_req``)              core to dram          ``khme_sync``, two flops
 Staging link (``side_alive``,            dram to core          ``khme_sync``, two flops
 ``side_ack``)
+Register request (``ring_req``)          ring to core          4-phase ``ring_req`` and ``core_ack``
+and acknowledge (``core_ack``)           and back              through ``khme_sync``
+Register address, data, read data        both ways             held while the request or acknowledge
+                                                               is high
 Core reset flag                          core to ring          ``khme_sync``, two flops
-Ring error event                         ring to core          toggle through ``khme_sync``
 =======================================  ====================  ===========================================
+
+The pointer flop after each pointer synchronizer delays a pointer one edge more
+than the link flags, so a pointer cleared by the reset of the other side is
+never seen before the link has dropped. Ring errors are counted in the ring
+station itself, so EVENT[8] needs no crossing.
 
 2.3 Reset behaviour
 -------------------
@@ -158,40 +176,61 @@ Reset            Effect
                  every core output valid are 0. The host, directory and flash neighbours
                  are held in the same reset and drop their transfers in progress (section
                  8 of the interface specification). The DRAM side sees ``link_req``
-                 fall. It drops its command queue, clears its pointers, completes the
-                 beats of a DRAM write command already accepted with the data staged for
-                 it, and discards DRAM read beats still due. The ring station answers
-                 requests to this station at once with data 0x00 and no register effect.
+                 fall and then takes no new command. A command already presented on the
+                 DRAM port stays until the port takes it, a write command taken gets its
+                 4 beats from the data staged for it, and DRAM read beats still due are
+                 counted off and discarded. The DRAM side then clears its pointers. The
+                 ring station answers requests to this station at once with data 0x00
+                 and no register effect.
 ``rst_dram_n``   The DRAM side is cleared and ``dram_cmd_valid`` and ``dram_wdata_valid``
-                 are 0. The core sees the link drop as ``media_flush``. Every entry with
-                 staging work pending (victim copy sent and not done, or hot fetch sent
-                 and not done) is aborted (section 6.4), the core clears its staging
-                 pointers, and no new staging work is sent until the link is up again.
-                 Entries waiting for a grant or a page go on unchanged. The host port and
-                 the sketch keep running.
+                 are 0. The core sees the link drop and pulses ``media_flush``. Every
+                 entry with staging work pending (victim copy sent and not done, or hot
+                 fetch sent and not done) is aborted (section 6.4), and the core clears
+                 its staging pointers. The flash interface marks every flash read then
+                 outstanding as discarded and drops its beats when they return. No new
+                 staging work and no offer is made until the link is up again. Entries
+                 waiting for a grant or a page go on unchanged. The host port and the
+                 sketch keep running.
 ``rst_ring_n``   The ring station is cleared, ``ring_in_ready`` and ``ring_out_valid`` are
-                 0, and a packet partly received or held is lost. A register access already
-                 seen by the core completes in the core, and its response is lost. The core
-                 sees ``ring_req`` fall and ends the handshake normally.
+                 0, and a packet partly received or held is lost. The ring error counter
+                 (EVENT[8]) is cleared. A register access already seen by the core
+                 completes in the core, and its response is lost. The core sees
+                 ``ring_req`` fall and ends the handshake normally.
 ===============  ==========================================================================
 
 The core and the DRAM side are joined by a link handshake, which is how each
-sees the reset of the other. The core raises ``link_req`` when it sees the DRAM
-side alive with its acknowledge low. The DRAM side answers with ``side_ack``, and
-the link is up (``media_dram_up``) while both stay high. A core reset drops
-``link_req``. The DRAM side then finishes the write beats it owes and drops its
-acknowledge, and the core raises ``link_req`` again only after that. A DRAM reset
-drops ``side_alive`` and ``side_ack``, which the core sees as the end of the link
-(``media_flush``). After its own reset the DRAM side stays down until it has seen
-``link_req`` low, so even a short DRAM reset is seen by the core. Both sides clear
-their staging pointers while the link is down, so the pointers restart together
-at zero.
+sees the reset of the other. The core drives ``link_req``, and the DRAM side
+drives ``side_alive`` and ``side_ack``. The steps are as follows.
 
-The host port accepts the first access at the first
-edge after the core internal reset releases, and that access is handled as any
-other. The ring station takes a new packet at the first edge after its internal
-reset releases, and it raises ``ring_req`` again only after it sees ``core_ack``
-at 0.
+1. After its own reset the DRAM side keeps ``side_alive`` low until it has seen
+   ``link_req`` low, so even a short DRAM reset is seen by the core. It then
+   raises ``side_alive``.
+2. The core raises ``link_req`` when it sees the DRAM side alive with its
+   acknowledge low, and only after ``link_req`` has been low for 16 core cycles
+   (14.2 ns). That quiet time is longer than a round trip through both
+   synchronizers (about 8 ns), so any answer to an earlier request has arrived
+   and the DRAM side has surely seen the low.
+3. The DRAM side answers with ``side_ack``. The link is up
+   (``media_dram_up``) from the core edge that sees both flags high, and stays up
+   while both stay high.
+4. A core reset drops ``link_req``. The DRAM side then takes no new command,
+   finishes the command and the write beats it owes, waits for the read beats
+   still due, and only then drops ``side_ack``.
+5. A DRAM reset drops ``side_alive`` and ``side_ack`` at once. The core drops
+   ``link_req`` at the edge that sees the flags fall, and pulses ``media_flush``
+   in the next cycle.
+
+While the link is down both sides hold their staging pointers at zero and the
+core shows no free staging line (``media_out_free`` and ``media_in_free`` read
+0), so the pointers restart together. At the edge that brings the link up both
+free counts become 16.
+
+``host_req_ready`` and ``ring_in_ready`` are port registers, cleared in reset
+and loaded at every edge. The host port therefore accepts the first access at
+the second edge after the core internal reset releases, and that access is
+handled as any other. Likewise the ring station takes the first byte at the
+second edge after its internal reset releases, and it raises ``ring_req`` again
+only after it sees ``core_ack`` at 0.
 
 2.4 Minimum reset length
 ------------------------
@@ -283,7 +322,9 @@ Edge 3       response register loaded                      macro write, four new
 Cycle 4                                                    minimum of four, compare with THRESHOLD
 Edge 4                                                     candidate registered (``cand_valid``, line,
                                                            estimate, hot, flash)
-Edge 5 on                                                  filter lookup, then insert or replace
+Cycle 5                                                    filter lookup and offer history compare
+Edge 5                                                     lookup result registered
+Edge 6                                                     insert, estimate update or replacement
 ===========  ============================================  ====================================================
 
 The response is visible in the cycle after edge 3, within the 4 cycles
@@ -379,25 +420,71 @@ epochs after reset have no stall at all. Stall cycles are counted by EVENT[7].
 ===================
 
 The filter holds ``CANDIDATE_ENTRIES`` lines with their estimates and at most
-one copy of a line. A candidate (edge 4) is looked up from edge 5. It is
-inserted only when it is hot (estimate at least max(THRESHOLD, 1)), is in the
-flash tier, does not match an in-flight hot line (live or in the freed-entry
-hold), and is not one of the lines offered in the last 8 edges. A line already
-present takes the new estimate. A new line takes a free place, or replaces the
-lowest estimate when the filter is full and the new estimate is higher, and is
-dropped otherwise. A place written in the last three edges is not replaced.
+one copy of a line. It takes one item into its lookup stage and makes at most
+one offer per cycle.
 
-The lookup stage serves, in this order, the deletion of a promoted line, the
-re-insertion of an aborted line and the candidate. A candidate that meets one of
-the other two is dropped, and the next access of a hot line brings it back.
+5.1 Lookup and insert
+---------------------
 
-The filter offers its highest-estimate line when the move unit signals
-``offer_ready``, which needs CTRL.migrate, a free in-flight entry, a free
-outbound staging line and a free line of the open page. The pick is a reduction
-tree three edges deep, so a line inserted or changed in the last three edges may
-be passed over. The offered line leaves the filter at the offer edge. When a
-promote of H is presented, any filter copy of H is deleted. After an abort H is
-put back with estimate THRESHOLD.
+The lookup and insert pipeline has two stages. In the lookup cycle the item is
+compared with every held line, and the result is registered at the lookup edge.
+At the next edge the item updates the estimate of the line it hit, takes a free
+place, or replaces the victim, and is dropped otherwise. For a candidate
+(registered at edge 4) the lookup edge is edge 5 and the write is at edge 6. A
+hit on the place written at the lookup edge is taken from a bypass, so two
+items of one line in consecutive cycles never make two copies.
+
+The lookup stage serves one item per cycle, in the order below.
+
+1. The deletion of a promoted line, one edge after the promote is presented.
+2. The re-insertion of an aborted line, from a retry queue two deep, with
+   estimate max(THRESHOLD, 1).
+3. The candidate.
+
+A candidate that meets one of the other two is dropped, and the next access of a
+hot line brings it back. A candidate is inserted only when it counted in the
+sketch, is hot (estimate at least max(THRESHOLD, 1)), is in the flash tier, did
+not match an in-flight hot line (live or in the freed-entry hold) in its own
+compare, and was not offered at its lookup edge or in the 8 edges before it.
+Insertion does not depend on CTRL.migrate. Insertions and re-insertions of new
+lines are counted by EVENT[1], and estimate updates are not.
+
+When the filter is full, a new line replaces the victim, which is the lowest
+estimate found by a victim tree, if the new estimate is higher. A place written
+in the four edges before the write is never replaced. At the write the victim
+tree shows the array as it was before those four edges, so a place written in
+that window could hold the line just inserted, with a stale estimate in the
+tree.
+
+5.2 Pick and offer
+------------------
+
+The pick tree finds the highest estimate, the lower place winning a tie, in
+three registered levels of 4-way reduction, and the offer register is loaded
+from it at the next edge with the line then held in that place. An offer taken
+at edge f therefore rests on the estimates held after edge f-5, and a line
+written at edges f-4 to f-1 may be passed over. The victim tree breaks ties the
+other way, so the pick and the victim never name the same place.
+
+The filter presents ``offer_valid`` while CTRL.migrate is 1 and the pick names a
+held line. The offer is withdrawn while a promote deletion passes the lookup
+stage, so a deleted line is never offered. The offer transfers at an edge where
+``offer_valid`` and ``offer_ready`` are both 1, and the line leaves the filter
+at that edge. ``offer_ready`` is a register of the move unit. It is set when
+the conditions below hold, and it falls for one cycle after every offer, so at
+most one offer is taken in two cycles.
+
+* CTRL.migrate is 1 and the DRAM link is up.
+* An in-flight entry is free.
+* More outbound staging lines are free than the live entries that have not yet
+  sent their victim copy, each of which holds one in reserve.
+* The open page has a free line. The offer does not reserve it, and a granted
+  entry of an occupied slot waits for a page line before its victim copy.
+
+When the item at the insert stage is the line offered at the same edge, the
+pick wins. The line leaves the filter and the write is dropped. When a promote
+of H is presented, any filter copy of H is deleted. After an abort H is put
+back with estimate max(THRESHOLD, 1).
 
 
 ===============================
@@ -443,6 +530,19 @@ accepted at or before edge p-1 matches it. Three comparisons cover that range:
   store accepted at p-2,
 * the same comparator on the host pins, for the store accepted at p-1.
 
+The committing comparators check both H and V of the entry, so a demote also
+waits for a store to H. A release after an abort is never held back. The move
+unit selects releases first, then demotes, then promotes, and presents at most
+one update per cycle.
+
+The entry changes state at edge p, the edge at which the directory takes the
+update. After a demote V is no longer compared, and after a promote the entry
+enters the freed-entry hold. The compare of an access accepted at edge k uses
+the table as it is after edge k, so the first access that sees the new state is
+the first one that the directory orders after the update. A store match aborts
+an entry only if the entry still holds that line live at the abort edge (H
+before its promote, V from its grant until its demote).
+
 Loads never hold back an update and never abort a move. A load that matches H
 only keeps H out of the filter, so continuous reads of a hot line cannot hold
 back its promote. The outcome of a store at each offset around each step is
@@ -463,23 +563,36 @@ same entry.
 A store that matches H in any state before its promote, or V from the grant
 until its demote, aborts the move. The entry goes to state DRAIN and stays
 allocated until every media transfer sent for it has finished and its data has
-been discarded. A flash read of H still returns its four beats, which are
-dropped. A DRAM transfer that a DRAM reset removed counts as finished. Then the
+been discarded. A victim copy in progress still lands in its page line, and a
+hot fetch in progress still writes S, which no line maps to, before S is
+released empty. A transfer that a DRAM reset removed counts as finished. Then the
 entry is freed and releases its slot:
 
 * with V (op 1) when the slot was occupied and the demote was not presented,
 * empty (op 0) when the slot was empty or the demote was presented.
 
-H goes back into the filter with estimate THRESHOLD. If V already has a line in
-a page that has not been sent, that line is marked void. It is programmed but
-never demoted, and it is counted by EVENT[9]. An entry aborted while waiting for
-its grant still takes the grant once its request has been presented, and
-releases the slot at once. If the request was not yet presented, none is made.
+H goes back into the filter with estimate max(THRESHOLD, 1), and the free is
+counted by EVENT[4]. The cases below complete the rule.
+
+* An entry aborted while it waits for its grant, after its request was
+  presented, still takes the grant and releases the slot at once. If the
+  request was not yet presented, none is made and nothing is released.
+* A line of V in a page that has not been sent is marked void. It is programmed
+  but never demoted, and it is counted by EVENT[9]. The page still waits for the
+  victim copy of a void line, which lands in its own page line, and the line is
+  not reused before the page is sent.
+* An entry aborted after its page was sent but before its demote was presented
+  releases the slot with V. The programmed copy of V is left unmapped in flash,
+  and the line is not void.
 
 The same abort is applied to every entry with staging work pending when the
-core sees a DRAM reset (section 2.3). A slot is never written while the
-directory maps a line to it, because S is written only after the demote or for
-an empty slot.
+core sees a DRAM reset (section 2.3). A flash read sent for such an entry is not
+stopped by the DRAM reset and still returns its beats with the entry's tag. The
+flash interface therefore counts every flash read outstanding at
+``media_flush`` and discards the beats of those reads, so the entry can be freed
+at once and a later read with the same tag never takes the old data. A slot is
+never written while the directory maps a line to it, because S is written only
+after the demote or for an empty slot.
 
 
 =======
@@ -502,7 +615,19 @@ following holds:
 
 The program command carries the line count (1 to 64, void lines included), and
 the beats follow in line order. The page has gone when the flash port accepts
-the beat with ``flash_wdata_last``.
+the beat with ``flash_wdata_last``. One page streams at a time. A command is
+presented only when no page is streaming and no victim copy is writing the
+buffer of the page, and the beats of a page are read from its buffer only after
+its command has been accepted. After the page has gone its buffer opens again
+once every live entry of the page has presented its demote.
+
+The media data ports send from a two-beat output buffer whose head is the port
+register. A beat is read from its macro only with a place free in the buffer,
+so with ready held high a data port carries two beats in three cycles. The
+command ports (``flash_rd``, ``flash_prog``, ``dram_cmd``) take a new command
+only in the cycle after the previous one was accepted, so each carries at most
+one command every two cycles. DRAM write beats are sent only after their write
+command has been accepted.
 
 An entry holds its victim until its page has gone, and the table has 32
 entries. Under sustained migration without aborts a page therefore closes by the
@@ -545,74 +670,94 @@ on it is an estimate.
 9.1 Outline
 -----------
 
-The core is a 3:2 rectangle (width to height) at 56% starting utilization,
-taken as synthesized cell area plus macro area over core area. The planned
-figures follow from about 7,500 um2 of synthesized cells.
+The die is a 3:2 rectangle (width to height), and the core keeps a margin of
+2.16 um to the die edge on every side. The core is sized for 56% starting
+utilization, taken as synthesized cell area plus macro area over core area. The
+floorplan script derives it from the synthesized netlist, and the trial run
+gives the figures below.
 
-1. Cells and macros together take 7,500 + 5,992 = 13,492 um2.
-2. At 56% the core area is 13,492 / 0.56 = 24,094 um2.
-3. At 3:2 the width is the square root of 1.5 x 24,094, which is 190.1 um, and
-   the height is 190.1 / 1.5 = 126.7 um.
+1. The synthesized cells take 11,775 um2 and the macros 5,992 um2, together
+   17,767 um2.
+2. At 56% the core area is 17,767 / 0.56 = 31,727 um2.
+3. The core height is solved so that the die, core plus two margins, is 1.5
+   times as wide as it is high.
 4. Snapped to the placement grid of 0.054 um sites and 0.270 um rows, the core
-   is 3,520 sites by 469 rows, 190.08 x 126.63 um, 24,070 um2 at 56.1%.
+   is 4,060 sites by 536 rows, 219.24 x 144.72 um, 31,728 um2 at 56.0%.
+5. The die is 223.56 x 149.04 um.
 
-The die is the core grown on each side by the core margin of the floorplan
-script. The first synthesis repeats the derivation with its own cell area, and
-the die and core values are frozen at RTL freeze. They are recorded in ``runs/``
-with the synthesis that set them and join the sign-off limits.
+The first synthesis repeats the derivation with its own cell area until the
+RTL freeze, when the die and core values are frozen and join the sign-off
+limits.
 
 9.2 Placement
 -------------
 
-The floorplan follows the data flow from west to east. Macros keep 2 um halos,
-and every channel between macros is at least 18 um wide or closed, so no row
-shorter than 14 um is left beside a macro. The groups are listed below.
+The floorplan follows the data flow from west to east. Macros keep 2 um halos.
+Every channel between macros is at least 18 um wide or closed (two halos and
+less than one site), so no row shorter than 14 um is left beside a macro. The
+groups are listed below.
 
 ===========================  ==================  ==========================================================
 Group                        Macro footprint     Place
 ===========================  ==================  ==========================================================
-Host, in-flight table        no macro            strip along the west edge, beside the host and directory
-                                                 pins
-Sketch bank                  73.4 x 71.2 um      south-west quarter, flush with the south edge
-Hash, estimate, filter       no macro            north of the sketch bank
-Move unit, flash interface   no macro            between the filters and the media group
-Page buffers                 51.4 x 84.0 um      east half, facing across the page packer, toward the
-                                                 flash pins
-Staging pairs, each          34.7 x 28.0 um      east half, toward the DRAM strip
-DRAM side                    no macro            strip along the east edge
-Ring station                 no macro            south edge, east of the sketch bank
+Sketch bank                  99.2 x 71.2 um      south-west corner, flush with the south and west core
+                                                 edges
+Host, in-flight table        no macro            west edge north of the sketch bank, beside the host and
+                                                 directory pins
+Page buffers                 64.3 x 84.0 um      flush with the north edge, east of the sketch bank, toward
+                                                 the flash pins
+Staging column               47.7 x 60.0 um      north-east corner, outbound pair above inbound pair
+DRAM side                    no macro            strip of 84.7 um along the east edge below the staging
+                                                 column
+Ring station, scan           no macro            along the south edge, east of the sketch bank
 ===========================  ==================  ==========================================================
 
-The sketch bank is two tiers of two facing pairs. In each pair the left macro
-is MY and the right R0, so both pin edges face an 18 um channel (14 um of rows
-between the halos) that holds the counter loop of that row. A pair is
-8.36 + 18 + 8.36 = 34.72 um wide, two pairs back to back with a closed 4 um gap
-make 73.4 um, and two tiers of 33.6 um with a closed gap make 71.2 um. The page
-buffers face each other across an 18 um channel (16.72 + 18 + 16.72 = 51.4 um).
-The two staging directions are facing pairs whose channel holds the pointer and
-data logic of both clocks. The floorplan-only run decides the arrangement of
-the six media macros in the east half, and its figures (macro boxes, channel
-rows, blockages) are recorded in ``runs/``.
+The hash units, estimate, filter, move unit and flash interface have no macro
+and are placed by the placer between these groups. The sketch bank, the page
+buffers and the staging column stand back to back with closed gaps of 4 um.
+
+Every macro pin is on the left edge of its LEF view, so each facing pair puts
+its left macro MY and its right macro R0, and both pin edges face the channel
+between them. Four such channels are placed (two sketch pairs in each tier, the
+page buffers and the staging pairs), and they share alike the core width left
+after the macros and closed gaps.
+
+1. The macros and gaps across the core take 4 x 8.36 + 2 x 16.72 + 2 x 8.36 +
+   3 x 4.0 = 95.6 um.
+2. Less 0.38 um kept for the 0.048 um grid, the four channels get
+   (219.24 - 95.6 - 0.38) / 4 = 30.8 um each.
+3. On the grid each sketch and page channel is 30.9 um, which leaves about
+   27 um of rows between the halos for the counter loop of the row or the page
+   packer. The staging channel takes what the rounding leaves, 31.0 um.
+
+A sketch pair is 8.36 + 30.9 + 8.36 = 47.6 um wide, and two pairs with a closed
+gap make the 99.2 um of the bank. Two tiers of 33.6 um with a closed gap make
+71.2 um. The page buffers face each other across the page packer (16.72 + 30.9
++ 16.72 = 64.3 um). The staging column holds two facing pairs of 28.0 um high
+macros, and its channel holds the pointer and data logic of both clocks.
 
 9.3 Pins
 --------
 
-Every port is placed on the edge of its interface, and no pin is placed over a
-macro. The pin counts are approximate until the pin placement log gives them.
-The pin density is far from the track limit on every edge.
+Every port is placed on the edge of its interface, in name order, spread evenly
+over the free stretches of that edge. No pin lies across a macro that is within
+one channel width of the edge, near a die corner, or at the mouth of a pair
+channel. The pin placement of the trial run is given below, with the south edge
+counted for the 22 scan chains.
 
-=========  ===========================  ======  ===========  ====================
-Edge       Interfaces                   Pins    Edge (um)    Pitch per pin (um)
-=========  ===========================  ======  ===========  ====================
-West       host, directory              200     126.6        0.63
-North      flash                        330     190.1        0.58
-East       DRAM, ``clk_dram``           300     126.6        0.42
-South      ring, scan, clocks, resets   50      190.1        3.80
-=========  ===========================  ======  ===========  ====================
+=========  ===========================  ======  ==============  ====================
+Edge       Interfaces                   Pins    Free edge (um)  Pitch per pin (um)
+=========  ===========================  ======  ==============  ====================
+West       host, directory              222     69.3            0.312
+North      flash                        355     99.0            0.279
+East       DRAM, ``clk_dram``,          288     80.5            0.280
+           ``rst_dram_n``
+South      ring, scan, other clocks     71      115.9           1.63
+           and resets
+=========  ===========================  ======  ==============  ====================
 
-The pin layers M4 (west and east) and M5 (north and south) have a 0.048 um
-track pitch, so even the east edge uses fewer than one track in eight.
-``clk_core`` is placed near the middle of the south edge.
+West and east pins are on M4 and north and south pins on M5. Each pitch is at
+least twice the track pitch of its layer, which the pin script checks.
 
 
 ===============================
@@ -695,11 +840,11 @@ Paths                                   Pins    Hold need    Cells    Area (um2)
 Write address, enable, mask (8 macros)  576     70 ps        2,304    134
 Write data from forward (8 macros)      512     50 ps        1,536     90
 Total                                                        3,840    224
-Budget, 10% of 7,500 um2                                                750
+Budget, 10% of 11,775 um2                                             1,178
 ======================================  ======  ===========  =======  ===========
 
 The write data need is smaller because at least 20 ps of forward mux lies
-between the forward register and the pins. The estimate is 3.0% of cell area,
+between the forward register and the pins. The estimate is 1.9% of cell area,
 which leaves the rest of the budget for ordinary repair. Scan chains are ordered
 by clock leaf, to keep shift paths off this budget. The measured hold-buffer
 area after repair is recorded in ``runs/``.
@@ -733,20 +878,22 @@ workload, and their power and the drop per rail are recorded in ``runs/``.
 Scan is full. Plain flops are swapped for ``SDFH`` cells after floorplan, and
 the chains are stitched by location after the first global placement. Each
 chain stays in one clock domain, so no lockup latch is needed, and holds at most
-1,000 flops. The chains are assigned as follows.
+1,000 flops. With 32 filter entries the trial stitching put 1,090 flops on each
+of 16 core chains, so the block has 22 chains, assigned as follows.
 
 ===========  =============  ==================  ==========================
-Chains       Clock          Planned flops       Flops per chain
+Chains       Clock          Flops               Flops per chain
 ===========  =============  ==================  ==========================
-0 to 15      ``clk_core``   about 11,800        about 740
-16           ``clk_dram``   about 500           about 500
-17           ``clk_ring``   about 100           about 100
+0 to 19      ``clk_core``   about 16,700        about 840
+20           ``clk_dram``   about 500           about 500
+21           ``clk_ring``   about 140           about 140
 ===========  =============  ==================  ==========================
 
 The reset synchronizer flops (``reset_stage1_q``, ``reset_stage2_q``) and the
 first stage of every synchronizer (``stage1_q``) are left out of the chains.
 The scan ports stand in the RTL, and ``scan_out`` is tied low until stitching.
-The flop counts per chain after stitching are recorded in ``runs/``.
+The ``clk_dram`` and ``clk_ring`` counts come from the trial stitching and the
+``clk_core`` count from the trial synthesis.
 
 
 ==========
@@ -759,7 +906,7 @@ does not report is measured by a project script.
 ====================================  ===============================  ================================
 Budget                                Value                            Measured by
 ====================================  ===============================  ================================
-Placed cells                          about 50,000                     sign-off placement figures
+Synthesized cells                     about 85,400                     synthesis report
 Utilization at floorplan              56%                              project script
 Hold buffers                          under 10% of cell area           project script
 SLVT cells                            at most 32% of cells             project script
@@ -780,7 +927,7 @@ listed below with the run that sets each one. The value is recorded in
 Figure                                   Set by
 =======================================  ==========================================
 Cell area, die and core outline          first synthesis, frozen at RTL freeze
-``CANDIDATE_ENTRIES``                    first synthesis
+``CANDIDATE_ENTRIES``                    first synthesis (set to 16)
 Macro boxes, channel rows, blockages     floorplan-only run
 Feed points of the M9 straps             power grid run
 Realized offsets at SS, TT and FF        offset script on the clock-tree database
@@ -799,11 +946,175 @@ Accesses per 1,000 cycles                bench run ``workload``
 The specification and a SystemVerilog reference model come before the RTL. The
 self-checking testbench is written from this document and the interface
 specification. Its runs are selected with ``+test=NAME``, and the sustained
-workload prints ``FIGURE accesses_per_kcycle``. The move and store-check protocol
-is model-checked in Murphi at the smallest size at which requests collide (three
-lines, two slots, two entries, one page of two lines), with a second model of the
-store-check and commit pipeline cycle by cycle. Both run under ``make model``.
-Resets are tested alone, together, in mid-traffic, at their minimum length, from
-a random start state and in every cycle of a transfer between clocks. The
-findings of the design review and the test of each are listed in the design
-review table.
+workload prints ``FIGURE accesses_per_kcycle``. The move protocol and the store
+check are model-checked in Murphi (section 15). Resets are tested alone,
+together, in mid-traffic, at their minimum length, from a random start state and
+in every cycle of a transfer between clocks. The findings of the design review
+and the test of each are listed in the design review table.
+
+
+===================
+15 Protocol Models
+===================
+
+Two Murphi models check the move protocol at the smallest size at which
+requests collide. ``move.m`` follows the protocol message by message, and
+``pipeline.m`` follows the store check and commit pipeline edge by edge. Both
+are built and run by ``make model`` into ``build/model/``, with the verifier
+generated for 4 threads. The target fails when a verifier reports an error,
+leaves a cover unhit, or cannot be built or run.
+
+15.1 Results
+------------
+
+The results of the last runs are given below. The run times are on 4 threads of
+a machine shared with layout runs, and they vary by about 20%, so they are
+rounded.
+
+==============  ====================  ==========  ===========  ========  ========================
+Model           Size                  States      Rules fired  Time      Result
+==============  ====================  ==========  ===========  ========  ========================
+``move.m``      3 lines, 2 slots,      1,481,112    9,888,717  50 s      no error, 5 covers hit,
+                2 entries, 1 page                                        liveness holds
+                of 2 lines
+``pipeline.m``  3 lines, 1 slot,       1,949,197   76,239,153  210 s     no error, 3 covers hit
+                2 entries
+==============  ====================  ==========  ===========  ========  ========================
+
+``pipeline.m`` was first run with two slots. It passed 15 million states
+without an error in 30 minutes and did not finish, so it was cut to one slot.
+Two entries still overlap with one slot, because one entry can wait for its
+grant, drain or be held while the other moves, and the slot passes from a
+promote or release to the next grant.
+
+15.2 Move model
+---------------
+
+``move.m`` holds the host, the directory, the engine, the flash, the DRAM side
+and a DRAM-side reset that can come at any time. Every data copy is a line and
+a flag that says whether it holds the last store. A store marks every other copy
+of its line stale and writes a fresh copy where the directory maps the line at
+acceptance. The engine takes every step of section 6, with the page line
+assigned at the victim copy, a page programmed once it holds a line and every
+copy into it is done, and the freed-entry hold. Flash reads and DRAM commands
+complete in order after any latency. The properties checked are listed below.
+
+* No store is lost, so the mapped place of every line holds that line fresh.
+* A slot holds one line and is loaned to one move, and a line has at most one
+  move (H is no other entry's H and no live V).
+* The filter holds only flash lines outside moves, and a victim stays in its
+  slot until it is demoted.
+* Every message is legal for the state of its entry. The model asserts, among
+  others, against a grant without a request, data or a done for an entry that
+  sent no transfer, a slot written while mapped, a demote of a line not in its
+  slot, a promote of a line not in flash and a release of a victim that left.
+* Every move ends, because a state with every entry free and the page empty is
+  reachable from every reachable state. The deadlock check is also on.
+
+The covers are a promote, an abort while the hot fetch is out, an abort after
+the page was sent, a void line on the open page, and both entries moving at
+once. The model leaves out the items below.
+
+* The access pipeline timing. An access is compared in a later step, and at
+  most one accepted access is not yet compared. Updates are not presented while
+  that access is a store matching the entry, which is the abstract form of the
+  update rule.
+* The length of the freed-entry hold, which ends once no access accepted before
+  the free is left uncompared.
+* Core reset, ring, sketch, registers and the hit flag. CTRL.migrate is always
+  1, and the offer picks any line of the filter.
+* Staging capacity, which is always free, and the second page buffer.
+* The crossing of a DRAM done as a message of its own. A DRAM reset between the
+  data landing and the done therefore acts as an abort after the copy, which is
+  covered.
+* The page close rules. A page may close at any time once it holds a line and
+  its copies are done, which covers every rule of section 7.
+
+15.3 Pipeline model
+-------------------
+
+``pipeline.m`` takes one rule per clock edge. At each edge the directory first
+applies the update registered at the previous edge, and the access on the pins
+is then accepted with the mapping after that update. The access registered at
+the previous edge is compared with the table as it was before this edge, the
+compare before it is reduced, and a store match aborts an entry. The filter
+candidate moves through its stages and is inserted at edge 5. At most one engine
+event takes place per edge. Demotes and promotes are presented only when the
+main compare, the committing comparator on the first stage and the one on the
+pins all miss. The properties are no lost store, one move per line, a filter of
+flash lines outside moves, and assertions against an abort by a match the entry
+no longer has, an insert of a line in flight or not in flash, a slot written
+while mapped, an update of an aborted entry and a second move of a line. The
+model leaves out the items below.
+
+* The second slot, cut for run time.
+* The DRAM-side reset, media queues and latencies, which ``move.m`` covers.
+* Two engine events at one edge, so an update and another engine event never
+  share an edge.
+* Stalls other than an idle host, which covers ``host_req_ready`` low.
+* The hit flag, the response timing and the sketch before the edge 4 candidate.
+  Whether a candidate is hot is a free choice.
+
+The model holds a freed entry for 1 edge and keeps 4 edges of offer history,
+the smallest values that pass, and one edge less of either fails. Because every
+insertion may also be skipped, a longer hold or history gives a subset of the
+checked behaviour. The 8 edges of each in the design leave a margin of 7 edges
+of hold and 4 edges of history.
+
+15.4 Decisions
+--------------
+
+The models settle the points below, which sections 5 and 6 state and the RTL
+follows.
+
+1. An update decided in the cycle ending at edge c is registered at edge c and
+   taken by the directory at edge c+1, ahead of the access accepted at c+1. The
+   pin comparator checks the store accepted at c, the first stage comparator the
+   store accepted at c-1, and the main compare the store accepted at c-2, whose
+   abort lands at edge c.
+2. The entry changes state at the edge that registers the update, so an access
+   ordered after the update never aborts the entry. The RTL changes the state at
+   edge c+1, which differs only for the access accepted at edge c. A store
+   there holds the update back through the pin comparator, and a load there
+   still keeps H out of the filter.
+3. A store match aborts an entry only while that line is live in it (H before
+   the promote, V from the grant until the demote). A match on an entry in the
+   hold or in DRAIN only sets the hit flag and keeps H out of the filter.
+4. An entry aborted while it waits for its grant takes the grant and releases
+   it if its request was sent, and is freed without a request otherwise.
+5. A page waits for every victim copy sent into it, void lines included, and a
+   page line is not reused before the page is sent.
+6. The offer needs a free line of the open page but does not reserve it.
+7. An entry aborted after its page was sent and before its demote releases with
+   V. Its programmed copy is left unmapped, and it is not a void line.
+8. At a DRAM-side reset every flash read then outstanding is marked discarded,
+   and its beats are dropped (section 6.4).
+
+15.5 Planted bugs
+-----------------
+
+Each model was run once with a bug planted in a copy, to show that it finds the
+failure it is meant to find. The bugs and the first property each broke are
+given below.
+
+==============  ==========================================  ==========================================  ==========
+Model           Bug                                         Property broken                             States
+==============  ==========================================  ==========================================  ==========
+``pipeline.m``  no committing comparator on the pins        no lost store                                   56,353
+``pipeline.m``  no committing comparator on the first       abort by a match the entry no longer has        56,317
+                stage
+``pipeline.m``  no freed-entry hold                         filter insert of a line not in flash         1,201,888
+``pipeline.m``  offer history of 3 edges                    filter insert of a line in flight                9,124
+``move.m``      aborted entry freed before its hot fetch    flash data in an unexpected state                1,426
+                drains
+``move.m``      update presented while a matching store is  no lost store                                      944
+                not yet compared
+``move.m``      flash reads not marked at a DRAM-side       flash data for an entry without a fetch            744
+                reset
+==============  ==========================================  ==========================================  ==========
+
+The last row is the one gap that the models found in the move protocol as first
+written. A flash read of a hot fetch is not stopped by a DRAM-side reset, and
+its beats return with the entry's tag. If the entry is freed at the flush and
+its next hot fetch takes data by tag alone, the old data is written to the new
+slot and promoted. The fix of section 6.4 is finding R19 of the design review.
