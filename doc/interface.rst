@@ -35,9 +35,9 @@ Port            Dir   Width  Description
 ``clk_ring``    in    1      ring clock, 250 MHz
 ``rst_ring_n``  in    1      ring reset, active low
 ``scan_en``     in    1      shift enable, also opens every clock gate
-``scan_in``     in    18     chain inputs, chains 0 to 15 on ``clk_core``,
-                             16 on ``clk_dram``, 17 on ``clk_ring``
-``scan_out``    out   18     chain outputs, low until the chains are stitched
+``scan_in``     in    22     chain inputs, chains 0 to 19 on ``clk_core``,
+                             20 on ``clk_dram``, 21 on ``clk_ring``
+``scan_out``    out   22     chain outputs, low until the chains are stitched
 ==============  ====  =====  ====================================================
 
 1.2 Host
@@ -154,9 +154,11 @@ Port                    Dir   Width  Description
 An access is accepted at an edge where ``host_req_valid`` and
 ``host_req_ready`` are both 1 (edge 0). ``host_rsp_valid`` is loaded at edge 3
 and is 1 for exactly the cycle after edge 3, with ``host_rsp_hit``. Responses
-come in acceptance order, one per accepted access. ``host_req_ready`` is low only
-while the core is in reset and during a sweep stall, which lasts at most 132
-cycles (the specification, section 4.3).
+come in acceptance order, one per accepted access. ``host_req_ready`` is a port
+register. It is low while the core is in reset and in the first cycle after the
+core internal reset releases, so the first access is accepted at the second edge
+after the release. Out of reset it is low only during a sweep stall, which lasts
+at most 132 cycles (the specification, section 4.3).
 
 ``host_rsp_hit`` is 1 when, in the cycle after acceptance, the line equals the
 hot line H of an allocated entry, or the victim line V of an entry that is
@@ -207,7 +209,9 @@ A flash read carries H and the id of its entry as tag. It returns exactly 4
 consecutive beats with ``flash_rdata_valid`` 1 and the same tag, beat 0 first.
 Reads return in request order and cannot be back-pressured. The block sends a
 read only when an inbound staging line is reserved for it, so every beat is
-taken.
+taken. The read port takes at most one read every two cycles. When the DRAM
+side link drops, every read then outstanding is counted, and its beats are
+taken and dropped when they return.
 
 3.2 Page programs
 -----------------
@@ -215,8 +219,11 @@ taken.
 A page program command carries the page number P and the line count (1 to 64).
 After the command is accepted, the block sends lines x 4 beats, line 0 beat 0
 first. ``flash_wdata_last`` is 1 on the last beat, and the page has been taken
-by the flash port when that beat is accepted. The next command is presented only
-after the last beat of the previous page. Void lines are sent like other lines,
+by the flash port when that beat is accepted. One page is sent at a time. The
+beats of a page follow only after its command has been accepted, and the next
+command is presented only after the last beat of the previous page. With
+``flash_wdata_ready`` held high the beats come at two in three cycles. Void
+lines are sent like other lines,
 and their contents are not defined. Page numbers start at PAGE_BASE and rise by
 one per page.
 
@@ -227,7 +234,10 @@ A read command of slot S returns exactly 4 consecutive beats on
 ``dram_rdata_valid``, in command order, without back-pressure. The block sends a
 read only when an outbound staging line is reserved for it. A write command of
 slot S is followed by exactly 4 beats on ``dram_wdata``, and write beats follow
-write commands in order. A hot-line write is complete when its 4 beats have been
+write commands in order. The beats of a write are sent only after its command
+has been accepted. The command port takes at most one command every two cycles,
+and with ``dram_wdata_ready`` held high the write beats come at two in three
+cycles. A hot-line write is complete when its 4 beats have been
 accepted. The block writes a slot only when the directory maps no line to it,
 that is after the demote of its victim or for a slot granted empty.
 
@@ -341,7 +351,10 @@ before it counts, so the pattern only has to be fixed and known.
 Each event counter is 32 bits and saturates at 2^32 minus 1. Reading byte 0
 snapshots all 4 bytes, and bytes 1 to 3 read that snapshot. Writing byte 0
 clears the counter whatever the data, and writes to bytes 1 to 3 are ignored.
-The events are listed below.
+EVENT[8] (0x0060 to 0x0063) is counted and served by the ring station itself on
+``clk_ring``, so it is cleared by the ring reset and not by the core reset, and
+like every register it reads 0x00 while the core is in reset. The events are
+listed below.
 
 ===  ====================  ===========================================================
 k    Event                 Counted
@@ -351,11 +364,12 @@ k    Event                 Counted
                            included (estimate updates of a held line are not counted)
 2    moves started         grants accepted
 3    moves committed       promotes presented
-4    aborts                moves aborted, by a store or by a DRAM-side reset
+4    aborts                moves aborted, by a store or by a DRAM-side reset,
+                           counted when the entry is freed
 5    pages programmed      last beats of a page accepted
 6    short pages           pages programmed with fewer than 64 lines
-7    stall cycles          cycles with ``host_req_ready`` low while the core is out
-                           of reset
+7    stall cycles          cycles in which a sweep stall holds ``host_req_ready``
+                           low
 8    ring errors           malformed packets
 9    void lines            lines marked void
 ===  ====================  ===========================================================
@@ -404,7 +418,9 @@ An aborted move keeps its entry in DRAIN until every flash read and DRAM
 transfer sent for it has finished, and the data is discarded. The entry then
 releases its slot with V (op 1) if the slot was occupied and the demote was not
 taken, and empty (op 0) otherwise. H goes back into the filter with estimate
-THRESHOLD. A line of V in a page not yet sent is marked void. The updates that
+max(THRESHOLD, 1). A line of V in a page not yet sent is marked void. A move
+aborted after its page was sent and before its demote releases with V, and its
+programmed copy of V is not a void line and is never mapped. The updates that
 follow an abort are as follows.
 
 ============================  ================================================
@@ -433,7 +449,7 @@ P. A load of H in every cycle does not delay the promote.
 A line offered by the filter cannot enter it again while it is in flight. Every
 access accepted from the offer edge is compared with H, a freed entry keeps
 matching for 8 cycles, and an insertion at edge e is dropped when its line was
-offered at any edge from e-7 to e. When a promote of H is presented, any filter
+offered at any edge from e-9 to e. When a promote of H is presented, any filter
 copy of H is deleted. So each line has at most one move in flight and at most
 one filter copy.
 
@@ -461,9 +477,10 @@ Same line in two consecutive accesses               each counter of the line ris
 6.6 Filter
 ----------
 
-The filter takes one candidate and makes at most one offer per cycle. The
-offered line has the highest estimate among the lines held three edges before
-the offer. The outcomes are as follows.
+The filter takes one candidate and makes at most one offer per cycle, and the
+move unit takes at most one offer in two cycles. An offer taken at edge f names
+the line with the highest estimate among the lines held after edge f-5. The
+outcomes are as follows.
 
 ================================================  ==================================================
 Case                                              Outcome
@@ -472,7 +489,7 @@ Insert of X and offer of X in one cycle           X leaves at the offer, the ins
 Insert of Y and offer of another line in one      Y is held after the edge, and the offer is not
 cycle                                             changed by it
 Full filter, Y would replace a place written in   Y is dropped
-the last three edges
+the last four edges
 Equal highest estimates at a pick                 the choice is free
 Candidate in a cycle in which a promote deletion  the candidate is dropped
 or a re-insertion takes the lookup stage
@@ -511,7 +528,11 @@ Flash read without a reserved inbound line        never sent
 Appending to one page buffer while the other      independent, both go on
 streams
 Flash read beats during a page program            independent channels, reads keep their order
-Flash read beats for an aborted entry             taken into staging and discarded
+Flash read beats for an aborted entry             taken into staging and written to its slot,
+                                                  which is then released empty
+Flash read beats of a read outstanding when the   counted and dropped
+DRAM link drops
+Staging credits while the DRAM link is down       both read 0, no offer and no staging work
 ================================================  ==================================================
 
 6.9 Register writes against their use
@@ -558,25 +579,30 @@ given below.
 ================  ================================================  ================================================
 Reset             Its own ports                                     Other ports
 ================  ================================================  ================================================
-``rst_core_n``    host, directory and flash outputs valid 0,        DRAM side drops its queue, completes a write
-                  ``host_req_ready`` and ``dir_grant_ready`` 0,     already accepted with 4 beats, discards read
-                  flash read beats ignored, open moves and pages    beats still due, sends nothing until the core
-                  lost                                              is up, ring requests answered with 0x00
+``rst_core_n``    host, directory and flash outputs valid 0,        DRAM side takes no new command, keeps a command
+                  ``host_req_ready`` and ``dir_grant_ready`` 0,     already presented until it is taken, sends the
+                  flash read beats ignored, open moves and pages    4 beats of every write command taken, discards
+                  lost                                              read beats still due, ring requests answered
+                                                                    with 0x00
 ``rst_dram_n``    ``dram_cmd_valid`` and ``dram_wdata_valid`` 0,    moves with staging work pending are aborted
-                  read beats ignored                                (section 6.2), other moves wait, host port
-                                                                    keeps running
+                  read beats ignored                                (section 6.2), flash reads outstanding are
+                                                                    discarded, no offer until the link is up,
+                                                                    other moves wait, host port keeps running
 ``rst_ring_n``    ``ring_in_ready`` and ``ring_out_valid`` 0,       a register access already seen by the core
-                  packets held in the station lost                  completes, its response is lost
+                  packets held in the station lost, EVENT[8]        completes, its response is lost
+                  cleared
 ================  ================================================  ================================================
 
-After a reset ends, the first access can be accepted at the first edge after
-the core internal reset releases, and it is handled like any other. The sketch
-reads as zero, so the first access of each word gives a count of 1. After a DRAM
-reset the DRAM side sends nothing until both sides are up, and the staging
-pointers restart together. The first DRAM command after any reset belongs to a
-move offered after the reset, or to a move that was waiting for a grant or a page
-during a DRAM reset. Every directory update after a core reset belongs to a move
-whose grant was accepted after that reset.
+``host_req_ready`` and ``ring_in_ready`` are port registers, so after a reset
+ends the first access, or the first ring byte, is accepted at the second edge
+after the internal reset of its domain releases. That access is handled like
+any other. The sketch reads as zero, so the first access of each word gives a
+count of 1. After a DRAM reset the DRAM side sends nothing until both sides are
+up, and the staging pointers restart together. Apart from a command already
+presented when the DRAM side saw a core reset, the first DRAM command after any
+reset belongs to a move offered after the reset, or to a move that was waiting
+for a grant or a page during a DRAM reset. Every directory update after a core
+reset belongs to a move whose grant was accepted after that reset.
 
 
 =======================
