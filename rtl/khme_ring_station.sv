@@ -296,14 +296,11 @@ module khme_ring_station #(
     end
   end
 
-  // EVENT[8] is a register of the map like the other counters, so a ring
-  // reset keeps it and only a core reset, seen through the synchronized flag,
-  // clears it. The counter holds while the station itself is in reset.
   always_ff @(posedge clk) begin
-    if (!core_up) begin
+    if (!rst_n) begin
       error_count_q <= '0;
       error_snap_q  <= '0;
-    end else if (rst_n) begin
+    end else begin
       if (local_clear) begin
         error_count_q <= '0;
       end else if (ring_error & (error_count_q != 32'hFFFF_FFFF)) begin
