@@ -4,85 +4,113 @@ Kersantite-HME Design Review
 
 The architecture plan was reviewed before design work by working concrete cases
 through it. Findings R1 to R12 come from the first review and R13 to R18 from
-the second set of cases. Each finding was fixed in the plan, and the fix is part
-of the specification. Bench runs are named by their ``+test=NAME`` argument,
-and physical runs by the run whose record in ``runs/`` holds the result.
+the second set of cases. R19 was found by the move protocol model. Each finding
+was fixed in the plan or the protocol, and the fix is part of the
+specification. Bench runs are named by their ``+test=NAME`` argument, and the
+protocol models by their file in ``model/``.
 
 ===========
 1 Findings
 ===========
 
-The table lists each finding with its failing case, severity, fix and the test
-or run that covers it.
+The table lists each finding with its failing case, severity, fix, the test or
+run that covers it and its outcome. The bench outcomes are from the bench of the
+sign-off command on the committed tree, in which 16 of 17 items pass. The model
+outcomes are from the runs of the specification, section 15. A check marked
+"not run" is open, and "fails" means that the run reports an error.
 
-=====  ==============================================  ========  ==============================================  ==============================  =========
+=====  ==============================================  ========  ==============================================  ==============================  ==================================
 ID     Failing case                                    Severity  Fix                                             Covered by                      Outcome
-=====  ==============================================  ========  ==============================================  ==============================  =========
-R1     A store to H accepted one edge before the       serious   The directory applies an update ahead of the    ``+test=store_offsets``,        to be run
-       promote was compared only after the promote               access taken at the same edge. An update is     pipeline model under ``make
+=====  ==============================================  ========  ==============================================  ==============================  ==================================
+R1     A store to H accepted one edge before the       serious   The directory applies an update ahead of the    ``+test=store_offsets``,        store_offsets passes, pipeline.m
+       promote was compared only after the promote               access taken at the same edge. An update is     ``pipeline.m`` under ``make     finds no error in 1,949,197 states
        went out, so H was mapped to a slot without               presented only when no store up to the edge     model``
        the store. The demote had the same gap.                   before matches, by the main compare and a
                                                                  committing-entry comparator on the first stage
                                                                  and the pins. Freed entries keep matching for
                                                                  8 cycles.
-R2     After H left the filter, its accesses pushed    serious   Every access is compared with the in-flight     ``+test=reinsert``, protocol    to be run
-       it back in, so it moved a second time, a                  hot lines, and a match keeps the line out of    model under ``make model``
+R2     After H left the filter, its accesses pushed    serious   Every access is compared with the in-flight     ``+test=reinsert``, ``move.m``  reinsert passes, move.m finds no
+       it back in, so it moved a second time, a                  hot lines, and a match keeps the line out of    under ``make model``            error in 1,481,112 states
        second victim was evicted and the first slot              the filter. The freed-entry hold covers
        was orphaned.                                             accesses still in the insertion pipeline.
-R3     Two updates to different counters of one word   serious   The forward register holds the whole 64-bit     ``+test=forward``               to be run
+R3     Two updates to different counters of one word   serious   The forward register holds the whole 64-bit     ``+test=forward``               passes
        in consecutive cycles, with an 8-bit forward,             word and its stamp. Stamps change at the read
        lost one increment or applied a halving twice.            edge, and the sweep skips words in the update
        The sweep raced the same way.                             pipeline.
-R4     Two hot lines alternating every cycle kept one  serious   Lazy halving with a 3-bit stamp and a valid     ``+test=starve``,               to be run
-       macro read port busy, so its words were never             bit per word. The sweep only keeps stamps from  ``+test=workload``
+R4     Two hot lines alternating every cycle kept one  serious   Lazy halving with a 3-bit stamp and a valid     ``+test=starve``,               both pass, at 985 and 1,000
+       macro read port busy, so its words were never             bit per word. The sweep only keeps stamps from  ``+test=workload``              accesses per 1,000 cycles
        halved in time and the host stalled 126 cycles            wrapping, and the remaining stall is at most
        in every epoch.                                           132 cycles per row in six epochs.
-R5     Inbound staging held each hot line from the     serious   The hot line is read from flash, and inbound    ``+test=migrate``               to be run
-       copy until after its page had gone, so only 16            staging reserved, only after the demote. A
+R5     Inbound staging held each hot line from the     serious   The hot line is read from flash, and inbound    ``+test=migrate``               passes, with 32 entries in flight
+       copy until after its page had gone, so only 16            staging reserved, only after the demote. A                                      and 32 lines per page
        moves could be in flight and pages closed at              page then carries up to 32 lines.
        16 lines.
-R6     A reset of one clock domain alone reset one     serious   Each reset flag crosses to the other domain,    ``+test=reset_core``,           to be run
-       staging pointer and not the other, so promoted            which aborts moves with staging work and        ``+test=reset_dram``,
+R6     A reset of one clock domain alone reset one     serious   Each reset flag crosses to the other domain,    ``+test=reset_core``,           reset_core fails, the other three
+       staging pointer and not the other, so promoted            which aborts moves with staging work and        ``+test=reset_dram``,           pass
        lines were written again and the DRAM side saw            clears its pointer. Both sides leave reset by   ``+test=reset_ring``,
        phantom beats.                                            handshake, and the minimum reset length covers  ``+test=reset_all``
                                                                  the crossing.
-R7     The move unit clock gate was closed at          serious   Every clock gate is forced open while its       four-state reset simulation,    to be run
-       power-up, so reset never reached its state and            domain is in reset, and the minimum reset       ``+test=random_start``
+R7     The move unit clock gate was closed at          serious   Every clock gate is forced open while its       four-state reset simulation,    random_start passes, four-state
+       power-up, so reset never reached its state and            domain is in reset, and the minimum reset       ``+test=random_start``          simulation not run
        a random promote could go out.                            length allows for it.
-R8     Four facing pairs of sketch macros in one row   serious   The sketch bank is two tiers of two facing      floorplan-only run, CI          to be run
-       were 135 um wide, overlapped the page buffer              pairs (73.4 x 71.2 um) in the south-west        floorplan check
-       columns and left a blocked 5 um strip.                    quarter, and the media group holds the east
-                                                                 half.
-R9     Pair channels of 14 um less two 2 um halos      serious   Channels between macros are at least 18 um      floorplan-only run, rows and    to be run
-       left 10 um rows, which the rule against rows              wide or closed.                                 blockages per channel
+R8     Four facing pairs of sketch macros in one row   serious   The sketch bank is two tiers of two facing      floorplan-only run, CI          the trial floorplan placed every
+       were 135 um wide, overlapped the page buffer              pairs (99.2 x 71.2 um) in the south-west        floorplan check                 macro and pin, CI check not run
+       columns and left a blocked 5 um strip.                    corner. The page buffers stand on the north
+                                                                 edge and the staging column in the north-east
+                                                                 corner.
+R9     Pair channels of 14 um less two 2 um halos      serious   Channels between macros are at least 18 um      floorplan-only run, rows and    pair channels are 30.9 um, rows
+       left 10 um rows, which the rule against rows              wide or closed.                                 blockages per channel           per channel not counted
        under 14 um blocks, so the loop logic moved
        away from its macros.
-R10    The counter-loop budget left out OCV on the     minor     The budget is 585 ps, derived step by step in   SS timing with 5% OCV of the    to be run
+R10    The counter-loop budget left out OCV on the     minor     The budget is 585 ps, derived step by step in   SS timing with 5% OCV of the    not run
        macro and on the clock branches and the 15 ps             the specification, section 10.3, and the RTL    eight loops on the trial
        offset tolerance, so it was about 75 ps too               is sized to it.                                 placement
        high.
-R11    A schedule fixed in picoseconds holds at one    minor     The schedule is planned at SS, TT and FF, and   offset script at SS, TT and FF  to be run
+R11    A schedule fixed in picoseconds holds at one    minor     The schedule is planned at SS, TT and FF, and   offset script at SS, TT and FF  not run
        corner only, because offset cells are about               FF hold is estimated with the FF offsets.       on the clock-tree database
        half as slow at FF, up to 28 ps off plan.
-R12    The unit table summed to 46,900 cells, and the  minor     The table and pin count were corrected, and     cell report of the first        to be run
-       south edge needs about 50 pins, not 40.                   the first synthesis replaces them.              synthesis, pin placement log
-R13    A line read in the edges around its offer       serious   The entry is written with H at the offer edge,  ``+test=reinsert``              to be run
+R12    The unit table summed to 46,900 cells, and the  minor     The table and pin count were corrected, and     cell report of the first        85,443 cells with 16 filter
+       south edge needs about 50 pins, not 40.                   the first synthesis replaced them.              synthesis, pin placement log    entries, 222, 355, 288 and 71 pins
+                                                                                                                                                 on the west, north, east and south
+                                                                                                                                                 edges
+R13    A line read in the edges around its offer       serious   The entry is written with H at the offer edge,  ``+test=reinsert``              passes
        could enter the filter again and be promoted a            the insertion stage drops lines offered in the
        second time from stale flash.                             last 8 edges, and a promote deletes any filter
                                                                  copy of H.
-R14    An abort freed its entry while media reads      serious   An aborted entry stays in DRAIN until every     ``+test=review``                to be run
+R14    An abort freed its entry while media reads      serious   An aborted entry stays in DRAIN until every     ``+test=review``                passes
        were still due, so late data was taken for the            transfer sent for it has finished and its data
        next line in that entry.                                  is discarded, and only then is it freed.
-R15    After a DRAM-side reset a victim that had been  serious   The slot is released with V only before the     ``+test=reset_dram``            to be run
+R15    After a DRAM-side reset a victim that had been  serious   The slot is released with V only before the     ``+test=reset_dram``            passes
        demoted was given back its old slot.                      demote, and empty after it.
-R16    The plan had no case for a grant of an empty    serious   ``dir_grant_occupied`` marks an empty slot,     ``+test=migrate``,              to be run
+R16    The plan had no case for a grant of an empty    serious   ``dir_grant_occupied`` marks an empty slot,     ``+test=migrate``,              both pass
        slot, so a move would copy and demote a line              which skips the victim copy, the page and the   ``+test=review``
        that did not exist.                                       demote. A release is op 0 or op 1.
-R17    The reset pin reached synchronous-reset flops   serious   The reset synchronizer samples the pin as data  four-state reset simulation,    to be run
-       and gate enables without a clock edge, so the             with plain flops, so the internal reset         ``+test=reset_all``, timing of
-       first edge after it was untimed.                          changes only after an edge and is timed. The    the synchronized reset nets
+R17    The reset pin reached synchronous-reset flops   serious   The reset synchronizer samples the pin as data  four-state reset simulation,    reset_all passes, four-state
+       and gate enables without a clock edge, so the             with plain flops, so the internal reset         ``+test=reset_all``, timing of  simulation and reset net timing
+       first edge after it was untimed.                          changes only after an edge and is timed. The    the synchronized reset nets     not run
                                                                  minimum length counts those edges.
-R18    A load of H in every cycle held back its        serious   Only stores hold back an update or abort a      ``+test=review``                to be run
+R18    A load of H in every cycle held back its        serious   Only stores hold back an update or abort a      ``+test=review``                passes
        promote for as long as the loads went on.                 move. Loads matching H only keep H out of the
                                                                  filter.
-=====  ==============================================  ========  ==============================================  ==============================  =========
+R19    A DRAM-side reset dropped a hot fetch without   serious   At ``media_flush`` the flash interface counts   ``+test=reset_dram``,           reset_dram passes, move.m finds no
+       a done, but its flash read still returned with            every flash read then outstanding and drops     ``move.m`` under ``make         error and fails in 744 states with
+       the entry's tag. After the entry was freed and            its beats, so the entry can be freed at once.   model``                         the fix removed
+       reused, the old data was written to the new
+       slot and promoted.
+=====  ==============================================  ========  ==============================================  ==============================  ==================================
+
+=================
+2 Open Outcomes
+=================
+
+The ``reset_core`` run fails with 15 errors, one after each core reset of the
+run. Each is a DRAM read or write of a slot that the bench no longer counts as
+held, accepted on the DRAM port about 23 ns after the reset pin fell. The bench
+allows such a command for 8.6 ns, the time for the DRAM side to see the reset.
+The DRAM side takes no new command once it has seen the reset, but it keeps a
+command already presented until the port takes it, which can come later. The
+outcome stays open until the bench allows for the presented command or the
+design bounds the time until it is taken.
+
+The physical checks of R7 to R11 and R17 that are marked "not run" wait for the
+runs named in their row.

@@ -555,7 +555,8 @@ A freed entry keeps matching (hot and victim) and is not reused for 8 cycles.
 The deepest pipelines that read the table are the store check (abort at edge 2)
 and the filter insertion (from edge 5, with the offer history of 8 edges), so an
 access already in flight when the entry is freed can never hit a new move in the
-same entry.
+same entry. The pipeline model passes with a hold of 1 edge and a history of 4
+edges, so both lengths have a margin (section 15.3).
 
 6.4 Abort
 ---------
