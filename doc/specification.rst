@@ -969,7 +969,7 @@ leaves a cover unhit, or cannot be built or run.
 ------------
 
 The results of the last runs are given below. The run times are on 4 threads of
-a machine shared with layout runs, and they vary by about 20%, so they are
+a machine that also ran layout jobs, and they vary by about 20%, so they are
 rounded.
 
 ==============  ====================  ==========  ===========  ========  ========================
