@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run of the flow that decided something is listed below, newest last. The
+figures are at the slow corner in the functional mode unless the column says
+otherwise. Hold before the clock tree is read with ideal clocks at the fast
+corner. Area is the standard-cell area of the synthesized netlist.
+
+=====  =======  ==================  ============  ============  ==============  ========  =====  ==========
+Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    Overflow  DRC    Area (um2)
+=====  =======  ==================  ============  ============  ==============  ========  =====  ==========
+001    9921766  synthesis           -356 (est.)   not read      not read        n/a       n/a    11,775
+002    9921766  detailed placement  -84.6         -2,061        -43.6           n/a       n/a    11,775
+003    6064793  detailed placement  -60.3         -533.9        -32.7           n/a       n/a    11,464
+=====  =======  ==================  ============  ============  ==============  ========  =====  ==========
+
+Run 001's slack is synthesis's own estimate before buffering, which counts
+fan-out alone and reads far worse than placement. The records are
+001-first-synthesis.rst, 002-first-placement.rst and
+003-placement-16-entries.rst.
