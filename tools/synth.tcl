@@ -53,7 +53,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build and write
 # ============================================================================
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as is.
+synthesize -stages $out_dir/stages
 
 report_results                > $out_dir/results.txt
 report_cell_usage -flat       > $out_dir/cell_usage.txt
