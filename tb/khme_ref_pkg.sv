@@ -907,13 +907,15 @@ package khme_ref_pkg;
     // DRAM
     // ------------------------------------------------------------------------
 
-    function bit in_reset_grace(bit [23:0] slot);
-      return !held.exists(slot) && reset_grace.exists(slot) && $realtime <= reset_grace[slot];
+    // A command first presented within the grace after a core reset began may
+    // be taken later, because a presented command is held until it is taken.
+    function bit in_reset_grace(bit [23:0] slot, realtime presented);
+      return !held.exists(slot) && reset_grace.exists(slot) && presented <= reset_grace[slot];
     endfunction
 
-    function bit [511:0] dram_read(bit [23:0] slot);
+    function bit [511:0] dram_read(bit [23:0] slot, realtime presented);
       dram_reads++;
-      if (in_reset_grace(slot)) begin
+      if (in_reset_grace(slot, presented)) begin
         // a command already on its way when the core reset began
       end else if (!held.exists(slot)) begin
         tb_error($sformatf("DRAM read of slot %h, which the block does not hold", slot));
@@ -927,9 +929,9 @@ package khme_ref_pkg;
       return dram_line.exists(slot) ? dram_line[slot] : {4{128'hDEAD_0000_0000_0000_0000_0000_0000_BEEF}};
     endfunction
 
-    function void dram_write_command(bit [23:0] slot);
+    function void dram_write_command(bit [23:0] slot, realtime presented);
       dram_writes++;
-      if (in_reset_grace(slot)) begin
+      if (in_reset_grace(slot, presented)) begin
         // a command already on its way when the core reset began
       end else if (!held.exists(slot)) begin
         tb_error($sformatf("DRAM write of slot %h, which the block does not hold", slot));

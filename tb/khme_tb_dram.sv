@@ -63,10 +63,10 @@ module khme_tb_dram
 
   // once valid, a command or beat stays until taken
   bit         command_held;
-  time        command_since;
-  bit [24:0]  command_payload;
+  realtime    command_since;
+  logic [24:0] command_payload;
   bit         wdata_held;
-  bit [127:0] wdata_payload;
+  logic [127:0] wdata_payload;
 
   initial begin
     read_latency_min = 20;
@@ -123,7 +123,7 @@ module khme_tb_dram
         tb_error("DRAM write beat changed before it was taken");
       end
       if (!command_held) begin
-        command_since = $time;
+        command_since = $realtime;
       end
       command_held = dram_cmd_valid === 1'b1 && dram_cmd_ready !== 1'b1;
       command_payload = {dram_cmd_write, dram_cmd_slot};
@@ -138,13 +138,13 @@ module khme_tb_dram
         end
         if ($isunknown({dram_cmd_write, dram_cmd_slot})) begin
         end else if (dram_cmd_write) begin
-          memory.dram_write_command(dram_cmd_slot);
+          memory.dram_write_command(dram_cmd_slot, command_since);
           writes.push_back(dram_cmd_slot);
           write_commands++;
         end else begin
           read_t item;
           item.slot = dram_cmd_slot;
-          item.data = memory.dram_read(dram_cmd_slot);
+          item.data = memory.dram_read(dram_cmd_slot, command_since);
           item.due_edge = dram_edge + $urandom_range(read_latency_max, read_latency_min);
           reads.push_back(item);
           read_commands++;

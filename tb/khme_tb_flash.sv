@@ -130,11 +130,11 @@ module khme_tb_flash
 
   // once valid, a request and its data stay until taken
   bit         read_held;
-  bit [44:0]  read_payload;
+  logic [44:0] read_payload;
   bit         program_held;
-  bit [40:0]  program_payload;
+  logic [40:0] program_payload;
   bit         wdata_held;
-  bit [128:0] wdata_payload;
+  logic [128:0] wdata_payload;
 
   initial begin
     read_held = 0;

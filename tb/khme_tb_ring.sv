@@ -154,6 +154,8 @@ module khme_tb_ring
       pin_low_edges++;
       out_held = 0;
       drop_all();
+      // The station's error count restarts with the ring reset.
+      malformed_sent = 0;
       if (pin_low_edges >= 5 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)) begin
         tb_error("ring port not idle while the ring side is in reset");
       end
