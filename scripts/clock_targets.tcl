@@ -235,6 +235,19 @@ foreach sink $sinks {
   }
 }
 
+# Each macro clock pin against its clock's mean register arrival
+puts ""
+puts [format "%-44s %-14s %9s %9s" "macro clock pin" group offset error]
+foreach sink $sinks nominal $nominal_arrivals {
+  lassign $sink clock group pin
+  if {$group eq "register"} {
+    continue
+  }
+  set offset [expr {$nominal - [dict get $register_mean $clock]}]
+  set error [expr {[dict exists $planned $group] ? $offset - [dict get $planned $group] : $offset}]
+  puts [format "%-44s %-14s %+9.1f %+9.1f" [get_full_name $pin] $group $offset $error]
+}
+
 # Skew outside the schedule: each sink's arrival less its group's offset
 puts ""
 puts [format "%-10s %7s %7s %8s  %-40s %-40s %s" clock skew limit result earliest latest ""]
