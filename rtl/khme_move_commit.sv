@@ -61,8 +61,8 @@ module khme_move_commit (
   // selected entry
   logic              sel_valid_q;
   logic [31:0]       sel_onehot_q;
-  logic [4:0]        sel_entry_q;
   logic [1:0]        sel_kind_q;
+  logic [30:0]       last_q;
 
   // two update slots, presented in turn
   logic              cur_q;
@@ -104,11 +104,14 @@ module khme_move_commit (
   logic [31:0]       finish_free;
   logic [31:0]       demote_free;
   logic [31:0]       promote_free;
-  logic [31:0]       request;
+  logic [31:0]       above;
+  logic [31:0]       finish_pick;
+  logic [31:0]       demote_pick;
+  logic [31:0]       promote_pick;
   logic [1:0]        request_kind;
   logic              pick_valid;
   logic [31:0]       pick_onehot;
-  logic [4:0]        pick_index;
+  logic [4:0]        sel_entry;
   logic              sel_load;
   logic              sel_move;
   logic              next_free;
@@ -126,6 +129,29 @@ module khme_move_commit (
 
   assign pages = buf_page;
 
+  // OR of all lower bits, as a five-level prefix network
+  function automatic logic [31:0] lower_or(input logic [30:0] x);
+    logic [31:0] y;
+    y = {x, 1'b0};
+    y = y | {y[30:0], 1'b0};
+    y = y | {y[29:0], 2'b0};
+    y = y | {y[27:0], 4'b0};
+    y = y | {y[23:0], 8'b0};
+    y = y | {y[15:0], 16'b0};
+    lower_or = y;
+  endfunction
+
+  // First request above the pointer, else the first of all
+  function automatic logic [31:0] first_of(input logic [31:0] request, input logic [31:0] from);
+    logic [31:0] masked;
+    logic [31:0] masked_first;
+    logic [31:0] plain_first;
+    masked       = request & from;
+    masked_first = masked & ~lower_or(masked[30:0]);
+    plain_first  = request & ~lower_or(request[30:0]);
+    first_of     = (|masked) ? masked_first : plain_first;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Select: releases first, then demotes, then promotes
   // ---------------------------------------------------------------------------
@@ -139,30 +165,27 @@ module khme_move_commit (
   assign demote_free  = entry_want_demote & ~busy;
   assign promote_free = entry_want_promote & ~busy;
 
+  // The three kinds are picked side by side from one round-robin pointer,
+  // and the kind is chosen last, to keep the 32-way ORs off the pick.
+  assign above        = lower_or(last_q);
+  assign finish_pick  = first_of(finish_free, above);
+  assign demote_pick  = first_of(demote_free, above);
+  assign promote_pick = first_of(promote_free, above);
+
   always_comb begin
     if (|finish_free) begin
-      request      = finish_free;
+      pick_onehot  = finish_pick;
       request_kind = KIND_FINISH;
     end else if (|demote_free) begin
-      request      = demote_free;
+      pick_onehot  = demote_pick;
       request_kind = KIND_DEMOTE;
     end else begin
-      request      = promote_free;
+      pick_onehot  = promote_pick;
       request_kind = KIND_PROMOTE;
     end
   end
 
-  assign pick_valid = |request;
-
-  khme_move_pick u_pick (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .request     (request),
-    .advance     (sel_load),
-    .taken       (pick_onehot[30:0]),
-    .pick_onehot (pick_onehot),
-    .pick_index  (pick_index)
-  );
+  assign pick_valid = (|finish_free) || (|demote_free) || (|promote_free);
 
   // The selected entry moves into the slot after the current one, reading
   // its fields through the shared read port.
@@ -183,8 +206,23 @@ module khme_move_commit (
   always_ff @(posedge clk) begin
     if (sel_load) begin
       sel_onehot_q <= pick_onehot;
-      sel_entry_q  <= pick_index;
       sel_kind_q   <= request_kind;
+    end
+  end
+
+  // pointer: the entry taken last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_q <= '0;
+    end else if (sel_load) begin
+      last_q <= pick_onehot[30:0];
+    end
+  end
+
+  always_comb begin
+    sel_entry = '0;
+    for (int e = 0; e < 32; e++) begin
+      sel_entry = sel_entry | ({5{sel_onehot_q[e]}} & 5'(e));
     end
   end
 
@@ -198,7 +236,7 @@ module khme_move_commit (
     for (int s = 0; s < 2; s++) begin
       if (sel_move && (s[0] != cur_q)) begin
         slot_onehot_q[s] <= sel_onehot_q;
-        slot_entry_q[s]  <= sel_entry_q;
+        slot_entry_q[s]  <= sel_entry;
         slot_kind_q[s]   <= sel_kind_q;
         slot_hot_q[s]    <= read_hot;
         slot_s_q[s]      <= read_slot;
