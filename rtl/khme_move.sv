@@ -115,7 +115,8 @@ module khme_move (
   logic        fetch_active;
   logic        commit_active;
 
-  logic        offer_ready_q;
+  logic        offer_open_q;
+  logic        offer_taken_q;
   logic [4:0]  alloc_entry_q;
 
   logic [31:0] free_lower;
@@ -228,16 +229,19 @@ module khme_move (
   assign out_line_free = {1'b0, media_out_free} > copy_need_count;
 
   // One offer every other cycle at most, so the reserve count is up to date.
+  // The transfer is registered apart from the admission terms, so the offer
+  // from the filter reaches a flop with no other logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_ready_q <= 1'b0;
+      offer_open_q  <= 1'b0;
+      offer_taken_q <= 1'b0;
     end else begin
-      offer_ready_q <= ctrl_migrate &&
+      offer_open_q  <= ctrl_migrate &&
                        media_dram_up &&
-                       !(offer_valid && offer_ready_q) &&
                        (|entry_free) &&
                        out_line_free &&
                        open_line_free;
+      offer_taken_q <= offer_valid && offer_ready;
     end
   end
 
@@ -249,8 +253,8 @@ module khme_move (
     end
   end
 
-  assign offer_ready = offer_ready_q;
-  assign alloc_valid = offer_valid && offer_ready_q;
+  assign offer_ready = offer_open_q && !offer_taken_q;
+  assign alloc_valid = offer_valid && offer_ready;
   assign alloc_entry = alloc_entry_q;
   assign alloc_line  = offer_line;
 
