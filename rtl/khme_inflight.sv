@@ -91,6 +91,7 @@ module khme_inflight (
   logic [31:0][3:0]  state_q;
   logic [31:0]       aborted_q;
   logic [31:0]       void_q;
+  logic [31:0]       abort_mark_q;
   logic [31:0][3:0]  hold_q;
   logic [31:0][39:0] hot_q;
   logic [31:0][39:0] victim_q;
@@ -99,6 +100,7 @@ module khme_inflight (
   logic [31:0][5:0]  index_q;
 
   logic [31:0]       hot_match_q;
+  logic [3:0]        hot_group_q;
   logic [31:0]       victim_match_q;
   logic              store1_q;
   logic [5:0]        occupancy_q;
@@ -164,14 +166,21 @@ module khme_inflight (
       hot_match_q     <= '0;
       victim_match_q  <= '0;
       store1_q        <= 1'b0;
-      acc_hot_match_q <= 1'b0;
+      hot_group_q     <= '0;
     end else begin
       hot_match_q     <= {32{acc_valid}} & hot_equal & live;
       victim_match_q  <= {32{acc_valid}} & victim_equal & victim_live;
       store1_q        <= acc_valid && acc_store;
-      acc_hot_match_q <= acc_valid && (|(hot_equal & (live | held)));
+      for (int q = 0; q < 4; q++) begin
+        hot_group_q[q] <= acc_valid && (|(hot_equal[8*q +: 8] & (live[8*q +: 8] | held[8*q +: 8])));
+      end
     end
   end
+
+  // The filter's hot match is registered per table quarter at edge 1 and
+  // ORed after the registers, because the 32-way OR does not fit behind the
+  // compare.
+  assign acc_hot_match_q = |hot_group_q;
 
   // ---------------------------------------------------------------------------
   // Reduce and abort, cycle 2
@@ -275,13 +284,17 @@ module khme_inflight (
   end
 
   // A line is void when its move aborts before the page holding it is sent.
-  // A page sent at the abort edge has gone, so the next state decides.
+  // A page sent at the abort edge has gone, so the next state decides. The
+  // void flag follows the abort by one edge and reads that state from the
+  // register, to keep the next-state logic off its path. The release reads
+  // the flag two edges after the abort at the earliest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q   <= '0;
-      aborted_q <= '0;
-      void_q    <= '0;
-      hold_q    <= '0;
+      state_q      <= '0;
+      aborted_q    <= '0;
+      abort_mark_q <= '0;
+      void_q       <= '0;
+      hold_q       <= '0;
     end else begin
       state_q <= state_d;
       for (int e = 0; e < 32; e++) begin
@@ -290,9 +303,10 @@ module khme_inflight (
         end else if (abort_now[e] || flush_drop[e]) begin
           aborted_q[e] <= 1'b1;
         end
+        abort_mark_q[e] <= (abort_now[e] || flush_drop[e]) && !alloc_hit[e] && !freeing[e];
         if (alloc_hit[e] || freeing[e]) begin
           void_q[e] <= 1'b0;
-        end else if ((abort_now[e] || flush_drop[e]) && (state_d[e] >= ST_COPY_START) && (state_d[e] <= ST_PAGE)) begin
+        end else if (abort_mark_q[e] && (state_q[e] >= ST_COPY_START) && (state_q[e] <= ST_PAGE)) begin
           void_q[e] <= 1'b1;
         end
         if (freeing[e]) begin
