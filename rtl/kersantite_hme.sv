@@ -120,6 +120,8 @@ module kersantite_hme #(
   logic            acc_store;
   logic            acc_flash;
   logic [159:0]    acc_line_copy;
+  logic [159:0]    acc_line_victim;
+  logic [159:0]    acc_line_hash;
   logic            pin_accept;
   logic [39:0]     pin_line;
   logic            pin_store;
@@ -267,27 +269,29 @@ module kersantite_hme #(
 
   // host front end
   khme_host u_host (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .host_req_valid (host_req_valid),
-    .host_req_ready (host_req_ready),
-    .host_req_line  (host_req_line),
-    .host_req_store (host_req_store),
-    .host_req_flash (host_req_flash),
-    .host_rsp_valid (host_rsp_valid),
-    .host_rsp_hit   (host_rsp_hit),
-    .sketch_stall   (sketch_stall),
-    .rsp_hit_q      (rsp_hit_q),
-    .acc_valid      (acc_valid),
-    .acc_line       (acc_line),
-    .acc_store      (acc_store),
-    .acc_flash      (acc_flash),
-    .acc_line_copy  (acc_line_copy),
-    .pin_accept     (pin_accept),
-    .pin_line       (pin_line),
-    .pin_store      (pin_store),
-    .event_accept   (event_accept),
-    .event_stall    (host_event_stall)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_line   (host_req_line),
+    .host_req_store  (host_req_store),
+    .host_req_flash  (host_req_flash),
+    .host_rsp_valid  (host_rsp_valid),
+    .host_rsp_hit    (host_rsp_hit),
+    .sketch_stall    (sketch_stall),
+    .rsp_hit_q       (rsp_hit_q),
+    .acc_valid       (acc_valid),
+    .acc_line        (acc_line),
+    .acc_store       (acc_store),
+    .acc_flash       (acc_flash),
+    .acc_line_copy   (acc_line_copy),
+    .acc_line_victim (acc_line_victim),
+    .acc_line_hash   (acc_line_hash),
+    .pin_accept      (pin_accept),
+    .pin_line        (pin_line),
+    .pin_store       (pin_store),
+    .event_accept    (event_accept),
+    .event_stall     (host_event_stall)
   );
 
   // hash units
@@ -295,7 +299,7 @@ module kersantite_hme #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .acc_valid    (acc_valid),
-    .acc_line     (acc_line),
+    .acc_line     (acc_line_hash[39:0]),
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
@@ -308,7 +312,7 @@ module kersantite_hme #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .acc_valid    (acc_valid),
-    .acc_line     (acc_line),
+    .acc_line     (acc_line_hash[79:40]),
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
@@ -321,7 +325,7 @@ module kersantite_hme #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .acc_valid    (acc_valid),
-    .acc_line     (acc_line),
+    .acc_line     (acc_line_hash[119:80]),
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
@@ -334,7 +338,7 @@ module kersantite_hme #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .acc_valid    (acc_valid),
-    .acc_line     (acc_line),
+    .acc_line     (acc_line_hash[159:120]),
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
@@ -444,6 +448,7 @@ module kersantite_hme #(
     .acc_valid           (acc_valid),
     .acc_store           (acc_store),
     .acc_line_copy       (acc_line_copy),
+    .acc_line_victim     (acc_line_victim),
     .rsp_hit_q           (rsp_hit_q),
     .acc_hot_match_q     (acc_hot_match_q),
     .occupancy           (occupancy),

@@ -23,6 +23,8 @@ module khme_host (
   output logic         acc_store,
   output logic         acc_flash,
   output logic [159:0] acc_line_copy,
+  output logic [159:0] acc_line_victim,
+  output logic [159:0] acc_line_hash,
 
   output logic         pin_accept,
   output logic [39:0]  pin_line,
@@ -39,6 +41,8 @@ module khme_host (
   logic         store_q;
   logic         flash_q;
   logic [159:0] line_copy_q;
+  logic [159:0] line_victim_q;
+  logic [159:0] line_hash_q;
   logic         valid1_q;
   logic         valid2_q;
   logic         rsp_valid_q;
@@ -68,20 +72,28 @@ module khme_host (
   // Edge 0 request registers
   // ---------------------------------------------------------------------------
 
+  // The line is copied per in-flight table quarter, apart for the hot and
+  // the victim compare, and once per hash unit, so no compare or hash tree
+  // waits on a shared buffer tree.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q     <= 1'b0;
       line_q      <= '0;
       store_q     <= 1'b0;
       flash_q     <= 1'b0;
-      line_copy_q <= '0;
+      line_copy_q   <= '0;
+      line_victim_q <= '0;
+      line_hash_q   <= '0;
     end else begin
       valid_q <= pin_accept;
       if (pin_accept) begin
         line_q      <= host_req_line;
         store_q     <= host_req_store;
         flash_q     <= host_req_flash;
-        line_copy_q <= {4{host_req_line}};
+        line_copy_q   <= {4{host_req_line}};
+        line_victim_q <= {4{host_req_line}};
+        line_hash_q   <= {4{host_req_line}};
       end
     end
   end
@@ -90,7 +102,9 @@ module khme_host (
   assign acc_line      = line_q;
   assign acc_store     = store_q;
   assign acc_flash     = flash_q;
-  assign acc_line_copy = line_copy_q;
+  assign acc_line_copy   = line_copy_q;
+  assign acc_line_victim = line_victim_q;
+  assign acc_line_hash   = line_hash_q;
 
   // ---------------------------------------------------------------------------
   // Response at edge 3

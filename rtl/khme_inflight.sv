@@ -10,6 +10,7 @@ module khme_inflight (
   input  logic            acc_valid,
   input  logic            acc_store,
   input  logic [159:0]    acc_line_copy,
+  input  logic [159:0]    acc_line_victim,
 
   output logic            rsp_hit_q,
   output logic            acc_hot_match_q,
@@ -157,7 +158,7 @@ module khme_inflight (
       held[e]         = hold_q[e] != 4'd0;
       victim_live[e]  = (state_q[e] >= ST_COPY_WAIT) && (state_q[e] <= ST_DEMOTE);
       hot_equal[e]    = acc_line_copy[40*(e/8) +: 40] == hot_q[e];
-      victim_equal[e] = acc_line_copy[40*(e/8) +: 40] == victim_q[e];
+      victim_equal[e] = acc_line_victim[40*(e/8) +: 40] == victim_q[e];
     end
   end
 
