@@ -8,6 +8,7 @@
 EQCHECK             := eqcheck
 EQUIV_THREADS       ?= 8
 EQUIV_BUDGET_S      ?= 600
+EQUIV_TEST_BUDGET_S ?= 1800
 
 # eqcheck refuses a path through a symbolic link, and build/ is one. It also
 # refuses inputs in its working folder, so they go to in/ below it.
@@ -20,7 +21,7 @@ equiv_comma := ,
 EQUIV_LIBERTY = $(subst ' ','$(equiv_comma) ',$(strip $(patsubst %,'%',$(EQUIV_LIBS))))
 
 # ============================================================================
-# One check: $(call EQUIV_RUN,folder,budget)
+# One check: $(call EQUIV_RUN,folder,plant_fault,budget)
 # ============================================================================
 
 # The reference is the RTL in word-level cells. The netlist comes from the
@@ -35,11 +36,12 @@ $(GATESYN) ref --top kersantite_hme $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-a
   --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_PATHS) \
   > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
 
-DB_IN=$(EQUIV_DB) NETLIST_OUT=$(1)/in/placed.v CHECK_OUT=$(1)/in/net.v \
+DB_IN=$(EQUIV_DB) NETLIST_OUT=$(1)/in/placed.v CHECK_OUT=$(1)/in/net.v PLANT_FAULT=$(2) \
   $(LAYPNR) -exit tools/equiv_netlist.tcl > $(1)/netlist.log 2>&1 || (tail -20 $(1)/netlist.log; exit 1)
+@grep '^Fault:' $(1)/netlist.log || true
 
 cp -r $(EQUIV_STAGES) $(1)/in/stages
-sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(2)|" \
+sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(3)|" \
   tools/equiv_job.yaml > $(1)/job.yaml
 
 cd $(1) && start=$$(date +%s); \
@@ -54,9 +56,15 @@ endef
 # Targets
 # ============================================================================
 
-.PHONY: equiv-place
+.PHONY: equiv-place equiv-test
 
 # Only exit 0 passes. Exit 2, no answer, fails as well.
 equiv-place:
-	$(call EQUIV_RUN,$(EQUIV_ROOT)/place,$(EQUIV_BUDGET_S))
+	$(call EQUIV_RUN,$(EQUIV_ROOT)/place,0,$(EQUIV_BUDGET_S))
 	@test "$$(cat $(EQUIV_ROOT)/place/exit_code)" = 0
+
+# Self-test on a copy with one AND2 before a scan flop made an OR2: only
+# exit 1, a difference, passes.
+equiv-test:
+	$(call EQUIV_RUN,$(EQUIV_ROOT)/test,1,$(EQUIV_TEST_BUDGET_S))
+	@test "$$(cat $(EQUIV_ROOT)/test/exit_code)" = 1

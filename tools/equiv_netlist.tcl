@@ -7,6 +7,38 @@ read_db $::env(DB_IN)
 set block [ord::get_db_block]
 
 # ============================================================================
+# Planted fault
+# ============================================================================
+
+# For the self-test of the check: the first AND2 (by name) that drives the
+# D pin of a scan flop becomes the OR2 of the same drive and threshold.
+proc plant_fault {block} {
+  set db [ord::get_db]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![regexp {^AND2x(\d+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set flop [$iterm getInst]
+      if {[string match SDFH* [[$flop getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        $inst swapMaster [$db findMaster OR2x${drive}_ASAP7_75t_${flavor}]
+        puts "Fault: [$inst getName] made OR2x${drive}_ASAP7_75t_${flavor}, before [$flop getName]"
+        return
+      }
+    }
+  }
+  error "equiv_netlist.tcl: no AND2 drives a scan flop"
+}
+
+if {[info exists ::env(PLANT_FAULT)] && $::env(PLANT_FAULT)} {
+  plant_fault $block
+}
+
+# ============================================================================
 # Netlists
 # ============================================================================
 
