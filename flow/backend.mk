@@ -73,11 +73,18 @@ flow-image: $(FLOW_RESULTS)/6_final.def
 ECO_RESULTS  := $(FLOW_BUILD)/results/asap7/kersantite_hme/eco
 ECO_SPEF_DIR ?=
 
+# An ECO changes few cells: no buffers taken out, no gates copied, no
+# logic rebuilt.
+ECO_VARS = SKIP_BUFFER_REMOVAL=1 SKIP_GATE_CLONING=1 SKIP_PIN_SWAP=1
+
 flow-eco: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/*_hold_cells.txt $(ECO_RESULTS)/
-	$(FLOW_MAKE) $(BACKEND_VARS) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_DB=$< ECO_OUT=$(ECO_RESULTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(FLOW_MAKE) $(BACKEND_VARS) $(ECO_VARS) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_flow \
+	  ECO_MODE=flow ECO_DB=$< ECO_OUT=$(ECO_RESULTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_flow.odb
+	$(FLOW_MAKE) $(BACKEND_VARS) $(ECO_VARS) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
+	  ECO_MODE=shift ECO_DB=$(ECO_RESULTS)/6_eco_flow.odb ECO_OUT=$(ECO_RESULTS)
 	$(FLOW_MAKE) $(BACKEND_VARS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ============================================================================

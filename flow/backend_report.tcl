@@ -109,3 +109,25 @@ proc backend_note_new_cells {before list} {
 proc backend_instance_names {} {
   lmap inst [[ord::get_db_block] getInsts] {$inst getName}
 }
+
+# Buffers between the ports and the logic stay through repair, which would
+# otherwise take them out where they cost setup time.
+proc backend_keep_port_buffers {} {
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend kept [$inst getName]
+      }
+    }
+  }
+  if {[llength $kept]} {
+    set_dont_touch [get_cells $kept]
+  }
+  puts "Figure: [llength $kept] port buffers kept"
+}

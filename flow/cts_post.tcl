@@ -55,28 +55,42 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc arrival {pin} {
-  get_property $pin arrival_max_rise
+# Latest arrival, which is the slow corner's, or with early the earliest,
+# which is the fast corner's
+proc arrival {pin {side max}} {
+  get_property $pin arrival_${side}_rise
 }
 
 proc mean {values} {
   expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
 
-proc register_mean {clock} {
+proc register_mean {clock {side max}} {
   set values {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
     if {[$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
-    lappend values [arrival $pin]
+    lappend values [arrival $pin $side]
   }
   mean $values
 }
 
-proc leaf_arrival {pin_names} {
-  mean [lmap name $pin_names {arrival [get_pins $name]}]
+proc leaf_arrival {pin_names {side max}} {
+  mean [lmap name $pin_names {arrival [get_pins $name] $side}]
+}
+
+# Errors of a leaf against the schedule at the slow and the fast corner,
+# where the plan is half the slow corner's
+proc leaf_errors {pin_names clock offset} {
+  list [expr {[leaf_arrival $pin_names max] - [dict get $::clock_means $clock] - $offset}] \
+       [expr {[leaf_arrival $pin_names min] - [dict get $::fast_means $clock] - $offset / 2.0}]
+}
+
+proc leaf_cost {pin_names clock offset} {
+  lassign [leaf_errors $pin_names $clock $offset] slow fast
+  expr {max(abs($slow), abs($fast))}
 }
 
 # Where a net is driven from: its driver pin, or its port
@@ -288,20 +302,21 @@ proc delay_domain {root lead keep} {
     [expr {$after - $before}] $count]
 }
 
-# Delay cells ahead of a leaf driver while a whole cell still fits below the
-# target, then the last of them, or the driver, sized for the closest arrival
-proc tune_leaf {index pin_names driver target location} {
+# Delay cells ahead of a leaf driver while the leaf is early at both
+# corners, then the last of them, or the driver, sized for the smallest
+# error at either corner. The wires of an offset do not shrink at the fast
+# corner as its cells do, so the errors are balanced between the corners.
+proc tune_leaf {index pin_names driver clock offset location} {
   set block [ord::get_db_block]
-  set reached [leaf_arrival $pin_names]
-  set step 12.0
-  while {$target - $reached > $step / 2} {
-    set before $reached
+  lassign [leaf_errors $pin_names $clock $offset] slow fast
+  set count 0
+  while {$slow < -4.0 && $fast < -4.0 && $count < 12} {
     lappend ::made_cells [get_full_name [insert_buffer -buffer_cell $::delay_cell \
       -load_pins [get_pins $driver/A] -location $location -buffer_name leaf_${index}_delay \
       -net_name leaf_${index}_delay]]
     estimate_parasitics -placement
-    set reached [leaf_arrival $pin_names]
-    set step [expr {max(4.0, $reached - $before)}]
+    lassign [leaf_errors $pin_names $clock $offset] slow fast
+    incr count
   }
 
   set last [[$block findInst $driver] findITerm A]
@@ -311,18 +326,18 @@ proc tune_leaf {index pin_names driver target location} {
     set last [$block findInst $driver]
     set sizes $::driver_cells
   }
-  set choice [list [expr {abs($target - $reached)}] [[$last getMaster] getName] $reached]
+  set choice [list [leaf_cost $pin_names $clock $offset] [[$last getMaster] getName]]
   foreach cell $sizes {
     $last swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
-    set trial [leaf_arrival $pin_names]
-    if {abs($target - $trial) < [lindex $choice 0]} {
-      set choice [list [expr {abs($target - $trial)}] $cell $trial]
+    set cost [leaf_cost $pin_names $clock $offset]
+    if {$cost < [lindex $choice 0]} {
+      set choice [list $cost $cell]
     }
   }
   $last swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
   estimate_parasitics -placement
-  leaf_arrival $pin_names
+  leaf_errors $pin_names $clock $offset
 }
 
 # ============================================================================
@@ -369,10 +384,13 @@ foreach entry $::macro_clock_pins {
 # Leaves at their offsets
 # ============================================================================
 
-set clock_means {}
+set ::clock_means {}
+set ::fast_means {}
 foreach clock {clk_core clk_dram} {
-  dict set clock_means $clock [register_mean $clock]
-  puts [format "Clock: %s registers at %.1f ps on average" $clock [dict get $clock_means $clock]]
+  dict set ::clock_means $clock [register_mean $clock]
+  dict set ::fast_means $clock [register_mean $clock min]
+  puts [format "Clock: %s registers at %.1f ps on average, %.1f ps at the fast corner" $clock \
+    [dict get $::clock_means $clock] [dict get $::fast_means $clock]]
 }
 set ::made_cells {}
 set leaves {}
@@ -406,7 +424,7 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
       break
     }
   }
-  if {![dict exists $clock_means $clock]} {
+  if {![dict exists $::clock_means $clock]} {
     error "cts_post.tcl: $group on $root is clocked by '$clock', which has no schedule"
   }
   set iterms {}
@@ -430,7 +448,7 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
 
   # Tap: the latest tree net whose arrival leaves room for one delay cell
   # and the wire to the pins, nearest first among near equals.
-  set target_clock [expr {[dict get $clock_means $clock] + $offset}]
+  set target_clock [expr {[dict get $::clock_means $clock] + $offset}]
   set best ""
   foreach entry [tree_nets $root_net] {
     lassign $entry net parent
@@ -515,36 +533,36 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
   # A leaf that is late on a port delays the rest of its clock instead.
   if {$reached > $target_clock + $tolerance && [driver_of $tap] eq "NULL"} {
     delay_domain $tap [expr {$reached - $target_clock}] $head
-    dict set clock_means $clock [register_mean $clock]
-    set target_clock [expr {[dict get $clock_means $clock] + $offset}]
+    dict set ::clock_means $clock [register_mean $clock]
+    dict set ::fast_means $clock [register_mean $clock min]
+    set target_clock [expr {[dict get $::clock_means $clock] + $offset}]
     estimate_parasitics -placement
   }
 
   foreach cell $cells {
     lappend ::made_cells [get_full_name $cell]
   }
-  set reached [tune_leaf $leaf_index $pin_names [get_full_name $driver] $target_clock \
-    [list $center_x $center_y]]
+  lassign [tune_leaf $leaf_index $pin_names [get_full_name $driver] $clock $offset \
+    [list $center_x $center_y]] slow fast
   lappend leaves [list $leaf_index $clock $offset $pin_names [get_full_name $driver] \
     [list $center_x $center_y]]
-  puts [format "Clock: leaf %d, tap %s, arrival %.1f ps against %.1f ps (%+.1f)" \
-    $leaf_index [$tap getName] $reached $target_clock [expr {$reached - $target_clock}]]
+  puts [format "Clock: leaf %d, tap %s, %+.1f ps off plan at the slow corner, %+.1f ps at the fast" \
+    $leaf_index [$tap getName] $slow $fast]
   incr leaf_index
 }
 
 # Loads added to the tree move the registers a little, so every leaf is
 # tuned again against the new means.
 for {set round 0} {$round < 2} {incr round} {
-  foreach clock [dict keys $clock_means] {
-    dict set clock_means $clock [register_mean $clock]
-    puts [format "Clock: %s registers now at %.1f ps on average" $clock [dict get $clock_means $clock]]
+  foreach clock [dict keys $::clock_means] {
+    dict set ::clock_means $clock [register_mean $clock]
+    dict set ::fast_means $clock [register_mean $clock min]
   }
   foreach leaf $leaves {
     lassign $leaf index clock offset pin_names driver location
-    set target_clock [expr {[dict get $clock_means $clock] + $offset}]
-    set reached [tune_leaf $index $pin_names $driver $target_clock $location]
-    puts [format "Clock: leaf %d, arrival %.1f ps against %.1f ps (%+.1f)" \
-      $index $reached $target_clock [expr {$reached - $target_clock}]]
+    lassign [tune_leaf $index $pin_names $driver $clock $offset $location] slow fast
+    puts [format "Clock: leaf %d, %+.1f ps off plan at the slow corner, %+.1f ps at the fast" \
+      $index $slow $fast]
   }
 }
 
@@ -568,6 +586,7 @@ backend_timing_report tree
 # Setup and hold repair at both corners
 # ============================================================================
 
+backend_keep_port_buffers
 repair_timing_helper -setup
 set before [backend_instance_names]
 repair_timing_helper -hold

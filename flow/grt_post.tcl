@@ -14,6 +14,7 @@ backend_timing_report route
 
 # Setup first, then hold, each followed by legal placement and an update of
 # the routes it touched.
+backend_keep_port_buffers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup

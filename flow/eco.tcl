@@ -1,0 +1,125 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database, then a routing update
+# ============================================================================
+
+# Reads ECO_DB (a routed and filled database) and writes ECO_OUT, the
+# 6_1_fill database and constraints of the ECO variant, whose final report
+# and GDS the flow then makes. ECO_MODE flow repairs setup and hold under
+# the flow's constraints, shift repairs hold under the scan shift mode's,
+# where the chain ports are timed. Parasitics come from ECO_SPEF_DIR (SS.spef
+# and FF.spef of a sign-off run) when it is set, else from extraction.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] backend_report.tcl]
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+set mode $::env(ECO_MODE)
+if {$mode eq "shift"} {
+  set ::SIGNOFF_MODE shift
+}
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc read_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach {corner file} {slow SS.spef fast FF.spef} {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$file
+    }
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+
+read_parasitics
+backend_timing_report $mode
+
+# ============================================================================
+# Layout before the edits
+# ============================================================================
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Fillers make way for new cells and come back after the route.
+remove_fillers
+backend_keep_port_buffers
+global_route -start_incremental
+if {$mode eq "flow"} {
+  repair_timing_helper -setup
+}
+set names [backend_instance_names]
+repair_timing_helper -hold
+backend_note_new_cells $names $::env(ECO_OUT)/6_eco_${mode}_hold_cells.txt
+detailed_placement
+
+# ============================================================================
+# Wires of the touched nets
+# ============================================================================
+
+# A net is routed again when a cell on it is new, resized or moved, or when
+# it lost or gained a pin.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![dict exists $pin_counts [$net getName]] || [dict get $pin_counts [$net getName]] != $count} {
+    dict set touched [$net getName] 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ============================================================================
+# Result
+# ============================================================================
+
+read_parasitics
+backend_timing_report eco_$mode
+set ::env(RESULTS_DIR) $::env(ECO_OUT)
+backend_hold_report eco_$mode
+
+write_db $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
