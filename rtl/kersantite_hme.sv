@@ -181,6 +181,7 @@ module kersantite_hme #(
   logic [31:0]     entry_free;
   logic [31:0]     entry_aborted;
   logic [31:0]     entry_abort_pending;
+  logic [31:0]     entry_store_hit;
   logic [31:0]     entry_want_request;
   logic [31:0]     entry_want_copy;
   logic [31:0]     entry_want_fetch;
@@ -486,6 +487,7 @@ module kersantite_hme #(
     .entry_free          (entry_free),
     .entry_aborted       (entry_aborted),
     .entry_abort_pending (entry_abort_pending),
+    .entry_store_hit     (entry_store_hit),
     .entry_want_request  (entry_want_request),
     .entry_want_copy     (entry_want_copy),
     .entry_want_fetch    (entry_want_fetch),
@@ -583,6 +585,7 @@ module kersantite_hme #(
     .entry_free          (entry_free),
     .entry_aborted       (entry_aborted),
     .entry_abort_pending (entry_abort_pending),
+    .entry_store_hit     (entry_store_hit),
     .entry_want_request  (entry_want_request),
     .entry_want_copy     (entry_want_copy),
     .entry_want_fetch    (entry_want_fetch),

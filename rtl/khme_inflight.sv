@@ -52,6 +52,7 @@ module khme_inflight (
   output logic [31:0]     entry_free,
   output logic [31:0]     entry_aborted,
   output logic [31:0]     entry_abort_pending,
+  output logic [31:0]     entry_store_hit,
   output logic [31:0]     entry_want_request,
   output logic [31:0]     entry_want_copy,
   output logic [31:0]     entry_want_fetch,
@@ -103,7 +104,7 @@ module khme_inflight (
   logic [31:0]       hot_match_q;
   logic [3:0]        hot_group_q;
   logic [31:0]       victim_match_q;
-  logic              store1_q;
+  logic [31:0]       store_hit_q;
   logic [5:0]        occupancy_q;
 
   logic [31:0][3:0]  state_d;
@@ -166,12 +167,12 @@ module khme_inflight (
     if (!rst_n) begin
       hot_match_q     <= '0;
       victim_match_q  <= '0;
-      store1_q        <= 1'b0;
+      store_hit_q     <= '0;
       hot_group_q     <= '0;
     end else begin
       hot_match_q     <= {32{acc_valid}} & hot_equal & live;
       victim_match_q  <= {32{acc_valid}} & victim_equal & victim_live;
-      store1_q        <= acc_valid && acc_store;
+      store_hit_q     <= {32{acc_valid && acc_store}} & ((hot_equal & live) | (victim_equal & victim_live));
       for (int q = 0; q < 4; q++) begin
         hot_group_q[q] <= acc_valid && (|(hot_equal[8*q +: 8] & (live[8*q +: 8] | held[8*q +: 8])));
       end
@@ -187,7 +188,7 @@ module khme_inflight (
   // Reduce and abort, cycle 2
   // ---------------------------------------------------------------------------
 
-  assign abort_now = {32{store1_q}} & (hot_match_q | victim_match_q) & live & ~aborted_q;
+  assign abort_now = store_hit_q & live & ~aborted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -399,7 +400,8 @@ module khme_inflight (
 
   assign entry_aborted       = aborted_q;
   assign entry_void          = void_q;
-  assign entry_abort_pending = abort_now;
+  assign entry_abort_pending = abort_now | flush_drop;
+  assign entry_store_hit     = store_hit_q;
   assign entry_buf           = buf_q;
   assign entry_index         = index_q;
   assign entry_hot           = hot_q;

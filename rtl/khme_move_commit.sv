@@ -19,6 +19,7 @@ module khme_move_commit (
   input  logic [31:0]   entry_want_promote,
   input  logic [31:0]   entry_aborted,
   input  logic [31:0]   entry_abort_pending,
+  input  logic [31:0]   entry_store_hit,
 
   output logic [31:0]   commit_read_onehot,
   input  logic          commit_read_grant,
@@ -78,6 +79,7 @@ module khme_move_commit (
   logic [1:0]        slot_buf_q;
   logic [1:0][5:0]   slot_index_q;
   logic [1:0]        slot_void_q;
+  logic [1:0]        slot_gone_q;
 
   // port and commit registers
   logic              upd_valid_q;
@@ -278,8 +280,26 @@ module khme_move_commit (
     for (int s = 0; s < 2; s++) begin
       pin_hit[s]   = pin_accept && pin_store && ((pin_line == slot_line_q[s]) || (pin_line == slot_hot_q[s]));
       first_hit[s] = acc_valid && acc_store && ((acc_line == slot_line_q[s]) || (acc_line == slot_hot_q[s]));
-      table_hit[s] = |(entry_abort_pending & slot_onehot_q[s]);
-      gone[s]      = |(entry_aborted & slot_onehot_q[s]);
+      table_hit[s] = |(entry_store_hit & slot_onehot_q[s]);
+      gone[s]      = slot_gone_q[s];
+    end
+  end
+
+  // The abort flag of the slot's entry is followed in a register of the slot,
+  // to keep the 32-way table read off the presentation. The table match bits
+  // are taken without the entry state: an aborted entry is dropped anyway and
+  // a release goes out regardless.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_gone_q <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (sel_move && (s[0] != cur_q)) begin
+          slot_gone_q[s] <= |(sel_onehot_q & (entry_aborted | entry_abort_pending));
+        end else begin
+          slot_gone_q[s] <= slot_gone_q[s] || (|(slot_onehot_q[s] & entry_abort_pending));
+        end
+      end
     end
   end
 
