@@ -68,6 +68,9 @@ module khme_move_commit (
   // two update slots, presented in turn
   logic              cur_q;
   logic [1:0]        slot_valid_q;
+  logic              check_cur_q;
+  logic [1:0]        check_valid_q;
+  logic [1:0]        slot_finish_q;
   logic [1:0][31:0]  slot_onehot_q;
   logic [1:0][4:0]   slot_entry_q;
   logic [1:0][1:0]   slot_kind_q;
@@ -123,6 +126,7 @@ module khme_move_commit (
   logic [1:0]        table_hit;
   logic [1:0]        gone;
   logic              cur_valid;
+  logic              check_valid;
   logic              cur_finish;
   logic              cur_block;
   logic              cur_drop;
@@ -240,6 +244,7 @@ module khme_move_commit (
         slot_onehot_q[s] <= sel_onehot_q;
         slot_entry_q[s]  <= sel_entry;
         slot_kind_q[s]   <= sel_kind_q;
+        slot_finish_q[s] <= sel_kind_q == KIND_FINISH;
         slot_hot_q[s]    <= read_hot;
         slot_s_q[s]      <= read_slot;
         slot_buf_q[s]    <= read_buf;
@@ -303,26 +308,35 @@ module khme_move_commit (
     end
   end
 
-  assign cur_valid  = slot_valid_q[cur_q];
-  assign cur_finish = slot_kind_q[cur_q] == KIND_FINISH;
-  assign cur_block  = pin_hit[cur_q] || first_hit[cur_q] || table_hit[cur_q];
-  assign cur_drop   = !cur_finish && gone[cur_q];
-  assign present    = cur_valid && (cur_finish || (!cur_block && !cur_drop));
-  assign done       = present || (cur_valid && cur_drop);
+  // The check runs on its own copies of the slot pointer and valid bits. The
+  // originals also steer and enable the update registers, and through their
+  // buffer trees they made the check miss timing.
+  assign cur_valid   = slot_valid_q[cur_q];
+  assign check_valid = check_valid_q[check_cur_q];
+  assign cur_finish  = slot_finish_q[check_cur_q];
+  assign cur_block   = pin_hit[check_cur_q] || first_hit[check_cur_q] || table_hit[check_cur_q];
+  assign cur_drop    = !cur_finish && gone[check_cur_q];
+  assign present     = check_valid && (cur_finish || (!cur_block && !cur_drop));
+  assign done        = present || (check_valid && cur_drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_q        <= 1'b0;
-      slot_valid_q <= '0;
+      cur_q         <= 1'b0;
+      slot_valid_q  <= '0;
+      check_cur_q   <= 1'b0;
+      check_valid_q <= '0;
     end else begin
-      if (!cur_valid || done) begin
-        cur_q <= !cur_q;
+      if (!check_valid || done) begin
+        cur_q       <= !cur_q;
+        check_cur_q <= !check_cur_q;
       end
       for (int s = 0; s < 2; s++) begin
         if (sel_move && (s[0] != cur_q)) begin
-          slot_valid_q[s] <= 1'b1;
-        end else if (done && (s[0] == cur_q)) begin
-          slot_valid_q[s] <= 1'b0;
+          slot_valid_q[s]  <= 1'b1;
+          check_valid_q[s] <= 1'b1;
+        end else if (done && (s[0] == check_cur_q)) begin
+          slot_valid_q[s]  <= 1'b0;
+          check_valid_q[s] <= 1'b0;
         end
       end
     end
