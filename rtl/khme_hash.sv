@@ -52,11 +52,16 @@ module khme_hash #(
                  & (cfg_wr_addr[7:6] == HASH_SEL)
                  & (wr_byte < 6'(SEED_BYTES));
 
+  // One enable per byte, so no tool has to size a computed part-select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seed_q <= SEED_RESET;
-    end else if (wr_hit) begin
-      seed_q[wr_byte * 8 +: 8] <= cfg_wr_data;
+    end else begin
+      for (int b = 0; b < SEED_BYTES; b++) begin
+        if (wr_hit && (wr_byte == 6'(b))) begin
+          seed_q[b * 8 +: 8] <= cfg_wr_data;
+        end
+      end
     end
   end
 
