@@ -38,6 +38,12 @@ set ::trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2
                   BUFx4_ASAP7_75t_R}
 set ::repeater_cell BUFx4_ASAP7_75t_SL
 set tolerance    5.0
+
+# Routed wires slow the register trees more than the short leaves, so a
+# leaf lands this much earlier against its registers once routed, at the
+# slow and the fast corner (measured from the tree to the final extraction
+# on this block).
+set ::route_drift {-7.0 -9.0}
 set repeater_distance 25.0
 
 # ============================================================================
@@ -82,10 +88,11 @@ proc leaf_arrival {pin_names {side max}} {
 }
 
 # Errors of a leaf against the schedule at the slow and the fast corner,
-# where the plan is half the slow corner's
+# where the plan is half the slow corner's, as they will be once routed
 proc leaf_errors {pin_names clock offset} {
-  list [expr {[leaf_arrival $pin_names max] - [dict get $::clock_means $clock] - $offset}] \
-       [expr {[leaf_arrival $pin_names min] - [dict get $::fast_means $clock] - $offset / 2.0}]
+  lassign $::route_drift slow fast
+  list [expr {[leaf_arrival $pin_names max] - [dict get $::clock_means $clock] - $offset + $slow}] \
+       [expr {[leaf_arrival $pin_names min] - [dict get $::fast_means $clock] - $offset / 2.0 + $fast}]
 }
 
 proc leaf_cost {pin_names clock offset} {

@@ -56,15 +56,23 @@ foreach net [$block getNets] {
 # Repair
 # ============================================================================
 
-# Fillers make way for new cells and come back after the route.
+# Repair sizes by global-route estimates, which a fresh global route of
+# the routed design gives; the detailed wires stay. Fillers make way for
+# new cells and come back after the route.
 remove_fillers
 backend_keep_port_buffers
+global_route
+estimate_parasitics -global_routing
 global_route -start_incremental
+set repair_args {}
+if {[info exists ::env(ECO_REPAIR_ARGS)]} {
+  set repair_args $::env(ECO_REPAIR_ARGS)
+}
 if {$mode eq "flow"} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup {*}$repair_args
 }
 set names [backend_instance_names]
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$repair_args
 backend_note_new_cells $names $::env(ECO_OUT)/6_eco_${mode}_hold_cells.txt
 detailed_placement
 
