@@ -8,5 +8,10 @@
 CTS_MAX_SKEW_PS ?= 40
 CTS_BUFFERS     ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
+# The ECO's repair changes only cells on failing paths; by default the
+# router's repair before detailed routing resizes every cell.
+ECO_REPAIR_ARGS ?= -few_cells
+
 BACKEND_TOOL_VARS = \
+  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -buf_list {$(CTS_BUFFERS)}"
