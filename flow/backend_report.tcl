@@ -23,13 +23,19 @@ proc backend_timing_report {stage} {
         dict set total $clock [expr {[dict exists $total $clock] ? [dict get $total $clock] + $slack : $slack}]
         dict incr count $clock
       }
-      foreach clock [lsort -unique [concat {clk_core clk_dram clk_ring} [dict keys $worst]]] {
-        if {[dict exists $worst $clock]} {
-          puts [format "Figure: %-6s %-5s %-5s %-9s WNS %8.1f ps  TNS %10.1f ps  %6d endpoints" $stage \
-            $corner $label $clock [dict get $worst $clock] [dict get $total $clock] [dict get $count $clock]]
-        } else {
-          puts [format "Figure: %-6s %-5s %-5s %-9s met" $stage $corner $label $clock]
+      # Worst slack of each clock where none fails
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+                      -endpoint_path_count 1] {
+        set clock [get_name [get_property $path endpoint_clock]]
+        if {$clock ne "" && ![dict exists $worst $clock]} {
+          dict set worst $clock [get_property $path slack]
+          dict set total $clock 0.0
+          dict set count $clock 0
         }
+      }
+      foreach clock [lsort [dict keys $worst]] {
+        puts [format "Figure: %-6s %-5s %-5s %-9s WNS %8.1f ps  TNS %10.1f ps  %6d endpoints" $stage \
+          $corner $label $clock [dict get $worst $clock] [dict get $total $clock] [dict get $count $clock]]
       }
     }
   }
