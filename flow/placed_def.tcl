@@ -1,6 +1,14 @@
 # ============================================================================
 # placed_def.tcl
-# Placed design as DEF for the constraint checks
+# Placement checks and the placed design as DEF
 # ============================================================================
+
+# Stop here on an overlapping or unplaced cell or macro, and on a supply net
+# that does not reach every cell and macro.
+check_placement -verbose
+
+foreach supply {VDD VSS} {
+  check_power_grid -net $supply
+}
 
 write_def $::env(RESULTS_DIR)/3_place.def

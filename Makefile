@@ -1,0 +1,91 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of Kersantite-HME
+# ============================================================================
+
+SHELL          := /bin/bash
+SIGNOFF_CONFIG := signoff/kersantite_hme.toml
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan \
+        lint bench signoff signoff-timing clean
+
+all: lint
+
+include flow/flow.mk
+include flow/backend.mk
+include tools/equiv.mk
+include model/model.mk
+include scripts/checks.mk
+
+# ============================================================================
+# RTL checks
+# ============================================================================
+
+RTL_LINT_WAIVE := -Wno-DECLFILENAME -Wno-UNUSEDPARAM
+
+lint:
+	verilator --lint-only -Wall $(RTL_LINT_WAIVE) --top-module kersantite_hme \
+	  $(RTL_FILES) models/*.sv
+
+# ============================================================================
+# Bench in Verilator, as the sign-off builds it
+# ============================================================================
+
+BENCH_BUILD    := build/bench
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(BENCH_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) $(wildcard models/*.sv)
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module khme_tb -Mdir $(BENCH_BUILD) \
+	  $(RTL_FILES) models/*.sv $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || (tail -30 $(BENCH_BUILD)/build.log; exit 1)
+
+bench: $(BENCH_BUILD)/Vkhme_tb
+	@status=0; \
+	for run in $(BENCH_PLUSARGS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(BENCH_BUILD)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BUILD)/Vkhme_tb $$args +period_ns=0.8888 > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(tail -1 $$log); \
+	  printf '%-40s %-12s %6.1f s\n' "$$args" "$$verdict" $$(echo "$$end - $$start" | bc); \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# ============================================================================
+# Continuous integration: the README's test
+# ============================================================================
+
+CI_OUT := build/signoff
+
+test: ci
+
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+
+ci-flow: flow-place
+
+ci-equiv: flow-place equiv-place
+
+ci-early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+
+ci-floorplan: flow-place flow-check
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-timing:
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) --out $(CI_OUT)/timing
+
+clean:
+	rm -rf build/bench build/signoff
