@@ -42,6 +42,20 @@ BACKEND_VARS = $(BACKEND_CTS_VARS) $(BACKEND_GRT_VARS) $(BACKEND_FINAL_VARS) $(B
 
 .PHONY: flow-cts flow-grt flow-route flow-final flow-image flow-eco views
 
+# Each stage starts from the last one's database and makes it first when it
+# is missing; a named stage always runs again.
+$(FLOW_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory flow-place
+
+$(FLOW_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory flow-cts
+
+$(FLOW_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory flow-route
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds:
+	$(MAKE) --no-print-directory flow-final
+
 flow-cts: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) $(BACKEND_VARS) do-cts
 
@@ -59,8 +73,8 @@ flow-final: $(FLOW_RESULTS)/5_route.odb
 # Picture of the routed layout
 BACKEND_IMAGE := $(FLOW_REPORTS)/final_layout.png
 
-flow-image: $(FLOW_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_OUT=$(BACKEND_IMAGE) IMAGE_LEFS="$(FLOW_LEFS)" \
+flow-image: $(FLOW_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_OUT=$(BACKEND_IMAGE) IMAGE_LEFS="$(FLOW_LEFS)" \
 	  openroad -no_splash -exit $(BACKEND_DIR)/layout_image.tcl
 
 # ============================================================================

@@ -116,8 +116,8 @@ proc backend_instance_names {} {
   lmap inst [[ord::get_db_block] getInsts] {$inst getName}
 }
 
-# Buffers between the ports and the logic stay through repair, which would
-# otherwise take them out where they cost setup time.
+# Buffers and inverters between the ports and the logic stay through
+# repair, which would otherwise take them out where they cost setup time.
 proc backend_keep_port_buffers {} {
   set kept {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -127,7 +127,7 @@ proc backend_keep_port_buffers {} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
         lappend kept [$inst getName]
       }
     }

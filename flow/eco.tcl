@@ -129,5 +129,8 @@ backend_timing_report eco_$mode
 set ::env(RESULTS_DIR) $::env(ECO_OUT)
 backend_hold_report eco_$mode
 
+# The flow's constraints go with the database; the shift pass keeps them.
 write_db $::env(ECO_OUT)/6_1_fill.odb
-write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
+if {$mode eq "flow"} {
+  write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
+}
