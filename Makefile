@@ -66,7 +66,7 @@ test: ci
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 ci-flow: flow-place
 
