@@ -341,6 +341,10 @@ package khme_ref_pkg;
     int          tag_flushed [32];
     int          line_flushed [bit [39:0]];
     access_record_t access_log [bit [39:0]][$];
+    // last span checked for each line, for responses that come after it
+    longint      hit_span_from [bit [39:0]];
+    longint      hit_span_to [bit [39:0]];
+    string       hit_span_role [bit [39:0]];
 
     // counted accesses, replayed once the epoch phase is known
     typedef struct {
@@ -660,6 +664,9 @@ package khme_ref_pkg;
 
     // every access to the line from the grant to the update must have hit
     function void check_line_hits(bit [39:0] line, longint from_edge, longint to_edge, string role);
+      hit_span_from[line] = from_edge;
+      hit_span_to[line] = to_edge;
+      hit_span_role[line] = role;
       if (!access_log.exists(line)) begin
         return;
       end
@@ -772,6 +779,13 @@ package khme_ref_pkg;
           record.at_cycle = response.at_cycle;
           record.hit = hit;
           access_log[response.line].push_back(record);
+          // an access in the last edges before the update is answered after it
+          if (!hit && hit_span_from.exists(response.line) && response.at_cycle >= hit_span_from[response.line] &&
+              response.at_cycle < hit_span_to[response.line]) begin
+            tb_error($sformatf("access to %s line %h accepted at edge %0d reported no hit (grant %0d, update %0d)",
+                               hit_span_role[response.line], response.line, response.at_cycle,
+                               hit_span_from[response.line], hit_span_to[response.line]));
+          end
           if (access_log[response.line].size() > 512) begin
             void'(access_log[response.line].pop_front());
           end

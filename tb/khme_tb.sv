@@ -1099,6 +1099,37 @@ module khme_tb;
   // Run: sustained migration
   // ==========================================================================
 
+  // For a while after each page is taken, one victim still waiting for its
+  // demote is loaded in each free cycle, so that entries deep in the table
+  // are seen in the cycles just before their demote.
+  bit     victim_loads_enable;
+  longint victim_pages_seen;
+  longint victim_page_edge;
+
+  initial begin
+    victim_loads_enable = 0;
+    victim_pages_seen = 0;
+    victim_page_edge = -1000;
+  end
+
+  always @(negedge clk_core) begin
+    if (memory.pages != victim_pages_seen) begin
+      victim_page_edge = core_edge;
+    end
+    victim_pages_seen = memory.pages;
+    if (victim_loads_enable && core_edge - victim_page_edge < 80 && u_host.directed.size() == 0) begin
+      bit [39:0] victims [$];
+      foreach (memory.held[slot]) begin
+        if (memory.held[slot].occupied && memory.held[slot].victim_read && !memory.held[slot].demoted) begin
+          victims.push_back(memory.held[slot].victim);
+        end
+      end
+      if (victims.size() > 0) begin
+        u_host.push(victims[$urandom_range(victims.size() - 1)], 1'b0, 0, directed_ids(1));
+      end
+    end
+  end
+
   task automatic run_migrate();
     bit [7:0] peak;
     int       peak_max;
@@ -1110,6 +1141,7 @@ module khme_tb;
     traffic(90, 10, 0);
 
     // full table, pages closed by the full-table rule
+    victim_loads_enable = 1;
     peak_max = 0;
     waited = 0;
     while ((peak_max < 32 || u_flash.max_page_lines < 32) && waited < 40) begin
@@ -1120,6 +1152,8 @@ module khme_tb;
       end
       waited++;
     end
+    // the demotes of the last full page, with the victims loaded
+    core_cycles(400);
     $display("FIGURE peak_inflight %0d", peak_max);
     $display("FIGURE page_lines %0d", u_flash.max_page_lines);
     if (peak_max < 32) begin
@@ -1142,6 +1176,7 @@ module khme_tb;
     traffic(70, 20, 6);
     core_cycles(6000);
     u_host.random_enable = 0;
+    victim_loads_enable = 0;
     media_pressure(100, 20, 30);
   endtask
 
@@ -1285,11 +1320,18 @@ module khme_tb;
     // last beat of the page at a chosen edge
     if (!ended) begin
       u_flash.last_beat_release_edge = core_edge + 10;
+      // loads of V in the two edges before the demote must hit
       if (step == STEP_DEMOTE) begin
         step_edge = core_edge + 10 + delta_demote;
         store_edge = step_edge + k;
         if (!calibrate) begin
-          u_host.push(target, 1'b1, store_edge, ids + 90);
+          for (int j = -3; j <= 1; j++) begin
+            if (j == k) begin
+              u_host.push(target, 1'b1, store_edge, ids + 90);
+            end else if (j == -2 || j == -1) begin
+              u_host.push(victim, 1'b0, step_edge + j, ids + 93 + j);
+            end
+          end
         end
       end
       if (calibrate) begin
@@ -1494,11 +1536,61 @@ module khme_tb;
     wait_moves_idle(4000);
   endtask
 
+  // Requests go out in offer order. The first grant is held while four more
+  // lines are offered 20 to 130 edges after the first, so some wait far
+  // longer than others. Empty slots are then granted in turn, and each line
+  // must be promoted to the slot of its own request.
+  task automatic request_order_case();
+    bit [39:0] lines [5];
+    bit [23:0] slots [5];
+    int        spacing [5];
+    longint    start_edge;
+    int        ids;
+    spacing = '{0, 20, 70, 100, 130};
+    wait_moves_idle(4000);
+    u_directory.hold_grants = 1;
+    u_directory.grant_release_edge = NEVER;
+    for (int i = 0; i < 5; i++) begin
+      bit fresh;
+      lines[i] = fresh_line();
+      do begin
+        fresh = u_directory.pick_slot(1'b1, slots[i]);
+        for (int j = 0; j < i; j++) begin
+          if (slots[j] == slots[i]) begin
+            fresh = 0;
+          end
+        end
+      end while (!fresh);
+      u_directory.force_grant(slots[i], 1'b0);
+    end
+    start_edge = core_edge + 10;
+    ids = directed_ids(5 * setting_threshold);
+    for (int i = 0; i < 5; i++) begin
+      for (int n = 0; n < setting_threshold; n++) begin
+        u_host.push(lines[i], 1'b0, start_edge + spacing[i], ids + i * setting_threshold + n);
+      end
+    end
+    wait_host_idle();
+    core_cycles(30);
+    u_directory.grant_release_edge = core_edge + 5;
+    wait_moves_idle(6000);
+    u_directory.hold_grants = 0;
+    for (int i = 0; i < 5; i++) begin
+      location_t location;
+      location = memory.location_of(lines[i]);
+      if (location.kind != LOC_SLOT || location.slot != slots[i]) begin
+        tb_error($sformatf("line %h, offered as number %0d, is at %s; the grant of request %0d was slot %h",
+                           lines[i], i, memory.location_text(location), i, slots[i]));
+      end
+    end
+  endtask
+
   task automatic run_reinsert();
     media_pressure(100, 20, 30);
     for (int i = 0; i < 12; i++) begin
       reentry_case(i < 8 ? 1 + 2 * i : i - 5, i < 8 ? 1 + (i % 4) : i - 7, i >= 8);
     end
+    request_order_case();
     u_directory.grant_latency_min = 1;
     u_directory.grant_latency_max = 6;
     tb_note($sformatf("promote at most %0.1f ns after the DRAM write of a line loaded every cycle", promote_latency_max));
@@ -2062,9 +2154,42 @@ module khme_tb;
     end
   endtask
 
+  // Bytes 1 to 3 of EVENT[8] hold the count of the byte 0 read, while more
+  // errors pass before they are read. The count passes 255 first.
+  task automatic ring_error_snapshot();
+    bit [7:0]  data;
+    bit [31:0] snapshot;
+    int        last_id;
+    for (int i = 0; i < 300; i++) begin
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 2 == 0) ? 8'h01 : 8'h41);
+    end
+    wait_ring(last_id);
+    snapshot = 32'(u_ring.malformed_sent);
+    expect_register(REG_EVENT + 16'(4 * EVENT_RING_ERRORS), snapshot[7:0], "EVENT[8] byte 0");
+    for (int i = 0; i < 270; i++) begin
+      last_id = u_ring.malformed(1, 8'h81);
+    end
+    wait_ring(last_id);
+    for (int b = 1; b < 4; b++) begin
+      expect_register(REG_EVENT + 16'(4 * EVENT_RING_ERRORS + b), snapshot[8*b +: 8],
+                      $sformatf("EVENT[8] byte %0d after 270 more errors", b));
+    end
+  endtask
+
+  // every seed byte after writes to the other registers
+  task automatic seed_readback();
+    for (int h = 0; h < 4; h++) begin
+      for (int b = 0; b < 55; b++) begin
+        check_seed_readback(h, b);
+      end
+    end
+  endtask
+
   task automatic run_reset_ring();
     bit [7:0] data;
     register_checks();
+    seed_readback();
+    ring_error_snapshot();
     traffic(60, 20, 5);
     for (int point = 0; point < 16; point++) begin
       int id;
