@@ -100,6 +100,7 @@ flow-eco: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_MAKE) $(BACKEND_VARS) $(ECO_VARS) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_DB=$(ECO_RESULTS)/6_eco_flow.odb ECO_OUT=$(ECO_RESULTS)
 	$(FLOW_MAKE) $(BACKEND_VARS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # ============================================================================
 # Hand-off views
