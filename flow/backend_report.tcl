@@ -1,6 +1,6 @@
 # ============================================================================
 # backend_report.tcl
-# Slack, clock and hold cell figures of a stage
+# Stage figures and repair steps of the layout hooks
 # ============================================================================
 
 # Sourced by the stage hooks. Each figure line starts with "Figure:" so that
@@ -136,4 +136,33 @@ proc backend_keep_port_buffers {} {
     set_dont_touch [get_cells $kept]
   }
   puts "Figure: [llength $kept] port buffers kept"
+}
+
+# Timing repair with the flow's margins and limits, in ps
+proc backend_repair_timing {args} {
+  set options {}
+  foreach {variable option} {SETUP_SLACK_MARGIN -setup_margin HOLD_SLACK_MARGIN -hold_margin
+                             TNS_END_PERCENT -repair_tns} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend options $option $::env($variable)
+    }
+  }
+  foreach {variable option} {SKIP_PIN_SWAP -skip_pin_swap SKIP_GATE_CLONING -skip_gate_cloning
+                             SKIP_BUFFER_REMOVAL -skip_buffer_removal} {
+    if {[info exists ::env($variable)] && $::env($variable) eq "1"} {
+      lappend options $option
+    }
+  }
+  puts "repair_timing $options $args"
+  repair_timing {*}$options {*}$args -verbose
+}
+
+proc backend_repair_design {} {
+  set options {}
+  foreach {variable option} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend options $option $::env($variable)
+    }
+  }
+  repair_design {*}$options -verbose
 }

@@ -168,10 +168,10 @@ proc driver_of_inst {inst} {
   return NULL
 }
 
-# Takes a clock gate's input from a tree net that arrives at least lead ps
+# Takes a clock gate's input from a tree net that arrives at least gain ps
 # earlier, nearest first, and delays the gate's other loads until they see
 # their old arrival again.
-proc advance_gate {gate lead keep} {
+proc advance_gate {gate gain keep} {
   set block [ord::get_db_block]
   set clock_pin [$gate findITerm CLK]
   set output_net [[$gate findITerm GCLK] getNet]
@@ -204,13 +204,13 @@ proc advance_gate {gate lead keep} {
     set driver [driver_of $net]
     set driver_arrival [expr {$driver eq "NULL" ? 0.0 : [arrival [iterm_pin $driver]]}]
     set early [expr {$clock_arrival - $driver_arrival - 15.0 - 0.3 * $distance}]
-    if {$early >= $lead - 20.0} {
+    if {$early >= $gain - 20.0} {
       lappend candidates [list $early $net $source]
     }
   }
 
   # The likeliest are tried with a repeater at the tap, which keeps the
-  # wire to the gate off that net; the first that gains the lead stays,
+  # wire to the gate off that net; the first that gains enough stays,
   # else the one that gains most.
   set best ""
   set repeater ""
@@ -233,12 +233,12 @@ proc advance_gate {gate lead keep} {
     if {$best eq "" || $gained > [lindex $best 0]} {
       set best [list $gained $net $source]
     }
-    if {$gained >= $lead} {
+    if {$gained >= $gain} {
       break
     }
   }
   if {$best eq ""} {
-    puts "Clock: no tree net leaves room to move [$gate getName] up by [format %.1f $lead] ps"
+    puts "Clock: no tree net leaves room to move [$gate getName] up by [format %.1f $gain] ps"
     return
   }
   lassign $best gained net source
@@ -285,9 +285,9 @@ proc advance_gate {gate lead keep} {
 }
 
 # Delays a whole clock at its port, all but the given leaf heads, by at
-# least lead ps: the registers and the later groups move, and the early
+# least delay ps: the registers and the later groups move, and the early
 # leaf keeps its place.
-proc delay_domain {root lead keep} {
+proc delay_domain {root delay keep} {
   set loads {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $keep} {
@@ -297,7 +297,7 @@ proc delay_domain {root lead keep} {
   set before [mean [lmap name $loads {arrival [get_pins $name]}]]
   set after $before
   set count 0
-  while {$after - $before < $lead && $count < 8} {
+  while {$after - $before < $delay && $count < 8} {
     lappend ::made_cells [get_full_name [insert_buffer -buffer_cell $::repeater_cell \
       -load_pins [get_pins $loads] -location [source_location $root] \
       -buffer_name [$root getName]_hold_back -net_name [$root getName]_hold_back]]
@@ -594,9 +594,9 @@ backend_timing_report tree
 # ============================================================================
 
 backend_keep_port_buffers
-repair_timing_helper -setup
+backend_repair_timing -setup
 set before [backend_instance_names]
-repair_timing_helper -hold
+backend_repair_timing -hold
 backend_note_new_cells $before 4_hold_cells.txt
 
 detailed_placement

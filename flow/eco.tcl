@@ -69,10 +69,10 @@ if {[info exists ::env(ECO_REPAIR_ARGS)]} {
   set repair_args $::env(ECO_REPAIR_ARGS)
 }
 if {$mode eq "flow"} {
-  repair_timing_helper -setup {*}$repair_args
+  backend_repair_timing -setup {*}$repair_args
 }
 set names [backend_instance_names]
-repair_timing_helper -hold {*}$repair_args
+backend_repair_timing -hold {*}$repair_args
 backend_note_new_cells $names $::env(ECO_OUT)/6_eco_${mode}_hold_cells.txt
 detailed_placement
 

@@ -16,15 +16,15 @@ backend_timing_report route
 # the routes it touched.
 backend_keep_port_buffers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
+backend_repair_design
+backend_repair_timing -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 set before [backend_instance_names]
-repair_timing_helper -hold
+backend_repair_timing -hold
 backend_note_new_cells $before 5_hold_cells.txt
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
