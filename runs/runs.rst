@@ -12,9 +12,14 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 001    9921766  synthesis           -356 (est.)   not read      not read        n/a       n/a    11,775
 002    9921766  detailed placement  -84.6         -2,061        -43.6           n/a       n/a    11,775
 003    6064793  detailed placement  -60.3         -533.9        -32.7           n/a       n/a    11,464
+004    c0cda1f  ECO after routing   +21.0         0             +5.1            0         0      14,053
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
-fan-out alone and reads far worse than placement. The records are
-001-first-synthesis.rst, 002-first-placement.rst and
-003-placement-16-entries.rst.
+fan-out alone and reads far worse than placement. Run 004's figures are the
+sign-off's, on the placement of run 002, and its area is the routed
+standard-cell area with the tree and repair cells. The overflow column counts
+global-route edges over their physical capacity, and the DRC column the
+router's violations; the KLayout deck was not run there. The records are
+001-first-synthesis.rst, 002-first-placement.rst,
+003-placement-16-entries.rst and 004-first-route.rst.
