@@ -1783,6 +1783,85 @@ module khme_tb;
     reg_write(REG_THRESHOLD, 8'd255);
   endtask
 
+  // a line of the given word, with identity seeds, whose counter is untouched
+  function automatic bit sweep_line(int word, output bit [39:0] line);
+    for (int counter = 0; counter < 8; counter++) begin
+      line = {8'h4F, $urandom()};
+      line[10] = word[7];
+      line[9:3] = word[6:0];
+      line[2:0] = 3'(counter);
+      if (!memory.map.exists(line) && !memory.hot_possible.exists(line) &&
+          memory.sketch.line_is_fresh(line, core_edge + 200)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Every word of both macros is counted twice, in batches that the move unit
+  // takes at once, and each batch again in an epoch of the other parity. A
+  // line whose exact count reaches THRESHOLD 2 is offered, so a later load
+  // hits while its grant is held. A stamp read wrong halves the count.
+  task automatic word_sweep();
+    longint batch_epoch [int];
+    reg_write(REG_THRESHOLD, 8'd2);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int first = 0; first < 256; first += 12) begin
+        bit [39:0] lines [$];
+        int        ids;
+        int        count;
+        if (pass == 1) begin
+          while ((memory.sketch.epoch_of(core_edge) - batch_epoch[first]) % 2 == 0 ||
+                 memory.sketch.epoch_of(core_edge + 120) != memory.sketch.epoch_of(core_edge)) begin
+            core_cycles(8);
+          end
+        end
+        batch_epoch[first] = memory.sketch.epoch_of(core_edge);
+        for (int word = first; word < first + 12 && word < 256; word++) begin
+          bit [39:0] line;
+          if (sweep_line(word, line)) begin
+            lines.push_back(line);
+          end
+        end
+        count = lines.size();
+        u_directory.hold_grants = 1;
+        u_directory.grant_release_edge = NEVER;
+        ids = directed_ids(3 * count);
+        for (int round = 0; round < 2; round++) begin
+          foreach (lines[i]) begin
+            u_host.push(lines[i], 1'b0, 0, ids + round * count + i);
+          end
+        end
+        wait_host_idle();
+        core_cycles(40);
+        foreach (lines[i]) begin
+          u_host.push(lines[i], 1'b0, 0, ids + 2 * count + i);
+        end
+        wait_host_idle();
+        foreach (lines[i]) begin
+          if (memory.hot_flagged.exists(lines[i])) begin
+            longint at;
+            bit     hit;
+            at = u_host.accepted_edge[ids + 2 * count + i];
+            hit = 0;
+            foreach (memory.access_log[lines[i]][r]) begin
+              if (memory.access_log[lines[i]][r].at_cycle == at) begin
+                hit = memory.access_log[lines[i]][r].hit;
+              end
+            end
+            if (!hit) begin
+              tb_error($sformatf("line %h counted twice in epoch %0d, hot at THRESHOLD 2, was not offered",
+                                 lines[i], batch_epoch[first]));
+            end
+          end
+        end
+        u_directory.grant_release_edge = core_edge;
+        wait_moves_idle(6000);
+        u_directory.hold_grants = 0;
+      end
+    end
+  endtask
+
   bit [39:0] probe_lines [$];
   string     probe_labels [$];
 
@@ -1824,6 +1903,7 @@ module khme_tb;
         probe_exact(probe_lines[i], probe_labels[i]);
       end
     end
+    word_sweep();
   endtask
 
   // ==========================================================================
@@ -2414,7 +2494,7 @@ module khme_tb;
         setting_calibrate = 1;
         setting_hot = 0;
         setting_resident = 32;
-        setting_slots = 64;
+        setting_slots = 640;
       end
       "review": begin
         setting_timer = 60;
