@@ -39,7 +39,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ============================================================================
 
-# Standard cells plus macros over the core, at the floorplan
+# Outline frozen with the RTL: a 3:2 core on the placement grid (4,056 sites
+# by 536 rows) at 56% starting utilization, cells plus macros over the core.
+# floorplan.tcl checks each new netlist against that figure.
+export DIE_AREA              = 0 0 223.344 149.040
+export CORE_AREA             = 2.16 2.16 221.184 146.880
 export FLOORPLAN_UTILIZATION = 56
 export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_MARGIN      = 2.16

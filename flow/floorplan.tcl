@@ -1,11 +1,11 @@
 # ============================================================================
 # floorplan.tcl
-# Die and core from synthesized area at fixed utilization
+# Utilization check of the frozen outline
 # ============================================================================
 
-# The die is a 3:2 rectangle. The core holds the synthesized standard cells
-# and the macros at FLOORPLAN_UTILIZATION percent, and keeps FLOORPLAN_MARGIN
-# to the die edge on every side.
+# The outline is fixed by DIE_AREA and CORE_AREA. The netlist must fill that
+# core to FLOORPLAN_UTILIZATION percent within one point, and the 3:2 outline
+# it would give on its own is printed beside the frozen one.
 
 set block [ord::get_db_block]
 
@@ -44,10 +44,17 @@ set core_width  [expr {round($core_target / $core_height / $site_width) * $site_
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign $::env(CORE_AREA) frozen_x0 frozen_y0 frozen_x1 frozen_y1
+set frozen_area [expr {($frozen_x1 - $frozen_x0) * ($frozen_y1 - $frozen_y0)}]
+set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / $frozen_area}]
 
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.4f:1)" \
-  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "Floorplan: utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: derived core %.3f x %.3f um, die %.3f x %.3f um" \
+  $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: frozen core %.3f x %.3f um, die %s" \
+  [expr {$frozen_x1 - $frozen_x0}] [expr {$frozen_y1 - $frozen_y0}] [lrange $::env(DIE_AREA) 2 3]]
+puts [format "Floorplan: utilization %.2f%% of the frozen core, target %s%% +- 1" \
+  $frozen_utilization $::env(FLOORPLAN_UTILIZATION)]
+if {abs($frozen_utilization - $::env(FLOORPLAN_UTILIZATION)) > 1.0} {
+  error [format "floorplan.tcl: the netlist fills %.2f%% of the frozen core" $frozen_utilization]
+}

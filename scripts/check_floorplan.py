@@ -239,6 +239,14 @@ def check_utilization(report, design, masters, netlist, target):
     return tuple(core)
 
 
+def check_outline(report, design, core, settings):
+    frozen_die = [float(value) for value in settings["DIE_AREA"].split()]
+    frozen_core = [float(value) for value in settings["CORE_AREA"].split()]
+    differences = [abs(a - b) for a, b in zip(list(design["die"]) + list(core), frozen_die + frozen_core)]
+    report.result("outline", max(differences) < 0.001,
+                  "die %s and core %s as frozen" % (settings["DIE_AREA"], settings["CORE_AREA"]))
+
+
 def macro_boxes(design, masters):
     boxes = {}
     for name, component in design["components"].items():
@@ -596,6 +604,7 @@ def main():
     core = check_utilization(report, design, masters, args.netlist, float(settings["FLOORPLAN_UTILIZATION"]))
     if core is None:
         return 1
+    check_outline(report, design, core, settings)
     macros = check_keepouts(report, design, masters, core, halo, channel)
     check_pins(report, design, masters, core, macros, halo, channel)
     check_orientation(report, design, masters, core, macros, channel)
