@@ -158,8 +158,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set_max_delay $clock_period($clock) -ignore_clock_latency -from $scan_input
   # The same bound from the chain's last flop to its output port.
   set_max_delay $clock_period($clock) -ignore_clock_latency -to $scan_output
-  # A chain port outside shift has no hold relation.
-  set_false_path -hold -from $scan_input
+  # A chain input has no hold relation in the functional mode. The layout
+  # flow keeps its zero minimum delay, so that hold into the first flop of
+  # each chain is repaired as the shift mode checks it.
+  if {$mode eq "func"} {
+    set_false_path -hold -from $scan_input
+  }
   # Neither has the output port of a chain.
   set_false_path -hold -to $scan_output
 }
