@@ -48,6 +48,16 @@ name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# Feed model: bumps on a pitch of about 45 um feed the M9 straps of each net,
+# five columns (every second strap, 43.2 um apart) by three rows (45 um apart).
+[power]
+sources.VDD = [["M9", 28.36, 30.0], ["M9", 71.56, 30.0], ["M9", 114.76, 30.0], ["M9", 157.96, 30.0], ["M9", 201.16, 30.0], ["M9", 28.36, 75.0], ["M9", 71.56, 75.0], ["M9", 114.76, 75.0], ["M9", 157.96, 75.0], ["M9", 201.16, 75.0], ["M9", 28.36, 120.0], ["M9", 71.56, 120.0], ["M9", 114.76, 120.0], ["M9", 157.96, 120.0], ["M9", 201.16, 120.0]]
+sources.VSS = [["M9", 25.76, 30.0], ["M9", 68.96, 30.0], ["M9", 112.16, 30.0], ["M9", 155.36, 30.0], ["M9", 198.56, 30.0], ["M9", 25.76, 75.0], ["M9", 68.96, 75.0], ["M9", 112.16, 75.0], ["M9", 155.36, 75.0], ["M9", 198.56, 75.0], ["M9", 25.76, 120.0], ["M9", 68.96, 120.0], ["M9", 112.16, 120.0], ["M9", 155.36, 120.0], ["M9", 198.56, 120.0]]
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 
@@ -119,3 +129,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ============================================================================
+# Outline, frozen with the RTL
+# ============================================================================
+
+[[goal]]
+figure = "die_width_um"
+min    = 223.34
+max    = 223.35
+
+[[goal]]
+figure = "die_height_um"
+min    = 149.03
+max    = 149.05
