@@ -859,11 +859,18 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that are
 the supply pins of the block, since signals use M1 to M7 only. The macro grids
 join the M4 rails of the macros from M5.
 
-The feed model for static IR drop feeds each net at points on its M9 straps on a
-regular pitch of about 50 um in both directions, matching a bump pitch of about
-50 um. On the planned core that is four columns by three rows, twelve points per
-net. The power grid run writes the exact points, and they are recorded in
-``runs/`` with the drop.
+The feed model for static IR drop feeds each net at points on its M9 straps,
+standing for supply bumps on a pitch of about 45 um. The M9 straps of a net are
+21.6 um apart, so every second strap is fed, in five columns 43.2 um apart, at
+three heights 45 um apart, fifteen points per net. The table gives the points,
+which the sign-off configuration lists as the power sources.
+
+=======  ===============================================  ====================
+Net      Strap x (um)                                     y (um)
+=======  ===============================================  ====================
+VDD      28.36, 71.56, 114.76, 157.96, 201.16             30, 75, 120
+VSS      25.76, 68.96, 112.16, 155.36, 198.56             30, 75, 120
+=======  ===============================================  ====================
 
 The limit is 2.5% of the supply on each rail at the typical corner, which is
 17.5 mV at 0.7 V for VDD and for VSS separately. The block is flat, so the whole
