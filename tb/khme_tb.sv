@@ -2241,7 +2241,7 @@ module khme_tb;
     bit [31:0] snapshot;
     int        last_id;
     for (int i = 0; i < 300; i++) begin
-      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 2 == 0) ? 8'h01 : 8'h41);
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 3 == 0) ? 8'h01 : (i % 3 == 1) ? 8'h41 : 8'h07);
     end
     wait_ring(last_id);
     snapshot = 32'(u_ring.malformed_sent);
@@ -2254,6 +2254,11 @@ module khme_tb;
       expect_register(REG_EVENT + 16'(4 * EVENT_RING_ERRORS + b), snapshot[8*b +: 8],
                       $sformatf("EVENT[8] byte %0d after 270 more errors", b));
     end
+
+    // a write of byte 0 clears the count, whatever the data
+    reg_write(REG_EVENT + 16'(4 * EVENT_RING_ERRORS), 8'hA5);
+    u_ring.malformed_sent = 0;
+    expect_register(REG_EVENT + 16'(4 * EVENT_RING_ERRORS), 8'h00, "EVENT[8] byte 0 after its clear");
   endtask
 
   // every seed byte after writes to the other registers
