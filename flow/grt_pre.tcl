@@ -11,11 +11,12 @@ set_wire_rc -clock -layer M5
 # Macro pin columns
 # ============================================================================
 
-# Where an M5 track runs through the middle of a macro's M4 edge pins, the
-# router drops its vias straight onto them, and their M4 enclosure reaches
-# the supply rails just inside the macro. An M5 obstruction over such a pin
-# column leaves the pins to M4 wires from the channel, as on the mirrored
-# macros, whose pins lie between two M5 tracks.
+# Macro placement keeps every M4 edge pin column between two M5 tracks. A
+# track through a column draws the router's vias onto the pins, whose M4
+# enclosure then reaches the supply rails inside the macro, so such a
+# floorplan stops here. Even between tracks the router still left one such
+# via, so an M5 obstruction over every column leaves the pins to M4 wires
+# from the channel.
 set block   [ord::get_db_block]
 set layer   [[ord::get_db_tech] findLayer M5]
 set tracks  [[$block findTrackGrid $layer] getGridX]
@@ -38,15 +39,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set blocked 0
+set on_track {}
 dict for {key span} $columns {
   lassign $key name low_x high_x
   foreach x $tracks {
     if {$x > $low_x && $x < $high_x} {
-      odb::dbObstruction_create $block $layer $low_x [lindex $span 0] $high_x [lindex $span 1]
-      incr blocked
+      lappend on_track $name
       break
     }
   }
+  odb::dbObstruction_create $block $layer $low_x [lindex $span 0] $high_x [lindex $span 1]
 }
-puts "Route: $blocked macro pin columns closed on M5"
+if {[llength $on_track] > 0} {
+  error "grt_pre.tcl: M5 tracks run through the pin columns of [lsort -unique $on_track]"
+}
+puts "Route: [dict size $columns] macro pin columns, all between M5 tracks, closed on M5"

@@ -62,6 +62,44 @@ proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
+# An M5 track through the M4 edge pins draws the router's vias onto them,
+# and their M4 enclosure then reaches the supply rails inside the macro.
+# A macro whose pin column would hold a track moves to the half grid, half
+# an M5 pitch west, which centres the column between two tracks.
+set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [ord::dbu_to_microns [lindex [$m5_grid getGridX] 0]]
+
+proc pin_column {inst x orientation} {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set reach 0.0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set reach [expr {max($reach, [ord::dbu_to_microns [$box xMax]])}]
+      }
+    }
+  }
+  if {$orientation eq "MY"} {
+    return [list [expr {$x + $width - $reach}] [expr {$x + $width}]]
+  }
+  list $x [expr {$x + $reach}]
+}
+
+proc off_track {inst value orientation direction} {
+  global grid m5_origin
+  set x [on_grid $value $grid $direction]
+  lassign [pin_column $inst $x $orientation] low high
+  set track [expr {$m5_origin + ceil(($low - $m5_origin) / $grid - 1e-6) * $grid}]
+  if {$track < $high - 1e-6} {
+    set x [expr {[on_grid [expr {$value + $grid / 2}] $grid $direction] - $grid / 2}]
+  }
+  return $x
+}
+
 proc macro_size {inst} {
   set master [$inst getMaster]
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
@@ -87,11 +125,13 @@ if {$pair_channel < $channel} {
 set pair_width [expr {2 * $sketch_width + $pair_channel}]
 
 
+set sketch_left  [dict get $found sketch00]
+set sketch_right [dict get $found sketch01]
 set tier_y0 [on_grid $core_y0 $grid up]
 set tier_y1 [on_grid [expr {$tier_y0 + $sketch_height + $closed}] $grid up]
-set pair_x0 [on_grid $core_x0 $grid up]
-set right_offset [expr {[on_grid [expr {$pair_x0 + $sketch_width + $pair_channel}] $grid up] - $pair_x0}]
-set pair_x1 [on_grid [expr {$pair_x0 + $right_offset + $sketch_width + $closed}] $grid up]
+set pair_x0 [off_track $sketch_left $core_x0 MY up]
+set right_offset [expr {[off_track $sketch_right [expr {$pair_x0 + $sketch_width + $pair_channel}] R0 up] - $pair_x0}]
+set pair_x1 [off_track $sketch_left [expr {$pair_x0 + $right_offset + $sketch_width + $closed}] MY up]
 
 for {set row 0} {$row < 4} {incr row} {
   set x [expr {$row % 2 ? $pair_x1 : $pair_x0}]
@@ -109,8 +149,8 @@ set bank_y1 [expr {$tier_y1 + $sketch_height}]
 # Flush with the north edge, facing each other across the page packer, with
 # their backs closed against the sketch bank and the staging column.
 set page_y0 [on_grid [expr {$core_y1 - $page_height}] $grid down]
-set page_x0 [on_grid [expr {$bank_x1 + $closed}] $grid up]
-set page_x1 [on_grid [expr {$page_x0 + $page_width + $pair_channel}] $grid up]
+set page_x0 [off_track [dict get $found page0] [expr {$bank_x1 + $closed}] MY up]
+set page_x1 [off_track [dict get $found page1] [expr {$page_x0 + $page_width + $pair_channel}] R0 up]
 
 place_at [dict get $found page0] $page_x0 $page_y0 MY
 place_at [dict get $found page1] $page_x1 $page_y0 R0
@@ -122,8 +162,8 @@ place_at [dict get $found page1] $page_x1 $page_y0 R0
 # A column of two pairs flush with the north-east corner, outbound above
 # inbound. The DRAM side fills the east edge below it. The channel of the
 # column takes what rounding leaves over.
-set staging_x0 [on_grid [expr {$page_x1 + $page_width + $closed}] $grid up]
-set staging_x1 [on_grid [expr {$core_x1 - $staging_width}] $grid down]
+set staging_x0 [off_track [dict get $found out0] [expr {$page_x1 + $page_width + $closed}] MY up]
+set staging_x1 [off_track [dict get $found out1] [expr {$core_x1 - $staging_width}] R0 down]
 set staging_y0 [on_grid [expr {$core_y1 - $staging_height}] $grid down]
 set staging_y1 [on_grid [expr {$staging_y0 - $closed - $staging_height}] $grid down]
 set staging_channel [expr {$staging_x1 - $staging_x0 - $staging_width}]
