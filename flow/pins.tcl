@@ -24,10 +24,12 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 # Ports by edge
 # ============================================================================
 
+# Flash write data sits west of the read data, which goes to the inbound
+# staging macros in the north-east corner.
 #             edge    layer  patterns, in order along the edge
 set edge_table {
   left        M4     {host_* dir_*}
-  top         M5     {flash_*}
+  top         M5     {flash_prog_* flash_rd_* flash_wdata* flash_rdata*}
   right       M4     {dram_cmd_* dram_wdata* rst_dram_n clk_dram dram_rdata*}
   bottom      M5     {scan_en scan_in* rst_core_n clk_core scan_out* ring_in_* rst_ring_n clk_ring ring_out_*}
 }
@@ -116,14 +118,18 @@ foreach {edge layer patterns} $edge_table {
   } else {
     set spans [free_spans $corner [expr {$die_x1 - $corner}] $blocked($edge)]
   }
-  # The mouths of pair channels stay free for the channels' own logic.
-  set wide {}
-  foreach span $spans {
-    if {[lindex $span 1] - [lindex $span 0] >= 2 * $::env(MACRO_CHANNEL)} {
-      lappend wide $span
+  # The mouths of pair channels stay free for the channels' own logic, but
+  # on the north edge that logic is the flash data path itself: the page
+  # and staging channels take flash pins, which spreads them over the edge.
+  if {$edge ne "top"} {
+    set wide {}
+    foreach span $spans {
+      if {[lindex $span 1] - [lindex $span 0] >= 2 * $::env(MACRO_CHANNEL)} {
+        lappend wide $span
+      }
     }
+    set spans $wide
   }
-  set spans $wide
   set length 0.0
   foreach span $spans {
     set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
