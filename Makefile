@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/kersantite_hme.toml
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan \
-        lint bench signoff signoff-timing clean
+        lint bench layout signoff signoff-timing clean
 
 all: lint
 
@@ -81,8 +81,31 @@ ci-floorplan: flow-place flow-check
 # Sign-off
 # ============================================================================
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The final layout from a clean build folder: synthesis through routing,
+# GDS, the ECO variant and the picture
+layout:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory flow-place
+	$(MAKE) --no-print-directory flow-cts
+	$(MAKE) --no-print-directory flow-route
+	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory flow-image
+
+# Sign-off and the project's own checks, all run on the ECO layout before
+# the verdict
+SIGNOFF_CHECKS = CLOCK_DB=$(ECO_RESULTS)/6_final.def CELL_DB=$(ECO_RESULTS)/6_final.def \
+  CHECK_SPEF=$(ECO_RESULTS)/6_final.spef SYNTH_RESULT=$(SYNTH_NETLIST) \
+  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+  RESET_NETLIST=$(ECO_RESULTS)/6_final.v
+
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-clock check-cells check-scan check-reset; do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECKS) || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) --out $(CI_OUT)/timing
