@@ -16,8 +16,8 @@ stage = "6_final"
 
 [files]
 synth = "build/flow/synth/kersantite_hme.v"
-def   = "build/flow/results/asap7/kersantite_hme/base/$stage.def"
-gds   = "build/flow/results/asap7/kersantite_hme/base/6_final.gds"
+def   = "build/flow/results/asap7/kersantite_hme/eco/6_final.def"
+gds   = "build/flow/results/asap7/kersantite_hme/eco/6_final.gds"
 
 # ============================================================================
 # Modes
