@@ -66,7 +66,7 @@ test: ci
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 ci-flow: flow-place
 
@@ -90,7 +90,7 @@ layout:
 	$(MAKE) --no-print-directory flow-route
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-eco
-	$(MAKE) --no-print-directory flow-image
+	$(MAKE) --no-print-directory flow-image IMAGE_DEF=$(ECO_RESULTS)/6_final.def
 
 # Sign-off and the project's own checks, all run on the ECO layout before
 # the verdict
