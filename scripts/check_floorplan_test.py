@@ -78,7 +78,13 @@ def top_layer_raised(text):
     return re.sub(r"(MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8", text)
 
 
+def outline_moved(text):
+    """The frozen die is one site wider than the layout's."""
+    return re.sub(r"(DIE_AREA\s*=\s*\S+\s+\S+\s+)223\.344", r"\g<1>223.398", text)
+
+
 FAULTS = [
+    ("outline", "--config", outline_moved),
     ("pin sides", "--def", pin_on_wrong_edge),
     ("orientation", "--def", macro_turned),
     ("channels", "--def", channel_narrowed),
