@@ -65,7 +65,7 @@ export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 # ============================================================================
 
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placed_def.tcl
 
 export SCAN_CHAIN_LIMIT       = 1000
