@@ -672,23 +672,23 @@ on it is an estimate.
 -----------
 
 The die is a 3:2 rectangle (width to height), and the core keeps a margin of
-2.16 um to the die edge on every side. The core is sized for 56% starting
-utilization, taken as synthesized cell area plus macro area over core area. The
-floorplan script derives it from the synthesized netlist, and the trial run
-gives the figures below.
+2.16 um to the die edge on every side. The core was sized for 56% starting
+utilization, taken as synthesized cell area plus macro area over core area, by
+the steps below, with the cell area of the netlist at the RTL freeze.
 
-1. The synthesized cells take 11,775 um2 and the macros 5,992 um2, together
-   17,767 um2.
-2. At 56% the core area is 17,767 / 0.56 = 31,727 um2.
+1. The synthesized cells take 11,756.5 um2 and the macros 5,992.4 um2,
+   together 17,748.9 um2.
+2. At 56% the core area is 17,748.9 / 0.56 = 31,694 um2.
 3. The core height is solved so that the die, core plus two margins, is 1.5
    times as wide as it is high.
 4. Snapped to the placement grid of 0.054 um sites and 0.270 um rows, the core
-   is 4,060 sites by 536 rows, 219.24 x 144.72 um, 31,728 um2 at 56.0%.
-5. The die is 223.56 x 149.04 um.
+   is 4,056 sites by 536 rows, 219.024 x 144.720 um, 31,697.2 um2 at 56.0%.
+5. The die is 223.344 x 149.040 um, 33,287.2 um2, a ratio of 1.4986.
 
-The first synthesis repeats the derivation with its own cell area until the
-RTL freeze, when the die and core values are frozen and join the sign-off
-limits.
+The outline is frozen with the RTL (section 14.1). The floorplan script now
+takes the frozen die and core, and stops when a netlist's cells and macros
+fill the frozen core outside 56% +- 1. The sign-off configuration holds the die
+width and height as goals.
 
 9.2 Placement
 -------------
@@ -959,6 +959,16 @@ check are model-checked in Murphi (section 15). Resets are tested alone,
 together, in mid-traffic, at their minimum length, from a random start state and
 in every cycle of a transfer between clocks. The findings of the design review
 and the test of each are listed in the design review table.
+
+14.1 RTL freeze
+---------------
+
+The RTL is frozen at commit e73706a, the last commit that changed ``rtl/`` or
+``models/``. The outline is frozen with it at a die of 223.344 x 149.040 um
+(33,287.2 um2) and a core of 219.024 x 144.720 um (31,697.2 um2), at 56.0%
+starting utilization. From the freeze on, a change to the RTL needs a reason
+from a report, a review or a failing test, written in its commit and in
+``runs/``, and CI runs the coverage check beside the bench and the mutants.
 
 
 ===================
