@@ -384,11 +384,9 @@ module khme_tb;
         tb_error($sformatf("host_req_ready first high %0d edges after the core reset pin released", core_high_edges));
       end
     end
-    // scan chains are not stitched, and the hit flag rests low between responses
+    // The hit flag rests low between responses. scan_out is not judged: in
+    // the stitched netlist it follows the last flop of each chain.
     if (core_high_edges >= 3 && rst_core_n === 1'b1) begin
-      if (scan_out !== '0) begin
-        tb_error($sformatf("scan_out reads %h, the chains are not stitched", scan_out));
-      end
       if (host_rsp_valid === 1'b0 && host_rsp_hit !== 1'b0) begin
         tb_error("host_rsp_hit high without a response");
       end
