@@ -5,7 +5,8 @@
 
 # Signals stop at M7. The grid uses M1 and M2 rails, M5 and M6 straps, and
 # M8 and M9 straps that are the block's supply pins. M6 joins M9 by stacked
-# vias where they cross. The macros' M4 rails join the M5 straps above them.
+# vias where they cross, through small M7 and M8 landings. The macros' M4
+# rails join the M5 straps above them.
 
 # ============================================================================
 # Supply nets
@@ -32,11 +33,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -off
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 2.0
 
 # The stock via arrays above M6 break the cut spacing rules of V6 and V8,
-# so those connections get a wider cut pitch.
+# so those connections get a wider cut pitch. The V6 cuts are 0.288 um
+# long in x and need 0.34 um of pitch there for the 45 nm spacing. The M7
+# landing of the M6 to M9 stack may be at most 0.64 um wide, so that stack
+# keeps two columns of cuts (0.628 um) instead of spanning the M9 strap.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
