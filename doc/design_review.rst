@@ -15,7 +15,7 @@ protocol models by their file in ``model/``.
 
 The table lists each finding with its failing case, severity, fix, the test or
 run that covers it and its outcome. The bench outcomes are from the bench of the
-sign-off command on the committed tree, in which 16 of 17 items pass. The model
+sign-off command on the frozen RTL, in which all 17 items pass. The model
 outcomes are from the runs of the specification, section 15. A check marked
 "not run" is open, and "fails" means that the run reports an error.
 
@@ -45,34 +45,34 @@ R5     Inbound staging held each hot line from the     serious   The hot line is
        copy until after its page had gone, so only 16            staging reserved, only after the demote. A                                      and 32 lines per page
        moves could be in flight and pages closed at              page then carries up to 32 lines.
        16 lines.
-R6     A reset of one clock domain alone reset one     serious   Each reset flag crosses to the other domain,    ``+test=reset_core``,           reset_core fails, the other three
-       staging pointer and not the other, so promoted            which aborts moves with staging work and        ``+test=reset_dram``,           pass
+R6     A reset of one clock domain alone reset one     serious   Each reset flag crosses to the other domain,    ``+test=reset_core``,           all four pass
+       staging pointer and not the other, so promoted            which aborts moves with staging work and        ``+test=reset_dram``,
        lines were written again and the DRAM side saw            clears its pointer. Both sides leave reset by   ``+test=reset_ring``,
        phantom beats.                                            handshake, and the minimum reset length covers  ``+test=reset_all``
                                                                  the crossing.
 R7     The move unit clock gate was closed at          serious   Every clock gate is forced open while its       four-state reset simulation,    random_start passes, four-state
-       power-up, so reset never reached its state and            domain is in reset, and the minimum reset       ``+test=random_start``          simulation not run
-       a random promote could go out.                            length allows for it.
-R8     Four facing pairs of sketch macros in one row   serious   The sketch bank is two tiers of two facing      floorplan-only run, CI          the trial floorplan placed every
-       were 135 um wide, overlapped the page buffer              pairs (99.2 x 71.2 um) in the south-west        floorplan check                 macro and pin, CI check not run
+       power-up, so reset never reached its state and            domain is in reset, and the minimum reset       ``+test=random_start``          simulation passes on the RTL and
+       a random promote could go out.                            length allows for it.                                                           the final netlist
+R8     Four facing pairs of sketch macros in one row   serious   The sketch bank is two tiers of two facing      floorplan-only run, CI          the floorplan placed every macro
+       were 135 um wide, overlapped the page buffer              pairs (99.2 x 71.2 um) in the south-west        floorplan check                 and pin, CI floorplan check passes
        columns and left a blocked 5 um strip.                    corner. The page buffers stand on the north
                                                                  edge and the staging column in the north-east
                                                                  corner.
-R9     Pair channels of 14 um less two 2 um halos      serious   Channels between macros are at least 18 um      floorplan-only run, rows and    pair channels are 30.9 um, rows
-       left 10 um rows, which the rule against rows              wide or closed.                                 blockages per channel           per channel not counted
+R9     Pair channels of 14 um less two 2 um halos      serious   Channels between macros are at least 18 um      floorplan-only run, rows and    pair channels 30.8 um, 124 rows of
+       left 10 um rows, which the rule against rows              wide or closed.                                 blockages per channel           26.8 um each, staging 31.0 um
        under 14 um blocks, so the loop logic moved
        away from its macros.
-R10    The counter-loop budget left out OCV on the     minor     The budget is 585 ps, derived step by step in   SS timing with 5% OCV of the    not run
+R10    The counter-loop budget left out OCV on the     minor     The budget is 585 ps, derived step by step in   SS timing with 5% OCV of the    passes, worst loop slack +120.9 ps
        macro and on the clock branches and the 15 ps             the specification, section 10.3, and the RTL    eight loops on the trial
        offset tolerance, so it was about 75 ps too               is sized to it.                                 placement
        high.
-R11    A schedule fixed in picoseconds holds at one    minor     The schedule is planned at SS, TT and FF, and   offset script at SS, TT and FF  not run
+R11    A schedule fixed in picoseconds holds at one    minor     The schedule is planned at SS, TT and FF, and   offset script at SS, TT and FF  passes, worst error +14.6 ps at SS
        corner only, because offset cells are about               FF hold is estimated with the FF offsets.       on the clock-tree database
        half as slow at FF, up to 28 ps off plan.
-R12    The unit table summed to 46,900 cells, and the  minor     The table and pin count were corrected, and     cell report of the first        85,443 cells with 16 filter
-       south edge needs about 50 pins, not 40.                   the first synthesis replaced them.              synthesis, pin placement log    entries, 222, 355, 288 and 71 pins
-                                                                                                                                                 on the west, north, east and south
-                                                                                                                                                 edges
+R12    The unit table summed to 46,900 cells, and the  minor     The table and pin count were corrected, and     cell report of the first        86,183 cells at the freeze, 222,
+       south edge needs about 50 pins, not 40.                   the first synthesis replaced them.              synthesis, pin placement log    355, 288 and 71 pins on the west,
+                                                                                                                                                 north, east and south edges
+
 R13    A line read in the edges around its offer       serious   The entry is written with H at the offer edge,  ``+test=reinsert``              passes
        could enter the filter again and be promoted a            the insertion stage drops lines offered in the
        second time from stale flash.                             last 8 edges, and a promote deletes any filter
@@ -86,8 +86,8 @@ R16    The plan had no case for a grant of an empty    serious   ``dir_grant_occ
        slot, so a move would copy and demote a line              which skips the victim copy, the page and the   ``+test=review``
        that did not exist.                                       demote. A release is op 0 or op 1.
 R17    The reset pin reached synchronous-reset flops   serious   The reset synchronizer samples the pin as data  four-state reset simulation,    reset_all passes, four-state
-       and gate enables without a clock edge, so the             with plain flops, so the internal reset         ``+test=reset_all``, timing of  simulation and reset net timing
-       first edge after it was untimed.                          changes only after an edge and is timed. The    the synchronized reset nets     not run
+       and gate enables without a clock edge, so the             with plain flops, so the internal reset         ``+test=reset_all``, timing of  simulation passes on the RTL and
+       first edge after it was untimed.                          changes only after an edge and is timed. The    the synchronized reset nets     the final netlist, slack passes
                                                                  minimum length counts those edges.
 R18    A load of H in every cycle held back its        serious   Only stores hold back an update or abort a      ``+test=review``                passes
        promote for as long as the loads went on.                 move. Loads matching H only keep H out of the
@@ -103,14 +103,8 @@ R19    A DRAM-side reset dropped a hot fetch without   serious   At ``media_flus
 2 Open Outcomes
 =================
 
-The ``reset_core`` run fails with 15 errors, one after each core reset of the
-run. Each is a DRAM read or write of a slot that the bench no longer counts as
-held, accepted on the DRAM port about 23 ns after the reset pin fell. The bench
-allows such a command for 8.6 ns, the time for the DRAM side to see the reset.
-The DRAM side takes no new command once it has seen the reset, but it keeps a
-command already presented until the port takes it, which can come later. The
-outcome stays open until the bench allows for the presented command or the
-design bounds the time until it is taken.
-
-The physical checks of R7 to R11 and R17 that are marked "not run" wait for the
-runs named in their row.
+Every bench run passes on the RTL and on the final netlist. The forward run,
+which covers R3, fails on the synthesized netlist from every start, while both
+netlists are proved equal to the RTL. Its cause is not found, and it stays in
+the sign-off's open items. The physical outcomes of R7 to R11 and R17 are those
+of the sign-off runs recorded in ``runs/``.
