@@ -13,6 +13,8 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 002    9921766  detailed placement  -84.6         -2,061        -43.6           n/a       n/a    11,775
 003    6064793  detailed placement  -60.3         -533.9        -32.7           n/a       n/a    11,464
 004    c0cda1f  ECO after routing   +21.0         0             +5.1            0         0      14,053
+005    7140102  complete sign-off   +29.1         0             +7.1            0         761    14,029
+006    a81795a  complete sign-off   +17.6         0             +6.6            0         0      13,940
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -22,4 +24,6 @@ standard-cell area with the tree and repair cells. The overflow column counts
 global-route edges over their physical capacity, and the DRC column the
 router's violations; the KLayout deck was not run there. The records are
 001-first-synthesis.rst, 002-first-placement.rst,
-003-placement-16-entries.rst and 004-first-route.rst.
+003-placement-16-entries.rst, 004-first-route.rst, 005-first-signoff.rst
+and 006-grid-fix-signoff.rst. From run 005 on, the DRC column is the
+sign-off deck's markers outside the stock rules.

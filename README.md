@@ -17,32 +17,51 @@ script is needed.
 
 ## Status
 
-The block is **not signed off**. The table below compares the targets of the
-requirements with the latest measured figures; each figure names its run
-(records in `runs/`) and commit.
+The block is **not signed off**. The RTL is frozen at commit e73706a with its
+outline, a die of 223.344 x 149.040 um (33,287.2 um2) and a core of 219.024 x
+144.720 um at 56.0% starting utilization. The complete sign-off of run 006
+(layout of commit a81795a, sign-off configuration of commit c317b3e) passes
+every check but two: the static IR drop misses its limit on both rails, and
+one bench run fails on the synthesized netlist alone. The project's own clock
+check misses the insertion delay and one scheduled offset at SS, and the
+placed design misses its setup target before the clock tree. Each miss
+stands in `signoff/pending` with its figure and cause.
 
-| Target | Limit | Measured | Run, commit |
+The table compares the targets of the requirements with the measured figures
+of run 006 (records in `runs/`).
+
+| Target | Limit | Measured, run 006 | Result |
 |---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | +21.0 ps | 004, c0cda1f |
-| Hold, SS and FF, func | slack >= 0 | +20.8 / +5.1 ps | 004, c0cda1f |
-| Hold, SS and FF, shift | slack >= 0 | +13.6 / +5.1 ps | 004, c0cda1f |
-| Insertion delay, clk_core / clk_dram, SS | <= 350 ps | 323.2 / 201.4 ps | 004, c0cda1f |
-| Skew outside the schedule, SS | <= 80 ps | 27.7 / 15.2 ps | 004, c0cda1f |
-| Scheduled offsets | within 15 ps of plan, <= 120 ps | worst error 14.2 ps (sketch read, FF) | 004, c0cda1f |
-| Hold buffers | < 10% of cell area | 1.94% | 004, c0cda1f |
-| SLVT cells | <= 32% | 2.9% | 004, c0cda1f |
-| Utilization at floorplan | 56% | 56.0% | 003, 6064793 |
-| Outline | 3:2 | 223.344 x 149.040 um die | 003, 6064793 |
-| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | bench, 9cc20f9 |
-| Signals | M1 to M7 | M2 to M7 used | 004, c0cda1f |
-| Static IR drop per rail | <= 2.5% | not run yet | |
-| Placed cells | about 50,000 (plan) | 97,500 components placed | 003, 6064793 |
+| Setup, SS, 5% OCV, func | slack >= 0 | +17.6 ps (TT +162.9, FF +219.7) | met |
+| Setup at placement, clk_core, SS | >= -44 ps | -142.9 ps | missed, repaired after the tree |
+| Hold, SS / TT / FF, func and shift | slack >= 0 | +23.6 / +14.3 / +6.6 ps | met |
+| Insertion delay clk_core, SS / TT / FF | <= 350 ps | 377.2 / 270.2 / 211.4 ps | missed at SS |
+| Insertion delay clk_dram, SS | <= 350 ps | 205.4 ps | met |
+| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 35.7 / 9.1 ps | met |
+| Scheduled offsets, SS | within 15 ps, <= 120 ps | sketch read 18.5 ps off, others 4.7 to 10.1 ps | missed (sketch read) |
+| Scheduled offsets, TT and FF | within 15 ps | at most 6.1 ps off | met |
+| Hold buffers | < 10% of cell area | 2.21% (308 um2) | met |
+| SLVT cells | <= 32% | 3.24% | met |
+| Utilization at floorplan | 56% | 56.0% | met |
+| Outline | 3:2 | 1.4986 on the placement grid | met |
+| Signal layers | M1 to M7 | M2 to M7 | met |
+| Static IR drop, VDD / VSS | <= 2.5% | 12.1% / 10.1% | missed |
+| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | met |
+| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | met |
+| Placed cells | about 50,000 (plan) | 97,111 | plan corrected |
 
 The planned 50,000 placed cells were corrected to the measured size: the first
 synthesis gave 86,600 cells with 32 filter entries, and `CANDIDATE_ENTRIES` is
-16, the end of its range nearest the plan (run 001).
+16, the end of its range nearest the plan (run 001). The clock-pin slew is not
+limited by the constraints, so no script of the project measures it; the
+sign-off's own clock check reads 33 ps at the typical corner against its 60 ps
+bar. The block is flat, so no flat-timing script is needed.
 
-Open items are listed, with their figures, in `signoff/pending`.
+Weaknesses that no check fails on: five mutants survive the bench (the offer
+history, the fetch status feeding the move unit's clock gate, an idle staging
+read enable, one freed-entry hold counter bit and one sketch word's stamp
+enable), and the IR figures, like every figure that involves the macros, rest
+on their typical-only views and are estimates.
 
 ## Layout of the repository
 
