@@ -19,11 +19,14 @@ set_thread_count $::env(SYNTH_THREADS)
 # Cells the layout flow never gets: thin and fractional sizes, every flop
 # without a scan twin (only DFFHQNx1..3 map, swapped to SDFHx1..3 after the
 # floorplan), latches, and scan flops and clock gates, which come only from
-# the scan step and the RTL.
+# the scan step and the RTL. FAx1 is barred too: its inverted sum output
+# takes 140 to 180 ps at SS, and the hash parity trees built from it
+# missed the clock by 143 ps after placement.
 set barred {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
   SDF* ICG*
+  FAx1_ASAP7*
 }
 
 # The first library sets the units, so the macros' views, in ns, come last.
@@ -48,6 +51,12 @@ set_reset_inputs {rst_core_n rst_dram_n rst_ring_n}
 
 read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Synthesis margin: late paths are timed 12% slow here against 5% in the
+# layout. Without it, 32-bit counters were built as ripple chains that missed
+# the clock by up to 90 ps after placement.
+set_timing_derate -late 1.12 -cell_delay
+set_timing_derate -late 1.12 -net_delay
 
 # ============================================================================
 # Build and write
