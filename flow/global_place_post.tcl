@@ -44,3 +44,13 @@ foreach bterm [$block getBTerms] {
 puts "Place: $added port buffers added"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+# Timing-driven placement sizes cells for slew and load, and leaves some late
+# paths on slower cells than synthesis chose. One setup repair by sizing,
+# threshold swaps and buffers restores them before legalization.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -sequence size,buffer,swap,vt_swap
