@@ -855,21 +855,36 @@ area after repair is recorded in ``runs/``.
 11 Power Plan
 =============
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that are
-the supply pins of the block, since signals use M1 to M7 only. The macro grids
-join the M4 rails of the macros from M5.
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps that
+are the supply pins of the block, since signals use M1 to M7 only. The macro
+grids join the M4 rails of the macros from M5 straps 1.08 um apart.
 
-The feed model for static IR drop feeds each net at points on its M9 straps,
-standing for supply bumps on a pitch of about 45 um. The M9 straps of a net are
-21.6 um apart, so every second strap is fed, in five columns 43.2 um apart, at
-three heights 45 um apart, fifteen points per net. The table gives the points,
-which the sign-off configuration lists as the power sources.
+The table gives the straps of each net. M8 and M9 are as wide as the layer
+allows (2 um), because the feed current spreads through them. M7 takes the M6
+current up every 5.4 um.
+
+======  ==========  ==========  ==========  ===========================
+Layer   Direction   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ==========  ===========================
+M1, M2  horizontal  0.018       0.54        cell rails
+M5      vertical    0.120       5.4         rails to M6
+M6      horizontal  0.288       5.4         spreading between M7 straps
+M7      vertical    0.288       5.4         M6 to M8
+M8      horizontal  2.000       7.2         supply pins
+M9      vertical    2.000       7.2         supply pins, bump pads
+======  ==========  ==========  ==========  ===========================
+
+The feed model for static IR drop stands for supply bumps with 16 um pads. Each
+net has fifteen bumps in five columns 43.2 um apart and three rows 45 um apart,
+and the VSS columns lie halfway between the VDD columns. A pad feeds 16 um of
+the M9 strap of its net under the pad center, which the sign-off configuration
+writes as eight points 2 um apart. The table gives the pad centers.
 
 =======  ===============================================  ====================
 Net      Strap x (um)                                     y (um)
 =======  ===============================================  ====================
-VDD      28.36, 71.56, 114.76, 157.96, 201.16             30, 75, 120
-VSS      25.76, 68.96, 112.16, 155.36, 198.56             30, 75, 120
+VDD      28.76, 71.96, 115.16, 158.36, 201.56             30, 75, 120
+VSS      47.36, 90.56, 133.76, 176.96, 220.16             30, 75, 120
 =======  ===============================================  ====================
 
 The limit is 2.5% of the supply on each rail at the typical corner, which is
