@@ -29,7 +29,7 @@ set cluster_span 40.0
 # A macro clock pin loads as much as fifty flops, so each leaf has a strong
 # driver at its pins. Small delay cells ahead of it set the offset, and the
 # last of them is sized for the closest arrival.
-set leaf_driver  BUFx12f_ASAP7_75t_SL
+set ::leaf_driver BUFx12f_ASAP7_75t_SL
 set ::driver_cells {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                     BUFx16f_ASAP7_75t_SL}
 set ::delay_cell BUFx2_ASAP7_75t_SL
@@ -45,6 +45,7 @@ set tolerance    5.0
 # on this block).
 set ::route_drift {-7.0 -9.0}
 set repeater_distance 25.0
+set ::trunk_step      30.0
 
 # ============================================================================
 # Tree timing without the ideal schedule
@@ -168,6 +169,26 @@ proc driver_of_inst {inst} {
   return NULL
 }
 
+# Strong repeaters at most trunk_step apart on the straight way from a
+# source to the pin that it drives; returns the new cells.
+proc trunk_stages {pin from to name} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set stages [expr {int(ceil($span / $::trunk_step))}]
+  set made {}
+  for {set stage [expr {$stages - 1}]} {$stage > 0} {incr stage -1} {
+    set fraction [expr {double($stage) / $stages}]
+    set cell [insert_buffer -buffer_cell $::leaf_driver -load_pins $pin \
+      -location [list [expr {$from_x + ($to_x - $from_x) * $fraction}] \
+                      [expr {$from_y + ($to_y - $from_y) * $fraction}]] \
+      -buffer_name $name -net_name $name]
+    lappend made $cell
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return $made
+}
+
 # Takes a clock gate's input from a tree net that arrives at least gain ps
 # earlier, nearest first, and delays the gate's other loads until they see
 # their old arrival again.
@@ -247,6 +268,15 @@ proc advance_gate {gate gain keep} {
   $input connect $net
   $repeater_inst setLocation [ord::microns_to_dbu [lindex $source 0]] [ord::microns_to_dbu [lindex $source 1]]
   set cells [list $repeater]
+
+  # A gate fed from the port gets a trunk of strong repeaters to it.
+  if {[driver_of $net] eq "NULL"} {
+    $repeater_inst swapMaster [[ord::get_db] findMaster $::leaf_driver]
+    lappend cells {*}[trunk_stages [iterm_pin $clock_pin] $source \
+      [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] [$gate getName]_stage]
+    estimate_parasitics -placement
+    set gained [expr {$clock_arrival - [arrival [iterm_pin $clock_pin]]}]
+  }
   set best [list $gained $net]
 
   set location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
@@ -486,7 +516,7 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
   foreach iterm $iterms {
     $iterm connect $tap
   }
-  set driver [insert_buffer -buffer_cell $leaf_driver -load_pins [get_pins $pin_names] \
+  set driver [insert_buffer -buffer_cell $::leaf_driver -load_pins [get_pins $pin_names] \
     -location [list $center_x $center_y] -buffer_name leaf_${leaf_index}_driver \
     -net_name leaf_${leaf_index}_clock]
   set cells [list $driver]
@@ -506,6 +536,15 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
         -net_name leaf_${leaf_index}_trunk]
       lappend cells $repeater
       set head [$block findInst [get_full_name $repeater]]
+
+      # From a port, the wire to the leaf gets a trunk of strong repeaters,
+      # so the leaf can arrive ahead of the registers without delaying the
+      # rest of its clock.
+      if {$tap_driver eq "NULL"} {
+        $head swapMaster [$db findMaster $::leaf_driver]
+        lappend cells {*}[trunk_stages [get_pins [get_full_name $driver]/A] \
+          [list $x $y] [list $center_x $center_y] leaf_${leaf_index}_stage]
+      }
     }
   }
   estimate_parasitics -placement
