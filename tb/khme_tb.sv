@@ -1808,11 +1808,12 @@ module khme_tb;
         bit [39:0] lines [$];
         int        ids;
         int        count;
-        if (pass == 1) begin
-          while ((memory.sketch.epoch_of(core_edge) - batch_epoch[first]) % 2 == 0 ||
-                 memory.sketch.epoch_of(core_edge + 120) != memory.sketch.epoch_of(core_edge)) begin
-            core_cycles(8);
-          end
+        // A batch starts where both of its rounds fit in one epoch, in
+        // either pass, so a line never becomes hot on the access that is
+        // checked for its hit.
+        while ((pass == 1 && (memory.sketch.epoch_of(core_edge) - batch_epoch[first]) % 2 == 0) ||
+               memory.sketch.epoch_of(core_edge + 120) != memory.sketch.epoch_of(core_edge)) begin
+          core_cycles(8);
         end
         batch_epoch[first] = memory.sketch.epoch_of(core_edge);
         for (int word = first; word < first + 12 && word < 256; word++) begin
