@@ -39,13 +39,12 @@ set ::trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2
 set ::repeater_cell BUFx4_ASAP7_75t_SL
 set tolerance    5.0
 
-# Routed wires slow the register trees more than the short leaves, so a
-# leaf lands this much earlier against its registers once routed, at the
-# slow and the fast corner (measured from the tree to the final extraction
-# on this block).
-set ::route_drift {-7.0 -9.0}
+# Change of a leaf against its registers from the tree to the final
+# extraction, at the slow and the fast corner (measured on this block with
+# the M7 straps in place).
+set ::route_drift {0.0 -1.5}
 set repeater_distance 25.0
-set ::trunk_step      30.0
+set ::trunk_step      60.0
 
 # ============================================================================
 # Tree timing without the ideal schedule
@@ -525,6 +524,7 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
   # A tap far from the pins, or on a clock gate, gets a repeater at its
   # driver, so that the leaf loads neither a weak gate nor the rest of its
   # net.
+  set trunk {}
   set source [source_location $tap]
   set tap_driver [driver_of $tap]
   set gated [expr {$tap_driver ne "NULL" && [string match ICG* [[[$tap_driver getInst] getMaster] getName]]}]
@@ -537,20 +537,26 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
       lappend cells $repeater
       set head [$block findInst [get_full_name $repeater]]
 
-      # From a port, the wire to the leaf gets a trunk of strong repeaters,
-      # so the leaf can arrive ahead of the registers without delaying the
-      # rest of its clock.
-      if {$tap_driver eq "NULL"} {
+      # A far tap feeds the leaf through a trunk of strong repeaters, so the
+      # leaf can arrive ahead of the registers without delaying the rest of
+      # its clock.
+      if {abs($x - $center_x) + abs($y - $center_y) > $repeater_distance} {
         $head swapMaster [$db findMaster $::leaf_driver]
-        lappend cells {*}[trunk_stages [get_pins [get_full_name $driver]/A] \
+        set stages [trunk_stages [get_pins [get_full_name $driver]/A] \
           [list $x $y] [list $center_x $center_y] leaf_${leaf_index}_stage]
+        lappend cells {*}$stages
+        set trunk [list $head]
+        foreach stage [lreverse $stages] {
+          lappend trunk [$block findInst [get_full_name $stage]]
+        }
       }
     }
   }
   estimate_parasitics -placement
   set reached [leaf_arrival $pin_names]
 
-  # Move the tap up the tree while the leaf lands late.
+  # Move the tap up the tree while the leaf lands late. A trunk follows
+  # its tap, evenly spaced from the new source to the leaf.
   while {$reached > $target_clock + $tolerance && $parent ne "NULL"} {
     set input [$head findITerm A]
     $input disconnect
@@ -560,6 +566,17 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
     foreach entry [tree_nets $root_net] {
       if {[lindex $entry 0] eq $tap} {
         set parent [lindex $entry 1]
+      }
+    }
+    set source [source_location $tap]
+    if {[llength $trunk] && [llength $source]} {
+      lassign $source x y
+      set count [llength $trunk]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set fraction [expr {double($stage) / $count}]
+        [lindex $trunk $stage] setLocation \
+          [ord::microns_to_dbu [expr {$x + ($center_x - $x) * $fraction}]] \
+          [ord::microns_to_dbu [expr {$y + ($center_y - $y) * $fraction}]]
       }
     }
     estimate_parasitics -placement
