@@ -1800,8 +1800,13 @@ module khme_tb;
   // takes at once, and each batch again in an epoch of the other parity. A
   // line whose exact count reaches THRESHOLD 2 is offered, so a later load
   // hits while its grant is held. A stamp read wrong halves the count.
+  // The second pass starts a few edges after a boundary. Its updates then
+  // keep the macro's sweep at the first words, so every later word of the
+  // batch is still stamped with the last epoch when its update takes it.
   task automatic word_sweep();
     longint batch_epoch [int];
+    longint length;
+    length = memory.sketch.effective_epoch_len();
     reg_write(REG_THRESHOLD, 8'd2);
     for (int pass = 0; pass < 2; pass++) begin
       for (int first = 0; first < 256; first += 12) begin
@@ -1811,9 +1816,19 @@ module khme_tb;
         // A batch starts where both of its rounds fit in one epoch, in
         // either pass, so a line never becomes hot on the access that is
         // checked for its hit.
-        while ((pass == 1 && (memory.sketch.epoch_of(core_edge) - batch_epoch[first]) % 2 == 0) ||
-               memory.sketch.epoch_of(core_edge + 120) != memory.sketch.epoch_of(core_edge)) begin
-          core_cycles(8);
+        if (pass == 1) begin
+          longint start;
+          start = next_boundary(16);
+          if ((memory.sketch.epoch_of(start) - batch_epoch[first]) % 2 == 0) begin
+            start += length;
+          end
+          while (core_edge < start + 6) begin
+            core_cycles(1);
+          end
+        end else begin
+          while (memory.sketch.epoch_of(core_edge + 120) != memory.sketch.epoch_of(core_edge)) begin
+            core_cycles(8);
+          end
         end
         batch_epoch[first] = memory.sketch.epoch_of(core_edge);
         for (int word = first; word < first + 12 && word < 256; word++) begin
