@@ -1583,12 +1583,107 @@ module khme_tb;
     end
   endtask
 
+  function automatic bit line_unused(bit [39:0] line);
+    return !memory.map.exists(line) && !memory.version.exists(line) && !memory.hot_possible.exists(line);
+  endfunction
+
+  // Lines one bit away from an offered line H are made hot so that their
+  // lookups meet the offer of H at its edge and at each of the 8 places of
+  // the offer history. None of them is H, so each must be inserted and
+  // moved. Over the rounds every place sees every line bit, once with H
+  // holding 0 there and once with 1. THRESHOLD 1 makes a line hot at its
+  // first access, so each lookup lands on the edge it is aimed at.
+  localparam int HISTORY_PLACES = 9;
+
+  task automatic history_neighbour_case();
+    bit [39:0] probe;
+    longint    start;
+    int        ids;
+    int        delta;
+    wait_moves_idle(4000);
+    u_directory.empty_percent = 100;
+    reg_write(REG_THRESHOLD, 8'd1);
+
+    // offer edge after the access that makes a line hot, with the filter empty
+    probe = fresh_line();
+    start = core_edge + 10;
+    ids = directed_ids(40);
+    for (int i = 0; i < 40; i++) begin
+      u_host.push(probe, 1'b0, start + i, ids + i);
+    end
+    wait_host_idle();
+    delta = -1;
+    if (memory.access_log.exists(probe)) begin
+      foreach (memory.access_log[probe][r]) begin
+        if (delta < 0 && memory.access_log[probe][r].hit) begin
+          delta = int'(memory.access_log[probe][r].at_cycle - u_host.accepted_edge[ids]);
+        end
+      end
+    end
+    if (delta < 6) begin
+      tb_error($sformatf("line %h offered %0d edges after the access that made it hot", probe, delta));
+      delta = 6;
+    end
+    wait_moves_idle(6000);
+
+    for (int round = 0; round < 80; round++) begin
+      bit [39:0] hot;
+      bit [39:0] neighbours [HISTORY_PLACES];
+      int        bits [HISTORY_PLACES];
+      bit        usable;
+
+      // H and its neighbours, all unused
+      do begin
+        hot = fresh_line();
+        for (int p = 0; p < HISTORY_PLACES; p++) begin
+          bits[p] = (round + 4 * p) % 40;
+          hot[bits[p]] = round >= 40;
+        end
+        usable = line_unused(hot);
+        for (int p = 0; p < HISTORY_PLACES; p++) begin
+          neighbours[p] = hot ^ (40'd1 << bits[p]);
+          usable &= line_unused(neighbours[p]);
+        end
+      end while (!usable);
+
+      // neighbour p looked up p edges after the offer
+      start = core_edge + 10;
+      ids = directed_ids(1 + HISTORY_PLACES);
+      u_host.push(hot, 1'b0, start, ids);
+      for (int p = 0; p < HISTORY_PLACES; p++) begin
+        u_host.push(neighbours[p], 1'b0, start + delta - 5 + p, ids + 1 + p);
+      end
+      wait_host_idle();
+      for (int p = 0; p < HISTORY_PLACES; p++) begin
+        if (u_host.accepted_edge[ids + 1 + p] - u_host.accepted_edge[ids] != delta - 5 + p) begin
+          tb_error($sformatf("neighbour %0d of %h accepted %0d edges after it, %0d planned", p, hot,
+                             u_host.accepted_edge[ids + 1 + p] - u_host.accepted_edge[ids], delta - 5 + p));
+        end
+      end
+      wait_moves_idle(6000);
+
+      if (memory.location_of(hot).kind != LOC_SLOT) begin
+        tb_error($sformatf("line %h, hot with the filter empty, was never moved", hot));
+      end
+      for (int p = 0; p < HISTORY_PLACES; p++) begin
+        if (memory.location_of(neighbours[p]).kind != LOC_SLOT) begin
+          tb_error($sformatf("line %h, looked up %0d edges after the offer of %h (bit %0d apart), was never moved",
+                             neighbours[p], p, hot, bits[p]));
+        end
+      end
+    end
+
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    u_directory.empty_percent = 25;
+  endtask
+
   task automatic run_reinsert();
     media_pressure(100, 20, 30);
     for (int i = 0; i < 12; i++) begin
       reentry_case(i < 8 ? 1 + 2 * i : i - 5, i < 8 ? 1 + (i % 4) : i - 7, i >= 8);
     end
     request_order_case();
+    history_neighbour_case();
     u_directory.grant_latency_min = 1;
     u_directory.grant_latency_max = 6;
     tb_note($sformatf("promote at most %0.1f ns after the DRAM write of a line loaded every cycle", promote_latency_max));
