@@ -1176,6 +1176,117 @@ module khme_tb;
     u_host.random_enable = 0;
     victim_loads_enable = 0;
     media_pressure(100, 20, 30);
+    entry_reuse_case();
+  endtask
+
+  // first load of the line that hit, at or after the given edge
+  function automatic longint first_hit_edge(bit [39:0] line, longint from_edge);
+    if (memory.access_log.exists(line)) begin
+      foreach (memory.access_log[line][r]) begin
+        if (memory.access_log[line][r].hit && memory.access_log[line][r].at_cycle >= from_edge) begin
+          return memory.access_log[line][r].at_cycle;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // The table is filled with moves of occupied slots whose page program is
+  // held, so every entry waits on that page. A store to the hot line of
+  // each in turn frees its entry, and the next line in the filter takes the
+  // entry as soon as the freed-entry hold lets it. The edges from the
+  // release to that offer must be the same for every entry.
+  task automatic entry_reuse_case();
+    bit [39:0] parked [$];
+    bit [39:0] offered [$];
+    int        reuse [$];
+    int        tally [int];
+    int        usual;
+    int        waited;
+    wait_host_idle();
+    wait_moves_idle(20000);
+    u_ring.out_ready_percent = 100;
+    u_directory.empty_percent = 0;
+    reg_write(REG_THRESHOLD, 8'd1);
+    reg_write32(REG_PAGE_TIMER, 32'd0);
+    u_flash.hold_program = 1;
+
+    // 32 moves, each requested before the next line is hot
+    for (int i = 0; i < 32; i++) begin
+      bit [39:0] line;
+      longint    requests_before;
+      line = fresh_line();
+      requests_before = u_directory.request_count;
+      u_host.push(line, 1'b0, 0, directed_ids(1));
+      waited = 0;
+      while (u_directory.request_count == requests_before && waited < 400) begin
+        core_cycles(1);
+        waited++;
+      end
+      parked.push_back(line);
+    end
+    waited = 0;
+    while (flash_prog_valid !== 1'b1 && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (flash_prog_valid !== 1'b1) begin
+      tb_error("32 moves of occupied slots never closed their page by the full-table rule");
+    end
+
+    // each entry freed in turn and taken by a line with a higher estimate
+    // than the line put back by the abort
+    foreach (parked[j]) begin
+      bit [39:0] next;
+      longint    store_edge;
+      longint    release_edge;
+      longint    offer_edge;
+      longint    releases_before;
+      int        ids;
+      next = fresh_line();
+      ids = directed_ids(2);
+      u_host.push(next, 1'b0, 0, ids);
+      u_host.push(next, 1'b0, 0, ids + 1);
+      wait_host_idle();
+      releases_before = u_directory.update_count[1];
+      store_edge = core_edge + 4;
+      ids = directed_ids(41);
+      u_host.push(parked[j], 1'b1, store_edge, ids);
+      for (int i = 1; i <= 40; i++) begin
+        u_host.push(next, 1'b0, store_edge + i, ids + i);
+      end
+      wait_host_idle();
+      release_edge = u_directory.last_update_edge[1];
+      offer_edge = first_hit_edge(next, store_edge);
+      if (u_directory.update_count[1] != releases_before + 1 || offer_edge < 0) begin
+        tb_error($sformatf("store to parked line %h: %0d releases with V, line %h %s", parked[j],
+                           u_directory.update_count[1] - releases_before, next,
+                           offer_edge < 0 ? "never offered" : "offered"));
+        continue;
+      end
+      reuse.push_back(int'(offer_edge - release_edge));
+      offered.push_back(next);
+      tally[reuse[$]] = tally.exists(reuse[$]) ? tally[reuse[$]] + 1 : 1;
+    end
+
+    usual = -1;
+    foreach (tally[edges]) begin
+      if (usual < 0 || tally[edges] > tally[usual]) begin
+        usual = edges;
+      end
+    end
+    foreach (reuse[j]) begin
+      if (reuse[j] != usual) begin
+        tb_error($sformatf("line %h offered %0d edges after the release that freed its entry, %0d for the others",
+                           offered[j], reuse[j], usual));
+      end
+    end
+    tb_note($sformatf("%0d freed entries taken again %0d edges after their release", reuse.size(), usual));
+
+    // the timer closes the last partly filled page
+    u_flash.hold_program = 0;
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    reg_write32(REG_PAGE_TIMER, 32'd300);
   endtask
 
   // ==========================================================================
