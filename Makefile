@@ -50,7 +50,7 @@ bench: $(BENCH_BUILD)/Vkhme_tb
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BUILD)/Vkhme_tb $$args +period_ns=0.8888 > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  verdict=$$(tail -1 $$log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
 	  printf '%-40s %-12s %6.1f s\n' "$$args" "$$verdict" $$(echo "$$end - $$start" | bc); \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
