@@ -57,11 +57,15 @@ limited by the constraints, so no script of the project measures it; the
 sign-off's own clock check reads 33 ps at the typical corner against its 60 ps
 bar. The block is flat, so no flat-timing script is needed.
 
-Weaknesses that no check fails on: five mutants survive the bench (the offer
-history, the fetch status feeding the move unit's clock gate, an idle staging
-read enable, one freed-entry hold counter bit and one sketch word's stamp
-enable), and the IR figures, like every figure that involves the macros, rest
-on their typical-only views and are estimates.
+Weaknesses that no check fails on: two mutants survive the bench, and neither
+changes a port. One keeps the move unit's clock gate open while the hot-line
+fetch is idle; in every cycle that the true enable would close it, the gated
+units hold still, except the update-slot pointer, which toggles between two
+empty slots that behave alike. The other reads the outbound staging macro on
+idle edges, but its data is taken only one edge after a real read, which both
+versions make alike. The sign-off's proof runs out of time on both. The IR
+figures, like every figure that involves the macros, rest on their
+typical-only views and are estimates.
 
 ## Layout of the repository
 
