@@ -774,6 +774,16 @@ above. Insertion delay at the slow corner is at most 350 ps for ``clk_core`` and
 is at most 80 ps. No macro pin and no sink with a scheduled offset lies on a
 port path.
 
+The register trees aim at a 25 ps slew at the registers, which gives fewer
+levels than the library default. The macro clock pins are taken off the trees
+and get leaves of their own. A leaf hangs on the latest tree net that still
+lets it arrive at its offset. A leaf far from its tap is fed through strong
+repeaters at most 60 um apart, and the sketch row clock gates, which carry the
+early read clocks, take their clock from the port through such a trunk. A
+whole domain is delayed behind its port only when a leaf cannot arrive early
+enough even from the port, which happens to ``clk_dram``, whose port lies
+about 100 um from the staging macros.
+
 10.2 Written schedule
 ---------------------
 
