@@ -62,12 +62,12 @@ R9     Pair channels of 14 um less two 2 um halos      serious   Channels betwee
        left 10 um rows, which the rule against rows              wide or closed.                                 blockages per channel           26.8 um each, staging 31.0 um
        under 14 um blocks, so the loop logic moved
        away from its macros.
-R10    The counter-loop budget left out OCV on the     minor     The budget is 585 ps, derived step by step in   SS timing with 5% OCV of the    passes, worst loop slack +120.9 ps
-       macro and on the clock branches and the 15 ps             the specification, section 10.3, and the RTL    eight loops on the trial
+R10    The counter-loop budget left out OCV on the     minor     The budget is 585 ps, derived step by step in   SS timing with 5% OCV of the    passes, worst loop slack +50.7 ps
+       macro and on the clock branches and the 15 ps             the specification, section 10.3, and the RTL    eight loops on the trial        in run 007
        offset tolerance, so it was about 75 ps too               is sized to it.                                 placement
        high.
-R11    A schedule fixed in picoseconds holds at one    minor     The schedule is planned at SS, TT and FF, and   offset script at SS, TT and FF  passes, worst error +14.6 ps at SS
-       corner only, because offset cells are about               FF hold is estimated with the FF offsets.       on the clock-tree database
+R11    A schedule fixed in picoseconds holds at one    minor     The schedule is planned at SS, TT and FF, and   offset script at SS, TT and FF  passes, worst error -11.8 ps at FF
+       corner only, because offset cells are about               FF hold is estimated with the FF offsets.       on the clock-tree database      in run 007
        half as slow at FF, up to 28 ps off plan.
 R12    The unit table summed to 46,900 cells, and the  minor     The table and pin count were corrected, and     cell report of the first        86,183 cells at the freeze, 222,
        south edge needs about 50 pins, not 40.                   the first synthesis replaced them.              synthesis, pin placement log    355, 288 and 71 pins on the west,

@@ -15,6 +15,8 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 004    c0cda1f  ECO after routing   +21.0         0             +5.1            0         0      14,053
 005    7140102  complete sign-off   +29.1         0             +7.1            0         761    14,029
 006    a81795a  complete sign-off   +17.6         0             +6.6            0         0      13,940
+007    13c8d9d  complete sign-off   +30.4         0             +8.1            0         0      14,087
+008    fb8b287  complete sign-off   +30.4         0             +8.1            0         0      14,087
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -24,6 +26,8 @@ standard-cell area with the tree and repair cells. The overflow column counts
 global-route edges over their physical capacity, and the DRC column the
 router's violations; the KLayout deck was not run there. The records are
 001-first-synthesis.rst, 002-first-placement.rst,
-003-placement-16-entries.rst, 004-first-route.rst, 005-first-signoff.rst
-and 006-grid-fix-signoff.rst. From run 005 on, the DRC column is the
-sign-off deck's markers outside the stock rules.
+003-placement-16-entries.rst, 004-first-route.rst, 005-first-signoff.rst,
+006-grid-fix-signoff.rst, 007-closure-signoff.rst and 008-signoff-pass.rst.
+From run 005 on, the DRC column is the sign-off deck's markers outside the
+stock rules. Run 008 signed off the layout of run 007 with the bench of its
+own commit.
