@@ -17,45 +17,47 @@ script is needed.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit e73706a with its
-outline, a die of 223.344 x 149.040 um (33,287.2 um2) and a core of 219.024 x
-144.720 um at 56.0% starting utilization. The complete sign-off of run 006
-(layout of commit a81795a, sign-off configuration of commit c317b3e) passes
-every check but two: the static IR drop misses its limit on both rails, and
-one bench run fails on the synthesized netlist alone. The project's own clock
-check misses the insertion delay and one scheduled offset at SS, and the
-placed design misses its setup target before the clock tree. Each miss
-stands in `signoff/pending` with its figure and cause.
+The block passes its complete sign-off. The RTL is frozen at commit e73706a
+with its outline, a die of 223.344 x 149.040 um (33,287.2 um2) and a core of
+219.024 x 144.720 um at 56.2% starting utilization. Run 008 is the complete
+sign-off at commit fb8b287 on the layout that `make layout` built with the
+flow of commit 13c8d9d. Every check of the sign-off passes, and the project's
+own clock, cell, scan shift and four-state reset checks pass on the same
+layout (run 007). `signoff/pending` is empty.
 
 The table compares the targets of the requirements with the measured figures
-of run 006 (records in `runs/`).
+(records in `runs/`).
 
-| Target | Limit | Measured, run 006 | Result |
-|---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | +17.6 ps (TT +162.9, FF +219.7) | met |
-| Setup at placement, clk_core, SS | >= -44 ps | -142.9 ps | missed, repaired after the tree |
-| Hold, SS / TT / FF, func and shift | slack >= 0 | +23.6 / +14.3 / +6.6 ps | met |
-| Insertion delay clk_core, SS / TT / FF | <= 350 ps | 377.2 / 270.2 / 211.4 ps | missed at SS |
-| Insertion delay clk_dram, SS | <= 350 ps | 205.4 ps | met |
-| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 35.7 / 9.1 ps | met |
-| Scheduled offsets, SS | within 15 ps, <= 120 ps | sketch read 18.5 ps off, others 4.7 to 10.1 ps | missed (sketch read) |
-| Scheduled offsets, TT and FF | within 15 ps | at most 6.1 ps off | met |
-| Hold buffers | < 10% of cell area | 2.21% (308 um2) | met |
-| SLVT cells | <= 32% | 3.24% | met |
-| Utilization at floorplan | 56% | 56.0% | met |
-| Outline | 3:2 | 1.4986 on the placement grid | met |
-| Signal layers | M1 to M7 | M2 to M7 | met |
-| Static IR drop, VDD / VSS | <= 2.5% | 12.1% / 10.1% | missed |
-| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | met |
-| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | met |
-| Placed cells | about 50,000 (plan) | 97,111 | plan corrected |
+| Target | Limit | Measured | Run | Result |
+|---|---|---|---|---|
+| Setup, SS, 5% OCV, func | slack >= 0 | +30.4 ps (TT +179.7, FF +235.0) | 008 | met |
+| Setup at placement, SS | clk_core >= -44 ps | clk_core +49.9, clk_dram +321.5, clk_ring +1201.8 ps | 007 | met |
+| Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met (worst output +87.5 ps at SS) | 008 | met |
+| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 008 | met |
+| Hold, SS / TT / FF, func and shift | slack >= 0 | +25.9 / +15.4 / +8.1 ps | 008 | met |
+| Insertion delay clk_core, SS / TT / FF | <= 350 ps | 315.0 / 229.6 / 184.8 ps | 007 | met |
+| Insertion delay clk_dram, SS | <= 350 ps | 209.4 ps | 007 | met |
+| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 30.1 / 10.3 ps | 007 | met |
+| Scheduled offsets, SS / TT / FF | within 15 ps, <= 120 ps | at most 6.9 / 8.7 / 11.8 ps off | 007 | met |
+| Hold buffers | < 10% of cell area | 1.92% (271.0 um2) | 007 | met |
+| SLVT cells | <= 32% | 2.99% | 007 | met |
+| Utilization at floorplan | 56% | 56.21% | 007 | met |
+| Outline | 3:2 | 1.4986 on the placement grid | 007 | met |
+| Signal layers | M1 to M7 | M2 to M7 | 008 | met |
+| Static IR drop, VDD / VSS | <= 2.5% | 1.59% / 1.48% | 008 | met |
+| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 008 | met |
+| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 008 | met |
+| Placed cells | about 50,000 (plan) | 93,698 placed, 96,763 final | 007 | plan corrected |
 
 The planned 50,000 placed cells were corrected to the measured size: the first
 synthesis gave 86,600 cells with 32 filter entries, and `CANDIDATE_ENTRIES` is
-16, the end of its range nearest the plan (run 001). The clock-pin slew is not
-limited by the constraints, so no script of the project measures it; the
-sign-off's own clock check reads 33 ps at the typical corner against its 60 ps
-bar. The block is flat, so no flat-timing script is needed.
+16, the end of its range nearest the plan (run 001). Synthesis now gives
+86,777 cells, 17,764 of them registers. The clock-pin slew is not limited by
+the constraints, so no script of the project measures it; the sign-off's own
+clock check reads 20.3 ps at the typical corner against its 60 ps bar. The
+block is flat, so no flat-timing script is needed. The static IR drop rests on
+the feed model of the specification, section 11 (fifteen bumps a net with
+16 um pads).
 
 Weaknesses that no check fails on: two mutants survive the bench, and neither
 changes a port. One keeps the move unit's clock gate open while the hot-line
@@ -63,9 +65,12 @@ fetch is idle; in every cycle that the true enable would close it, the gated
 units hold still, except the update-slot pointer, which toggles between two
 empty slots that behave alike. The other reads the outbound staging macro on
 idle edges, but its data is taken only one edge after a real read, which both
-versions make alike. The sign-off's proof runs out of time on both. The IR
-figures, like every figure that involves the macros, rest on their
-typical-only views and are estimates.
+versions make alike. The sign-off's proof runs out of time on both. The bench's
+neighbour models share one random generator, so the two gate-level runs of a
+test do not get exactly the same stimulus. `clk_dram` is delayed 86.5 ps
+behind its port so that the staging leaves can arrive 40 ps ahead of its
+registers. The IR figures, like every figure that involves the macros, rest on
+their typical-only views and are estimates.
 
 ## Layout of the repository
 
