@@ -98,3 +98,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_accesses_per_kcycle"
 min = 1000
+
+# Outline frozen with the RTL: die 223.344 x 149.040 um, the 3:2 rectangle
+# that 56% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+min = 33280
+max = 33290
