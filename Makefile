@@ -99,9 +99,13 @@ SIGNOFF_CHECKS = CLOCK_DB=$(ECO_RESULTS)/6_final.def CELL_DB=$(ECO_RESULTS)/6_fi
   SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
   RESET_NETLIST=$(ECO_RESULTS)/6_final.v
 
+# The record of runs/signoff.csv is renewed unless SIGNOFF_RECORD is empty.
+SIGNOFF_RECORD ?= --record
+
 signoff: layout
+	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for check in check-clock check-cells check-scan check-reset; do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECKS) || { echo "$$check FAILED"; status=1; }; \
 	done; \

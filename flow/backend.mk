@@ -40,7 +40,7 @@ BACKEND_FINAL_VARS = \
 
 BACKEND_VARS = $(BACKEND_CTS_VARS) $(BACKEND_GRT_VARS) $(BACKEND_FINAL_VARS) $(BACKEND_TOOL_VARS)
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-image flow-eco views
+.PHONY: flow-cts flow-grt flow-route flow-final flow-image flow-eco views views-commit
 
 # Each stage starts from the last one's database and makes it first when it
 # is missing; a named stage always runs again.
@@ -107,22 +107,42 @@ flow-eco: $(FLOW_RESULTS)/6_final.odb
 # Hand-off views
 # ============================================================================
 
-# GDS, abstract, netlist, a Liberty view and parasitics per corner, and the
-# constraints of both modes. Each corner is written in a session of its
-# own, from constraints without the driving cell, which write_timing_model
-# would count into every arc.
-VIEWS_DIR   := $(abspath build/views)
-VIEWS_SDC   := $(VIEWS_DIR)/constraints_without_driver.sdc
-VIEWS_FINAL ?= $(FLOW_RESULTS)
+# GDS, abstract, netlist, parasitics per corner, a timing model per
+# corner and mode, and the constraints of both modes, from the ECO layout.
+# Each model is written in a session of its own, from constraints without
+# the driving cell, which write_timing_model would count into every arc.
+# The abstract, models and constraints are committed under views/.
+VIEWS_DIR    := $(abspath build/views)
+VIEWS_SDC    := $(VIEWS_DIR)/constraints_without_driver.sdc
+VIEWS_FINAL  ?= $(ECO_RESULTS)
+VIEWS_MODELS := SS:func TT:func FF:func SS:shift FF:shift
+VIEWS_KEPT   := kersantite_hme.lef $(foreach model,$(VIEWS_MODELS),kersantite_hme_$(subst :,_,$(model)).lib) \
+                kersantite_hme_func.sdc kersantite_hme_shift.sdc
 
 views: $(VIEWS_FINAL)/6_final.odb $(VIEWS_FINAL)/6_final.gds
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	grep -v set_driving_cell $(FLOW_SDC) > $(VIEWS_SDC)
-	for corner in SS TT FF; do \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(BACKEND_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DB=$< VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_SDC) || exit 1; \
+	@status=0; jobs=; \
+	for model in $(VIEWS_MODELS); do \
+	  corner=$${model%:*}; mode=$${model#*:}; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(BACKEND_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$mode \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_PART=model VIEW_DB=$< VIEW_DIR=$(VIEWS_DIR) \
+	    VIEW_SDC=$(VIEWS_SDC) > $(VIEWS_DIR)/views_$${corner}_$$mode.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for mode in func shift; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(BACKEND_DIR)/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_PART=constraints VIEW_DB=$< VIEW_DIR=$(VIEWS_DIR) \
+	    VIEW_SDC=$(FLOW_SDC) > $(VIEWS_DIR)/views_sdc_$$mode.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { tail -n 5 $(VIEWS_DIR)/views_*.log; exit 1; }
+	for view in $(VIEWS_KEPT); do \
+	  python3 $(BACKEND_DIR)/view_banner.py $(VIEWS_DIR)/$$view || exit 1; \
 	done
-	$(FLOW_MAKE) run RUN_SCRIPT=$(BACKEND_DIR)/views.tcl RUN_LOG_NAME_STEM=views_shift \
-	  VIEW_CORNER=SS VIEW_MODE=shift VIEW_DB=$< VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_SDC)
 	cp $(VIEWS_FINAL)/6_final.gds $(VIEWS_DIR)/kersantite_hme.gds
 	ls -l $(VIEWS_DIR)
+
+# Copies the views just built over the committed ones
+views-commit:
+	for view in $(VIEWS_KEPT); do cp $(VIEWS_DIR)/$$view views/$$view || exit 1; done
