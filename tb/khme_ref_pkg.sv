@@ -30,6 +30,80 @@ package khme_ref_pkg;
   endfunction
 
   // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  // One stream for each neighbour and for the top-level stimulus. A shared
+  // generator would hand out its values in the order in which the simulator
+  // wakes processes, which differs between the RTL and a netlist.
+  localparam int unsigned STREAM_TOP       = 32'h0000_0101;
+  localparam int unsigned STREAM_VICTIMS   = 32'h0000_0102;
+  localparam int unsigned STREAM_HOST      = 32'h0000_0201;
+  localparam int unsigned STREAM_DIRECTORY = 32'h0000_0301;
+  localparam int unsigned STREAM_FLASH     = 32'h0000_0401;
+  localparam int unsigned STREAM_DRAM      = 32'h0000_0501;
+  localparam int unsigned STREAM_RING      = 32'h0000_0601;
+
+  function automatic int unsigned run_seed();
+    int unsigned seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    return seed;
+  endfunction
+
+  // xorshift64* with a splitmix64 start
+  class khme_random_stream;
+    string       name;
+    bit [63:0]   state;
+    longint      draws;
+    bit [31:0]   digest;
+
+    function new(string stream_name, int unsigned stream);
+      bit [63:0] mixed;
+      name = stream_name;
+      mixed = {32'(run_seed()), stream} + 64'h9E37_79B9_7F4A_7C15;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      state = (mixed == 64'd0) ? 64'd1 : mixed;
+      draws = 0;
+      digest = 32'h811C_9DC5;
+    endfunction
+
+    function bit [31:0] next();
+      bit [63:0] product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      draws++;
+      digest = (digest ^ product[63:32]) * 32'h0100_0193;
+      return product[63:32];
+    endfunction
+
+    // a value between the two bounds, in either order, as $urandom_range
+    function int unsigned range(int unsigned bound, int unsigned other = 0);
+      int unsigned low;
+      bit [32:0]   span;
+      bit [63:0]   scaled;
+      low = (bound < other) ? bound : other;
+      span = 33'((bound < other) ? other - bound : bound - other) + 33'd1;
+      scaled = 64'(next()) * 64'(span);
+      return low + 32'(scaled >> 32);
+    endfunction
+
+    function khme_random_stream copy();
+      khme_random_stream twin;
+      twin = new(name, 0);
+      twin.state = state;
+      twin.draws = draws;
+      twin.digest = digest;
+      return twin;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Data signatures
   // ==========================================================================
 

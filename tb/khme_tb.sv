@@ -432,6 +432,8 @@ module khme_tb;
   int          setting_slots;
 
   int     seed;
+  khme_random_stream stream = new("top", STREAM_TOP);
+  khme_random_stream victim_stream = new("victims", STREAM_VICTIMS);
   bit [33:0] next_page_base;
   longint figure_accesses;
   longint figure_cycles;
@@ -792,7 +794,7 @@ module khme_tb;
   function automatic bit [39:0] fresh_line();
     bit [39:0] line;
     for (int tries = 0; tries < 20000; tries++) begin
-      line = {8'h7E, $urandom()};
+      line = {8'h7E, stream.next()};
       if (!memory.map.exists(line) && !memory.version.exists(line) && !memory.hot_possible.exists(line) &&
           (!memory.exact_sketch && setting_seeds == SEEDS_RESET || memory.sketch.line_is_fresh(line, core_edge))) begin
         return line;
@@ -878,6 +880,9 @@ module khme_tb;
       return;
     end
     finished = 1;
+    if ($test$plusargs("random_check")) begin
+      report_streams();
+    end
     if (error_count == 0 && test_name != "") begin
       $display("BENCH PASS");
     end else begin
@@ -898,12 +903,12 @@ module khme_tb;
     resident_lines.delete();
     hot_lines.delete();
     for (int k = 0; k < resident_count; k++) begin
-      resident_lines.push_back({8'h3C, $urandom()});
+      resident_lines.push_back({8'h3C, stream.next()});
     end
     for (int k = 0; k < hot_count; k++) begin
-      hot_lines.push_back({8'h5B, $urandom()});
+      hot_lines.push_back({8'h5B, stream.next()});
     end
-    u_directory.build_region(region_slots, 24'h40_0000 + 24'($urandom_range(65535)), resident_lines);
+    u_directory.build_region(region_slots, 24'h40_0000 + 24'(stream.range(65535)), resident_lines);
     u_host.hot_lines = hot_lines;
     u_host.resident_lines = resident_lines;
   endtask
@@ -1031,8 +1036,8 @@ module khme_tb;
   task automatic pick_loop_pair(output bit [39:0] first, output bit [39:0] second);
     for (int tries = 0; tries < 100000; tries++) begin
       bit same;
-      first = {8'h6A, $urandom()};
-      second = {8'h6B, $urandom()};
+      first = {8'h6A, stream.next()};
+      second = {8'h6B, stream.next()};
       same = 1;
       for (int h = 0; h < 4; h++) begin
         int index_first;
@@ -1123,7 +1128,7 @@ module khme_tb;
         end
       end
       if (victims.size() > 0) begin
-        u_host.push(victims[$urandom_range(victims.size() - 1)], 1'b0, 0, directed_ids(1));
+        u_host.push(victims[victim_stream.range(victims.size() - 1)], 1'b0, 0, directed_ids(1));
       end
     end
   end
@@ -1357,7 +1362,7 @@ module khme_tb;
 
     threshold = int'(memory.sketch.threshold);
     hot = fresh_line();
-    found = u_directory.pick_slot(1'b0, slot);
+    found = u_directory.pick_slot(stream, 1'b0, slot);
     victim = memory.slot_line[slot];
     target = store_hot ? hot : victim;
     u_directory.force_grant(slot, 1'b1);
@@ -1577,7 +1582,7 @@ module khme_tb;
     access_record_t records [$];
     aborted_once = abort_once;
     hot = fresh_line();
-    found = u_directory.pick_slot($urandom_range(1), slot);
+    found = u_directory.pick_slot(stream, stream.range(1), slot);
     u_directory.grant_latency_min = grant_delay;
     u_directory.grant_latency_max = grant_delay;
     u_host.loop_lines.delete();
@@ -1663,7 +1668,7 @@ module khme_tb;
       bit fresh;
       lines[i] = fresh_line();
       do begin
-        fresh = u_directory.pick_slot(1'b1, slots[i]);
+        fresh = u_directory.pick_slot(stream, 1'b1, slots[i]);
         for (int j = 0; j < i; j++) begin
           if (slots[j] == slots[i]) begin
             fresh = 0;
@@ -1850,7 +1855,7 @@ module khme_tb;
   function automatic bit [39:0] fresh_word(int macro);
     bit [39:0] line;
     for (int tries = 0; tries < 1000; tries++) begin
-      line = {8'h4D, $urandom()};
+      line = {8'h4D, stream.next()};
       line[10] = macro[0];
       line[2:0] = 3'd0;
       if (!memory.map.exists(line)) begin
@@ -1906,9 +1911,9 @@ module khme_tb;
     while (core_edge < boundary - 300) begin
       core_cycles(1);
     end
-    preload(first, 40 + $urandom_range(60));
+    preload(first, 40 + stream.range(60));
     if (!same_counter) begin
-      preload(second, 20 + $urandom_range(30));
+      preload(second, 20 + stream.range(30));
     end
     ids = directed_ids(2);
     u_host.push(first, 1'b0, boundary + offset - 1, ids);
@@ -1937,8 +1942,8 @@ module khme_tb;
     while (core_edge < boundary - 300) begin
       core_cycles(1);
     end
-    preload(word, 30 + $urandom_range(40));
-    preload(other, 10 + $urandom_range(20));
+    preload(word, 30 + stream.range(40));
+    preload(other, 10 + stream.range(20));
     u_host.push(word, 1'b0, boundary + offset, directed_ids(1));
     u_host.push(word, 1'b0, boundary + offset + 2, directed_ids(1));
     wait_host_idle();
@@ -1966,7 +1971,7 @@ module khme_tb;
         core_cycles(1);
       end
     end
-    alias_line = {8'h4E, 21'($urandom()), word[10:0]};
+    alias_line = {8'h4E, 21'(stream.next()), word[10:0]};
     probe_lines.push_back(alias_line);
     probe_labels.push_back(across_boundary ? "saturated counter halved" : "saturated counter");
   endtask
@@ -1990,7 +1995,7 @@ module khme_tb;
   // a line of the given word, with identity seeds, whose counter is untouched
   function automatic bit sweep_line(int word, output bit [39:0] line);
     for (int counter = 0; counter < 8; counter++) begin
-      line = {8'h4F, $urandom()};
+      line = {8'h4F, stream.next()};
       line[10] = word[7];
       line[9:3] = word[6:0];
       line[2:0] = 3'(counter);
@@ -2110,7 +2115,7 @@ module khme_tb;
           lines.push_back(fresh_line());
         end
         for (int i = 0; i < 600; i++) begin
-          u_host.push(lines[$urandom_range(lines.size() - 1)], $urandom_range(9) == 0, 0, directed_ids(1));
+          u_host.push(lines[stream.range(lines.size() - 1)], stream.range(9) == 0, 0, directed_ids(1));
         end
         wait_host_idle();
         for (int i = 0; i < 6; i++) begin
@@ -2243,7 +2248,7 @@ module khme_tb;
     if (domain == DOMAIN_CORE) begin
       reconfigure();
     end
-    core_cycles(150 + $urandom_range(150));
+    core_cycles(150 + stream.range(150));
   endtask
 
   task automatic reset_scenarios(int domain);
@@ -2437,7 +2442,7 @@ module khme_tb;
     if (value != 0) begin
       tb_error($sformatf("EVENT[0] reads %0d after its clear", value));
     end
-    preload({8'h77, $urandom()}, 300);
+    preload({8'h77, stream.next()}, 300);
     reg_read(REG_EVENT + 16'(4 * EVENT_ACCESSES) + 16'd1, data);
     if (data != 8'h00) begin
       tb_error($sformatf("EVENT[0] byte 1 reads %h before a new snapshot", data));
@@ -2461,13 +2466,13 @@ module khme_tb;
     bit [31:0] snapshot;
     int        last_id;
     for (int i = 0; i < 300; i++) begin
-      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 3 == 0) ? 8'h01 : (i % 3 == 1) ? 8'h41 : 8'h07);
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 3 == 0) ? 8'h01 : (i % 3 == 1) ? 8'h41 : 8'h07, stream);
     end
     wait_ring(last_id);
     snapshot = 32'(u_ring.malformed_sent);
     expect_register(REG_EVENT + 16'(4 * EVENT_RING_ERRORS), snapshot[7:0], "EVENT[8] byte 0");
     for (int i = 0; i < 270; i++) begin
-      last_id = u_ring.malformed(1, 8'h81);
+      last_id = u_ring.malformed(1, 8'h81, stream);
     end
     wait_ring(last_id);
     for (int b = 1; b < 4; b++) begin
@@ -2509,21 +2514,21 @@ module khme_tb;
       end
       expect_register(REG_THRESHOLD, value, $sformatf("THRESHOLD after a ring reset at point %0d", point));
       void'(u_ring.forward(2'd2, 6'h22, 16'hBEEF, 8'(point)));
-      wait_ring(u_ring.malformed(2, 8'h41));
+      wait_ring(u_ring.malformed(2, 8'h41, stream));
     end
     reg_write(REG_THRESHOLD, 8'd4);
     u_ring.gap_percent = 30;
     u_ring.out_ready_percent = 40;
     for (int i = 0; i < 20; i++) begin
       // other stations, and responses addressed to this one, pass unchanged
-      void'(u_ring.forward(2'($urandom_range(3)), 6'h02 + 6'($urandom_range(20)), 16'($urandom()), 8'($urandom())));
-      void'(u_ring.forward(2'd2 + 2'(i % 2), 6'h01, 16'($urandom()), 8'($urandom())));
+      void'(u_ring.forward(2'(stream.range(3)), 6'h02 + 6'(stream.range(20)), 16'(stream.next()), 8'(stream.next())));
+      void'(u_ring.forward(2'd2 + 2'(i % 2), 6'h01, 16'(stream.next()), 8'(stream.next())));
       reg_read(REG_CTRL, data);
       if (data != 8'h03) begin
         tb_error($sformatf("CTRL reads %h, 03 written", data));
       end
     end
-    wait_ring(u_ring.malformed(6, 8'h01));
+    wait_ring(u_ring.malformed(6, 8'h01, stream));
     u_ring.gap_percent = 0;
     u_ring.out_ready_percent = 100;
     core_cycles(500);
@@ -2558,7 +2563,7 @@ module khme_tb;
         end
       join
       reconfigure();
-      core_cycles(600 + $urandom_range(600));
+      core_cycles(600 + stream.range(600));
     end
   endtask
 
@@ -2616,18 +2621,18 @@ module khme_tb;
       core_cycles(1);
       if (u_flash.read_count != reads_seen) begin
         reads_seen = u_flash.read_count;
-        if ($urandom_range(2) == 0) begin
-          u_host.push(u_flash.last_read_line, 1'b1, core_edge + 5 + $urandom_range(30), directed_ids(1));
+        if (stream.range(2) == 0) begin
+          u_host.push(u_flash.last_read_line, 1'b1, core_edge + 5 + stream.range(30), directed_ids(1));
           aborts_placed++;
         end
       end
       if (u_dram.read_commands != dram_reads_seen) begin
         dram_reads_seen = u_dram.read_commands;
-        if ($urandom_range(3) == 0 && u_dram.reads.size() > 0) begin
+        if (stream.range(3) == 0 && u_dram.reads.size() > 0) begin
           bit [23:0] slot;
           slot = u_dram.reads[u_dram.reads.size() - 1].slot;
           if (memory.slot_line.exists(slot)) begin
-            u_host.push(memory.slot_line[slot], 1'b1, core_edge + 3 + $urandom_range(20), directed_ids(1));
+            u_host.push(memory.slot_line[slot], 1'b1, core_edge + 3 + stream.range(20), directed_ids(1));
             aborts_placed++;
           end
         end
@@ -2644,6 +2649,65 @@ module khme_tb;
       reentry_case(2 + i, 2, 1'b0);
     end
   endtask
+
+  // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  function automatic void list_streams(ref khme_random_stream streams [$]);
+    streams = {stream, victim_stream, u_host.stream, u_directory.stream, u_flash.stream, u_dram.stream, u_ring.stream};
+  endfunction
+
+  // Every stream must start apart from the others, and a draw from one must
+  // leave all others where they were, or the streams are shared.
+  function automatic void check_random_streams();
+    khme_random_stream streams [$];
+    khme_random_stream saved [$];
+    bit [31:0]         first [$];
+    list_streams(streams);
+    foreach (streams[a]) begin
+      khme_random_stream twin;
+      bit [31:0]         values [4];
+      twin = streams[a].copy();
+      foreach (values[k]) begin
+        values[k] = twin.next();
+      end
+      first.push_back(values[0]);
+      tb_note($sformatf("stream %s starts %h %h %h %h", streams[a].name, values[0], values[1], values[2], values[3]));
+    end
+    foreach (streams[a]) begin
+      for (int b = a + 1; b < streams.size(); b++) begin
+        if (first[a] == first[b]) begin
+          tb_error($sformatf("streams %s and %s start with the same value %h", streams[a].name, streams[b].name, first[a]));
+        end
+      end
+    end
+    foreach (streams[a]) begin
+      saved.delete();
+      foreach (streams[b]) begin
+        saved.push_back(streams[b].copy());
+      end
+      void'(streams[a].next());
+      foreach (streams[b]) begin
+        if (b != a && streams[b].state != saved[b].state) begin
+          tb_error($sformatf("a draw from stream %s moved stream %s", streams[a].name, streams[b].name));
+        end
+      end
+      foreach (streams[b]) begin
+        streams[b].state = saved[b].state;
+        streams[b].draws = saved[b].draws;
+        streams[b].digest = saved[b].digest;
+      end
+    end
+  endfunction
+
+  function automatic void report_streams();
+    khme_random_stream streams [$];
+    list_streams(streams);
+    foreach (streams[a]) begin
+      tb_note($sformatf("stream %s draws %0d digest %h", streams[a].name, streams[a].draws, streams[a].digest));
+    end
+  endfunction
 
   // ==========================================================================
   // Watchdog and test selection
@@ -2746,8 +2810,10 @@ module khme_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
     tb_note($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns));
+    if ($test$plusargs("random_check")) begin
+      check_random_streams();
+    end
     if (test_name == "random_start") begin
       power_on_short();
     end else begin

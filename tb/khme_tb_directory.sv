@@ -36,6 +36,8 @@ module khme_tb_directory
   timeunit 1ns;
   timeprecision 1ps;
 
+  khme_random_stream stream = new("directory", STREAM_DIRECTORY);
+
   // ==========================================================================
   // Settings
   // ==========================================================================
@@ -132,9 +134,9 @@ module khme_tb_directory
     forced_grants.push_back(forced);
   endfunction
 
-  function automatic bit pick_slot(bit want_empty, output bit [23:0] slot);
+  function automatic bit pick_slot(khme_random_stream source, bit want_empty, output bit [23:0] slot);
     int start;
-    start = $urandom_range(region.size() - 1);
+    start = source.range(region.size() - 1);
     for (int k = 0; k < region.size(); k++) begin
       bit [23:0] candidate;
       candidate = region[(start + k) % region.size()];
@@ -212,7 +214,7 @@ module khme_tb_directory
       request_edge = core_edge;
       last_request_edge = core_edge;
       request_count++;
-      grant_countdown = $urandom_range(grant_latency_max, grant_latency_min);
+      grant_countdown = stream.range(grant_latency_max, grant_latency_min);
     end else if (dir_req_valid !== 1'b0 && dir_req_valid !== 1'b1) begin
       tb_error("directory request valid unknown");
     end
@@ -248,7 +250,7 @@ module khme_tb_directory
       dir_req_ready <= 1'b0;
       dir_grant_valid <= 1'b0;
     end else begin
-      dir_req_ready <= !grant_pending && ($urandom_range(99) < request_ready_percent);
+      dir_req_ready <= !grant_pending && (stream.range(99) < request_ready_percent);
       if (grant_pending && !dir_grant_valid) begin
         if (grant_countdown > 0) begin
           grant_countdown--;
@@ -273,11 +275,11 @@ module khme_tb_directory
       empty = !forced.occupied;
       found = 1;
     end else begin
-      empty = $urandom_range(99) < empty_percent;
-      found = pick_slot(empty, slot);
+      empty = stream.range(99) < empty_percent;
+      found = pick_slot(stream, empty, slot);
       if (!found) begin
         empty = !empty;
-        found = pick_slot(empty, slot);
+        found = pick_slot(stream, empty, slot);
       end
     end
     if (!found) begin
@@ -286,7 +288,7 @@ module khme_tb_directory
     dir_grant_valid <= 1'b1;
     dir_grant_slot <= slot;
     dir_grant_occupied <= !empty;
-    dir_grant_line <= memory.slot_line.exists(slot) ? memory.slot_line[slot] : {$urandom(), 8'h00};
+    dir_grant_line <= memory.slot_line.exists(slot) ? memory.slot_line[slot] : {stream.next(), 8'h00};
   endtask
 
 endmodule

@@ -23,6 +23,8 @@ module khme_tb_dram
   timeunit 1ns;
   timeprecision 1ps;
 
+  khme_random_stream stream = new("dram", STREAM_DRAM);
+
   // ==========================================================================
   // Settings
   // ==========================================================================
@@ -145,7 +147,7 @@ module khme_tb_dram
           read_t item;
           item.slot = dram_cmd_slot;
           item.data = memory.dram_read(dram_cmd_slot, command_since);
-          item.due_edge = dram_edge + $urandom_range(read_latency_max, read_latency_min);
+          item.due_edge = dram_edge + stream.range(read_latency_max, read_latency_min);
           reads.push_back(item);
           read_commands++;
           if (reads.size() > max_reads_outstanding) begin
@@ -190,9 +192,9 @@ module khme_tb_dram
       dram_wdata_ready <= 1'b0;
       dram_rdata_valid <= 1'b0;
     end else begin
-      dram_cmd_ready <= !hold_commands && ($urandom_range(99) < command_ready_percent);
+      dram_cmd_ready <= !hold_commands && (stream.range(99) < command_ready_percent);
       dram_wdata_ready <= writes.size() > 0 && !hold_wdata && !(hold_last_wdata && write_beat == 3) &&
-                          ($urandom_range(99) < wdata_ready_percent);
+                          (stream.range(99) < wdata_ready_percent);
       if (reads.size() > 0 && (read_beat > 0 || (reads[0].due_edge <= dram_edge + 1 && !hold_read_data))) begin
         dram_rdata_valid <= 1'b1;
         dram_rdata <= reads[0].data[128 * read_beat +: 128];

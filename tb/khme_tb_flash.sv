@@ -31,6 +31,8 @@ module khme_tb_flash
   timeunit 1ns;
   timeprecision 1ps;
 
+  khme_random_stream stream = new("flash", STREAM_FLASH);
+
   // ==========================================================================
   // Settings
   // ==========================================================================
@@ -172,7 +174,7 @@ module khme_tb_flash
       item.tag = int'(flash_rd_tag);
       item.line = flash_rd_line;
       item.data = memory.flash_read(core_edge, flash_rd_line, int'(flash_rd_tag));
-      item.due_edge = core_edge + $urandom_range(read_latency_max, read_latency_min);
+      item.due_edge = core_edge + stream.range(read_latency_max, read_latency_min);
       reads.push_back(item);
       read_count++;
       last_read_edge = core_edge;
@@ -237,12 +239,12 @@ module khme_tb_flash
       flash_wdata_ready <= 1'b0;
       last_beat_waiting = 0;
     end else begin
-      flash_rd_ready <= $urandom_range(99) < read_ready_percent;
-      flash_prog_ready <= !program_active && !hold_program && ($urandom_range(99) < program_ready_percent);
+      flash_rd_ready <= stream.range(99) < read_ready_percent;
+      flash_prog_ready <= !program_active && !hold_program && (stream.range(99) < program_ready_percent);
       last_beat_waiting = program_active && program_beats_left == 1;
       flash_wdata_ready <= program_active &&
                            !(hold_last_beat && program_beats_left == 1 && core_edge < last_beat_release_edge) &&
-                           ($urandom_range(99) < wdata_ready_percent);
+                           (stream.range(99) < wdata_ready_percent);
       if (reads.size() > 0 && (read_beat > 0 || reads[0].due_edge <= core_edge)) begin
         flash_rdata_valid <= 1'b1;
         flash_rdata_tag <= 5'(reads[0].tag);

@@ -19,6 +19,8 @@ module khme_tb_host
   timeunit 1ns;
   timeprecision 1ps;
 
+  khme_random_stream stream = new("host", STREAM_HOST);
+
   // ==========================================================================
   // Settings
   // ==========================================================================
@@ -107,21 +109,21 @@ module khme_tb_host
 
   function automatic bit [39:0] random_line();
     int pick;
-    pick = $urandom_range(99);
+    pick = stream.range(99);
     // a hot line already moved to DRAM makes room for a new one, so the
     // supply of lines to migrate never runs out
     if (pick < hot_percent && hot_lines.size() > 0) begin
       int position;
-      position = $urandom_range(hot_lines.size() - 1);
-      if (refresh_hot && !memory.line_in_flash(hot_lines[position]) && $urandom_range(3) == 0) begin
-        hot_lines[position] = {8'h5C, $urandom()};
+      position = stream.range(hot_lines.size() - 1);
+      if (refresh_hot && !memory.line_in_flash(hot_lines[position]) && stream.range(3) == 0) begin
+        hot_lines[position] = {8'h5C, stream.next()};
       end
       return hot_lines[position];
     end
     if (pick < hot_percent + resident_percent && resident_lines.size() > 0) begin
-      return resident_lines[$urandom_range(resident_lines.size() - 1)];
+      return resident_lines[stream.range(resident_lines.size() - 1)];
     end
-    return cold_base + 40'($urandom_range(cold_span - 1));
+    return cold_base + 40'(stream.range(cold_span - 1));
   endfunction
 
   // ==========================================================================
@@ -167,9 +169,9 @@ module khme_tb_host
         current_valid = 1;
         current_directed = 0;
         loop_position++;
-      end else if (random_enable && $urandom_range(99) < valid_percent) begin
+      end else if (random_enable && stream.range(99) < valid_percent) begin
         current.line = random_line();
-        current.store = $urandom_range(99) < store_percent;
+        current.store = stream.range(99) < store_percent;
         current.at_edge = core_edge;
         current.id = -1;
         current_valid = 1;

@@ -24,6 +24,8 @@ module khme_tb_ring
   timeunit 1ns;
   timeprecision 1ps;
 
+  khme_random_stream stream = new("ring", STREAM_RING);
+
   // ==========================================================================
   // Settings
   // ==========================================================================
@@ -125,11 +127,11 @@ module khme_tb_ring
   endfunction
 
   // short packet ending early, forwarded byte by byte
-  function automatic int malformed(int length, bit [7:0] first);
+  function automatic int malformed(int length, bit [7:0] first, khme_random_stream source);
     bit [7:0] bytes [$];
     bytes.push_back(first);
     for (int k = 1; k < length; k++) begin
-      bytes.push_back(8'($urandom()));
+      bytes.push_back(8'(source.next()));
     end
     malformed_sent++;
     return queue_packet(PACKET_FORWARD, 1'b0, bytes, 4'(length - 1));
@@ -246,8 +248,8 @@ module khme_tb_ring
       ring_in_valid <= 1'b0;
       ring_out_ready <= 1'b0;
     end else begin
-      ring_out_ready <= $urandom_range(99) < out_ready_percent;
-      if (send_queue.size() > 0 && (ring_in_valid || $urandom_range(99) >= gap_percent)) begin
+      ring_out_ready <= stream.range(99) < out_ready_percent;
+      if (send_queue.size() > 0 && (ring_in_valid || stream.range(99) >= gap_percent)) begin
         ring_in_valid <= 1'b1;
         ring_in_data <= send_queue[0].data;
         ring_in_last <= send_queue[0].last;
