@@ -113,9 +113,38 @@ Clock          Source                Period     Uncertainty       Logic
 
 ``clk_core`` has five clock gates, one per sketch row and one in the move unit.
 A sketch row gate is enabled while an update or sweep step is pending in that
-row or epoch work is due. The move unit gate is enabled while an entry is valid,
-an offer is pending, or a grant or media event is in flight. Every gate is forced
-open while its domain is in reset and while ``scan_en`` is 1.
+row or epoch work is due. Every gate is forced open while its domain is in
+reset and while ``scan_en`` is 1. The reset term is added at the cell's ``ENA``
+and ``scan_en`` drives its ``SE``, so neither is part of the gate's ``enable``
+input.
+
+The move unit gate (``u_move.u_gate``) is enabled in a cycle in which one of the
+conditions below holds, and its ``enable`` input is 0 in every other cycle.
+
+==========================  ==================================================================
+Condition                   Span
+==========================  ==================================================================
+Entry valid                 from the offer edge of the entry until its freed-entry hold
+                            (section 6.3) has ended
+Offer                       every cycle in which the filter presents an offer, which it does
+                            only with CTRL.migrate at 1
+Grant                       while an entry waits to present its directory request, while the
+                            request is presented or waits for its grant, and while
+                            ``dir_grant_valid`` is 1
+Page buffers                while no buffer is open, while the open buffer holds a line, and
+                            while a page is closing, streaming or waiting for its demotes
+Victim copy, hot fetch      from the choice of the entry until the staging takes the command
+Update                      from the choice of a release, demote or promote until the
+                            directory takes it, and in the cycle of a retry or promote to the
+                            filter
+Event                       in the cycle of a page sent, of ``media_flush`` and of a load of
+                            the page counter (PAGE_BASE byte 0x10), and in the cycle that
+                            passes a move event to the EVENT counters
+==========================  ==================================================================
+
+With CTRL.migrate at 0 the move unit is therefore unclocked once the last move
+has been freed, its hold has ended and the last page has gone with the open
+buffer empty.
 
 2.2 Crossings
 -------------
@@ -663,6 +692,15 @@ in macro 0. The Liberty of the macros is a single typical view (218 ps access,
 50 ps setup and hold). Sign-off derates it by 10%, and every figure that rests
 on it is an estimate.
 
+Both macros of a staging direction are read together, one beat at a time, and
+only for a beat that leaves the buffer in that transfer. The outbound pair is
+read on ``clk_core`` only for a beat of a victim copy into its page buffer line.
+The inbound pair is read on ``clk_dram`` only for a beat of a hot line whose
+DRAM write command has been accepted, and only with a place free in the two-beat
+output buffer of the DRAM data port (section 7). A staged line is therefore read
+four times, or fewer when a reset cuts its transfer short, and the read enable
+(``ren_in``) of every staging macro is 0 in all other cycles.
+
 
 =============
 9 Floorplan
@@ -984,6 +1022,14 @@ check are model-checked in Murphi (section 15). Resets are tested alone,
 together, in mid-traffic, at their minimum length, from a random start state and
 in every cycle of a transfer between clocks. The findings of the design review
 and the test of each are listed in the design review table.
+
+The clock gate and staging read rules of sections 2.1 and 8 show at no port.
+The testbench checks them at the gate's ``enable`` input and at the staging
+macro pins when it is built with ``KHME_INTERNAL_PROBES``, on the RTL only,
+because a netlist keeps neither name. The gate is judged in stretches in which
+the testbench knows the move unit to be idle, which are the calibration with
+CTRL.migrate at 0 and a window of 128 cycles after the drain at the end of each
+run, with CTRL.migrate at 0 and PAGE_TIMER at 16.
 
 14.1 RTL freeze
 ---------------
