@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/kersantite_hme.toml
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan \
-        lint bench layout signoff signoff-timing clean
+        lint bench bench-probes layout signoff signoff-timing clean
 
 all: lint
 
@@ -42,18 +42,38 @@ $(BENCH_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) $(wildcard models/*.sv)
 	  $(RTL_FILES) models/*.sv $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_BUILD)/build.log; exit 1)
 
-bench: $(BENCH_BUILD)/Vkhme_tb
+# Every run, with its verdict and time, from the bench built in folder $(1)
+define run_bench
 	@status=0; \
 	for run in $(BENCH_PLUSARGS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(BENCH_BUILD)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	  log=$(1)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/Vkhme_tb $$args +period_ns=0.8888 > $$log 2>&1; \
+	  $(1)/Vkhme_tb $$args +period_ns=0.8888 > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
 	  printf '%-40s %-12s %6.1f s\n' "$$args" "$$verdict" $$(echo "$$end - $$start" | bc); \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+endef
+
+bench: $(BENCH_BUILD)/Vkhme_tb
+	$(call run_bench,$(BENCH_BUILD))
+
+# ============================================================================
+# Bench with the probes of internal power rules, on the RTL only
+# ============================================================================
+
+BENCH_PROBE_BUILD := build/bench-probes
+
+$(BENCH_PROBE_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) $(wildcard models/*.sv)
+	mkdir -p $(BENCH_PROBE_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module khme_tb -DKHME_INTERNAL_PROBES \
+	  -Mdir $(BENCH_PROBE_BUILD) $(RTL_FILES) models/*.sv $(BENCH_FILES) > $(BENCH_PROBE_BUILD)/build.log 2>&1 \
+	  || (tail -30 $(BENCH_PROBE_BUILD)/build.log; exit 1)
+
+bench-probes: $(BENCH_PROBE_BUILD)/Vkhme_tb
+	$(call run_bench,$(BENCH_PROBE_BUILD))
 
 # ============================================================================
 # Continuous integration: the README's test

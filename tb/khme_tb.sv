@@ -1003,6 +1003,8 @@ module khme_tb;
 
   task automatic finish_checks();
     drain(30000);
+    idle_window_at_end();
+    check_power_rules();
     check_events();
     report_stats();
     final_checks();
@@ -2651,6 +2653,216 @@ module khme_tb;
   endtask
 
   // ==========================================================================
+  // Move unit idle windows
+  // ==========================================================================
+
+  localparam int IDLE_SETTLE_CYCLES = 64;
+  localparam int IDLE_WINDOW_CYCLES = 128;
+
+  bit     idle_window;
+  longint idle_window_cycles;
+  int     core_pin_falls;
+  int     dram_pin_falls;
+  bit     core_pin_released;
+  bit     dram_pin_released;
+
+  initial begin
+    idle_window = 0;
+    idle_window_cycles = 0;
+    core_pin_falls = 0;
+    dram_pin_falls = 0;
+    core_pin_released = 0;
+    dram_pin_released = 0;
+  end
+
+  // No slot held, no grant, flash or DRAM transfer open, no page streaming.
+  function automatic bit moves_idle();
+    return memory.held.size() == 0 && !u_directory.grant_pending && dir_req_valid === 1'b0 &&
+           dir_grant_valid === 1'b0 && flash_rd_valid === 1'b0 && u_flash.reads.size() == 0 &&
+           !u_flash.program_active && flash_prog_valid === 1'b0 && dram_cmd_valid === 1'b0 &&
+           u_dram.reads.size() == 0 && u_dram.writes.size() == 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (idle_window && rst_core_n === 1'b1) begin
+      idle_window_cycles++;
+      if (!moves_idle()) begin
+        tb_error("move started in an idle window, with CTRL.migrate 0 and no move left");
+      end
+    end
+  end
+
+  // With offers stopped, every page closed by a short PAGE_TIMER and every
+  // transfer finished, the move unit has nothing left to do.
+  task automatic idle_window_at_end();
+    int settled;
+    int waited;
+    set_ctrl(1'b0, memory.count_enable);
+    reg_write32(REG_PAGE_TIMER, 16);
+    settled = 0;
+    waited = 0;
+    while (settled < IDLE_SETTLE_CYCLES) begin
+      core_cycles(1);
+      waited++;
+      settled = moves_idle() ? settled + 1 : 0;
+      if (waited > 20000) begin
+        tb_error("move unit never idle after the drain with CTRL.migrate 0");
+        return;
+      end
+    end
+    idle_window = 1;
+    core_cycles(IDLE_WINDOW_CYCLES);
+    idle_window = 0;
+  endtask
+
+  // resets after the first release
+  always @(rst_core_n) begin
+    if (rst_core_n === 1'b1) begin
+      core_pin_released = 1;
+    end else if (core_pin_released) begin
+      core_pin_falls++;
+      core_pin_released = 0;
+    end
+  end
+
+  always @(rst_dram_n) begin
+    if (rst_dram_n === 1'b1) begin
+      dram_pin_released = 1;
+    end else if (dram_pin_released) begin
+      dram_pin_falls++;
+      dram_pin_released = 0;
+    end
+  end
+
+`ifdef KHME_INTERNAL_PROBES
+
+  // ==========================================================================
+  // Power rules at internal pins
+  // ==========================================================================
+
+  // The clock gate of the move unit is closed in every idle cycle. Its
+  // enable input is judged, ahead of the reset and scan terms of the cell.
+  always @(posedge clk_core) begin
+    if (idle_window && rst_core_n === 1'b1 && dut.u_move.u_gate.enable !== 1'b0) begin
+      tb_error($sformatf("move unit clock gate enabled while the move unit is idle (enable %b)",
+                         dut.u_move.u_gate.enable));
+    end
+  end
+
+  // Both macros of a direction are read together, once for each beat that
+  // moves on. The macro pins are judged, not the wrapper inputs.
+  longint outbound_reads;
+  longint outbound_beats;
+  longint inbound_reads;
+  longint inbound_commands;
+  longint inbound_taken;
+  longint inbound_reads_base;
+  longint inbound_taken_base;
+
+  initial begin
+    outbound_reads = 0;
+    outbound_beats = 0;
+    inbound_reads = 0;
+    inbound_commands = 0;
+    inbound_taken = 0;
+    inbound_reads_base = 0;
+    inbound_taken_base = 0;
+  end
+
+  always @(posedge clk_core) begin
+    logic read0;
+    logic read1;
+    read0 = dut.u_staging.u_out_ram0.u_macro.ren_in;
+    read1 = dut.u_staging.u_out_ram1.u_macro.ren_in;
+    if (core_high_edges >= 3 && rst_core_n === 1'b1) begin
+      if (read0 !== read1) begin
+        tb_error($sformatf("outbound staging macros read apart: ren_in %b and %b", read0, read1));
+      end
+      if (read0 === 1'b1 || read1 === 1'b1) begin
+        outbound_reads++;
+      end
+      if (outbound_reads > outbound_beats) begin
+        tb_error($sformatf("outbound staging read %0d beats, more than the %0d that DRAM reads brought in",
+                           outbound_reads, outbound_beats));
+        outbound_reads = outbound_beats;
+      end
+    end
+  end
+
+  always @(posedge clk_dram) begin
+    logic read0;
+    logic read1;
+    read0 = dut.u_staging.u_in_ram0.u_macro.ren_in;
+    read1 = dut.u_staging.u_in_ram1.u_macro.ren_in;
+    if (rst_dram_n === 1'b1) begin
+      if (dram_rdata_valid === 1'b1) begin
+        outbound_beats++;
+      end
+      if (dram_cmd_valid === 1'b1 && dram_cmd_ready === 1'b1 && dram_cmd_write === 1'b1) begin
+        inbound_commands++;
+      end
+      if (dram_wdata_valid === 1'b1 && dram_wdata_ready === 1'b1) begin
+        inbound_taken++;
+      end
+    end
+    if (dram_high_edges >= 3 && rst_dram_n === 1'b1) begin
+      if (read0 !== read1) begin
+        tb_error($sformatf("inbound staging macros read apart: ren_in %b and %b", read0, read1));
+      end
+      if (read0 === 1'b1 || read1 === 1'b1) begin
+        inbound_reads++;
+      end
+      if (inbound_reads > 4 * inbound_commands) begin
+        tb_error($sformatf("inbound staging read %0d beats for %0d DRAM write commands", inbound_reads, inbound_commands));
+        inbound_reads = 4 * inbound_commands;
+      end
+      if (inbound_reads - inbound_reads_base > inbound_taken - inbound_taken_base + 2) begin
+        tb_error($sformatf("inbound staging read %0d beats ahead of the DRAM port, more than its two-beat buffer holds",
+                           (inbound_reads - inbound_reads_base) - (inbound_taken - inbound_taken_base)));
+        inbound_reads_base = inbound_reads;
+        inbound_taken_base = inbound_taken;
+      end
+    end else begin
+      // the DRAM reset empties the output buffer
+      if (read0 === 1'b1 || read1 === 1'b1) begin
+        inbound_reads++;
+      end
+      inbound_reads_base = inbound_reads;
+      inbound_taken_base = inbound_taken;
+    end
+  end
+
+  // Without a core or DRAM reset after power-on, every staged beat has been
+  // read exactly once when the moves have drained.
+  task automatic check_power_rules();
+    if (idle_window_cycles == 0) begin
+      tb_error("no idle window was checked at the move unit clock gate");
+    end
+    if (core_pin_falls == 0 && dram_pin_falls == 0) begin
+      if (outbound_reads != outbound_beats) begin
+        tb_error($sformatf("outbound staging read %0d beats of the %0d that DRAM reads brought in", outbound_reads, outbound_beats));
+      end
+      if (inbound_reads != 4 * inbound_commands || inbound_taken != inbound_reads) begin
+        tb_error($sformatf("inbound staging read %0d beats for %0d DRAM write commands, and the port took %0d",
+                           inbound_reads, inbound_commands, inbound_taken));
+      end
+    end
+    tb_note($sformatf("power rules: %0d idle cycles with the move unit gate closed, %0d outbound and %0d inbound staging reads",
+                      idle_window_cycles, outbound_reads, inbound_reads));
+  endtask
+
+`else
+
+  task automatic check_power_rules();
+    if ($test$plusargs("internal_probes")) begin
+      tb_error("+internal_probes given, but the bench was built without KHME_INTERNAL_PROBES");
+    end
+    tb_note("power rules at internal pins not built in (KHME_INTERNAL_PROBES)");
+  endtask
+
+`endif
+
+  // ==========================================================================
   // Random streams
   // ==========================================================================
 
@@ -2822,10 +3034,12 @@ module khme_tb;
     select_settings(test_name);
     configure(setting_seeds, setting_epoch, setting_threshold, setting_timer);
     build_lines(setting_hot, setting_resident, setting_slots);
+    idle_window = 1;
     if (setting_calibrate) begin
       set_ctrl(1'b0, 1'b1);
       calibrate_epoch();
     end
+    idle_window = 0;
     set_ctrl(1'b1, 1'b1);
     case (test_name)
       "workload":      run_workload();
