@@ -20,6 +20,20 @@ def   = "build/flow/results/asap7/kersantite_hme/eco/6_final.def"
 gds   = "build/flow/results/asap7/kersantite_hme/eco/6_final.gds"
 
 # ============================================================================
+# Bench with internal probes
+# ============================================================================
+
+# The design's bench built with its probes of the move unit clock gate and the
+# staging macro read enables. Those probes name internal instances, which the
+# netlists do not keep, so the design's own runs leave them out.
+[[extra_bench]]
+top      = "khme_tb"
+files    = ["tb/khme_ref_pkg.sv", "tb/khme_tb.sv", "tb/khme_tb_directory.sv", "tb/khme_tb_dram.sv",
+            "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv"]
+defines  = ["KHME_INTERNAL_PROBES"]
+plusargs = ["+test=migrate +internal_probes +random_check", "+test=review +internal_probes"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
