@@ -1024,9 +1024,11 @@ in every cycle of a transfer between clocks. The findings of the design review
 and the test of each are listed in the design review table.
 
 The clock gate and staging read rules of sections 2.1 and 8 show at no port.
-The testbench checks them at the gate's ``enable`` input and at the staging
-macro pins when it is built with ``KHME_INTERNAL_PROBES``, on the RTL only,
-because a netlist keeps neither name. The gate is judged in stretches in which
+The testbench checks them at the gate cell's ``ENA`` pin, which carries the
+``enable`` input alone out of reset and with ``scan_en`` at 0, and at the
+staging macro pins. It does so only when it is built with
+``KHME_INTERNAL_PROBES``, on the RTL, because the netlists keep none of these
+names. The gate is judged in stretches in which
 the testbench knows the move unit to be idle, which are the calibration with
 CTRL.migrate at 0 and a window of 128 cycles after the drain at the end of each
 run, with CTRL.migrate at 0 and PAGE_TIMER at 16.

@@ -2740,12 +2740,13 @@ module khme_tb;
   // Power rules at internal pins
   // ==========================================================================
 
-  // The clock gate of the move unit is closed in every idle cycle. Its
-  // enable input is judged, ahead of the reset and scan terms of the cell.
+  // The clock gate of the move unit is closed in every idle cycle. The cell
+  // pin is read, because the mutant check flattens the wrapper away. Out of
+  // reset and with scan_en at 0 it carries the gate's enable input alone.
   always @(posedge clk_core) begin
-    if (idle_window && rst_core_n === 1'b1 && dut.u_move.u_gate.enable !== 1'b0) begin
-      tb_error($sformatf("move unit clock gate enabled while the move unit is idle (enable %b)",
-                         dut.u_move.u_gate.enable));
+    if (idle_window && rst_core_n === 1'b1 && dut.u_move.u_gate.u_cell.ENA !== 1'b0) begin
+      tb_error($sformatf("move unit clock gate enabled while the move unit is idle (ENA %b)",
+                         dut.u_move.u_gate.u_cell.ENA));
     end
   end
 
