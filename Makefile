@@ -66,10 +66,11 @@ bench: $(BENCH_BUILD)/Vkhme_tb
 
 BENCH_PROBE_BUILD := build/bench-probes
 
-$(BENCH_PROBE_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) $(wildcard models/*.sv)
+$(BENCH_PROBE_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) tb/khme_tb_probes.sv $(wildcard models/*.sv)
 	mkdir -p $(BENCH_PROBE_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module khme_tb -DKHME_INTERNAL_PROBES \
-	  -Mdir $(BENCH_PROBE_BUILD) $(RTL_FILES) models/*.sv $(BENCH_FILES) > $(BENCH_PROBE_BUILD)/build.log 2>&1 \
+	  -Mdir $(BENCH_PROBE_BUILD) $(RTL_FILES) models/*.sv $(BENCH_FILES) tb/khme_tb_probes.sv \
+	  > $(BENCH_PROBE_BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_PROBE_BUILD)/build.log; exit 1)
 
 bench-probes: $(BENCH_PROBE_BUILD)/Vkhme_tb

@@ -29,7 +29,7 @@ gds   = "build/flow/results/asap7/kersantite_hme/eco/6_final.gds"
 [[extra_bench]]
 top      = "khme_tb"
 files    = ["tb/khme_ref_pkg.sv", "tb/khme_tb.sv", "tb/khme_tb_directory.sv", "tb/khme_tb_dram.sv",
-            "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv"]
+            "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv", "tb/khme_tb_probes.sv"]
 defines  = ["KHME_INTERNAL_PROBES"]
 plusargs = ["+test=migrate +internal_probes +random_check", "+test=review +internal_probes"]
 

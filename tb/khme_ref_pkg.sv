@@ -104,6 +104,31 @@ package khme_ref_pkg;
   endclass
 
   // ==========================================================================
+  // Internal pins
+  // ==========================================================================
+
+  // Mirrors of internal pins, written only by the probes that the probe build
+  // binds into the clock gate cells and the staging macros
+  localparam int STAGING_OUT0 = 0;
+  localparam int STAGING_OUT1 = 1;
+  localparam int STAGING_IN0  = 2;
+  localparam int STAGING_IN1  = 3;
+
+  logic move_gate_enable = 1'b0;
+  logic staging_read [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int   gate_probes = 0;
+  int   staging_probes = 0;
+
+  function automatic bit place_has(string place, string part);
+    for (int k = 0; k + part.len() <= place.len(); k++) begin
+      if (place.substr(k, k + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // ==========================================================================
   // Data signatures
   // ==========================================================================
 

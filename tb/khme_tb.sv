@@ -2744,9 +2744,8 @@ module khme_tb;
   // pin is read, because the mutant check flattens the wrapper away. Out of
   // reset and with scan_en at 0 it carries the gate's enable input alone.
   always @(posedge clk_core) begin
-    if (idle_window && rst_core_n === 1'b1 && dut.u_move.u_gate.u_cell.ENA !== 1'b0) begin
-      tb_error($sformatf("move unit clock gate enabled while the move unit is idle (ENA %b)",
-                         dut.u_move.u_gate.u_cell.ENA));
+    if (idle_window && rst_core_n === 1'b1 && move_gate_enable !== 1'b0) begin
+      tb_error($sformatf("move unit clock gate enabled while the move unit is idle (ENA %b)", move_gate_enable));
     end
   end
 
@@ -2773,8 +2772,8 @@ module khme_tb;
   always @(posedge clk_core) begin
     logic read0;
     logic read1;
-    read0 = dut.u_staging.u_out_ram0.u_macro.ren_in;
-    read1 = dut.u_staging.u_out_ram1.u_macro.ren_in;
+    read0 = staging_read[STAGING_OUT0];
+    read1 = staging_read[STAGING_OUT1];
     if (core_high_edges >= 3 && rst_core_n === 1'b1) begin
       if (read0 !== read1) begin
         tb_error($sformatf("outbound staging macros read apart: ren_in %b and %b", read0, read1));
@@ -2793,8 +2792,8 @@ module khme_tb;
   always @(posedge clk_dram) begin
     logic read0;
     logic read1;
-    read0 = dut.u_staging.u_in_ram0.u_macro.ren_in;
-    read1 = dut.u_staging.u_in_ram1.u_macro.ren_in;
+    read0 = staging_read[STAGING_IN0];
+    read1 = staging_read[STAGING_IN1];
     if (rst_dram_n === 1'b1) begin
       if (dram_rdata_valid === 1'b1) begin
         outbound_beats++;
@@ -2836,6 +2835,10 @@ module khme_tb;
   // Without a core or DRAM reset after power-on, every staged beat has been
   // read exactly once when the moves have drained.
   task automatic check_power_rules();
+    if (gate_probes != 1 || staging_probes != 4) begin
+      tb_error($sformatf("%0d move unit gate and %0d staging macro probes bound, expected 1 and 4",
+                         gate_probes, staging_probes));
+    end
     if (idle_window_cycles == 0) begin
       tb_error("no idle window was checked at the move unit clock gate");
     end
