@@ -1978,6 +1978,34 @@ module khme_tb;
     probe_labels.push_back(across_boundary ? "saturated counter halved" : "saturated counter");
   endtask
 
+  // A counter at 255 in each macro is halved to 127 in the next epoch while
+  // the counters of its word are written back without an increment, by the
+  // sweep or by the update of a neighbour. Each value is read through another
+  // line with the same index in every row.
+  task automatic halved_counter_case(int counter);
+    bit [39:0] lines [2];
+    longint    boundary;
+    reg_write(REG_THRESHOLD, 8'd255);
+    foreach (lines[macro]) begin
+      lines[macro] = fresh_word(macro) | 40'(counter);
+    end
+    boundary = next_boundary(700);
+    while (core_edge < boundary - 650) begin
+      core_cycles(1);
+    end
+    foreach (lines[macro]) begin
+      preload(lines[macro], 260);
+    end
+    while (core_edge < boundary + 10) begin
+      core_cycles(1);
+    end
+    foreach (lines[macro]) begin
+      preload(lines[macro] ^ 40'd1, 1);
+      probe_lines.push_back({8'h4E, 21'(stream.next()), lines[macro][10:0]});
+      probe_labels.push_back($sformatf("counter %0d of macro %0d halved from 255", counter, macro));
+    end
+  endtask
+
   // THRESHOLD 0 acts as 1: a first access is hot
   task automatic threshold_zero_check();
     bit [7:0] count_start;
@@ -2126,6 +2154,14 @@ module khme_tb;
         end
         threshold_zero_check();
       end
+      foreach (probe_lines[i]) begin
+        probe_exact(probe_lines[i], probe_labels[i]);
+      end
+    end
+    for (int counter = 0; counter < 8; counter++) begin
+      probe_lines.delete();
+      probe_labels.delete();
+      halved_counter_case(counter);
       foreach (probe_lines[i]) begin
         probe_exact(probe_lines[i], probe_labels[i]);
       end
