@@ -1024,14 +1024,16 @@ in every cycle of a transfer between clocks. The findings of the design review
 and the test of each are listed in the design review table.
 
 The clock gate and staging read rules of sections 2.1 and 8 show at no port.
-The testbench checks them at the gate cell's ``ENA`` pin, which carries the
-``enable`` input alone out of reset and with ``scan_en`` at 0, and at the
-staging macro pins. It does so only when it is built with
-``KHME_INTERNAL_PROBES``, on the RTL, because the netlists keep none of these
-names. The gate is judged in stretches in which
-the testbench knows the move unit to be idle, which are the calibration with
-CTRL.migrate at 0 and a window of 128 cycles after the drain at the end of each
-run, with CTRL.migrate at 0 and PAGE_TIMER at 16.
+The testbench checks them through probes bound to the gate cells and the
+staging macros, which it holds only when it is built with
+``KHME_INTERNAL_PROBES``. The gate is judged at the cell's ``ENA`` pin, which
+carries the ``enable`` input alone out of reset and with ``scan_en`` at 0, in
+stretches in which the testbench knows the move unit to be idle. These are the
+calibration with CTRL.migrate at 0 and a window of 128 cycles after the drain
+at the end of each run, with CTRL.migrate at 0 and PAGE_TIMER at 16. The runs
+of the testbench proper leave the probes out, because they also serve the
+netlists, so the sign-off runs the probe build as an extra testbench for
+coverage and mutants.
 
 14.1 RTL freeze
 ---------------
