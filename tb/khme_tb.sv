@@ -432,6 +432,8 @@ module khme_tb;
   int          setting_slots;
 
   int     seed;
+  khme_random_stream stream = new("top", STREAM_TOP);
+  khme_random_stream victim_stream = new("victims", STREAM_VICTIMS);
   bit [33:0] next_page_base;
   longint figure_accesses;
   longint figure_cycles;
@@ -792,7 +794,7 @@ module khme_tb;
   function automatic bit [39:0] fresh_line();
     bit [39:0] line;
     for (int tries = 0; tries < 20000; tries++) begin
-      line = {8'h7E, $urandom()};
+      line = {8'h7E, stream.next()};
       if (!memory.map.exists(line) && !memory.version.exists(line) && !memory.hot_possible.exists(line) &&
           (!memory.exact_sketch && setting_seeds == SEEDS_RESET || memory.sketch.line_is_fresh(line, core_edge))) begin
         return line;
@@ -878,6 +880,9 @@ module khme_tb;
       return;
     end
     finished = 1;
+    if ($test$plusargs("random_check")) begin
+      report_streams();
+    end
     if (error_count == 0 && test_name != "") begin
       $display("BENCH PASS");
     end else begin
@@ -898,12 +903,12 @@ module khme_tb;
     resident_lines.delete();
     hot_lines.delete();
     for (int k = 0; k < resident_count; k++) begin
-      resident_lines.push_back({8'h3C, $urandom()});
+      resident_lines.push_back({8'h3C, stream.next()});
     end
     for (int k = 0; k < hot_count; k++) begin
-      hot_lines.push_back({8'h5B, $urandom()});
+      hot_lines.push_back({8'h5B, stream.next()});
     end
-    u_directory.build_region(region_slots, 24'h40_0000 + 24'($urandom_range(65535)), resident_lines);
+    u_directory.build_region(region_slots, 24'h40_0000 + 24'(stream.range(65535)), resident_lines);
     u_host.hot_lines = hot_lines;
     u_host.resident_lines = resident_lines;
   endtask
@@ -998,6 +1003,8 @@ module khme_tb;
 
   task automatic finish_checks();
     drain(30000);
+    idle_window_at_end();
+    check_power_rules();
     check_events();
     report_stats();
     final_checks();
@@ -1031,8 +1038,8 @@ module khme_tb;
   task automatic pick_loop_pair(output bit [39:0] first, output bit [39:0] second);
     for (int tries = 0; tries < 100000; tries++) begin
       bit same;
-      first = {8'h6A, $urandom()};
-      second = {8'h6B, $urandom()};
+      first = {8'h6A, stream.next()};
+      second = {8'h6B, stream.next()};
       same = 1;
       for (int h = 0; h < 4; h++) begin
         int index_first;
@@ -1123,7 +1130,7 @@ module khme_tb;
         end
       end
       if (victims.size() > 0) begin
-        u_host.push(victims[$urandom_range(victims.size() - 1)], 1'b0, 0, directed_ids(1));
+        u_host.push(victims[victim_stream.range(victims.size() - 1)], 1'b0, 0, directed_ids(1));
       end
     end
   end
@@ -1357,7 +1364,7 @@ module khme_tb;
 
     threshold = int'(memory.sketch.threshold);
     hot = fresh_line();
-    found = u_directory.pick_slot(1'b0, slot);
+    found = u_directory.pick_slot(stream, 1'b0, slot);
     victim = memory.slot_line[slot];
     target = store_hot ? hot : victim;
     u_directory.force_grant(slot, 1'b1);
@@ -1577,7 +1584,7 @@ module khme_tb;
     access_record_t records [$];
     aborted_once = abort_once;
     hot = fresh_line();
-    found = u_directory.pick_slot($urandom_range(1), slot);
+    found = u_directory.pick_slot(stream, stream.range(1), slot);
     u_directory.grant_latency_min = grant_delay;
     u_directory.grant_latency_max = grant_delay;
     u_host.loop_lines.delete();
@@ -1663,7 +1670,7 @@ module khme_tb;
       bit fresh;
       lines[i] = fresh_line();
       do begin
-        fresh = u_directory.pick_slot(1'b1, slots[i]);
+        fresh = u_directory.pick_slot(stream, 1'b1, slots[i]);
         for (int j = 0; j < i; j++) begin
           if (slots[j] == slots[i]) begin
             fresh = 0;
@@ -1850,7 +1857,7 @@ module khme_tb;
   function automatic bit [39:0] fresh_word(int macro);
     bit [39:0] line;
     for (int tries = 0; tries < 1000; tries++) begin
-      line = {8'h4D, $urandom()};
+      line = {8'h4D, stream.next()};
       line[10] = macro[0];
       line[2:0] = 3'd0;
       if (!memory.map.exists(line)) begin
@@ -1906,9 +1913,9 @@ module khme_tb;
     while (core_edge < boundary - 300) begin
       core_cycles(1);
     end
-    preload(first, 40 + $urandom_range(60));
+    preload(first, 40 + stream.range(60));
     if (!same_counter) begin
-      preload(second, 20 + $urandom_range(30));
+      preload(second, 20 + stream.range(30));
     end
     ids = directed_ids(2);
     u_host.push(first, 1'b0, boundary + offset - 1, ids);
@@ -1937,8 +1944,8 @@ module khme_tb;
     while (core_edge < boundary - 300) begin
       core_cycles(1);
     end
-    preload(word, 30 + $urandom_range(40));
-    preload(other, 10 + $urandom_range(20));
+    preload(word, 30 + stream.range(40));
+    preload(other, 10 + stream.range(20));
     u_host.push(word, 1'b0, boundary + offset, directed_ids(1));
     u_host.push(word, 1'b0, boundary + offset + 2, directed_ids(1));
     wait_host_idle();
@@ -1966,9 +1973,37 @@ module khme_tb;
         core_cycles(1);
       end
     end
-    alias_line = {8'h4E, 21'($urandom()), word[10:0]};
+    alias_line = {8'h4E, 21'(stream.next()), word[10:0]};
     probe_lines.push_back(alias_line);
     probe_labels.push_back(across_boundary ? "saturated counter halved" : "saturated counter");
+  endtask
+
+  // A counter at 255 in each macro is halved to 127 in the next epoch while
+  // the counters of its word are written back without an increment, by the
+  // sweep or by the update of a neighbour. Each value is read through another
+  // line with the same index in every row.
+  task automatic halved_counter_case(int counter);
+    bit [39:0] lines [2];
+    longint    boundary;
+    reg_write(REG_THRESHOLD, 8'd255);
+    foreach (lines[macro]) begin
+      lines[macro] = fresh_word(macro) | 40'(counter);
+    end
+    boundary = next_boundary(700);
+    while (core_edge < boundary - 650) begin
+      core_cycles(1);
+    end
+    foreach (lines[macro]) begin
+      preload(lines[macro], 260);
+    end
+    while (core_edge < boundary + 10) begin
+      core_cycles(1);
+    end
+    foreach (lines[macro]) begin
+      preload(lines[macro] ^ 40'd1, 1);
+      probe_lines.push_back({8'h4E, 21'(stream.next()), lines[macro][10:0]});
+      probe_labels.push_back($sformatf("counter %0d of macro %0d halved from 255", counter, macro));
+    end
   endtask
 
   // THRESHOLD 0 acts as 1: a first access is hot
@@ -1990,7 +2025,7 @@ module khme_tb;
   // a line of the given word, with identity seeds, whose counter is untouched
   function automatic bit sweep_line(int word, output bit [39:0] line);
     for (int counter = 0; counter < 8; counter++) begin
-      line = {8'h4F, $urandom()};
+      line = {8'h4F, stream.next()};
       line[10] = word[7];
       line[9:3] = word[6:0];
       line[2:0] = 3'(counter);
@@ -2110,7 +2145,7 @@ module khme_tb;
           lines.push_back(fresh_line());
         end
         for (int i = 0; i < 600; i++) begin
-          u_host.push(lines[$urandom_range(lines.size() - 1)], $urandom_range(9) == 0, 0, directed_ids(1));
+          u_host.push(lines[stream.range(lines.size() - 1)], stream.range(9) == 0, 0, directed_ids(1));
         end
         wait_host_idle();
         for (int i = 0; i < 6; i++) begin
@@ -2119,6 +2154,14 @@ module khme_tb;
         end
         threshold_zero_check();
       end
+      foreach (probe_lines[i]) begin
+        probe_exact(probe_lines[i], probe_labels[i]);
+      end
+    end
+    for (int counter = 0; counter < 8; counter++) begin
+      probe_lines.delete();
+      probe_labels.delete();
+      halved_counter_case(counter);
       foreach (probe_lines[i]) begin
         probe_exact(probe_lines[i], probe_labels[i]);
       end
@@ -2243,7 +2286,7 @@ module khme_tb;
     if (domain == DOMAIN_CORE) begin
       reconfigure();
     end
-    core_cycles(150 + $urandom_range(150));
+    core_cycles(150 + stream.range(150));
   endtask
 
   task automatic reset_scenarios(int domain);
@@ -2437,7 +2480,7 @@ module khme_tb;
     if (value != 0) begin
       tb_error($sformatf("EVENT[0] reads %0d after its clear", value));
     end
-    preload({8'h77, $urandom()}, 300);
+    preload({8'h77, stream.next()}, 300);
     reg_read(REG_EVENT + 16'(4 * EVENT_ACCESSES) + 16'd1, data);
     if (data != 8'h00) begin
       tb_error($sformatf("EVENT[0] byte 1 reads %h before a new snapshot", data));
@@ -2461,13 +2504,13 @@ module khme_tb;
     bit [31:0] snapshot;
     int        last_id;
     for (int i = 0; i < 300; i++) begin
-      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 3 == 0) ? 8'h01 : (i % 3 == 1) ? 8'h41 : 8'h07);
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 3 == 0) ? 8'h01 : (i % 3 == 1) ? 8'h41 : 8'h07, stream);
     end
     wait_ring(last_id);
     snapshot = 32'(u_ring.malformed_sent);
     expect_register(REG_EVENT + 16'(4 * EVENT_RING_ERRORS), snapshot[7:0], "EVENT[8] byte 0");
     for (int i = 0; i < 270; i++) begin
-      last_id = u_ring.malformed(1, 8'h81);
+      last_id = u_ring.malformed(1, 8'h81, stream);
     end
     wait_ring(last_id);
     for (int b = 1; b < 4; b++) begin
@@ -2509,21 +2552,21 @@ module khme_tb;
       end
       expect_register(REG_THRESHOLD, value, $sformatf("THRESHOLD after a ring reset at point %0d", point));
       void'(u_ring.forward(2'd2, 6'h22, 16'hBEEF, 8'(point)));
-      wait_ring(u_ring.malformed(2, 8'h41));
+      wait_ring(u_ring.malformed(2, 8'h41, stream));
     end
     reg_write(REG_THRESHOLD, 8'd4);
     u_ring.gap_percent = 30;
     u_ring.out_ready_percent = 40;
     for (int i = 0; i < 20; i++) begin
       // other stations, and responses addressed to this one, pass unchanged
-      void'(u_ring.forward(2'($urandom_range(3)), 6'h02 + 6'($urandom_range(20)), 16'($urandom()), 8'($urandom())));
-      void'(u_ring.forward(2'd2 + 2'(i % 2), 6'h01, 16'($urandom()), 8'($urandom())));
+      void'(u_ring.forward(2'(stream.range(3)), 6'h02 + 6'(stream.range(20)), 16'(stream.next()), 8'(stream.next())));
+      void'(u_ring.forward(2'd2 + 2'(i % 2), 6'h01, 16'(stream.next()), 8'(stream.next())));
       reg_read(REG_CTRL, data);
       if (data != 8'h03) begin
         tb_error($sformatf("CTRL reads %h, 03 written", data));
       end
     end
-    wait_ring(u_ring.malformed(6, 8'h01));
+    wait_ring(u_ring.malformed(6, 8'h01, stream));
     u_ring.gap_percent = 0;
     u_ring.out_ready_percent = 100;
     core_cycles(500);
@@ -2558,7 +2601,7 @@ module khme_tb;
         end
       join
       reconfigure();
-      core_cycles(600 + $urandom_range(600));
+      core_cycles(600 + stream.range(600));
     end
   endtask
 
@@ -2616,18 +2659,18 @@ module khme_tb;
       core_cycles(1);
       if (u_flash.read_count != reads_seen) begin
         reads_seen = u_flash.read_count;
-        if ($urandom_range(2) == 0) begin
-          u_host.push(u_flash.last_read_line, 1'b1, core_edge + 5 + $urandom_range(30), directed_ids(1));
+        if (stream.range(2) == 0) begin
+          u_host.push(u_flash.last_read_line, 1'b1, core_edge + 5 + stream.range(30), directed_ids(1));
           aborts_placed++;
         end
       end
       if (u_dram.read_commands != dram_reads_seen) begin
         dram_reads_seen = u_dram.read_commands;
-        if ($urandom_range(3) == 0 && u_dram.reads.size() > 0) begin
+        if (stream.range(3) == 0 && u_dram.reads.size() > 0) begin
           bit [23:0] slot;
           slot = u_dram.reads[u_dram.reads.size() - 1].slot;
           if (memory.slot_line.exists(slot)) begin
-            u_host.push(memory.slot_line[slot], 1'b1, core_edge + 3 + $urandom_range(20), directed_ids(1));
+            u_host.push(memory.slot_line[slot], 1'b1, core_edge + 3 + stream.range(20), directed_ids(1));
             aborts_placed++;
           end
         end
@@ -2644,6 +2687,279 @@ module khme_tb;
       reentry_case(2 + i, 2, 1'b0);
     end
   endtask
+
+  // ==========================================================================
+  // Move unit idle windows
+  // ==========================================================================
+
+  localparam int IDLE_SETTLE_CYCLES = 64;
+  localparam int IDLE_WINDOW_CYCLES = 128;
+
+  bit     idle_window;
+  longint idle_window_cycles;
+  int     core_pin_falls;
+  int     dram_pin_falls;
+  bit     core_pin_released;
+  bit     dram_pin_released;
+
+  initial begin
+    idle_window = 0;
+    idle_window_cycles = 0;
+    core_pin_falls = 0;
+    dram_pin_falls = 0;
+    core_pin_released = 0;
+    dram_pin_released = 0;
+  end
+
+  // No slot held, no grant, flash or DRAM transfer open, no page streaming.
+  function automatic bit moves_idle();
+    return memory.held.size() == 0 && !u_directory.grant_pending && dir_req_valid === 1'b0 &&
+           dir_grant_valid === 1'b0 && flash_rd_valid === 1'b0 && u_flash.reads.size() == 0 &&
+           !u_flash.program_active && flash_prog_valid === 1'b0 && dram_cmd_valid === 1'b0 &&
+           u_dram.reads.size() == 0 && u_dram.writes.size() == 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (idle_window && rst_core_n === 1'b1) begin
+      idle_window_cycles++;
+      if (!moves_idle()) begin
+        tb_error("move started in an idle window, with CTRL.migrate 0 and no move left");
+      end
+    end
+  end
+
+  // With offers stopped, every page closed by a short PAGE_TIMER and every
+  // transfer finished, the move unit has nothing left to do.
+  task automatic idle_window_at_end();
+    int settled;
+    int waited;
+    set_ctrl(1'b0, memory.count_enable);
+    reg_write32(REG_PAGE_TIMER, 16);
+    settled = 0;
+    waited = 0;
+    while (settled < IDLE_SETTLE_CYCLES) begin
+      core_cycles(1);
+      waited++;
+      settled = moves_idle() ? settled + 1 : 0;
+      if (waited > 20000) begin
+        tb_error("move unit never idle after the drain with CTRL.migrate 0");
+        return;
+      end
+    end
+    idle_window = 1;
+    core_cycles(IDLE_WINDOW_CYCLES);
+    idle_window = 0;
+  endtask
+
+  // resets after the first release
+  always @(rst_core_n) begin
+    if (rst_core_n === 1'b1) begin
+      core_pin_released = 1;
+    end else if (core_pin_released) begin
+      core_pin_falls++;
+      core_pin_released = 0;
+    end
+  end
+
+  always @(rst_dram_n) begin
+    if (rst_dram_n === 1'b1) begin
+      dram_pin_released = 1;
+    end else if (dram_pin_released) begin
+      dram_pin_falls++;
+      dram_pin_released = 0;
+    end
+  end
+
+`ifdef KHME_INTERNAL_PROBES
+
+  // ==========================================================================
+  // Power rules at internal pins
+  // ==========================================================================
+
+  // The clock gate of the move unit is closed in every idle cycle. The cell
+  // pin is read, because the mutant check flattens the wrapper away. Out of
+  // reset and with scan_en at 0 it carries the gate's enable input alone.
+  always @(posedge clk_core) begin
+    if (idle_window && rst_core_n === 1'b1 && move_gate_enable !== 1'b0) begin
+      tb_error($sformatf("move unit clock gate enabled while the move unit is idle (ENA %b)", move_gate_enable));
+    end
+  end
+
+  // Both macros of a direction are read together, once for each beat that
+  // moves on. The macro pins are judged, not the wrapper inputs.
+  longint outbound_reads;
+  longint outbound_beats;
+  longint inbound_reads;
+  longint inbound_commands;
+  longint inbound_taken;
+  longint inbound_reads_base;
+  longint inbound_taken_base;
+
+  initial begin
+    outbound_reads = 0;
+    outbound_beats = 0;
+    inbound_reads = 0;
+    inbound_commands = 0;
+    inbound_taken = 0;
+    inbound_reads_base = 0;
+    inbound_taken_base = 0;
+  end
+
+  always @(posedge clk_core) begin
+    logic read0;
+    logic read1;
+    read0 = staging_read[STAGING_OUT0];
+    read1 = staging_read[STAGING_OUT1];
+    if (core_high_edges >= 3 && rst_core_n === 1'b1) begin
+      if (read0 !== read1) begin
+        tb_error($sformatf("outbound staging macros read apart: ren_in %b and %b", read0, read1));
+      end
+      if (read0 === 1'b1 || read1 === 1'b1) begin
+        outbound_reads++;
+      end
+      if (outbound_reads > outbound_beats) begin
+        tb_error($sformatf("outbound staging read %0d beats, more than the %0d that DRAM reads brought in",
+                           outbound_reads, outbound_beats));
+        outbound_reads = outbound_beats;
+      end
+    end
+  end
+
+  always @(posedge clk_dram) begin
+    logic read0;
+    logic read1;
+    read0 = staging_read[STAGING_IN0];
+    read1 = staging_read[STAGING_IN1];
+    if (rst_dram_n === 1'b1) begin
+      if (dram_rdata_valid === 1'b1) begin
+        outbound_beats++;
+      end
+      if (dram_cmd_valid === 1'b1 && dram_cmd_ready === 1'b1 && dram_cmd_write === 1'b1) begin
+        inbound_commands++;
+      end
+      if (dram_wdata_valid === 1'b1 && dram_wdata_ready === 1'b1) begin
+        inbound_taken++;
+      end
+    end
+    if (dram_high_edges >= 3 && rst_dram_n === 1'b1) begin
+      if (read0 !== read1) begin
+        tb_error($sformatf("inbound staging macros read apart: ren_in %b and %b", read0, read1));
+      end
+      if (read0 === 1'b1 || read1 === 1'b1) begin
+        inbound_reads++;
+      end
+      if (inbound_reads > 4 * inbound_commands) begin
+        tb_error($sformatf("inbound staging read %0d beats for %0d DRAM write commands", inbound_reads, inbound_commands));
+        inbound_reads = 4 * inbound_commands;
+      end
+      if (inbound_reads - inbound_reads_base > inbound_taken - inbound_taken_base + 2) begin
+        tb_error($sformatf("inbound staging read %0d beats ahead of the DRAM port, more than its two-beat buffer holds",
+                           (inbound_reads - inbound_reads_base) - (inbound_taken - inbound_taken_base)));
+        inbound_reads_base = inbound_reads;
+        inbound_taken_base = inbound_taken;
+      end
+    end else begin
+      // the DRAM reset empties the output buffer
+      if (read0 === 1'b1 || read1 === 1'b1) begin
+        inbound_reads++;
+      end
+      inbound_reads_base = inbound_reads;
+      inbound_taken_base = inbound_taken;
+    end
+  end
+
+  // Without a core or DRAM reset after power-on, every staged beat has been
+  // read exactly once when the moves have drained.
+  task automatic check_power_rules();
+    if (gate_probes != 1 || staging_probes != 4) begin
+      tb_error($sformatf("%0d move unit gate and %0d staging macro probes bound, expected 1 and 4",
+                         gate_probes, staging_probes));
+    end
+    if (idle_window_cycles == 0) begin
+      tb_error("no idle window was checked at the move unit clock gate");
+    end
+    if (core_pin_falls == 0 && dram_pin_falls == 0) begin
+      if (outbound_reads != outbound_beats) begin
+        tb_error($sformatf("outbound staging read %0d beats of the %0d that DRAM reads brought in", outbound_reads, outbound_beats));
+      end
+      if (inbound_reads != 4 * inbound_commands || inbound_taken != inbound_reads) begin
+        tb_error($sformatf("inbound staging read %0d beats for %0d DRAM write commands, and the port took %0d",
+                           inbound_reads, inbound_commands, inbound_taken));
+      end
+    end
+    tb_note($sformatf("power rules: %0d idle cycles with the move unit gate closed, %0d outbound and %0d inbound staging reads",
+                      idle_window_cycles, outbound_reads, inbound_reads));
+  endtask
+
+`else
+
+  task automatic check_power_rules();
+    if ($test$plusargs("internal_probes")) begin
+      tb_error("+internal_probes given, but the bench was built without KHME_INTERNAL_PROBES");
+    end
+    tb_note("power rules at internal pins not built in (KHME_INTERNAL_PROBES)");
+  endtask
+
+`endif
+
+  // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  function automatic void list_streams(ref khme_random_stream streams [$]);
+    streams = {stream, victim_stream, u_host.stream, u_directory.stream, u_flash.stream, u_dram.stream, u_ring.stream};
+  endfunction
+
+  // Every stream must start apart from the others, and a draw from one must
+  // leave all others where they were, or the streams are shared.
+  function automatic void check_random_streams();
+    khme_random_stream streams [$];
+    khme_random_stream saved [$];
+    bit [31:0]         first [$];
+    list_streams(streams);
+    foreach (streams[a]) begin
+      khme_random_stream twin;
+      bit [31:0]         values [4];
+      twin = streams[a].copy();
+      foreach (values[k]) begin
+        values[k] = twin.next();
+      end
+      first.push_back(values[0]);
+      tb_note($sformatf("stream %s starts %h %h %h %h", streams[a].name, values[0], values[1], values[2], values[3]));
+    end
+    foreach (streams[a]) begin
+      for (int b = a + 1; b < streams.size(); b++) begin
+        if (first[a] == first[b]) begin
+          tb_error($sformatf("streams %s and %s start with the same value %h", streams[a].name, streams[b].name, first[a]));
+        end
+      end
+    end
+    foreach (streams[a]) begin
+      saved.delete();
+      foreach (streams[b]) begin
+        saved.push_back(streams[b].copy());
+      end
+      void'(streams[a].next());
+      foreach (streams[b]) begin
+        if (b != a && streams[b].state != saved[b].state) begin
+          tb_error($sformatf("a draw from stream %s moved stream %s", streams[a].name, streams[b].name));
+        end
+      end
+      foreach (streams[b]) begin
+        streams[b].state = saved[b].state;
+        streams[b].draws = saved[b].draws;
+        streams[b].digest = saved[b].digest;
+      end
+    end
+  endfunction
+
+  function automatic void report_streams();
+    khme_random_stream streams [$];
+    list_streams(streams);
+    foreach (streams[a]) begin
+      tb_note($sformatf("stream %s draws %0d digest %h", streams[a].name, streams[a].draws, streams[a].digest));
+    end
+  endfunction
 
   // ==========================================================================
   // Watchdog and test selection
@@ -2746,8 +3062,10 @@ module khme_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
     tb_note($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns));
+    if ($test$plusargs("random_check")) begin
+      check_random_streams();
+    end
     if (test_name == "random_start") begin
       power_on_short();
     end else begin
@@ -2756,10 +3074,12 @@ module khme_tb;
     select_settings(test_name);
     configure(setting_seeds, setting_epoch, setting_threshold, setting_timer);
     build_lines(setting_hot, setting_resident, setting_slots);
+    idle_window = 1;
     if (setting_calibrate) begin
       set_ctrl(1'b0, 1'b1);
       calibrate_epoch();
     end
+    idle_window = 0;
     set_ctrl(1'b1, 1'b1);
     case (test_name)
       "workload":      run_workload();
