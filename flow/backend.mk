@@ -70,13 +70,19 @@ flow-route: $(FLOW_RESULTS)/4_cts.odb
 flow-final: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) $(BACKEND_VARS) do-finish do-gds
 
-# Picture of the routed layout; IMAGE_DEF names another, such as the ECO's
-BACKEND_IMAGE := $(FLOW_REPORTS)/final_layout.png
-IMAGE_DEF     ?= $(FLOW_RESULTS)/6_final.def
+# Picture of the routed layout; IMAGE_DEF names another, such as the ECO's.
+# The labels are drawn on it and its colours reduced, which keeps it under
+# 1 MB for the README.
+BACKEND_IMAGE  := $(FLOW_REPORTS)/final_layout.png
+BACKEND_LABELS := $(FLOW_REPORTS)/final_layout_labels.mvg
+IMAGE_DEF      ?= $(FLOW_RESULTS)/6_final.def
 
 flow-image: $(FLOW_RESULTS)/6_final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_OUT=$(BACKEND_IMAGE) IMAGE_LEFS="$(FLOW_LEFS)" \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_OUT=$(BACKEND_IMAGE).raw.png \
+	  IMAGE_LABELS=$(BACKEND_LABELS) IMAGE_LEFS="$(FLOW_LEFS)" \
 	  openroad -no_splash -exit $(BACKEND_DIR)/layout_image.tcl
+	convert $(BACKEND_IMAGE).raw.png -font DejaVu-Sans-Bold -draw "$$(cat $(BACKEND_LABELS))" -colors 96 $(BACKEND_IMAGE)
+	identify $(BACKEND_IMAGE)
 
 # ============================================================================
 # ECO
