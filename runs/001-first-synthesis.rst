@@ -9,13 +9,13 @@ Result
 
 The synthesized netlist is far above the planned size.
 
-==============================  ===========  ===========
-Figure                          Plan         Run 001
-==============================  ===========  ===========
-Cells                           about 41,000 86,573
-Registers                       12,370       18,107
-Standard-cell area (um2)        about 7,500  11,775
-==============================  ===========  ===========
+==============================  ============  ===========
+Figure                          Plan          Run 001
+==============================  ============  ===========
+Cells                           about 41,000  86,573
+Registers                       12,370        18,107
+Standard-cell area (um2)        about 7,500   11,775
+==============================  ============  ===========
 
 The sketch rows (1,024 stamp flops each and two 128-way stamp lookups), the
 in-flight table (enable multiplexers on 4,000 flops, since ASAP7 has no enable

@@ -1,5 +1,5 @@
 Run 007: synthesis margin, placement repair, grid and clock schedule
-===================================================================
+====================================================================
 
 Run 006 left four misses open: the placed setup target, the static IR drop,
 the insertion delay of ``clk_core`` and the sketch read offset at SS, and the
