@@ -81,7 +81,7 @@ flow-image: $(FLOW_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_OUT=$(BACKEND_IMAGE).raw.png \
 	  IMAGE_LABELS=$(BACKEND_LABELS) IMAGE_LEFS="$(FLOW_LEFS)" \
 	  openroad -no_splash -exit $(BACKEND_DIR)/layout_image.tcl
-	convert $(BACKEND_IMAGE).raw.png -font DejaVu-Sans-Bold -draw "$$(cat $(BACKEND_LABELS))" -colors 96 $(BACKEND_IMAGE)
+	convert $(BACKEND_IMAGE).raw.png -font DejaVu-Sans-Bold -draw "$$(cat $(BACKEND_LABELS))" -colors 96 -strip $(BACKEND_IMAGE)
 	identify $(BACKEND_IMAGE)
 
 # ============================================================================
