@@ -18,6 +18,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 007    13c8d9d  complete sign-off   +30.4         0             +8.1            0         0      14,087
 008    fb8b287  complete sign-off   +30.4         0             +8.1            0         0      14,087
 009    ce613c9  slack, clocks       +23.0         0             +8.1            0         0      14,082
+010    fb8008f  complete sign-off   +30.4         0             +8.1            0         0      14,087
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -28,10 +29,12 @@ global-route edges over their physical capacity, and the DRC column the
 router's violations; the KLayout deck was not run there. The records are
 001-first-synthesis.rst, 002-first-placement.rst,
 003-placement-16-entries.rst, 004-first-route.rst, 005-first-signoff.rst,
-006-grid-fix-signoff.rst, 007-closure-signoff.rst, 008-signoff-pass.rst and
-009-dram-pin-trial.rst.
+006-grid-fix-signoff.rst, 007-closure-signoff.rst, 008-signoff-pass.rst,
+009-dram-pin-trial.rst and 010-clean-signoff.rst.
 From run 005 on, the DRC column is the sign-off deck's markers outside the
 stock rules. Run 008 signed off the layout of run 007 with the bench of its
 own commit. Run 009 is a trial of the ``clk_dram`` pin, with one edit to the
 pin script on top of its commit, and was not kept. Its DRC column is the
-router's, since the deck was not run.
+router's, since the deck was not run. Run 010 rebuilt the whole layout from a
+fresh clone and signed it off with the project's checks in one ``make
+signoff``; its layout equals that of runs 007 and 008.

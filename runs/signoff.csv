@@ -11,7 +11,7 @@ kersantite_hme,exceptions,10
 kersantite_hme,hold_slack_ns,0.008108
 kersantite_hme,max_delays_ns,16.1388
 kersantite_hme,period_ns,0.8888
-kersantite_hme,power_mw,101.183
+kersantite_hme,power_mw,100.978
 kersantite_hme,setup_slack_ns,0.030431
 kersantite_hme,synth_cells,86777
 kersantite_hme,timed_endpoints,75518

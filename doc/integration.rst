@@ -1,0 +1,285 @@
+==============================
+Kersantite-HME Integration
+==============================
+
+Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
+223.344 x 149.040 um. Its signals use M1 to M7, and its supply pins are the M8
+and M9 straps of its own grid. It has three asynchronous clocks and two modes,
+``func`` and ``shift``. This note gives what the chip needs to place, feed,
+clock and time the block. Every measured figure names the run of ``runs/`` that
+gave it, and all come from the layout of run 010 unless stated.
+
+
+=======
+1 Views
+=======
+
+The views are built by ``make views`` from the final layout, after the ECO
+stage, with one session for each corner and mode. The abstract, the timing
+models and the constraints are committed under ``views/``, and the sign-off
+checks at each run that they equal the ones that the layout gives. The other
+views stay build outputs under ``build/views/``.
+
+=======================  ===================================  ===============  ==========================================
+View                     File                                 Folder           Left out
+=======================  ===================================  ===============  ==========================================
+Layout                   ``kersantite_hme.gds``               ``build/views``  the macros' own layout: their cells are
+                                                                               empty, since the kit has none for them
+Abstract                 ``kersantite_hme.lef``               ``views``        wiring below M8, with M1 to M7 obstructed
+                                                                               over the whole outline
+Netlist                  ``kersantite_hme.v``                 ``build/views``  fill, decap and tap cells
+Parasitics               ``kersantite_hme_CORNER.spef``       ``build/views``  nothing
+Timing model, ``func``   ``kersantite_hme_CORNER_func.lib``   ``views``        internal paths, and exceptions given with
+                                                                               ``-to`` or ``-through`` (section 7)
+Timing model, ``shift``  ``kersantite_hme_CORNER_shift.lib``  ``views``        as for ``func``
+Constraints              ``kersantite_hme_MODE.sdc``          ``views``        nothing
+=======================  ===================================  ===============  ==========================================
+
+CORNER is SS, TT or FF (SS and FF for ``shift``), and MODE is ``func`` or
+``shift``. Each constraint file reads in a stand-alone timing session with the
+netlist, without the sign-off installation or any script of the project. The
+three parasitics files hold the same wires, because the kit has one set of
+extraction rules.
+
+The timing models are written from the constraints without their driving
+cell, because the model writer would otherwise count the driver of the clock
+port into every arc. The constraint files keep the driving cell and load of
+every port, as the block was signed off with them. Times are in ps and
+capacitances in fF.
+
+
+==================
+2 Pins and Routing
+==================
+
+Every port lies on the edge of its interface, in name order, spread evenly over
+the stretches of the edge that no macro closes. The table gives the edges as
+the final layout has them.
+
+=======  ======================================  =====  ======  =============  =========
+Edge     Interfaces                              Pins   Layer   Length (um)    Pitch (um)
+=======  ======================================  =====  ======  =============  =========
+West     host, directory                         222    M4      69.3           0.312
+North    flash                                   355    M5      152.7          0.430
+East     DRAM, ``clk_dram``, ``rst_dram_n``      288    M4      80.5           0.280
+South    ring, scan, ``clk_core``, ``clk_ring``  71     M5      115.9          1.632
+         and their resets
+=======  ======================================  =====  ======  =============  =========
+
+The block needs the following from the chip's routing:
+
+* No chip wiring over the block on M1 to M7. The abstract marks those layers as
+  obstructed over the whole outline.
+* M8 and M9 over the block carry its supply pins, 2 um wide straps 7.2 um apart
+  for each net (section 3). The chip joins them from above and routes no
+  signal across them.
+* Signals reach the pins on the pin's own layer from outside the outline. The
+  pins sit on the die edge at the pitch given above.
+
+
+=======
+3 Power
+=======
+
+The block has one supply, VDD at 0.7 V, and its ground VSS. Both are pins on
+the M8 straps (horizontal) and the M9 straps (vertical) of the block's grid,
+which reaches down to the M1 and M2 cell rails and to the macros' M4 rails.
+
+The static IR figure assumes the feed of the specification's power plan
+(section 11): fifteen bumps for each net with 16 um pads, in five columns
+43.2 um apart and three rows 45 um apart, with the VSS columns halfway between
+the VDD columns. Each pad feeds 16 um of the M9 strap under its center. The
+table gives the pad centers.
+
+=======  ===============================================  ====================
+Net      Strap x (um)                                     y (um)
+=======  ===============================================  ====================
+VDD      28.76, 71.96, 115.16, 158.36, 201.56             30, 75, 120
+VSS      47.36, 90.56, 133.76, 176.96, 220.16             30, 75, 120
+=======  ===============================================  ====================
+
+For the figure to hold, the chip must connect a pad of at least that size to
+the M9 strap of each of these points, or feed the straps more densely, and
+hold VDD at each pad. The drop of the chip's own grid above the pads comes on
+top of the block's.
+
+The table gives the power and drop of run 010 at TT, with the activity of the
+sustained workload at the signed-off period.
+
+===============================  ==========================
+Figure                           Run 010
+===============================  ==========================
+Total power                      101.0 mW
+Macros                           72.4 mW
+Clock network                    10.3 mW
+Leakage                          1.9 mW
+Static IR drop, VDD / VSS        1.59% / 1.47% (limit 2.5%)
+===============================  ==========================
+
+The macro power is what their Liberty and the power plan state, so the total
+and the drop are estimates (section 7).
+
+
+========
+4 Clocks
+========
+
+Each clock has its own pin and tree. The first table gives the clocks and the
+uncertainty with which the block was signed off. Every clock pin is driven as
+by a BUFx4 cell and loaded with 4 fF in the constraints.
+
+=============  ==========  ================
+Clock          Period      Uncertainty
+                           setup / hold
+=============  ==========  ================
+``clk_core``   888.8 ps    25 / 10 ps
+``clk_dram``   1.25 ns     35 / 10 ps
+``clk_ring``   4.0 ns      100 / 10 ps
+=============  ==========  ================
+
+The second table gives the insertion delay at each corner. The mean is the
+mean arrival at the registers, from the sign-off of run 010, against which the
+chip balances its clock tree and its port timing (section 5). The latest is
+the latest sink with the 5% late derate and the scheduled offsets, from the
+clock check of the same run, against the 350 ps limit.
+
+=============  ==========================  ==========================
+Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
+=============  ==========================  ==========================
+``clk_core``   245.6 / 186.2 / 155.2       315.0 / 229.6 / 184.8
+``clk_dram``   193.3 / 146.3 / 121.4       209.4 / 158.4 / 131.6
+``clk_ring``   65.7 / 48.1 / 39.2          not measured
+=============  ==========================  ==========================
+
+``clk_dram`` is delayed about 86 ps behind its pin as a whole domain, so that
+its staging macro clocks can arrive early (section 4.1).
+
+4.1 Skew schedule
+-----------------
+
+The macros' clocks arrive at planned offsets from the mean register arrival of
+their clock. The table gives the planned and realized offsets of each group at
+each corner, as the clock check of run 010 measured them on the routed tree.
+
+==============  ============  =========================  =========================
+Group           Clock         Planned SS / TT / FF (ps)  Realized SS / TT / FF (ps)
+==============  ============  =========================  =========================
+Sketch read     ``clk_core``  -60 / -42 / -30            -54.1 / -45.5 / -41.4
+Sketch write    ``clk_core``  +40 / +28 / +20            +43.6 / +26.5 / +16.0
+Media, core     ``clk_core``  -40 / -28 / -20            -46.9 / -36.7 / -31.8
+Media, DRAM     ``clk_dram``  -40 / -28 / -20            -45.3 / -35.2 / -29.6
+==============  ============  =========================  =========================
+
+The realized offset of a group is the mean of its sinks, and each lies within
+15 ps of its plan. Single sinks lie up to 9.3, 12.9 and 18.1 ps from their
+group's plan at SS, TT and FF. At FF the read clocks of sketch row 1 are
+-47.9 and -48.1 ps and the core-side read clock of outbound staging macro 0 is
+-35.4 ps, against plans of -30 and -20 ps, because the trunks that make the
+early clocks carry wire delay that does not shrink with the cells. The
+sign-off times every path with these real arrivals. Skew outside the schedule
+is 30.1 ps on ``clk_core`` and 10.3 ps on ``clk_dram`` at SS. Hold repair added
+271.0 um2 of buffers, 1.92% of the cell area.
+
+4.2 Resets
+----------
+
+Each domain has an active-low reset pin, sampled as data by two flops of its
+own clock, so that a reset asserts and releases only after a clock edge. The
+clock of a domain must run while its reset is asserted. The table gives the
+minimum length of each reset at the pin, from the specification's section on
+reset length.
+
+==============  ===================================  =======================
+Reset           Minimum in ``func``                  Minimum in ``shift``
+==============  ===================================  =======================
+``rst_core_n``  24 ``clk_core`` cycles (21.3 ns)     10 periods (100 ns)
+``rst_dram_n``  9 ``clk_dram`` cycles (11.25 ns)     10 periods (100 ns)
+``rst_ring_n``  6 ``clk_ring`` cycles (24.0 ns)      10 periods (100 ns)
+==============  ===================================  =======================
+
+The resets may be asserted and released in any order. Each reset pin must reach
+its synchronizer within one period of its clock, which the constraints time.
+
+
+==============
+5 Port Budgets
+==============
+
+Each port budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The written constraints give it as a delay against
+the clock pin of one register whose arrival is nearest that mean
+(``-reference_pin``). The chip must therefore time its side of each port to
+the same reference, which lies at the insertion delay of section 4 after the
+block's clock pin. The table gives the input and output budgets of each
+interface, as the delay that the chip may take.
+
+==========  ============  =================  =================  =============
+Interface   Clock         ``func`` in (ps)   ``func`` out (ps)  ``shift`` (ps)
+==========  ============  =================  =================  =============
+host        ``clk_core``  355                400                3,000 each way
+directory   ``clk_core``  355                400                3,000 each way
+flash       ``clk_core``  445                445                3,000 each way
+DRAM        ``clk_dram``  500                500                3,000 each way
+ring        ``clk_ring``  2,000              2,000              3,000 each way
+==========  ============  =================  =================  =============
+
+The table gives the setup slack that the block keeps inside these budgets at
+SS in ``func``, from run 010. It is the block's own margin, and the chip's side
+of each port is bound by the budget alone.
+
+==========  ================================  =============================
+Interface   Worst input (ps)                  Worst output (ps)
+==========  ================================  =============================
+host        +59.0 (``host_req_line``)         +231.0 (``host_req_ready``)
+directory   +56.4 (``dir_grant_occupied``)    +176.2 (``dir_upd_slot``)
+flash       +66.8 (``flash_wdata_ready``)     +87.5 (``flash_wdata``)
+DRAM        +307.4 (``dram_cmd_ready``)       +457.1 (``dram_cmd_valid``)
+ring        +1206.5 (``ring_out_ready``)      +1728.9 (``ring_out_data``)
+==========  ================================  =============================
+
+The minimum input and output delay is 0 in both modes. The reset pins and
+``scan_en`` carry no hold relation. In ``func`` the scan ports carry no data and
+are bounded by one period of their chain's clock.
+
+
+======
+6 Scan
+======
+
+Scan is full, with 22 chains, each in one clock domain, so no lockup latch is
+needed. Chains 0 to 19 run on ``clk_core``, chain 20 on ``clk_dram`` and chain
+21 on ``clk_ring``. The scan flops have an inverting output, so a chain with an
+odd number of flops inverts its data.
+
+====================  ============  ========  =========
+Chains                Clock         Flops     Inverts
+====================  ============  ========  =========
+0, 2, 5, 10, 15       ``clk_core``  854       no
+the other 15 of 0-19  ``clk_core``  855       yes
+20                    ``clk_dram``  500       no
+21                    ``clk_ring``  137       yes
+====================  ============  ========  =========
+
+``scan_en`` at 1 selects the scan input of every flop and opens every clock
+gate through its test enable. It is static in each mode (1 in ``shift``, 0 in
+``func``) and changes only with the clocks stopped. In ``shift`` every clock
+runs at 100 MHz. The reset synchronizer flops and the first stage of every
+synchronizer are kept out of the chains.
+
+
+=============================
+7 Estimates and Open Figures
+=============================
+
+The macros have a typical-only Liberty view, derated by 10% each way in the
+constraints. Every figure that involves them is an estimate: their paths in the
+sign-off, the skew schedule, the power, the IR drop and every arc of the timing
+models that ends at or starts from a macro. The cell corners differ only in
+their Liberty, since the kit has one set of extraction rules.
+
+The timing models leave out the exceptions given with ``-to`` or ``-through``,
+so the arcs into the scan outputs are timed as ordinary paths, which makes them
+tighter than the block's own sign-off. The power is analysed without cell
+delays in the activity run, which leaves out glitch power. The layout was not
+checked against the chip's own grid, bumps or neighbouring blocks. The GDS
+holds the macros as empty cells, so no check saw their own layout.
