@@ -19,6 +19,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 008    fb8b287  complete sign-off   +30.4         0             +8.1            0         0      14,087
 009    ce613c9  slack, clocks       +23.0         0             +8.1            0         0      14,082
 010    fb8008f  complete sign-off   +30.4         0             +8.1            0         0      14,087
+011    22742a4  release sign-off    +30.4         0             +8.1            0         0      14,087
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -30,11 +31,12 @@ router's violations; the KLayout deck was not run there. The records are
 001-first-synthesis.rst, 002-first-placement.rst,
 003-placement-16-entries.rst, 004-first-route.rst, 005-first-signoff.rst,
 006-grid-fix-signoff.rst, 007-closure-signoff.rst, 008-signoff-pass.rst,
-009-dram-pin-trial.rst and 010-clean-signoff.rst.
+009-dram-pin-trial.rst, 010-clean-signoff.rst and 011-release-1.0.rst.
 From run 005 on, the DRC column is the sign-off deck's markers outside the
 stock rules. Run 008 signed off the layout of run 007 with the bench of its
 own commit. Run 009 is a trial of the ``clk_dram`` pin, with one edit to the
 pin script on top of its commit, and was not kept. Its DRC column is the
 router's, since the deck was not run. Run 010 rebuilt the whole layout from a
 fresh clone and signed it off with the project's checks in one ``make
-signoff``; its layout equals that of runs 007 and 008.
+signoff``; its layout equals that of runs 007 and 008. Run 011 is the release
+run on the layout of run 010.
