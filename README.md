@@ -27,7 +27,12 @@ layout. It ended with
     SIGNOFF PASS kersantite_hme: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 and every project check passed. Run 011 is `signoff run --release` on the same
-layout (`runs/011-release-1.0.rst`). The RTL is frozen at commit e73706a with
+layout at commit 22742a4, which differs from fb8008f only in documents,
+records and the picture step (`runs/011-release-1.0.rst`). It ended with
+
+    SIGNOFF PASS kersantite_hme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record within 2% on all 19 figures. The RTL is frozen at commit e73706a with
 its outline, a die of 223.344 x 149.040 um (33,287.2 um2) and a core of
 219.024 x 144.720 um at 56.2% starting utilization. `signoff/pending` is
 empty.
