@@ -203,8 +203,9 @@ foreach clock $clocks {
     $latest $insertion_limit [verdict [expr {$latest <= $insertion_limit}]]]
 }
 
+# Group means, for information: the target holds at each sink.
 puts ""
-puts [format "%-14s %-10s %5s %7s %9s %7s  %s" group clock sinks plan realized error result]
+puts [format "%-14s %-10s %5s %7s %9s %7s" group clock sinks plan mean error]
 
 set planned {register 0.0}
 foreach {group clock count ss tt ff patterns} $schedule {
@@ -222,10 +223,8 @@ foreach {group clock count ss tt ff patterns} $schedule {
     continue
   }
   set realized [expr {[mean $group_arrivals] - [dict get $register_mean $clock]}]
-  set error [expr {$realized - $plan}]
-  set pass [expr {abs($error) <= $offset_window && abs($realized) <= $offset_limit}]
-  puts [format "%-14s %-10s %5d %+7.1f %+9.1f %+7.1f  %s" $group $clock $count $plan $realized \
-    $error [verdict $pass]]
+  puts [format "%-14s %-10s %5d %+7.1f %+9.1f %+7.1f" $group $clock $count $plan $realized \
+    [expr {$realized - $plan}]]
 }
 
 foreach sink $sinks {
@@ -235,18 +234,26 @@ foreach sink $sinks {
   }
 }
 
-# Each macro clock pin against its clock's mean register arrival
+# Each sink with a scheduled offset against its group's plan
 puts ""
-puts [format "%-44s %-14s %9s %9s" "macro clock pin" group offset error]
+puts [format "%-44s %-14s %7s %9s %7s  %s" "sink" group plan offset error result]
+set worst {0.0 ""}
 foreach sink $sinks nominal $nominal_arrivals {
   lassign $sink clock group pin
-  if {$group eq "register"} {
+  if {$group in {register ungrouped}} {
     continue
   }
+  set plan [dict get $planned $group]
   set offset [expr {$nominal - [dict get $register_mean $clock]}]
-  set error [expr {[dict exists $planned $group] ? $offset - [dict get $planned $group] : $offset}]
-  puts [format "%-44s %-14s %+9.1f %+9.1f" [get_full_name $pin] $group $offset $error]
+  set error [expr {$offset - $plan}]
+  if {abs($error) >= abs([lindex $worst 0])} {
+    set worst [list $error [get_full_name $pin]]
+  }
+  set pass [expr {abs($error) <= $offset_window && abs($offset) <= $offset_limit}]
+  puts [format "%-44s %-14s %+7.1f %+9.1f %+7.1f  %s" [get_full_name $pin] $group $plan $offset $error \
+    [verdict $pass]]
 }
+puts [format "worst sink error %+.1f ps at %s, window %.1f ps" {*}$worst $offset_window]
 
 # Skew outside the schedule: each sink's arrival less its group's offset
 puts ""
