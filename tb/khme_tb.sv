@@ -1123,7 +1123,7 @@ module khme_tb;
     end
     victim_pages_seen = memory.pages;
     if (victim_loads_enable && core_edge - victim_page_edge < 80 && u_host.directed.size() == 0) begin
-      bit [39:0] victims [$];
+      automatic bit [39:0] victims [$];
       foreach (memory.held[slot]) begin
         if (memory.held[slot].occupied && memory.held[slot].victim_read && !memory.held[slot].demoted) begin
           victims.push_back(memory.held[slot].victim);
