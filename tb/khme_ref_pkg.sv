@@ -391,6 +391,7 @@ package khme_ref_pkg;
     bit [39:0] victim;
     longint    grant_edge;
     bit        victim_read;
+    realtime   victim_read_time;
     bit        demoted;
     longint    demote_edge;
     bit [33:0] page;
@@ -1038,6 +1039,7 @@ package khme_ref_pkg;
         tb_error($sformatf("DRAM read of slot %h after its victim was demoted", slot));
       end else begin
         held[slot].victim_read = 1;
+        held[slot].victim_read_time = $realtime;
       end
       return dram_line.exists(slot) ? dram_line[slot] : {4{128'hDEAD_0000_0000_0000_0000_0000_0000_BEEF}};
     endfunction

@@ -433,7 +433,6 @@ module khme_tb;
 
   int     seed;
   khme_random_stream stream = new("top", STREAM_TOP);
-  khme_random_stream victim_stream = new("victims", STREAM_VICTIMS);
   bit [33:0] next_page_base;
   longint figure_accesses;
   longint figure_cycles;
@@ -918,14 +917,8 @@ module khme_tb;
   // ==========================================================================
 
 
-  int next_directed_id;
-  initial begin
-    next_directed_id = 0;
-  end
-
   function automatic int directed_ids(int count);
-    next_directed_id += count;
-    return next_directed_id - count;
+    return u_host.take_ids(count);
   endfunction
 
   // registers after a core reset, seeds as the reset pattern leaves them
@@ -1104,37 +1097,8 @@ module khme_tb;
   // Run: sustained migration
   // ==========================================================================
 
-  // For a while after each page is taken, one victim still waiting for its
-  // demote is loaded in each free cycle, so that entries deep in the table
-  // are seen in the cycles just before their demote.
-  bit     victim_loads_enable;
-  longint victim_pages_seen;
-  longint victim_page_edge;
-
-  initial begin
-    victim_loads_enable = 0;
-    victim_pages_seen = 0;
-    victim_page_edge = -1000;
-  end
-
-  always @(negedge clk_core) begin
-    if (memory.pages != victim_pages_seen) begin
-      victim_page_edge = core_edge;
-    end
-    victim_pages_seen = memory.pages;
-    if (victim_loads_enable && core_edge - victim_page_edge < 80 && u_host.directed.size() == 0) begin
-      automatic bit [39:0] victims [$];
-      foreach (memory.held[slot]) begin
-        if (memory.held[slot].occupied && memory.held[slot].victim_read && !memory.held[slot].demoted) begin
-          victims.push_back(memory.held[slot].victim);
-        end
-      end
-      if (victims.size() > 0) begin
-        u_host.push(victims[victim_stream.range(victims.size() - 1)], 1'b0, 0, directed_ids(1));
-      end
-    end
-  end
-
+  // The host loads victims waiting for their demote after each page, so
+  // that entries deep in the table are seen just before their demote.
   task automatic run_migrate();
     bit [7:0] peak;
     int       peak_max;
@@ -1146,7 +1110,7 @@ module khme_tb;
     traffic(90, 10, 0);
 
     // full table, pages closed by the full-table rule
-    victim_loads_enable = 1;
+    u_host.victim_enable = 1;
     peak_max = 0;
     waited = 0;
     while ((peak_max < 32 || u_flash.max_page_lines < 32) && waited < 40) begin
@@ -1181,7 +1145,7 @@ module khme_tb;
     traffic(70, 20, 6);
     core_cycles(6000);
     u_host.random_enable = 0;
-    victim_loads_enable = 0;
+    u_host.victim_enable = 0;
     media_pressure(100, 20, 30);
     entry_reuse_case();
   endtask
@@ -2907,7 +2871,7 @@ module khme_tb;
   // ==========================================================================
 
   function automatic void list_streams(ref khme_random_stream streams [$]);
-    streams = {stream, victim_stream, u_host.stream, u_directory.stream, u_flash.stream, u_dram.stream, u_ring.stream};
+    streams = {stream, u_host.victim_stream, u_host.stream, u_directory.stream, u_flash.stream, u_dram.stream, u_ring.stream};
   endfunction
 
   // Every stream must start apart from the others, and a draw from one must

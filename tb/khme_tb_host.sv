@@ -20,6 +20,7 @@ module khme_tb_host
   timeprecision 1ps;
 
   khme_random_stream stream = new("host", STREAM_HOST);
+  khme_random_stream victim_stream = new("victims", STREAM_VICTIMS);
 
   // ==========================================================================
   // Settings
@@ -50,6 +51,15 @@ module khme_tb_host
     int        id;
   } directed_t;
   directed_t directed [$];
+  int        next_id;
+
+  // victim loads: for a while after each page is taken, one victim still
+  // waiting for its demote in each cycle with no directed request queued
+  localparam int VICTIM_LOAD_CYCLES = 80;
+
+  bit     victim_enable;
+  longint victim_pages_seen;
+  longint victim_page_edge;
 
   // ==========================================================================
   // Observed
@@ -77,6 +87,10 @@ module khme_tb_host
     cold_base = 40'h00_1000_0000;
     cold_span = 1 << 20;
     refresh_hot = 1;
+    next_id = 0;
+    victim_enable = 0;
+    victim_pages_seen = 0;
+    victim_page_edge = -1000;
     accepted_count = 0;
     offered_cycles = 0;
     ready_low_cycles = 0;
@@ -103,6 +117,11 @@ module khme_tb_host
     directed.push_back(item);
   endfunction
 
+  function automatic int take_ids(int count);
+    next_id += count;
+    return next_id - count;
+  endfunction
+
   function automatic bit idle();
     return !current_valid && directed.size() == 0;
   endfunction
@@ -124,6 +143,29 @@ module khme_tb_host
       return resident_lines[stream.range(resident_lines.size() - 1)];
     end
     return cold_base + 40'(stream.range(cold_span - 1));
+  endfunction
+
+  // A DRAM edge can share the time step of this falling edge, so a victim
+  // read counts only from the next step, whichever process runs first.
+  function automatic void load_victim();
+    bit [39:0] victims [$];
+    if (memory.pages != victim_pages_seen) begin
+      victim_page_edge = core_edge;
+    end
+    victim_pages_seen = memory.pages;
+    if (!victim_enable || core_edge - victim_page_edge >= VICTIM_LOAD_CYCLES || directed.size() > 0) begin
+      return;
+    end
+    foreach (memory.held[slot]) begin
+      khme_move_rec move;
+      move = memory.held[slot];
+      if (move.occupied && move.victim_read && move.victim_read_time < $realtime && !move.demoted) begin
+        victims.push_back(move.victim);
+      end
+    end
+    if (victims.size() > 0) begin
+      push(victims[victim_stream.range(victims.size() - 1)], 1'b0, 0, take_ids(1));
+    end
   endfunction
 
   // ==========================================================================
@@ -154,8 +196,11 @@ module khme_tb_host
   // Drive
   // ==========================================================================
 
-  // A request keeps its line, opcode and tier until it is taken.
+  // A request keeps its line, opcode and tier until it is taken. The victim
+  // load is queued in this step, ahead of the pick, so it can go out in the
+  // same cycle.
   always @(negedge clk_core) begin
+    load_victim();
     if (!current_valid) begin
       if (directed.size() > 0 && directed[0].at_edge <= core_edge) begin
         current = directed.pop_front();
