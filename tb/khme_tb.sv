@@ -453,8 +453,14 @@ module khme_tb;
   // Waiting
   // ==========================================================================
 
+  // The stimulus resumes a quarter period after the falling edge, once every
+  // neighbour has driven its cycle. A request or setting handed to a
+  // neighbour is then taken at the next falling edge, in any process order.
   task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
+    if (count > 0) begin
+      repeat (count) @(negedge clk_core);
+      #(core_period_ns / 4.0);
+    end
   endtask
 
   task automatic ring_cycles(int count);
@@ -2207,24 +2213,24 @@ module khme_tb;
         end
         TRIGGER_FLASH_READ_BEAT: begin
           mark = u_flash.read_beats_total;
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.read_beats_total != mark && u_flash.read_beat == (value + 1) % 4;
         end
         TRIGGER_PAGE_BEAT: begin
           mark = u_flash.wdata_beats_total;
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.wdata_beats_total != mark && (u_flash.wdata_beats_total % 4) == (value + 1) % 4;
         end
         TRIGGER_INBOUND: begin
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.reads_completed - mark >= value;
         end
         TRIGGER_OUTBOUND: begin
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_dram.reads.size() >= value;
         end
         default: begin
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.reads.size() > 0;
         end
       endcase
@@ -2302,7 +2308,7 @@ module khme_tb;
 
     // ring requests while the core is held in reset
     u_host.random_enable = 0;
-    @(negedge clk_core);
+    core_cycles(1);
     rst_core_n = 1'b0;
     core_cycles(60);
     u_ring.write_ack_zero_allowed = 1;
@@ -2380,6 +2386,7 @@ module khme_tb;
 
     // a long DRAM reset shows in STATUS, and the host keeps running
     @(negedge clk_dram);
+    #(DRAM_PERIOD_NS * 0.3);
     rst_dram_n = 1'b0;
     ring_cycles(20);
     reg_read(REG_STATUS, status);
