@@ -109,6 +109,11 @@ module khme_tb_host
   end
 
   function automatic void push(bit [39:0] line, bit store, longint at_edge, int id);
+    note_hand_over();
+    queue_request(line, store, at_edge, id);
+  endfunction
+
+  function automatic void queue_request(bit [39:0] line, bit store, longint at_edge, int id);
     directed_t item;
     item.line = line;
     item.store = store;
@@ -164,9 +169,35 @@ module khme_tb_host
       end
     end
     if (victims.size() > 0) begin
-      push(victims[victim_stream.range(victims.size() - 1)], 1'b0, 0, take_ids(1));
+      queue_request(victims[victim_stream.range(victims.size() - 1)], 1'b0, 0, take_ids(1));
     end
   endfunction
+
+  // ==========================================================================
+  // Hand-over timing
+  // ==========================================================================
+
+  // A request or traffic setting handed over in the time step of a falling
+  // edge counts in that cycle or the next by process order, so the bench
+  // flags it. Time 0 is left out, where the model sets its own defaults.
+  realtime step_time = -1.0;
+  realtime hand_over_time = -1.0;
+
+  function automatic void check_hand_over();
+    if (hand_over_time == step_time && step_time > 0.0) begin
+      tb_error("request or traffic setting handed to the host model at a falling edge of clk_core");
+    end
+  endfunction
+
+  function automatic void note_hand_over();
+    hand_over_time = $realtime;
+    check_hand_over();
+  endfunction
+
+  always @(random_enable or loop_enable or victim_enable or valid_percent or store_percent or hot_percent or
+           resident_percent) begin
+    note_hand_over();
+  end
 
   // ==========================================================================
   // Acceptance
@@ -200,6 +231,8 @@ module khme_tb_host
   // load is queued in this step, ahead of the pick, so it can go out in the
   // same cycle.
   always @(negedge clk_core) begin
+    step_time = $realtime;
+    check_hand_over();
     load_victim();
     if (!current_valid) begin
       if (directed.size() > 0 && directed[0].at_edge <= core_edge) begin
