@@ -55,7 +55,7 @@ module khme_tb_host
 
   // victim loads: for a while after each page is taken, one victim still
   // waiting for its demote in each cycle with no directed request queued
-  localparam int VICTIM_LOAD_CYCLES = 80;
+  localparam longint VICTIM_LOAD_CYCLES = 80;
 
   bit     victim_enable;
   longint victim_pages_seen;
