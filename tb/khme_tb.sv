@@ -433,7 +433,6 @@ module khme_tb;
 
   int     seed;
   khme_random_stream stream = new("top", STREAM_TOP);
-  khme_random_stream victim_stream = new("victims", STREAM_VICTIMS);
   bit [33:0] next_page_base;
   longint figure_accesses;
   longint figure_cycles;
@@ -454,8 +453,14 @@ module khme_tb;
   // Waiting
   // ==========================================================================
 
+  // The stimulus resumes a quarter period after the falling edge, once every
+  // neighbour has driven its cycle. A request or setting handed to a
+  // neighbour is then taken at the next falling edge, in any process order.
   task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
+    if (count > 0) begin
+      repeat (count) @(negedge clk_core);
+      #(core_period_ns / 4.0);
+    end
   endtask
 
   task automatic ring_cycles(int count);
@@ -918,14 +923,8 @@ module khme_tb;
   // ==========================================================================
 
 
-  int next_directed_id;
-  initial begin
-    next_directed_id = 0;
-  end
-
   function automatic int directed_ids(int count);
-    next_directed_id += count;
-    return next_directed_id - count;
+    return u_host.take_ids(count);
   endfunction
 
   // registers after a core reset, seeds as the reset pattern leaves them
@@ -1104,37 +1103,8 @@ module khme_tb;
   // Run: sustained migration
   // ==========================================================================
 
-  // For a while after each page is taken, one victim still waiting for its
-  // demote is loaded in each free cycle, so that entries deep in the table
-  // are seen in the cycles just before their demote.
-  bit     victim_loads_enable;
-  longint victim_pages_seen;
-  longint victim_page_edge;
-
-  initial begin
-    victim_loads_enable = 0;
-    victim_pages_seen = 0;
-    victim_page_edge = -1000;
-  end
-
-  always @(negedge clk_core) begin
-    if (memory.pages != victim_pages_seen) begin
-      victim_page_edge = core_edge;
-    end
-    victim_pages_seen = memory.pages;
-    if (victim_loads_enable && core_edge - victim_page_edge < 80 && u_host.directed.size() == 0) begin
-      bit [39:0] victims [$];
-      foreach (memory.held[slot]) begin
-        if (memory.held[slot].occupied && memory.held[slot].victim_read && !memory.held[slot].demoted) begin
-          victims.push_back(memory.held[slot].victim);
-        end
-      end
-      if (victims.size() > 0) begin
-        u_host.push(victims[victim_stream.range(victims.size() - 1)], 1'b0, 0, directed_ids(1));
-      end
-    end
-  end
-
+  // The host loads victims waiting for their demote after each page, so
+  // that entries deep in the table are seen just before their demote.
   task automatic run_migrate();
     bit [7:0] peak;
     int       peak_max;
@@ -1146,7 +1116,7 @@ module khme_tb;
     traffic(90, 10, 0);
 
     // full table, pages closed by the full-table rule
-    victim_loads_enable = 1;
+    u_host.victim_enable = 1;
     peak_max = 0;
     waited = 0;
     while ((peak_max < 32 || u_flash.max_page_lines < 32) && waited < 40) begin
@@ -1181,7 +1151,7 @@ module khme_tb;
     traffic(70, 20, 6);
     core_cycles(6000);
     u_host.random_enable = 0;
-    victim_loads_enable = 0;
+    u_host.victim_enable = 0;
     media_pressure(100, 20, 30);
     entry_reuse_case();
   endtask
@@ -2243,24 +2213,24 @@ module khme_tb;
         end
         TRIGGER_FLASH_READ_BEAT: begin
           mark = u_flash.read_beats_total;
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.read_beats_total != mark && u_flash.read_beat == (value + 1) % 4;
         end
         TRIGGER_PAGE_BEAT: begin
           mark = u_flash.wdata_beats_total;
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.wdata_beats_total != mark && (u_flash.wdata_beats_total % 4) == (value + 1) % 4;
         end
         TRIGGER_INBOUND: begin
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.reads_completed - mark >= value;
         end
         TRIGGER_OUTBOUND: begin
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_dram.reads.size() >= value;
         end
         default: begin
-          @(negedge clk_core);
+          core_cycles(1);
           hit = u_flash.reads.size() > 0;
         end
       endcase
@@ -2338,7 +2308,7 @@ module khme_tb;
 
     // ring requests while the core is held in reset
     u_host.random_enable = 0;
-    @(negedge clk_core);
+    core_cycles(1);
     rst_core_n = 1'b0;
     core_cycles(60);
     u_ring.write_ack_zero_allowed = 1;
@@ -2416,6 +2386,7 @@ module khme_tb;
 
     // a long DRAM reset shows in STATUS, and the host keeps running
     @(negedge clk_dram);
+    #(DRAM_PERIOD_NS * 0.3);
     rst_dram_n = 1'b0;
     ring_cycles(20);
     reg_read(REG_STATUS, status);
@@ -2907,7 +2878,7 @@ module khme_tb;
   // ==========================================================================
 
   function automatic void list_streams(ref khme_random_stream streams [$]);
-    streams = {stream, victim_stream, u_host.stream, u_directory.stream, u_flash.stream, u_dram.stream, u_ring.stream};
+    streams = {stream, u_host.victim_stream, u_host.stream, u_directory.stream, u_flash.stream, u_dram.stream, u_ring.stream};
   endfunction
 
   // Every stream must start apart from the others, and a draw from one must
