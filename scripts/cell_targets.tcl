@@ -6,7 +6,8 @@
 # Inputs from the environment: CHECK_DB (.odb, or .def with CHECK_LEFS),
 # CHECK_NETLIST (the synthesized netlist), CHECK_SDC, and for a clock slew
 # limit CHECK_LIBS_SS, CHECK_LIBS_TT, CHECK_LIBS_FF with CHECK_SPEF or
-# CHECK_RC. CHECK_SELF_TEST=1 spoils a copy in memory, which must then miss.
+# CHECK_RC, and CHECK_MODE (func or shift). CHECK_SELF_TEST=1 spoils a
+# copy in memory, which must then miss.
 # Exit 1 on a miss, 2 when the check cannot run.
 
 proc fail_to_run {message} {
@@ -216,7 +217,7 @@ if {$slew_limit eq ""} {
       read_liberty -corner [string tolower $corner] $lib
     }
   }
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE [env_value CHECK_MODE func]
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   set spef [env_value CHECK_SPEF none]
@@ -224,6 +225,7 @@ if {$slew_limit eq ""} {
     read_spef $spef
   } else {
     source [env_value CHECK_RC]
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
 
@@ -247,7 +249,7 @@ if {$slew_limit eq ""} {
   }
   puts [format "%-28s %14.1f %14d %10s %10s  %s" "clock-pin slew (ps)" $worst $clock_pins \
     "$over over" "<= $slew_limit" [verdict [expr {$over == 0 && $clock_pins > 0}]]]
-  puts "  worst at $worst_pin, over SS, TT and FF"
+  puts "  worst at $worst_pin, over SS, TT and FF, mode $::SIGNOFF_MODE"
 }
 
 puts ""

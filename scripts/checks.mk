@@ -77,12 +77,15 @@ check-clock:
 
 check-cells:
 	@mkdir -p $(CHECK_BUILD)
-	@$(CHECK_ENV) CHECK_DB=$(CELL_DB) CHECK_NETLIST=$(SYNTH_RESULT) \
-	  CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LIBS_TT="$(call check_libs,TT)" \
-	  CHECK_LIBS_FF="$(call check_libs,FF)" \
-	  $(OPENROAD_RUN) scripts/cell_targets.tcl > $(CHECK_BUILD)/cells.log 2>&1; \
-	status=$$?; sed -n '/^Cell targets/,$$p; /^cell_targets: cannot run/p' $(CHECK_BUILD)/cells.log; \
-	exit $$status
+	@status=0; \
+	for mode in func shift; do \
+	  log=$(CHECK_BUILD)/cells_$$mode.log; \
+	  $(CHECK_ENV) CHECK_DB=$(CELL_DB) CHECK_NETLIST=$(SYNTH_RESULT) CHECK_MODE=$$mode \
+	    CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LIBS_TT="$(call check_libs,TT)" \
+	    CHECK_LIBS_FF="$(call check_libs,FF)" \
+	    $(OPENROAD_RUN) scripts/cell_targets.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^Cell targets/,$$p; /^cell_targets: cannot run/p' $$log; \
+	done; exit $$status
 
 # ============================================================================
 # Scan shift and reset simulations

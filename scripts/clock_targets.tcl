@@ -33,15 +33,16 @@ set offset_window   15.0
 set offset_limit    120.0
 set clocks          {clk_core clk_dram}
 
-# Planned offsets in ps from the mean register arrival of the clock.
+# Planned offsets in ps from the mean register arrival of the clock, at
+# SS, TT and FF.
 #  group          clock     sinks  SS    TT    FF    pins
 set schedule {
-  sketch_read     clk_core  8      -60   -42   -30   {u_row*/u_ram*/u_macro/rclk}
-  sketch_write    clk_core  8      +40   +28   +20   {u_row*/u_ram*/u_macro/wclk}
-  media_core      clk_core  6      -40   -28   -20   {u_flash/u_page_ram*/u_macro/clk
+  sketch_read     clk_core  8      -60   -49   -42   {u_row*/u_ram*/u_macro/rclk}
+  sketch_write    clk_core  8      +40   +28   +22   {u_row*/u_ram*/u_macro/wclk}
+  media_core      clk_core  6      -40   -29   -24   {u_flash/u_page_ram*/u_macro/clk
                                                       u_staging/u_out_ram*/u_macro/rclk
                                                       u_staging/u_in_ram*/u_macro/wclk}
-  media_dram      clk_dram  4      -40   -28   -20   {u_staging/u_out_ram*/u_macro/wclk
+  media_dram      clk_dram  4      -40   -30   -25   {u_staging/u_out_ram*/u_macro/wclk
                                                       u_staging/u_in_ram*/u_macro/rclk}
 }
 
@@ -90,6 +91,8 @@ if {$spef ne "none"} {
   set parasitics "SPEF [file tail $spef]"
 } else {
   source [env_value CHECK_RC]
+  # Clock nets are routed on M5 and above, as the layout flow estimates them.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
