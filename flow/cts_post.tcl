@@ -12,23 +12,34 @@ set db    [ord::get_db]
 # Written schedule
 # ============================================================================
 
-# Offsets at SS in ps from the mean register arrival of each clock. The
-# delay cells scale with the corner, so TT and FF follow by themselves.
-#  group          offset  pins
-set schedule {
-  sketch_read      -60    {u_row*u_ram*u_macro/rclk}
-  sketch_write     +40    {u_row*u_ram*u_macro/wclk}
-  media_core       -40    {u_flash*u_page_ram*u_macro/clk u_staging*u_out_ram*u_macro/rclk
-                           u_staging*u_in_ram*u_macro/wclk}
-  media_dram       -40    {u_staging*u_out_ram*u_macro/wclk u_staging*u_in_ram*u_macro/rclk}
+# Planned offsets in ps from the mean register arrival of each clock, at
+# the slow, typical and fast corners. The leaves are tuned to the slow and
+# the fast figure at once; the typical one lies between them.
+#  group          SS     TT     FF     pins
+set ::schedule {
+  sketch_read    -60.0  -49.0  -42.0  {u_row*u_ram*u_macro/rclk}
+  sketch_write   +40.0  +28.0  +22.0  {u_row*u_ram*u_macro/wclk}
+  media_core     -40.0  -29.0  -24.0  {u_flash*u_page_ram*u_macro/clk u_staging*u_out_ram*u_macro/rclk
+                                       u_staging*u_in_ram*u_macro/wclk}
+  media_dram     -40.0  -30.0  -25.0  {u_staging*u_out_ram*u_macro/wclk u_staging*u_in_ram*u_macro/rclk}
 }
 
-# Pins of one group farther apart than this get leaf nets of their own.
-set cluster_span 40.0
+proc plan_of {group corner} {
+  foreach {name ss tt ff patterns} $::schedule {
+    if {$name eq $group} {
+      return [dict get [list SS $ss TT $tt FF $ff] $corner]
+    }
+  }
+  error "cts_post.tcl: no plan for $group"
+}
 
-# A macro clock pin loads as much as fifty flops, so each leaf has a strong
-# driver at its pins. Small delay cells ahead of it set the offset, and the
-# last of them is sized for the closest arrival.
+# Each macro clock pin gets a leaf of its own, driven from beside the pin.
+set ::leaf_offset_x -3.0
+
+# A leaf driver sits at its pin, so a strong cell keeps the pin's edge
+# sharp. Delay cells ahead of it set the offset; their count and flavours
+# are chosen for the slow and the fast corner at once, since the flavours
+# scale differently between the corners.
 set ::leaf_driver BUFx12f_ASAP7_75t_SL
 set ::driver_cells {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                     BUFx16f_ASAP7_75t_SL}
@@ -37,14 +48,25 @@ set ::trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2
                   BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
                   BUFx4_ASAP7_75t_R}
 set ::repeater_cell BUFx4_ASAP7_75t_SL
-set tolerance    5.0
+set ::trunk_cell    BUFx16f_ASAP7_75t_SL
+set ::head_cell     BUFx12_ASAP7_75t_SL
+set tolerance    2.0
 
 # Change of a leaf against its registers from the tree to the final
 # extraction, at the slow and the fast corner (measured on this block with
 # the M7 straps in place).
 set ::route_drift {0.0 -1.5}
-set repeater_distance 25.0
-set ::trunk_step      60.0
+set ::repeater_distance 20.0
+set ::trunk_step      50.0
+
+# The leaves aim at the register trees' slew, 5 ps inside the limit of the
+# constraints, which leaves room for the routed wires.
+set ::slew_aim 25.0
+
+# A gate moved up for its read clocks gains this much more than the first
+# of them needs, so that both read leaves and the write leaves behind the
+# gate can be tuned with delay cells rather than left late.
+set ::gate_margin 12.0
 
 # ============================================================================
 # Tree timing without the ideal schedule
@@ -87,17 +109,44 @@ proc leaf_arrival {pin_names {side max}} {
   mean [lmap name $pin_names {arrival [get_pins $name] $side}]
 }
 
-# Errors of a leaf against the schedule at the slow and the fast corner,
-# where the plan is half the slow corner's, as they will be once routed
-proc leaf_errors {pin_names clock offset} {
+# Errors of a leaf against its group's plan at the slow and the fast
+# corner, as they will be once routed
+proc leaf_errors {pin_names clock group} {
   lassign $::route_drift slow fast
-  list [expr {[leaf_arrival $pin_names max] - [dict get $::clock_means $clock] - $offset + $slow}] \
-       [expr {[leaf_arrival $pin_names min] - [dict get $::fast_means $clock] - $offset / 2.0 + $fast}]
+  list [expr {[leaf_arrival $pin_names max] - [dict get $::clock_means $clock] - [plan_of $group SS] + $slow}] \
+       [expr {[leaf_arrival $pin_names min] - [dict get $::fast_means $clock] - [plan_of $group FF] + $fast}]
 }
 
-proc leaf_cost {pin_names clock offset} {
-  lassign [leaf_errors $pin_names $clock $offset] slow fast
-  expr {max(abs($slow), abs($fast))}
+proc leaf_cost {pin_names clock group cells} {
+  lassign [leaf_errors $pin_names $clock $group] slow fast
+  set cost [expr {max(abs($slow), abs($fast))}]
+  set slew [cells_slew $cells]
+  if {$slew > $::slew_aim} {
+    set cost [expr {$cost + 10.0 * ($slew - $::slew_aim)}]
+  }
+  return $cost
+}
+
+# Largest slew at the pins of the given cells and at the pins they drive
+proc cells_slew {cells} {
+  set worst 0.0
+  foreach name $cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [driver_of_inst $inst]
+    set pins {}
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        lappend pins [iterm_pin $iterm]
+      }
+    }
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
 }
 
 # Where a net is driven from: its driver pin, or its port
@@ -133,6 +182,10 @@ proc location {iterm} {
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
 # Tree nets below a root net, through buffers only, so that a gated root
 # keeps to its own gate. Each entry is {net parent}.
 proc tree_nets {root} {
@@ -146,7 +199,8 @@ proc tree_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUFx* [[$inst getMaster] getName]]} {
+      if {![string match BUFx* [[$inst getMaster] getName]] || [string match leaf_* [$inst getName]]
+          || [regexp {_(early|head|restore)} [$inst getName]]} {
         continue
       }
       set output [driver_of_inst $inst]
@@ -168,40 +222,156 @@ proc driver_of_inst {inst} {
   return NULL
 }
 
-# Strong repeaters at most trunk_step apart on the straight way from a
-# source to the pin that it drives; returns the new cells.
-proc trunk_stages {pin from to name} {
-  lassign $from from_x from_y
-  lassign $to to_x to_y
-  set span [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set stages [expr {int(ceil($span / $::trunk_step))}]
+# Strong repeaters at most trunk_step apart on the straight way from a net
+# to the pin that the trunk drives. On a tree net the trunk starts with a
+# tap cell of small input, so that the net keeps its slew, and the first
+# repeater stands close to it. Returns the new cells, tap cell first.
+proc build_trunk {net pin to name {with_tap auto}} {
+  connect_pin $pin $net
+  set from [source_location $net]
+  if {$with_tap eq "auto"} {
+    set driver [driver_of $net]
+    set with_tap [expr {$driver ne "NULL" && [[$driver getInst] getName] ni $::made_cells}]
+  }
   set made {}
-  for {set stage [expr {$stages - 1}]} {$stage > 0} {incr stage -1} {
-    set fraction [expr {double($stage) / $stages}]
-    set cell [insert_buffer -buffer_cell $::leaf_driver -load_pins $pin \
-      -location [list [expr {$from_x + ($to_x - $from_x) * $fraction}] \
-                      [expr {$from_y + ($to_y - $from_y) * $fraction}]] \
-      -buffer_name $name -net_name $name]
-    lappend made $cell
-    set pin [get_pins [get_full_name $cell]/A]
+  if {$with_tap} {
+    set tap [insert_buffer -buffer_cell $::repeater_cell -load_pins $pin -location $from \
+      -buffer_name ${name}_tap -net_name ${name}_tap]
+    lappend made [get_full_name $tap]
+  }
+  set span [distance $from $to]
+  if {$span > $::repeater_distance} {
+    set stages [expr {int(ceil(($span - 8.0) / $::trunk_step))}]
+    set load_pins $pin
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+      set fraction [expr {(8.0 + $stage * ($span - 8.0) / $stages) / $span}]
+      set cell [insert_buffer -buffer_cell $::trunk_cell -load_pins $load_pins \
+        -location [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}] \
+                        [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]] \
+        -buffer_name ${name}_stage -net_name ${name}_stage]
+      set made [linsert $made [expr {$with_tap ? 1 : 0}] [get_full_name $cell]]
+      set load_pins [get_pins [get_full_name $cell]/A]
+    }
   }
   return $made
 }
 
+# Puts a pin on a net, off the one that it was on
+proc connect_pin {pin net} {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set iterm [[[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]] \
+    findITerm [string range $name [expr {$slash + 1}] end]]
+  if {[$iterm getNet] ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Moves a trunk to a new tap net: the tap cell goes to the net's driver and
+# the repeaters are spread again between it and the leaf.
+proc move_trunk {trunk net to} {
+  set block [ord::get_db_block]
+  set tap [$block findInst [lindex $trunk 0]]
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $net
+  set from [source_location $net]
+  $tap setLocation [ord::microns_to_dbu [lindex $from 0]] [ord::microns_to_dbu [lindex $from 1]]
+  set stages [lrange $trunk 1 end]
+  set count [llength $stages]
+  set span [distance $from $to]
+  set index 0
+  foreach name $stages {
+    set fraction [expr {$span > 0 ? (8.0 + $index * ($span - 8.0) / max(1, $count)) / $span : 0.0}]
+    [$block findInst $name] setLocation \
+      [ord::microns_to_dbu [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}]] \
+      [ord::microns_to_dbu [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]]
+    incr index
+  }
+}
+
+# Takes buffers out again: the loads of each go back to its input net.
+proc remove_chain {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[driver_of_inst $inst] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# ============================================================================
+# Heads behind the gates
+# ============================================================================
+
+set ::made_cells {}
+estimate_parasitics -placement
+
+# The registers' means are taken before the heads go in: the gates' own
+# registers return to these arrivals once the gates have moved up.
+set ::clock_means {}
+set ::fast_means {}
+foreach clock {clk_core clk_dram} {
+  dict set ::clock_means $clock [register_mean $clock]
+  dict set ::fast_means $clock [register_mean $clock min]
+  puts [format "Clock: %s registers at %.1f ps on average, %.1f ps at the fast corner" $clock \
+    [dict get $::clock_means $clock] [dict get $::fast_means $clock]]
+}
+
+# A gate whose output will also feed macro leaves gets a head cell of
+# small input and fair drive, since the gate's own output is weak. The
+# arrival of its registers before the head is kept, and advance_gate
+# restores it.
+set ::gate_before {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  set has_macros 0
+  foreach entry $::macro_clock_pins {
+    if {[lindex $entry 2] eq [$gclk getName]} {
+      set has_macros 1
+    }
+  }
+  if {!$has_macros} {
+    continue
+  }
+  set loads [lmap iterm [$gclk getITerms] {if {[$iterm isInputSignal]} {iterm_pin $iterm} else {continue}}]
+  dict set ::gate_before [$inst getName] [mean [lmap pin $loads {arrival $pin}]]
+  lassign [$inst getLocation] x y
+  set at [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set cell [insert_buffer -buffer_cell $::head_cell -load_pins $loads -location $at \
+    -buffer_name [$inst getName]_head -net_name [$inst getName]_head]
+  lappend ::made_cells [get_full_name $cell]
+  dict set ::gate_head [$inst getName] [get_full_name $cell]
+}
+estimate_parasitics -placement
+
 # Takes a clock gate's input from a tree net that arrives at least gain ps
 # earlier, nearest first, and delays the gate's other loads until they see
 # their old arrival again.
-proc advance_gate {gate gain keep} {
+proc advance_gate {gate gain} {
   set block [ord::get_db_block]
   set clock_pin [$gate findITerm CLK]
-  set output_net [[$gate findITerm GCLK] getNet]
+  set head [$block findInst [dict get $::gate_head [$gate getName]]]
+  set output_net [[driver_of_inst $head] getNet]
   set loads {}
   foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $keep} {
+    if {[$iterm isInputSignal] && ![string match leaf_* [[$iterm getInst] getName]]} {
       lappend loads [get_full_name [iterm_pin $iterm]]
     }
   }
-  set before [mean [lmap name $loads {arrival [get_pins $name]}]]
+  set before [dict get $::gate_before [$gate getName]]
   set clock_arrival [arrival [iterm_pin $clock_pin]]
 
   # Root of the gate's clock: up through buffers to a net without one
@@ -211,93 +381,66 @@ proc advance_gate {gate gain keep} {
     set root [[[$driver getInst] findITerm A] getNet]
   }
   lassign [$gate getLocation] gate_x gate_y
-  set old_net [$clock_pin getNet]
+  set gate_at [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
   set candidates {}
   foreach entry [tree_nets $root] {
     set net [lindex $entry 0]
-    set source [source_location $net]
-    if {![llength $source]} {
-      continue
-    }
-    lassign $source x y
-    set distance [expr {abs($x - [ord::dbu_to_microns $gate_x]) + abs($y - [ord::dbu_to_microns $gate_y])}]
     set driver [driver_of $net]
     set driver_arrival [expr {$driver eq "NULL" ? 0.0 : [arrival [iterm_pin $driver]]}]
-    set early [expr {$clock_arrival - $driver_arrival - 15.0 - 0.3 * $distance}]
-    if {$early >= $gain - 20.0} {
-      lappend candidates [list $early $net $source]
+    set reach [distance [source_location $net] $gate_at]
+    set early [expr {$clock_arrival - $driver_arrival - 35.0 - 0.5 * $reach}]
+    if {$early >= $gain - 40.0 || $driver eq "NULL"} {
+      lappend candidates [list $early $net]
     }
   }
 
-  # The likeliest are tried with a repeater at the tap, which keeps the
-  # wire to the gate off that net; the first that gains enough stays,
-  # else the one that gains most.
+  set old_net [$clock_pin getNet]
+
+  # The likeliest are tried, each with a trunk of its own; the first that
+  # gains enough stays, else the one that gains most.
   set best ""
-  set repeater ""
-  foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 11] {
-    lassign $candidate early net source
-    if {$repeater eq ""} {
-      $clock_pin disconnect
-      $clock_pin connect $net
-      set repeater [insert_buffer -buffer_cell $::repeater_cell -load_pins [iterm_pin $clock_pin] \
-        -location $source -buffer_name [$gate getName]_early -net_name [$gate getName]_early]
-      set repeater_inst [$block findInst [get_full_name $repeater]]
-    } else {
-      set input [$repeater_inst findITerm A]
-      $input disconnect
-      $input connect $net
-      $repeater_inst setLocation [ord::microns_to_dbu [lindex $source 0]] [ord::microns_to_dbu [lindex $source 1]]
-    }
+  foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 7] {
+    lassign $candidate early net
+    set trunk [build_trunk $net [iterm_pin $clock_pin] $gate_at [$gate getName]_early]
     estimate_parasitics -placement
     set gained [expr {$clock_arrival - [arrival [iterm_pin $clock_pin]]}]
+    remove_chain $trunk
+    connect_pin [iterm_pin $clock_pin] $old_net
     if {$best eq "" || $gained > [lindex $best 0]} {
-      set best [list $gained $net $source]
+      set best [list $gained $net]
     }
     if {$gained >= $gain} {
       break
     }
   }
-  if {$best eq ""} {
+  if {$best eq "" || [lindex $best 0] <= 0} {
+    estimate_parasitics -placement
     puts "Clock: no tree net leaves room to move [$gate getName] up by [format %.1f $gain] ps"
     return
   }
-  lassign $best gained net source
-  set input [$repeater_inst findITerm A]
-  $input disconnect
-  $input connect $net
-  $repeater_inst setLocation [ord::microns_to_dbu [lindex $source 0]] [ord::microns_to_dbu [lindex $source 1]]
-  set cells [list $repeater]
-
-  # A gate fed from the port gets a trunk of strong repeaters to it.
-  if {[driver_of $net] eq "NULL"} {
-    $repeater_inst swapMaster [[ord::get_db] findMaster $::leaf_driver]
-    lappend cells {*}[trunk_stages [iterm_pin $clock_pin] $source \
-      [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] [$gate getName]_stage]
-    estimate_parasitics -placement
-    set gained [expr {$clock_arrival - [arrival [iterm_pin $clock_pin]]}]
-  }
-  set best [list $gained $net]
-
-  set location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
+  set trunk [build_trunk [lindex $best 1] [iterm_pin $clock_pin] $gate_at [$gate getName]_early]
   estimate_parasitics -placement
+  set cells $trunk
+
   set after [mean [lmap name $loads {arrival [get_pins $name]}]]
   set step 12.0
   while {$before - $after > $step / 2} {
     set previous $after
-    lappend cells [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $loads] \
-      -location $location -buffer_name [$gate getName]_restore -net_name [$gate getName]_restore]
+    lappend cells [get_full_name [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $loads] \
+      -location $gate_at -buffer_name [$gate getName]_restore -net_name [$gate getName]_restore]]
     estimate_parasitics -placement
     set after [mean [lmap name $loads {arrival [get_pins $name]}]]
     set step [expr {max(4.0, $after - $previous)}]
   }
-  if {[llength $cells] > 1} {
-    set last [$block findInst [get_full_name [lindex $cells end]]]
+  set restores [lsearch -all -inline $cells *_restore*]
+  if {[llength $restores]} {
+    set last [$block findInst [lindex $restores end]]
     set choice [list [expr {abs($before - $after)}] [[$last getMaster] getName]]
     foreach cell $::trim_cells {
       $last swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
       set trial [mean [lmap name $loads {arrival [get_pins $name]}]]
-      if {abs($before - $trial) < [lindex $choice 0]} {
+      if {abs($before - $trial) < [lindex $choice 0] && [cells_slew [list [$last getName]]] <= $::slew_aim} {
         set choice [list [expr {abs($before - $trial)}] $cell]
       }
     }
@@ -305,21 +448,19 @@ proc advance_gate {gate gain keep} {
     estimate_parasitics -placement
     set after [mean [lmap name $loads {arrival [get_pins $name]}]]
   }
-  foreach cell $cells {
-    lappend ::made_cells [get_full_name $cell]
-  }
-  puts [format "Clock: gate %s takes its clock from %s, %.1f ps earlier; its branch %.1f ps against %.1f ps with %d cells" \
+  lappend ::made_cells {*}$cells
+  puts [format "Clock: gate %s takes its clock from %s, %.1f ps earlier; its branch %.1f ps against %.1f ps with %d restore cells" \
     [$gate getName] [[lindex $best 1] getName] [expr {$clock_arrival - [arrival [iterm_pin $clock_pin]]}] \
-    $after $before [expr {[llength $cells] - 1}]]
+    $after $before [llength $restores]]
 }
 
-# Delays a whole clock at its port, all but the given leaf heads, by at
-# least delay ps: the registers and the later groups move, and the early
-# leaf keeps its place.
-proc delay_domain {root delay keep} {
+# Delays a whole clock behind its tap net, all but the leaves, by at least
+# delay ps: the registers and the later groups move, and the early leaves
+# keep their place.
+proc delay_domain {root delay} {
   set loads {}
   foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $keep} {
+    if {[$iterm isInputSignal] && ![string match leaf_* [[$iterm getInst] getName]]} {
       lappend loads [get_full_name [iterm_pin $iterm]]
     }
   }
@@ -334,62 +475,93 @@ proc delay_domain {root delay keep} {
     set after [mean [lmap name $loads {arrival [get_pins $name]}]]
     incr count
   }
-  puts [format "Clock: %s delayed %.1f ps behind its port by %d cells" [$root getName] \
+  puts [format "Clock: %s delayed %.1f ps behind its tap by %d cells" [$root getName] \
     [expr {$after - $before}] $count]
 }
 
 # Delay cells ahead of a leaf driver while the leaf is early at both
-# corners, then the last of them, or the driver, sized for the smallest
-# error at either corner. The wires of an offset do not shrink at the fast
-# corner as its cells do, so the errors are balanced between the corners.
-proc tune_leaf {index pin_names driver clock offset location} {
+# corners; then each cell of the leaf, driver included, takes the size and
+# flavour that gives the smallest error at either corner with every slew
+# inside the aim.
+proc tune_leaf {index pin_names driver clock group location} {
   set block [ord::get_db_block]
-  lassign [leaf_errors $pin_names $clock $offset] slow fast
-  set count 0
-  while {$slow < -4.0 && $fast < -4.0 && $count < 12} {
-    lappend ::made_cells [get_full_name [insert_buffer -buffer_cell $::delay_cell \
-      -load_pins [get_pins $driver/A] -location $location -buffer_name leaf_${index}_delay \
-      -net_name leaf_${index}_delay]]
+  set chain [list $driver]
+  set input [[$block findInst $driver] findITerm A]
+  while {[string match *_delay* [set previous [[[driver_of [$input getNet]] getInst] getName]]]} {
+    set chain [linsert $chain 0 $previous]
+    set input [[$block findInst $previous] findITerm A]
+  }
+  lassign [leaf_errors $pin_names $clock $group] slow fast
+  while {$slow < -4.0 && $fast < -4.0 && [llength $chain] < 12} {
+    set cell [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [lindex $chain 0]/A] \
+      -location $location -buffer_name leaf_${index}_delay -net_name leaf_${index}_delay]
+    set chain [linsert $chain 0 [get_full_name $cell]]
+    lappend ::made_cells [get_full_name $cell]
     estimate_parasitics -placement
-    lassign [leaf_errors $pin_names $clock $offset] slow fast
-    incr count
+    lassign [leaf_errors $pin_names $clock $group] slow fast
   }
 
-  set last [[$block findInst $driver] findITerm A]
-  set last [[driver_of [$last getNet]] getInst]
-  set sizes $::trim_cells
-  if {![string match *delay* [$last getName]]} {
-    set last [$block findInst $driver]
-    set sizes $::driver_cells
-  }
-  set choice [list [leaf_cost $pin_names $clock $offset] [[$last getMaster] getName]]
-  foreach cell $sizes {
-    $last swapMaster [[ord::get_db] findMaster $cell]
+  size_chain $chain $driver $pin_names $clock $group 2
+
+  # One delay cell more, where that lowers the error at either corner
+  set cost [leaf_cost $pin_names $clock $group $chain]
+  if {$cost > 3.0 && [llength $chain] < 12} {
+    set masters [lmap name $chain {[[$block findInst $name] getMaster] getName}]
+    set cell [get_full_name [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [lindex $chain 0]/A] \
+      -location $location -buffer_name leaf_${index}_delay -net_name leaf_${index}_delay]]
+    set trial [linsert $chain 0 $cell]
     estimate_parasitics -placement
-    set cost [leaf_cost $pin_names $clock $offset]
-    if {$cost < [lindex $choice 0]} {
-      set choice [list $cost $cell]
+    size_chain $trial $driver $pin_names $clock $group 1
+    if {[leaf_cost $pin_names $clock $group $trial] < $cost - 0.5} {
+      set chain $trial
+      lappend ::made_cells $cell
+    } else {
+      remove_chain [list $cell]
+      foreach name $chain master $masters {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      }
+      estimate_parasitics -placement
     }
   }
-  $last swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
-  estimate_parasitics -placement
-  leaf_errors $pin_names $clock $offset
+  concat [leaf_errors $pin_names $clock $group] [cells_slew $chain]
+}
+
+# Each cell of a leaf takes, in turn, the size and flavour of least cost
+proc size_chain {chain driver pin_names clock group passes} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach name $chain {
+      set inst [$block findInst $name]
+      set sizes [expr {$name eq $driver ? $::driver_cells : $::trim_cells}]
+      set choice [list [leaf_cost $pin_names $clock $group $chain] [[$inst getMaster] getName]]
+      foreach cell $sizes {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set cost [leaf_cost $pin_names $clock $group $chain]
+        if {$cost < [lindex $choice 0] - 0.05} {
+          set choice [list $cost $cell]
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+      estimate_parasitics -placement
+    }
+  }
 }
 
 # ============================================================================
-# Groups and leaf clusters
+# Leaves
 # ============================================================================
 
 proc plain_name {name} {
   regsub -all {[./]} [string map {\\ ""} $name] {}
 }
 
-set clusters {}
+set leaves_todo {}
 foreach entry $::macro_clock_pins {
   lassign $entry instance pin root
   set name [plain_name $instance/$pin]
   set group ""
-  foreach {candidate offset patterns} $schedule {
+  foreach {candidate ss tt ff patterns} $::schedule {
     foreach pattern $patterns {
       if {[string match [plain_name $pattern] $name]} {
         set group $candidate
@@ -399,60 +571,22 @@ foreach entry $::macro_clock_pins {
   if {$group eq ""} {
     error "cts_post.tcl: $instance/$pin belongs to no group of the schedule"
   }
-  set iterm [[$block findInst $instance] findITerm $pin]
-  lassign [location $iterm] x y
-
-  set placed 0
-  foreach key [dict keys $clusters "$group,$root,*"] {
-    lassign [lindex [dict get $clusters $key] 0] first_x first_y
-    if {abs($x - $first_x) + abs($y - $first_y) <= $cluster_span} {
-      dict lappend clusters $key [list $x $y $iterm]
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    dict set clusters "$group,$root,[dict size $clusters]" [list [list $x $y $iterm]]
-  }
+  lappend leaves_todo [list [plan_of $group SS] $group $root $instance $pin]
 }
 
-# ============================================================================
-# Leaves at their offsets
-# ============================================================================
-
-set ::clock_means {}
-set ::fast_means {}
-foreach clock {clk_core clk_dram} {
-  dict set ::clock_means $clock [register_mean $clock]
-  dict set ::fast_means $clock [register_mean $clock min]
-  puts [format "Clock: %s registers at %.1f ps on average, %.1f ps at the fast corner" $clock \
-    [dict get $::clock_means $clock] [dict get $::fast_means $clock]]
-}
-set ::made_cells {}
 set leaves {}
 set leaf_index 0
+set ::advanced_gates {}
 
 # Early groups first: a gate moved up for its read clocks leaves the later
 # groups deeper nets to tap.
-set order {}
-foreach key [dict keys $clusters] {
-  lassign [split $key ,] group
-  foreach {name value patterns} $schedule {
-    if {$name eq $group} {
-      lappend order [list $value $key]
-    }
-  }
-}
-
-foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
-  lassign [split $key ,] group root
-  set members [dict get $clusters $key]
+foreach todo [lsort -real -index 0 $leaves_todo] {
+  lassign $todo offset group root instance pin
+  set pin_names [list $instance/$pin]
   set root_net [$block findNet $root]
   if {$root_net eq "NULL"} {
     error "cts_post.tcl: root net $root of $group is gone"
   }
-
-  # Clock of the domain, as seen at the first load of its root net
   set clock ""
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -463,104 +597,60 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
   if {![dict exists $::clock_means $clock]} {
     error "cts_post.tcl: $group on $root is clocked by '$clock', which has no schedule"
   }
-  set iterms {}
-  set center_x 0.0
-  set center_y 0.0
-  foreach member $members {
-    lassign $member x y iterm
-    lappend iterms $iterm
-    set center_x [expr {$center_x + $x / [llength $members]}]
-    set center_y [expr {$center_y + $y / [llength $members]}]
+  # A gated root now feeds its head cell, whose net the leaf taps.
+  set gate_driver [driver_of $root_net]
+  if {$gate_driver ne "NULL" && [dict exists $::gate_head [[$gate_driver getInst] getName]]} {
+    set gate_inst [$gate_driver getInst]
+    set head [$block findInst [dict get $::gate_head [$gate_inst getName]]]
+    set root_net [[driver_of_inst $head] getNet]
+  } else {
+    set gate_inst ""
   }
-  set pin_names [lmap iterm $iterms {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]
-  foreach {name value patterns} $schedule {
-    if {$name eq $group} {
-      set offset $value
-    }
-  }
-  puts "Clock: leaf $leaf_index, $group on $root: $pin_names"
+  set iterm [[$block findInst $instance] findITerm $pin]
+  lassign [location $iterm] pin_x pin_y
+  set at [list [expr {$pin_x + $::leaf_offset_x}] $pin_y]
+  puts "Clock: leaf $leaf_index, $group on [$root_net getName]: $pin_names"
 
-  # Tap: the latest tree net whose arrival leaves room for one delay cell
-  # and the wire to the pins, nearest first among near equals.
+  # Tap: the latest tree net whose arrival leaves room for the trunk and
+  # one delay cell
   set target_clock [expr {[dict get $::clock_means $clock] + $offset}]
   set best ""
   foreach entry [tree_nets $root_net] {
     lassign $entry net parent
     set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      set driver_arrival 0.0
-      set distance 0.0
-    } else {
-      set driver_arrival [arrival [iterm_pin $driver]]
-      lassign [location $driver] x y
-      set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-    }
-    set room [expr {$target_clock - $driver_arrival - 30.0 - 0.1 * $distance}]
+    set driver_arrival [expr {$driver eq "NULL" ? 0.0 : [arrival [iterm_pin $driver]]}]
+    set reach [distance [source_location $net] $at]
+    set room [expr {$target_clock - $driver_arrival - 45.0 - 0.5 * $reach}]
     if {$room < 0} {
       continue
     }
-    set cost [expr {$room + 0.1 * $distance}]
+    set cost [expr {$room + 0.1 * $reach}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $parent]
     }
   }
   if {$best eq ""} {
-    puts [format "Clock: no net of %s arrives before %.1f ps, the leaf hangs on its root" $root $target_clock]
-    set best [list 0.0 $root_net NULL]
+    puts [format "Clock: no net below %s arrives before %.1f ps, the leaf hangs on the first" [$root_net getName] $target_clock]
+    set best [list 0.0 {*}[lindex [tree_nets $root_net] 0]]
   }
   lassign $best cost tap parent
 
-  foreach iterm $iterms {
-    $iterm connect $tap
-  }
+  $iterm connect $tap
   set driver [insert_buffer -buffer_cell $::leaf_driver -load_pins [get_pins $pin_names] \
-    -location [list $center_x $center_y] -buffer_name leaf_${leaf_index}_driver \
-    -net_name leaf_${leaf_index}_clock]
-  set cells [list $driver]
-  set head [$block findInst [get_full_name $driver]]
-
-  # A tap far from the pins, or on a clock gate, gets a repeater at its
-  # driver, so that the leaf loads neither a weak gate nor the rest of its
-  # net.
-  set trunk {}
-  set source [source_location $tap]
-  set tap_driver [driver_of $tap]
-  set gated [expr {$tap_driver ne "NULL" && [string match ICG* [[[$tap_driver getInst] getMaster] getName]]}]
-  if {[llength $source]} {
-    lassign $source x y
-    if {$gated || abs($x - $center_x) + abs($y - $center_y) > $repeater_distance} {
-      set repeater [insert_buffer -buffer_cell $::repeater_cell -load_pins [get_pins [get_full_name $driver]/A] \
-        -location [list $x $y] -buffer_name leaf_${leaf_index}_repeater \
-        -net_name leaf_${leaf_index}_trunk]
-      lappend cells $repeater
-      set head [$block findInst [get_full_name $repeater]]
-
-      # A far tap feeds the leaf through a trunk of strong repeaters, so the
-      # leaf can arrive ahead of the registers without delaying the rest of
-      # its clock.
-      if {abs($x - $center_x) + abs($y - $center_y) > $repeater_distance} {
-        $head swapMaster [$db findMaster $::leaf_driver]
-        set stages [trunk_stages [get_pins [get_full_name $driver]/A] \
-          [list $x $y] [list $center_x $center_y] leaf_${leaf_index}_stage]
-        lappend cells {*}$stages
-        set trunk [list $head]
-        foreach stage [lreverse $stages] {
-          lappend trunk [$block findInst [get_full_name $stage]]
-        }
-      }
-    }
-  }
+    -location $at -buffer_name leaf_${leaf_index}_driver -net_name leaf_${leaf_index}_clock]
+  set driver_name [get_full_name $driver]
+  set trunk [build_trunk $tap [get_pins $driver_name/A] $at leaf_${leaf_index}]
+  set with_tap [expr {[llength $trunk] && [string match *_tap* [lindex $trunk 0]]}]
   estimate_parasitics -placement
   set reached [leaf_arrival $pin_names]
 
-  # Move the tap up the tree while the leaf lands late. A trunk follows
-  # its tap, evenly spaced from the new source to the leaf.
-  while {$reached > $target_clock + $tolerance && $parent ne "NULL"} {
-    set input [$head findITerm A]
-    $input disconnect
-    $input connect $parent
+  # Move the tap up the tree while the leaf lands late.
+  while {$reached > $target_clock + $tolerance && $parent ne "NULL" && $with_tap} {
+    if {[driver_of $parent] eq "NULL"} {
+      set tap $parent
+      set moved 1
+      break
+    }
     set tap $parent
     set parent "NULL"
     foreach entry [tree_nets $root_net] {
@@ -568,66 +658,76 @@ foreach key [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
         set parent [lindex $entry 1]
       }
     }
-    set source [source_location $tap]
-    if {[llength $trunk] && [llength $source]} {
-      lassign $source x y
-      set count [llength $trunk]
-      for {set stage 0} {$stage < $count} {incr stage} {
-        set fraction [expr {double($stage) / $count}]
-        [lindex $trunk $stage] setLocation \
-          [ord::microns_to_dbu [expr {$x + ($center_x - $x) * $fraction}]] \
-          [ord::microns_to_dbu [expr {$y + ($center_y - $y) * $fraction}]]
-      }
-    }
+    move_trunk $trunk $tap $at
+    estimate_parasitics -placement
+    set reached [leaf_arrival $pin_names]
+    set moved 1
+  }
+  if {[info exists moved]} {
+    remove_chain $trunk
+    set trunk [build_trunk $tap [get_pins $driver_name/A] $at leaf_${leaf_index}]
+    estimate_parasitics -placement
+    set reached [leaf_arrival $pin_names]
+    unset moved
+  }
+
+  # A leaf that is still late behind a clock gate moves the gate up the
+  # tree, and its registers get the time back behind the gate.
+  if {$reached > $target_clock + $tolerance && $gate_inst ne "" && $offset < 0
+      && [$gate_inst getName] ni $::advanced_gates} {
+    lappend ::advanced_gates [$gate_inst getName]
+    advance_gate $gate_inst [expr {$reached - $target_clock + $::gate_margin}]
     estimate_parasitics -placement
     set reached [leaf_arrival $pin_names]
   }
 
-  # A leaf that is late on the output of its clock gate moves the gate up
-  # the tree, and its registers get the time back behind the gate.
-  set gate [driver_of $tap]
-  if {$reached > $target_clock + $tolerance && $gate ne "NULL"
-      && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
-    advance_gate [$gate getInst] [expr {$reached - $target_clock}] $head
-    estimate_parasitics -placement
-    set reached [leaf_arrival $pin_names]
-  }
-
-  # A leaf that is late on a port delays the rest of its clock instead.
-  if {$reached > $target_clock + $tolerance && [driver_of $tap] eq "NULL"} {
-    delay_domain $tap [expr {$reached - $target_clock}] $head
+  # A clk_dram leaf that is still late on the clock's first net delays the
+  # rest of that clock instead.
+  if {$reached > $target_clock + $tolerance && $gate_inst eq "" && $clock eq "clk_dram"
+      && [driver_of $tap] eq "NULL"} {
+    delay_domain $tap [expr {$reached - $target_clock}]
     dict set ::clock_means $clock [register_mean $clock]
     dict set ::fast_means $clock [register_mean $clock min]
-    set target_clock [expr {[dict get $::clock_means $clock] + $offset}]
     estimate_parasitics -placement
   }
 
-  foreach cell $cells {
-    lappend ::made_cells [get_full_name $cell]
-  }
-  lassign [tune_leaf $leaf_index $pin_names [get_full_name $driver] $clock $offset \
-    [list $center_x $center_y]] slow fast
-  lappend leaves [list $leaf_index $clock $offset $pin_names [get_full_name $driver] \
-    [list $center_x $center_y]]
-  puts [format "Clock: leaf %d, tap %s, %+.1f ps off plan at the slow corner, %+.1f ps at the fast" \
-    $leaf_index [$tap getName] $slow $fast]
+  lappend ::made_cells $driver_name {*}$trunk
+  lassign [tune_leaf $leaf_index $pin_names $driver_name $clock $group $at] slow fast slew
+  lappend leaves [list $leaf_index $clock $group $pin_names $driver_name $at]
+  puts [format "Clock: leaf %d, tap %s, %+.1f ps off plan at the slow corner, %+.1f ps at the fast, slew %.1f ps" \
+    $leaf_index [$tap getName] $slow $fast $slew]
   incr leaf_index
 }
 
-# Loads added to the tree move the registers a little, so every leaf is
-# tuned again against the new means.
+# The new cells take legal places, which can be some way off where they
+# were put beside a macro, and every leaf is tuned again there and against
+# the registers' new means.
+detailed_placement
+estimate_parasitics -placement
 for {set round 0} {$round < 2} {incr round} {
   foreach clock [dict keys $::clock_means] {
     dict set ::clock_means $clock [register_mean $clock]
     dict set ::fast_means $clock [register_mean $clock min]
   }
   foreach leaf $leaves {
-    lassign $leaf index clock offset pin_names driver location
-    lassign [tune_leaf $index $pin_names $driver $clock $offset $location] slow fast
-    puts [format "Clock: leaf %d, %+.1f ps off plan at the slow corner, %+.1f ps at the fast" \
-      $index $slow $fast]
+    lassign $leaf index clock group pin_names driver location
+    lassign [tune_leaf $index $pin_names $driver $clock $group $location] slow fast slew
+    puts [format "Clock: leaf %d, %+.1f ps off plan at the slow corner, %+.1f ps at the fast, slew %.1f ps" \
+      $index $slow $fast $slew]
   }
 }
+
+# Clock nets over the aim, with the cell that drives them
+set over 0
+foreach pin [get_pins -of_objects [get_cells *]] {
+  if {[llength [get_property $pin clocks]] && [get_property $pin slew_max] > $::slew_aim} {
+    incr over
+    if {$over <= 20} {
+      puts [format "Clock: slew %.1f ps at %s" [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+}
+puts "Clock: $over clock pins over the $::slew_aim ps aim"
 
 # The leaves are built: repair keeps its hands off them.
 set_dont_touch [get_cells $::made_cells]

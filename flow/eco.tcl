@@ -15,7 +15,8 @@ source [file join [file dirname [info script]] backend_report.tcl]
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
-set mode $::env(ECO_MODE)
+set ::mode $::env(ECO_MODE)
+set mode $::mode
 if {$mode eq "shift"} {
   set ::SIGNOFF_MODE shift
 }
@@ -30,7 +31,10 @@ proc read_parasitics {} {
       read_spef -corner $corner $::env(ECO_SPEF_DIR)/$file
     }
   } else {
+    # The timer sees extracted wires only once they are read back as SPEF.
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_OUT)/6_eco_$::mode.spef
+    read_spef $::env(ECO_OUT)/6_eco_$::mode.spef
   }
 }
 
@@ -50,6 +54,42 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   }
+}
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# The tree was built on estimated wires. A clock pin whose routed slew comes
+# within a tenth of the 30 ps limit gets a stronger buffer ahead of it, as
+# long as a stronger one exists. The nets of a resized cell are routed again
+# below.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_slew_aim 27.0
+if {$mode eq "flow"} {
+  set drivers {}
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    if {![llength [get_property $pin clocks]] || [get_property $pin direction] ne "input"
+        || [get_property $pin slew_max] <= $clock_slew_aim} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set index [lsearch $clock_buffers [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $clock_buffers] - 1} {
+      puts "ECO: clock driver $name ([[$inst getMaster] getName]) has no stronger size"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+    incr resized
+  }
+  puts "ECO: $resized clock drivers made stronger for slew"
 }
 
 # ============================================================================

@@ -31,7 +31,7 @@ set edge_table {
   left        M4     {host_* dir_*}
   top         M5     {flash_prog_* flash_rd_* flash_wdata* flash_rdata*}
   right       M4     {dram_cmd_* dram_wdata* rst_dram_n clk_dram dram_rdata*}
-  bottom      M5     {scan_en scan_in* rst_core_n clk_core scan_out* ring_in_* rst_ring_n clk_ring ring_out_*}
+  bottom      M5     {clk_core scan_en scan_in* rst_core_n scan_out* ring_in_* rst_ring_n clk_ring ring_out_*}
 }
 
 set names {}
