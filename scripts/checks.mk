@@ -48,7 +48,7 @@ CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: checks check-clock check-cells check-scan check-reset check-test
+.PHONY: checks check-clock check-cells check-scan check-reset check-test clock-paths
 
 checks: check-clock check-cells check-scan check-reset
 
@@ -69,6 +69,23 @@ check-clock:
 	  $(CHECK_ENV) CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
 	    $(OPENROAD_RUN) scripts/clock_targets.tcl > $$log 2>&1 || status=1; \
 	  sed -n '/^Clock targets/,$$p; /^clock_targets: cannot run/p' $$log; \
+	done; exit $$status
+
+# Cell and wire delay of the register clock paths, for the corner ratios
+# of the written schedule
+clock-paths:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for corner in SS TT FF; do \
+	  case $$corner in \
+	    SS) libs="$(call check_libs,SS)" ;; \
+	    TT) libs="$(call check_libs,TT)" ;; \
+	    FF) libs="$(call check_libs,FF)" ;; \
+	  esac; \
+	  log=$(CHECK_BUILD)/clock_paths_$$corner.log; \
+	  $(CHECK_ENV) CHECK_DB=$(CELL_DB) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	    $(OPENROAD_RUN) scripts/clock_paths.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^Clock paths/,$$p; /^clock_paths: cannot run/p' $$log; \
 	done; exit $$status
 
 # ============================================================================
