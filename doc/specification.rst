@@ -779,7 +779,9 @@ macros, and its channel holds the pointer and data logic of both clocks.
 --------
 
 Every port is placed on the edge of its interface, in name order, spread evenly
-over the free stretches of that edge. No pin lies across a macro that is within
+over the free stretches of that edge. On the south edge ``clk_core`` comes
+first, at the west end of the free stretch, which lies next to the middle of
+the die and keeps the tree from its pin to the farthest register short. No pin lies across a macro that is within
 one channel width of the edge, near a die corner, or at the mouth of a pair
 channel. The pin placement of the trial run is given below, with the south edge
 counted for the 22 scan chains.
@@ -813,39 +815,87 @@ is at most 80 ps. No macro pin and no sink with a scheduled offset lies on a
 port path.
 
 The register trees aim at a 25 ps slew at the registers, which gives fewer
-levels than the library default. The macro clock pins are taken off the trees
-and get leaves of their own. A leaf hangs on the latest tree net that still
-lets it arrive at its offset. A leaf far from its tap is fed through strong
-repeaters at most 60 um apart, and the sketch row clock gates, which carry the
-early read clocks, take their clock from the port through such a trunk. A
-whole domain is delayed behind its port only when a leaf cannot arrive early
-enough even from the port, which happens to ``clk_dram``, whose port lies
-about 100 um from the staging macros.
+levels than the library default. Every pin of a clock network, buffers, gates
+and clock pins alike, is limited to 30 ps at every corner and in both modes, so
+that a sixth of the limit is left between the tree's estimate and the routed
+wires. The chip drives each clock pin with an edge of 20 ps.
+
+The macro clock pins are taken off the trees, and each gets a leaf of its own,
+a strong buffer beside the pin. A leaf takes its clock from the latest tree net
+that still lets it arrive at its offset, through a tap cell of small input that
+keeps the tree net's slew, and a trunk of strong repeaters at most 50 um apart
+where the net is far. Delay cells ahead of the leaf buffer set its offset. The
+sketch row clock gates, which carry the early read clocks, take their clock
+from the ``clk_core`` pin through such a trunk, and drive their macros and
+registers through one head buffer of small input, since a gate's own output is
+weak. The registers behind a gate keep the arrival that the tree gave them. A
+whole domain is delayed behind its pin only when a leaf cannot arrive early
+enough even from the pin, which happens to ``clk_dram``, whose pin lies about
+100 um from the staging macros.
 
 10.2 Written schedule
 ---------------------
 
 Each group of sinks has a planned offset from the mean register arrival of its
-clock at each sign-off corner. The cells that make an offset are about 0.7 times
-as slow at TT and 0.5 times at FF as at SS, so the plan is scaled per corner. The
-planned offsets are given in the table.
+clock at each sign-off corner. The offset at SS is set by its purpose. The early
+read clock starts the counter loop sooner and the late write clock extends it
+(section 10.3). The early media clocks ease the 50 ps input hold of the macros
+and their read paths. The offsets at TT and FF follow from how each offset is
+built.
 
-=====================  ========================================  ========  ========  ========
-Group                  Sinks                                     SS (ps)   TT (ps)   FF (ps)
-=====================  ========================================  ========  ========  ========
-Sketch read            8 read clocks (``rclk``)                  -60       -42       -30
-Sketch write           8 write clocks (``wclk``)                 +40       +28       +20
-Media, core side       2 page buffer clocks, 4 core-side          -40       -28       -20
-                       staging clocks
-Media, DRAM side       4 DRAM-side staging clocks                -40       -28       -20
-=====================  ========================================  ========  ========  ========
+An offset is the difference between the path of its leaf and the mean path of
+the registers below the last net that both share. Both paths are made of cell
+stages and M5 wire. The cells speed up from SS to FF and the wires do not, since
+the kit has one set of extraction rules, so the offset at SS is split into a
+cell part C and a wire part W, each scaled by its own ratio::
 
-The early read clock starts the counter loop sooner and the late write clock
-extends it. The early media clocks ease the 50 ps input hold of the macros and
-their read paths. Every realized offset must lie within 15 ps of plan at every
-corner and none may exceed 120 ps. The trial placement sets the final plan, and
-the realized offsets per corner are recorded in ``runs/`` by the offset script
-on the clock-tree database.
+    offset(corner) = k(corner) x C + W,   C + W = offset(SS)
+
+The cell ratio k is that of the cell delay on the register clock paths, timed
+with each corner's library on the extracted layout of release 1.0. The wire
+delay on the same paths is the same at every corner within 2%. The table gives
+the ratios, which the clock path script reports (run 012).
+
+==============  =========================  ==========================
+Clock           Cell ratio k, TT / FF      Wire ratio, TT / FF
+==============  =========================  ==========================
+``clk_core``    0.735 / 0.589              1.00 / 1.02
+``clk_dram``    0.757 / 0.622              1.02 / 1.07
+==============  =========================  ==========================
+
+The wire part W is the wire delay of the leaf's own path less that of the
+registers' path below the shared net, both estimated from the floorplan. A
+trunk of repeaters 50 um apart adds 0.13 ps per um (the Elmore delay of M5 with
+the repeater's input at each end), and the register paths hold 32 ps of wire
+below the first cell of ``clk_core`` and 12 ps below that of ``clk_dram``. The
+table derives the plan.
+
+=============  ==========================  =========  =========  ======  ======  ========  ========  ========
+Group          Shared net                  Leaf wire  Registers  W (ps)  C (ps)  SS (ps)   TT (ps)   FF (ps)
+                                           (ps)       wire (ps)
+=============  ==========================  =========  =========  ======  ======  ========  ========  ========
+Sketch read    ``clk_core`` pin            15         32         -17     -43     -60       -49       -42
+Sketch write   gated tree net two levels   3          7          -4      +44     +40       +28       +22
+               above the row's registers
+Media, core    upper ``clk_core`` net      20         20         0       -40     -40       -29       -24
+Media, DRAM    ``clk_dram`` pin            12         12         0       -40     -40       -30       -25
+=============  ==========================  =========  =========  ======  ======  ========  ========  ========
+
+The sketch read leaf wire is the trunk of about 105 um from the pin to a row's
+gate and 15 um from the gate to each macro. The media trunks run about 150 um
+from their tap and about 95 um from the ``clk_dram`` pin. The plan was set from
+this derivation before the layout that it judges, and is not fitted to any
+realized offset.
+
+The sketch read group comprises the 8 read clocks (``rclk``), the sketch write
+group the 8 write clocks (``wclk``), the core-side media group the 2 page buffer
+clocks and the 4 core-side staging clocks, and the DRAM-side media group the 4
+DRAM-side staging clocks. Every sink must lie within 15 ps of its group's plan
+at every corner, and none may be more than 120 ps from the mean register
+arrival. The leaves are tuned to the SS and FF figures at once, with delay cells
+of three flavours whose ratios differ, and TT must follow. The project's clock
+script checks each sink on the clock-tree database and on the final layout,
+and the realized offsets per corner are recorded in ``runs/``.
 
 10.3 Counter-loop budget
 ------------------------
@@ -879,21 +929,21 @@ the trial placement, and the result is recorded in ``runs/``.
 The late write clock costs hold at FF on the write address, write enable and
 bit mask of every sketch macro, and on the write data from the forward
 register. At FF with the SS offsets that hold need is up to 90 ps. With the FF
-offset of +20 ps in place of +40 ps it is 70 ps. The budget is derived with the
+offset of +22 ps in place of +40 ps it is 72 ps. The budget is derived with the
 hold buffer ``HB1xp67`` (0.0583 um2, about 17 ps at FF under light load), counted
 per pin as an upper bound.
 
 ======================================  ======  ===========  =======  ===========
 Paths                                   Pins    Hold need    Cells    Area (um2)
 ======================================  ======  ===========  =======  ===========
-Write address, enable, mask (8 macros)  576     70 ps        2,304    134
-Write data from forward (8 macros)      512     50 ps        1,536     90
-Total                                                        3,840    224
+Write address, enable, mask (8 macros)  576     72 ps        2,880    168
+Write data from forward (8 macros)      512     52 ps        2,048    119
+Total                                                        4,928    287
 Budget, 10% of 11,775 um2                                             1,178
 ======================================  ======  ===========  =======  ===========
 
 The write data need is smaller because at least 20 ps of forward mux lies
-between the forward register and the pins. The estimate is 1.9% of cell area,
+between the forward register and the pins. The estimate is 2.4% of cell area,
 which leaves the rest of the budget for ordinary repair. Scan chains are ordered
 by clock leaf, to keep shift paths off this budget. The measured hold-buffer
 area after repair is recorded in ``runs/``.
