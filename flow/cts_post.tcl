@@ -50,6 +50,7 @@ set ::trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2
 set ::repeater_cell BUFx4_ASAP7_75t_SL
 set ::trunk_cell    BUFx16f_ASAP7_75t_SL
 set ::head_cell     BUFx12_ASAP7_75t_SL
+set ::port_cell     BUFx12_ASAP7_75t_SL
 set tolerance    2.0
 
 # Change of a leaf against its registers from the tree to the final
@@ -314,6 +315,20 @@ proc remove_chain {names} {
 # ============================================================================
 
 set ::made_cells {}
+
+# Each clock pin drives one cell of small input beside it, which carries
+# the pin's loads, since the pin's own driver is weak and the pin carries
+# 4 fF already.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni {clk_core clk_dram clk_ring}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {iterm_pin $iterm} else {continue}}]
+  set cell [insert_buffer -buffer_cell $::port_cell -load_pins $loads -location [source_location $net] \
+    -buffer_name [$bterm getName]_pin -net_name [$bterm getName]_pin]
+  lappend ::made_cells [get_full_name $cell]
+}
 estimate_parasitics -placement
 
 # The registers' means are taken before the heads go in: the gates' own
@@ -386,10 +401,12 @@ proc advance_gate {gate gain} {
   foreach entry [tree_nets $root] {
     set net [lindex $entry 0]
     set driver [driver_of $net]
-    set driver_arrival [expr {$driver eq "NULL" ? 0.0 : [arrival [iterm_pin $driver]]}]
+    if {$driver eq "NULL"} {
+      continue
+    }
     set reach [distance [source_location $net] $gate_at]
-    set early [expr {$clock_arrival - $driver_arrival - 35.0 - 0.5 * $reach}]
-    if {$early >= $gain - 40.0 || $driver eq "NULL"} {
+    set early [expr {$clock_arrival - [arrival [iterm_pin $driver]] - 35.0 - 0.5 * $reach}]
+    if {$early >= $gain - 40.0 || [[$driver getInst] getName] in $::made_cells} {
       lappend candidates [list $early $net]
     }
   }
@@ -618,9 +635,11 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   foreach entry [tree_nets $root_net] {
     lassign $entry net parent
     set driver [driver_of $net]
-    set driver_arrival [expr {$driver eq "NULL" ? 0.0 : [arrival [iterm_pin $driver]]}]
+    if {$driver eq "NULL"} {
+      continue
+    }
     set reach [distance [source_location $net] $at]
-    set room [expr {$target_clock - $driver_arrival - 45.0 - 0.5 * $reach}]
+    set room [expr {$target_clock - [arrival [iterm_pin $driver]] - 45.0 - 0.5 * $reach}]
     if {$room < 0} {
       continue
     }
@@ -631,7 +650,11 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   }
   if {$best eq ""} {
     puts [format "Clock: no net below %s arrives before %.1f ps, the leaf hangs on the first" [$root_net getName] $target_clock]
-    set best [list 0.0 {*}[lindex [tree_nets $root_net] 0]]
+    foreach entry [tree_nets $root_net] {
+      if {$best eq "" && [driver_of [lindex $entry 0]] ne "NULL"} {
+        set best [list 0.0 {*}$entry]
+      }
+    }
   }
   lassign $best cost tap parent
 
@@ -647,8 +670,6 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   # Move the tap up the tree while the leaf lands late.
   while {$reached > $target_clock + $tolerance && $parent ne "NULL" && $with_tap} {
     if {[driver_of $parent] eq "NULL"} {
-      set tap $parent
-      set moved 1
       break
     }
     set tap $parent
@@ -684,7 +705,7 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   # A clk_dram leaf that is still late on the clock's first net delays the
   # rest of that clock instead.
   if {$reached > $target_clock + $tolerance && $gate_inst eq "" && $clock eq "clk_dram"
-      && [driver_of $tap] eq "NULL"} {
+      && [string match *_pin* [[[driver_of $tap] getInst] getName]]} {
     delay_domain $tap [expr {$reached - $target_clock}]
     dict set ::clock_means $clock [register_mean $clock]
     dict set ::fast_means $clock [register_mean $clock min]

@@ -6,6 +6,11 @@
 # The trees are routed on M5 and above, so their wires are estimated as M5.
 set_wire_rc -clock -layer M5
 
+# The tree builder bounds every net of a tree by the clock-path limit of the
+# constraints. It builds to 30 ps, which leaves 2 ps of the 32 ps limit to
+# the routed wires.
+set_max_transition 30 -clock_path [all_clocks]
+
 set block [ord::get_db_block]
 
 proc pin_center {iterm} {

@@ -61,8 +61,8 @@ foreach net [$block getNets] {
 # ============================================================================
 
 # The tree was built on estimated wires. A clock pin whose routed slew comes
-# within a tenth of the 30 ps limit gets a stronger buffer ahead of it, as
-# long as a stronger one exists. The nets of a resized cell are routed again
+# within 5 ps of the 32 ps limit gets a stronger buffer ahead of it, as long
+# as a stronger one exists. The nets of a resized cell are routed again
 # below.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
