@@ -154,6 +154,21 @@ proc arrivals {} {
 # Insertion as timed for setup, with the SDC's derates; offsets and skew
 # from the nominal tree.
 set late_arrivals [arrivals]
+
+# Insertion counts from the clock pin: the delay of the pin's own driver in
+# the constraints, up to the first cell on the pin's net, is the chip's.
+set pin_arrivals {}
+foreach clock $clocks {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    fail_to_run "no cell on the net of the $clock pin"
+  }
+  set first 0.0
+  foreach load $loads {
+    set first [expr {max($first, [get_property $load arrival_max_rise])}]
+  }
+  dict set pin_arrivals $clock $first
+}
 unset_timing_derate
 set nominal_arrivals [arrivals]
 
@@ -180,7 +195,7 @@ proc verdict {pass} {
 puts ""
 puts "Clock targets at $corner, $parasitics, [file tail $database]"
 puts ""
-puts [format "%-10s %7s %10s %10s %8s  %s" clock sinks registers insertion limit result]
+puts [format "%-10s %7s %10s %10s %10s %8s  %s" clock sinks registers driver insertion limit result]
 
 set register_mean {}
 foreach clock $clocks {
@@ -202,8 +217,9 @@ foreach clock $clocks {
     fail_to_run "no registers on $clock"
   }
   dict set register_mean $clock [mean $register_arrivals]
-  puts [format "%-10s %7d %10d %10.1f %8.1f  %s" $clock $count [llength $register_arrivals] \
-    $latest $insertion_limit [verdict [expr {$latest <= $insertion_limit}]]]
+  set insertion [expr {$latest - [dict get $pin_arrivals $clock]}]
+  puts [format "%-10s %7d %10d %10.1f %10.1f %8.1f  %s" $clock $count [llength $register_arrivals] \
+    [dict get $pin_arrivals $clock] $insertion $insertion_limit [verdict [expr {$insertion <= $insertion_limit}]]]
 }
 
 # Group means, for information: the target holds at each sink.
