@@ -43,8 +43,8 @@ extraction rules.
 
 The timing models are written from the constraints without their driving
 cell, because the model writer would otherwise count the driver of the clock
-port into every arc. The constraint files keep the driving cell and load of
-every port, as the block was signed off with them. Times are in ps and
+pin into every arc. The constraint files keep the driving cell and load of every port, as
+the block was signed off with them. Times are in ps and
 capacitances in fF.
 
 
@@ -74,7 +74,8 @@ The block needs the following from the chip's routing:
   for each net (section 3). The chip joins them from above and routes no
   signal across them.
 * Signals reach the pins on the pin's own layer from outside the outline. The
-  pins sit on the die edge at the pitch given above.
+  pins sit on the die edge at the pitch given above, with ``clk_core`` first
+  on the south edge, at x = 104.0 um.
 
 
 =======
@@ -125,8 +126,10 @@ and the drop are estimates (section 7).
 ========
 
 Each clock has its own pin and tree. The first table gives the clocks and the
-uncertainty with which the block was signed off. Every clock pin is driven as
-by a BUFx4 cell and loaded with 4 fF in the constraints.
+uncertainty with which the block was signed off. The constraints drive every
+clock pin as by a BUFx4 cell with a 4 fF load, and limit the slew at every pin
+of the clock networks to 32 ps at every corner. Each clock pin drives one
+buffer beside it.
 
 =============  ==========  ================
 Clock          Period      Uncertainty

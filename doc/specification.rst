@@ -811,14 +811,18 @@ least twice the track pitch of its layer, which the pin script checks.
 Each clock has its own tree, built after placement with its wires on M5 and
 above. Insertion delay at the slow corner is at most 350 ps for ``clk_core`` and
 ``clk_dram``, scheduled offsets included, and skew outside the written schedule
-is at most 80 ps. No macro pin and no sink with a scheduled offset lies on a
+is at most 80 ps. Insertion counts from the clock pin, so the delay of the
+pin's own driver, a BUFx4 cell in the constraints, belongs to the chip. No macro pin and no sink with a scheduled offset lies on a
 port path.
 
 The register trees aim at a 25 ps slew at the registers, which gives fewer
 levels than the library default. Every pin of a clock network, buffers, gates
-and clock pins alike, is limited to 30 ps at every corner and in both modes, so
-that a sixth of the limit is left between the tree's estimate and the routed
-wires. The chip drives each clock pin with an edge of 20 ps.
+and clock pins alike, is limited to 32 ps at every corner and in both modes.
+The clock pins are driven as by a BUFx4 cell and carry 4 fF, as every port of
+the block, which alone puts up to 31 ps on the pins' own nets at SS, so the
+limit lies just above that. The trees are built to 30 ps, and the ECO stage
+makes the driver of any clock pin above 27 ps stronger. Each clock pin drives a
+single buffer of small input beside it, which carries the pin's loads.
 
 The macro clock pins are taken off the trees, and each gets a leaf of its own,
 a strong buffer beside the pin. A leaf takes its clock from the latest tree net
@@ -826,7 +830,7 @@ that still lets it arrive at its offset, through a tap cell of small input that
 keeps the tree net's slew, and a trunk of strong repeaters at most 50 um apart
 where the net is far. Delay cells ahead of the leaf buffer set its offset. The
 sketch row clock gates, which carry the early read clocks, take their clock
-from the ``clk_core`` pin through such a trunk, and drive their macros and
+from the ``clk_core`` pin's buffer through such a trunk, and drive their macros and
 registers through one head buffer of small input, since a gate's own output is
 weak. The registers behind a gate keep the arrival that the tree gave them. A
 whole domain is delayed behind its pin only when a leaf cannot arrive early
