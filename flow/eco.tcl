@@ -75,21 +75,39 @@ if {$mode eq "flow"} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
     }
   }
   set resized 0
+  set split 0
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     set index [lsearch $clock_buffers [[$inst getMaster] getName]]
-    if {$index < 0 || $index == [llength $clock_buffers] - 1} {
+    if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+      incr resized
+      continue
+    }
+    # The strongest size already: the slow pins get a buffer of their own
+    # at their middle, where there are several of them.
+    set pins [dict get $drivers $name]
+    if {$index < 0 || [llength $pins] < 2} {
       puts "ECO: clock driver $name ([[$inst getMaster] getName]) has no stronger size"
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
-    incr resized
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[$block findITerm $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name ${name}_split -net_name ${name}_split
+    incr split
   }
-  puts "ECO: $resized clock drivers made stronger for slew"
+  puts "ECO: $resized clock drivers made stronger and $split clock nets split for slew"
 }
 
 # ============================================================================
@@ -101,6 +119,11 @@ if {$mode eq "flow"} {
 # new cells and come back after the route.
 remove_fillers
 backend_keep_port_buffers
+
+# Clock nets that the ECO routes again keep to M5 and above, as the first
+# route had them, or a rerouted leaf on M2 to M4 loses its edge.
+set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
 global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
