@@ -50,10 +50,12 @@ through a trunk and drive their leaves through one BUFx12 head, only
 ``clk_dram`` may be delayed behind its pin, and every leaf is tuned once more
 after legalization. The ECO stage makes the driver of any clock pin above 27 ps
 stronger before its routing update, with the extraction read back as SPEF, as
-its timer otherwise sees no wires. This attempt is the one kept.
+its timer otherwise sees no wires. This attempt passed every check of the
+project and the sign-off's slack and electrical checks, but its clean
+sign-off failed the locked driver of the clock pins (run 014).
 
 The table gives the clock check on the tree database and on the final layout
-of the trial, whose figures the clean run of the same scripts reproduces.
+of the trial, whose figures the clean run of the same scripts reproduced.
 
 =========================================  =================  =================  =================
 Figure                                     SS                 TT                 FF
@@ -73,3 +75,23 @@ them after the tree step. A gate margin of 20 ps in place of 12 changed
 nothing, for that reason. The sign-off's slack and electrical checks passed on
 the trial layout, with setup +17.1 ps at SS and hold +8.3 ps at FF, and no pin
 over its slew limit.
+
+Attempt 4: the locked driver at the clock pins
+----------------------------------------------
+
+The clock pins are driven again as by the BUFx4 cell of every port, with
+4 fF, as the locked limits give. Under that driver and load the pins' own
+nets read 29.8 to 30.7 ps at SS with a BUFx12 of 1.2 fF input beside each pin,
+and a smaller cell there would need a second stage, which cost the read leaves
+of rows 2 and 3 up to 18 ps at the tree step in a trial with a BUFx5 and the
+root moved beside the pin. The limit moves to 32 ps and the trees are built to
+30 ps. Insertion now counts from the clock pin, without the 12.0 ps of the
+pin's driver at SS. On the routed layout one leaf net of row 0's gated tree
+read 49.4 ps at 11 registers with its BUFx24 driver at the largest size, so the
+ECO gives such pins a buffer of their own and routes clock nets again on M5
+and above. The trial layout then read the worst clock pin 30.7 ps at SS, on the
+``clk_dram`` pin's net, and the clock check passed with the worst sink
+-11.7, +9.6 and +9.1 ps from plan at SS, TT and FF, the insertion of
+``clk_core`` 328.6 ps at SS and its skew 42.8 ps, since the 11 registers behind
+the new buffer arrive about 20 ps later. Run 015 is the clean sign-off of this
+attempt.
