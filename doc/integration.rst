@@ -7,7 +7,7 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of run 010 unless stated.
+gave it, and all come from the layout of run 015 unless stated.
 
 
 =======
@@ -104,15 +104,15 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 010 at TT, with the activity of the
+The table gives the power and drop of run 015 at TT, with the activity of the
 sustained workload at the signed-off period.
 
 ===============================  ==========================
-Figure                           Run 010
+Figure                           Run 015
 ===============================  ==========================
-Total power                      101.0 mW
+Total power                      101.6 mW
 Macros                           72.4 mW
-Clock network                    10.3 mW
+Clock network                    10.9 mW
 Leakage                          1.9 mW
 Static IR drop, VDD / VSS        1.59% / 1.47% (limit 2.5%)
 ===============================  ==========================
@@ -141,47 +141,50 @@ Clock          Period      Uncertainty
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 010, against which the
-chip balances its clock tree and its port timing (section 5). The latest is
-the latest sink with the 5% late derate and the scheduled offsets, from the
-clock check of the same run, against the 350 ps limit.
+mean arrival at the registers, from the sign-off of run 015, against which the
+chip balances its clock tree and its port timing (section 5). It counts from
+the pin's driver of the constraints. The latest is the latest sink with the
+5% late derate and the scheduled offsets, from the clock check of the same
+run, counted from the clock pin against the 350 ps limit. The pin's own
+driver adds 12.0 ps at SS, 7.6 ps at TT and 5.6 ps at FF on ``clk_core``.
 
 =============  ==========================  ==========================
 Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
 =============  ==========================  ==========================
-``clk_core``   245.6 / 186.2 / 155.2       315.0 / 229.6 / 184.8
-``clk_dram``   193.3 / 146.3 / 121.4       209.4 / 158.4 / 131.6
-``clk_ring``   65.7 / 48.1 / 39.2          not measured
+``clk_core``   272.1 / 207.2 / 172.6       328.6 / 249.3 / 206.3
+``clk_dram``   189.7 / 143.7 / 119.2       192.9 / 147.4 / 123.1
+``clk_ring``   95.6 / 71.8 / 59.4          not measured
 =============  ==========================  ==========================
 
-``clk_dram`` is delayed about 86 ps behind its pin as a whole domain, so that
-its staging macro clocks can arrive early (section 4.1).
+``clk_dram`` is delayed about 45 ps behind its pin as a whole domain, by two
+buffers, so that its staging macro clocks can arrive early (section 4.1).
 
 4.1 Skew schedule
 -----------------
 
-The macros' clocks arrive at planned offsets from the mean register arrival of
-their clock. The table gives the planned and realized offsets of each group at
-each corner, as the clock check of run 010 measured them on the routed tree.
+Each macro clock pin has a leaf of its own and arrives at a planned offset
+from the mean register arrival of its clock. The plan of each corner follows
+from the cell and wire parts of the offset (specification, section 10.2). The
+table gives the plan, the mean of each group and the sink of the group that
+lies farthest from plan, as the clock check of run 015 measured them on the
+routed tree. Every sink must lie within 15 ps of its plan.
 
-==============  ============  =========================  =========================
-Group           Clock         Planned SS / TT / FF (ps)  Realized SS / TT / FF (ps)
-==============  ============  =========================  =========================
-Sketch read     ``clk_core``  -60 / -42 / -30            -54.1 / -45.5 / -41.4
-Sketch write    ``clk_core``  +40 / +28 / +20            +43.6 / +26.5 / +16.0
-Media, core     ``clk_core``  -40 / -28 / -20            -46.9 / -36.7 / -31.8
-Media, DRAM     ``clk_dram``  -40 / -28 / -20            -45.3 / -35.2 / -29.6
-==============  ============  =========================  =========================
+==============  ============  ===================  =====================  ====================================
+Group           Clock         Plan SS / TT / FF    Mean SS / TT / FF      Worst sink error SS / TT / FF
+                              (ps)                 (ps)                   (ps)
+==============  ============  ===================  =====================  ====================================
+Sketch read     ``clk_core``  -60 / -49 / -42      -56.0 / -43.9 / -37.4  +8.8 / +9.6 / +9.1 (row 2, ram 1)
+Sketch write    ``clk_core``  +40 / +28 / +22      +43.3 / +30.0 / +22.0  +5.4 / +4.9 / +4.0 (rows 3, 2, 2)
+Media, core     ``clk_core``  -40 / -29 / -24      -44.0 / -32.2 / -25.6  -11.7 / -9.3 / -6.8 (inbound 0 wclk)
+Media, DRAM     ``clk_dram``  -40 / -30 / -25      -40.9 / -30.5 / -24.8  -3.6 / -2.8 / +2.5
+==============  ============  ===================  =====================  ====================================
 
-The realized offset of a group is the mean of its sinks, and each lies within
-15 ps of its plan. Single sinks lie up to 9.3, 12.9 and 18.1 ps from their
-group's plan at SS, TT and FF. At FF the read clocks of sketch row 1 are
--47.9 and -48.1 ps and the core-side read clock of outbound staging macro 0 is
--35.4 ps, against plans of -30 and -20 ps, because the trunks that make the
-early clocks carry wire delay that does not shrink with the cells. The
-sign-off times every path with these real arrivals. Skew outside the schedule
-is 30.1 ps on ``clk_core`` and 10.3 ps on ``clk_dram`` at SS. Hold repair added
-271.0 um2 of buffers, 1.92% of the cell area.
+The sign-off times every path with these real arrivals. Skew outside the
+schedule is 42.8 ps on ``clk_core`` and 5.4 ps on ``clk_dram`` at SS. Hold
+repair added 336.7 um2 of buffers, 2.38% of the cell area. Every clock pin
+stays at or below 32 ps at every corner in both modes. The worst is the
+``clk_dram`` pin's own net at 30.7 ps at SS, whose driver and 4 fF the chip
+must not make weaker or heavier.
 
 4.2 Resets
 ----------
@@ -227,7 +230,8 @@ ring        ``clk_ring``  2,000              2,000              3,000 each way
 ==========  ============  =================  =================  =============
 
 The table gives the setup slack that the block keeps inside these budgets at
-SS in ``func``, from run 010. It is the block's own margin, and the chip's side
+SS in ``func``, from run 010 of release 1.0. It was not measured again for
+release 1.1, whose port paths all pass in run 015. It is the block's own margin, and the chip's side
 of each port is bound by the budget alone.
 
 ==========  ================================  =============================

@@ -20,6 +20,10 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 009    ce613c9  slack, clocks       +23.0         0             +8.1            0         0      14,082
 010    fb8008f  complete sign-off   +30.4         0             +8.1            0         0      14,087
 011    22742a4  release sign-off    +30.4         0             +8.1            0         0      14,087
+012    ee07840  per-sink check      n/a           n/a           n/a             n/a       n/a    n/a
+013    3b7789b  ECO (trials)        +17.1         0             +8.3            0         0      14,187
+014    308ecaa  complete sign-off   +17.1         0             +8.3            0         0      14,187
+015    113e8ff  complete sign-off   +21.6         0             +8.8            0         0      14,158
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -39,4 +43,12 @@ pin script on top of its commit, and was not kept. Its DRC column is the
 router's, since the deck was not run. Run 010 rebuilt the whole layout from a
 fresh clone and signed it off with the project's checks in one ``make
 signoff``; its layout equals that of runs 007 and 008. Run 011 is the release
-run on the layout of run 010.
+run on the layout of run 010. Run 012 ran the new per-sink clock check and
+the clock slew limit on the layout of run 010, and run 013 records four
+attempts at the tree, judged at the tree step and on trial layouts, with the
+figures of the third attempt's trial in this table. Run 014 failed its
+sign-off on the clock pins' driver, and run 015 is the clean sign-off of
+release 1.1. Their records are 012-per-sink-check.rst,
+013-tree-per-sink.rst, 014-clean-signoff-fail.rst and
+015-clean-signoff-1.1.rst, and the release run of 1.1 is recorded in
+016-release-1.1.rst.
