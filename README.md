@@ -29,8 +29,12 @@ four-state reset checks on that one layout. It ended with
 
 and every project check passed (`runs/015-clean-signoff-1.1.rst`). Run 016 is
 `signoff run --release` on the same layout at the release commit, which
-differs from 113e8ff only in documents, records and `runs/signoff.csv`
-(`runs/016-release-1.1.rst`). Release 1.0 (commit 6e69eb4, runs 010 and 011)
+differs from 113e8ff only in documents, records, the picture and `runs/signoff.csv`
+(`runs/016-release-1.1.rst`). It ended with
+
+    SIGNOFF PASS kersantite_hme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record within 2% on all 19 figures. Release 1.0 (commit 6e69eb4, runs 010 and 011)
 stays buildable from its commit. The RTL is frozen at commit e73706a with its
 outline, a die of 223.344 x 149.040 um (33,287.2 um2) and a core of
 219.024 x 144.720 um at 56.2% starting utilization. `signoff/pending` is
@@ -61,13 +65,13 @@ Changes since release 1.0:
   (30 of 30, control 20 of 20).
 
 The table compares the targets of the requirements with the figures of run
-015 (commit 113e8ff), except the placed-setup row, which is from the placement
-of the same scripts (run 013's trials, equal placement).
+015 (commit 113e8ff), except the placed-setup row, which is from the placed
+timing report of run 013's fourth trial, whose placement equals run 015's.
 
 | Target | Limit | Measured | Run | Result |
 |---|---|---|---|---|
 | Setup, SS, 5% OCV, func | slack >= 0 | +21.6 ps (TT +163.6, FF +215.0) | 015 | met |
-| Setup at placement, SS | clk_core >= -44 ps | clk_core +48.3, clk_dram +325.7, clk_ring +1215.6 ps | 013 | met |
+| Setup at placement, SS | clk_core >= -44 ps | clk_core +30.8, clk_dram +324.2, clk_ring +1214.4 ps | 013 | met |
 | Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS | 015 | met |
 | In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 015 | met |
 | Hold, SS / TT / FF, func and shift | slack >= 0 | +25.1 / +14.6 / +8.8 ps | 015 | met |
