@@ -307,7 +307,7 @@ addresses read 0 and ignore writes. The map is given below.
 Address             Name        Access  Reset         Meaning
 ==================  ==========  ======  ============  ================================================
 0x0000              CTRL        RW      0x00          bit 0 migrate enable, bit 1 count enable,
-                                                      bits 7:2 read 0
+                                                      bit 2 retry disable, bits 7:3 read 0
 0x0001              THRESHOLD   RW      0x10          a line is hot when its estimate is at least
                                                       THRESHOLD (0 acts as 1)
 0x0002              STATUS      RO                    bit 0 core out of reset (1 whenever readable),
@@ -418,7 +418,10 @@ An aborted move keeps its entry in DRAIN until every flash read and DRAM
 transfer sent for it has finished, and the data is discarded. The entry then
 releases its slot with V (op 1) if the slot was occupied and the demote was not
 taken, and empty (op 0) otherwise. H goes back into the filter with estimate
-max(THRESHOLD, 1). A line of V in a page not yet sent is marked void. A move
+max(THRESHOLD, 1), unless CTRL.retry_disable is 1. Then H is left out, and it
+enters the filter again only as a new candidate after the freed-entry hold. A
+line already waiting in the two-deep retry queue is re-inserted whatever the
+bit, and a line left out is not brought back when the bit is cleared. A line of V in a page not yet sent is marked void. A move
 aborted after its page was sent and before its demote releases with V, and its
 programmed copy of V is not a void line and is never mapped. The updates that
 follow an abort are as follows.
@@ -548,6 +551,9 @@ Register                    Use and its edge
 ==========================  =========================================================================
 CTRL.count                  acceptance edge of the access
 CTRL.migrate                offer edge, moves already offered go on
+CTRL.retry_disable          one edge before an aborted entry is freed, so an entry freed at w or
+                            w + 1 still puts its line back and lines already in the retry queue
+                            are re-inserted
 THRESHOLD                   edge 4 of a candidate, so a compare in the cycle of the write uses the
                             old value
 EPOCH_LEN                   every edge, the epoch advances at the first edge where the cycle count

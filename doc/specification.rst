@@ -8,7 +8,8 @@ counts accesses per 64-byte line in a count-min sketch, keeps lines whose
 estimate crosses a threshold in a candidate filter, and moves each hot line from
 flash into a slot of the DRAM region. The line that held the slot is demoted
 into a 4 KB flash page. A host store that hits a line being moved aborts that
-move, and the line is tried again later. The block is one flat level in ASAP7 at
+move, and the line is tried again later, unless software has turned retries
+off. The block is one flat level in ASAP7 at
 1.125 GHz. The trial synthesis gives about 85,400 cells, 17,400 of them flops,
 beside 14 SRAM macros.
 
@@ -467,7 +468,8 @@ The lookup stage serves one item per cycle, in the order below.
 
 1. The deletion of a promoted line, one edge after the promote is presented.
 2. The re-insertion of an aborted line, from a retry queue two deep, with
-   estimate max(THRESHOLD, 1).
+   estimate max(THRESHOLD, 1). An aborted line enters the queue only while
+   CTRL.retry_disable is 0 (section 6.5).
 3. The candidate.
 
 A candidate that meets one of the other two is dropped, and the next access of a
@@ -513,7 +515,7 @@ most one offer is taken in two cycles.
 When the item at the insert stage is the line offered at the same edge, the
 pick wins. The line leaves the filter and the write is dropped. When a promote
 of H is presented, any filter copy of H is deleted. After an abort H is put
-back with estimate max(THRESHOLD, 1).
+back with estimate max(THRESHOLD, 1), unless CTRL.retry_disable is 1.
 
 
 ===============================
@@ -601,8 +603,9 @@ entry is freed and releases its slot:
 * with V (op 1) when the slot was occupied and the demote was not presented,
 * empty (op 0) when the slot was empty or the demote was presented.
 
-H goes back into the filter with estimate max(THRESHOLD, 1), and the free is
-counted by EVENT[4]. The cases below complete the rule.
+The free is counted by EVENT[4], and H goes back into the filter through the
+retry queue with estimate max(THRESHOLD, 1), unless CTRL.retry_disable is 1
+(section 6.5). The cases below complete the rule.
 
 * An entry aborted while it waits for its grant, after its request was
   presented, still takes the grant and releases the slot at once. If the
@@ -623,6 +626,44 @@ flash interface therefore counts every flash read outstanding at
 at once and a later read with the same tag never takes the old data. A slot is
 never written while the directory maps a line to it, because S is written only
 after the demote or for an empty slot.
+
+6.5 Retry disable
+-----------------
+
+CTRL bit 2 (retry_disable) resets to 0, and every aborted line then goes back
+into the filter as in section 6.4. While the bit is 1, an aborted entry is
+freed without putting H into the retry queue. H can then enter the filter again
+only as a candidate of its own (section 5.1), once the freed-entry hold has
+ended and its sketch estimate is hot, like any other line. EVENT[4] still
+counts the free, and EVENT[1] counts only the insertions that take place.
+
+The move unit reads the bit when it registers the free of the aborted entry,
+one edge before the entry is freed. The entry is freed at the edge at which the
+directory takes its release, or at the same point of the commit pipeline when
+it releases nothing. A CTRL write that lands at edge w (interface
+specification, section 6.9) therefore applies to every entry freed at edge w+2
+or later, and an entry freed at edge w or w+1 still puts its line back. The
+cases below complete the rule.
+
+=============================================  ================================================
+Case                                           Outcome
+=============================================  ================================================
+Line in the retry queue when the bit is set    re-inserted as usual, the bit acts only on the
+                                               frees that read it
+Bit cleared after lines were left out          those lines stay out, frees from w+2 on go to
+                                               the retry queue again
+Entry freed at w or w+1 of the write           re-inserted under the old value
+Abort by a DRAM-side reset                     the same rule as an abort by a store
+Core reset                                     CTRL returns to 0, and the retry queue, the
+                                               filter and the in-flight entries are cleared
+Stores to H in every cycle                     H is left out at the free and comes back as a
+                                               candidate at the first hot access of H after
+                                               the freed-entry hold
+=============================================  ================================================
+
+The last case shows the limit of the bit. It removes the insertion of the retry
+queue and the estimate that it carries, not the line's own count, so software
+that must keep a line out under a long burst of stores also raises THRESHOLD.
 
 
 =======
@@ -1121,7 +1162,7 @@ rounded.
 ==============  ====================  ==========  ===========  ========  ========================
 Model           Size                  States      Rules fired  Time      Result
 ==============  ====================  ==========  ===========  ========  ========================
-``move.m``      3 lines, 2 slots,      1,481,112    9,888,717  50 s      no error, 5 covers hit,
+``move.m``      3 lines, 2 slots,      3,485,890   26,691,914  105 s     no error, 6 covers hit,
                 2 entries, 1 page                                        liveness holds
                 of 2 lines
 ``pipeline.m``  3 lines, 1 slot,       1,949,197   76,239,153  210 s     no error, 3 covers hit
@@ -1138,7 +1179,9 @@ promote or release to the next grant.
 ---------------
 
 ``move.m`` holds the host, the directory, the engine, the flash, the DRAM side
-and a DRAM-side reset that can come at any time. Every data copy is a line and
+and a DRAM-side reset that can come at any time. Software may set or clear
+CTRL.retry_disable at any time, and an aborted entry freed while it is set
+leaves H out of the filter. Every data copy is a line and
 a flag that says whether it holds the last store. A store marks every other copy
 of its line stale and writes a fresh copy where the directory maps the line at
 acceptance. The engine takes every step of section 6, with the page line
@@ -1159,8 +1202,9 @@ complete in order after any latency. The properties checked are listed below.
   reachable from every reachable state. The deadlock check is also on.
 
 The covers are a promote, an abort while the hot fetch is out, an abort after
-the page was sent, a void line on the open page, and both entries moving at
-once. The model leaves out the items below.
+the page was sent, a void line on the open page, both entries moving at once,
+and an aborted line kept out of the filter. The model leaves out the items
+below.
 
 * The access pipeline timing. An access is compared in a later step, and at
   most one accepted access is not yet compared. Updates are not presented while
@@ -1201,6 +1245,9 @@ model leaves out the items below.
 * Stalls other than an idle host, which covers ``host_req_ready`` low.
 * The hit flag, the response timing and the sketch before the edge 4 candidate.
   Whether a candidate is hot is a free choice.
+* CTRL.retry_disable. Every aborted line is re-inserted, which is the case
+  with the most insertions. With the bit as a free choice the model would run
+  about twice its 210 s, over the five-minute bound, and ``move.m`` covers it.
 
 The model holds a freed entry for 1 edge and keeps 4 edges of offer history,
 the smallest values that pass, and one edge less of either fails. Because every

@@ -105,6 +105,7 @@ var
   -- engine
   entry       : array [Entry] of EntryRecord;
   in_filter   : array [Line] of boolean;
+  retry_off   : boolean;
   page        : array [Index] of PageLine;
   page_count  : 0..PAGE_LINES;
 
@@ -274,6 +275,7 @@ ruleset full_slots : 1..SLOTS do
     for x : Line do
       in_filter[x] := false;
     end;
+    retry_off := false;
     undefine page;
     for i : Index do
       page[i].used := false;
@@ -609,7 +611,9 @@ ruleset e : Entry do
       loaned[entry[e].slot] := false;
     end;
     assert map[h].place = IN_FLASH "retry of a line not in flash";
-    in_filter[h] := true;
+    if !retry_off then
+      in_filter[h] := true;
+    end;
     clear_entry(e);
     entry[e].state := HOLD;
     entry[e].hot := h;
@@ -621,6 +625,16 @@ ruleset e : Entry do
   ==>
   begin
     clear_entry(e);
+  end;
+end;
+
+-- CTRL retry disable, written by software at any time
+ruleset value : boolean do
+  rule "retry disable written"
+    retry_off != value
+  ==>
+  begin
+    retry_off := value;
   end;
 end;
 
@@ -702,3 +716,7 @@ cover "void line on the open page"
 
 cover "both entries moving"
   forall e : Entry do hot_live(entry[e].state) end;
+
+cover "aborted line kept out of the filter"
+  exists e : Entry do entry[e].state = HOLD & retry_off & !in_filter[entry[e].hot]
+                      & map[entry[e].hot].place = IN_FLASH end;
