@@ -17,6 +17,7 @@ include flow/backend.mk
 include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ============================================================================
 # RTL checks
@@ -42,10 +43,11 @@ $(BENCH_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) $(wildcard models/*.sv)
 	  $(RTL_FILES) models/*.sv $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_BUILD)/build.log; exit 1)
 
-# Every run, with its verdict and time, from the bench built in folder $(1)
+# Every run of list $(2), with its verdict and time, from the bench built in
+# folder $(1)
 define run_bench
 	@status=0; \
-	for run in $(BENCH_PLUSARGS); do \
+	for run in $(2); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(1)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	  start=$$(date +%s.%N); \
@@ -58,7 +60,7 @@ define run_bench
 endef
 
 bench: $(BENCH_BUILD)/Vkhme_tb
-	$(call run_bench,$(BENCH_BUILD))
+	$(call run_bench,$(BENCH_BUILD),$(BENCH_PLUSARGS))
 
 # ============================================================================
 # Bench with the probes of internal power rules, on the RTL only
@@ -74,7 +76,7 @@ $(BENCH_PROBE_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) tb/khme_tb_probes.sv 
 	  || (tail -30 $(BENCH_PROBE_BUILD)/build.log; exit 1)
 
 bench-probes: $(BENCH_PROBE_BUILD)/Vkhme_tb
-	$(call run_bench,$(BENCH_PROBE_BUILD))
+	$(call run_bench,$(BENCH_PROBE_BUILD),$(BENCH_PLUSARGS))
 
 # ============================================================================
 # Continuous integration: the README's test
