@@ -418,8 +418,9 @@ An aborted move keeps its entry in DRAIN until every flash read and DRAM
 transfer sent for it has finished, and the data is discarded. The entry then
 releases its slot with V (op 1) if the slot was occupied and the demote was not
 taken, and empty (op 0) otherwise. H goes back into the filter with estimate
-max(THRESHOLD, 1), unless CTRL.retry_disable is 1. Then H is left out, and it
-enters the filter again only as a new candidate after the freed-entry hold. A
+max(THRESHOLD, 1), unless CTRL.retry_disable, as read one edge before the free
+(section 6.9), is 1. Then H is left out, and it enters the filter again only as
+a new candidate after the freed-entry hold. A
 line already waiting in the two-deep retry queue is re-inserted whatever the
 bit, and a line left out is not brought back when the bit is cleared. A line of V in a page not yet sent is marked void. A move
 aborted after its page was sent and before its demote releases with V, and its
@@ -552,8 +553,9 @@ Register                    Use and its edge
 CTRL.count                  acceptance edge of the access
 CTRL.migrate                offer edge, moves already offered go on
 CTRL.retry_disable          one edge before an aborted entry is freed, so an entry freed at w or
-                            w + 1 still puts its line back and lines already in the retry queue
-                            are re-inserted
+                            w + 1 is handled under the old value, one freed at w + 2 or later
+                            under the new value, and lines already in the retry queue are
+                            re-inserted
 THRESHOLD                   edge 4 of a candidate, so a compare in the cycle of the write uses the
                             old value
 EPOCH_LEN                   every edge, the epoch advances at the first edge where the cycle count

@@ -515,7 +515,8 @@ most one offer is taken in two cycles.
 When the item at the insert stage is the line offered at the same edge, the
 pick wins. The line leaves the filter and the write is dropped. When a promote
 of H is presented, any filter copy of H is deleted. After an abort H is put
-back with estimate max(THRESHOLD, 1), unless CTRL.retry_disable is 1.
+back with estimate max(THRESHOLD, 1), unless CTRL.retry_disable, as read one
+edge before the free (section 6.5), is 1.
 
 
 ===============================
@@ -642,8 +643,9 @@ one edge before the entry is freed. The entry is freed at the edge at which the
 directory takes its release, or at the same point of the commit pipeline when
 it releases nothing. A CTRL write that lands at edge w (interface
 specification, section 6.9) therefore applies to every entry freed at edge w+2
-or later, and an entry freed at edge w or w+1 still puts its line back. The
-cases below complete the rule.
+or later. An entry freed at edge w or w+1 is handled under the old value, so
+its line goes back only if that value was 0. The cases below complete the
+rule.
 
 =============================================  ================================================
 Case                                           Outcome
@@ -652,18 +654,23 @@ Line in the retry queue when the bit is set    re-inserted as usual, the bit act
                                                frees that read it
 Bit cleared after lines were left out          those lines stay out, frees from w+2 on go to
                                                the retry queue again
-Entry freed at w or w+1 of the write           re-inserted under the old value
+Entry freed at w or w+1 of the write           handled under the old value
 Abort by a DRAM-side reset                     the same rule as an abort by a store
 Core reset                                     CTRL returns to 0, and the retry queue, the
                                                filter and the in-flight entries are cleared
-Stores to H in every cycle                     H is left out at the free and comes back as a
-                                               candidate at the first hot access of H after
-                                               the freed-entry hold
+Stores to H in every cycle                     H is left out at the free and comes back under
+                                               the candidate rules of section 5.1, at the
+                                               earliest with the first hot access accepted
+                                               after the freed-entry hold
 =============================================  ================================================
 
-The last case shows the limit of the bit. It removes the insertion of the retry
-queue and the estimate that it carries, not the line's own count, so software
-that must keep a line out under a long burst of stores also raises THRESHOLD.
+The last case shows the limit of the bit. It removes the early re-insertion
+from the retry queue, not the line's own count. Under stores in every cycle the
+estimate of H stays at 255, so H is inserted again about 14 edges after the
+free and is offered and aborted again. Raising THRESHOLD does not help, since
+the counters saturate at 255 and refill within 128 stores after each halving.
+The only way to stop the retries of a line under a sustained burst of stores is
+CTRL.migrate at 0, which stops all migration.
 
 
 =======
@@ -1212,8 +1219,9 @@ below.
   update rule.
 * The length of the freed-entry hold, which ends once no access accepted before
   the free is left uncompared.
-* Core reset, ring, sketch, registers and the hit flag. CTRL.migrate is always
-  1, and the offer picks any line of the filter.
+* Core reset, ring, sketch, the registers other than CTRL.retry_disable, and
+  the hit flag. CTRL.migrate is always 1, and the offer picks any line of the
+  filter.
 * Staging capacity, which is always free, and the second page buffer.
 * The crossing of a DRAM done as a message of its own. A DRAM reset between the
   data landing and the done therefore acts as an abort after the copy, which is
@@ -1245,9 +1253,8 @@ model leaves out the items below.
 * Stalls other than an idle host, which covers ``host_req_ready`` low.
 * The hit flag, the response timing and the sketch before the edge 4 candidate.
   Whether a candidate is hot is a free choice.
-* CTRL.retry_disable. Every aborted line is re-inserted, which is the case
-  with the most insertions. With the bit as a free choice the model would run
-  about twice its 210 s, over the five-minute bound, and ``move.m`` covers it.
+* CTRL.retry_disable, which ``move.m`` covers. Every aborted line is
+  re-inserted here.
 
 The model holds a freed entry for 1 edge and keeps 4 edges of offer history,
 the smallest values that pass, and one edge less of either fails. Because every

@@ -128,3 +128,19 @@ max    = 223.35
 figure = "die_height_um"
 min    = 149.03
 max    = 149.05
+
+# ============================================================================
+# Hand-off views, built by make views from the final layout
+# ============================================================================
+
+[[rebuilt]]
+committed = "views/kersantite_hme.lef"
+built     = "build/views/kersantite_hme.lef"
+
+[[rebuilt]]
+committed = "views/kersantite_hme_*.lib"
+built     = "build/views/kersantite_hme_*.lib"
+
+[[rebuilt]]
+committed = "views/kersantite_hme_*.sdc"
+built     = "build/views/kersantite_hme_*.sdc"

@@ -32,19 +32,3 @@ files    = ["tb/khme_ref_pkg.sv", "tb/khme_tb.sv", "tb/khme_tb_directory.sv", "t
             "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv", "tb/khme_tb_probes.sv"]
 defines  = ["KHME_INTERNAL_PROBES"]
 plusargs = ["+test=migrate +internal_probes +random_check", "+test=review +internal_probes"]
-
-# ============================================================================
-# Hand-off views, built by make views from the ECO layout
-# ============================================================================
-
-[[rebuilt]]
-committed = "views/kersantite_hme.lef"
-built     = "build/views/kersantite_hme.lef"
-
-[[rebuilt]]
-committed = "views/kersantite_hme_*.lib"
-built     = "build/views/kersantite_hme_*.lib"
-
-[[rebuilt]]
-committed = "views/kersantite_hme_*.sdc"
-built     = "build/views/kersantite_hme_*.sdc"
