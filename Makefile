@@ -88,8 +88,10 @@ test: ci
 
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+# The function checks judge the patched copy of the ECO, which is the
+# released design; release 1.1's own copy no longer fits beside it.
+ci-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 ci-flow: flow-place
 

@@ -6,7 +6,9 @@ The architecture plan was reviewed before design work by working concrete cases
 through it. Findings R1 to R12 come from the first review and R13 to R18 from
 the second set of cases. R19 was found by the move protocol model. Each finding
 was fixed in the plan or the protocol, and the fix is part of the
-specification. Bench runs are named by their ``+test=NAME`` argument, and the
+specification. R20 to R24 come from the review of CTRL bit 2 (retry disable)
+of release 1.2, which worked its cases from the specification and the RTL
+patch alone; the move model found no error with the bit as a free choice. Bench runs are named by their ``+test=NAME`` argument, and the
 protocol models by their file in ``model/``.
 
 ===========
@@ -97,6 +99,28 @@ R19    A DRAM-side reset dropped a hot fetch without   serious   At ``media_flus
        the entry's tag. After the entry was freed and            its beats, so the entry can be freed at once.   model``                         the fix removed
        reused, the old data was written to the new
        slot and promoted.
+R20    A CTRL write that clears the bit at edge w,     serious   The bit is read one edge before the free, and   ``+test=retry_edge``            passes on the patched copy
+       with an entry freed at w + 1: the documents               both documents now say that an entry freed at
+       said its line goes back, but the bit read at w            w or w + 1 is handled under the old value.
+       was still 1, so it stays out and EVENT[1] does
+       not count.
+R21    Stores to H in every cycle with the bit set:    serious   None in the design, since the rule asked for    ``+test=retry_burst``           passes, EVENT[1] and EVENT[4]
+       H is left out at the free but re-enters as a              is re-entry through the line's own estimate.                                    exact; the limit stays open
+       candidate about 14 edges later with estimate              Specification, section 6.5, states the limit
+       255, and is offered and aborted again. A                  and that only CTRL.migrate at 0 stops the
+       higher THRESHOLD cannot help, since the                   retries of a line under such a burst.
+       counters saturate.
+R22    The retry table promised re-entry at the        minor     The row states that H comes back under the      ``+test=retry_burst``           passes
+       first hot access after the hold, but a                    candidate rules, at the earliest with that
+       promote deletion, a queued retry or the                   access.
+       victim rule can drop that candidate.
+R23    Sections 5.2 and the interface's 6.2 said       minor     Both refer to the read one edge before the      ``+test=retry_toggle``          passes
+       "unless the bit is 1" without the edge, so a              free.
+       bit set during a long drain was open to two
+       readings.
+R24    The move model's list of what it leaves out     minor     The list names CTRL.retry_disable as held in    ``move.m`` under ``make         no error in 3,485,890 states, the
+       named the registers, while the model holds                the model.                                      model``                         new cover hit
+       the bit.
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================

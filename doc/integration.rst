@@ -249,8 +249,34 @@ The minimum input and output delay is 0 in both modes. The reset pins and
 are bounded by one period of their chain's clock.
 
 
+===========
+6 Registers
+===========
+
+Software reaches the registers through the ring, one byte per packet, as the
+interface specification gives in section 5. The map is summarized below. CTRL
+bit 2 is new in release 1.2. It resets to 0, which keeps the behaviour of
+release 1.1, and while it is 1 an aborted move does not put its line back into
+the candidate filter (specification, section 6.5).
+
+==================  ==========  ======  ============  ==============================================
+Address             Name        Access  Reset         Content
+==================  ==========  ======  ============  ==============================================
+0x0000              CTRL        RW      0x00          migrate enable, count enable, retry disable
+0x0001              THRESHOLD   RW      0x10          hot threshold
+0x0002              STATUS      RO                    out of reset, DRAM side up, page streaming
+0x0003              OCCUPANCY   RO                    allocated in-flight entries
+0x0004 to 0x0007    EPOCH_LEN   RW      0x00010000    core cycles per epoch
+0x0008 to 0x000B    PAGE_TIMER  RW      0x00001000    wait of an open page before it is closed
+0x000C to 0x0010    PAGE_BASE   RW      0             first flash page number, 34 bits
+0x0011              PEAK_OCC    RC      0             peak occupancy since the last read
+0x0040 to 0x0067    EVENT[k]    RO      0             ten 32-bit event counters
+0x0100 to 0x01FF    SEED        RW      pattern       seed matrices of the four hashes
+==================  ==========  ======  ============  ==============================================
+
+
 ======
-6 Scan
+7 Scan
 ======
 
 Scan is full, with 22 chains, each in one clock domain, so no lockup latch is
@@ -262,7 +288,8 @@ odd number of flops inverts its data.
 Chains                Clock         Flops     Inverts
 ====================  ============  ========  =========
 0, 2, 5, 10, 15       ``clk_core``  854       no
-the other 15 of 0-19  ``clk_core``  855       yes
+7                     ``clk_core``  856       no
+the other 14 of 0-19  ``clk_core``  855       yes
 20                    ``clk_dram``  500       no
 21                    ``clk_ring``  137       yes
 ====================  ============  ========  =========
@@ -271,11 +298,12 @@ the other 15 of 0-19  ``clk_core``  855       yes
 gate through its test enable. It is static in each mode (1 in ``shift``, 0 in
 ``func``) and changes only with the clocks stopped. In ``shift`` every clock
 runs at 100 MHz. The reset synchronizer flops and the first stage of every
-synchronizer are kept out of the chains.
+synchronizer are kept out of the chains. The ECO of release 1.2 put CTRL bit 2
+into chain 7, after CTRL bit 1.
 
 
 =============================
-7 Estimates and Open Figures
+8 Estimates and Open Figures
 =============================
 
 The macros have a typical-only Liberty view, derated by 10% each way in the

@@ -18,7 +18,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.
 ECO_FLOW_BUILD   := $(abspath build/eco/flow)
 ECO_SYNTH_NETLIST = $(ECO_FLOW_BUILD)/synth/kersantite_hme.v
 
-.PHONY: eco-source eco-synth eco-lint eco-bench eco-bench-run ci-eco
+.PHONY: eco-source eco-synth eco-lint eco-bench eco-bench-run
 
 # ============================================================================
 # Patched copy
@@ -59,10 +59,3 @@ eco-bench: eco-source
 
 eco-bench-run:
 	$(call run_bench,$(ECO_BENCH_BUILD),$(ECO_BENCH_PLUSARGS))
-
-# ============================================================================
-# Continuous integration of the ECO configuration
-# ============================================================================
-
-ci-eco: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco
