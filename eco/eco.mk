@@ -18,7 +18,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.
 ECO_FLOW_BUILD   := $(abspath build/eco/flow)
 ECO_SYNTH_NETLIST = $(ECO_FLOW_BUILD)/synth/kersantite_hme.v
 
-.PHONY: eco-source eco-synth eco-lint eco-bench eco-bench-run ci-eco
+.PHONY: eco-source eco-synth eco-lint eco-bench eco-bench-run eco-bench-probes ci-eco
 
 # ============================================================================
 # Patched copy
@@ -59,6 +59,20 @@ eco-bench: eco-source
 
 eco-bench-run:
 	$(call run_bench,$(ECO_BENCH_BUILD),$(ECO_BENCH_PLUSARGS))
+
+# ============================================================================
+# Probe bench of the sign-off configuration, with the runs of CTRL bit 2
+# ============================================================================
+
+ECO_PROBE_BUILD    := build/eco/bench-probes
+ECO_PROBE_PLUSARGS  = $(shell python3 -c 'import tomllib; print(" ".join(a.replace(" ", ",") for a in tomllib.load(open("$(ECO_CONFIG)", "rb"))["extra_bench"][0]["plusargs"]))')
+
+eco-bench-probes: eco-source
+	mkdir -p $(ECO_PROBE_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module khme_tb -DKHME_INTERNAL_PROBES \
+	  -Mdir $(ECO_PROBE_BUILD) $(ECO_RTL_FILES) models/*.sv $(ECO_BENCH_FILES) $(ECO_SOURCE)/tb/khme_tb_probes.sv \
+	  > $(ECO_PROBE_BUILD)/build.log 2>&1 || (tail -30 $(ECO_PROBE_BUILD)/build.log; exit 1)
+	$(call run_bench,$(ECO_PROBE_BUILD),$(ECO_PROBE_PLUSARGS))
 
 # ============================================================================
 # Continuous integration of the ECO configuration

@@ -20,6 +20,8 @@ gds   = "build/flow/results/asap7/kersantite_hme/functional/6_final.gds"
 # Bench with internal probes
 # ============================================================================
 
+# The runs of CTRL bit 2 stand here, because the bench of eco/design.json
+# already holds the twelve runs that the design check allows.
 [[extra_bench]]
 top      = "khme_tb"
 files    = ["build/eco/src/tb/khme_ref_pkg.sv", "build/eco/src/tb/khme_tb.sv",
@@ -27,7 +29,10 @@ files    = ["build/eco/src/tb/khme_ref_pkg.sv", "build/eco/src/tb/khme_tb.sv",
             "build/eco/src/tb/khme_tb_flash.sv", "build/eco/src/tb/khme_tb_host.sv",
             "build/eco/src/tb/khme_tb_ring.sv", "build/eco/src/tb/khme_tb_probes.sv"]
 defines  = ["KHME_INTERNAL_PROBES"]
-plusargs = ["+test=migrate +internal_probes +random_check", "+test=review +internal_probes"]
+plusargs = ["+test=migrate +internal_probes +random_check", "+test=review +internal_probes",
+            "+test=retry_burst +internal_probes", "+test=retry_toggle +internal_probes",
+            "+test=retry_edge +internal_probes", "+test=retry_queue +internal_probes",
+            "+test=retry_readback +internal_probes", "+test=retry_reset +internal_probes"]
 
 # ============================================================================
 # Start database
