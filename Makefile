@@ -89,9 +89,10 @@ test: ci
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 # The function checks judge the patched copy of the ECO, which is the
-# released design; release 1.1's own copy no longer fits beside it.
+# released design, and then release 1.1's own RTL and bench.
 ci-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-1.1
 
 ci-flow: flow-place
 

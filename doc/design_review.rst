@@ -17,7 +17,9 @@ protocol models by their file in ``model/``.
 
 The table lists each finding with its failing case, severity, fix, the test or
 run that covers it and its outcome. The bench outcomes are from the bench of the
-sign-off command on the frozen RTL, in which all 17 items pass. The model
+sign-off command on the frozen RTL, in which all 17 items pass, and those of
+R20 to R23 from the patched copy's probe bench, whose runs pass in the
+coverage and mutant checks of run 019. The model
 outcomes are from the runs of the specification, section 15. A check marked
 "not run" is open, and "fails" means that the run reports an error.
 

@@ -7,15 +7,18 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of run 015 unless stated.
+gave it, and all come from the layout of release 1.2 in run 019 unless stated.
+That layout is release 1.1's with the functional ECO of CTRL bit 2, 16 cells
+in free sites, and its figures equal release 1.1's to the digits given here
+except where a table says otherwise.
 
 
 =======
 1 Views
 =======
 
-The views are built by ``make views`` from the final layout, after the ECO
-stage, with one session for each corner and mode. The abstract, the timing
+The views are built by ``make views`` from the final layout, after the
+functional ECO, with one session for each corner and mode. The abstract, the timing
 models and the constraints are committed under ``views/``, and the sign-off
 checks at each run that they equal the ones that the layout gives. The other
 views stay build outputs under ``build/views/``.
@@ -30,7 +33,7 @@ Abstract                 ``kersantite_hme.lef``               ``views``        w
 Netlist                  ``kersantite_hme.v``                 ``build/views``  fill, decap and tap cells
 Parasitics               ``kersantite_hme_CORNER.spef``       ``build/views``  nothing
 Timing model, ``func``   ``kersantite_hme_CORNER_func.lib``   ``views``        internal paths, and exceptions given with
-                                                                               ``-to`` or ``-through`` (section 7)
+                                                                               ``-to`` or ``-through`` (section 8)
 Timing model, ``shift``  ``kersantite_hme_CORNER_shift.lib``  ``views``        as for ``func``
 Constraints              ``kersantite_hme_MODE.sdc``          ``views``        nothing
 =======================  ===================================  ===============  ==========================================
@@ -104,11 +107,11 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 015 at TT, with the activity of the
+The table gives the power and drop of run 019 at TT, with the activity of the
 sustained workload at the signed-off period.
 
 ===============================  ==========================
-Figure                           Run 015
+Figure                           Run 019
 ===============================  ==========================
 Total power                      101.6 mW
 Macros                           72.4 mW
@@ -118,7 +121,7 @@ Static IR drop, VDD / VSS        1.59% / 1.47% (limit 2.5%)
 ===============================  ==========================
 
 The macro power is what their Liberty and the power plan state, so the total
-and the drop are estimates (section 7).
+and the drop are estimates (section 8).
 
 
 ========
@@ -141,7 +144,7 @@ Clock          Period      Uncertainty
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 015, against which the
+mean arrival at the registers, from the sign-off of run 019, against which the
 chip balances its clock tree and its port timing (section 5). It counts from
 the pin's driver of the constraints. The latest is the latest sink with the
 5% late derate and the scheduled offsets, from the clock check of the same
@@ -166,7 +169,7 @@ Each macro clock pin has a leaf of its own and arrives at a planned offset
 from the mean register arrival of its clock. The plan of each corner follows
 from the cell and wire parts of the offset (specification, section 10.2). The
 table gives the plan, the mean of each group and the sink of the group that
-lies farthest from plan, as the clock check of run 015 measured them on the
+lies farthest from plan, as the clock check of run 019 measured them on the
 routed tree. Every sink must lie within 15 ps of its plan.
 
 ==============  ============  ===================  =====================  ====================================
@@ -230,18 +233,17 @@ ring        ``clk_ring``  2,000              2,000              3,000 each way
 ==========  ============  =================  =================  =============
 
 The table gives the setup slack that the block keeps inside these budgets at
-SS in ``func``, from run 010 of release 1.0. It was not measured again for
-release 1.1, whose port paths all pass in run 015. It is the block's own margin, and the chip's side
-of each port is bound by the budget alone.
+SS in ``func``, from the sign-off of run 019. It is the block's own margin,
+and the chip's side of each port is bound by the budget alone.
 
 ==========  ================================  =============================
 Interface   Worst input (ps)                  Worst output (ps)
 ==========  ================================  =============================
-host        +59.0 (``host_req_line``)         +231.0 (``host_req_ready``)
-directory   +56.4 (``dir_grant_occupied``)    +176.2 (``dir_upd_slot``)
-flash       +66.8 (``flash_wdata_ready``)     +87.5 (``flash_wdata``)
-DRAM        +307.4 (``dram_cmd_ready``)       +457.1 (``dram_cmd_valid``)
-ring        +1206.5 (``ring_out_ready``)      +1728.9 (``ring_out_data``)
+host        +45.9 (``host_req_line``)         +272.8 (``host_req_ready``)
+directory   +41.7 (``dir_grant_occupied``)    +132.9 (``dir_upd_slot``)
+flash       +63.5 (``flash_wdata_ready``)     +94.0 (``flash_wdata``)
+DRAM        +295.9 (``dram_cmd_ready``)       +373.8 (``dram_cmd_valid``)
+ring        +1205.9 (``ring_out_ready``)      +1728.9 (``ring_out_data``)
 ==========  ================================  =============================
 
 The minimum input and output delay is 0 in both modes. The reset pins and

@@ -24,6 +24,9 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 013    3b7789b  ECO (trials)        +17.1         0             +8.3            0         0      14,187
 014    308ecaa  complete sign-off   +17.1         0             +8.3            0         0      14,187
 015    113e8ff  complete sign-off   +21.6         0             +8.8            0         0      14,158
+017    adc1518  ECO check on 1.1    n/a           n/a           n/a             n/a       n/a    n/a
+018    adc1518  functional ECO      +21.6         0             +8.8            0         0      14,160
+019    d41ac7f  complete sign-off   +21.6         0             +8.8            0         0      14,160
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -51,4 +54,9 @@ sign-off on the clock pins' driver, and run 015 is the clean sign-off of
 release 1.1. Their records are 012-per-sink-check.rst,
 013-tree-per-sink.rst, 014-clean-signoff-fail.rst and
 015-clean-signoff-1.1.rst, and the release run of 1.1 is recorded in
-016-release-1.1.rst.
+016-release-1.1.rst. Run 017 ran the configuration of the retry-disable ECO
+on release 1.1's unchanged layout, where it fails the equivalence check, and
+run 018 applied the ECO to that layout and signed it off before the bench
+patch; their area column is the routed standard-cell area. Run 019 is the
+clean sign-off of release 1.2. Their records are 017-eco-start-fails.rst,
+018-functional-eco.rst and 019-clean-signoff-1.2.rst.
