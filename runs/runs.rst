@@ -27,6 +27,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 017    adc1518  ECO check on 1.1    n/a           n/a           n/a             n/a       n/a    n/a
 018    adc1518  functional ECO      +21.6         0             +8.8            0         0      14,160
 019    d41ac7f  complete sign-off   +21.6         0             +8.8            0         0      14,160
+020    2a4f059  release sign-off    +21.6         0             +8.8            0         0      14,160
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -58,5 +59,6 @@ release 1.1. Their records are 012-per-sink-check.rst,
 on release 1.1's unchanged layout, where it fails the equivalence check, and
 run 018 applied the ECO to that layout and signed it off before the bench
 patch; their area column is the routed standard-cell area. Run 019 is the
-clean sign-off of release 1.2. Their records are 017-eco-start-fails.rst,
-018-functional-eco.rst and 019-clean-signoff-1.2.rst.
+clean sign-off of release 1.2 and run 020 its release run. Their records are
+017-eco-start-fails.rst, 018-functional-eco.rst, 019-clean-signoff-1.2.rst
+and 020-release-1.2.rst.

@@ -47,7 +47,14 @@ netlist equal to it. So the block is not signed off by SIGNOFF PASS. Run 020
 is `signoff run --release` at the release commit, which differs from d41ac7f
 only in documents, records, the tools' notes, the wording of the tool row,
 the CI target, the picture and `runs/signoff.csv`
-(`runs/020-release-1.2.rst`).
+(`runs/020-release-1.2.rst`). A release run counts the open row as failed, and
+it ended with
+
+    SIGNOFF FAIL kersantite_hme_eco (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
+
+with the record within 2% on all 19 figures and every other check passing.
+CI (`.ci/run` on a fresh clone of the release commit with an empty HOME)
+passed in 14.7 minutes.
 
 On release 1.1's unchanged layout the ECO configuration fails its
 equivalence check (run 017). Release 1.1 (commit f711171, runs 015 and 016)
