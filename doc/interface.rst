@@ -420,12 +420,12 @@ releases its slot with V (op 1) if the slot was occupied and the demote was not
 taken, and empty (op 0) otherwise. H goes back into the filter with estimate
 max(THRESHOLD, 1), unless CTRL.retry_disable, as read one edge before the free
 (section 6.9), is 1. Then H is left out, and it enters the filter again only as
-a new candidate after the freed-entry hold. A
-line already waiting in the two-deep retry queue is re-inserted whatever the
-bit, and a line left out is not brought back when the bit is cleared. A line of V in a page not yet sent is marked void. A move
-aborted after its page was sent and before its demote releases with V, and its
-programmed copy of V is not a void line and is never mapped. The updates that
-follow an abort are as follows.
+a new candidate after the freed-entry hold. A line already waiting in the
+retry place is re-inserted whatever the bit, and a line left out is not
+brought back when the bit is cleared. A line of V in a page not yet sent is
+marked void. A move aborted after its page was sent and before its demote
+releases with V, and its programmed copy of V is not a void line and is never
+mapped. The updates that follow an abort are as follows.
 
 ============================  ================================================
 Abort                         Updates that follow
@@ -438,12 +438,18 @@ after the demote              op 0, and no promote
 If an entry is aborted while it waits for its grant and its request has not yet
 been presented, no request is made.
 
+An access to H accepted in the 8 cycles of the freed-entry hold that follows
+the free does not set ``host_rsp_hit`` (section 2.1), and a store there aborts
+nothing, since the line is no longer moving. It keeps H out of the filter as a
+candidate, and the store is performed where the directory maps H after the
+release, so no later move of H loses it.
+
 6.3 Loads against a move
 ------------------------
 
 A load never aborts a move and never holds back an update. A load of H at any
 offset up to the promote keeps H out of the filter and sets ``host_rsp_hit``
-when H is live. A load of H accepted at or after the promote edge reads S. A load
+while the entry is allocated (section 2.1). A load of H accepted at or after the promote edge reads S. A load
 of V accepted before the demote edge reads S, and one at or after it reads page
 P. A load of H in every cycle does not delay the promote.
 
@@ -554,7 +560,7 @@ CTRL.count                  acceptance edge of the access
 CTRL.migrate                offer edge, moves already offered go on
 CTRL.retry_disable          one edge before an aborted entry is freed, so an entry freed at w or
                             w + 1 is handled under the old value, one freed at w + 2 or later
-                            under the new value, and lines already in the retry queue are
+                            under the new value, and a line already in the retry place is
                             re-inserted
 THRESHOLD                   edge 4 of a candidate, so a compare in the cycle of the write uses the
                             old value

@@ -339,7 +339,8 @@ takes one access per cycle. The table gives the work of each cycle.
 Edge/cycle   Store check and response                      Sketch and filter
 ===========  ============================================  ====================================================
 Edge 0       request registered (valid, line, store,
-             flash), line copied once per table quarter
+             flash, CTRL.count), line copied once per
+             table quarter
 Cycle 1      line compared with the 32 hot lines H and     four H3 hashes
              the live victim lines V
 Edge 1       one hot match and one victim match bit per    four 11-bit indices registered
@@ -360,7 +361,9 @@ Edge 6                                                     insert, estimate upda
 The response is visible in the cycle after edge 3, within the 4 cycles
 allowed. The 40-bit compare against 64 lines fans out from four copies of the
 line register, one per quarter of the table. An access counts in the sketch only
-when CTRL.count is 1 in the cycle in which it is accepted. Loads and stores count
+when CTRL.count is 1 in the cycle in which it is accepted. The bit is
+registered with the request at edge 0, so an access accepted at the landing
+edge of a CTRL write counts under the old value. Loads and stores count
 alike. An access that does not count gives no candidate.
 
 Index bit 10 selects the macro of a row (``u_row<r>/u_ram<k>``), bits 9 to 3 the
@@ -467,13 +470,17 @@ items of one line in consecutive cycles never make two copies.
 The lookup stage serves one item per cycle, in the order below.
 
 1. The deletion of a promoted line, one edge after the promote is presented.
-2. The re-insertion of an aborted line, from a retry queue two deep, with
-   estimate max(THRESHOLD, 1). An aborted line enters the queue only while
+2. The re-insertion of an aborted line, from a retry place of one line, with
+   estimate max(THRESHOLD, 1). An aborted line enters the place only while
    CTRL.retry_disable is 0 (section 6.5).
 3. The candidate.
 
 A candidate that meets one of the other two is dropped, and the next access of a
-hot line brings it back. A candidate is inserted only when it counted in the
+hot line brings it back. One retry place is enough. The commit stage presents
+at most one release or promote a cycle, so a retry never arrives in the cycle
+after a promote, its lookup slot is never taken by a deletion, and the place
+is empty again in the cycle after the line arrives. The pipeline model checks
+that the place never overflows (section 15.3). A candidate is inserted only when it counted in the
 sketch, is hot (estimate at least max(THRESHOLD, 1)), is in the flash tier, did
 not match an in-flight hot line (live or in the freed-entry hold) in its own
 compare, and was not offered at its lookup edge or in the 8 edges before it.
@@ -605,7 +612,7 @@ entry is freed and releases its slot:
 * empty (op 0) when the slot was empty or the demote was presented.
 
 The free is counted by EVENT[4], and H goes back into the filter through the
-retry queue with estimate max(THRESHOLD, 1), unless CTRL.retry_disable is 1
+retry place with estimate max(THRESHOLD, 1), unless CTRL.retry_disable is 1
 (section 6.5). The cases below complete the rule.
 
 * An entry aborted while it waits for its grant, after its request was
@@ -633,7 +640,7 @@ after the demote or for an empty slot.
 
 CTRL bit 2 (retry_disable) resets to 0, and every aborted line then goes back
 into the filter as in section 6.4. While the bit is 1, an aborted entry is
-freed without putting H into the retry queue. H can then enter the filter again
+freed without putting H into the retry place. H can then enter the filter again
 only as a candidate of its own (section 5.1), once the freed-entry hold has
 ended and its sketch estimate is hot, like any other line. EVENT[4] still
 counts the free, and EVENT[1] counts only the insertions that take place.
@@ -650,13 +657,13 @@ rule.
 =============================================  ================================================
 Case                                           Outcome
 =============================================  ================================================
-Line in the retry queue when the bit is set    re-inserted as usual, the bit acts only on the
+Line in the retry place when the bit is set    re-inserted as usual, the bit acts only on the
                                                frees that read it
 Bit cleared after lines were left out          those lines stay out, frees from w+2 on go to
-                                               the retry queue again
+                                               the retry place again
 Entry freed at w or w+1 of the write           handled under the old value
 Abort by a DRAM-side reset                     the same rule as an abort by a store
-Core reset                                     CTRL returns to 0, and the retry queue, the
+Core reset                                     CTRL returns to 0, and the retry place, the
                                                filter and the in-flight entries are cleared
 Stores to H in every cycle                     H is left out at the free and comes back under
                                                the candidate rules of section 5.1, at the
@@ -665,7 +672,7 @@ Stores to H in every cycle                     H is left out at the free and com
 =============================================  ================================================
 
 The last case shows the limit of the bit. It removes the early re-insertion
-from the retry queue, not the line's own count. Under stores in every cycle the
+from the retry place, not the line's own count. Under stores in every cycle the
 estimate of H stays at 255, so H is inserted again about 14 edges after the
 free and is offered and aborted again. Raising THRESHOLD does not help, since
 the counters saturate at 255 and refill within 128 stores after each halving.
@@ -1279,8 +1286,11 @@ follows.
    there holds the update back through the pin comparator, and a load there
    still keeps H out of the filter.
 3. A store match aborts an entry only while that line is live in it (H before
-   the promote, V from the grant until the demote). A match on an entry in the
-   hold or in DRAIN only sets the hit flag and keeps H out of the filter.
+   the promote, V from the grant until the demote). A match of H on an entry
+   in DRAIN sets the hit flag and keeps H out of the filter. A match on an
+   entry in the freed-entry hold only keeps H out of the filter and sets no
+   hit flag, because the hold follows the free and the line is no longer
+   moving (interface specification, section 2.1).
 4. An entry aborted while it waits for its grant takes the grant and releases
    it if its request was sent, and is freed without a request otherwise.
 5. A page waits for every victim copy sent into it, void lines included, and a

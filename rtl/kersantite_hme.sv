@@ -119,6 +119,7 @@ module kersantite_hme #(
   logic [39:0]     acc_line;
   logic            acc_store;
   logic            acc_flash;
+  logic            acc_count;
   logic [159:0]    acc_line_copy;
   logic [159:0]    acc_line_victim;
   logic [159:0]    acc_line_hash;
@@ -142,6 +143,7 @@ module kersantite_hme #(
   logic            cand_flash;
   logic            acc_hot_match_q;
   logic            ctrl_migrate;
+  logic            ctrl_retry_off;
   logic            offer_valid;
   logic            offer_ready;
   logic [39:0]     offer_line;
@@ -281,10 +283,12 @@ module kersantite_hme #(
     .host_rsp_hit    (host_rsp_hit),
     .sketch_stall    (sketch_stall),
     .rsp_hit_q       (rsp_hit_q),
+    .ctrl_count      (ctrl_count),
     .acc_valid       (acc_valid),
     .acc_line        (acc_line),
     .acc_store       (acc_store),
     .acc_flash       (acc_flash),
+    .acc_count       (acc_count),
     .acc_line_copy   (acc_line_copy),
     .acc_line_victim (acc_line_victim),
     .acc_line_hash   (acc_line_hash),
@@ -354,7 +358,7 @@ module kersantite_hme #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .acc_valid    (acc_valid),
-    .count_enable (ctrl_count),
+    .count_enable (acc_count),
     .index        (row_index[10:0]),
     .epoch        (epoch_q),
     .count_q      (row_count[7:0]),
@@ -366,7 +370,7 @@ module kersantite_hme #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .acc_valid    (acc_valid),
-    .count_enable (ctrl_count),
+    .count_enable (acc_count),
     .index        (row_index[21:11]),
     .epoch        (epoch_q),
     .count_q      (row_count[15:8]),
@@ -378,7 +382,7 @@ module kersantite_hme #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .acc_valid    (acc_valid),
-    .count_enable (ctrl_count),
+    .count_enable (acc_count),
     .index        (row_index[32:22]),
     .epoch        (epoch_q),
     .count_q      (row_count[23:16]),
@@ -390,7 +394,7 @@ module kersantite_hme #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .acc_valid    (acc_valid),
-    .count_enable (ctrl_count),
+    .count_enable (acc_count),
     .index        (row_index[43:33]),
     .epoch        (epoch_q),
     .count_q      (row_count[31:24]),
@@ -404,7 +408,7 @@ module kersantite_hme #(
     .acc_valid     (acc_valid),
     .acc_line      (acc_line),
     .acc_flash     (acc_flash),
-    .count_enable  (ctrl_count),
+    .count_enable  (acc_count),
     .threshold     (threshold),
     .epoch_len     (epoch_len),
     .row_count     (row_count),
@@ -520,6 +524,7 @@ module kersantite_hme #(
     .pin_store           (pin_store),
     .pin_line            (pin_line),
     .ctrl_migrate        (ctrl_migrate),
+    .ctrl_retry_off      (ctrl_retry_off),
     .page_timer          (page_timer),
     .page_base           (page_base),
     .page_base_load      (page_base_load),
@@ -770,6 +775,7 @@ module kersantite_hme #(
     .seed_rd_data   (seed_rd_data),
     .ctrl_migrate   (ctrl_migrate),
     .ctrl_count     (ctrl_count),
+    .ctrl_retry_off (ctrl_retry_off),
     .threshold      (threshold),
     .epoch_len      (epoch_len),
     .page_timer     (page_timer),

@@ -88,9 +88,8 @@ module khme_filter #(
   logic [2:0]  hot_delay_q;
   logic        promote_pend_q;
   logic [39:0] promote_line_q;
-  logic [1:0]  retry_count_q;
-  logic [39:0] retry_head_q;
-  logic [39:0] retry_next_q;
+  logic        retry_full_q;
+  logic [39:0] retry_line_q;
   logic        take_retry;
   logic [7:0]  retry_est;
 
@@ -116,41 +115,24 @@ module khme_filter #(
     end
   end
 
-  // retry queue, two deep
-  assign take_retry = !promote_pend_q & (retry_count_q != 2'd0);
+  // Retry place
+  // One place is enough: the commit stage presents a release or a promote
+  // at most once a cycle, so a retry is never blocked by a promote delete
+  // and always leaves the place in the cycle after it arrives.
+  assign take_retry = !promote_pend_q & retry_full_q;
   assign retry_est  = (threshold == 8'd0) ? 8'd1 : threshold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_count_q <= 2'd0;
-      retry_head_q  <= '0;
-      retry_next_q  <= '0;
+      retry_full_q <= 1'b0;
+      retry_line_q <= '0;
     end else begin
-      case ({retry_valid, take_retry})
-        2'b10: begin
-          if (retry_count_q == 2'd0) begin
-            retry_head_q  <= retry_line;
-            retry_count_q <= 2'd1;
-          end else if (retry_count_q == 2'd1) begin
-            retry_next_q  <= retry_line;
-            retry_count_q <= 2'd2;
-          end
-        end
-        2'b01: begin
-          retry_head_q  <= retry_next_q;
-          retry_count_q <= retry_count_q - 2'd1;
-        end
-        2'b11: begin
-          if (retry_count_q == 2'd1) begin
-            retry_head_q <= retry_line;
-          end else begin
-            retry_head_q <= retry_next_q;
-            retry_next_q <= retry_line;
-          end
-        end
-        default: begin
-        end
-      endcase
+      if (retry_valid) begin
+        retry_full_q <= 1'b1;
+        retry_line_q <= retry_line;
+      end else if (take_retry) begin
+        retry_full_q <= 1'b0;
+      end
     end
   end
 
@@ -436,7 +418,7 @@ module khme_filter #(
   logic [IDX_W-1:0] s2_victim_q;
 
   assign s1_line = promote_pend_q ? promote_line_q
-                 : take_retry     ? retry_head_q
+                 : take_retry     ? retry_line_q
                  :                  cand_line;
   assign s1_est  = take_retry ? retry_est : cand_estimate;
 

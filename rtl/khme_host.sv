@@ -17,11 +17,13 @@ module khme_host (
 
   input  logic         sketch_stall,
   input  logic         rsp_hit_q,
+  input  logic         ctrl_count,
 
   output logic         acc_valid,
   output logic [39:0]  acc_line,
   output logic         acc_store,
   output logic         acc_flash,
+  output logic         acc_count,
   output logic [159:0] acc_line_copy,
   output logic [159:0] acc_line_victim,
   output logic [159:0] acc_line_hash,
@@ -40,6 +42,7 @@ module khme_host (
   logic [39:0]  line_q;
   logic         store_q;
   logic         flash_q;
+  logic         count_q;
   logic [159:0] line_copy_q;
   logic [159:0] line_victim_q;
   logic [159:0] line_hash_q;
@@ -74,7 +77,8 @@ module khme_host (
 
   // The line is copied per in-flight table quarter, apart for the hot and
   // the victim compare, and once per hash unit, so no compare or hash tree
-  // waits on a shared buffer tree.
+  // waits on a shared buffer tree. CTRL.count is taken with the request, so
+  // an access accepted at the landing edge of a CTRL write sees the old bit.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,6 +86,7 @@ module khme_host (
       line_q      <= '0;
       store_q     <= 1'b0;
       flash_q     <= 1'b0;
+      count_q     <= 1'b0;
       line_copy_q   <= '0;
       line_victim_q <= '0;
       line_hash_q   <= '0;
@@ -91,6 +96,7 @@ module khme_host (
         line_q      <= host_req_line;
         store_q     <= host_req_store;
         flash_q     <= host_req_flash;
+        count_q     <= ctrl_count;
         line_copy_q   <= {4{host_req_line}};
         line_victim_q <= {4{host_req_line}};
         line_hash_q   <= {4{host_req_line}};
@@ -102,6 +108,7 @@ module khme_host (
   assign acc_line      = line_q;
   assign acc_store     = store_q;
   assign acc_flash     = flash_q;
+  assign acc_count     = count_q;
   assign acc_line_copy   = line_copy_q;
   assign acc_line_victim = line_victim_q;
   assign acc_line_hash   = line_hash_q;

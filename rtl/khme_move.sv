@@ -16,6 +16,7 @@ module khme_move (
   input  logic [39:0]   pin_line,
 
   input  logic          ctrl_migrate,
+  input  logic          ctrl_retry_off,
   input  logic [31:0]   page_timer,
   input  logic [33:0]   page_base,
   input  logic          page_base_load,
@@ -398,6 +399,7 @@ module khme_move (
     .pin_accept          (pin_accept),
     .pin_store           (pin_store),
     .pin_line            (pin_line),
+    .retry_off           (ctrl_retry_off),
     .entry_want_finish   (entry_want_finish),
     .entry_want_demote   (entry_want_demote),
     .entry_want_promote  (entry_want_promote),

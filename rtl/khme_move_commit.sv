@@ -13,6 +13,7 @@ module khme_move_commit (
   input  logic          pin_accept,
   input  logic          pin_store,
   input  logic [39:0]   pin_line,
+  input  logic          retry_off,
 
   input  logic [31:0]   entry_want_finish,
   input  logic [31:0]   entry_want_demote,
@@ -360,7 +361,7 @@ module khme_move_commit (
       commit_valid_q  <= 1'b0;
     end else begin
       upd_valid_q     <= present && slot_update_q[cur_q];
-      retry_valid_q   <= present && cur_finish;
+      retry_valid_q   <= present && cur_finish && !retry_off;
       promote_valid_q <= present && (slot_kind_q[cur_q] == KIND_PROMOTE);
       commit_valid_q  <= present;
       if (cur_valid) begin
