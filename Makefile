@@ -17,7 +17,6 @@ include flow/backend.mk
 include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # ============================================================================
 # RTL checks
@@ -88,11 +87,8 @@ test: ci
 
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-# The function checks judge the patched copy of the ECO, which is the
-# released design, and then release 1.1's own RTL and bench.
-ci-function: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function-1.1
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 ci-flow: flow-place
 
@@ -107,9 +103,8 @@ ci-floorplan: flow-place flow-check
 # Sign-off
 # ============================================================================
 
-# The final layout from a clean build folder: release 1.1's synthesis
-# through routing, GDS and timing ECO, then the functional ECO and the
-# picture
+# The final layout from a clean build folder: synthesis through routing,
+# GDS, the ECO variant and the picture
 layout:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory flow-place
@@ -117,31 +112,29 @@ layout:
 	$(MAKE) --no-print-directory flow-route
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-eco
-	$(MAKE) --no-print-directory flow-functional-eco
-	$(MAKE) --no-print-directory flow-image IMAGE_DEF=$(FECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory flow-image IMAGE_DEF=$(ECO_RESULTS)/6_final.def
 
-# Sign-off of the ECO configuration and the project's own checks, all run
-# on the functional ECO's layout and the patched RTL before the verdict
-SIGNOFF_CHECKS = CLOCK_DB=$(FECO_RESULTS)/6_final.def CELL_DB=$(FECO_RESULTS)/6_final.def \
-  CHECK_SPEF=$(FECO_RESULTS)/6_final.spef SYNTH_RESULT=$(ECO_SYNTH_NETLIST) \
-  SCAN_NETLIST=$(FECO_RESULTS)/6_final.v SCAN_CHAINS=$(FECO_RESULTS)/scan_chains.txt \
-  RESET_NETLIST=$(FECO_RESULTS)/6_final.v RTL_FILES="$(ECO_RTL_FILES)"
+# Sign-off and the project's own checks, all run on the ECO layout before
+# the verdict
+SIGNOFF_CHECKS = CLOCK_DB=$(ECO_RESULTS)/6_final.def CELL_DB=$(ECO_RESULTS)/6_final.def \
+  CHECK_SPEF=$(ECO_RESULTS)/6_final.spef SYNTH_RESULT=$(SYNTH_NETLIST) \
+  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+  RESET_NETLIST=$(ECO_RESULTS)/6_final.v
 
 # The record of runs/signoff.csv is renewed unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
 signoff: layout
-	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	for check in check-clock check-cells check-scan check-reset equiv-eco; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	for check in check-clock check-cells check-scan check-reset; do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECKS) || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
 signoff-timing:
-	signoff run $(ECO_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) --out $(CI_OUT)/timing
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) --out $(CI_OUT)/timing
 
 clean:
 	rm -rf build/bench build/signoff

@@ -40,7 +40,7 @@ BACKEND_FINAL_VARS = \
 
 BACKEND_VARS = $(BACKEND_CTS_VARS) $(BACKEND_GRT_VARS) $(BACKEND_FINAL_VARS) $(BACKEND_TOOL_VARS)
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-image flow-eco flow-functional-eco views views-commit
+.PHONY: flow-cts flow-grt flow-route flow-final flow-image flow-eco views views-commit
 
 # Each stage starts from the last one's database and makes it first when it
 # is missing; a named stage always runs again.
@@ -110,41 +110,17 @@ flow-eco: $(FLOW_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # ============================================================================
-# Functional ECO
-# ============================================================================
-
-# CTRL bit 2 added to the final database of the eco variant, written as the
-# filled database of the functional variant, whose final report, DEF and
-# GDS the flow then makes. The chain list with the new register goes with
-# it.
-FECO_RESULTS := $(FLOW_BUILD)/results/asap7/kersantite_hme/functional
-
-flow-functional-eco: $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(FECO_RESULTS)
-	$(FLOW_MAKE) $(BACKEND_VARS) FLOW_VARIANT=functional run RUN_SCRIPT=$(BACKEND_DIR)/functional_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_functional_eco FECO_DB=$< FECO_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
-	$(FLOW_MAKE) $(BACKEND_VARS) FLOW_VARIANT=functional do-6_report do-gds
-	cp $(FECO_RESULTS)/6_1_fill.sdc $(FECO_RESULTS)/6_final.sdc
-
-$(ECO_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory flow-eco
-
-$(FECO_RESULTS)/6_final.odb $(FECO_RESULTS)/6_final.gds:
-	$(MAKE) --no-print-directory flow-functional-eco
-
-# ============================================================================
 # Hand-off views
 # ============================================================================
 
 # GDS, abstract, netlist, parasitics per corner, a timing model per
-# corner and mode, and the constraints of both modes, from the functional
-# ECO's layout.
+# corner and mode, and the constraints of both modes, from the ECO layout.
 # Each model is written in a session of its own, from constraints without
 # the driving cell, which write_timing_model would count into every arc.
 # The abstract, models and constraints are committed under views/.
 VIEWS_DIR    := $(abspath build/views)
 VIEWS_SDC    := $(VIEWS_DIR)/constraints_without_driver.sdc
-VIEWS_FINAL  ?= $(FECO_RESULTS)
+VIEWS_FINAL  ?= $(ECO_RESULTS)
 VIEWS_MODELS := SS:func TT:func FF:func SS:shift FF:shift
 VIEWS_KEPT   := kersantite_hme.lef $(foreach model,$(VIEWS_MODELS),kersantite_hme_$(subst :,_,$(model)).lib) \
                 kersantite_hme_func.sdc kersantite_hme_shift.sdc

@@ -1,122 +1,0 @@
-{
-  "top": "kersantite_hme",
-  "files": [
-    "build/eco/src/rtl/khme_pkg.sv",
-    "build/eco/src/rtl/lib/khme_clock_gate.sv",
-    "build/eco/src/rtl/lib/khme_page_ram.sv",
-    "build/eco/src/rtl/lib/khme_reset_sync.sv",
-    "build/eco/src/rtl/lib/khme_sketch_ram.sv",
-    "build/eco/src/rtl/lib/khme_staging_ram.sv",
-    "build/eco/src/rtl/lib/khme_sync.sv",
-    "build/eco/src/rtl/kersantite_hme.sv",
-    "build/eco/src/rtl/khme_beat_buffer.sv",
-    "build/eco/src/rtl/khme_dram_side.sv",
-    "build/eco/src/rtl/khme_estimate.sv",
-    "build/eco/src/rtl/khme_filter.sv",
-    "build/eco/src/rtl/khme_flash_if.sv",
-    "build/eco/src/rtl/khme_hash.sv",
-    "build/eco/src/rtl/khme_host.sv",
-    "build/eco/src/rtl/khme_inflight.sv",
-    "build/eco/src/rtl/khme_move.sv",
-    "build/eco/src/rtl/khme_move_commit.sv",
-    "build/eco/src/rtl/khme_move_dir.sv",
-    "build/eco/src/rtl/khme_move_fetch.sv",
-    "build/eco/src/rtl/khme_move_page.sv",
-    "build/eco/src/rtl/khme_move_pick.sv",
-    "build/eco/src/rtl/khme_registers.sv",
-    "build/eco/src/rtl/khme_ring_station.sv",
-    "build/eco/src/rtl/khme_sketch_row.sv",
-    "build/eco/src/rtl/khme_staging.sv",
-    "build/eco/src/rtl/khme_staging_core.sv",
-    "build/eco/src/rtl/khme_staging_dram.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 0.8888,
-      "target_ns": 0.8888
-    },
-    {
-      "port": "clk_dram",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    },
-    {
-      "port": "clk_ring",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_dram_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_ring_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "khme_tb",
-    "files": [
-      "build/eco/src/tb/khme_ref_pkg.sv",
-      "build/eco/src/tb/khme_tb.sv",
-      "build/eco/src/tb/khme_tb_directory.sv",
-      "build/eco/src/tb/khme_tb_dram.sv",
-      "build/eco/src/tb/khme_tb_flash.sv",
-      "build/eco/src/tb/khme_tb_host.sv",
-      "build/eco/src/tb/khme_tb_ring.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/seeds_workload.hex"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=starve",
-      "+test=migrate",
-      "+test=store_offsets",
-      "+test=reinsert",
-      "+test=forward",
-      "+test=reset_core",
-      "+test=reset_dram",
-      "+test=reset_ring",
-      "+test=reset_all",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=review"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/khme_ref_pkg.sv",
-  "macros": [
-    "fakeregfile_128x64",
-    "fakeregfile_64x64",
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/kersantite_hme.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_accesses_per_kcycle",
-    "claimed": 1000
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
