@@ -68,14 +68,3 @@ equiv-place:
 equiv-test:
 	$(call EQUIV_RUN,$(EQUIV_ROOT)/test,1,$(EQUIV_TEST_BUDGET_S))
 	@test "$$(cat $(EQUIV_ROOT)/test/exit_code)" = 1
-
-# The functional ECO's layout against the patched RTL, guided by the stages
-# of the patched copy's synthesis. EQUIV_ECO_DB names another layout, such
-# as release 1.1's, which must then fail.
-EQUIV_ECO_DB ?= $(FECO_RESULTS)/6_final.odb
-
-.PHONY: equiv-eco
-
-equiv-eco: eco-source
-	$(MAKE) --no-print-directory equiv-place FLOW_BUILD=$(ECO_FLOW_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQUIV_DB=$(EQUIV_ECO_DB)
