@@ -1176,10 +1176,10 @@ rounded.
 ==============  ====================  ==========  ===========  ========  ========================
 Model           Size                  States      Rules fired  Time      Result
 ==============  ====================  ==========  ===========  ========  ========================
-``move.m``      3 lines, 2 slots,      3,485,890   26,691,914  105 s     no error, 6 covers hit,
+``move.m``      3 lines, 2 slots,      3,485,890   26,691,914  101 s     no error, 6 covers hit,
                 2 entries, 1 page                                        liveness holds
                 of 2 lines
-``pipeline.m``  3 lines, 1 slot,       1,949,197   76,239,153  210 s     no error, 3 covers hit
+``pipeline.m``  3 lines, 1 slot,       2,361,511  100,289,204  271 s     no error, 5 covers hit
                 2 entries
 ==============  ====================  ==========  ===========  ========  ========================
 
@@ -1226,6 +1226,8 @@ below.
   update rule.
 * The length of the freed-entry hold, which ends once no access accepted before
   the free is left uncompared.
+* The retry place. An aborted line enters the filter at the free itself,
+  unless the bit is set, and ``pipeline.m`` checks the place and its timing.
 * Core reset, ring, sketch, the registers other than CTRL.retry_disable, and
   the hit flag. CTRL.migrate is always 1, and the offer picks any line of the
   filter.
@@ -1250,8 +1252,18 @@ main compare, the committing comparator on the first stage and the one on the
 pins all miss. The properties are no lost store, one move per line, a filter of
 flash lines outside moves, and assertions against an abort by a match the entry
 no longer has, an insert of a line in flight or not in flash, a slot written
-while mapped, an update of an aborted entry and a second move of a line. The
-model leaves out the items below.
+while mapped, an update of an aborted entry and a second move of a line.
+
+The commit stage and the filter's lookup stage are modelled as in the RTL. A
+free registers a retry when CTRL.retry_disable, as read at that edge, is 0,
+and a promote registers the promote deletion, which takes the lookup stage one
+edge later. The lookup stage serves the deletion, then the retry place, then
+the candidate. The retry place holds one line, and an assertion fails when a
+retry arrives while the place is full and not taken in that cycle. Covers
+show a retry taken from the place at the edge at which the next one arrives,
+and an aborted line left out with the bit set. A retry inserted into the
+filter is checked like a candidate, against lines in flight and lines not in
+flash. The model leaves out the items below.
 
 * The second slot, cut for run time.
 * The DRAM-side reset, media queues and latencies, which ``move.m`` covers.
@@ -1260,8 +1272,18 @@ model leaves out the items below.
 * Stalls other than an idle host, which covers ``host_req_ready`` low.
 * The hit flag, the response timing and the sketch before the edge 4 candidate.
   Whether a candidate is hot is a free choice.
-* CTRL.retry_disable, which ``move.m`` covers. Every aborted line is
-  re-inserted here.
+* The flop of CTRL.retry_disable and the landing edge of its write. The value
+  that a free reads is a free choice at each free, which gives every value
+  that software can write one edge before it. A copy with the flop and a write
+  at any edge found no error in 3,136,850 states but ran 578 s, over the
+  five-minute bound.
+* The delay of the promote deletion. The filter copy of H is deleted at the
+  edge that registers the promote, and the pending deletion only takes the
+  lookup stage and withdraws the offer.
+* The lookup and write edges of a retry, which are one edge here, and the
+  offer history, which the RTL applies only to candidates.
+* Core reset, which clears the retry place, the filter capacity and the victim
+  choice. Whether an item in the lookup stage is written is a free choice.
 
 The model holds a freed entry for 1 edge and keeps 4 edges of offer history,
 the smallest values that pass, and one edge less of either fails. Because every
@@ -1306,7 +1328,9 @@ follows.
 
 Each model was run once with a bug planted in a copy, to show that it finds the
 failure it is meant to find. The bugs and the first property each broke are
-given below.
+given below. The rows of ``pipeline.m`` are from the model with the retry
+place, and those of ``move.m`` from its runs before release 1.3, whose rules
+it keeps.
 
 ==============  ==========================================  ==========================================  ==========
 Model           Bug                                         Property broken                             States
@@ -1314,8 +1338,15 @@ Model           Bug                                         Property broken     
 ``pipeline.m``  no committing comparator on the pins        no lost store                                   56,353
 ``pipeline.m``  no committing comparator on the first       abort by a match the entry no longer has        56,317
                 stage
-``pipeline.m``  no freed-entry hold                         filter insert of a line not in flash         1,201,888
-``pipeline.m``  offer history of 3 edges                    filter insert of a line in flight                9,124
+``pipeline.m``  no freed-entry hold                         filter insert of a line not in flash            78,901
+``pipeline.m``  offer history of 3 edges                    filter insert of a line in flight               19,154
+``pipeline.m``  retry place taken only when no candidate    retry arriving at a full place                  84,797
+                waits
+``pipeline.m``  a promote also registers a retry            retry arriving at a full place                 109,638
+``pipeline.m``  retry place never emptied after it is       retry insert of a line in flight                54,411
+                taken
+``pipeline.m``  a promote registers a retry in place of     retry insert of a line not in flash            156,446
+                its deletion
 ``move.m``      aborted entry freed before its hot fetch    flash data in an unexpected state                1,426
                 drains
 ``move.m``      update presented while a matching store is  no lost store                                      944

@@ -611,6 +611,9 @@ ruleset e : Entry do
       loaned[entry[e].slot] := false;
     end;
     assert map[h].place = IN_FLASH "retry of a line not in flash";
+
+    -- H goes into the filter at the free itself, with no retry place between.
+    -- The place and its timing against the hold are checked in pipeline.m.
     if !retry_off then
       in_filter[h] := true;
     end;

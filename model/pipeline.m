@@ -69,6 +69,11 @@ type
     line  : Line;
   end;
 
+  Retry : record
+    valid : boolean;
+    line  : Line;
+  end;
+
   UpdateOp : enum { RELEASE, DEMOTE_V, PROMOTE_H };
 
   Update : record
@@ -97,6 +102,12 @@ var
   s2         : Candidate;
   s3         : Candidate;
   s4         : Candidate;
+
+  -- commit stage to filter
+  retry_valid   : Retry;
+  promote_valid : boolean;
+  promote_pend  : boolean;
+  place         : Retry;
 
   -- scratch of one edge, undefined between edges
   aborted    : array [Entry] of boolean;
@@ -251,6 +262,12 @@ ruleset full_slots : 1..SLOTS do
     s3.valid := false;
     undefine s4;
     s4.valid := false;
+    undefine retry_valid;
+    retry_valid.valid := false;
+    promote_valid := false;
+    promote_pend := false;
+    undefine place;
+    place.valid := false;
     undefine aborted;
   end;
 end;
@@ -259,10 +276,25 @@ end;
 -- One clock edge
 -- ============================================================================
 
+-- lookup stage order: promote delete, retry, candidate
+function take_retry() : boolean;
+begin
+  return place.valid & !promote_pend;
+end;
+
+function candidate_looked_up() : boolean;
+begin
+  return s4.valid & !place.valid & !promote_pend;
+end;
+
 procedure pipeline_edge(pin_op : HostOp; pin_line : Line; hot : boolean);
 var old_s0 : Stage0;
 var old_s1 : Stage1;
 var old_s4 : Candidate;
+var old_retry : Retry;
+var old_place : Retry;
+var taken : boolean;
+var candidate : boolean;
 var old_filter : array [Line] of boolean;
 var old_history : array [Line] of 0..HISTORY_EDGES;
 var new_s1 : Stage1;
@@ -273,6 +305,10 @@ begin
   old_s4 := s4;
   old_filter := in_filter;
   old_history := history;
+  old_retry := retry_valid;
+  old_place := place;
+  taken := take_retry();
+  candidate := candidate_looked_up();
 
   -- compare in the cycle ending here, against the table before this edge
   undefine new_s1;
@@ -370,8 +406,34 @@ begin
     end;
   end;
 
+  -- retry place
+  assert !(old_retry.valid & old_place.valid & !taken) "retry arriving at a full place";
+  cover old_retry.valid & taken "retry place taken as a new retry arrives";
+  if old_retry.valid then
+    place := old_retry;
+  elsif taken then
+    undefine place;
+    place.valid := false;
+  end;
+  undefine retry_valid;
+  retry_valid.valid := false;
+  promote_pend := promote_valid;
+  promote_valid := false;
+
+  -- filter insertion from the retry place
+  if taken then
+    h := old_place.line;
+    if hot then
+      assert map[h].place = IN_FLASH "retry insert of a line not in flash";
+      for f : Entry do
+        assert !(in_move(entry[f].state) & entry[f].hot = h) "retry insert of a line in flight";
+      end;
+      in_filter[h] := true;
+    end;
+  end;
+
   -- filter insertion from the candidate register
-  if old_s4.valid then
+  if candidate then
     h := old_s4.line;
     if hot & old_history[h] = 0 & !old_filter[h] then
       assert map[h].place = IN_FLASH "filter insert of a line not in flash";
@@ -392,6 +454,18 @@ begin
   end;
 end;
 
+-- Skip choices that give the same next state: an idle pin has no line, so
+-- only the line in the slot is tried, and hot needs an item in lookup.
+function choice_matters(hot : boolean; pin_op : HostOp; pin_line : Line) : boolean;
+begin
+  if pin_op = IDLE & exists x : Line do map[x].place = IN_SLOT end then
+    if map[pin_line].place != IN_SLOT then
+      return false;
+    end;
+  end;
+  return hot | take_retry() | candidate_looked_up();
+end;
+
 -- no update is presented while a store accepted up to this edge matches the entry
 function may_present(e : Entry; pin_op : HostOp; pin_line : Line) : boolean;
 begin
@@ -404,11 +478,11 @@ begin
 end;
 
 -- host request accepted at the edge: IDLE, or a load or store of pin_line
--- hot: the candidate leaving the sketch at this edge is over the threshold
+-- hot: the item in the lookup stage is written into the filter
 ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
 
   rule "edge"
-    hot | s4.valid
+    choice_matters(hot, pin_op, pin_line)
   ==>
   begin
     pipeline_edge(pin_op, pin_line, hot);
@@ -417,7 +491,8 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
 
   ruleset x : Line; e : Entry do
     rule "edge, offer"
-      (hot | s4.valid) & in_filter[x] & entry[e].state = FREE
+      choice_matters(hot, pin_op, pin_line)
+      & in_filter[x] & entry[e].state = FREE & !promote_pend
     ==>
     begin
       pipeline_edge(pin_op, pin_line, hot);
@@ -438,7 +513,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
 
   ruleset e : Entry; s : Slot do
     rule "edge, grant"
-      (hot | s4.valid)
+      choice_matters(hot, pin_op, pin_line)
       & (entry[e].state = WAIT_GRANT | (entry[e].state = DRAIN & !entry[e].granted)) & !loaned[s]
     ==>
     begin
@@ -461,7 +536,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
 
   ruleset e : Entry do
     rule "edge, victim copy"
-      (hot | s4.valid) & (entry[e].state = GRANTED)
+      choice_matters(hot, pin_op, pin_line) & (entry[e].state = GRANTED)
     ==>
     begin
       pipeline_edge(pin_op, pin_line, hot);
@@ -473,7 +548,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
     end;
 
     rule "edge, page sent"
-      (hot | s4.valid) & (entry[e].state = COPIED)
+      choice_matters(hot, pin_op, pin_line) & (entry[e].state = COPIED)
     ==>
     begin
       pipeline_edge(pin_op, pin_line, hot);
@@ -484,7 +559,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
     end;
 
     rule "edge, flash read"
-      (hot | s4.valid) & (entry[e].state = FETCH)
+      choice_matters(hot, pin_op, pin_line) & (entry[e].state = FETCH)
     ==>
     begin
       pipeline_edge(pin_op, pin_line, hot);
@@ -498,7 +573,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
     end;
 
     rule "edge, DRAM write"
-      (hot | s4.valid) & (entry[e].state = WRITE | (entry[e].state = DRAIN & entry[e].writing))
+      choice_matters(hot, pin_op, pin_line) & (entry[e].state = WRITE | (entry[e].state = DRAIN & entry[e].writing))
     ==>
     begin
       pipeline_edge(pin_op, pin_line, hot);
@@ -515,7 +590,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
     end;
 
     rule "edge, demote presented"
-      (hot | s4.valid) & (entry[e].state = DEMOTE & may_present(e, pin_op, pin_line))
+      choice_matters(hot, pin_op, pin_line) & (entry[e].state = DEMOTE & may_present(e, pin_op, pin_line))
     ==>
     begin
       pipeline_edge(pin_op, pin_line, hot);
@@ -532,7 +607,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
     end;
 
     rule "edge, promote presented"
-      (hot | s4.valid) & (entry[e].state = PROMOTE & may_present(e, pin_op, pin_line))
+      choice_matters(hot, pin_op, pin_line) & (entry[e].state = PROMOTE & may_present(e, pin_op, pin_line))
     ==>
     var h : Line;
     begin
@@ -540,6 +615,7 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
       assert !aborted[e] "update presented for an aborted entry";
       h := entry[e].hot;
       update.valid := true;
+      promote_valid := true;
       update.op := PROMOTE_H;
       update.line := h;
       update.slot := entry[e].slot;
@@ -548,28 +624,36 @@ ruleset pin_op : HostOp; pin_line : Line; hot : boolean do
       undefine aborted;
     end;
 
-    rule "edge, drained entry freed"
-      (hot | s4.valid) & (entry[e].state = DRAIN & !entry[e].writing)
-    ==>
-    var h : Line;
-    begin
-      pipeline_edge(pin_op, pin_line, hot);
-      h := entry[e].hot;
-      if entry[e].granted then
-        if entry[e].occupied & !entry[e].demoted then
-          assert map[entry[e].victim].place = IN_SLOT
-               & map[entry[e].victim].slot = entry[e].slot "release with a victim that left";
-        else
-          assert !slot_mapped(entry[e].slot) "empty release of a mapped slot";
+    -- CTRL.retry_disable as registered one edge before the free. Software
+    -- may have written either value by then, so the value read is free.
+    ruleset off : boolean do
+      rule "edge, drained entry freed"
+        choice_matters(hot, pin_op, pin_line) & (entry[e].state = DRAIN & !entry[e].writing)
+      ==>
+      var h : Line;
+      begin
+        pipeline_edge(pin_op, pin_line, hot);
+        h := entry[e].hot;
+        if entry[e].granted then
+          if entry[e].occupied & !entry[e].demoted then
+            assert map[entry[e].victim].place = IN_SLOT
+                 & map[entry[e].victim].slot = entry[e].slot "release with a victim that left";
+          else
+            assert !slot_mapped(entry[e].slot) "empty release of a mapped slot";
+          end;
+          update.valid := true;
+          update.op := RELEASE;
+          update.slot := entry[e].slot;
         end;
-        update.valid := true;
-        update.op := RELEASE;
-        update.slot := entry[e].slot;
+        assert map[h].place = IN_FLASH "retry of a line not in flash";
+        cover off "aborted line left out with the bit set";
+        if !off then
+          retry_valid.valid := true;
+          retry_valid.line := h;
+        end;
+        start_hold(e, h);
+        undefine aborted;
       end;
-      assert map[h].place = IN_FLASH "retry of a line not in flash";
-      in_filter[h] := true;
-      start_hold(e, h);
-      undefine aborted;
     end;
   end;
 end;
