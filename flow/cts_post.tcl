@@ -8,6 +8,11 @@ source [file join [file dirname [info script]] backend_report.tcl]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The macro gates stay where the pre hook put them, now as placed cells.
+foreach name $::macro_gates {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
 # ============================================================================
 # Written schedule
 # ============================================================================
@@ -718,6 +723,29 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   puts [format "Clock: leaf %d, tap %s, %+.1f ps off plan at the slow corner, %+.1f ps at the fast, slew %.1f ps" \
     $leaf_index [$tap getName] $slow $fast $slew]
   incr leaf_index
+}
+
+# A macro gate that no read leaf moved up still carries its head cell's
+# delay to its registers. It moves up by that much, and its leaves, now
+# early, take delay cells in the rounds below.
+foreach gate [dict keys $::gate_before] {
+  if {$gate in $::advanced_gates} {
+    continue
+  }
+  set inst [$block findInst $gate]
+  set head [$block findInst [dict get $::gate_head $gate]]
+  set loads {}
+  foreach iterm [[[driver_of_inst $head] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match leaf_* [[$iterm getInst] getName]]} {
+      lappend loads [iterm_pin $iterm]
+    }
+  }
+  set late [expr {[mean [lmap pin $loads {arrival $pin}]] - [dict get $::gate_before $gate]}]
+  if {$late > $tolerance} {
+    lappend ::advanced_gates $gate
+    advance_gate $inst $late
+    estimate_parasitics -placement
+  }
 }
 
 # The new cells take legal places, which can be some way off where they

@@ -46,41 +46,64 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 # The placer leaves a gate near its enable logic. A gate that clocks macros
-# goes to the middle of their clock pins, so that its output reaches them
-# early enough for the scheduled read offsets; the tree builder then
-# balances its registers behind it. Any other gate goes to the middle of
-# its registers.
+# goes halfway from the middle of their clock pins toward the middle of its
+# registers, so that its output reaches the macros early enough for the
+# scheduled read offsets while its register tree stays short. Any other
+# gate goes to the middle of its registers. The macro gates are locked
+# through the tree build, since the tree builder would otherwise move them
+# onto their registers, away from the read clocks that must arrive early.
+proc middle {points} {
+  list [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+       [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}
+
+set ::macro_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  set points {}
+  set macro_points {}
+  set register_points {}
   foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend points [pin_center $iterm]
+      lappend macro_points [pin_center $iterm]
+    } else {
+      lappend register_points [[$iterm getInst] getLocation]
     }
   }
-  set kind macros
-  if {![llength $points]} {
+  if {[llength $macro_points]} {
+    lappend ::macro_gates [$inst getName]
+    set kind "macros and [llength $register_points] registers"
+    lassign [middle $macro_points] x y
+    if {[llength $register_points]} {
+      lassign [middle $register_points] register_x register_y
+      set x [expr {($x + $register_x) / 2.0}]
+      set y [expr {($y + $register_y) / 2.0}]
+    }
+    set count [llength $macro_points]
+  } elseif {[llength $register_points]} {
     set kind registers
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend points [[$iterm getInst] getLocation]
-      }
-    }
-  }
-  if {![llength $points]} {
+    lassign [middle $register_points] x y
+    set count [llength $register_points]
+  } else {
     continue
   }
-  set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
-  set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
   lassign [$inst getLocation] old_x old_y
   $inst setLocation $x $y
-  puts [format "Clock: gate %s moved %.1f um to the middle of its %d %s" [$inst getName] \
-    [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $points] $kind]
+  puts [format "Clock: gate %s moved %.1f um to (%.1f, %.1f), between its %d %s" [$inst getName] \
+    [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y] $count $kind]
 }
 detailed_placement
+foreach name $::macro_gates {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
 
 # ============================================================================
 # Macro clock pins off their nets

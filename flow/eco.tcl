@@ -79,7 +79,7 @@ if {$mode eq "flow"} {
     }
   }
   set resized 0
-  set split 0
+  set copied 0
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     set index [lsearch $clock_buffers [[$inst getMaster] getName]]
@@ -88,8 +88,10 @@ if {$mode eq "flow"} {
       incr resized
       continue
     }
-    # The strongest size already: the slow pins get a buffer of their own
-    # at their middle, where there are several of them.
+    # The strongest size already: the slow pins get a copy of the driver of
+    # their own, fed from the same net and placed at their middle, where
+    # there are several of them. A buffer in series would make their
+    # registers a level later than the rest of the tree.
     set pins [dict get $drivers $name]
     if {$index < 0 || [llength $pins] < 2} {
       puts "ECO: clock driver $name ([[$inst getMaster] getName]) has no stronger size"
@@ -102,12 +104,21 @@ if {$mode eq "flow"} {
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
     }
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] \
-      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-      -buffer_name ${name}_split -net_name ${name}_split
-    incr split
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy]
+    set copy_net [odb::dbNet_create $block ${name}_copy]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    incr copied
   }
-  puts "ECO: $resized clock drivers made stronger and $split clock nets split for slew"
+  puts "ECO: $resized clock drivers made stronger and $copied clock drivers copied for slew"
 }
 
 # ============================================================================
