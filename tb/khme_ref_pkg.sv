@@ -29,6 +29,9 @@ package khme_ref_pkg;
     $display("[%0t] %s", $time, message);
   endfunction
 
+  // an edge no run reaches
+  localparam longint NEVER_EDGE = 64'h3FFF_FFFF_FFFF_FFFF;
+
   // ==========================================================================
   // Random streams
   // ==========================================================================
@@ -430,6 +433,29 @@ package khme_ref_pkg;
     bit [23:0]    promote_slot [bit [39:0]];
     longint       map_change_edge [bit [39:0]];
 
+    // CTRL writes and their landing bounds
+    typedef struct {
+      int       number;
+      longint   earliest;
+      longint   latest;
+      bit [7:0] value;
+    } ctrl_write_t;
+    ctrl_write_t ctrl_writes [$];
+    bit [7:0]    ctrl_settled;
+    longint      ctrl_settled_edge;
+    int          ctrl_numbers;
+
+    // aborted frees and lines left out
+    typedef struct {
+      bit [39:0] line;
+      bit [23:0] slot;
+      longint    at_cycle;
+    } free_t;
+    free_t       frees [$];
+    longint      left_out [bit [39:0]];
+    bit [39:0]   planned_hot [bit [23:0]];
+    longint      flash_read_edges [bit [39:0]][$];
+
     // hot-line tracking
     bit          hot_possible [bit [39:0]];
     bit          hot_flagged [bit [39:0]];
@@ -500,6 +526,9 @@ package khme_ref_pkg;
       program_open = 0;
       page_sequence_known = 0;
       page_base_pending = 0;
+      ctrl_settled = 8'h00;
+      ctrl_settled_edge = 0;
+      ctrl_numbers = 0;
     endfunction
 
     // rebuild the sketch from the log with the phase now known
@@ -609,6 +638,103 @@ package khme_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // CTRL and the retry queue
+    // ------------------------------------------------------------------------
+
+    function int ctrl_write_posted(longint at_cycle, bit [7:0] value);
+      ctrl_write_t item;
+      while (ctrl_writes.size() > 4096 && ctrl_writes[0].latest < NEVER_EDGE) begin
+        ctrl_settled = ctrl_writes[0].value;
+        ctrl_settled_edge = ctrl_writes[0].latest;
+        void'(ctrl_writes.pop_front());
+      end
+      ctrl_numbers++;
+      item.number = ctrl_numbers;
+      item.earliest = at_cycle;
+      item.latest = NEVER_EDGE;
+      item.value = value;
+      ctrl_writes.push_back(item);
+      return item.number;
+    endfunction
+
+    // narrower landing bounds
+    function void ctrl_write_bounds(int number, longint earliest, longint latest);
+      foreach (ctrl_writes[i]) begin
+        if (ctrl_writes[i].number == number) begin
+          if (earliest > ctrl_writes[i].earliest) begin
+            ctrl_writes[i].earliest = earliest;
+          end
+          if (latest < ctrl_writes[i].latest) begin
+            ctrl_writes[i].latest = latest;
+          end
+          if (ctrl_writes[i].earliest > ctrl_writes[i].latest) begin
+            tb_error($sformatf("CTRL write %0d landed between edges %0d and %0d, an empty range", number,
+                               ctrl_writes[i].earliest, ctrl_writes[i].latest));
+          end
+        end
+      end
+    endfunction
+
+    function bit [7:0] ctrl_value();
+      return (ctrl_writes.size() > 0) ? ctrl_writes[$].value : ctrl_settled;
+    endfunction
+
+    // Retry disable as read for a free at this edge, or -1 where a write not
+    // yet placed leaves it open. A write landing at w applies from w + 2.
+    function int retry_off_at_free(longint free_edge);
+      bit possible [2];
+      if (free_edge - 2 < ctrl_settled_edge) begin
+        return -1;
+      end
+      possible[0] = !ctrl_settled[2];
+      possible[1] = ctrl_settled[2];
+      foreach (ctrl_writes[i]) begin
+        if (ctrl_writes[i].latest <= free_edge - 2) begin
+          possible[0] = !ctrl_writes[i].value[2];
+          possible[1] = ctrl_writes[i].value[2];
+        end else if (ctrl_writes[i].earliest <= free_edge - 2) begin
+          possible[ctrl_writes[i].value[2]] = 1'b1;
+        end
+      end
+      return (possible[0] && possible[1]) ? -1 : int'(possible[1]);
+    endfunction
+
+    // hot line of the slot's next grant
+    function void plan_hot(bit [23:0] slot, bit [39:0] line);
+      planned_hot[slot] = line;
+    endfunction
+
+    function void aborted_free(khme_move_rec move, longint at_cycle);
+      free_t item;
+      if (!move.hot_known) begin
+        return;
+      end
+      item.line = move.hot_line;
+      item.slot = move.slot;
+      item.at_cycle = at_cycle;
+      frees.push_back(item);
+      if (frees.size() > 4096) begin
+        void'(frees.pop_front());
+      end
+      case (retry_off_at_free(at_cycle))
+        1:       left_out[move.hot_line] = at_cycle;
+        0:       left_out.delete(move.hot_line);
+        default: ;
+      endcase
+    endfunction
+
+    function bit flash_read_since(bit [39:0] line, longint from_edge);
+      if (flash_read_edges.exists(line)) begin
+        foreach (flash_read_edges[line][k]) begin
+          if (flash_read_edges[line][k] >= from_edge) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Grants and directory updates
     // ------------------------------------------------------------------------
 
@@ -627,6 +753,11 @@ package khme_ref_pkg;
       move.write_commands = 0;
       move.write_beats = 0;
       move.hot_known = 0;
+      if (planned_hot.exists(slot)) begin
+        move.hot_known = 1;
+        move.hot_line = planned_hot[slot];
+        planned_hot.delete(slot);
+      end
       held[slot] = move;
       grants++;
       if (!occupied) begin
@@ -660,6 +791,7 @@ package khme_ref_pkg;
       if (slot_line.exists(slot)) begin
         tb_error($sformatf("release empty of slot %h, which still holds line %h", slot, slot_line[slot]));
       end
+      aborted_free(held[slot], at_cycle);
       held.delete(slot);
       releases++;
     endfunction
@@ -677,6 +809,7 @@ package khme_ref_pkg;
         tb_error($sformatf("release of slot %h with line %h, but the line is mapped to %s", slot, line,
                            location_text(location_of(line))));
       end
+      aborted_free(held[slot], at_cycle);
       held.delete(slot);
       releases++;
       releases_with_victim++;
@@ -826,6 +959,8 @@ package khme_ref_pkg;
         if (flash_tier) begin
           if (!exact_sketch || sketch.is_hot(estimate_value)) begin
             hot_possible[line] = 1;
+            // a hot access may bring a line left out back as a candidate
+            left_out.delete(line);
           end
           if (exact_sketch && sketch.is_hot(estimate_value)) begin
             hot_flagged[line] = 1;
@@ -913,6 +1048,15 @@ package khme_ref_pkg;
         tb_error($sformatf("flash read of line %h, which never reached the threshold in the flash tier", line));
       end else if (!exact_sketch && !hot_possible.exists(line)) begin
         tb_error($sformatf("flash read of line %h, which was never counted in the flash tier", line));
+      end
+      if (left_out.exists(line)) begin
+        tb_error($sformatf("flash read of line %h, left out of the filter by its free at edge %0d with retries disabled and not hot since",
+                           line, left_out[line]));
+        left_out.delete(line);
+      end
+      flash_read_edges[line].push_back(at_cycle);
+      if (flash_read_edges[line].size() > 64) begin
+        void'(flash_read_edges[line].pop_front());
       end
       // A read out at a DRAM reset is discarded when it returns, so its tag
       // may be taken again at once; any other reuse is an error.
@@ -1084,7 +1228,7 @@ package khme_ref_pkg;
     // ------------------------------------------------------------------------
 
     // the directory takes back every slot the block held
-    function void core_reset();
+    function void core_reset(longint at_cycle = 0);
       bit [23:0] slots [$];
       foreach (held[slot]) begin
         slots.push_back(slot);
@@ -1107,6 +1251,11 @@ package khme_ref_pkg;
       first_grant_edge = -1;
       hot_possible.delete();
       hot_flagged.delete();
+      left_out.delete();
+      planned_hot.delete();
+      ctrl_writes.delete();
+      ctrl_settled = 8'h00;
+      ctrl_settled_edge = at_cycle;
       access_log.delete();
       count_log.delete();
       keep_count_log = 1;

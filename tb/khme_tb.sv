@@ -312,6 +312,7 @@ module khme_tb;
   khme_tb_ring u_ring (
     .clk_ring       (clk_ring),
     .rst_ring_n     (rst_ring_n),
+    .core_edge      (core_edge),
     .ring_in_valid  (ring_in_valid),
     .ring_in_ready  (ring_in_ready),
     .ring_in_data   (ring_in_data),
@@ -504,10 +505,15 @@ module khme_tb;
     return register_posted - 1;
   endfunction
 
+  // model numbers of CTRL writes
+  int ctrl_write_number [int];
+
   initial begin : register_server
     forever begin
       register_op_t op;
       int           id;
+      int           first_id;
+      int           number;
       wait (register_queue.size() > 0);
       op = register_queue.pop_front();
       // Counting is taken as on from the request and as off only from its
@@ -515,12 +521,22 @@ module khme_tb;
       if (op.write && op.address == REG_CTRL && op.data[1]) begin
         memory.count_enable = 1'b1;
       end
+      if (op.write && op.address == REG_CTRL) begin
+        number = memory.ctrl_write_posted(core_edge, op.data);
+        ctrl_write_number[register_done] = number;
+      end
+      first_id = -1;
       do begin
         id = u_ring.request(op.write, op.address, op.data);
+        if (first_id < 0) begin
+          first_id = id;
+        end
         wait (u_ring.completed_id >= id);
       end while (u_ring.response_lost[id]);
       if (op.write && op.address == REG_CTRL) begin
         memory.count_enable = op.data[1];
+        memory.ctrl_write_bounds(number, u_ring.sent_edge.exists(first_id) ? u_ring.sent_edge[first_id] : 0,
+                                 u_ring.answer_edge.exists(id) ? u_ring.answer_edge[id] : core_edge);
       end
       if (op.write && op.address == REG_THRESHOLD) begin
         memory.sketch.threshold = op.data;
@@ -589,8 +605,8 @@ module khme_tb;
     next_page_base += 34'h0_0001_0000;
   endtask
 
-  task automatic set_ctrl(bit migrate, bit count);
-    reg_write(REG_CTRL, {6'd0, count, migrate});
+  task automatic set_ctrl(bit migrate, bit count, bit retry_off = 1'b0);
+    reg_write(REG_CTRL, {5'd0, retry_off, count, migrate});
   endtask
 
   // seed matrices from a file of 220 hex bytes, hash 0 first
@@ -862,6 +878,11 @@ module khme_tb;
       if (expected[k] >= 0 && counts[k] != 32'(expected[k])) begin
         tb_error($sformatf("EVENT[%0d] %s reads %0d, the bench counted %0d", k, names[k], counts[k], expected[k]));
       end
+    end
+    // every grant follows one offer, and every offer one insertion
+    if (counts[EVENT_INSERTS] < 32'(memory.grants)) begin
+      tb_error($sformatf("EVENT[1] filter inserts reads %0d, fewer than the %0d grants", counts[EVENT_INSERTS],
+                         memory.grants));
     end
     if (counts[EVENT_ABORTS] < 32'(memory.releases)) begin
       tb_error($sformatf("EVENT[4] aborts reads %0d, but %0d slots were released", counts[EVENT_ABORTS], memory.releases));
@@ -2404,7 +2425,7 @@ module khme_tb;
     bit [7:0]  data;
     bit [31:0] value;
     reg_write(REG_CTRL, 8'hFF);
-    expect_register(REG_CTRL, 8'h03, "CTRL with every bit written");
+    expect_register(REG_CTRL, 8'h07, "CTRL with every bit written");
     set_ctrl(1'b1, 1'b1);
     reg_write(REG_THRESHOLD, 8'h00);
     expect_register(REG_THRESHOLD, 8'h00, "THRESHOLD 0");
@@ -2657,6 +2678,1006 @@ module khme_tb;
     for (int i = 0; i < 4; i++) begin
       reentry_case(2 + i, 2, 1'b0);
     end
+  endtask
+
+  // ==========================================================================
+  // Runs: retry disable
+  // ==========================================================================
+
+  localparam int HOLD_CYCLES = 8;
+
+  int offer_delay;
+  int landing_delay;
+  int release_delay;
+  int park_delay;
+
+  task automatic read_event_low(int number, output bit [7:0] value);
+    reg_read(REG_EVENT + 16'(4 * number), value);
+  endtask
+
+  task automatic read_move_events(output bit [7:0] inserts, output bit [7:0] aborts);
+    read_event_low(EVENT_INSERTS, inserts);
+    read_event_low(EVENT_ABORTS, aborts);
+  endtask
+
+  // offer delay of a fresh hot line
+  task automatic measure_offer_delay();
+    bit [39:0] probe;
+    longint    start;
+    longint    offer_edge;
+    int        ids;
+    wait_moves_idle(4000);
+    wait_epoch_room(100);
+    probe = fresh_line();
+    start = core_edge + 10;
+    ids = directed_ids(40);
+    for (int i = 0; i < 40; i++) begin
+      u_host.push(probe, 1'b0, start + i, ids + i);
+    end
+    wait_host_idle();
+    offer_edge = first_hit_edge(probe, 0);
+    offer_delay = int'(offer_edge - u_host.accepted_edge[ids + setting_threshold - 1]);
+    if (offer_edge < 0 || offer_delay < 6) begin
+      tb_error($sformatf("line %h offered %0d edges after the access that made it hot", probe, offer_delay));
+      offer_delay = 11;
+    end
+    tb_note($sformatf("offer %0d edges after the access that makes a line hot", offer_delay));
+    wait_moves_idle(6000);
+  endtask
+
+  // hot line held at its grant
+  task automatic held_move(bit [39:0] line, bit occupied, output bit [23:0] slot);
+    longint requests_before;
+    int     waited;
+    void'(u_directory.pick_slot(stream, !occupied, slot));
+    memory.plan_hot(slot, line);
+    u_directory.force_grant(slot, occupied);
+    u_directory.hold_grants = 1;
+    u_directory.grant_release_edge = NEVER;
+    requests_before = u_directory.request_count;
+    preload(line, setting_threshold);
+    waited = 0;
+    while (u_directory.request_count == requests_before && waited < 600) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (u_directory.request_count == requests_before) begin
+      tb_error($sformatf("hot line %h never requested a slot", line));
+    end
+  endtask
+
+  task automatic release_grants(longint at_edge);
+    u_directory.grant_release_edge = at_edge;
+    while (core_edge <= at_edge + 2) begin
+      core_cycles(1);
+    end
+    u_directory.hold_grants = 0;
+  endtask
+
+  // logged frees of a line
+  function automatic int frees_of(bit [39:0] line, longint from_edge, output longint first_free);
+    int count;
+    count = 0;
+    first_free = -1;
+    foreach (memory.frees[k]) begin
+      if (memory.frees[k].line == line && memory.frees[k].at_cycle >= from_edge) begin
+        if (count == 0) begin
+          first_free = memory.frees[k].at_cycle;
+        end
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit was_promoted(bit [39:0] line, longint from_edge);
+    return memory.promote_edge.exists(line) && memory.promote_edge[line] >= from_edge &&
+           memory.location_of(line).kind == LOC_SLOT;
+  endfunction
+
+  function automatic bit access_hit(bit [39:0] line, longint at_edge, output bit found);
+    found = 0;
+    if (memory.access_log.exists(line)) begin
+      foreach (memory.access_log[line][r]) begin
+        if (memory.access_log[line][r].at_cycle == at_edge) begin
+          found = 1;
+          return memory.access_log[line][r].hit;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Run: stores to one hot line
+  // ==========================================================================
+
+  localparam int BURST_LOADS   = 0;
+  localparam int BURST_THROUGH = 1;
+  localparam int BURST_BEFORE  = 2;
+  localparam int BURST_EVERY   = 3;
+
+  // Stores in consecutive cycles abort H at its grant, which is released
+  // free_at edges after the first store. What follows the stores:
+  //   loads    loads of H across the free, hits mark the next offer
+  //   through  stores through the free, THRESHOLD 255 so H stays cold
+  //   before   nothing; with retries off, one load much later
+  //   every    stores through the free at the same THRESHOLD
+  task automatic burst_case(int kind, bit retry_off, int stores, int loads, int free_at);
+    string     name;
+    bit [39:0] hot;
+    bit [23:0] slot;
+    bit [7:0]  inserts_before;
+    bit [7:0]  aborts_before;
+    bit [7:0]  inserts_after;
+    bit [7:0]  aborts_after;
+    longint    requests_before;
+    longint    start;
+    longint    free_edge;
+    longint    last_store;
+    longint    mark;
+    int        ids;
+    int        expected_inserts;
+    int        expected_aborts;
+    bit        promoted;
+
+    case (kind)
+      BURST_LOADS:   name = "loads after the free";
+      BURST_THROUGH: name = "stores through the free";
+      BURST_BEFORE:  name = "free after the stores";
+      default:       name = "stores in every cycle";
+    endcase
+    if (retry_off) begin
+      name = {name, ", retries off"};
+    end else begin
+      name = {name, ", retries on"};
+    end
+    wait_moves_idle(6000);
+    set_ctrl(1'b1, 1'b1, retry_off);
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    read_move_events(inserts_before, aborts_before);
+    requests_before = u_directory.request_count;
+    mark = core_edge;
+    hot = fresh_line();
+    held_move(hot, 1'b0, slot);
+
+    start = core_edge + 10;
+    ids = directed_ids(stores + loads);
+    for (int i = 0; i < stores; i++) begin
+      u_host.push(hot, 1'b1, start + i, ids + i);
+    end
+    for (int i = 0; i < loads; i++) begin
+      u_host.push(hot, 1'b0, start + stores + i, ids + stores + i);
+    end
+    if (kind == BURST_THROUGH) begin
+      reg_write(REG_THRESHOLD, 8'd255);
+    end
+    release_grants(start + free_at);
+    wait_host_idle();
+    last_store = u_host.accepted_edge[ids + stores - 1];
+    wait_moves_idle(8000);
+    core_cycles(300);
+    wait_moves_idle(8000);
+    if (frees_of(hot, mark, free_edge) == 0) begin
+      tb_error($sformatf("%s: the aborted move of %h released nothing", name, hot));
+      return;
+    end
+    if (memory.retry_off_at_free(free_edge) != int'(retry_off)) begin
+      tb_error($sformatf("%s: the model reads retry disable %0d at the free at edge %0d, %0d was written", name,
+                         memory.retry_off_at_free(free_edge), free_edge, retry_off));
+    end
+
+    // left out until an access of its own
+    if (kind == BURST_BEFORE && retry_off) begin
+      read_move_events(inserts_after, aborts_after);
+      if (8'(inserts_after - inserts_before) != 8'd1 || memory.flash_read_since(hot, free_edge) ||
+          u_directory.request_count - requests_before != 1) begin
+        tb_error($sformatf("%s: line %h left out at edge %0d, but %0d insertions, %0d requests and %s", name, hot,
+                           free_edge, 8'(inserts_after - inserts_before), u_directory.request_count - requests_before,
+                           memory.flash_read_since(hot, free_edge) ? "a flash read" : "no flash read"));
+      end
+      preload(hot, 1);
+      wait_moves_idle(6000);
+    end
+
+    read_move_events(inserts_after, aborts_after);
+    promoted = was_promoted(hot, mark);
+    case (kind)
+      BURST_LOADS: begin
+        longint first_miss;
+        longint return_edge;
+        first_miss = -1;
+        return_edge = -1;
+        for (int i = 0; i < loads && return_edge < 0; i++) begin
+          longint at;
+          bit     found;
+          bit     hit;
+          at = u_host.accepted_edge[ids + stores + i];
+          hit = access_hit(hot, at, found);
+          if (!found) begin
+            break;
+          end
+          if (!hit && first_miss < 0 && at >= free_edge) begin
+            first_miss = at;
+          end
+          if (hit && first_miss >= 0) begin
+            return_edge = at;
+          end
+        end
+        // Left out, H returns through the first load after the hold; put
+        // back, it is offered before that load could bring it.
+        if (retry_off && return_edge != free_edge + HOLD_CYCLES + offer_delay) begin
+          tb_error($sformatf("%s: entry freed at edge %0d, loads of %h hit again from edge %0d, %0d expected", name,
+                             free_edge, hot, return_edge, free_edge + HOLD_CYCLES + offer_delay));
+        end
+        if (!retry_off && first_miss >= 0 && (return_edge < 0 || return_edge >= free_edge + HOLD_CYCLES + offer_delay)) begin
+          tb_error($sformatf("%s: entry freed at edge %0d, %h offered again at edge %0d, no earlier than a candidate of its own",
+                             name, free_edge, hot, return_edge));
+        end
+        expected_inserts = 2;
+        expected_aborts = 1;
+        tb_note($sformatf("%s: loads missed from edge %0d, hit again from %0d", name, first_miss, return_edge));
+      end
+      BURST_THROUGH: begin
+        if (retry_off) begin
+          expected_inserts = 1;
+          expected_aborts = 1;
+          if (promoted || u_directory.request_count - requests_before != 1) begin
+            tb_error($sformatf("%s: line %h left out, but %0d requests and %s", name, hot,
+                               u_directory.request_count - requests_before, promoted ? "promoted" : "not promoted"));
+          end
+        end else begin
+          // put back at each abort, the last move commits
+          expected_aborts = int'(8'(aborts_after - aborts_before));
+          expected_inserts = expected_aborts + 1;
+          if (expected_aborts < 2 || !promoted) begin
+            tb_error($sformatf("%s: line %h put back after each abort, but %0d aborts and %s", name, hot,
+                               expected_aborts, promoted ? "promoted" : "not promoted"));
+          end
+        end
+      end
+      BURST_BEFORE: begin
+        expected_inserts = 2;
+        expected_aborts = 1;
+        if (!promoted) begin
+          tb_error($sformatf("%s: line %h never promoted", name, hot));
+        end
+      end
+      default: begin
+        // Each return waits out the hold and the offer delay, so frees are
+        // at least that far apart. Each insertion ends in an abort or the
+        // last promote.
+        int spacing;
+        int bound;
+        expected_aborts = int'(8'(aborts_after - aborts_before));
+        expected_inserts = expected_aborts + int'(promoted);
+        spacing = HOLD_CYCLES + offer_delay + 2;
+        bound = 2 + int'((last_store - free_edge + spacing - 1) / spacing);
+        if (expected_aborts > bound || expected_aborts < 2) begin
+          tb_error($sformatf("%s: %0d aborts of %h in %0d edges of stores after its first free, 2 to %0d expected",
+                             name, expected_aborts, hot, last_store - free_edge, bound));
+        end
+        tb_note($sformatf("%s: %0d aborts, at most %0d for returns %0d edges apart", name, expected_aborts, bound,
+                          spacing));
+      end
+    endcase
+    if (8'(inserts_after - inserts_before) != 8'(expected_inserts) ||
+        8'(aborts_after - aborts_before) != 8'(expected_aborts)) begin
+      tb_error($sformatf("%s: EVENT[1] rose by %0d and EVENT[4] by %0d, the model expects %0d and %0d", name,
+                         8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before), expected_inserts,
+                         expected_aborts));
+    end
+    tb_note($sformatf("%s: line %h freed at edge %0d, %0d inserts, %0d aborts, %s", name, hot, free_edge,
+                      8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before),
+                      promoted ? "promoted" : "left out"));
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+  endtask
+
+  task automatic run_retry_burst();
+    u_directory.empty_percent = 100;
+    media_pressure(100, 20, 30);
+    measure_offer_delay();
+    burst_case(BURST_LOADS, 1'b1, 30, 150, 50);
+    burst_case(BURST_LOADS, 1'b0, 30, 150, 50);
+    burst_case(BURST_THROUGH, 1'b1, 160, 0, 80);
+    burst_case(BURST_THROUGH, 1'b0, 160, 0, 80);
+    burst_case(BURST_BEFORE, 1'b1, 20, 0, 60);
+    burst_case(BURST_BEFORE, 1'b0, 20, 0, 60);
+    burst_case(BURST_EVERY, 1'b1, 320, 0, 30);
+    set_ctrl(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Landing edge of a CTRL write
+  // ==========================================================================
+
+  // A CTRL write that also turns counting on counts the probe lines loaded
+  // from w + 1 on. One more load of each at THRESHOLD 2 inserts exactly the
+  // probes counted. Identity seeds keep the probes apart in the sketch.
+
+  // no halving for the given cycles
+  task automatic wait_epoch_room(int cycles);
+    while (memory.sketch.epoch_of(core_edge + cycles) != memory.sketch.epoch_of(core_edge)) begin
+      core_cycles(8);
+    end
+  endtask
+
+  // Post one core cycle after a ring falling edge, which keeps the landing
+  // within an edge. A ring cycle is 4.5 core cycles, so one more moves the
+  // landing to the other parity, where the frees after a grant fall on one.
+  int ring_wait;
+
+  task automatic align_to_ring();
+    repeat (1 + ring_wait) @(negedge clk_ring);
+    core_cycles(1);
+  endtask
+
+  function automatic bit index_taken(bit [39:0] line, bit [39:0] others [$]);
+    foreach (others[k]) begin
+      if (others[k][10:0] == line[10:0]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void pick_probes(int count, bit [39:0] avoid [$], ref bit [39:0] probes [$]);
+    probes.delete();
+    while (probes.size() < count) begin
+      bit [39:0] line;
+      line = fresh_line();
+      if (!index_taken(line, probes) && !index_taken(line, avoid)) begin
+        probes.push_back(line);
+      end
+    end
+  endfunction
+
+  task automatic count_probes(bit [39:0] probes [$], output int counted);
+    bit [7:0] inserts_start;
+    bit [7:0] inserts_end;
+    int       ids;
+    reg_write(REG_THRESHOLD, 8'd2);
+    read_event_low(EVENT_INSERTS, inserts_start);
+    ids = directed_ids(probes.size());
+    foreach (probes[k]) begin
+      u_host.push(probes[k], 1'b0, core_edge + 4 + 3 * k, ids + k);
+    end
+    wait_host_idle();
+    core_cycles(12);
+    read_event_low(EVENT_INSERTS, inserts_end);
+    counted = int'(8'(inserts_end - inserts_start));
+  endtask
+
+  // Bounds of w from the accepted edges of the probes, in rising order. The
+  // specification reads CTRL.count at the acceptance edge (sections 3 and
+  // 6.9), so the last probe not counted would be w. The release counts the
+  // access accepted at w as well, which makes w the first probe counted. The
+  // bounds keep both readings, so the free at w + 2 of the first one is left
+  // open, and each run only requires it to go the same way every time.
+  function automatic void landing_bounds(longint edges [$], int counted, output longint earliest,
+                                         output longint latest);
+    int total;
+    total = edges.size();
+    if (counted < 0) begin
+      earliest = 0;
+      latest = NEVER;
+      return;
+    end
+    earliest = (counted >= total) ? 0 : edges[total - counted - 1];
+    latest = (counted <= 0) ? NEVER : edges[total - counted];
+  endfunction
+
+  // the free left open by the two readings, the same way in every trial
+  bit open_free_seen;
+  bit open_free_new;
+
+  function automatic void open_free(bit took_new, string label);
+    if (!open_free_seen) begin
+      open_free_seen = 1;
+      open_free_new = took_new;
+      tb_note($sformatf("free two edges after the last uncounted probe takes the %s value", took_new ? "new" : "old"));
+    end else if (took_new != open_free_new) begin
+      tb_error($sformatf("%s: the free two edges after the last uncounted probe took the %s value, the %s one before",
+                         label, took_new ? "new" : "old", open_free_new ? "new" : "old"));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Run: CTRL write at the edge of a free
+  // ==========================================================================
+
+  // H, aborted at its grant, is freed about target edges after w. The
+  // offset f - w found is returned, 1000 when w stays unknown.
+  task automatic edge_trial(bit old_value, bit new_value, int target, int window, output int offset);
+    bit [39:0] hot;
+    bit [39:0] probes [$];
+    bit [39:0] avoid [$];
+    bit [23:0] slot;
+    bit [7:0]  inserts_before;
+    bit [7:0]  inserts_after;
+    bit [7:0]  aborts_before;
+    bit [7:0]  aborts_after;
+    longint    mark;
+    longint    post_edge;
+    longint    landing_plan;
+    longint    release_plan;
+    longint    free_edge;
+    longint    earliest;
+    longint    latest;
+    longint    probe_edges [$];
+    int        ids;
+    int        request;
+    int        counted;
+    int        retry_read;
+    bit        put_back;
+    bit        read_again;
+
+    offset = 1000;
+    wait_moves_idle(6000);
+    set_ctrl(1'b1, 1'b1, old_value);
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    read_event_low(EVENT_ABORTS, aborts_before);
+    mark = core_edge;
+    hot = fresh_line();
+    held_move(hot, 1'b0, slot);
+    u_host.push(hot, 1'b1, 0, directed_ids(1));
+    wait_host_idle();
+    set_ctrl(1'b1, 1'b0, old_value);
+    read_event_low(EVENT_INSERTS, inserts_before);
+    avoid.push_back(hot);
+    pick_probes(window, avoid, probes);
+
+    // write, probes and release
+    wait_epoch_room(600);
+    align_to_ring();
+    post_edge = core_edge;
+    request = register_post(1'b1, REG_CTRL, {5'd0, new_value, 2'b11});
+    landing_plan = post_edge + landing_delay;
+    ids = directed_ids(window);
+    foreach (probes[k]) begin
+      u_host.push(probes[k], 1'b0, landing_plan - window / 2 + k, ids + k);
+    end
+    release_plan = landing_plan + target - release_delay;
+    u_directory.grant_release_edge = release_plan;
+    wait (register_done > request);
+    wait_host_idle();
+    while (core_edge <= release_plan + 2) begin
+      core_cycles(1);
+    end
+    u_directory.hold_grants = 0;
+    core_cycles(60);
+    read_event_low(EVENT_INSERTS, inserts_after);
+    if (frees_of(hot, mark, free_edge) != 1) begin
+      tb_error($sformatf("CTRL write at a free: the aborted move of %h was not released once", hot));
+      return;
+    end
+    release_delay = int'(free_edge - release_plan);
+
+    // landing edge from the probes
+    foreach (probes[k]) begin
+      probe_edges.push_back(u_host.accepted_edge[ids + k]);
+    end
+    count_probes(probes, counted);
+    if (memory.sketch.epoch_of(probe_edges[0]) != memory.sketch.epoch_of(core_edge)) begin
+      // a halving in between loses the counts, so w is not known
+      tb_note("CTRL write at a free: the probe lines crossed an epoch boundary, trial not judged");
+      counted = -1;
+    end
+    landing_bounds(probe_edges, counted, earliest, latest);
+    memory.ctrl_write_bounds(ctrl_write_number[request], earliest, latest);
+    if (latest == earliest + 1) begin
+      landing_delay = int'(earliest - post_edge);
+      offset = int'(free_edge - earliest);
+    end
+
+    // outcome against the model
+    wait_moves_idle(6000);
+    read_event_low(EVENT_ABORTS, aborts_after);
+    put_back = 8'(inserts_after - inserts_before) == 8'd1;
+    read_again = memory.flash_read_since(hot, free_edge);
+    retry_read = memory.retry_off_at_free(free_edge);
+    if (8'(inserts_after - inserts_before) > 8'd1 || 8'(aborts_after - aborts_before) != 8'd1 ||
+        read_again != put_back) begin
+      tb_error($sformatf("CTRL write at a free: line %h freed at edge %0d, EVENT[1] rose by %0d, EVENT[4] by %0d, %s",
+                         hot, free_edge, 8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before),
+                         read_again ? "moved again" : "not moved again"));
+    end else if (retry_read >= 0 && put_back != (retry_read == 0)) begin
+      tb_error($sformatf("CTRL write of retry disable %0d landed at edge %0d..%0d: line %h freed at edge %0d was %s",
+                         new_value, earliest, latest, hot, free_edge, put_back ? "put back" : "left out"));
+    end else if (retry_read < 0 && offset == 2) begin
+      open_free(put_back == old_value, "CTRL write at a free");
+    end
+    tb_note($sformatf("retry disable %0d to %0d posted at %0d, landing at %0d..%0d, free at %0d (w %0d): line %s",
+                      old_value, new_value, post_edge, earliest, latest, free_edge, offset,
+                      put_back ? "put back" : "left out"));
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+  endtask
+
+  task automatic run_retry_edge();
+    int offset;
+    int seen [2][int];
+    int targets [4];
+    u_directory.empty_percent = 100;
+    media_pressure(100, 20, 30);
+    landing_delay = 24;
+    release_delay = 3;
+    targets = '{1, 0, 2, 3};
+    edge_trial(1'b0, 1'b1, 1, 48, offset);
+    // aim moved by each miss
+    for (int direction = 0; direction < 2; direction++) begin
+      foreach (targets[t]) begin
+        int aim;
+        aim = targets[t];
+        for (int attempt = 0; attempt < 6 && !seen[direction].exists(targets[t]); attempt++) begin
+          ring_wait = attempt % 2;
+          edge_trial(direction == 1, direction == 0, aim, 12, offset);
+          seen[direction][offset] = 1;
+          if (offset < 100 && offset != targets[t]) begin
+            aim += (targets[t] > offset) ? 1 : -1;
+          end
+        end
+      end
+      for (int k = 0; k <= 3; k++) begin
+        if (!seen[direction].exists(k)) begin
+          tb_error($sformatf("retry disable %s: no free landed at w + %0d", direction == 0 ? "set" : "cleared", k));
+        end
+      end
+    end
+    set_ctrl(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: CTRL write while lines wait in the retry queue
+  // ==========================================================================
+
+  // Three moves wait for a page that PAGE_TIMER 0 keeps open. Stores in
+  // consecutive cycles free them in consecutive cycles, so the retry queue
+  // fills while the CTRL write lands.
+  task automatic queue_trial(bit old_value, bit new_value, int target, output int offset);
+    bit [39:0] lines [3];
+    bit [23:0] slots [3];
+    bit [39:0] probes [$];
+    bit [39:0] avoid [$];
+    bit [7:0]  inserts_before;
+    bit [7:0]  inserts_after;
+    bit [7:0]  inserts_later;
+    bit [7:0]  aborts_before;
+    bit [7:0]  aborts_after;
+    longint    mark;
+    longint    post_edge;
+    longint    landing_plan;
+    longint    store_plan;
+    longint    frees [3];
+    longint    probe_edges [$];
+    longint    earliest;
+    longint    latest;
+    int        request;
+    int        probe_ids [$];
+    int        store_ids [3];
+    int        counted;
+    int        put_back_count;
+    bit        put_back [3];
+    int        waited;
+
+    offset = 1000;
+    wait_moves_idle(6000);
+    reg_write32(REG_PAGE_TIMER, 32'd0);
+    set_ctrl(1'b1, 1'b1, old_value);
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    read_event_low(EVENT_ABORTS, aborts_before);
+    mark = core_edge;
+    foreach (lines[i]) begin
+      bit fresh;
+      lines[i] = fresh_line();
+      do begin
+        fresh = u_directory.pick_slot(stream, 1'b0, slots[i]);
+        for (int j = 0; j < i; j++) begin
+          fresh &= slots[j] != slots[i];
+        end
+      end while (!fresh);
+      memory.plan_hot(slots[i], lines[i]);
+      u_directory.force_grant(slots[i], 1'b1);
+      preload(lines[i], setting_threshold);
+      waited = 0;
+      while (!(memory.held.exists(slots[i]) && memory.held[slots[i]].victim_read) && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!memory.held.exists(slots[i])) begin
+        tb_error($sformatf("retry queue: line %h never moved to occupied slot %h", lines[i], slots[i]));
+        return;
+      end
+    end
+    core_cycles(100);
+    reg_write(REG_THRESHOLD, 8'd255);
+    set_ctrl(1'b1, 1'b0, old_value);
+    read_event_low(EVENT_INSERTS, inserts_before);
+    foreach (lines[i]) begin
+      avoid.push_back(lines[i]);
+    end
+    pick_probes(14, avoid, probes);
+
+    // probes and stores
+    wait_epoch_room(600);
+    align_to_ring();
+    post_edge = core_edge;
+    request = register_post(1'b1, REG_CTRL, {5'd0, new_value, 2'b11});
+    landing_plan = post_edge + landing_delay;
+    store_plan = landing_plan + target - park_delay;
+    for (longint at = landing_plan - 8; at <= landing_plan + 7; at++) begin
+      if (at >= store_plan && at < store_plan + 3) begin
+        store_ids[at - store_plan] = directed_ids(1);
+        u_host.push(lines[at - store_plan], 1'b1, at, store_ids[at - store_plan]);
+      end else if (probe_ids.size() < probes.size()) begin
+        probe_ids.push_back(directed_ids(1));
+        u_host.push(probes[probe_ids.size() - 1], 1'b0, at, probe_ids[$]);
+      end
+    end
+    wait (register_done > request);
+    wait_host_idle();
+    core_cycles(60);
+    read_event_low(EVENT_INSERTS, inserts_after);
+    foreach (lines[i]) begin
+      if (frees_of(lines[i], mark, frees[i]) != 1) begin
+        tb_error($sformatf("retry queue: the aborted move of %h was not released once", lines[i]));
+        return;
+      end
+    end
+    park_delay = int'(frees[0] - u_host.accepted_edge[store_ids[0]]);
+
+    // landing edge from the probes sent
+    foreach (probe_ids[k]) begin
+      probe_edges.push_back(u_host.accepted_edge[probe_ids[k]]);
+    end
+    while (probes.size() > probe_ids.size()) begin
+      void'(probes.pop_back());
+    end
+    count_probes(probes, counted);
+    if (memory.sketch.epoch_of(probe_edges[0]) != memory.sketch.epoch_of(core_edge)) begin
+      tb_note("retry queue: the probe lines crossed an epoch boundary, trial not judged");
+      counted = -1;
+    end
+    landing_bounds(probe_edges, counted, earliest, latest);
+    memory.ctrl_write_bounds(ctrl_write_number[request], earliest, latest);
+    if (latest == earliest + 1) begin
+      landing_delay = int'(earliest - post_edge);
+      offset = int'(frees[0] - earliest);
+    end
+    wait_moves_idle(6000);
+    read_event_low(EVENT_ABORTS, aborts_after);
+
+    // each line against its own free
+    put_back_count = 0;
+    foreach (lines[i]) begin
+      int retry_read;
+      retry_read = memory.retry_off_at_free(frees[i]);
+      put_back[i] = memory.flash_read_since(lines[i], frees[i]);
+      put_back_count += int'(put_back[i]);
+      if (retry_read >= 0 && put_back[i] != (retry_read == 0)) begin
+        tb_error($sformatf("retry queue: CTRL write of retry disable %0d landed at %0d..%0d, line %h freed at edge %0d was %s",
+                           new_value, earliest, latest, lines[i], frees[i], put_back[i] ? "put back" : "left out"));
+      end else if (retry_read < 0 && latest == earliest + 1 && frees[i] == earliest + 2) begin
+        open_free(put_back[i] == old_value, "retry queue");
+      end
+    end
+    if (8'(inserts_after - inserts_before) != 8'(put_back_count) || 8'(aborts_after - aborts_before) != 8'd3) begin
+      tb_error($sformatf("retry queue: EVENT[1] rose by %0d and EVENT[4] by %0d, %0d lines put back and 3 aborts",
+                         8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before), put_back_count));
+    end
+    tb_note($sformatf("retry queue: retry disable %0d to %0d posted at %0d, landing at %0d..%0d, stores from %0d, frees at %0d %0d %0d, %0d put back",
+                      old_value, new_value, post_edge, earliest, latest, u_host.accepted_edge[store_ids[0]], frees[0],
+                      frees[1], frees[2], put_back_count));
+
+    // lines left out stay out once the bit is cleared
+    read_event_low(EVENT_INSERTS, inserts_after);
+    set_ctrl(1'b1, 1'b1, 1'b0);
+    core_cycles(300);
+    read_event_low(EVENT_INSERTS, inserts_later);
+    foreach (lines[i]) begin
+      if (!put_back[i] && memory.flash_read_since(lines[i], frees[i])) begin
+        tb_error($sformatf("retry queue: line %h, left out at edge %0d, was moved after the bit was cleared",
+                           lines[i], frees[i]));
+      end
+    end
+    if (inserts_later != inserts_after) begin
+      tb_error($sformatf("retry queue: %0d lines inserted after the bit was cleared, with no access", 8'(inserts_later - inserts_after)));
+    end
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    reg_write32(REG_PAGE_TIMER, 32'd16);
+    wait_moves_idle(6000);
+  endtask
+
+  // first free at w + 1: lines on both sides of the open free
+  // first free at w: two lines in the queue under the old value
+  task automatic run_retry_queue();
+    int offset;
+    int seen [2][int];
+    u_directory.empty_percent = 100;
+    media_pressure(100, 20, 30);
+    landing_delay = 24;
+    release_delay = 3;
+    park_delay = 6;
+    edge_trial(1'b0, 1'b1, 1, 48, offset);
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int target = 1; target >= 0; target--) begin
+        int aim;
+        aim = target;
+        for (int attempt = 0; attempt < 6 && !seen[direction].exists(target); attempt++) begin
+          ring_wait = attempt % 2;
+          queue_trial(direction == 1, direction == 0, aim, offset);
+          seen[direction][offset] = 1;
+          if (offset < 100 && offset != target) begin
+            aim += (target > offset) ? 1 : -1;
+          end
+        end
+        if (!seen[direction].exists(target)) begin
+          tb_error($sformatf("retry queue, bit %s: no first free at w + %0d", direction == 0 ? "set" : "cleared",
+                             target));
+        end
+      end
+    end
+    set_ctrl(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: retry disable toggled in traffic
+  // ==========================================================================
+
+  // Host traffic stays on DRAM-resident lines, so the only candidates are
+  // the fresh hot lines, each moved to an empty slot. A store while the hot
+  // fetch is out aborts the move, and the release names H through the DRAM
+  // write of S.
+  task automatic run_retry_toggle();
+    bit        directed [bit [39:0]];
+    bit        retry_bit;
+    bit [7:0]  expected_ctrl;
+    bit [31:0] inserts;
+    bit [31:0] aborts;
+    longint    mark;
+    longint    reads_seen;
+    longint    next_line;
+    longint    next_toggle;
+    int        pending_read;
+    int        toggles;
+    int        stores_placed;
+    int        outcomes [3];
+
+    u_directory.empty_percent = 100;
+    media_pressure(100, 20, 40);
+    traffic(0, 100, 10);
+    mark = core_edge;
+    retry_bit = 0;
+    reads_seen = u_flash.read_count;
+    next_line = core_edge + 40;
+    next_toggle = core_edge + 300;
+    pending_read = -1;
+    toggles = 0;
+    stores_placed = 0;
+    for (int cycle = 0; cycle < 16000; cycle++) begin
+      core_cycles(1);
+      if (core_edge >= next_line) begin
+        bit [39:0] line;
+        int        ids;
+        line = fresh_line();
+        directed[line] = 1;
+        ids = directed_ids(setting_threshold + 2);
+        for (int i = 0; i < setting_threshold + 2; i++) begin
+          u_host.push(line, 1'b0, 0, ids + i);
+        end
+        next_line = core_edge + 80 + stream.range(160);
+      end
+      if (u_flash.read_count != reads_seen) begin
+        reads_seen = u_flash.read_count;
+        if (directed.exists(u_flash.last_read_line) && stream.range(99) < 70) begin
+          u_host.push(u_flash.last_read_line, 1'b1, core_edge + 1 + stream.range(4), directed_ids(1));
+          stores_placed++;
+        end
+      end
+      if (core_edge >= next_toggle && register_done == register_posted) begin
+        retry_bit = !retry_bit;
+        expected_ctrl = {5'd0, retry_bit, 2'b11};
+        void'(register_post(1'b1, REG_CTRL, expected_ctrl));
+        pending_read = register_post(1'b0, REG_CTRL, 8'h00);
+        next_toggle = core_edge + 150 + stream.range(500);
+        toggles++;
+      end
+      if (pending_read >= 0 && register_done > pending_read) begin
+        if (register_result[pending_read] !== expected_ctrl) begin
+          tb_error($sformatf("CTRL reads %h in traffic, %h written", register_result[pending_read], expected_ctrl));
+        end
+        pending_read = -1;
+      end
+    end
+    u_host.random_enable = 0;
+    wait (register_done == register_posted);
+    wait_host_idle();
+    wait_moves_idle(20000);
+    core_cycles(400);
+    wait_moves_idle(20000);
+
+    // each free against its value
+    outcomes = '{0, 0, 0};
+    foreach (memory.frees[k]) begin
+      int retry_read;
+      bit read_again;
+      if (memory.frees[k].at_cycle < mark) begin
+        continue;
+      end
+      retry_read = memory.retry_off_at_free(memory.frees[k].at_cycle);
+      read_again = memory.flash_read_since(memory.frees[k].line, memory.frees[k].at_cycle);
+      outcomes[retry_read < 0 ? 2 : retry_read]++;
+      if (retry_read >= 0 && read_again != (retry_read == 0)) begin
+        tb_error($sformatf("line %h freed at edge %0d with retry disable %0d was %s", memory.frees[k].line,
+                           memory.frees[k].at_cycle, retry_read, read_again ? "moved again" : "left out"));
+      end
+    end
+    tb_note($sformatf("retry toggle: %0d writes, %0d stores behind hot fetches, %0d frees put back, %0d left out, %0d at a write",
+                      toggles, stores_placed, outcomes[0], outcomes[1], outcomes[2]));
+    if (outcomes[0] < 4 || outcomes[1] < 4) begin
+      tb_error($sformatf("retry toggle: %0d frees with the bit at 0 and %0d at 1, at least 4 of each planned",
+                         outcomes[0], outcomes[1]));
+    end
+
+    // one move per insertion, one release per abort
+    read_event(EVENT_INSERTS, inserts);
+    read_event(EVENT_ABORTS, aborts);
+    if (inserts != 32'(memory.flash_reads) || aborts != 32'(memory.releases)) begin
+      tb_error($sformatf("retry toggle: EVENT[1] %0d and EVENT[4] %0d, the model counts %0d moves and %0d releases",
+                         inserts, aborts, memory.flash_reads, memory.releases));
+    end
+    set_ctrl(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: CTRL read back
+  // ==========================================================================
+
+  task automatic run_retry_readback();
+    bit [7:0]  upper [4];
+    bit [39:0] line;
+    bit [7:0]  inserts_before;
+    bit [7:0]  inserts_after;
+    longint    requests_before;
+    longint    mark;
+
+    // bits 7:3 read 0, bits 2:0 as written
+    upper = '{8'h00, 8'hF8, 8'hA8, 8'h50};
+    for (int low = 0; low < 8; low++) begin
+      foreach (upper[u]) begin
+        bit [7:0] value;
+        value = upper[u] | 8'(low);
+        reg_write(REG_CTRL, value);
+        expect_register(REG_CTRL, value & 8'h07, $sformatf("CTRL written %h", value));
+        if ((memory.ctrl_value() & 8'h07) != (value & 8'h07)) begin
+          tb_error($sformatf("model holds CTRL %h after a write of %h", memory.ctrl_value(), value));
+        end
+      end
+    end
+
+    // a ring reset leaves the bit as written
+    reg_write(REG_CTRL, 8'h05);
+    pulse_ring_reset(RING_RESET_MIN_CYCLES * RING_PERIOD_NS);
+    expect_register(REG_CTRL, 8'h05, "CTRL after a ring reset");
+
+    // count and migrate unchanged by the bit
+    u_directory.empty_percent = 100;
+    set_ctrl(1'b0, 1'b1, 1'b1);
+    read_event_low(EVENT_INSERTS, inserts_before);
+    requests_before = u_directory.request_count;
+    mark = core_edge;
+    line = fresh_line();
+    preload(line, setting_threshold);
+    core_cycles(200);
+    read_event_low(EVENT_INSERTS, inserts_after);
+    if (8'(inserts_after - inserts_before) != 8'd1 || u_directory.request_count != requests_before) begin
+      tb_error($sformatf("CTRL 06: hot line %h gave %0d insertions and %0d requests, 1 and 0 expected", line,
+                         8'(inserts_after - inserts_before), u_directory.request_count - requests_before));
+    end
+    set_ctrl(1'b1, 1'b1, 1'b1);
+    wait_moves_idle(6000);
+    if (!was_promoted(line, mark)) begin
+      tb_error($sformatf("CTRL 07: line %h held in the filter never moved", line));
+    end
+    set_ctrl(1'b1, 1'b1);
+    expect_register(REG_CTRL, 8'h03, "CTRL after retries were turned on again");
+  endtask
+
+  // ==========================================================================
+  // Run: retry disable across a core reset
+  // ==========================================================================
+
+  // abort at the grant, then free
+  task automatic abort_and_free(bit [39:0] line, output longint free_edge);
+    bit [23:0] slot;
+    longint    mark;
+    mark = core_edge;
+    held_move(line, 1'b0, slot);
+    u_host.push(line, 1'b1, 0, directed_ids(1));
+    wait_host_idle();
+    release_grants(core_edge + 4);
+    wait_moves_idle(6000);
+    core_cycles(200);
+    wait_moves_idle(6000);
+    if (frees_of(line, mark, free_edge) == 0) begin
+      tb_error($sformatf("aborted move of %h released nothing", line));
+    end
+  endtask
+
+  task automatic expect_move_events(int inserts, int aborts, string label);
+    bit [31:0] inserts_read;
+    bit [31:0] aborts_read;
+    read_event(EVENT_INSERTS, inserts_read);
+    read_event(EVENT_ABORTS, aborts_read);
+    if (inserts_read != 32'(inserts) || aborts_read != 32'(aborts)) begin
+      tb_error($sformatf("%s: EVENT[1] %0d and EVENT[4] %0d, %0d and %0d expected", label, inserts_read,
+                         aborts_read, inserts, aborts));
+    end
+  endtask
+
+  task automatic run_retry_reset();
+    bit [39:0] lines [5];
+    longint    free_edge;
+    longint    reset_edge;
+    bit [31:0] base_inserts;
+    bit [31:0] base_aborts;
+    u_directory.empty_percent = 100;
+    media_pressure(100, 20, 30);
+    foreach (lines[i]) begin
+      lines[i] = fresh_line();
+    end
+
+    // left out before the reset
+    set_ctrl(1'b1, 1'b1, 1'b1);
+    read_event(EVENT_INSERTS, base_inserts);
+    read_event(EVENT_ABORTS, base_aborts);
+    abort_and_free(lines[0], free_edge);
+    if (memory.flash_read_since(lines[0], free_edge)) begin
+      tb_error($sformatf("line %h freed with retries disabled was moved again", lines[0]));
+    end
+    expect_move_events(int'(base_inserts) + 1, int'(base_aborts) + 1, "retries disabled before the reset");
+
+    // aborted entry and filter line at the reset
+    begin
+      bit [23:0] slot;
+      held_move(lines[1], 1'b0, slot);
+      u_host.push(lines[1], 1'b1, 0, directed_ids(1));
+      wait_host_idle();
+      set_ctrl(1'b0, 1'b1, 1'b1);
+      preload(lines[2], setting_threshold);
+      core_cycles(20);
+    end
+    pulse_core_reset(CORE_RESET_MIN_CYCLES);
+    reset_edge = core_edge;
+    u_directory.hold_grants = 0;
+    wait_dram_side_ready();
+    expect_register(REG_CTRL, 8'h00, "CTRL after a core reset");
+    expect_move_events(0, 0, "after the core reset");
+
+    // cleared queue, filter and table
+    reconfigure();
+    core_cycles(500);
+    wait_moves_idle(6000);
+    for (int i = 1; i <= 2; i++) begin
+      if (memory.flash_read_since(lines[i], reset_edge)) begin
+        tb_error($sformatf("line %h, %s at the core reset, was moved after it", lines[i],
+                           i == 1 ? "in an aborted entry" : "in the filter"));
+      end
+    end
+    expect_move_events(0, 0, "no access after the core reset");
+
+    // retries after the reset, then none
+    abort_and_free(lines[3], free_edge);
+    if (!memory.flash_read_since(lines[3], free_edge) || memory.location_of(lines[3]).kind != LOC_SLOT) begin
+      tb_error($sformatf("line %h aborted after the core reset was not put back and moved", lines[3]));
+    end
+    expect_move_events(2, 1, "abort after the core reset");
+    set_ctrl(1'b1, 1'b1, 1'b1);
+    abort_and_free(lines[4], free_edge);
+    if (memory.flash_read_since(lines[4], free_edge)) begin
+      tb_error($sformatf("line %h freed with retries disabled after the reset was moved again", lines[4]));
+    end
+    expect_move_events(3, 2, "retries disabled after the core reset");
+    set_ctrl(1'b1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -3022,6 +4043,21 @@ module khme_tb;
         setting_resident = 192;
         setting_slots = 256;
       end
+      "retry_burst", "retry_edge", "retry_queue": begin
+        setting_seeds = SEEDS_IDENTITY;
+        setting_epoch = 1024;
+        setting_timer = 32;
+        setting_calibrate = 1;
+        setting_hot = 0;
+        setting_resident = 64;
+        setting_slots = 512;
+      end
+      "retry_toggle", "retry_readback", "retry_reset": begin
+        setting_timer = 32;
+        setting_hot = 0;
+        setting_resident = 64;
+        setting_slots = 512;
+      end
       default: ;
     endcase
   endfunction
@@ -3053,18 +4089,24 @@ module khme_tb;
     idle_window = 0;
     set_ctrl(1'b1, 1'b1);
     case (test_name)
-      "workload":      run_workload();
-      "starve":        run_starve();
-      "migrate":       run_migrate();
-      "store_offsets": run_store_offsets();
-      "reinsert":      run_reinsert();
-      "forward":       run_forward();
-      "reset_core":    run_reset_core();
-      "reset_dram":    run_reset_dram();
-      "reset_ring":    run_reset_ring();
-      "reset_all":     run_reset_all();
-      "random_start":  run_random_start();
-      "review":        run_review();
+      "workload":       run_workload();
+      "starve":         run_starve();
+      "migrate":        run_migrate();
+      "store_offsets":  run_store_offsets();
+      "reinsert":       run_reinsert();
+      "forward":        run_forward();
+      "reset_core":     run_reset_core();
+      "reset_dram":     run_reset_dram();
+      "reset_ring":     run_reset_ring();
+      "reset_all":      run_reset_all();
+      "random_start":   run_random_start();
+      "review":         run_review();
+      "retry_burst":    run_retry_burst();
+      "retry_toggle":   run_retry_toggle();
+      "retry_edge":     run_retry_edge();
+      "retry_queue":    run_retry_queue();
+      "retry_readback": run_retry_readback();
+      "retry_reset":    run_retry_reset();
       default: begin
         tb_error($sformatf("unknown test %s", test_name));
       end

@@ -155,7 +155,7 @@ module khme_tb_directory
   always @(posedge clk_core) begin
     if (rst_core_n !== 1'b1) begin
       if (pin_low_edges == 0) begin
-        memory.core_reset();
+        memory.core_reset(core_edge);
         grant_pending = 0;
         request_held = 0;
         forced_grants.delete();

@@ -10,6 +10,7 @@ module khme_tb_ring
 ) (
   input  logic       clk_ring,
   input  logic       rst_ring_n,
+  input  longint     core_edge,
 
   output logic       ring_in_valid,
   input  logic       ring_in_ready,
@@ -61,6 +62,10 @@ module khme_tb_ring
   int         completed_id;
   bit [7:0]   response_data [int];
   bit         response_lost [int];
+
+  // core edges bounding each request's action in the core
+  longint     sent_edge [int];
+  longint     answer_edge [int];
 
   longint     ring_edge;
   int         pin_low_edges;
@@ -178,6 +183,9 @@ module khme_tb_ring
       out_held = ring_out_valid === 1'b1 && !ring_out_ready;
       out_payload = {ring_out_data, ring_out_last};
       if (ring_in_valid && ring_in_ready === 1'b1) begin
+        if (send_queue.size() > 0 && send_queue[0].last) begin
+          sent_edge[send_queue[0].id] = core_edge;
+        end
         void'(send_queue.pop_front());
       end
       if (ring_out_valid === 1'b1 && ring_out_ready) begin
@@ -202,6 +210,9 @@ module khme_tb_ring
 
   task automatic receive(bit [7:0] data, bit last);
     packet_t packet;
+    if (received.size() == 0 && expected.size() > 0) begin
+      answer_edge[expected[0].id] = core_edge;
+    end
     received.push_back(data);
     if (!last) begin
       if (received.size() > 8) begin
