@@ -469,7 +469,7 @@ module khme_tb;
   endtask
 
   task automatic wait_ring(int id);
-    wait (u_ring.completed_id >= id);
+    while (u_ring.completed_id < id) @(u_ring.completed_id);
   endtask
 
   // ==========================================================================
@@ -514,7 +514,7 @@ module khme_tb;
       int           id;
       int           first_id;
       int           number;
-      wait (register_queue.size() > 0);
+      while (register_queue.size() == 0) @(register_posted);
       op = register_queue.pop_front();
       // Counting is taken as on from the request and as off only from its
       // acknowledge, so the model's set of counted lines is never too small.
@@ -531,7 +531,7 @@ module khme_tb;
         if (first_id < 0) begin
           first_id = id;
         end
-        wait (u_ring.completed_id >= id);
+        while (u_ring.completed_id < id) @(u_ring.completed_id);
       end while (u_ring.response_lost[id]);
       if (op.write && op.address == REG_CTRL) begin
         memory.count_enable = op.data[1];
@@ -549,13 +549,13 @@ module khme_tb;
   task automatic reg_write(bit [15:0] address, bit [7:0] data);
     int number;
     number = register_post(1'b1, address, data);
-    wait (register_done > number);
+    while (register_done <= number) @(register_done);
   endtask
 
   task automatic reg_read(bit [15:0] address, output bit [7:0] data);
     int number;
     number = register_post(1'b0, address, 8'h00);
-    wait (register_done > number);
+    while (register_done <= number) @(register_done);
     data = register_result[number];
   endtask
 
@@ -564,7 +564,7 @@ module khme_tb;
     for (int b = 0; b < 4; b++) begin
       number = register_post(1'b1, address + 16'(b), value[8*b +: 8]);
     end
-    wait (register_done > number);
+    while (register_done <= number) @(register_done);
   endtask
 
   task automatic reg_read32(bit [15:0] address, output bit [31:0] value);
@@ -600,7 +600,7 @@ module khme_tb;
       value = {6'd0, next_page_base};
       number = register_post(1'b1, REG_PAGE_BASE + 16'(b), value[8*b +: 8]);
     end
-    wait (register_done > number);
+    while (register_done <= number) @(register_done);
     memory.page_base_loaded(next_page_base);
     next_page_base += 34'h0_0001_0000;
   endtask
@@ -619,7 +619,7 @@ module khme_tb;
         memory.sketch.set_seed_byte(h, b, bytes[55 * h + b]);
       end
     end
-    wait (register_done == register_posted);
+    while (register_done != register_posted) @(register_done);
   endtask
 
   // index bit j of every hash is line bit j
@@ -632,7 +632,7 @@ module khme_tb;
         void'(register_post(1'b1, REG_SEED + 16'(64 * h + b), memory.sketch.seed_byte(h, b)));
       end
     end
-    wait (register_done == register_posted);
+    while (register_done != register_posted) @(register_done);
   endtask
 
   task automatic check_seed_readback(int h, int b);
@@ -3139,7 +3139,7 @@ module khme_tb;
     end
     release_plan = landing_plan + target - release_delay;
     u_directory.grant_release_edge = release_plan;
-    wait (register_done > request);
+    while (register_done <= request) @(register_done);
     wait_host_idle();
     while (core_edge <= release_plan + 2) begin
       core_cycles(1);
@@ -3313,7 +3313,7 @@ module khme_tb;
         u_host.push(probes[probe_ids.size() - 1], 1'b0, at, probe_ids[$]);
       end
     end
-    wait (register_done > request);
+    while (register_done <= request) @(register_done);
     wait_host_idle();
     core_cycles(60);
     read_event_low(EVENT_INSERTS, inserts_after);
@@ -3489,7 +3489,7 @@ module khme_tb;
       end
     end
     u_host.random_enable = 0;
-    wait (register_done == register_posted);
+    while (register_done != register_posted) @(register_done);
     wait_host_idle();
     wait_moves_idle(20000);
     core_cycles(400);
