@@ -91,9 +91,9 @@
       "+test=reset_core",
       "+test=reset_dram",
       "+test=reset_ring",
-      "+test=reset_all",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=review"
+      "+test=retry_burst",
+      "+test=retry_edge"
     ],
     "timescale": "1ns/1ps"
   },

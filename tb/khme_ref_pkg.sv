@@ -122,6 +122,13 @@ package khme_ref_pkg;
   int   gate_probes = 0;
   int   staging_probes = 0;
 
+  // retry place probes, bound by RTL module, so only where the hierarchy is
+  // kept; the clock gate wrappers show whether it is
+  int   retry_probes = 0;
+  int   gate_wrappers = 0;
+  int   retry_arrivals = 0;
+  int   retry_arrivals_full = 0;
+
   function automatic bit place_has(string place, string part);
     for (int k = 0; k + part.len() <= place.len(); k++) begin
       if (place.substr(k, k + part.len() - 1) == part) begin

@@ -505,8 +505,11 @@ module khme_tb;
     return register_posted - 1;
   endfunction
 
-  // model numbers of CTRL writes
-  int ctrl_write_number [int];
+  // model numbers of CTRL writes, and the ring request and landing edge of
+  // each register access
+  int     ctrl_write_number [int];
+  int     register_ring_id [int];
+  longint register_landing [int];
 
   initial begin : register_server
     forever begin
@@ -514,6 +517,7 @@ module khme_tb;
       int           id;
       int           first_id;
       int           number;
+      longint       landing;
       while (register_queue.size() == 0) @(register_posted);
       op = register_queue.pop_front();
       // Counting is taken as on from the request and as off only from its
@@ -533,10 +537,19 @@ module khme_tb;
         end
         while (u_ring.completed_id < id) @(u_ring.completed_id);
       end while (u_ring.response_lost[id]);
+      register_ring_id[register_done] = id;
+      // A request sent again may have landed at its first sending.
+      if (id == first_id && landing_edge(id, landing)) begin
+        register_landing[register_done] = landing;
+      end
       if (op.write && op.address == REG_CTRL) begin
         memory.count_enable = op.data[1];
-        memory.ctrl_write_bounds(number, u_ring.sent_edge.exists(first_id) ? u_ring.sent_edge[first_id] : 0,
-                                 u_ring.answer_edge.exists(id) ? u_ring.answer_edge[id] : core_edge);
+        if (register_landing.exists(register_done)) begin
+          memory.ctrl_write_bounds(number, landing, landing);
+        end else begin
+          memory.ctrl_write_bounds(number, u_ring.sent_edge.exists(first_id) ? u_ring.sent_edge[first_id] : 0,
+                                   u_ring.answer_edge.exists(id) ? u_ring.answer_edge[id] : core_edge);
+        end
       end
       if (op.write && op.address == REG_THRESHOLD) begin
         memory.sketch.threshold = op.data;
@@ -545,6 +558,270 @@ module khme_tb;
       register_done++;
     end
   end
+
+  // ==========================================================================
+  // Landing edge of register accesses
+  // ==========================================================================
+
+  // A register access lands at core edge w, which follows from the ring edge
+  // that takes the last byte of its request: w is the edge numbered
+  // core_edge_at_ring[last + landing_ring_edges] + landing_core_edges. Both
+  // numbers are found by calibrate_landing.
+  bit landing_known;
+  int landing_ring_edges;
+  int landing_core_edges;
+  int event_lag;
+
+  initial begin
+    landing_known = 0;
+    event_lag = 0;
+    landing_ring_edges = 0;
+    landing_core_edges = 0;
+  end
+
+  function automatic bit landing_edge(int id, output longint w);
+    longint ring_at;
+    w = -1;
+    if (!landing_known || !u_ring.last_byte_ring_edge.exists(id)) begin
+      return 0;
+    end
+    ring_at = u_ring.last_byte_ring_edge[id] + landing_ring_edges;
+    if (!u_ring.core_edge_at_ring.exists(ring_at)) begin
+      return 0;
+    end
+    w = u_ring.core_edge_at_ring[ring_at] + landing_core_edges;
+    return 1;
+  endfunction
+
+  // accesses accepted before each core edge since the core reset
+  longint accepted_before [longint];
+  longint accepted_total;
+  longint event0_base;
+
+  initial begin
+    accepted_total = 0;
+    event0_base = 0;
+  end
+
+  // kept only in the runs that place register accesses on edges
+  bit landing_log;
+
+  initial begin
+    landing_log = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      accepted_total = 0;
+      event0_base = 0;
+    end
+    if (landing_log) begin
+      accepted_before[core_edge] = accepted_total;
+    end
+    if (rst_core_n === 1'b1 && host_req_valid === 1'b1 && host_req_ready === 1'b1) begin
+      accepted_total++;
+    end
+  end
+
+  // The edge at which the access numbered count since the core reset was
+  // accepted, with accesses also at the edges either side of it; -1 if none
+  function automatic longint edge_of_count(longint count, longint from_edge, longint to_edge);
+    for (longint e = from_edge; e <= to_edge; e++) begin
+      if (accepted_before.exists(e - 1) && accepted_before.exists(e + 2) && accepted_before[e] == count &&
+          accepted_before[e - 1] == count - 1 && accepted_before[e + 2] == count + 2) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  // EVENT[0] trials offer a load in every cycle around one access to
+  // EVENT[0] byte 0. A read snapshots the count before its landing; a write
+  // clears it, so the count read afterwards holds the loads after it. The
+  // interface specification does not give the edge at which an accepted
+  // access counts, so these trials only show a fixed lag behind w.
+  localparam int LANDING_TRIALS = 6;
+  localparam int LANDING_LOADS  = 90;
+  localparam int LANDING_PROBES = 40;
+
+  // edge at which the access counted as event number count was accepted, with
+  // accesses also at the edges either side of it; -1 if none
+  task automatic event_trial(bit clear, int phase, output int ring_id, output longint counted_edge);
+    bit [39:0] line;
+    bit [7:0]  count_start;
+    bit [31:0] count_after;
+    bit [7:0]  snapshot;
+    longint    first_edge;
+    longint    last_edge;
+    int        ids;
+    int        number;
+    counted_edge = -1;
+    line = resident_lines[0];
+    wait_host_idle();
+    if (!clear) begin
+      reg_read(REG_EVENT + 16'(4 * EVENT_ACCESSES), count_start);
+    end
+    repeat (1 + phase / 5) @(negedge clk_ring);
+    core_cycles(phase % 5);
+    ids = directed_ids(LANDING_LOADS);
+    for (int i = 0; i < LANDING_LOADS; i++) begin
+      u_host.push(line, 1'b0, core_edge + 1 + i, ids + i);
+    end
+    number = register_post(clear, REG_EVENT + 16'(4 * EVENT_ACCESSES), 8'h00);
+    while (register_done <= number) @(register_done);
+    ring_id = register_ring_id[number];
+    wait_host_idle();
+    first_edge = u_host.accepted_edge[ids];
+    last_edge = u_host.accepted_edge[ids + LANDING_LOADS - 1];
+    if (clear) begin
+      read_event(EVENT_ACCESSES, count_after);
+      memory.accesses = count_after;
+      event0_base = accepted_total - count_after;
+      if (count_after > 0 && count_after < LANDING_LOADS) begin
+        counted_edge = edge_of_count(accepted_before[last_edge] + 1 - count_after - 1, first_edge, last_edge);
+      end
+    end else begin
+      snapshot = register_result[number];
+      if (8'(snapshot - count_start) > 0 && 8'(snapshot - count_start) < LANDING_LOADS) begin
+        counted_edge = edge_of_count(accepted_before[first_edge] + 8'(snapshot - count_start), first_edge, last_edge);
+      end
+    end
+  endtask
+
+  // THRESHOLD trials give w itself. Fresh probes are loaded once each, one
+  // a cycle, across a write of THRESHOLD from 1 to 2. A probe accepted at
+  // edge a is compared at its edge 4, so it is hot, and inserted, only when
+  // a + 4 <= w. Identity seeds keep the probes apart in the sketch.
+  task automatic threshold_trial(int phase, output int ring_id, output longint landing);
+    bit [39:0] probes [$];
+    bit [39:0] avoid [$];
+    bit [7:0]  inserts_start;
+    bit [7:0]  inserts_end;
+    int        ids;
+    int        number;
+    int        inserted;
+    landing = -1;
+    wait_moves_idle(6000);
+    reg_write(REG_THRESHOLD, 8'd1);
+    pick_probes(LANDING_PROBES, avoid, probes);
+    read_event_low(EVENT_INSERTS, inserts_start);
+    wait_epoch_room(400);
+    repeat (1 + phase / 5) @(negedge clk_ring);
+    core_cycles(phase % 5);
+    ids = directed_ids(LANDING_PROBES);
+    foreach (probes[k]) begin
+      u_host.push(probes[k], 1'b0, core_edge + 8 + k, ids + k);
+    end
+    number = register_post(1'b1, REG_THRESHOLD, 8'd2);
+    while (register_done <= number) @(register_done);
+    ring_id = register_ring_id[number];
+    wait_host_idle();
+    core_cycles(12);
+    read_event_low(EVENT_INSERTS, inserts_end);
+    inserted = int'(8'(inserts_end - inserts_start));
+    if (inserted > 0 && inserted < LANDING_PROBES &&
+        u_host.accepted_edge[ids + inserted] == u_host.accepted_edge[ids + inserted - 1] + 1) begin
+      landing = u_host.accepted_edge[ids + inserted - 1] + 4;
+    end
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    wait_moves_idle(6000);
+  endtask
+
+  // The relation is taken from the THRESHOLD trials, and the EVENT[0]
+  // trials must show one lag behind it
+  task automatic calibrate_landing();
+    int     ring_ids [2][$];
+    longint landings [2][$];
+    bit     fits;
+    for (int kind = 0; kind < 2; kind++) begin
+      int tries;
+      tries = 0;
+      while (landings[kind].size() < LANDING_TRIALS && tries < 3 * LANDING_TRIALS) begin
+        int     ring_id;
+        longint landing;
+        if (kind == 0) begin
+          threshold_trial((7 * tries) % 20, ring_id, landing);
+        end else begin
+          event_trial(tries % 2 == 1, (7 * tries + 3) % 20, ring_id, landing);
+        end
+        tries++;
+        if (landing >= 0 && u_ring.last_byte_ring_edge.exists(ring_id)) begin
+          ring_ids[kind].push_back(ring_id);
+          landings[kind].push_back(landing);
+        end
+      end
+      if (landings[kind].size() < LANDING_TRIALS) begin
+        tb_error($sformatf("landing edge found for %0d of %0d %s writes", landings[kind].size(), tries,
+                           kind == 0 ? "THRESHOLD" : "EVENT[0]"));
+        return;
+      end
+    end
+
+    // the fewest ring edges with one core-edge offset for every trial
+    fits = 0;
+    for (int r = 0; r < 8 && !fits; r++) begin
+      longint offset [2];
+      fits = 1;
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (landings[kind][t]) begin
+          longint ring_at;
+          ring_at = u_ring.last_byte_ring_edge[ring_ids[kind][t]] + r;
+          if (!u_ring.core_edge_at_ring.exists(ring_at)) begin
+            fits = 0;
+          end else if (t == 0) begin
+            offset[kind] = landings[kind][t] - u_ring.core_edge_at_ring[ring_at];
+          end else if (landings[kind][t] - u_ring.core_edge_at_ring[ring_at] != offset[kind]) begin
+            fits = 0;
+          end
+        end
+      end
+      if (fits) begin
+        landing_ring_edges = r;
+        landing_core_edges = int'(offset[0]);
+        event_lag = int'(offset[0] - offset[1]);
+      end
+    end
+    if (!fits) begin
+      tb_error("register accesses land at no fixed number of edges after their last ring byte");
+      return;
+    end
+    landing_known = 1;
+    tb_note($sformatf("register access lands %0d core edges after the first core edge that follows %0d ring edges after its last byte",
+                      landing_core_edges, landing_ring_edges));
+    tb_note($sformatf("EVENT[0] counts an access %0d edges after its acceptance edge, by its snapshot and clear", event_lag));
+  endtask
+
+  // Landing edge of a read of EVENT[0] byte 0 in traffic that offers an
+  // access in every cycle, from the accesses in its snapshot; -1 where the
+  // accesses around it were not taken edge by edge
+  function automatic longint snapshot_landing(int number);
+    int     id;
+    bit [7:0] snapshot;
+    id = register_ring_id[number];
+    snapshot = register_result[number];
+    if (!u_ring.sent_edge.exists(id) || !u_ring.answer_edge.exists(id)) begin
+      return -1;
+    end
+    for (longint e = u_ring.sent_edge[id]; e <= u_ring.answer_edge[id]; e++) begin
+      if (accepted_before.exists(e - 1) && accepted_before.exists(e + 1) &&
+          8'(accepted_before[e] - event0_base) == snapshot && accepted_before[e - 1] + 1 == accepted_before[e] &&
+          accepted_before[e + 1] == accepted_before[e] + 1) begin
+        return e + event_lag;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Landing edge of a register access, which must equal the one its effect
+  // shows
+  task automatic check_landing(int number, longint seen, string label);
+    if (!register_landing.exists(number)) begin
+      tb_error($sformatf("%s: no landing edge for register access %0d", label, number));
+    end else if (register_landing[number] != seen) begin
+      tb_error($sformatf("%s: register access landed at edge %0d, its last ring byte gives %0d", label, seen,
+                         register_landing[number]));
+    end
+  endtask
 
   task automatic reg_write(bit [15:0] address, bit [7:0] data);
     int number;
@@ -2944,21 +3221,73 @@ module khme_tb;
         end
       end
       default: begin
-        // Each return waits out the hold and the offer delay, so frees are
-        // at least that far apart. Each insertion ends in an abort or the
-        // last promote.
-        int spacing;
-        int bound;
-        expected_aborts = int'(8'(aborts_after - aborts_before));
-        expected_inserts = expected_aborts + int'(promoted);
-        spacing = HOLD_CYCLES + offer_delay + 2;
-        bound = 2 + int'((last_store - free_edge + spacing - 1) / spacing);
-        if (expected_aborts > bound || expected_aborts < 2) begin
-          tb_error($sformatf("%s: %0d aborts of %h in %0d edges of stores after its first free, 2 to %0d expected",
-                             name, expected_aborts, hot, last_store - free_edge, bound));
+        longint expected_start;
+        longint run_start [$];
+        longint run_end [$];
+        bit     in_move;
+        // Moves of H from the hit flags of the stores: a move sets it from
+        // its offer until its free, and the freed-entry hold clears it.
+        in_move = 0;
+        for (int i = 0; i < stores; i++) begin
+          longint at;
+          bit     found;
+          bit     hit;
+          at = u_host.accepted_edge[ids + i];
+          hit = access_hit(hot, at, found);
+          if (!found) begin
+            tb_error($sformatf("%s: no response recorded for the store to %h at edge %0d", name, hot, at));
+            break;
+          end
+          if (hit && !in_move) begin
+            run_start.push_back(at);
+          end else if (!hit && in_move) begin
+            run_end.push_back(at);
+          end
+          in_move = hit;
         end
-        tb_note($sformatf("%s: %0d aborts, at most %0d for returns %0d edges apart", name, expected_aborts, bound,
-                          spacing));
+
+        // Left out at each free, H comes back with the first store after
+        // the hold, is offered offer_delay edges later and is aborted there
+        // by the store at k = 0. How long the aborted entry drains depends
+        // on its grant, but a free that releases a slot is at the release.
+        expected_aborts = 1;
+        expected_inserts = 1;
+        for (int k = 1; k <= run_end.size(); k++) begin
+          longint free_edge_k;
+          free_edge_k = run_end[k - 1];
+          foreach (memory.frees[f]) begin
+            if (memory.frees[f].line == hot && memory.frees[f].at_cycle >= run_start[k - 1] &&
+                memory.frees[f].at_cycle <= free_edge_k + HOLD_CYCLES && memory.frees[f].at_cycle != free_edge_k) begin
+              tb_error($sformatf("%s: move %0d of H released its slot at edge %0d, its hit flags end at %0d", name,
+                                 k - 1, memory.frees[f].at_cycle, free_edge_k));
+            end
+          end
+          if (free_edge_k + HOLD_CYCLES > last_store) begin
+            break;
+          end
+          expected_start = free_edge_k + HOLD_CYCLES + offer_delay;
+          expected_inserts++;
+          // offered after the last store, the move goes on to its promote
+          if (expected_start > last_store) begin
+            break;
+          end
+          if (k >= run_start.size() || run_start[k] != expected_start) begin
+            tb_error($sformatf("%s: H freed at edge %0d, offered again at %s, edge %0d expected", name, free_edge_k,
+                               k < run_start.size() ? $sformatf("edge %0d", run_start[k]) : "no edge", expected_start));
+            break;
+          end
+          expected_aborts++;
+        end
+        if (run_start.size() != expected_inserts) begin
+          tb_error($sformatf("%s: %0d moves of %h seen in the store hit flags, %0d expected", name, run_start.size(),
+                             hot, expected_inserts));
+        end
+        if (promoted != (expected_inserts > expected_aborts)) begin
+          tb_error($sformatf("%s: line %h %s, %0d moves and %0d aborts expected", name, hot,
+                             promoted ? "promoted" : "not promoted", expected_inserts, expected_aborts));
+        end
+        tb_note($sformatf("%s: %0d moves, each offered %0d edges after the previous free", name, run_start.size(),
+                          HOLD_CYCLES + offer_delay));
       end
     endcase
     if (8'(inserts_after - inserts_before) != 8'(expected_inserts) ||
@@ -3048,39 +3377,104 @@ module khme_tb;
     counted = int'(8'(inserts_end - inserts_start));
   endtask
 
-  // Bounds of w from the accepted edges of the probes, in rising order. The
-  // specification reads CTRL.count at the acceptance edge (sections 3 and
-  // 6.9), so the last probe not counted would be w. The release counts the
-  // access accepted at w as well, which makes w the first probe counted. The
-  // bounds keep both readings, so the free at w + 2 of the first one is left
-  // open, and each run only requires it to go the same way every time.
-  function automatic void landing_bounds(longint edges [$], int counted, output longint earliest,
-                                         output longint latest);
-    int total;
-    total = edges.size();
-    if (counted < 0) begin
-      earliest = 0;
-      latest = NEVER;
+  // Probes loaded once each around w, one a cycle, then loaded again at
+  // THRESHOLD 2: the inserts show which were counted. CTRL.count is
+  // registered with the request, so a probe accepted at w counts under the
+  // old value. A count one probe off is that rule broken; any other count
+  // means the write did not land where its last ring byte puts it.
+  task automatic check_count_landing(longint edges [$], int counted, int number, bit new_count, string label);
+    longint w;
+    int     expected;
+    int     wrong;
+    bit     covered [2];
+    if (!register_landing.exists(number)) begin
+      tb_error($sformatf("%s: no landing edge for the CTRL write", label));
       return;
     end
-    earliest = (counted >= total) ? 0 : edges[total - counted - 1];
-    latest = (counted <= 0) ? NEVER : edges[total - counted];
-  endfunction
-
-  // the free left open by the two readings, the same way in every trial
-  bit open_free_seen;
-  bit open_free_new;
-
-  function automatic void open_free(bit took_new, string label);
-    if (!open_free_seen) begin
-      open_free_seen = 1;
-      open_free_new = took_new;
-      tb_note($sformatf("free two edges after the last uncounted probe takes the %s value", took_new ? "new" : "old"));
-    end else if (took_new != open_free_new) begin
-      tb_error($sformatf("%s: the free two edges after the last uncounted probe took the %s value, the %s one before",
-                         label, took_new ? "new" : "old", open_free_new ? "new" : "old"));
+    w = register_landing[number];
+    expected = 0;
+    wrong = 0;
+    covered = '{0, 0};
+    foreach (edges[k]) begin
+      expected += new_count ? int'(edges[k] > w) : int'(edges[k] <= w);
+      wrong += new_count ? int'(edges[k] >= w) : int'(edges[k] < w);
+      if (edges[k] == w || edges[k] == w + 1) begin
+        covered[int'(edges[k] - w)] = 1;
+      end
     end
-  endfunction
+    if (!covered[0] || !covered[1]) begin
+      tb_error($sformatf("%s: no probe at edge %0d or %0d of the CTRL write landing at %0d", label, w, w + 1, w));
+    end else if (counted == wrong) begin
+      tb_error($sformatf("%s: access accepted at the landing edge %0d of a CTRL write was counted under the new CTRL.count %0d",
+                         label, w, new_count));
+    end else if (counted != expected) begin
+      tb_error($sformatf("%s: %0d probes counted, the CTRL write landing at edge %0d gives %0d", label, counted, w,
+                         expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // CTRL.count at the landing edge
+  // ==========================================================================
+
+  // Probes loaded one a cycle across the landing of a write that turns
+  // counting on or off, then counted as in check_count_landing
+  task automatic count_edge_case(bit new_count);
+    bit [39:0] probes [$];
+    bit [39:0] avoid [$];
+    longint    probe_edges [$];
+    longint    post_edge;
+    longint    landing_plan;
+    int        request;
+    int        ids;
+    int        counted;
+    string     name;
+    name = $sformatf("CTRL.count %0d to %0d", !new_count, new_count);
+    wait_moves_idle(6000);
+    set_ctrl(1'b1, !new_count);
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    pick_probes(16, avoid, probes);
+
+    wait_epoch_room(600);
+    align_to_ring();
+    post_edge = core_edge;
+    request = register_post(1'b1, REG_CTRL, {6'd0, new_count, 1'b1});
+    landing_plan = post_edge + landing_delay;
+    ids = directed_ids(probes.size());
+    foreach (probes[k]) begin
+      u_host.push(probes[k], 1'b0, landing_plan - 8 + k, ids + k);
+    end
+    while (register_done <= request) @(register_done);
+    wait_host_idle();
+    foreach (probes[k]) begin
+      probe_edges.push_back(u_host.accepted_edge[ids + k]);
+    end
+    if (!new_count) begin
+      set_ctrl(1'b1, 1'b1);
+    end
+    count_probes(probes, counted);
+    if (memory.sketch.epoch_of(probe_edges[0]) != memory.sketch.epoch_of(core_edge)) begin
+      tb_error($sformatf("%s: the probe lines crossed an epoch boundary, so their counts are lost", name));
+    end else begin
+      check_count_landing(probe_edges, counted, request, new_count, name);
+    end
+    if (register_landing.exists(request)) begin
+      landing_delay = int'(register_landing[request] - post_edge);
+      tb_note($sformatf("%s: landing at edge %0d, %0d of %0d probes counted", name, register_landing[request], counted,
+                        probes.size()));
+    end
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+  endtask
+
+  task automatic count_edge_cases();
+    for (int trial = 0; trial < 6; trial++) begin
+      ring_wait = trial % 2;
+      count_edge_case(trial % 2 == 0);
+      count_edge_case(trial % 2 != 0);
+    end
+    ring_wait = 0;
+    set_ctrl(1'b1, 1'b1);
+  endtask
 
   // ==========================================================================
   // Run: CTRL write at the edge of a free
@@ -3159,13 +3553,13 @@ module khme_tb;
     end
     count_probes(probes, counted);
     if (memory.sketch.epoch_of(probe_edges[0]) != memory.sketch.epoch_of(core_edge)) begin
-      // a halving in between loses the counts, so w is not known
-      tb_note("CTRL write at a free: the probe lines crossed an epoch boundary, trial not judged");
-      counted = -1;
+      tb_error("CTRL write at a free: the probe lines crossed an epoch boundary, so their counts are lost");
+    end else begin
+      check_count_landing(probe_edges, counted, request, 1'b1, "CTRL write at a free");
     end
-    landing_bounds(probe_edges, counted, earliest, latest);
-    memory.ctrl_write_bounds(ctrl_write_number[request], earliest, latest);
-    if (latest == earliest + 1) begin
+    if (register_landing.exists(request)) begin
+      earliest = register_landing[request];
+      latest = earliest;
       landing_delay = int'(earliest - post_edge);
       offset = int'(free_edge - earliest);
     end
@@ -3181,14 +3575,14 @@ module khme_tb;
       tb_error($sformatf("CTRL write at a free: line %h freed at edge %0d, EVENT[1] rose by %0d, EVENT[4] by %0d, %s",
                          hot, free_edge, 8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before),
                          read_again ? "moved again" : "not moved again"));
-    end else if (retry_read >= 0 && put_back != (retry_read == 0)) begin
-      tb_error($sformatf("CTRL write of retry disable %0d landed at edge %0d..%0d: line %h freed at edge %0d was %s",
-                         new_value, earliest, latest, hot, free_edge, put_back ? "put back" : "left out"));
-    end else if (retry_read < 0 && offset == 2) begin
-      open_free(put_back == old_value, "CTRL write at a free");
+    end else if (retry_read < 0) begin
+      tb_error($sformatf("CTRL write at a free: retry disable at the free at edge %0d is not known", free_edge));
+    end else if (put_back != (retry_read == 0)) begin
+      tb_error($sformatf("CTRL write of retry disable %0d landed at edge %0d: line %h freed at edge %0d was %s",
+                         new_value, earliest, hot, free_edge, put_back ? "put back" : "left out"));
     end
-    tb_note($sformatf("retry disable %0d to %0d posted at %0d, landing at %0d..%0d, free at %0d (w %0d): line %s",
-                      old_value, new_value, post_edge, earliest, latest, free_edge, offset,
+    tb_note($sformatf("retry disable %0d to %0d posted at %0d, landing at %0d, free at %0d (w + %0d): line %s",
+                      old_value, new_value, post_edge, earliest, free_edge, offset,
                       put_back ? "put back" : "left out"));
     reg_write(REG_THRESHOLD, 8'(setting_threshold));
   endtask
@@ -3334,12 +3728,13 @@ module khme_tb;
     end
     count_probes(probes, counted);
     if (memory.sketch.epoch_of(probe_edges[0]) != memory.sketch.epoch_of(core_edge)) begin
-      tb_note("retry queue: the probe lines crossed an epoch boundary, trial not judged");
-      counted = -1;
+      tb_error("retry queue: the probe lines crossed an epoch boundary, so their counts are lost");
+    end else begin
+      check_count_landing(probe_edges, counted, request, 1'b1, "retry queue");
     end
-    landing_bounds(probe_edges, counted, earliest, latest);
-    memory.ctrl_write_bounds(ctrl_write_number[request], earliest, latest);
-    if (latest == earliest + 1) begin
+    if (register_landing.exists(request)) begin
+      earliest = register_landing[request];
+      latest = earliest;
       landing_delay = int'(earliest - post_edge);
       offset = int'(frees[0] - earliest);
     end
@@ -3353,19 +3748,19 @@ module khme_tb;
       retry_read = memory.retry_off_at_free(frees[i]);
       put_back[i] = memory.flash_read_since(lines[i], frees[i]);
       put_back_count += int'(put_back[i]);
-      if (retry_read >= 0 && put_back[i] != (retry_read == 0)) begin
-        tb_error($sformatf("retry queue: CTRL write of retry disable %0d landed at %0d..%0d, line %h freed at edge %0d was %s",
-                           new_value, earliest, latest, lines[i], frees[i], put_back[i] ? "put back" : "left out"));
-      end else if (retry_read < 0 && latest == earliest + 1 && frees[i] == earliest + 2) begin
-        open_free(put_back[i] == old_value, "retry queue");
+      if (retry_read < 0) begin
+        tb_error($sformatf("retry queue: retry disable at the free at edge %0d is not known", frees[i]));
+      end else if (put_back[i] != (retry_read == 0)) begin
+        tb_error($sformatf("retry queue: CTRL write of retry disable %0d landed at %0d, line %h freed at edge %0d was %s",
+                           new_value, earliest, lines[i], frees[i], put_back[i] ? "put back" : "left out"));
       end
     end
     if (8'(inserts_after - inserts_before) != 8'(put_back_count) || 8'(aborts_after - aborts_before) != 8'd3) begin
       tb_error($sformatf("retry queue: EVENT[1] rose by %0d and EVENT[4] by %0d, %0d lines put back and 3 aborts",
                          8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before), put_back_count));
     end
-    tb_note($sformatf("retry queue: retry disable %0d to %0d posted at %0d, landing at %0d..%0d, stores from %0d, frees at %0d %0d %0d, %0d put back",
-                      old_value, new_value, post_edge, earliest, latest, u_host.accepted_edge[store_ids[0]], frees[0],
+    tb_note($sformatf("retry queue: retry disable %0d to %0d posted at %0d, landing at %0d, stores from %0d, frees at %0d %0d %0d, %0d put back",
+                      old_value, new_value, post_edge, earliest, u_host.accepted_edge[store_ids[0]], frees[0],
                       frees[1], frees[2], put_back_count));
 
     // lines left out stay out once the bit is cleared
@@ -3441,7 +3836,20 @@ module khme_tb;
     int        toggles;
     int        stores_placed;
     int        outcomes [3];
+    int        snapshots [$];
+    int        snapshots_placed;
+    int        snapshots_exact;
+    bit [31:0] inserts_base;
+    bit [31:0] aborts_base;
+    longint    flash_reads_base;
+    longint    releases_base;
 
+    read_event(EVENT_INSERTS, inserts_base);
+    read_event(EVENT_ABORTS, aborts_base);
+    flash_reads_base = memory.flash_reads;
+    releases_base = memory.releases;
+    snapshots_placed = 0;
+    snapshots_exact = 0;
     u_directory.empty_percent = 100;
     media_pressure(100, 20, 40);
     traffic(0, 100, 10);
@@ -3476,7 +3884,11 @@ module khme_tb;
       if (core_edge >= next_toggle && register_done == register_posted) begin
         retry_bit = !retry_bit;
         expected_ctrl = {5'd0, retry_bit, 2'b11};
+        // EVENT[0] snapshots either side of the write check the landing
+        // relation at this point of the ring phase
+        snapshots.push_back(register_post(1'b0, REG_EVENT + 16'(4 * EVENT_ACCESSES), 8'h00));
         void'(register_post(1'b1, REG_CTRL, expected_ctrl));
+        snapshots.push_back(register_post(1'b0, REG_EVENT + 16'(4 * EVENT_ACCESSES), 8'h00));
         pending_read = register_post(1'b0, REG_CTRL, 8'h00);
         next_toggle = core_edge + 150 + stream.range(500);
         toggles++;
@@ -3487,9 +3899,25 @@ module khme_tb;
         end
         pending_read = -1;
       end
+      while (snapshots.size() > 0 && register_done > snapshots[0]) begin
+        longint seen;
+        seen = snapshot_landing(snapshots[0]);
+        snapshots_placed++;
+        if (seen >= 0) begin
+          snapshots_exact++;
+          check_landing(snapshots[0], seen, "EVENT[0] snapshot beside a CTRL write");
+        end
+        void'(snapshots.pop_front());
+      end
     end
     u_host.random_enable = 0;
     while (register_done != register_posted) @(register_done);
+    tb_note($sformatf("retry toggle: %0d of %0d EVENT[0] snapshots beside the writes fell between accesses taken edge by edge, and landed where their last ring byte puts them",
+                      snapshots_exact, snapshots_placed));
+    if (snapshots_exact < snapshots_placed / 2) begin
+      tb_error($sformatf("retry toggle: only %0d of %0d EVENT[0] snapshots could be placed on an edge", snapshots_exact,
+                         snapshots_placed));
+    end
     wait_host_idle();
     wait_moves_idle(20000);
     core_cycles(400);
@@ -3506,12 +3934,15 @@ module khme_tb;
       retry_read = memory.retry_off_at_free(memory.frees[k].at_cycle);
       read_again = memory.flash_read_since(memory.frees[k].line, memory.frees[k].at_cycle);
       outcomes[retry_read < 0 ? 2 : retry_read]++;
-      if (retry_read >= 0 && read_again != (retry_read == 0)) begin
+      if (retry_read < 0) begin
+        tb_error($sformatf("line %h freed at edge %0d, where retry disable is not known", memory.frees[k].line,
+                           memory.frees[k].at_cycle));
+      end else if (read_again != (retry_read == 0)) begin
         tb_error($sformatf("line %h freed at edge %0d with retry disable %0d was %s", memory.frees[k].line,
                            memory.frees[k].at_cycle, retry_read, read_again ? "moved again" : "left out"));
       end
     end
-    tb_note($sformatf("retry toggle: %0d writes, %0d stores behind hot fetches, %0d frees put back, %0d left out, %0d at a write",
+    tb_note($sformatf("retry toggle: %0d writes, %0d stores behind hot fetches, %0d frees put back, %0d left out, %0d not known",
                       toggles, stores_placed, outcomes[0], outcomes[1], outcomes[2]));
     if (outcomes[0] < 4 || outcomes[1] < 4) begin
       tb_error($sformatf("retry toggle: %0d frees with the bit at 0 and %0d at 1, at least 4 of each planned",
@@ -3521,9 +3952,11 @@ module khme_tb;
     // one move per insertion, one release per abort
     read_event(EVENT_INSERTS, inserts);
     read_event(EVENT_ABORTS, aborts);
-    if (inserts != 32'(memory.flash_reads) || aborts != 32'(memory.releases)) begin
-      tb_error($sformatf("retry toggle: EVENT[1] %0d and EVENT[4] %0d, the model counts %0d moves and %0d releases",
-                         inserts, aborts, memory.flash_reads, memory.releases));
+    if (inserts - inserts_base != 32'(memory.flash_reads - flash_reads_base) ||
+        aborts - aborts_base != 32'(memory.releases - releases_base)) begin
+      tb_error($sformatf("retry toggle: EVENT[1] rose by %0d and EVENT[4] by %0d, the model counts %0d moves and %0d releases",
+                         inserts - inserts_base, aborts - aborts_base, memory.flash_reads - flash_reads_base,
+                         memory.releases - releases_base));
     end
     set_ctrl(1'b1, 1'b1);
   endtask
@@ -3678,6 +4111,404 @@ module khme_tb;
     end
     expect_move_events(3, 2, "retries disabled after the core reset");
     set_ctrl(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Accesses in the freed-entry hold
+  // ==========================================================================
+
+  // H is aborted while its grant is held, so its entry waits in DRAIN until
+  // the grant comes and is released at once. H is then accessed in every
+  // cycle from three edges before the free into the hold. In DRAIN the flag
+  // is set; in the hold it is not, a store aborts nothing and no access
+  // makes H a candidate. With retries off the accesses cover all 8 cycles
+  // of the hold, and one load after it brings H back. With retries on H is
+  // offered again from the retry place 7 edges after the free, which ends
+  // the window one edge early. Either way H moves again, and the model
+  // checks that its data carries the stores.
+  task automatic hold_case(bit store, bit retry_off, output bit judged);
+    string     name;
+    bit [39:0] hot;
+    bit [23:0] slot;
+    bit [7:0]  inserts_before;
+    bit [7:0]  aborts_before;
+    bit [7:0]  inserts_after;
+    bit [7:0]  aborts_after;
+    longint    requests_before;
+    longint    mark;
+    longint    release_plan;
+    longint    free_edge;
+    int        ids;
+    int        count;
+
+    judged = 0;
+    count = retry_off ? HOLD_CYCLES + 3 : HOLD_CYCLES + 2;
+    name = $sformatf("%s to H in the freed-entry hold, retries %s", store ? "stores" : "loads",
+                     retry_off ? "off" : "on");
+    wait_moves_idle(6000);
+    set_ctrl(1'b1, 1'b1, retry_off);
+    read_move_events(inserts_before, aborts_before);
+    requests_before = u_directory.request_count;
+    mark = core_edge;
+    hot = fresh_line();
+    held_move(hot, 1'b0, slot);
+    u_host.push(hot, 1'b1, 0, directed_ids(1));
+    wait_host_idle();
+
+    release_plan = core_edge + 20;
+    ids = directed_ids(count);
+    for (int i = 0; i < count; i++) begin
+      u_host.push(hot, store, release_plan + release_delay - 3 + i, ids + i);
+    end
+    release_grants(release_plan);
+    wait_host_idle();
+    wait_moves_idle(6000);
+    core_cycles(200);
+    wait_moves_idle(6000);
+    if (frees_of(hot, mark, free_edge) != 1) begin
+      tb_error($sformatf("%s: the aborted move of %h was not released once", name, hot));
+      return;
+    end
+    release_delay = int'(free_edge - release_plan);
+    if (u_host.accepted_edge[ids] != free_edge - 3 || u_host.accepted_edge[ids + count - 1] != free_edge + count - 4) begin
+      tb_note($sformatf("%s: accesses from edge %0d to %0d, free at %0d, aimed again", name,
+                        u_host.accepted_edge[ids], u_host.accepted_edge[ids + count - 1], free_edge));
+      // H is left in the flash tier and comes back with its next hot access
+      if (retry_off) begin
+        preload(hot, 1);
+        wait_moves_idle(6000);
+      end
+      return;
+    end
+    judged = 1;
+
+    // hit flags
+    for (int i = 0; i < count; i++) begin
+      longint at;
+      bit     found;
+      bit     hit;
+      at = u_host.accepted_edge[ids + i];
+      hit = access_hit(hot, at, found);
+      if (!found) begin
+        tb_error($sformatf("%s: no response recorded for the access to %h at edge %0d", name, hot, at));
+      end else if (hit != (at < free_edge)) begin
+        tb_error($sformatf("%s: access to %h at edge %0d, %0d edges %s the free, %s", name, hot, at,
+                           at < free_edge ? free_edge - at : at - free_edge, at < free_edge ? "before" : "after",
+                           hit ? "set the hit flag" : "did not set the hit flag"));
+      end
+    end
+
+    // one abort, and H back only through the retry place or a later access
+    read_move_events(inserts_after, aborts_after);
+    if (retry_off) begin
+      if (8'(inserts_after - inserts_before) != 8'd1 || memory.flash_read_since(hot, free_edge) ||
+          u_directory.request_count - requests_before != 1) begin
+        tb_error($sformatf("%s: line %h became a candidate in the hold: EVENT[1] rose by %0d, %0d requests, %s", name,
+                           hot, 8'(inserts_after - inserts_before), u_directory.request_count - requests_before,
+                           memory.flash_read_since(hot, free_edge) ? "moved again" : "not moved again"));
+      end
+      preload(hot, 1);
+      wait_moves_idle(6000);
+      core_cycles(100);
+      wait_moves_idle(6000);
+      read_move_events(inserts_after, aborts_after);
+    end
+    if (8'(aborts_after - aborts_before) != 8'd1) begin
+      tb_error($sformatf("%s: EVENT[4] rose by %0d, one abort expected", name, 8'(aborts_after - aborts_before)));
+    end
+    if (8'(inserts_after - inserts_before) != 8'd2 || !was_promoted(hot, free_edge)) begin
+      tb_error($sformatf("%s: line %h brought back once, but EVENT[1] rose by %0d and it was %s", name, hot,
+                         8'(inserts_after - inserts_before), was_promoted(hot, free_edge) ? "promoted" : "not promoted"));
+    end
+    tb_note($sformatf("%s: free at edge %0d, %0d accesses from edge %0d", name, free_edge, count, free_edge - 3));
+  endtask
+
+  task automatic hold_cases();
+    for (int kind = 0; kind < 4; kind++) begin
+      bit judged;
+      judged = 0;
+      for (int attempt = 0; attempt < 3 && !judged; attempt++) begin
+        hold_case(kind < 2, kind % 2 == 0, judged);
+      end
+      if (!judged) begin
+        tb_error($sformatf("accesses never covered the freed-entry hold (case %0d)", kind));
+      end
+    end
+    set_ctrl(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Retry place
+  // ==========================================================================
+
+  // a move over an occupied slot that waits for its page
+  task automatic park_move(bit [39:0] line, bit [23:0] avoid [$], output bit [23:0] slot, output bit parked);
+    bit fresh;
+    int waited;
+    do begin
+      fresh = u_directory.pick_slot(stream, 1'b0, slot);
+      foreach (avoid[j]) begin
+        fresh &= avoid[j] != slot;
+      end
+    end while (!fresh);
+    memory.plan_hot(slot, line);
+    u_directory.force_grant(slot, 1'b1);
+    wait_epoch_room(40);
+    preload(line, setting_threshold);
+    waited = 0;
+    while (!(memory.held.exists(slot) && memory.held[slot].victim_read) && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    parked = memory.held.exists(slot);
+    if (!parked) begin
+      tb_error($sformatf("retry place: line %h never moved to occupied slot %h (%0d slots held, %0d requests, request %b, program %b)",
+                         line, slot, memory.held.size(), u_directory.request_count, dir_req_valid, flash_prog_valid));
+    end
+  endtask
+
+  // Three parked moves are aborted by stores in consecutive cycles and freed
+  // in consecutive cycles with retries on. Every line must pass through the
+  // one retry place and move again.
+  task automatic consecutive_frees_case();
+    bit [39:0] lines [3];
+    bit [23:0] slots [$];
+    longint    frees [3];
+    bit [7:0]  inserts_before;
+    bit [7:0]  aborts_before;
+    bit [7:0]  inserts_after;
+    bit [7:0]  aborts_after;
+    longint    mark;
+    longint    store_edge;
+    int        ids;
+
+    wait_moves_idle(6000);
+    reg_write32(REG_PAGE_TIMER, 32'd0);
+    set_ctrl(1'b1, 1'b1);
+    mark = core_edge;
+    foreach (lines[i]) begin
+      bit [23:0] slot;
+      bit        parked;
+      lines[i] = fresh_line();
+      park_move(lines[i], slots, slot, parked);
+      if (!parked) begin
+        return;
+      end
+      slots.push_back(slot);
+    end
+    core_cycles(100);
+    read_move_events(inserts_before, aborts_before);
+
+    store_edge = core_edge + 10;
+    ids = directed_ids(3);
+    foreach (lines[i]) begin
+      u_host.push(lines[i], 1'b1, store_edge + i, ids + i);
+    end
+    wait_host_idle();
+    wait_moves_idle(8000);
+    core_cycles(300);
+    wait_moves_idle(8000);
+    read_move_events(inserts_after, aborts_after);
+    foreach (lines[i]) begin
+      if (frees_of(lines[i], mark, frees[i]) != 1) begin
+        tb_error($sformatf("retry place: the aborted move of %h was not released once", lines[i]));
+        frees[i] = -1;
+      end else if (!was_promoted(lines[i], frees[i])) begin
+        tb_error($sformatf("retry place: line %h freed at edge %0d with retries on was not moved again", lines[i],
+                           frees[i]));
+      end
+    end
+    if (frees[1] != frees[0] + 1 || frees[2] != frees[1] + 1) begin
+      tb_error($sformatf("retry place: stores in consecutive cycles freed their moves at edges %0d %0d %0d", frees[0],
+                         frees[1], frees[2]));
+    end
+    if (8'(inserts_after - inserts_before) != 8'd3 || 8'(aborts_after - aborts_before) != 8'd3) begin
+      tb_error($sformatf("retry place: EVENT[1] rose by %0d and EVENT[4] by %0d after three frees with retries on, 3 and 3 expected",
+                         8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before)));
+    end
+    tb_note($sformatf("retry place: frees at edges %0d %0d %0d, all three lines moved again", frees[0], frees[1],
+                      frees[2]));
+    reg_write32(REG_PAGE_TIMER, 32'd16);
+    wait_moves_idle(6000);
+  endtask
+
+  // A promote of G presented one edge before or after the release of an
+  // aborted H, whose line goes to the retry place. G is held at the last
+  // beat of its DRAM write, H waits for its page. H must be put back once
+  // and move again, and G stay promoted.
+  int promote_delay;
+
+  task automatic promote_by_retry_case(int aim, output int apart);
+    bit [39:0] hot;
+    bit [39:0] other;
+    bit [23:0] hot_slot;
+    bit [23:0] other_slot;
+    bit [23:0] avoid [$];
+    bit [7:0]  inserts_before;
+    bit [7:0]  aborts_before;
+    bit [7:0]  inserts_after;
+    bit [7:0]  aborts_after;
+    bit        parked;
+    longint    mark;
+    longint    beat_release;
+    longint    store_edge;
+    longint    free_edge;
+    longint    promote_at;
+    int        waited;
+
+    apart = 1000;
+    wait_moves_idle(6000);
+    reg_write32(REG_PAGE_TIMER, 32'd0);
+    set_ctrl(1'b1, 1'b1);
+    mark = core_edge;
+    hot = fresh_line();
+    park_move(hot, avoid, hot_slot, parked);
+    if (!parked) begin
+      return;
+    end
+    avoid.push_back(hot_slot);
+
+    // G up to the last beat of its DRAM write
+    other = fresh_line();
+    void'(u_directory.pick_slot(stream, 1'b1, other_slot));
+    memory.plan_hot(other_slot, other);
+    u_directory.force_grant(other_slot, 1'b0);
+    u_dram.hold_last_wdata = 1;
+    wait_epoch_room(40);
+    preload(other, setting_threshold);
+    waited = 0;
+    while (!(u_dram.write_beat == 3 && u_dram.writes.size() > 0) && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      tb_error($sformatf("retry place: line %h never reached the last beat of its DRAM write", other));
+      u_dram.hold_last_wdata = 0;
+      return;
+    end
+    core_cycles(20);
+    read_move_events(inserts_before, aborts_before);
+
+    // beat released and store placed so that promote and free are aim apart
+    beat_release = core_edge + 20;
+    store_edge = beat_release + promote_delay - park_delay - aim;
+    u_host.push(hot, 1'b1, store_edge, directed_ids(1));
+    while (core_edge < beat_release) begin
+      core_cycles(1);
+    end
+    u_dram.hold_last_wdata = 0;
+    wait_host_idle();
+    wait_moves_idle(8000);
+    core_cycles(300);
+    wait_moves_idle(8000);
+    read_move_events(inserts_after, aborts_after);
+    if (frees_of(hot, mark, free_edge) != 1 || !memory.promote_edge.exists(other)) begin
+      tb_error($sformatf("retry place: line %h not released once, or line %h not promoted", hot, other));
+      return;
+    end
+    promote_at = memory.promote_edge[other];
+    promote_delay = int'(promote_at - beat_release);
+    park_delay = int'(free_edge - store_edge);
+    apart = int'(promote_at - free_edge);
+    if (!was_promoted(hot, free_edge) || memory.location_of(other).kind != LOC_SLOT ||
+        memory.location_of(other).slot != other_slot) begin
+      tb_error($sformatf("retry place: release of %h at edge %0d, promote of %h at %0d: %h %s, %h at %s", hot,
+                         free_edge, other, promote_at, hot, was_promoted(hot, free_edge) ? "moved again" : "not moved again",
+                         other, memory.location_text(memory.location_of(other))));
+    end
+    if (8'(inserts_after - inserts_before) != 8'd1 || 8'(aborts_after - aborts_before) != 8'd1) begin
+      tb_error($sformatf("retry place: promote %0d edges from a release, EVENT[1] rose by %0d and EVENT[4] by %0d, 1 and 1 expected",
+                         apart, 8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before)));
+    end
+    tb_note($sformatf("retry place: promote of %h at edge %0d, release of %h at %0d", other, promote_at, hot, free_edge));
+    reg_write32(REG_PAGE_TIMER, 32'd16);
+    wait_moves_idle(6000);
+  endtask
+
+  task automatic retry_place_cases();
+    int seen [int];
+    int apart;
+    consecutive_frees_case();
+    promote_delay = 6;
+    park_delay = 6;
+    for (int attempt = 0; attempt < 8 && !(seen.exists(-1) && seen.exists(1)); attempt++) begin
+      int aim;
+      aim = (attempt % 2 == 0) ? 1 : -1;
+      promote_by_retry_case(aim, apart);
+      if (apart < 100) begin
+        seen[apart] = 1;
+      end
+    end
+    if (!seen.exists(-1) || !seen.exists(1)) begin
+      tb_error("retry place: no promote presented one edge before and one edge after a release");
+    end
+  endtask
+
+  // ==========================================================================
+  // Abort by a DRAM-side reset
+  // ==========================================================================
+
+  // H moves to an empty slot and its DRAM write command is held, so the
+  // DRAM reset finds the hot fetch open and aborts the move. The free then
+  // follows CTRL.retry_disable as for a store.
+  task automatic dram_abort_case(bit retry_off);
+    string     name;
+    bit [39:0] hot;
+    bit [23:0] slot;
+    bit [7:0]  inserts_before;
+    bit [7:0]  aborts_before;
+    bit [7:0]  inserts_after;
+    bit [7:0]  aborts_after;
+    longint    mark;
+    longint    reads_before;
+    longint    free_edge;
+    int        waited;
+    name = $sformatf("abort by a DRAM reset, retries %s", retry_off ? "off" : "on");
+    u_host.random_enable = 0;
+    wait_host_idle();
+    wait_moves_idle(20000);
+    u_directory.empty_percent = 100;
+    set_ctrl(1'b1, 1'b1, retry_off);
+    read_move_events(inserts_before, aborts_before);
+    mark = core_edge;
+    hot = fresh_line();
+    void'(u_directory.pick_slot(stream, 1'b1, slot));
+    memory.plan_hot(slot, hot);
+    u_directory.force_grant(slot, 1'b0);
+    u_dram.hold_commands = 1;
+    reads_before = u_flash.read_count;
+    preload(hot, setting_threshold);
+    waited = 0;
+    while (!(u_flash.read_count != reads_before && u_flash.last_read_line == hot) && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(60);
+    pulse_dram_reset(DRAM_RESET_MIN_CYCLES);
+    u_dram.hold_commands = 0;
+    wait_dram_side_ready();
+    wait_moves_idle(8000);
+    core_cycles(300);
+    wait_moves_idle(8000);
+    read_move_events(inserts_after, aborts_after);
+    if (frees_of(hot, mark, free_edge) != 1) begin
+      tb_error($sformatf("%s: the move of %h was not released once", name, hot));
+      return;
+    end
+    if (memory.retry_off_at_free(free_edge) != int'(retry_off)) begin
+      tb_error($sformatf("%s: the model reads retry disable %0d at the free at edge %0d, %0d was written", name,
+                         memory.retry_off_at_free(free_edge), free_edge, retry_off));
+    end
+    if (8'(aborts_after - aborts_before) != 8'd1 || 8'(inserts_after - inserts_before) != 8'(retry_off ? 1 : 2) ||
+        memory.flash_read_since(hot, free_edge) == retry_off || was_promoted(hot, free_edge) == retry_off) begin
+      tb_error($sformatf("%s: EVENT[4] rose by %0d and EVENT[1] by %0d, line %h %s", name,
+                         8'(aborts_after - aborts_before), 8'(inserts_after - inserts_before), hot,
+                         was_promoted(hot, free_edge) ? "moved again" : "left out"));
+    end
+    tb_note($sformatf("%s: line %h freed at edge %0d, %s", name, hot, free_edge,
+                      was_promoted(hot, free_edge) ? "moved again" : "left out"));
+    set_ctrl(1'b1, 1'b1);
+    u_directory.empty_percent = 25;
   endtask
 
   // ==========================================================================
@@ -3881,6 +4712,17 @@ module khme_tb;
     end
     tb_note($sformatf("power rules: %0d idle cycles with the move unit gate closed, %0d outbound and %0d inbound staging reads",
                       idle_window_cycles, outbound_reads, inbound_reads));
+
+    // A flattened design keeps the cells but no RTL module, so neither the
+    // wrappers nor the retry place can be bound there.
+    if (gate_wrappers == 0) begin
+      tb_note("retry place probe not run: the design is flattened, with no filter module to bind to");
+    end else if (retry_probes != 1) begin
+      tb_error($sformatf("%0d retry place probes bound, expected 1", retry_probes));
+    end else begin
+      tb_note($sformatf("retry place: %0d retries arrived, %0d of them as the place was taken", retry_arrivals,
+                        retry_arrivals_full));
+    end
   endtask
 
 `else
@@ -3967,6 +4809,26 @@ module khme_tb;
   end
 
   // ==========================================================================
+  // Parts of merged runs
+  // ==========================================================================
+
+  task automatic stop_traffic();
+    u_host.random_enable = 0;
+    u_host.loop_enable = 0;
+    wait_host_idle();
+    wait_moves_idle(30000);
+  endtask
+
+  // the review part runs at THRESHOLD 4 with a longer page timer
+  task automatic review_settings();
+    stop_traffic();
+    setting_threshold = 4;
+    setting_timer = 60;
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    reg_write32(REG_PAGE_TIMER, setting_timer);
+  endtask
+
+  // ==========================================================================
   // Settings of each run
   // ==========================================================================
 
@@ -4015,9 +4877,7 @@ module khme_tb;
       "reinsert": begin
         setting_threshold = 6;
         setting_timer = 32;
-        setting_hot = 0;
-        setting_resident = 64;
-        setting_slots = 96;
+        setting_hot = 80;
       end
       "forward": begin
         setting_seeds = SEEDS_IDENTITY;
@@ -4029,10 +4889,6 @@ module khme_tb;
         setting_resident = 32;
         setting_slots = 640;
       end
-      "review": begin
-        setting_timer = 60;
-        setting_hot = 80;
-      end
       "reset_ring": begin
         setting_hot = 64;
         setting_resident = 128;
@@ -4043,17 +4899,11 @@ module khme_tb;
         setting_resident = 192;
         setting_slots = 256;
       end
-      "retry_burst", "retry_edge", "retry_queue": begin
+      "retry_burst", "retry_edge": begin
         setting_seeds = SEEDS_IDENTITY;
         setting_epoch = 1024;
         setting_timer = 32;
         setting_calibrate = 1;
-        setting_hot = 0;
-        setting_resident = 64;
-        setting_slots = 512;
-      end
-      "retry_toggle", "retry_readback", "retry_reset": begin
-        setting_timer = 32;
         setting_hot = 0;
         setting_resident = 64;
         setting_slots = 512;
@@ -4089,24 +4939,46 @@ module khme_tb;
     idle_window = 0;
     set_ctrl(1'b1, 1'b1);
     case (test_name)
-      "workload":       run_workload();
-      "starve":         run_starve();
-      "migrate":        run_migrate();
-      "store_offsets":  run_store_offsets();
-      "reinsert":       run_reinsert();
-      "forward":        run_forward();
-      "reset_core":     run_reset_core();
-      "reset_dram":     run_reset_dram();
-      "reset_ring":     run_reset_ring();
-      "reset_all":      run_reset_all();
-      "random_start":   run_random_start();
-      "review":         run_review();
-      "retry_burst":    run_retry_burst();
-      "retry_toggle":   run_retry_toggle();
-      "retry_edge":     run_retry_edge();
-      "retry_queue":    run_retry_queue();
-      "retry_readback": run_retry_readback();
-      "retry_reset":    run_retry_reset();
+      "workload":      run_workload();
+      "starve":        run_starve();
+      "migrate":       run_migrate();
+      "store_offsets": run_store_offsets();
+      "reinsert": begin
+        run_reinsert();
+        review_settings();
+        run_review();
+      end
+      "forward":       run_forward();
+      "reset_core": begin
+        run_reset_core();
+        stop_traffic();
+        run_retry_reset();
+      end
+      "reset_dram": begin
+        run_reset_dram();
+        dram_abort_case(1'b0);
+        dram_abort_case(1'b1);
+      end
+      "reset_ring": begin
+        run_retry_readback();
+        run_reset_ring();
+        run_reset_all();
+      end
+      "random_start":  run_random_start();
+      "retry_burst": begin
+        run_retry_burst();
+        hold_cases();
+        retry_place_cases();
+      end
+      "retry_edge": begin
+        landing_log = 1;
+        u_ring.log_core_edges = 1;
+        calibrate_landing();
+        run_retry_edge();
+        count_edge_cases();
+        run_retry_queue();
+        run_retry_toggle();
+      end
       default: begin
         tb_error($sformatf("unknown test %s", test_name));
       end

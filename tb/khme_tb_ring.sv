@@ -67,6 +67,12 @@ module khme_tb_ring
   longint     sent_edge [int];
   longint     answer_edge [int];
 
+  // ring edge of each request's last byte, and the core edge count at each
+  // ring edge
+  longint     last_byte_ring_edge [int];
+  longint     core_edge_at_ring [longint];
+  bit         log_core_edges;
+
   longint     ring_edge;
   int         pin_low_edges;
   int         edges_since_release;
@@ -82,6 +88,7 @@ module khme_tb_ring
     next_id = 0;
     completed_id = -1;
     ring_edge = 0;
+    log_core_edges = 0;
     pin_low_edges = 0;
     edges_since_release = 0;
     packets_forwarded = 0;
@@ -156,6 +163,9 @@ module khme_tb_ring
 
   always @(posedge clk_ring) begin
     ring_edge++;
+    if (log_core_edges) begin
+      core_edge_at_ring[ring_edge] = core_edge;
+    end
     if (rst_ring_n !== 1'b1) begin
       edges_since_release = 0;
       pin_low_edges++;
@@ -185,6 +195,7 @@ module khme_tb_ring
       if (ring_in_valid && ring_in_ready === 1'b1) begin
         if (send_queue.size() > 0 && send_queue[0].last) begin
           sent_edge[send_queue[0].id] = core_edge;
+          last_byte_ring_edge[send_queue[0].id] = ring_edge;
         end
         void'(send_queue.pop_front());
       end
