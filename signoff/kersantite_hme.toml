@@ -31,4 +31,5 @@ top      = "khme_tb"
 files    = ["tb/khme_ref_pkg.sv", "tb/khme_tb.sv", "tb/khme_tb_directory.sv", "tb/khme_tb_dram.sv",
             "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv", "tb/khme_tb_probes.sv"]
 defines  = ["KHME_INTERNAL_PROBES"]
-plusargs = ["+test=migrate +internal_probes +random_check", "+test=review +internal_probes"]
+plusargs = ["+test=migrate +internal_probes +random_check", "+test=reinsert +internal_probes",
+            "+test=retry_burst +internal_probes"]
