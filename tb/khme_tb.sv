@@ -4310,9 +4310,12 @@ module khme_tb;
     wait_moves_idle(8000);
     read_move_events(inserts_after, aborts_after);
     foreach (lines[i]) begin
-      if (frees_of(lines[i], mark, frees[i]) != 1) begin
+      int     released;
+      longint first_free;
+      released = frees_of(lines[i], mark, first_free);
+      frees[i] = first_free;
+      if (released != 1) begin
         tb_error($sformatf("retry place: the aborted move of %h was not released once", lines[i]));
-        frees[i] = -1;
       end else if (!was_promoted(lines[i], frees[i])) begin
         tb_error($sformatf("retry place: line %h freed at edge %0d with retries on was not moved again", lines[i],
                            frees[i]));
@@ -4326,8 +4329,7 @@ module khme_tb;
       tb_error($sformatf("retry place: EVENT[1] rose by %0d and EVENT[4] by %0d after three frees with retries on, 3 and 3 expected",
                          8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before)));
     end
-    tb_note($sformatf("retry place: frees at edges %0d %0d %0d, all three lines moved again", frees[0], frees[1],
-                      frees[2]));
+    tb_note($sformatf("retry place: frees at edges %0d %0d %0d", frees[0], frees[1], frees[2]));
     reg_write32(REG_PAGE_TIMER, 32'd16);
     wait_moves_idle(6000);
   endtask
