@@ -637,9 +637,9 @@ module khme_tb;
 
   // EVENT[0] trials offer a load in every cycle around one access to
   // EVENT[0] byte 0. A read snapshots the count before its landing; a write
-  // clears it, so the count read afterwards holds the loads after it. The
-  // interface specification does not give the edge at which an accepted
-  // access counts, so these trials only show a fixed lag behind w.
+  // clears it, so the count read afterwards holds the loads after it. An
+  // accepted access reaches the counter some edges after its acceptance, so
+  // these trials show w only up to a lag, which must not change.
   localparam int LANDING_TRIALS = 6;
   localparam int LANDING_LOADS  = 90;
   localparam int LANDING_PROBES = 40;

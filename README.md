@@ -144,13 +144,11 @@ Open and known weaknesses:
   re-insertion: the line re-enters as its own candidate about 14 edges after
   the free and is aborted again. Only CTRL.migrate at 0 stops such retries
   (design review R21).
-- The six runs of CTRL bit 2 are in the probe bench, so the sign-off's bench
-  and gate-level checks do not run them; the ECO netlist's function rests on
-  the equivalence proofs. `retry_toggle` does not judge frees that fall
-  inside a CTRL write's landing window (13 of 143 with seed 1), the case of
-  stores in every cycle is checked by a bound, aborts by a DRAM-side reset
-  have no case of their own, and a free at w + 2 of a write is only required
-  to behave the same in every trial.
+- The bench of RTL 1.3 holds the six runs of CTRL bit 2 in
+  the design bench, merged by subject into twelve runs. It places every CTRL
+  write of `retry_edge` on its exact landing edge, checks the stores in every
+  cycle against an exact count of moves, and has a case of an abort by a
+  DRAM-side reset with the bit at 0 and at 1.
 - The bench found two statements of the documents that the RTL does not
   follow, both older than this release: an access accepted at the landing
   edge of a CTRL.count write is counted (specification, section 3, and
