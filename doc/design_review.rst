@@ -8,8 +8,12 @@ the second set of cases. R19 was found by the move protocol model. Each finding
 was fixed in the plan or the protocol, and the fix is part of the
 specification. R20 to R24 come from the review of CTRL bit 2 (retry disable)
 of release 1.2, which worked its cases from the specification and the RTL
-patch alone; the move model found no error with the bit as a free choice. Bench runs are named by their ``+test=NAME`` argument, and the
-protocol models by their file in ``model/``.
+patch alone; the move model found no error with the bit as a free choice.
+R25 to R29 come from release 1.3, which took the bit into the RTL. R25 to R27
+are the places where the bench of release 1.2 found the RTL and the documents
+apart, and R28 and R29 were found by the 1.3 bench while its checks were
+written from the documents. Bench runs are named by their ``+test=NAME``
+argument, and the protocol models by their file in ``model/``.
 
 ===========
 1 Findings
@@ -17,24 +21,24 @@ protocol models by their file in ``model/``.
 
 The table lists each finding with its failing case, severity, fix, the test or
 run that covers it and its outcome. The bench outcomes are from the bench of the
-sign-off command on the frozen RTL, in which all 17 items pass, and those of
-R20 to R23 from the patched copy's probe bench, whose runs pass in the
-coverage and mutant checks of run 019. The model
-outcomes are from the runs of the specification, section 15. A check marked
+sign-off command on the RTL of release 1.3, in which all 17 items pass (run
+024), and the model outcomes from the runs of the specification, section 15.
+The runs of release 1.2 named in R20 to R23 are merged into ``retry_burst``
+and ``retry_edge``, with every check kept. A check marked
 "not run" is open, and "fails" means that the run reports an error.
 
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 ID     Failing case                                    Severity  Fix                                             Covered by                      Outcome
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 R1     A store to H accepted one edge before the       serious   The directory applies an update ahead of the    ``+test=store_offsets``,        store_offsets passes, pipeline.m
-       promote was compared only after the promote               access taken at the same edge. An update is     ``pipeline.m`` under ``make     finds no error in 1,949,197 states
+       promote was compared only after the promote               access taken at the same edge. An update is     ``pipeline.m`` under ``make     finds no error in 2,361,511 states
        went out, so H was mapped to a slot without               presented only when no store up to the edge     model``
        the store. The demote had the same gap.                   before matches, by the main compare and a
                                                                  committing-entry comparator on the first stage
                                                                  and the pins. Freed entries keep matching for
                                                                  8 cycles.
 R2     After H left the filter, its accesses pushed    serious   Every access is compared with the in-flight     ``+test=reinsert``, ``move.m``  reinsert passes, move.m finds no
-       it back in, so it moved a second time, a                  hot lines, and a match keeps the line out of    under ``make model``            error in 1,481,112 states
+       it back in, so it moved a second time, a                  hot lines, and a match keeps the line out of    under ``make model``            error in 3,485,890 states
        second victim was evicted and the first slot              the filter. The freed-entry hold covers
        was orphaned.                                             accesses still in the insertion pipeline.
 R3     Two updates to different counters of one word   serious   The forward register holds the whole 64-bit     ``+test=forward``               passes
@@ -123,14 +127,35 @@ R23    Sections 5.2 and the interface's 6.2 said       minor     Both refer to t
 R24    The move model's list of what it leaves out     minor     The list names CTRL.retry_disable as held in    ``move.m`` under ``make         no error in 3,485,890 states, the
        named the registers, while the model holds                the model.                                      model``                         new cover hit
        the bit.
+R25    A CTRL write landing at edge w that sets or     minor     The documents are kept and the RTL follows      ``+test=retry_edge``            passes; the RTL that took the bit
+       clears CTRL.count: the access accepted at w               them. CTRL.count is registered with the                                         at edge 1 fails with 34 errors
+       was counted under the new value, while the                request at edge 0 (specification, section 3).
+       specification and the interface specification
+       say that a use registered at w sees the old
+       value.
+R26    A store or load of H in the freed-entry hold    minor     No hit flag in the hold, as the interface       ``+test=retry_burst``, a store  passes; a copy whose hold sets the
+       after an abort: decision 3 of the models said             specification, section 2.1, states, since the   and a load in every cycle of    flag fails with 36 errors
+       it sets the hit flag, the interface                       requirements ask for the hit of a moving line.  the hold
+       specification that it does not.                           Decision 3 and the load rule now say so.
+R27    The retry queue's second place was never        minor     The RTL keeps one place. The commit stage       ``pipeline.m`` under ``make     no error in 2,361,511 states,
+       reached: the commit stage frees at most one               presents one release or promote a cycle, so a   model``, the probe bench's      overflow found in 84,797 and
+       entry a cycle, so the cells of the second                 retry always leaves the place in the next       ``retry_burst``, and            109,638 states with planted bugs;
+       place served nothing.                                     cycle.                                          ``+test=retry_burst``           the probe fails on a copy that
+                                                                                                                                                 blocks the place one cycle
+R28    With the bit at 0 an aborted line is offered    minor     The interface specification, section 6.2, says  ``+test=retry_burst``           passes
+       again from the retry place 7 edges after its              that an access from the new offer edge meets
+       free, inside the 8-cycle hold, and a store in             the new move.
+       the last cycle of the hold aborts that new
+       move, which the 1.3 text of the hold rule
+       denied.
+R29    A clear or snapshot of EVENT[0] landing at w    minor     The interface specification, section 5.3,       ``+test=retry_edge``            passes
+       misses the accesses accepted at w - 2 and                 gives the edge: an access accepted at edge a
+       w - 1, which the documents did not say.                   counts at edge a + 2.
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================
 2 Open Outcomes
 =================
 
-Every bench run passes on the RTL and on the final netlist. The forward run,
-which covers R3, fails on the synthesized netlist from every start, while both
-netlists are proved equal to the RTL. Its cause is not found, and it stays in
-the sign-off's open items. The physical outcomes of R7 to R11 and R17 are those
+Every bench run passes on the RTL and on both netlists (run 024). The physical outcomes of R7 to R11 and R17 are those
 of the sign-off runs recorded in ``runs/``.

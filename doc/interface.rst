@@ -353,8 +353,10 @@ snapshots all 4 bytes, and bytes 1 to 3 read that snapshot. Writing byte 0
 clears the counter whatever the data, and writes to bytes 1 to 3 are ignored.
 EVENT[8] (0x0060 to 0x0063) is counted and served by the ring station itself on
 ``clk_ring``, so it is cleared by the ring reset and not by the core reset, and
-like every register it reads 0x00 while the core is in reset. The events are
-listed below.
+like every register it reads 0x00 while the core is in reset. An access
+accepted at edge a is counted in EVENT[0] at edge a + 2, so a clear or a
+snapshot of EVENT[0] that lands at edge w (section 6.9) takes the accesses
+accepted up to edge w - 3. The events are listed below.
 
 ===  ====================  ===========================================================
 k    Event                 Counted
@@ -439,10 +441,14 @@ If an entry is aborted while it waits for its grant and its request has not yet
 been presented, no request is made.
 
 An access to H accepted in the 8 cycles of the freed-entry hold that follows
-the free does not set ``host_rsp_hit`` (section 2.1), and a store there aborts
-nothing, since the line is no longer moving. It keeps H out of the filter as a
-candidate, and the store is performed where the directory maps H after the
-release, so no later move of H loses it.
+the free does not set ``host_rsp_hit`` through the freed entry (section 2.1),
+and a store there aborts nothing in it, since that move has ended. It keeps H
+out of the filter as a candidate, and the store is performed where the
+directory maps H after the release, so no later move of H loses it. With
+CTRL.retry_disable read as 0, H can be offered again from the retry place
+before the hold ends, at the earliest 7 edges after the free. From that offer
+edge an access to H meets the new move as in section 6.1, so it sets the hit
+flag and a store aborts the new move.
 
 6.3 Loads against a move
 ------------------------
