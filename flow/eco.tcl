@@ -91,7 +91,8 @@ if {$mode eq "flow"} {
     # The strongest size already: the slow pins get a copy of the driver of
     # their own, fed from the same net and placed at their middle, where
     # there are several of them. A buffer in series would make their
-    # registers a level later than the rest of the tree.
+    # registers a level later than the rest of the tree. The copy and its
+    # net take different names, since a netlist gives both one namespace.
     set pins [dict get $drivers $name]
     if {$index < 0 || [llength $pins] < 2} {
       puts "ECO: clock driver $name ([[$inst getMaster] getName]) has no stronger size"
@@ -105,7 +106,7 @@ if {$mode eq "flow"} {
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
     }
     set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy]
-    set copy_net [odb::dbNet_create $block ${name}_copy]
+    set copy_net [odb::dbNet_create $block ${name}_copy_clock]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
