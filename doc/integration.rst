@@ -7,10 +7,10 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of release 1.2 in run 019 unless stated.
-That layout is release 1.1's with the functional ECO of CTRL bit 2, 16 cells
-in free sites, and its figures equal release 1.1's to the digits given here
-except where a table says otherwise.
+gave it, and all come from the layout of release 1.3 in run 025 unless stated.
+That layout was built anew from the RTL of release 1.3, which holds CTRL
+bit 2, with the floorplan, pins, scan, power grid and clock structure of the
+earlier releases.
 
 
 =======
@@ -18,7 +18,7 @@ except where a table says otherwise.
 =======
 
 The views are built by ``make views`` from the final layout, after the
-functional ECO, with one session for each corner and mode. The abstract, the timing
+timing ECO, with one session for each corner and mode. The abstract, the timing
 models and the constraints are committed under ``views/``, and the sign-off
 checks at each run that they equal the ones that the layout gives. The other
 views stay build outputs under ``build/views/``.
@@ -107,17 +107,17 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 019 at TT, with the activity of the
+The table gives the power and drop of run 025 at TT, with the activity of the
 sustained workload at the signed-off period.
 
 ===============================  ==========================
-Figure                           Run 019
+Figure                           Run 025
 ===============================  ==========================
-Total power                      101.6 mW
+Total power                      101.4 mW
 Macros                           72.4 mW
-Clock network                    10.9 mW
+Clock network                    10.8 mW
 Leakage                          1.9 mW
-Static IR drop, VDD / VSS        1.59% / 1.47% (limit 2.5%)
+Static IR drop, VDD / VSS        1.59% / 1.38% (limit 2.5%)
 ===============================  ==========================
 
 The macro power is what their Liberty and the power plan state, so the total
@@ -144,19 +144,19 @@ Clock          Period      Uncertainty
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 019, against which the
+mean arrival at the registers, from the sign-off of run 025, against which the
 chip balances its clock tree and its port timing (section 5). It counts from
 the pin's driver of the constraints. The latest is the latest sink with the
 5% late derate and the scheduled offsets, from the clock check of the same
 run, counted from the clock pin against the 350 ps limit. The pin's own
-driver adds 12.0 ps at SS, 7.6 ps at TT and 5.6 ps at FF on ``clk_core``.
+driver adds 12.2 ps at SS, 7.8 ps at TT and 5.7 ps at FF on ``clk_core``.
 
 =============  ==========================  ==========================
 Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
 =============  ==========================  ==========================
-``clk_core``   272.1 / 207.2 / 172.6       328.6 / 249.3 / 206.3
-``clk_dram``   189.7 / 143.7 / 119.2       192.9 / 147.4 / 123.1
-``clk_ring``   95.6 / 71.8 / 59.4          not measured
+``clk_core``   275.4 / 210.9 / 176.7       335.3 / 253.7 / 209.3
+``clk_dram``   188.1 / 142.1 / 117.5       190.1 / 144.8 / 121.1
+``clk_ring``   80.2 / 59.8 / 49.2          not measured
 =============  ==========================  ==========================
 
 ``clk_dram`` is delayed about 45 ps behind its pin as a whole domain, by two
@@ -169,24 +169,24 @@ Each macro clock pin has a leaf of its own and arrives at a planned offset
 from the mean register arrival of its clock. The plan of each corner follows
 from the cell and wire parts of the offset (specification, section 10.2). The
 table gives the plan, the mean of each group and the sink of the group that
-lies farthest from plan, as the clock check of run 019 measured them on the
+lies farthest from plan, as the clock check of run 025 measured them on the
 routed tree. Every sink must lie within 15 ps of its plan.
 
 ==============  ============  ===================  =====================  ====================================
 Group           Clock         Plan SS / TT / FF    Mean SS / TT / FF      Worst sink error SS / TT / FF
                               (ps)                 (ps)                   (ps)
 ==============  ============  ===================  =====================  ====================================
-Sketch read     ``clk_core``  -60 / -49 / -42      -56.0 / -43.9 / -37.4  +8.8 / +9.6 / +9.1 (row 2, ram 1)
-Sketch write    ``clk_core``  +40 / +28 / +22      +43.3 / +30.0 / +22.0  +5.4 / +4.9 / +4.0 (rows 3, 2, 2)
-Media, core     ``clk_core``  -40 / -29 / -24      -44.0 / -32.2 / -25.6  -11.7 / -9.3 / -6.8 (inbound 0 wclk)
-Media, DRAM     ``clk_dram``  -40 / -30 / -25      -40.9 / -30.5 / -24.8  -3.6 / -2.8 / +2.5
+Sketch read     ``clk_core``  -60 / -49 / -42      -59.8 / -47.8 / -41.5  -9.4 / +7.2 / +5.0 (rows 2, 0, 0)
+Sketch write    ``clk_core``  +40 / +28 / +22      +40.7 / +27.2 / +19.3  +8.1 / +5.1 / -4.8 (row 3)
+Media, core     ``clk_core``  -40 / -29 / -24      -41.5 / -29.9 / -23.3  -10.9 / -7.6 / -4.5 (inbound 1 wclk)
+Media, DRAM     ``clk_dram``  -40 / -30 / -25      -39.6 / -28.9 / -22.9  +4.9 / +4.2 / +4.4
 ==============  ============  ===================  =====================  ====================================
 
 The sign-off times every path with these real arrivals. Skew outside the
-schedule is 42.8 ps on ``clk_core`` and 5.4 ps on ``clk_dram`` at SS. Hold
-repair added 336.7 um2 of buffers, 2.38% of the cell area. Every clock pin
+schedule is 41.9 ps on ``clk_core`` and 8.8 ps on ``clk_dram`` at SS. Hold
+repair added 327.4 um2 of buffers, 2.32% of the cell area. Every clock pin
 stays at or below 32 ps at every corner in both modes. The worst is the
-``clk_dram`` pin's own net at 30.7 ps at SS, whose driver and 4 fF the chip
+``clk_dram`` pin's own net at 30.4 ps, whose driver and 4 fF the chip
 must not make weaker or heavier.
 
 4.2 Resets
@@ -233,17 +233,17 @@ ring        ``clk_ring``  2,000              2,000              3,000 each way
 ==========  ============  =================  =================  =============
 
 The table gives the setup slack that the block keeps inside these budgets at
-SS in ``func``, from the sign-off of run 019. It is the block's own margin,
+SS in ``func``, from the sign-off of run 025. It is the block's own margin,
 and the chip's side of each port is bound by the budget alone.
 
 ==========  ================================  =============================
 Interface   Worst input (ps)                  Worst output (ps)
 ==========  ================================  =============================
-host        +45.9 (``host_req_line``)         +272.8 (``host_req_ready``)
-directory   +41.7 (``dir_grant_occupied``)    +132.9 (``dir_upd_slot``)
-flash       +63.5 (``flash_wdata_ready``)     +94.0 (``flash_wdata``)
-DRAM        +295.9 (``dram_cmd_ready``)       +373.8 (``dram_cmd_valid``)
-ring        +1205.9 (``ring_out_ready``)      +1728.9 (``ring_out_data``)
+host        +49.6 (``host_req_line``)         +199.9 (``host_req_ready``)
+directory   +39.6 (``dir_grant_occupied``)    +149.2 (``dir_upd_slot``)
+flash       +60.2 (``flash_wdata_ready``)     +99.0 (``flash_wdata``)
+DRAM        +282.0 (``dram_wdata_ready``)     +425.6 (``dram_cmd_valid``)
+ring        +1147.0 (``ring_out_ready``)      +1732.7 (``ring_out_data``)
 ==========  ================================  =============================
 
 The minimum input and output delay is 0 in both modes. The reset pins and
@@ -257,9 +257,13 @@ are bounded by one period of their chain's clock.
 
 Software reaches the registers through the ring, one byte per packet, as the
 interface specification gives in section 5. The map is summarized below. CTRL
-bit 2 is new in release 1.2. It resets to 0, which keeps the behaviour of
-release 1.1, and while it is 1 an aborted move does not put its line back into
-the candidate filter (specification, section 6.5).
+bit 2 came with release 1.2 and is part of the RTL from release 1.3. It resets
+to 0, which keeps the behaviour of release 1.1, and while it is 1 an aborted
+move does not put its line back into the candidate filter (specification,
+section 6.5). From release 1.3 an access accepted at the landing edge of a
+CTRL write counts in the sketch under the old CTRL.count, and EVENT[0] counts
+an access two edges after it is accepted (interface specification, sections
+5.3 and 6.9).
 
 ==================  ==========  ======  ============  ==============================================
 Address             Name        Access  Reset         Content
@@ -289,9 +293,8 @@ odd number of flops inverts its data.
 ====================  ============  ========  =========
 Chains                Clock         Flops     Inverts
 ====================  ============  ========  =========
-0, 2, 5, 10, 15       ``clk_core``  854       no
-7                     ``clk_core``  856       no
-the other 14 of 0-19  ``clk_core``  855       yes
+0, 5, 10, 15          ``clk_core``  852       no
+the other 16 of 0-19  ``clk_core``  853       yes
 20                    ``clk_dram``  500       no
 21                    ``clk_ring``  137       yes
 ====================  ============  ========  =========
@@ -300,8 +303,7 @@ the other 14 of 0-19  ``clk_core``  855       yes
 gate through its test enable. It is static in each mode (1 in ``shift``, 0 in
 ``func``) and changes only with the clocks stopped. In ``shift`` every clock
 runs at 100 MHz. The reset synchronizer flops and the first stage of every
-synchronizer are kept out of the chains. The ECO of release 1.2 put CTRL bit 2
-into chain 7, after CTRL bit 1.
+synchronizer are kept out of the chains.
 
 
 =============================

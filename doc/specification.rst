@@ -876,7 +876,9 @@ and clock pins alike, is limited to 32 ps at every corner and in both modes.
 The clock pins are driven as by a BUFx4 cell and carry 4 fF, as every port of
 the block, which alone puts up to 31 ps on the pins' own nets at SS, so the
 limit lies just above that. The trees are built to 30 ps, and the ECO stage
-makes the driver of any clock pin above 27 ps stronger. Each clock pin drives a
+makes the driver of any clock pin above 27 ps stronger. Where the driver is
+already the strongest, the slow pins are moved to a copy of it, fed from the
+same net, so that their registers keep their level of the tree. Each clock pin drives a
 single buffer of small input beside it, which carries the pin's loads.
 
 The macro clock pins are taken off the trees, and each gets a leaf of its own,
@@ -887,7 +889,12 @@ where the net is far. Delay cells ahead of the leaf buffer set its offset. The
 sketch row clock gates, which carry the early read clocks, take their clock
 from the ``clk_core`` pin's buffer through such a trunk, and drive their macros and
 registers through one head buffer of small input, since a gate's own output is
-weak. The registers behind a gate keep the arrival that the tree gave them. A
+weak. Each sketch row gate stands halfway between the middle of its macro
+clock pins and the middle of its registers, locked there while the tree is
+built, since the tree builder would otherwise move it onto its registers and
+the farther read clock could no longer arrive early. The registers behind a
+gate keep the arrival that the tree gave them, since every such gate moves
+up by at least its head buffer's delay. A
 whole domain is delayed behind its pin only when a leaf cannot arrive early
 enough even from the pin, which happens to ``clk_dram``, whose pin lies about
 100 um from the staging macros.
@@ -1142,7 +1149,9 @@ calibration with CTRL.migrate at 0 and a window of 128 cycles after the drain
 at the end of each run, with CTRL.migrate at 0 and PAGE_TIMER at 16. The runs
 of the testbench proper leave the probes out, because they also serve the
 netlists, so the sign-off runs the probe build as an extra testbench for
-coverage and mutants.
+coverage and mutants. The probe build also checks that no retry arrives while
+the retry place is full and not taken (section 5.1). That probe binds to the
+filter module, so it stays out of the mutant check's flattened design.
 
 14.1 RTL freeze
 ---------------
@@ -1176,10 +1185,10 @@ rounded.
 ==============  ====================  ==========  ===========  ========  ========================
 Model           Size                  States      Rules fired  Time      Result
 ==============  ====================  ==========  ===========  ========  ========================
-``move.m``      3 lines, 2 slots,      3,485,890   26,691,914  101 s     no error, 6 covers hit,
+``move.m``      3 lines, 2 slots,      3,485,890   26,691,914  105 s     no error, 6 covers hit,
                 2 entries, 1 page                                        liveness holds
                 of 2 lines
-``pipeline.m``  3 lines, 1 slot,       2,361,511  100,289,204  271 s     no error, 5 covers hit
+``pipeline.m``  3 lines, 1 slot,       2,361,511  100,289,204  277 s     no error, 5 covers hit
                 2 entries
 ==============  ====================  ==========  ===========  ========  ========================
 

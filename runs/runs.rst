@@ -28,6 +28,11 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 018    adc1518  functional ECO      +21.6         0             +8.8            0         0      14,160
 019    d41ac7f  complete sign-off   +21.6         0             +8.8            0         0      14,160
 020    2a4f059  release sign-off    +21.6         0             +8.8            0         0      14,160
+021    d05005d  slack, clocks       +24.1         0             +8.1            0         0      not read
+022    d05005d  clocks (trials)     not read      not read      not read        0         0      not read
+023    f85fc3b  slack, clocks       +21.3         0             +7.8            0         0      14,088
+024    1a6efbc  complete sign-off   +21.3         0             +7.8            0         0      14,088
+025    4ce8a01  complete sign-off   +21.3         0             +7.8            0         0      14,088
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -62,3 +67,10 @@ patch; their area column is the routed standard-cell area. Run 019 is the
 clean sign-off of release 1.2 and run 020 its release run. Their records are
 017-eco-start-fails.rst, 018-functional-eco.rst, 019-clean-signoff-1.2.rst
 and 020-release-1.2.rst.
+Runs 021 to 025 build release 1.3 from its RTL. Run 021 is the first build,
+which missed one read clock's offset, and runs 022 and 023 placed the sketch
+row gates for the tree. Their area column is the routed standard-cell area,
+and their DRC column the router's. Run 024 is a clean sign-off that failed on
+a name, and run 025 is the clean sign-off of release 1.3. Their records are
+021-first-build-1.3.rst, 022-macro-gates-locked.rst, 023-gates-between.rst,
+024-clean-signoff-fail.rst and 025-clean-signoff-1.3.rst.

@@ -17,162 +17,183 @@ script is needed.
 
 ## Status
 
-Release 1.2. It adds CTRL bit 2 (retry disable) as a functional ECO on the
-signed-off layout of release 1.1: while the bit is 1, a move that a store
-aborts frees its entry without putting its line back into the candidate
-filter (specification, section 6.5). The release 1.1 RTL, testbench,
-scripts and database stay as they are and `make` still builds them; the RTL
-and bench changes are patches in `eco/` that `make` applies to a copy under
-`build/eco/src`, and `flow/functional_eco.tcl` places and routes the change on
-release 1.1's final database. It adds 16 cells (the register, 14 gates and one
-buffer) in free sites, moves, resizes or removes no start cell, and routes
-again only the 44 nets whose pins changed.
+Release 1.3. It takes CTRL bit 2 (retry disable), which release 1.2 added as
+a functional ECO, into the RTL, makes the RTL and the documents state the
+same rule in the three places where the bench had found them apart, and
+builds the block anew from that RTL with the same synthesis settings,
+floorplan, outline, pins, scan, power grid and clock structure.
 
-Run 019 is the sign-off of release 1.2 at commit d41ac7f: one `make signoff`
-from a fresh clone with an empty `build/` rebuilt release 1.1's layout, applied
-the ECO, built the views and ran the sign-off of the ECO configuration
-(`signoff/kersantite_hme_eco.toml`) with the project's own checks on that one
-layout. It ended with
+Run 025 is the sign-off of release 1.3 at commit 4ce8a01: one `make signoff`
+from a fresh clone with an empty `build/` synthesized the RTL, built the
+layout to GDS with the timing ECO, built the views and ran the sign-off of
+`signoff/kersantite_hme.toml` with the project's own checks on that layout.
+It ended with
 
-    SIGNOFF OPEN kersantite_hme_eco (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS kersantite_hme: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and every project check passed (`runs/019-clean-signoff-1.2.rst`). The one
-open item is a tool row: the sign-off's equivalence check stops at its fixed
-conflict limit on `u_move.offer_open_q`, a register that the ECO does not
-touch but that the resynthesis of the patched RTL builds in another form. The
-same miter with twenty times that limit shows no difference (run 018), the
-sign-off's rtl check proves every other register against the patched RTL,
-and the project's own equivalence run (`make equiv-eco`) proves the whole ECO
-netlist equal to it. So the block is not signed off by SIGNOFF PASS. Run 020
-is `signoff run --release` at the release commit, which differs from d41ac7f
-only in documents, records, the tools' notes, the wording of the tool row,
-the CI target, the picture and `runs/signoff.csv`
-(`runs/020-release-1.2.rst`). A release run counts the open row as failed, and
-it ended with
+and every project check passed (`runs/025-clean-signoff-1.3.rst`).
+`signoff/pending` is empty. Run 026 is `signoff run --release` at the
+release commit, which differs from 4ce8a01 only in documents, records and the
+run table (`runs/signoff.csv`). CI (`.ci/run` on a fresh clone of the release
+commit with an empty HOME) is recorded with it.
 
-    SIGNOFF FAIL kersantite_hme_eco (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
+Releases 1.2 (commit 2a4f059), 1.1 (commit f711171) and 1.0 (commit 6e69eb4)
+stay buildable from their commits. Release 1.2's commit holds the ECO
+patches, the functional ECO script and the ECO configuration; `make signoff`
+there rebuilds release 1.1's layout and applies the ECO. The RTL's outline is
+frozen with a die of 223.344 x 149.040 um (33,287.2 um2) and a core of
+219.024 x 144.720 um.
 
-with the record within 2% on all 19 figures and every other check passing.
-CI (`.ci/run` on a fresh clone of the release commit with an empty HOME)
-passed in 14.7 minutes.
+Changes since release 1.2:
 
-On release 1.1's unchanged layout the ECO configuration fails its
-equivalence check (run 017). Release 1.1 (commit f711171, runs 015 and 016)
-and release 1.0 (commit 6e69eb4) stay buildable from their commits. The RTL
-is frozen at commit e73706a with its outline, a die of 223.344 x 149.040 um
-(33,287.2 um2) and a core of 219.024 x 144.720 um at 56.2% starting
-utilization.
-
-Changes since release 1.1:
-
-- CTRL bit 2 (retry disable), specified first in the specification and the
-  interface specification, checked in the move protocol model with the bit as
-  a free choice of software (3,485,890 states, no error), and reviewed by
-  working concrete cases (design review, R20 to R24).
-- Six new bench runs of the patched copy (`retry_burst`, `retry_toggle`,
-  `retry_edge`, `retry_queue`, `retry_readback`, `retry_reset`), each seen to
-  fail on a copy with a planted fault. They stand in the probe bench of the
-  ECO configuration, since the design bench already holds the twelve runs that
-  the sign-off allows, so they count in coverage and mutants but not in the
-  bench and gate-level checks. The release bench's read-back of CTRL after
-  0xFF is written now expects 0x07.
-- The ECO configuration keeps ports, pins, pin order, outline, placement,
-  clock tree and logic of release 1.1's final layout, with five named
-  exceptions (the new register twice, its read-back, the retry gate and its
-  scan successor), and bounds cells added (16), removed, resized and moved
-  (0) and nets routed again (44) from the ECO plan.
-- CI runs the function checks of the patched copy first and then those of
-  release 1.1's own RTL and bench.
+- CTRL bit 2 is in `rtl/`, as specified in release 1.2 (specification,
+  section 6.5). `eco/`, the patched-copy targets and the ECO configuration
+  have left main.
+- CTRL.count is registered with the request at edge 0, so an access accepted
+  at the landing edge of a CTRL write counts under the old value, as the
+  specification (section 3) and the interface specification (section 6.9)
+  state. The RTL of release 1.2 counted it under the new value (design
+  review R25).
+- No hit flag for a match in the freed-entry hold: the RTL and the interface
+  specification (section 2.1) stand, and decision 3 of the specification,
+  section 15.4, and the load rule of the interface specification, section
+  6.3, now say the same (R26). With retries on, a line can be offered again 7
+  edges after its free, inside the hold, and an access then meets the new
+  move (R28).
+- The retry queue keeps one place, since the commit stage presents one
+  release or promote a cycle and the second place was never reached. The
+  store-check pipeline model now holds the place and the retry bit and shows
+  that the place never overflows (2,361,511 states, no error; four planted
+  bugs found), and the move model runs on the bit as before (R27).
+- The design bench holds the six scenarios of CTRL bit 2 within its twelve
+  runs, so bench, coverage, mutants and gate-level simulation run them on the
+  RTL and both netlists. Every CTRL write is placed on its exact landing edge
+  from the ports, frees in a write's landing window are judged by the bit
+  read one edge before the free, stores in every cycle get an exact count of
+  moves, and an abort by a DRAM-side reset has a case. Each of the three
+  rules has a check that fails on the wrong side (the old RTL, or a copy
+  with a planted fault).
+- Synthesis gives 86,317 cells, 17,725 of them registers, against 86,777 and
+  17,764 for release 1.1's RTL (run 021).
+- The clock tree locks each sketch row gate halfway between its macros and
+  its registers while the tree is built, moves every such gate up by at least
+  its head buffer's delay, and gives the slow pins of a strongest clock
+  driver a copy of that driver instead of a buffer in series (runs 021 to
+  023). No register now sits behind a buffer added for slew, where eleven
+  registers of sketch row 0 sat in release 1.1.
+- CI runs the function checks of the one configuration again.
 
 The table compares the targets of the requirements with the figures of run
-019 (commit d41ac7f), except the placed-setup row, which is from the placed
-timing report of run 013's fourth trial, whose placement equals that of
-release 1.1 and so of the ECO's start.
+025 (commit 4ce8a01), except the placed-setup row, which is from the placed
+timing report of the same placement on the development build (run 021's
+placement, `make flow-timing`).
 
 | Target | Limit | Measured | Run | Result |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | +21.6 ps (TT +163.6, FF +215.0) | 019 | met |
-| Setup at placement, SS | clk_core >= -44 ps | clk_core +30.8, clk_dram +324.2, clk_ring +1214.4 ps | 013 | met |
-| Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS | 019 | met |
-| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 019 | met |
-| Hold, SS / TT / FF, func and shift | slack >= 0 | +25.1 / +14.6 / +8.8 ps | 019 | met |
-| Insertion delay clk_core, SS / TT / FF, from the pin | <= 350 ps | 328.6 / 249.3 / 206.3 ps | 019 | met |
-| Insertion delay clk_dram, SS, from the pin | <= 350 ps | 192.9 ps | 019 | met |
-| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 42.8 / 5.4 ps | 019 | met |
-| Scheduled offsets, every sink, SS / TT / FF | within 15 ps, <= 120 ps | worst sink 11.7 / 9.6 / 9.1 ps off plan | 019 | met |
-| Clock-path slew, every clock pin, every corner, both modes | <= 32 ps (constraints) | 30.7 ps (`clk_dram` pin net, SS) | 019 | met |
-| Hold buffers | < 10% of cell area | 2.38% (336.7 um2) | 019 | met |
-| SLVT cells | <= 32% | 2.67% | 019 | met |
-| Utilization at floorplan | 56% | 56.17% (patched copy's synthesis) | 019 | met |
-| Outline | 3:2 | 1.4986 on the placement grid | 019 | met |
-| Signal layers | M1 to M7 | M2 to M7 | 019 | met |
-| Static IR drop, VDD / VSS | <= 2.5% | 1.59% / 1.47% | 019 | met |
-| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 019 | met |
-| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 019 | met |
-| Placed cells | about 50,000 (plan) | 97,335 final | 019 | plan corrected |
-| ECO: start cells moved, resized or removed | 0 | 0 | 019 | met |
-| ECO: cells added / nets routed again | 16 / 44 (plan) | 16 / 44 | 019 | met |
-| ECO netlist equal to the patched RTL | proved by the sign-off | one untouched register undecided by equiv (tool row); rtl and the project's equivalence run pass | 019 | open |
+| Setup, SS, 5% OCV, func | slack >= 0 | +21.3 ps (TT +165.6, FF +221.8) | 025 | met |
+| Setup at placement, SS | clk_core >= -44 ps | clk_core +38.2, clk_dram +373.7, clk_ring +1156.8 ps | 021 | met |
+| Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS | 025 | met |
+| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 025 | met |
+| Hold, SS / TT / FF, func and shift | slack >= 0 | +30.4 / +18.0 / +7.8 ps | 025 | met |
+| Insertion delay clk_core, SS / TT / FF, from the pin | <= 350 ps | 335.3 / 253.7 / 209.3 ps | 025 | met |
+| Insertion delay clk_dram, SS, from the pin | <= 350 ps | 190.1 ps | 025 | met |
+| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 41.9 / 8.8 ps | 025 | met |
+| Scheduled offsets, every sink, SS / TT / FF | within 15 ps, <= 120 ps | worst sink 10.9 / 7.6 / 5.0 ps off plan | 025 | met |
+| Clock-path slew, every clock pin, every corner, both modes | <= 32 ps (constraints) | 30.4 ps (`clk_dram` pin net) | 025 | met |
+| Hold buffers | < 10% of cell area | 2.32% (327.4 um2) | 025 | met |
+| SLVT cells | <= 32% | 2.82% | 025 | met |
+| Utilization at floorplan | 56% | 56.04% | 025 | met |
+| Outline | 3:2 | 1.4986 on the placement grid | 025 | met |
+| Signal layers | M1 to M7 | M2 to M7 | 025 | met |
+| Static IR drop, VDD / VSS | <= 2.5% | 1.59% / 1.38% | 025 | met |
+| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 025 | met |
+| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 025 | met |
+| Placed cells | about 50,000 (plan) | 97,109 final | 025 | plan corrected |
 
 The planned 50,000 placed cells were corrected to the measured size: the first
 synthesis gave 86,600 cells with 32 filter entries, and `CANDIDATE_ENTRIES` is
 16, the end of its range nearest the plan (run 001). Synthesis of release
-1.1's RTL gives 86,777 cells, 17,764 of them registers, and that of the
-patched copy 86,986 and 17,765. The sign-off's own clock check reads 19.7 ps
-at the typical corner against its 60 ps bar. The block is flat, so no
-flat-timing script is needed. The static IR drop rests on the feed model of
-the specification, section 11 (fifteen bumps a net with 16 um pads). Power on
-the sustained workload is 101.6 mW at TT.
+1.3's RTL gives 86,317 cells, 17,725 of them registers. The sign-off's own
+clock check reads 19.6 ps at the typical corner against its 60 ps bar.
+The block is flat, so no flat-timing script is needed. The static IR drop
+rests on the feed model of the specification, section 11 (fifteen bumps a
+net with 16 um pads). Power on the sustained workload is 101.4 mW at TT.
+
+The table gives the worst slack of each clock against release 1.2 (run 019),
+from the sign-off's timing reports in both modes. The shift mode's setup
+slack is over 6.1 ns on every clock in both releases.
+
+| Clock, check | SS, 1.2 / 1.3 (ps) | TT, 1.2 / 1.3 (ps) | FF, 1.2 / 1.3 (ps) |
+|---|---|---|---|
+| clk_core, setup, func | +21.6 / +21.3 | +163.4 / +165.6 | +215.3 / +221.8 |
+| clk_dram, setup, func | +250.4 / +282.0 | +434.7 / +416.2 | +509.7 / +487.6 |
+| clk_ring, setup, func | +543.5 / +536.0 | +654.1 / +645.9 | +714.0 / +705.0 |
+| clk_core, hold, func | +25.1 / +30.4 | +14.6 / +18.0 | +8.8 / +9.8 |
+| clk_dram, hold, func | +44.8 / +43.4 | +21.7 / +21.8 | +10.9 / +11.6 |
+| clk_ring, hold, func | +44.5 / +47.2 | +23.0 / +24.9 | +12.5 / +14.2 |
+| clk_core, hold, shift | +25.1 / +30.4 | +14.6 / +18.0 | +8.8 / +9.8 |
+| clk_dram, hold, shift | +44.8 / +38.6 | +21.7 / +21.8 | +10.9 / +11.1 |
+| clk_ring, hold, shift | +44.5 / +36.1 | +23.0 / +19.7 | +12.5 / +7.8 |
+
+| Figure | Release 1.2 (run 019) | Release 1.3 (run 025) |
+|---|---|---|
+| Worst sink off plan, SS / TT / FF | -11.7 / +9.6 / +9.1 ps | -10.9 / -7.6 / +5.0 ps |
+| Skew outside the schedule, clk_core, SS / TT / FF | 42.8 / 29.6 / 26.3 ps | 41.9 / 31.0 / 26.1 ps |
+| Insertion, clk_core, SS / TT / FF | 328.6 / 249.3 / 206.3 ps | 335.3 / 253.7 / 209.3 ps |
+| Cells after synthesis / placed cells | 86,986 / 97,335 | 86,317 / 97,109 |
+| Hold buffers | 336.7 um2 (2.38%) | 327.4 um2 (2.32%) |
+| Power on the workload, TT | 101.6 mW | 101.4 mW |
 
 The hand-off views are the GDS, the LEF abstract, the netlist, SPEF per
 corner, timing models at SS, TT and FF for `func` and at SS and FF for
 `shift`, and the constraints of both modes. `make views` builds them from the
-ECO layout into `build/views/`; the abstract, the models and the constraints
-are committed under `views/`, and the sign-off's rebuilt check compares them
-with each new build. The integration notes are the datasheet for the chip:
-views, pins, power feed, clocks and the realized skew schedule, port budgets,
-scan and what is estimated.
+final layout into `build/views/`; the abstract, the models and the
+constraints are committed under `views/`, and the sign-off's rebuilt check
+compares them with each new build. The integration notes are the datasheet
+for the chip: views, pins, power feed, clocks and the realized skew schedule,
+port budgets, registers, scan and what is estimated.
 
 Open and known weaknesses:
 
-- The sign-off's equivalence check leaves `u_move.offer_open_q` undecided at
-  its conflict limit, so release 1.2 is not signed off by SIGNOFF PASS
-  (`signoff/pending`, a tool row). The point is equal with a twenty times
-  higher limit, and the project's equivalence run proves the whole ECO
-  netlist equal to the patched RTL.
 - Under stores to one line in every cycle, CTRL bit 2 only removes the early
   re-insertion: the line re-enters as its own candidate about 14 edges after
   the free and is aborted again. Only CTRL.migrate at 0 stops such retries
   (design review R21).
-- The bench of RTL 1.3 holds the six runs of CTRL bit 2 in
-  the design bench, merged by subject into twelve runs. It places every CTRL
-  write of `retry_edge` on its exact landing edge, checks the stores in every
-  cycle against an exact count of moves, and has a case of an abort by a
-  DRAM-side reset with the bit at 0 and at 1.
-- The bench found two statements of the documents that the RTL does not
-  follow, both older than this release: an access accepted at the landing
-  edge of a CTRL.count write is counted (specification, section 3, and
-  interface specification, section 6.9, say it is not), and no hit flag is
-  given for a match in the freed-entry hold after an abort (specification,
-  section 15.4, says one is, the interface specification, section 6.3, only
-  for a live H).
-  The second place of the two-deep retry queue is never reached, since the
-  commit stage frees at most one entry a cycle.
+- The sign-off's rtl check proves 17,728 of the 17,729 register next states
+  and rests the last, `u_move.offer_open_q`, on 20,000 random cycles in 64
+  runs with no difference (run 025). Its equiv check proves all 17,729
+  against the synthesized netlist, and the placed netlist's equivalence run
+  of CI proves the netlist equal to the RTL.
+- The probe bench's check of the retry place binds to the filter module, so
+  it runs on the RTL alone. In the mutant check, which flattens the design,
+  it cannot bind and prints a note instead, and the retry place is then
+  judged by the design bench's exact counts only.
+- With retries on, the bench judges the hit flag and aborts in the first 7
+  cycles of the freed-entry hold only, since the line can be offered again
+  in the eighth (R28); with retries off it judges all 8. The drain of an
+  aborted entry takes 8 to 13 edges, depending on its grant, and the
+  documents give no figure for it.
+- The runs of CTRL bit 2's landing window place each write's landing edge by
+  a relation calibrated from the ports in the same run (12 core edges after
+  the first core edge that follows the ring edge of the request's last
+  byte), which the run checks on every write. In silicon the landing edge can
+  move by one edge with the crossing, as the interface specification allows.
 - The clock-path limit is 32 ps, not the 25 ps at which the register trees
-  aim. The locked driver and 4 fF of every port put up to 30.7 ps on the clock
-  pins' own nets at SS, so no limit under that can be met, and a 25 ps bound
-  on every tree net raised the tree by 51 ps, over the insertion limit (run
-  013). The worst clock pin keeps 1.3 ps of margin.
-- Insertion is judged from the clock pin. With the pin driver's 12.0 ps it is
-  340.6 ps at SS, within the limit, but with 9.4 ps left.
-- The sketch read leaves cannot come earlier, since their gates already take
-  the clock from the pin's buffer, and routing adds 4 to 6 ps to them after
-  the tree step. The TT figures are not tuned, only checked, and the wire
-  parts of the plan are floorplan estimates (specification, section 10.2).
-- Eleven registers of sketch row 0 sit behind a buffer that the ECO added for
-  slew, about 20 ps late, which raised the skew of `clk_core` to 42.8 ps.
-- Mutants 22 and 25 are caught only by the extra bench, whose probes name
-  cells inside the block, so a release run counts 28 of 30.
+  aim. The locked driver and 4 fF of every port put up to 30.4 ps on the clock
+  pins' own nets, so no limit under that can be met, and a 25 ps bound on
+  every tree net raised the tree by 51 ps, over the insertion limit (run
+  013). The worst clock pin keeps 1.6 ps of margin.
+- Insertion is judged from the clock pin. With the pin driver's 12.2 ps it is
+  347.5 ps at SS, within the limit, but with 2.5 ps left. The latest sinks
+  are the sketch write clocks, 40 ps after the register mean by the
+  schedule.
+- The skew of `clk_core` (41.9 ps at SS) comes from the spread inside the
+  sketch row gates' register trees, which moving the gates up restores only
+  as a mean. The TT figures are not tuned, only checked, and the wire parts
+  of the plan are floorplan estimates (specification, section 10.2).
+- A release run counts mutants by the design bench alone, which catches 28
+  of 30 (and 20 of 20 in control logic); the two others are caught only by
+  the probe bench, whose probes name cells inside the block.
 - `clk_dram` is delayed about 45 ps behind its pin, so that its staging clocks
   can arrive 40 ps ahead of its registers.
 - The timing models leave out exceptions given with `-to` or `-through`, so
@@ -191,10 +212,9 @@ Open and known weaknesses:
 | `tests/cases/` | inputs the bench reads |
 | `model/` | the Murphi models of the move protocol and the store-check pipeline |
 | `constraints/` | the SDC of both modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing and functional ECO, and view scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing ECO and view scripts |
 | `scripts/` | the project's own checks (floorplan and scan, clock targets, cell targets, scan shift, four-state reset) |
-| `eco/` | the RTL and bench patches of the retry-disable ECO, the patched copy's design file and its make targets |
-| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, their shared part, the locked limits and the open items |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `views/` | the committed hand-off views: abstract, timing models and constraints, generated by `make views` |
 | `doc/` | specification, interface, integration notes, design review and the layout picture |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -202,20 +222,17 @@ Open and known weaknesses:
 
 ## Use
 
-`make test` is the CI. It applies the ECO's patches to a copy of the sources
-and runs the sign-off's lock, design, bench, coverage and mutant checks on the
-patched copy and then on release 1.1's own, the flow through placement, the
-equivalence proof of the placed netlist, the sign-off's early constraint check
-and the floorplan and scan check. `make signoff` rebuilds release 1.1's layout
-to GDS, applies the functional ECO, synthesizes the patched copy, builds the
-views, and runs the sign-off of the ECO configuration and the project's own
-checks on the ECO layout, and renews `runs/signoff.csv`; `make views` writes the
-hand-off views and `make views-commit` copies them over the committed ones;
-`make bench-probes` runs the bench with its internal probes;
-`make eco-bench` and `make eco-bench-probes` run the patched copy's bench and
-its probe bench with the six runs of CTRL bit 2; `make equiv-eco` proves the
-ECO layout equal to the patched RTL; `make clock-paths` splits the register clock paths into cell and wire delay for the schedule's ratios; `make model`
-runs the protocol models (outside CI).
+`make test` is the CI. It runs the sign-off's lock, design, bench, coverage
+and mutant checks, the flow through placement, the equivalence proof of the
+placed netlist, the sign-off's early constraint check and the floorplan and
+scan check. `make signoff` synthesizes the RTL, builds the layout to GDS with
+the timing ECO, builds the views, runs the sign-off and the project's own
+checks on the final layout, and renews `runs/signoff.csv`; `make views`
+writes the hand-off views and `make views-commit` copies them over the
+committed ones; `make bench-probes` runs the bench with its internal probes;
+`make clock-paths` splits the register clock paths into cell and wire delay
+for the schedule's ratios; `make model` runs the protocol models (outside
+CI). Release 1.2's ECO is built by `make signoff` at its commit (2a4f059).
 
 ## Required tools
 
