@@ -33,6 +33,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 023    f85fc3b  slack, clocks       +21.3         0             +7.8            0         0      14,088
 024    1a6efbc  complete sign-off   +21.3         0             +7.8            0         0      14,088
 025    4ce8a01  complete sign-off   +21.3         0             +7.8            0         0      14,088
+026    ee5049f  release sign-off    +21.3         0             +7.8            0         0      14,088
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -67,10 +68,11 @@ patch; their area column is the routed standard-cell area. Run 019 is the
 clean sign-off of release 1.2 and run 020 its release run. Their records are
 017-eco-start-fails.rst, 018-functional-eco.rst, 019-clean-signoff-1.2.rst
 and 020-release-1.2.rst.
-Runs 021 to 025 build release 1.3 from its RTL. Run 021 is the first build,
+Runs 021 to 026 build release 1.3 from its RTL. Run 021 is the first build,
 which missed one read clock's offset, and runs 022 and 023 placed the sketch
 row gates for the tree. Their area column is the routed standard-cell area,
 and their DRC column the router's. Run 024 is a clean sign-off that failed on
-a name, and run 025 is the clean sign-off of release 1.3. Their records are
-021-first-build-1.3.rst, 022-macro-gates-locked.rst, 023-gates-between.rst,
-024-clean-signoff-fail.rst and 025-clean-signoff-1.3.rst.
+a name, run 025 is the clean sign-off of release 1.3 and run 026 its release
+run. Their records are 021-first-build-1.3.rst, 022-macro-gates-locked.rst,
+023-gates-between.rst, 024-clean-signoff-fail.rst, 025-clean-signoff-1.3.rst
+and 026-release-1.3.rst.

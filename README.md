@@ -33,9 +33,14 @@ It ended with
 
 and every project check passed (`runs/025-clean-signoff-1.3.rst`).
 `signoff/pending` is empty. Run 026 is `signoff run --release` at the
-release commit, which differs from 4ce8a01 only in documents, records and the
-run table (`runs/signoff.csv`). CI (`.ci/run` on a fresh clone of the release
-commit with an empty HOME) is recorded with it.
+release commit ee5049f, which differs from 4ce8a01 only in documents, records
+and `runs/signoff.csv` (`runs/026-release-1.3.rst`). It ended with
+
+    SIGNOFF PASS kersantite_hme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record within its bounds on all 19 figures. CI (`.ci/run` on a
+fresh clone of the release commit with an empty HOME) passed in 7.6
+minutes.
 
 Releases 1.2 (commit 2a4f059), 1.1 (commit f711171) and 1.0 (commit 6e69eb4)
 stay buildable from their commits. Release 1.2's commit holds the ECO
