@@ -616,6 +616,7 @@ module kersantite_hme #(
   khme_flash_if u_flash (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .flash_rd_valid    (flash_rd_valid),
     .flash_rd_ready    (flash_rd_ready),
     .flash_rd_line     (flash_rd_line),
@@ -663,6 +664,7 @@ module kersantite_hme #(
 
   // staging buffers
   khme_staging u_staging (
+    .scan_en        (scan_en),
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
     .clk_dram       (clk_dram),

@@ -6,6 +6,7 @@
 module khme_flash_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   output logic         flash_rd_valid,
   input  logic         flash_rd_ready,
@@ -379,21 +380,25 @@ module khme_flash_if (
   assign page_read1  = stream_read & stream_buf_q;
 
   khme_page_ram u_page_ram0 (
-    .clk   (clk),
-    .ce    (page_write0 | page_read0),
-    .we    (page_write0),
-    .addr  (page_write0 ? copy_write_addr_q : stream_addr_q[7:0]),
-    .wdata (copy_data_q),
-    .rdata (page_rdata0)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      (page_write0 | page_read0),
+    .we      (page_write0),
+    .addr    (page_write0 ? copy_write_addr_q : stream_addr_q[7:0]),
+    .wdata   (copy_data_q),
+    .rdata   (page_rdata0)
   );
 
   khme_page_ram u_page_ram1 (
-    .clk   (clk),
-    .ce    (page_write1 | page_read1),
-    .we    (page_write1),
-    .addr  (page_write1 ? copy_write_addr_q : stream_addr_q[7:0]),
-    .wdata (copy_data_q),
-    .rdata (page_rdata1)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      (page_write1 | page_read1),
+    .we      (page_write1),
+    .addr    (page_write1 ? copy_write_addr_q : stream_addr_q[7:0]),
+    .wdata   (copy_data_q),
+    .rdata   (page_rdata1)
   );
 
 endmodule

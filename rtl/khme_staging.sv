@@ -4,6 +4,7 @@
 // ============================================================================
 
 module khme_staging (
+  input  logic         scan_en,
   input  logic         clk_core,
   input  logic         core_rst_n,
   input  logic         clk_dram,
@@ -164,27 +165,33 @@ module khme_staging (
   // ---------------------------------------------------------------------------
 
   khme_staging_ram u_out_ram0 (
-    .rclk  (clk_core),
-    .ren   (out_rd_en),
-    .raddr (out_rd_addr),
-    .rdata (out_rd_data[63:0]),
-    .wclk  (clk_dram),
-    .wen   (out_wr_en),
-    .waddr (out_wr_addr),
-    .wdata (out_wr_data[63:0]),
-    .wmask ({64{1'b1}})
+    .scan_en (scan_en),
+    .rclk    (clk_core),
+    .rrst_n  (core_rst_n),
+    .ren     (out_rd_en),
+    .raddr   (out_rd_addr),
+    .rdata   (out_rd_data[63:0]),
+    .wclk    (clk_dram),
+    .wrst_n  (dram_rst_n),
+    .wen     (out_wr_en),
+    .waddr   (out_wr_addr),
+    .wdata   (out_wr_data[63:0]),
+    .wmask   ({64{1'b1}})
   );
 
   khme_staging_ram u_out_ram1 (
-    .rclk  (clk_core),
-    .ren   (out_rd_en),
-    .raddr (out_rd_addr),
-    .rdata (out_rd_data[127:64]),
-    .wclk  (clk_dram),
-    .wen   (out_wr_en),
-    .waddr (out_wr_addr),
-    .wdata (out_wr_data[127:64]),
-    .wmask ({64{1'b1}})
+    .scan_en (scan_en),
+    .rclk    (clk_core),
+    .rrst_n  (core_rst_n),
+    .ren     (out_rd_en),
+    .raddr   (out_rd_addr),
+    .rdata   (out_rd_data[127:64]),
+    .wclk    (clk_dram),
+    .wrst_n  (dram_rst_n),
+    .wen     (out_wr_en),
+    .waddr   (out_wr_addr),
+    .wdata   (out_wr_data[127:64]),
+    .wmask   ({64{1'b1}})
   );
 
   // ---------------------------------------------------------------------------
@@ -192,27 +199,33 @@ module khme_staging (
   // ---------------------------------------------------------------------------
 
   khme_staging_ram u_in_ram0 (
-    .rclk  (clk_dram),
-    .ren   (in_rd_en),
-    .raddr (in_rd_addr),
-    .rdata (in_rd_data[63:0]),
-    .wclk  (clk_core),
-    .wen   (in_wr_en),
-    .waddr (in_wr_addr),
-    .wdata (in_wr_data[63:0]),
-    .wmask ({64{1'b1}})
+    .scan_en (scan_en),
+    .rclk    (clk_dram),
+    .rrst_n  (dram_rst_n),
+    .ren     (in_rd_en),
+    .raddr   (in_rd_addr),
+    .rdata   (in_rd_data[63:0]),
+    .wclk    (clk_core),
+    .wrst_n  (core_rst_n),
+    .wen     (in_wr_en),
+    .waddr   (in_wr_addr),
+    .wdata   (in_wr_data[63:0]),
+    .wmask   ({64{1'b1}})
   );
 
   khme_staging_ram u_in_ram1 (
-    .rclk  (clk_dram),
-    .ren   (in_rd_en),
-    .raddr (in_rd_addr),
-    .rdata (in_rd_data[127:64]),
-    .wclk  (clk_core),
-    .wen   (in_wr_en),
-    .waddr (in_wr_addr),
-    .wdata (in_wr_data[127:64]),
-    .wmask ({64{1'b1}})
+    .scan_en (scan_en),
+    .rclk    (clk_dram),
+    .rrst_n  (dram_rst_n),
+    .ren     (in_rd_en),
+    .raddr   (in_rd_addr),
+    .rdata   (in_rd_data[127:64]),
+    .wclk    (clk_core),
+    .wrst_n  (core_rst_n),
+    .wen     (in_wr_en),
+    .waddr   (in_wr_addr),
+    .wdata   (in_wr_data[127:64]),
+    .wmask   ({64{1'b1}})
   );
 
 endmodule
