@@ -8,9 +8,13 @@ source [file join [file dirname [info script]] backend_report.tcl]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# The macro gates stay where the pre hook put them, now as placed cells.
+# The macro gates and leaf gates stay where the pre hook put them, now as
+# placed cells.
 foreach name $::macro_gates {
   [$block findInst $name] setPlacementStatus PLACED
+}
+dict for {gclk entry} $::leaf_gates {
+  [$block findInst [lindex $entry 0]] setPlacementStatus PLACED
 }
 
 # ============================================================================
@@ -53,6 +57,7 @@ set ::trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2
                   BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
                   BUFx4_ASAP7_75t_R}
 set ::repeater_cell BUFx4_ASAP7_75t_SL
+set ::leaf_gate_cell ICGx1_ASAP7_75t_SL
 set ::trunk_cell    BUFx16f_ASAP7_75t_SL
 set ::head_cell     BUFx12_ASAP7_75t_SL
 set ::port_cell     BUFx12_ASAP7_75t_SL
@@ -357,6 +362,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set gclk [[$inst findITerm GCLK] getNet]
+  if {[dict exists $::leaf_gates [$gclk getName]]} {
+    continue
+  }
   set has_macros 0
   foreach entry $::macro_clock_pins {
     if {[lindex $entry 2] eq [$gclk getName]} {
@@ -514,13 +522,45 @@ proc tune_leaf {index pin_names driver clock group location} {
     set input [[$block findInst $previous] findITerm A]
   }
   lassign [leaf_errors $pin_names $clock $group] slow fast
+
+  # A leaf that the later leaves and legalisation made late gives back its
+  # first delay cell, where that lowers its error.
+  while {$slow > 4.0 && [string match *_delay* [lindex $chain 0]]} {
+    set first [lindex $chain 0]
+    set masters [lmap name $chain {[[$block findInst $name] getMaster] getName}]
+    remove_chain [list $first]
+    estimate_parasitics -placement
+    lassign [leaf_errors $pin_names $clock $group] trial_slow trial_fast
+    if {max(abs($trial_slow), abs($trial_fast)) >= max(abs($slow), abs($fast))} {
+      set cell [get_full_name [insert_buffer -buffer_cell [lindex $masters 0] \
+        -load_pins [get_pins [lindex $chain 1]/A] -location $location \
+        -buffer_name leaf_${index}_delay -net_name leaf_${index}_delay]]
+      set chain [lreplace $chain 0 0 $cell]
+      set ::made_cells [lreplace $::made_cells [lsearch -exact $::made_cells $first] \
+        [lsearch -exact $::made_cells $first] $cell]
+      estimate_parasitics -placement
+      break
+    }
+    set chain [lrange $chain 1 end]
+    set ::made_cells [lsearch -all -inline -not -exact $::made_cells $first]
+    lassign [list $trial_slow $trial_fast] slow fast
+  }
+
+  # Delay cells while the leaf is early at both corners and each one
+  # lowers its error
   while {$slow < -4.0 && $fast < -4.0 && [llength $chain] < 12} {
     set cell [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [lindex $chain 0]/A] \
       -location $location -buffer_name leaf_${index}_delay -net_name leaf_${index}_delay]
+    estimate_parasitics -placement
+    lassign [leaf_errors $pin_names $clock $group] trial_slow trial_fast
+    if {max(abs($trial_slow), abs($trial_fast)) >= max(abs($slow), abs($fast))} {
+      remove_chain [list [get_full_name $cell]]
+      estimate_parasitics -placement
+      break
+    }
     set chain [linsert $chain 0 [get_full_name $cell]]
     lappend ::made_cells [get_full_name $cell]
-    estimate_parasitics -placement
-    lassign [leaf_errors $pin_names $clock $group] slow fast
+    lassign [list $trial_slow $trial_fast] slow fast
   }
 
   size_chain $chain $driver $pin_names $clock $group 2
@@ -605,6 +645,17 @@ set ::advanced_gates {}
 foreach todo [lsort -real -index 0 $leaves_todo] {
   lassign $todo offset group root instance pin
   set pin_names [list $instance/$pin]
+  # A leaf gate sits in its pin's leaf, between the trunk and the leaf
+  # driver, so that the delay cells and the driver run only when it opens.
+  # It takes the fast flavour, since it adds its delay to a leaf that must
+  # arrive early.
+  set leaf_gate ""
+  set gate_delay 0.0
+  if {[dict exists $::leaf_gates $root]} {
+    lassign [dict get $::leaf_gates $root] leaf_gate root
+    [$block findInst $leaf_gate] swapMaster [$db findMaster $::leaf_gate_cell]
+    set gate_delay 25.0
+  }
   set root_net [$block findNet $root]
   if {$root_net eq "NULL"} {
     error "cts_post.tcl: root net $root of $group is gone"
@@ -644,7 +695,7 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
       continue
     }
     set reach [distance [source_location $net] $at]
-    set room [expr {$target_clock - [arrival [iterm_pin $driver]] - 45.0 - 0.5 * $reach}]
+    set room [expr {$target_clock - [arrival [iterm_pin $driver]] - 45.0 - $gate_delay - 0.5 * $reach}]
     if {$room < 0} {
       continue
     }
@@ -663,35 +714,50 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   }
   lassign $best cost tap parent
 
-  $iterm connect $tap
+  if {$leaf_gate ne ""} {
+    [[$block findInst $leaf_gate] findITerm CLK] connect $tap
+  } else {
+    $iterm connect $tap
+  }
   set driver [insert_buffer -buffer_cell $::leaf_driver -load_pins [get_pins $pin_names] \
     -location $at -buffer_name leaf_${leaf_index}_driver -net_name leaf_${leaf_index}_clock]
   set driver_name [get_full_name $driver]
-  set trunk [build_trunk $tap [get_pins $driver_name/A] $at leaf_${leaf_index}]
+  if {$leaf_gate ne ""} {
+    set trunk_load [get_pins $leaf_gate/CLK]
+    lappend ::made_cells $leaf_gate
+  } else {
+    set trunk_load [get_pins $driver_name/A]
+  }
+  set trunk [build_trunk $tap $trunk_load $at leaf_${leaf_index}]
   set with_tap [expr {[llength $trunk] && [string match *_tap* [lindex $trunk 0]]}]
   estimate_parasitics -placement
   set reached [leaf_arrival $pin_names]
 
-  # Move the tap up the tree while the leaf lands late.
-  while {$reached > $target_clock + $tolerance && $parent ne "NULL" && $with_tap} {
-    if {[driver_of $parent] eq "NULL"} {
+  # Move the tap up the tree while the leaf lands late. A rebuilt trunk
+  # can land later than the moved one, so the move is tried again.
+  for {set round 0} {$round < 4} {incr round} {
+    while {$reached > $target_clock + $tolerance && $parent ne "NULL" && $with_tap} {
+      if {[driver_of $parent] eq "NULL"} {
+        break
+      }
+      set tap $parent
+      set parent "NULL"
+      foreach entry [tree_nets $root_net] {
+        if {[lindex $entry 0] eq $tap} {
+          set parent [lindex $entry 1]
+        }
+      }
+      move_trunk $trunk $tap $at
+      estimate_parasitics -placement
+      set reached [leaf_arrival $pin_names]
+      set moved 1
+    }
+    if {![info exists moved]} {
       break
     }
-    set tap $parent
-    set parent "NULL"
-    foreach entry [tree_nets $root_net] {
-      if {[lindex $entry 0] eq $tap} {
-        set parent [lindex $entry 1]
-      }
-    }
-    move_trunk $trunk $tap $at
-    estimate_parasitics -placement
-    set reached [leaf_arrival $pin_names]
-    set moved 1
-  }
-  if {[info exists moved]} {
     remove_chain $trunk
-    set trunk [build_trunk $tap [get_pins $driver_name/A] $at leaf_${leaf_index}]
+    set trunk [build_trunk $tap $trunk_load $at leaf_${leaf_index}]
+    set with_tap [expr {[llength $trunk] && [string match *_tap* [lindex $trunk 0]]}]
     estimate_parasitics -placement
     set reached [leaf_arrival $pin_names]
     unset moved

@@ -57,12 +57,47 @@ proc middle {points} {
        [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 }
 
+# A gate whose only loads are macro clock pins is a leaf gate: it stays in
+# its macro pin's leaf, beside the pin, and is hung on the tree after the
+# build together with the leaf, so it needs no place of its own here.
+set ::leaf_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    } else {
+      incr others
+    }
+  }
+  if {[llength $pins] != 1 || $others} {
+    continue
+  }
+  lassign [pin_center [lindex $pins 0]] x y
+  set x [expr {round($x + [ord::microns_to_dbu -4.0])}]
+  $inst setLocation $x [expr {round($y)}]
+  dict set ::leaf_gates [$net getName] [list [$inst getName] [[[$inst findITerm CLK] getNet] getName]]
+  puts [format "Clock: leaf gate %s placed beside %s/%s" [$inst getName] \
+    [[[lindex $pins 0] getInst] getName] [[[lindex $pins 0] getMTerm] getName]]
+}
+
 set ::macro_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
+  if {[dict exists $::leaf_gates [$net getName]]} {
+    continue
+  }
   set macro_points {}
   set register_points {}
   foreach iterm [$net getITerms] {
@@ -104,6 +139,9 @@ detailed_placement
 foreach name $::macro_gates {
   [$block findInst $name] setPlacementStatus LOCKED
 }
+dict for {gclk entry} $::leaf_gates {
+  [$block findInst [lindex $entry 0]] setPlacementStatus LOCKED
+}
 
 # ============================================================================
 # Macro clock pins off their nets
@@ -112,9 +150,15 @@ foreach name $::macro_gates {
 # The tree builder would put every macro clock pin on a macro tree of its
 # own, far from the registers' arrival. The pins leave their nets here and
 # are hung on the register trees after the build, at their scheduled offset.
+# A leaf gate keeps its macro pin and leaves the tree by its own clock pin.
 foreach entry $::macro_clock_pins {
-  lassign $entry instance pin
-  [[$block findInst $instance] findITerm $pin] disconnect
+  lassign $entry instance pin net
+  if {![dict exists $::leaf_gates $net]} {
+    [[$block findInst $instance] findITerm $pin] disconnect
+  }
+}
+dict for {gclk entry} $::leaf_gates {
+  [[$block findInst [lindex $entry 0]] findITerm CLK] disconnect
 }
 
 set listing [open $::env(RESULTS_DIR)/4_macro_clock_pins.txt w]
@@ -122,4 +166,5 @@ foreach entry $::macro_clock_pins {
   puts $listing $entry
 }
 close $listing
-puts "Clock: [llength $::macro_clock_pins] macro clock pins taken off their nets"
+puts "Clock: [expr {[llength $::macro_clock_pins] - [dict size $::leaf_gates]}] macro clock pins and\
+  [dict size $::leaf_gates] leaf gates taken off their nets"
