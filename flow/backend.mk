@@ -95,8 +95,14 @@ ECO_RESULTS  := $(FLOW_BUILD)/results/asap7/kersantite_hme/eco
 ECO_SPEF_DIR ?=
 
 # An ECO changes few cells: no buffers taken out, no gates copied, no
-# logic rebuilt.
-ECO_VARS = SKIP_BUFFER_REMOVAL=1 SKIP_GATE_CLONING=1 SKIP_PIN_SWAP=1
+# logic rebuilt. Slew is repaired 10% inside the limits, which leaves room
+# for the nets that the pass routes again.
+ECO_VARS = SKIP_BUFFER_REMOVAL=1 SKIP_GATE_CLONING=1 SKIP_PIN_SWAP=1 SLEW_MARGIN=10
+
+# The flow pass repairs setup and hold, the shift pass hold in the shift
+# mode, and the recheck pass the setup that the shift pass's hold cells
+# took from functional paths (release 1.4's first build lost 11 ps so at
+# the flash write-ready port).
 
 flow-eco: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
@@ -106,6 +112,9 @@ flow-eco: $(FLOW_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_flow.odb
 	$(FLOW_MAKE) $(BACKEND_VARS) $(ECO_VARS) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_DB=$(ECO_RESULTS)/6_eco_flow.odb ECO_OUT=$(ECO_RESULTS)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_shift.odb
+	$(FLOW_MAKE) $(BACKEND_VARS) $(ECO_VARS) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_recheck \
+	  ECO_MODE=flow ECO_PASS=recheck ECO_DB=$(ECO_RESULTS)/6_eco_shift.odb ECO_OUT=$(ECO_RESULTS)
 	$(FLOW_MAKE) $(BACKEND_VARS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 

@@ -715,7 +715,9 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   lassign $best cost tap parent
 
   if {$leaf_gate ne ""} {
-    [[$block findInst $leaf_gate] findITerm CLK] connect $tap
+    set gate [$block findInst $leaf_gate]
+    [$gate findITerm CLK] connect $tap
+    $gate setLocation [ord::microns_to_dbu [lindex $at 0]] [ord::microns_to_dbu [lindex $at 1]]
   } else {
     $iterm connect $tap
   }
@@ -844,8 +846,13 @@ foreach pin [get_pins -of_objects [get_cells *]] {
 }
 puts "Clock: $over clock pins over the $::slew_aim ps aim"
 
-# The leaves are built: repair keeps its hands off them.
+# The leaves are built: repair keeps its hands off them. A leaf gate's
+# output net is no tree net, so it is held as well, or repair would buffer
+# it as a long wire.
 set_dont_touch [get_cells $::made_cells]
+dict for {gclk entry} $::leaf_gates {
+  set_dont_touch [get_nets -of_objects [get_pins [lindex $entry 0]/GCLK]]
+}
 
 # ============================================================================
 # Constraints after the tree

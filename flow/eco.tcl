@@ -5,10 +5,12 @@
 
 # Reads ECO_DB (a routed and filled database) and writes ECO_OUT, the
 # 6_1_fill database and constraints of the ECO variant, whose final report
-# and GDS the flow then makes. ECO_MODE flow repairs setup and hold under
-# the flow's constraints, shift repairs hold under the scan shift mode's,
-# where the chain ports are timed. Parasitics come from ECO_SPEF_DIR (SS.spef
-# and FF.spef of a sign-off run) when it is set, else from extraction.
+# and GDS the flow then makes. ECO_MODE flow repairs slew, setup and hold
+# under the flow's constraints, shift repairs hold under the scan shift
+# mode's, where the chain ports are timed. ECO_PASS names the files and
+# figures of a pass where a mode runs twice. Parasitics come from
+# ECO_SPEF_DIR (SS.spef and FF.spef of a sign-off run) when it is set, else
+# from extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] backend_report.tcl]
@@ -17,6 +19,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
 set ::mode $::env(ECO_MODE)
 set mode $::mode
+set ::pass $mode
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne ""} {
+  set ::pass $::env(ECO_PASS)
+}
 if {$mode eq "shift"} {
   set ::SIGNOFF_MODE shift
 }
@@ -33,13 +39,13 @@ proc read_parasitics {} {
   } else {
     # The timer sees extracted wires only once they are read back as SPEF.
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(ECO_OUT)/6_eco_$::mode.spef
-    read_spef $::env(ECO_OUT)/6_eco_$::mode.spef
+    write_spef $::env(ECO_OUT)/6_eco_$::pass.spef
+    read_spef $::env(ECO_OUT)/6_eco_$::pass.spef
   }
 }
 
 read_parasitics
-backend_timing_report $mode
+backend_timing_report $::pass
 
 # ============================================================================
 # Layout before the edits
@@ -67,7 +73,7 @@ foreach net [$block getNets] {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_slew_aim 27.0
-if {$mode eq "flow"} {
+if {$::pass eq "flow"} {
   set drivers {}
   foreach pin [get_pins -of_objects [get_cells *]] {
     if {![llength [get_property $pin clocks]] || [get_property $pin direction] ne "input"
@@ -144,11 +150,12 @@ if {[info exists ::env(ECO_REPAIR_ARGS)]} {
   set repair_args $::env(ECO_REPAIR_ARGS)
 }
 if {$mode eq "flow"} {
+  backend_repair_design
   backend_repair_timing -setup {*}$repair_args
 }
 set names [backend_instance_names]
 backend_repair_timing -hold {*}$repair_args
-backend_note_new_cells $names $::env(ECO_OUT)/6_eco_${mode}_hold_cells.txt
+backend_note_new_cells $names $::env(ECO_OUT)/6_eco_${::pass}_hold_cells.txt
 detailed_placement
 
 # ============================================================================
@@ -189,7 +196,7 @@ foreach name [dict keys $touched] {
 puts "ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${::pass}_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -200,9 +207,9 @@ check_placement
 # ============================================================================
 
 read_parasitics
-backend_timing_report eco_$mode
+backend_timing_report eco_$::pass
 set ::env(RESULTS_DIR) $::env(ECO_OUT)
-backend_hold_report eco_$mode
+backend_hold_report eco_$::pass
 
 # The flow's constraints go with the database; the shift pass keeps them.
 write_db $::env(ECO_OUT)/6_1_fill.odb
