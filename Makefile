@@ -7,8 +7,8 @@ SHELL          := /bin/bash
 SIGNOFF_CONFIG := signoff/kersantite_hme.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan \
-        lint bench bench-probes layout signoff signoff-timing clean
+.PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power \
+        lint bench bench-probes layout signoff signoff-timing power-budget clean
 
 all: lint
 
@@ -85,7 +85,7 @@ CI_OUT := build/signoff
 
 test: ci
 
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
@@ -98,6 +98,9 @@ ci-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 
 ci-floorplan: flow-place flow-check
+
+ci-power:
+	python3 scripts/power_budget_test.py
 
 # ============================================================================
 # Sign-off
@@ -135,6 +138,12 @@ signoff: layout
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) --out $(CI_OUT)/timing
+
+# Power split by group, unit, macro and register bank, from a sign-off run
+POWER_RUN ?= build/signoff/kersantite_hme
+
+power-budget:
+	python3 scripts/power_budget.py --run $(POWER_RUN) --rst build/power_budget.rst
 
 clean:
 	rm -rf build/bench build/signoff
