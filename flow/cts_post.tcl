@@ -57,8 +57,9 @@ set ::trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2
                   BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
                   BUFx4_ASAP7_75t_R}
 set ::repeater_cell BUFx4_ASAP7_75t_SL
-set ::leaf_gate_cell ICGx1_ASAP7_75t_SL
+set ::leaf_gate_cell ICGx2_ASAP7_75t_SL
 set ::trunk_cell    BUFx16f_ASAP7_75t_SL
+set ::trunk_head_cell BUFx12_ASAP7_75t_SL
 set ::head_cell     BUFx12_ASAP7_75t_SL
 set ::port_cell     BUFx12_ASAP7_75t_SL
 set tolerance    2.0
@@ -236,7 +237,9 @@ proc driver_of_inst {inst} {
 # Strong repeaters at most trunk_step apart on the straight way from a net
 # to the pin that the trunk drives. On a tree net the trunk starts with a
 # tap cell of small input, so that the net keeps its slew, and the first
-# repeater stands close to it. Returns the new cells, tap cell first.
+# repeater stands close to it. On a net of the leaves' own cells, such as
+# the clock pin's buffer, the first repeater has half the input of the
+# others, since up to ten trunks start there. Returns the new cells, tap cell first.
 proc build_trunk {net pin to name {with_tap auto}} {
   connect_pin $pin $net
   set from [source_location $net]
@@ -256,7 +259,8 @@ proc build_trunk {net pin to name {with_tap auto}} {
     set load_pins $pin
     for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
       set fraction [expr {(8.0 + $stage * ($span - 8.0) / $stages) / $span}]
-      set cell [insert_buffer -buffer_cell $::trunk_cell -load_pins $load_pins \
+      set cell_type [expr {$stage == 0 && !$with_tap ? $::trunk_head_cell : $::trunk_cell}]
+      set cell [insert_buffer -buffer_cell $cell_type -load_pins $load_pins \
         -location [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}] \
                         [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]] \
         -buffer_name ${name}_stage -net_name ${name}_stage]
@@ -484,13 +488,15 @@ proc advance_gate {gate gain} {
     $after $before [llength $restores]]
 }
 
-# Delays a whole clock behind its tap net, all but the leaves, by at least
-# delay ps: the registers and the later groups move, and the early leaves
-# keep their place.
+# Delays a whole clock behind its tap net, all but the leaves and their
+# gates, by at least delay ps: the registers and the later groups move, and
+# the early leaves keep their place.
 proc delay_domain {root delay} {
+  set gates [lmap entry [dict values $::leaf_gates] {lindex $entry 0}]
   set loads {}
   foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && ![string match leaf_* [[$iterm getInst] getName]]} {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match leaf_* $name] && $name ni $gates} {
       lappend loads [get_full_name [iterm_pin $iterm]]
     }
   }
@@ -654,7 +660,7 @@ foreach todo [lsort -real -index 0 $leaves_todo] {
   if {[dict exists $::leaf_gates $root]} {
     lassign [dict get $::leaf_gates $root] leaf_gate root
     [$block findInst $leaf_gate] swapMaster [$db findMaster $::leaf_gate_cell]
-    set gate_delay 25.0
+    set gate_delay 15.0
   }
   set root_net [$block findNet $root]
   if {$root_net eq "NULL"} {

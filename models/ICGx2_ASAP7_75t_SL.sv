@@ -1,9 +1,9 @@
 // ============================================================================
-// ICGx1_ASAP7_75t_SL.sv
+// ICGx2_ASAP7_75t_SL.sv
 // Simulation model of the fast clock gate cell
 // ============================================================================
 
-module ICGx1_ASAP7_75t_SL (
+module ICGx2_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
