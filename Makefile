@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/kersantite_hme.toml
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power \
-        lint bench bench-probes layout signoff signoff-timing power-budget clean
+        lint bench bench-probes gate-probes gate-faults layout signoff signoff-timing power-budget clean
 
 all: lint
 
@@ -76,6 +76,16 @@ $(BENCH_PROBE_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) tb/khme_tb_probes.sv 
 
 bench-probes: $(BENCH_PROBE_BUILD)/Vkhme_tb
 	$(call run_bench,$(BENCH_PROBE_BUILD),$(BENCH_PLUSARGS))
+
+# ============================================================================
+# Media macro clock gates: probes, and faults that must fail
+# ============================================================================
+
+gate-probes:
+	tests/probes/run_gate_probes.sh build/gate-probes
+
+gate-faults:
+	tests/probes/gate_faults.sh build/gate-faults
 
 # ============================================================================
 # Continuous integration: the README's test

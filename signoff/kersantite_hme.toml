@@ -24,12 +24,14 @@ gds   = "build/flow/results/asap7/kersantite_hme/eco/6_final.gds"
 # ============================================================================
 
 # The design's bench built with its probes of the move unit clock gate and the
-# staging macro read enables. Those probes name internal instances, which the
-# netlists do not keep, so the design's own runs leave them out.
+# staging macro read enables, and with the probes of the media macro clock
+# gates. Those probes name internal instances, which the netlists do not
+# keep, so the design's own runs leave them out.
 [[extra_bench]]
 top      = "khme_tb"
 files    = ["tb/khme_ref_pkg.sv", "tb/khme_tb.sv", "tb/khme_tb_directory.sv", "tb/khme_tb_dram.sv",
-            "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv", "tb/khme_tb_probes.sv"]
+            "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv", "tb/khme_tb_probes.sv",
+            "tests/probes/khme_gate_probes.sv"]
 defines  = ["KHME_INTERNAL_PROBES"]
 plusargs = ["+test=migrate +internal_probes +random_check", "+test=reinsert +internal_probes",
             "+test=retry_burst +internal_probes"]
