@@ -73,57 +73,59 @@ foreach net [$block getNets] {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_slew_aim 27.0
+
+# A second round judges the pins again with the new sizes: a pin at the
+# end of a long wire stays slow behind a stronger driver, and then gets a
+# copy of the driver instead.
 if {$::pass eq "flow"} {
-  set drivers {}
-  foreach pin [get_pins -of_objects [get_cells *]] {
-    if {![llength [get_property $pin clocks]] || [get_property $pin direction] ne "input"
-        || [get_property $pin slew_max] <= $clock_slew_aim} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
-    }
-  }
   set resized 0
   set copied 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set index [lsearch $clock_buffers [[$inst getMaster] getName]]
-    if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
-      incr resized
-      continue
+  for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -of_objects [get_cells *]] {
+      if {![llength [get_property $pin clocks]] || [get_property $pin direction] ne "input"
+          || [get_property $pin slew_max] <= $clock_slew_aim} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+      }
     }
-    # The strongest size already: the slow pins get a copy of the driver of
-    # their own, fed from the same net and placed at their middle, where
-    # there are several of them. A buffer in series would make their
-    # registers a level later than the rest of the tree. The copy and its
-    # net take different names, since a netlist gives both one namespace.
-    set pins [dict get $drivers $name]
-    if {$index < 0 || [llength $pins] < 2} {
-      puts "ECO: clock driver $name ([[$inst getMaster] getName]) has no stronger size"
-      continue
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set index [lsearch $clock_buffers [[$inst getMaster] getName]]
+      if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+        incr resized
+        continue
+      }
+      # The strongest size already: the slow pins get a copy of the driver of
+      # their own, fed from the same net and placed beside it, where there
+      # are several of them. A buffer in series would make their registers a
+      # level later than the rest of the tree, and a copy at the pins' middle
+      # puts a long wire on the net that feeds both (run 030). The copy and
+      # its net take different names, since a netlist gives both one
+      # namespace.
+      set pins [dict get $drivers $name]
+      if {$index < 0 || [llength $pins] < 2 || [$block findInst ${name}_copy] ne "NULL"} {
+        puts "ECO: clock driver $name ([[$inst getMaster] getName]) has no stronger size"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy]
+      set copy_net [odb::dbNet_create $block ${name}_copy_clock]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {round($x)}] [expr {round($y)}]
+      $copy setPlacementStatus PLACED
+      incr copied
     }
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[$block findITerm $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_copy]
-    set copy_net [odb::dbNet_create $block ${name}_copy_clock]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach pin $pins {
-      set iterm [$block findITerm $pin]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation [expr {round($x)}] [expr {round($y)}]
-    $copy setPlacementStatus PLACED
-    incr copied
   }
   puts "ECO: $resized clock drivers made stronger and $copied clock drivers copied for slew"
 }
