@@ -12,7 +12,9 @@ patch alone; the move model found no error with the bit as a free choice.
 R25 to R29 come from release 1.3, which took the bit into the RTL. R25 to R27
 are the places where the bench of release 1.2 found the RTL and the documents
 apart, and R28 and R29 were found by the 1.3 bench while its checks were
-written from the documents. Bench runs are named by their ``+test=NAME``
+written from the documents. R30 to R35 come from release 1.4, which gates the
+clock pins of the page buffers and staging macros: R30 to R32 from the change
+itself, and R33 to R35 from its first layouts. Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
 ===========
@@ -21,8 +23,8 @@ argument, and the protocol models by their file in ``model/``.
 
 The table lists each finding with its failing case, severity, fix, the test or
 run that covers it and its outcome. The bench outcomes are from the bench of the
-sign-off command on the RTL of release 1.3, in which all 17 items pass (run
-024), and the model outcomes from the runs of the specification, section 15.
+sign-off command on the RTL of release 1.4, in which all 17 items pass (run
+031), and the model outcomes from the runs of the specification, section 15.
 The runs of release 1.2 named in R20 to R23 are merged into ``retry_burst``
 and ``retry_edge``, with every check kept. A check marked
 "not run" is open, and "fails" means that the run reports an error.
@@ -151,11 +153,45 @@ R28    With the bit at 0 an aborted line is offered    minor     The interface s
 R29    A clear or snapshot of EVENT[0] landing at w    minor     The interface specification, section 5.3,       ``+test=retry_edge``            passes
        misses the accesses accepted at w - 2 and                 gives the edge: an access accepted at edge a
        w - 1, which the documents did not say.                   counts at edge a + 2.
+R30    A media macro clock gate closed in a cycle in   serious   Each gate is enabled by its own port's enable   every design run, and planted   passes; a page gate one cycle
+       which its port is used: a page buffer or                  in the same cycle (specification, section 8),   faults by ``gate_faults.sh``    late, a staging write gate opened
+       staging access is lost, and a victim or hot               so the macro sees an edge exactly when it is                                    by the read enable and a staging
+       line reaches its page or slot with a wrong or             read or written.                                                                read gate one cycle late each fail
+       stale beat.                                                                                                                               all 12 design runs (201 to 2,263
+                                                                                                                                                 errors)
+R31    A media gate open in cycles without an access   minor     The gate probes                                 the probe build's three runs,   pass; a page gate and a staging
+       costs only power, so the design bench cannot              (``tests/probes/khme_gate_probes.sv``) flag     with the gate probes            read gate held open each fail all
+       see it, and a mutant that holds a gate open               every media clock edge without its enable, out                                  three runs
+       would survive there.                                      of reset and with ``scan_en`` at 0, and fail
+                                                                 when a probe is not bound or a pin sees no
+                                                                 access.
+R32    A media gate adds its delay to a leaf that      serious   The gate stands in the leaf beside its pin, in  the clock check by sink at SS,  passes on run 031, worst sink -8.2
+       must arrive 40 ps before the registers, and               the SLVT flavour (14 ps at SS). The tap search  TT and FF                       / -7.6 / -8.1 ps at SS / TT / FF
+       the farthest staging leaves already tapped the            allows 15 ps for it, a rebuilt trunk that
+       top of the tree in release 1.3.                           lands late moves up again, and a leaf takes or
+                                                                 gives back a delay cell only where that lowers
+                                                                 its error.
+R33    Run 027: global-route repair buffered a leaf    serious   The gate moves to its leaf when the leaf is     the clock check by sink         passes on runs 028 to 031
+       gate's output as a long wire, since the gate              built, and its output net is held from repair.
+       had been legalized 16 um from its leaf, which
+       put the staging write clock of ``u_in_ram1``
+       +17.4 ps off plan.
+R34    Run 027: a hold cell of the shift-mode ECO      serious   A third ECO pass repairs the flow mode after    sign-off slack and electrical   pass on runs 028 to 031
+       pass on the flash write-ready input cost a                the shift pass, and the flow passes repair
+       functional path 11 ps (-6.5 ps at sign-off),              slew 10% inside the limit.
+       and six data pins reached 342 ps of slew
+       against 320 ps.
+R35    Runs 028 and 029: with the gates, five media    serious   A trunk that starts on a net of the leaves'     the cell check's clock-pin      passes on runs 030 and 031, worst
+       trunks start on the ``clk_core`` pin's buffer             own cells starts with a repeater of half the    slew                            clock pin 30.4 ps on the clk_dram
+       beside the four sketch gate trunks, and twelve            input, and the leaf gate is an ICGx2. The ECO                                   pin net
+       clock pins reached 35.4 ps of slew against 32             judges the clock pins again after sizing, and
+       ps; one pin at the end of a long tree net                 a strongest driver whose pins stay slow gets a
+       stayed at 34.2 ps.                                        copy beside it.
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================
 2 Open Outcomes
 =================
 
-Every bench run passes on the RTL and on both netlists (run 024). The physical outcomes of R7 to R11 and R17 are those
+Every bench run passes on the RTL and on both netlists (run 031). The physical outcomes of R7 to R11 and R17 are those
 of the sign-off runs recorded in ``runs/``.

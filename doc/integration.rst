@@ -7,10 +7,10 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of release 1.3 in run 025 unless stated.
-That layout was built anew from the RTL of release 1.3, which holds CTRL
-bit 2, with the floorplan, pins, scan, power grid and clock structure of the
-earlier releases.
+gave it, and all come from the layout of release 1.4 in run 031 unless stated.
+That layout was built anew from the RTL of release 1.4, which gates the clock
+pins of the page buffers and staging macros, with the floorplan, pins, scan,
+power grid and clock structure of the earlier releases.
 
 
 =======
@@ -107,21 +107,26 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 025 at TT, with the activity of the
-sustained workload at the signed-off period.
+The table gives the power and drop of run 031 at TT, with the activity of the
+sustained workload at the signed-off period, against release 1.3 (run 025).
 
-===============================  ==========================
-Figure                           Run 025
-===============================  ==========================
-Total power                      101.4 mW
-Macros                           72.4 mW
-Clock network                    10.8 mW
-Leakage                          1.9 mW
-Static IR drop, VDD / VSS        1.59% / 1.38% (limit 2.5%)
-===============================  ==========================
+===============================  ==========================  ==========================
+Figure                           Release 1.3, run 025        Release 1.4, run 031
+===============================  ==========================  ==========================
+Total power                      101.4 mW                    75.3 mW
+Macros, Liberty and plan         72.4 mW                     46.3 mW
+Clock network                    10.8 mW                     10.7 mW
+Registers                        16.9 mW                     16.9 mW
+Leakage                          1.9 mW                      1.9 mW
+Static IR drop, VDD / VSS        1.59% / 1.38%               0.87% / 1.38% (limit 2.5%)
+===============================  ==========================  ==========================
 
-The macro power is what their Liberty and the power plan state, so the total
-and the drop are estimates (section 8).
+The clock pins of the page buffers and staging macros run only in cycles in
+which their port is read or written, so their power follows the traffic
+through the staging buffers and pages. A workload that moves more lines than
+the sustained one draws up to 3.0 mW more for each such pin that it keeps busy
+(2.2 mW on ``clk_dram``). The macro power is what their Liberty and the power
+plan state, so the total and the drop are estimates (section 8).
 
 
 ========
@@ -144,22 +149,22 @@ Clock          Period      Uncertainty
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 025, against which the
+mean arrival at the registers, from the sign-off of run 031, against which the
 chip balances its clock tree and its port timing (section 5). It counts from
 the pin's driver of the constraints. The latest is the latest sink with the
 5% late derate and the scheduled offsets, from the clock check of the same
-run, counted from the clock pin against the 350 ps limit. The pin's own
-driver adds 12.2 ps at SS, 7.8 ps at TT and 5.7 ps at FF on ``clk_core``.
+run, counted from the clock pin against the 350 ps limit. The pin's
+own driver adds 12.1 ps at SS, 7.6 ps at TT and 5.6 ps at FF on ``clk_core``.
 
 =============  ==========================  ==========================
 Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
 =============  ==========================  ==========================
-``clk_core``   275.4 / 210.9 / 176.7       335.3 / 253.7 / 209.3
-``clk_dram``   188.1 / 142.1 / 117.5       190.1 / 144.8 / 121.1
-``clk_ring``   80.2 / 59.8 / 49.2          not measured
+``clk_core``   268.7 / 206.2 / 173.1       322.3 / 245.6 / 204.1
+``clk_dram``   203.9 / 155.1 / 129.1       207.9 / 159.3 / 133.2
+``clk_ring``   97.6 / 73.4 / 60.6          not measured
 =============  ==========================  ==========================
 
-``clk_dram`` is delayed about 45 ps behind its pin as a whole domain, by two
+``clk_dram`` is delayed about 65 ps behind its pin as a whole domain, by three
 buffers, so that its staging macro clocks can arrive early (section 4.1).
 
 4.1 Skew schedule
@@ -169,22 +174,24 @@ Each macro clock pin has a leaf of its own and arrives at a planned offset
 from the mean register arrival of its clock. The plan of each corner follows
 from the cell and wire parts of the offset (specification, section 10.2). The
 table gives the plan, the mean of each group and the sink of the group that
-lies farthest from plan, as the clock check of run 025 measured them on the
-routed tree. Every sink must lie within 15 ps of its plan.
+lies farthest from plan, as the clock check of run 031 measured them on the
+routed tree. Every sink must lie within 15 ps of its plan. The clock pins of
+the page buffers and staging macros are gated inside their leaves, and their
+offsets are those of the gated clock at the macro pin.
 
 ==============  ============  ===================  =====================  ====================================
 Group           Clock         Plan SS / TT / FF    Mean SS / TT / FF      Worst sink error SS / TT / FF
                               (ps)                 (ps)                   (ps)
 ==============  ============  ===================  =====================  ====================================
-Sketch read     ``clk_core``  -60 / -49 / -42      -59.8 / -47.8 / -41.5  -9.4 / +7.2 / +5.0 (rows 2, 0, 0)
-Sketch write    ``clk_core``  +40 / +28 / +22      +40.7 / +27.2 / +19.3  +8.1 / +5.1 / -4.8 (row 3)
-Media, core     ``clk_core``  -40 / -29 / -24      -41.5 / -29.9 / -23.3  -10.9 / -7.6 / -4.5 (inbound 1 wclk)
-Media, DRAM     ``clk_dram``  -40 / -30 / -25      -39.6 / -28.9 / -22.9  +4.9 / +4.2 / +4.4
+Sketch read     ``clk_core``  -60 / -49 / -42      -60.1 / -48.3 / -42.4  +5.4 / +6.0 / +5.0 (row 2)
+Sketch write    ``clk_core``  +40 / +28 / +22      +39.5 / +26.5 / +18.7  -3.1 / -5.0 / -8.1 (row 0)
+Media, core     ``clk_core``  -40 / -29 / -24      -45.1 / -33.9 / -27.5  -8.2 / -7.6 / -6.4 (staging wclk, rclk)
+Media, DRAM     ``clk_dram``  -40 / -30 / -25      -41.4 / -31.6 / -26.6  -5.4 / -4.4 / -3.6 (inbound 0 rclk)
 ==============  ============  ===================  =====================  ====================================
 
 The sign-off times every path with these real arrivals. Skew outside the
-schedule is 41.9 ps on ``clk_core`` and 8.8 ps on ``clk_dram`` at SS. Hold
-repair added 327.4 um2 of buffers, 2.32% of the cell area. Every clock pin
+schedule is 22.7 ps on ``clk_core`` and 6.7 ps on ``clk_dram`` at SS. Hold
+repair added 309.4 um2 of buffers, 2.19% of the cell area. Every clock pin
 stays at or below 32 ps at every corner in both modes. The worst is the
 ``clk_dram`` pin's own net at 30.4 ps, whose driver and 4 fF the chip
 must not make weaker or heavier.
@@ -233,17 +240,20 @@ ring        ``clk_ring``  2,000              2,000              3,000 each way
 ==========  ============  =================  =================  =============
 
 The table gives the setup slack that the block keeps inside these budgets at
-SS in ``func``, from the sign-off of run 025. It is the block's own margin,
-and the chip's side of each port is bound by the budget alone.
+SS in ``func``. The inputs are from the sign-off of run 031, and the outputs
+from a timing run of the same layout with the sign-off's SS parasitics and the
+block's constraints, since the sign-off's tables list register and macro
+endpoints only. It is the block's own margin, and the chip's side of each port
+is bound by the budget alone.
 
 ==========  ================================  =============================
 Interface   Worst input (ps)                  Worst output (ps)
 ==========  ================================  =============================
-host        +49.6 (``host_req_line``)         +199.9 (``host_req_ready``)
-directory   +39.6 (``dir_grant_occupied``)    +149.2 (``dir_upd_slot``)
-flash       +60.2 (``flash_wdata_ready``)     +99.0 (``flash_wdata``)
-DRAM        +282.0 (``dram_wdata_ready``)     +425.6 (``dram_cmd_valid``)
-ring        +1147.0 (``ring_out_ready``)      +1732.7 (``ring_out_data``)
+host        +44.2 (``host_req_line``)         +239.3 (``host_req_ready``)
+directory   +49.2 (``dir_grant_valid``)       +88.3 (``dir_upd_slot``)
+flash       +11.4 (``flash_wdata_ready``)     +77.2 (``flash_wdata``)
+DRAM        +314.9 (``dram_cmd_ready``)       +443.1 (``dram_cmd_slot``)
+ring        +1179.8 (``ring_out_ready``)      +1690.1 (``ring_out_last``)
 ==========  ================================  =============================
 
 The minimum input and output delay is 0 in both modes. The reset pins and

@@ -112,9 +112,10 @@ Clock          Source                Period     Uncertainty       Logic
 ``clk_ring``   ring clock pin        4.0 ns     100 / 10 ps       ring station
 =============  ====================  =========  ================  ===========================================
 
-``clk_core`` has five clock gates, one per sketch row and one in the move unit.
-A sketch row gate is enabled while an update or sweep step is pending in that
-row or epoch work is due. Every gate is forced open while its domain is in
+``clk_core`` has five register clock gates, one per sketch row and one in the
+move unit. A sketch row gate is enabled while an update or sweep step is pending
+in that row or epoch work is due. Each media macro clock pin has a gate of its
+own (section 8): six on ``clk_core`` and four on ``clk_dram``. Every gate is forced open while its domain is in
 reset and while ``scan_en`` is 1. The reset term is added at the cell's ``ENA``
 and ``scan_en`` drives its ``SE``, so neither is part of the gate's ``enable``
 input.
@@ -756,6 +757,17 @@ output buffer of the DRAM data port (section 7). A staged line is therefore read
 four times, or fewer when a reset cuts its transfer short, and the read enable
 (``ren_in``) of every staging macro is 0 in all other cycles.
 
+A macro clock pin draws its energy at every edge, whether or not the macro is
+enabled. Each clock pin of a page buffer or staging macro is therefore driven
+through a clock gate in its wrapper, enabled by the enable of that port in the
+same cycle: ``ce`` for a page buffer, ``ren`` for a staging read clock and
+``wen`` for a staging write clock. The macro sees an edge exactly in the cycles
+in which it is read or written, and the function is that of an ungated clock,
+since a macro does nothing at an edge without its enable. Like every gate, each
+is forced open while its own clock's domain is in reset and while ``scan_en``
+is 1. The sketch macros share their row's gate (section 2.1), which opens both
+macros of a row for an update that addresses one of them.
+
 
 =============
 9 Floorplan
@@ -885,7 +897,16 @@ The macro clock pins are taken off the trees, and each gets a leaf of its own,
 a strong buffer beside the pin. A leaf takes its clock from the latest tree net
 that still lets it arrive at its offset, through a tap cell of small input that
 keeps the tree net's slew, and a trunk of strong repeaters at most 50 um apart
-where the net is far. Delay cells ahead of the leaf buffer set its offset. The
+where the net is far. Delay cells ahead of the leaf buffer set its offset. A
+media macro's clock gate stands in the leaf beside the pin, between the trunk
+and the delay cells, so the delay cells and the leaf buffer run only in the
+cycles the gate passes. It is an ICGx2 in the SLVT flavour (14 ps at SS,
+against 23 ps for the RVT ICGx1 of the RTL), its clock pin rather than the
+macro pin is kept off the tree while the tree is built, and its output net is
+held from repair. The farthest media leaves start at the ``clk_core`` pin's
+buffer, beside the trunks of the sketch row gates, so a trunk that starts on a
+net of the leaves' own cells starts with a BUFx12 (1.2 fF of input) rather than
+a BUFx16f (2.3 fF), which keeps that net's slew under the limit. The
 sketch row clock gates, which carry the early read clocks, take their clock
 from the ``clk_core`` pin's buffer through such a trunk, and drive their macros and
 registers through one head buffer of small input, since a gate's own output is
@@ -1019,6 +1040,9 @@ area after repair is recorded in ``runs/``.
 11 Power Plan
 =============
 
+11.1 Grid
+---------
+
 The grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps that
 are the supply pins of the block, since signals use M1 to M7 only. The macro
 grids join the M4 rails of the macros from M5 straps 1.08 um apart.
@@ -1056,6 +1080,75 @@ The limit is 2.5% of the supply on each rail at the typical corner, which is
 limit belongs to this level. The macros draw 32 mW (8 x 2.5, 4 x 1.5 and 2 x
 3.0 mW), about 46 mA. The cells are analysed with the activity of the sustained
 workload, and their power and the drop per rail are recorded in ``runs/``.
+
+11.2 Budget
+-----------
+
+Power is judged on the sustained workload at TT, as the sign-off computes it
+(``power_mw``). It is the sum of the power analysis of every instance, with the
+activity of the workload's gate-level run, plus the plan power of each macro
+above (32 mW in all), which no change can move. The table splits release 1.3
+(run 025) and release 1.4 (run 031) by unit, with each macro's plan power in
+its unit. The split is made by ``scripts/power_budget.py`` from the sign-off's instance
+table and activity, and it reproduces ``power_mw`` to 0.01 mW.
+
+=========================  ==========  ==========  ===============================================
+Unit                       1.3 (mW)    1.4 (mW)    Main part
+=========================  ==========  ==========  ===============================================
+Staging (``u_staging``)    28.83       8.64        1.3: macro clock pins 20.7 mW, 1.4: plan 6 mW
+Page packer (``u_flash``)  13.24       7.32        1.3: macro clock pins 6.1 mW, 1.4: plan 6 mW
+Sketch rows (4)            34.70       34.69       plan power 20 mW, macro clock pins 11.8 mW
+Clock network              10.68       10.58       leaf buffers of the register trees
+In-flight table            5.36        5.36        registers clocked every cycle
+Other units                7.34        7.35        registers of filter, host, hashes and ring
+Buffers and other logic    1.30        1.32        repair, hold and port buffers, glue logic
+Total (``power_mw``)       101.44      75.26
+=========================  ==========  ==========  ===============================================
+
+A macro clock pin draws 1.345 pJ at each edge, against 0.013 pJ at an enable or
+address pin, so a macro pin clocked at 1.125 GHz draws 3.0 mW whether or not
+the macro is used. In release 1.3 the page buffer and staging clock pins
+toggled in every cycle while their enables were high in 1.8 to 2.6% of cycles.
+The sequential power is almost all clock pin power of flops that are clocked in
+every cycle: 256 banks (11,152 flops, 14.6 mW) load a new value in under 10% of
+cycles, led by the in-flight table's hot line, victim line and slot (4.4 mW,
+loaded in 0.02% of cycles) and the hash seeds (2.4 mW, loaded only by
+register writes). Combinational power is 1.3 mW and standard-cell leakage
+0.08 mW; the macros leak 1.8 mW.
+
+11.3 Reduction plan
+-------------------
+
+Each change below is justified by a figure of the release 1.3 power table
+(run 025). A change is taken where its saving is large against its cost in
+timing, area and clock tree, and the 90 mW target of release 1.4 is met by the
+first one alone.
+
+==========================  ==============================  ==========  ========================================  =====
+Change                      Report figure                   Expected    Cost                                      Taken
+                                                            saving
+==========================  ==============================  ==========  ========================================  =====
+Clock gate on each page     10 pins draw 26.8 mW with       26.2 mW     10 ICG cells in the leaves, each 14 ps    yes
+buffer and staging macro    their enables high in 1.8 to                of leaf delay taken from the delay
+clock pin, enabled by that  2.6% of cycles                              cells; the enable must meet the gate's
+port's enable                                                           clock, about 60 to 120 ps before the
+                                                                        registers
+Gate on each sketch macro   16 pins draw 11.8 mW, edges in  5.4 mW      a gate level in the read leaf, which      no
+clock pin                   24.4% of cycles, enables in 11              must arrive 60 ps early from the row
+                            to 15%                                      gate, so the row gate would move up
+                                                                        again
+Clock gates on register     256 banks draw 14.6 mW and      up to 14.5  a gate level on 11,152 registers, while   no
+banks that load rarely      load in under 10% of cycles     mW          the insertion delay was 347.5 ps of 350
+                                                                        ps in release 1.3
+Operand isolation           combinational power 1.3 mW      under 1 mW  gates on wide data paths                  no
+Threshold voltage and hold  standard-cell leakage 0.08 mW,  under 0.1   none                                      no
+buffers                     hold buffers 0.09 mW            mW
+==========================  ==============================  ==========  ========================================  =====
+
+The media gates stand in the macro leaves of the clock plan (section 10.1), so
+the register trees, the schedule groups and the insertion delay of the
+registers are those of release 1.3. The gated leaves keep their planned offsets
+(section 10.2), and the clock check by sink judges them at the macro pins.
 
 
 =======
@@ -1152,6 +1245,15 @@ netlists, so the sign-off runs the probe build as an extra testbench for
 coverage and mutants. The probe build also checks that no retry arrives while
 the retry place is full and not taken (section 5.1). That probe binds to the
 filter module, so it stays out of the mutant check's flattened design.
+
+The media clock gates of section 8 are judged at the macro pins by a probe
+file of their own (``tests/probes/khme_gate_probes.sv``), built into the same
+probe build. It fails a run on any edge of a page buffer or staging clock pin
+without that port's enable, out of reset and with ``scan_en`` at 0, and on a
+probe that is not bound or a pin that saw no access. A gate that closes when
+its port is used loses an access, which the design bench's data checks find.
+``make gate-faults`` plants both kinds of fault and expects every planted run
+to fail.
 
 14.1 RTL freeze
 ---------------

@@ -34,6 +34,11 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 024    1a6efbc  complete sign-off   +21.3         0             +7.8            0         0      14,088
 025    4ce8a01  complete sign-off   +21.3         0             +7.8            0         0      14,088
 026    ee5049f  release sign-off    +21.3         0             +7.8            0         0      14,088
+027    c7cfe3e  slack, power        -6.5          -6.5          +9.5            0         0      14,096
+028    76c5868  slack, power        +34.8         0             +8.1            0         0      14,083
+029    0d2436e  slack, power        +15.0         0             +9.6            0         0      14,081
+030    a5e9857  slack, clocks       +11.4         0             +9.6            0         0      14,098
+031    c59d34c  complete sign-off   +11.4         0             +9.6            0         0      14,109
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -76,3 +81,16 @@ a name, run 025 is the clean sign-off of release 1.3 and run 026 its release
 run. Their records are 021-first-build-1.3.rst, 022-macro-gates-locked.rst,
 023-gates-between.rst, 024-clean-signoff-fail.rst, 025-clean-signoff-1.3.rst
 and 026-release-1.3.rst.
+Runs 027 to 030 build release 1.4, which gates the clock pins of the page
+buffers and staging macros. Each was built from synthesis or from the routed
+layout of the run before, and judged with the sign-off's slack, power and
+electrical checks and the project's clock and cell checks. Run 027 met the
+power target and missed setup, data slew and one sink, run 028 the clock-pin
+slew on twelve pins, and run 029 on one. Run 030 is the ECO of commit a5e9857
+on run 029's routed layout, and passed every check it ran. Their area column
+is the routed standard-cell area, and their DRC column the router's. Their
+records are 027-first-build-1.4.rst, 028-eco-recheck.rst,
+029-trunk-head.rst and 030-eco-copy.rst.
+Run 031 is the clean sign-off of release 1.4, recorded in
+031-clean-signoff-1.4.rst; its DRC column is the sign-off deck's markers
+outside the stock rules, and its area the routed standard-cell area.

@@ -17,190 +17,205 @@ script is needed.
 
 ## Status
 
-Release 1.3. It takes CTRL bit 2 (retry disable), which release 1.2 added as
-a functional ECO, into the RTL, makes the RTL and the documents state the
-same rule in the three places where the bench had found them apart, and
-builds the block anew from that RTL with the same synthesis settings,
-floorplan, outline, pins, scan, power grid and clock structure.
+Release 1.4. It lowers the power on the sustained workload from 101.4 mW to
+75.3 mW, against a target of at most 90.0 mW, by gating the clock pin of each
+page buffer and staging macro with that port's own enable. It changes no
+function, and it holds every target of release 1.3 in both modes. The
+testbench (`tb/`) and the workload's seeds are locked from this release on,
+and the sign-off's lock check compares them.
 
-Run 025 is the sign-off of release 1.3 at commit 4ce8a01: one `make signoff`
+Run 031 is the sign-off of release 1.4 at commit c59d34c: one `make signoff`
 from a fresh clone with an empty `build/` synthesized the RTL, built the
 layout to GDS with the timing ECO, built the views and ran the sign-off of
-`signoff/kersantite_hme.toml` with the project's own checks on that layout.
-It ended with
+`signoff/kersantite_hme.toml` with the project's own checks on that layout,
+in 48.8 minutes. It ended with
 
     SIGNOFF PASS kersantite_hme: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and every project check passed (`runs/025-clean-signoff-1.3.rst`).
-`signoff/pending` is empty. Run 026 is `signoff run --release` at the
-release commit ee5049f, which differs from 4ce8a01 only in documents, records
-and `runs/signoff.csv` (`runs/026-release-1.3.rst`). It ended with
+and every project check passed: the clock check by sink at SS, TT and FF,
+the cell check in both modes, scan shift on all 22 chains and the four-state
+reset check on the RTL and the final netlist (`runs/031-clean-signoff-1.4.rst`).
+`signoff/pending` is empty. The release run, `signoff run --release` at the
+release commit, is run 032.
 
-    SIGNOFF PASS kersantite_hme: 30 passed; not applicable: frozen, antenna, levels, faults
+Release 1.3 stays buildable from its release commit (ee5049f), and releases
+1.2 (2a4f059), 1.1 (f711171) and 1.0 (6e69eb4) from theirs. Release 1.2's
+commit holds the ECO patches, the functional ECO script and the ECO
+configuration. The RTL's outline is frozen with a die of 223.344 x 149.040 um
+(33,287.2 um2) and a core of 219.024 x 144.720 um.
 
-with the record within its bounds on all 19 figures. CI (`.ci/run` on a
-fresh clone of the release commit with an empty HOME) passed in 7.6
-minutes.
+Changes since release 1.3:
 
-Releases 1.2 (commit 2a4f059), 1.1 (commit f711171) and 1.0 (commit 6e69eb4)
-stay buildable from their commits. Release 1.2's commit holds the ECO
-patches, the functional ECO script and the ECO configuration; `make signoff`
-there rebuilds release 1.1's layout and applies the ECO. The RTL's outline is
-frozen with a die of 223.344 x 149.040 um (33,287.2 um2) and a core of
-219.024 x 144.720 um.
+- The power of release 1.3 was split by group, unit, macro pin and register
+  bank (`scripts/power_budget.py`, `make power-budget`): the page buffer and
+  staging clock pins drew 26.8 mW while their ports were used in 1.8% to 2.6%
+  of cycles (`runs/027-first-build-1.4.rst`). The budget by unit and the
+  reduction plan, with each change's report figure, saving and cost, are in
+  the specification, section 11.
+- Each of the ten page buffer and staging clock pins has a clock gate in its
+  wrapper, enabled by that port's enable in the same cycle and forced open in
+  its own clock's reset and in shift (specification, section 8). The gates
+  stand in the macro leaves of the clock tree beside their pins, as ICGx2
+  cells in SLVT, and keep the written schedule (section 10.1).
+- The gate probes (`tests/probes/`) flag any media clock edge without its
+  enable; they join the sign-off's probe build. Planted faults show the
+  checks: a gate closed one cycle late or opened by the wrong enable fails
+  all twelve design runs, and a gate held open fails the probe runs (design
+  review R30 and R31).
+- The tree builds the farthest media leaves from the `clk_core` pin's buffer,
+  so a trunk that starts on a net of the leaves' own cells starts with a
+  half-input repeater. The timing ECO now repairs data slew, repairs setup
+  once more after the shift-mode pass, and judges clock slew twice, giving a
+  strongest driver with slow pins a copy beside it (runs 027 to 030, R33 to
+  R35).
+- Synthesis gives 86,474 cells and 17,725 registers, against 86,317 and
+  17,725 for release 1.3, with 15 clock gates in place of 5.
+- CI also runs the power budget script's self-test.
 
-Changes since release 1.2:
+The sign-off power on the workload at TT, by group, from run 025 and run 031
+(the macros' plan power of 32 mW is in both):
 
-- CTRL bit 2 is in `rtl/`, as specified in release 1.2 (specification,
-  section 6.5). `eco/`, the patched-copy targets and the ECO configuration
-  have left main.
-- CTRL.count is registered with the request at edge 0, so an access accepted
-  at the landing edge of a CTRL write counts under the old value, as the
-  specification (section 3) and the interface specification (section 6.9)
-  state. The RTL of release 1.2 counted it under the new value (design
-  review R25).
-- No hit flag for a match in the freed-entry hold: the RTL and the interface
-  specification (section 2.1) stand, and decision 3 of the specification,
-  section 15.4, and the load rule of the interface specification, section
-  6.3, now say the same (R26). With retries on, a line can be offered again 7
-  edges after its free, inside the hold, and an access then meets the new
-  move (R28).
-- The retry queue keeps one place, since the commit stage presents one
-  release or promote a cycle and the second place was never reached. The
-  store-check pipeline model now holds the place and the retry bit and shows
-  that the place never overflows (2,361,511 states, no error; four planted
-  bugs found), and the move model runs on the bit as before (R27).
-- The design bench holds the six scenarios of CTRL bit 2 within its twelve
-  runs, so bench, coverage, mutants and gate-level simulation run them on the
-  RTL and both netlists. Every CTRL write is placed on its exact landing edge
-  from the ports, frees in a write's landing window are judged by the bit
-  read one edge before the free, stores in every cycle get an exact count of
-  moves, and an abort by a DRAM-side reset has a case. Each of the three
-  rules has a check that fails on the wrong side (the old RTL, or a copy
-  with a planted fault).
-- Synthesis gives 86,317 cells, 17,725 of them registers, against 86,777 and
-  17,764 for release 1.1's RTL (run 021).
-- The clock tree locks each sketch row gate halfway between its macros and
-  its registers while the tree is built, moves every such gate up by at least
-  its head buffer's delay, and gives the slow pins of a strongest clock
-  driver a copy of that driver instead of a buffer in series (runs 021 to
-  023). No register now sits behind a buffer added for slew, where eleven
-  registers of sketch row 0 sat in release 1.1.
-- CI runs the function checks of the one configuration again.
+| Group | Release 1.3 (mW) | Release 1.4 (mW) |
+|---|---|---|
+| Macros, Liberty (plan 32 mW on top) | 38.63 | 12.51 |
+| Clock network | 10.78 | 10.68 |
+| Registers | 16.89 | 16.90 |
+| Combinational logic | 1.26 | 1.28 |
+| Leakage | 1.89 | 1.89 |
+| `power_mw` | 101.44 | 75.26 |
+
+By unit, the staging buffers went from 28.83 to 8.64 mW and the page packer
+from 13.24 to 7.32 mW; the sketch rows (34.7 mW), the in-flight table
+(5.4 mW) and the other units are unchanged (specification, section 11.2).
 
 The table compares the targets of the requirements with the figures of run
-025 (commit 4ce8a01), except the placed-setup row, which is from the placed
-timing report of the same placement on the development build (run 021's
-placement, `make flow-timing`).
+031 (commit c59d34c), except the placed-setup row, which is from the placed
+timing report of the same placement (`make flow-timing`).
 
 | Target | Limit | Measured | Run | Result |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | +21.3 ps (TT +165.6, FF +221.8) | 025 | met |
-| Setup at placement, SS | clk_core >= -44 ps | clk_core +38.2, clk_dram +373.7, clk_ring +1156.8 ps | 021 | met |
-| Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS | 025 | met |
-| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 025 | met |
-| Hold, SS / TT / FF, func and shift | slack >= 0 | +30.4 / +18.0 / +7.8 ps | 025 | met |
-| Insertion delay clk_core, SS / TT / FF, from the pin | <= 350 ps | 335.3 / 253.7 / 209.3 ps | 025 | met |
-| Insertion delay clk_dram, SS, from the pin | <= 350 ps | 190.1 ps | 025 | met |
-| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 41.9 / 8.8 ps | 025 | met |
-| Scheduled offsets, every sink, SS / TT / FF | within 15 ps, <= 120 ps | worst sink 10.9 / 7.6 / 5.0 ps off plan | 025 | met |
-| Clock-path slew, every clock pin, every corner, both modes | <= 32 ps (constraints) | 30.4 ps (`clk_dram` pin net) | 025 | met |
-| Hold buffers | < 10% of cell area | 2.32% (327.4 um2) | 025 | met |
-| SLVT cells | <= 32% | 2.82% | 025 | met |
-| Utilization at floorplan | 56% | 56.04% | 025 | met |
-| Outline | 3:2 | 1.4986 on the placement grid | 025 | met |
-| Signal layers | M1 to M7 | M2 to M7 | 025 | met |
-| Static IR drop, VDD / VSS | <= 2.5% | 1.59% / 1.38% | 025 | met |
-| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 025 | met |
-| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 025 | met |
-| Placed cells | about 50,000 (plan) | 97,109 final | 025 | plan corrected |
+| Power on the sustained workload, TT | <= 90.0 mW (release 1.4) | 75.26 mW | 031 | met |
+| Setup, SS, 5% OCV, func | slack >= 0 | +11.4 ps (TT +132.4, FF +199.1) | 031 | met |
+| Setup at placement, SS | clk_core >= -44 ps | clk_core +42.6, clk_dram +370.9, clk_ring +1161.1 ps | 031 | met |
+| Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS | 031 | met |
+| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 031 | met |
+| Hold, SS / TT / FF, func and shift | slack >= 0 | +29.6 / +17.6 / +9.6 ps | 031 | met |
+| Insertion delay clk_core, SS / TT / FF, from the pin | <= 350 ps | 322.3 / 245.6 / 204.1 ps | 031 | met |
+| Insertion delay clk_dram, SS, from the pin | <= 350 ps | 207.9 ps | 031 | met |
+| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 22.7 / 6.7 ps | 031 | met |
+| Scheduled offsets, every sink, SS / TT / FF | within 15 ps, <= 120 ps | worst sink 8.2 / 7.6 / 8.1 ps off plan | 031 | met |
+| Clock-path slew, every clock pin, every corner, both modes | <= 32 ps (constraints) | 30.4 ps (`clk_dram` pin net) | 031 | met |
+| Hold buffers | < 10% of cell area | 2.19% (309.4 um2) | 031 | met |
+| SLVT cells | <= 32% | 3.26% | 031 | met |
+| Utilization at floorplan | 56% | 56.09% | 031 | met |
+| Outline | 3:2 | 1.4986 on the placement grid | 031 | met |
+| Signal layers | M1 to M7 | M2 to M7 | 031 | met |
+| Static IR drop, VDD / VSS | <= 2.5% | 0.87% / 1.38% | 031 | met |
+| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 031 | met |
+| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 031 | met |
+| Placed cells | about 50,000 (plan) | 97,201 final | 031 | plan corrected |
 
 The planned 50,000 placed cells were corrected to the measured size: the first
 synthesis gave 86,600 cells with 32 filter entries, and `CANDIDATE_ENTRIES` is
-16, the end of its range nearest the plan (run 001). Synthesis of release
-1.3's RTL gives 86,317 cells, 17,725 of them registers. The sign-off's own
-clock check reads 19.6 ps at the typical corner against its 60 ps bar.
-The block is flat, so no flat-timing script is needed. The static IR drop
-rests on the feed model of the specification, section 11 (fifteen bumps a
-net with 16 um pads). Power on the sustained workload is 101.4 mW at TT.
+16, the end of its range nearest the plan (run 001). With the pin driver's
+12.1 ps, the insertion of `clk_core` at SS is 334.4 ps, 15.6 ps under the
+limit, against 347.5 ps in release 1.3. The block is flat, so no flat-timing
+script is needed. The static IR drop rests on the feed model of the
+specification, section 11 (fifteen bumps a net with 16 um pads).
 
-The table gives the worst slack of each clock against release 1.2 (run 019),
+The table gives the worst slack of each clock against release 1.3 (run 025),
 from the sign-off's timing reports in both modes. The shift mode's setup
 slack is over 6.1 ns on every clock in both releases.
 
-| Clock, check | SS, 1.2 / 1.3 (ps) | TT, 1.2 / 1.3 (ps) | FF, 1.2 / 1.3 (ps) |
+| Clock, check | SS, 1.3 / 1.4 (ps) | TT, 1.3 / 1.4 (ps) | FF, 1.3 / 1.4 (ps) |
 |---|---|---|---|
-| clk_core, setup, func | +21.6 / +21.3 | +163.4 / +165.6 | +215.3 / +221.8 |
-| clk_dram, setup, func | +250.4 / +282.0 | +434.7 / +416.2 | +509.7 / +487.6 |
-| clk_ring, setup, func | +543.5 / +536.0 | +654.1 / +645.9 | +714.0 / +705.0 |
-| clk_core, hold, func | +25.1 / +30.4 | +14.6 / +18.0 | +8.8 / +9.8 |
-| clk_dram, hold, func | +44.8 / +43.4 | +21.7 / +21.8 | +10.9 / +11.6 |
-| clk_ring, hold, func | +44.5 / +47.2 | +23.0 / +24.9 | +12.5 / +14.2 |
-| clk_core, hold, shift | +25.1 / +30.4 | +14.6 / +18.0 | +8.8 / +9.8 |
-| clk_dram, hold, shift | +44.8 / +38.6 | +21.7 / +21.8 | +10.9 / +11.1 |
-| clk_ring, hold, shift | +44.5 / +36.1 | +23.0 / +19.7 | +12.5 / +7.8 |
+| clk_core, setup, func | +21.3 / +11.4 | +165.6 / +132.4 | +221.8 / +199.1 |
+| clk_dram, setup, func | +282.0 / +314.9 | +416.2 / +447.7 | +487.6 / +517.1 |
+| clk_ring, setup, func | +536.0 / +590.4 | +645.9 / +691.2 | +705.0 / +737.0 |
+| clk_core, hold, func | +30.4 / +29.6 | +18.0 / +17.6 | +9.8 / +10.1 |
+| clk_dram, hold, func | +43.4 / +41.0 | +21.8 / +21.1 | +11.6 / +9.6 |
+| clk_ring, hold, func | +47.2 / +41.7 | +24.9 / +20.8 | +14.2 / +10.9 |
+| clk_core, hold, shift | +30.4 / +29.6 | +18.0 / +17.6 | +9.8 / +10.1 |
+| clk_dram, hold, shift | +38.6 / +41.0 | +21.8 / +21.1 | +11.1 / +9.6 |
+| clk_ring, hold, shift | +36.1 / +41.7 | +19.7 / +20.8 | +7.8 / +10.9 |
 
-| Figure | Release 1.2 (run 019) | Release 1.3 (run 025) |
+The worst setup path of `clk_core` at SS is now the flash write-ready input
+to `u_flash.u_wdata.head_data_q[16]` (+11.4 ps), a port path that carries two
+hold cells of the shift-mode pass; the worst path between registers has
++25.9 ps, against +21.3 ps for the worst path of release 1.3. Hold at FF fell
+by 2 ps on `clk_dram` and 3.3 ps on `clk_ring` in `func`, with the tree's
+spread, and rose by 3.1 ps on `clk_ring` in `shift`.
+
+| Figure | Release 1.3 (run 025) | Release 1.4 (run 031) |
 |---|---|---|
-| Worst sink off plan, SS / TT / FF | -11.7 / +9.6 / +9.1 ps | -10.9 / -7.6 / +5.0 ps |
-| Skew outside the schedule, clk_core, SS / TT / FF | 42.8 / 29.6 / 26.3 ps | 41.9 / 31.0 / 26.1 ps |
-| Insertion, clk_core, SS / TT / FF | 328.6 / 249.3 / 206.3 ps | 335.3 / 253.7 / 209.3 ps |
-| Cells after synthesis / placed cells | 86,986 / 97,335 | 86,317 / 97,109 |
-| Hold buffers | 336.7 um2 (2.38%) | 327.4 um2 (2.32%) |
-| Power on the workload, TT | 101.6 mW | 101.4 mW |
+| Worst sink off plan, SS / TT / FF | -10.9 / -7.6 / +5.0 ps | -8.2 / -7.6 / -8.1 ps |
+| Skew outside the schedule, clk_core, SS / TT / FF | 41.9 / 31.0 / 26.1 ps | 22.7 / 20.1 / 21.5 ps |
+| Insertion, clk_core, SS / TT / FF | 335.3 / 253.7 / 209.3 ps | 322.3 / 245.6 / 204.1 ps |
+| Insertion with the pin driver, SS | 347.5 ps | 334.4 ps |
+| Cells after synthesis / placed cells | 86,317 / 97,109 | 86,474 / 97,201 |
+| Registers | 17,725 | 17,725 |
+| Clock gates | 5 | 15 |
+| Hold buffers | 327.4 um2 (2.32%) | 309.4 um2 (2.19%) |
+| SLVT | 2.82% | 3.26% |
+| Power on the workload, TT | 101.4 mW | 75.3 mW |
 
 The hand-off views are the GDS, the LEF abstract, the netlist, SPEF per
 corner, timing models at SS, TT and FF for `func` and at SS and FF for
 `shift`, and the constraints of both modes. `make views` builds them from the
 final layout into `build/views/`; the abstract, the models and the
 constraints are committed under `views/`, and the sign-off's rebuilt check
-compares them with each new build. The integration notes are the datasheet
-for the chip: views, pins, power feed, clocks and the realized skew schedule,
-port budgets, registers, scan and what is estimated.
+compares them with each new build (8 of 8 in run 031). The integration notes
+are the datasheet for the chip: views, pins, power feed, clocks and the
+realized skew schedule, port budgets, registers, scan and what is estimated.
 
 Open and known weaknesses:
 
+- The power target is met on the sustained workload only. The media clock
+  pins now follow the traffic, so a workload that moves more lines draws up
+  to 3.0 mW more for each such pin it keeps busy. The other changes that the
+  power table supports were not taken (specification, section 11.3): a gate
+  on each sketch macro pin (about 5.4 mW, at the cost of a gate level in the
+  early read leaf) and gates on register banks that load rarely (up to
+  14.5 mW by estimate, at the cost of a gate level on 11,152 registers).
+- A release run counts mutants by the design bench alone, which catches 27
+  of 30 (90%, against the bar of 85%) and 20 of 20 in control logic. The
+  three others are caught only by the probe build: a move-unit enable as in
+  release 1.3, a staging read gate whose enable is held at 1, and a staging
+  write gate held open through its reset term. A gate held open costs only
+  power, which the design bench cannot see.
+- The gate probes leave out the runs `starve` and `forward`, which never
+  use the second page buffer, since their check that every pin saw an access
+  would fail there by design.
 - Under stores to one line in every cycle, CTRL bit 2 only removes the early
   re-insertion: the line re-enters as its own candidate about 14 edges after
   the free and is aborted again. Only CTRL.migrate at 0 stops such retries
   (design review R21).
-- The sign-off's rtl check proves 17,728 of the 17,729 register next states
-  and rests the last, `u_move.offer_open_q`, on 20,000 random cycles in 64
-  runs with no difference (run 025). Its equiv check proves all 17,729
-  against the synthesized netlist, and the placed netlist's equivalence run
-  of CI proves the netlist equal to the RTL.
+- The sign-off's rtl check rests `u_move.offer_open_q` on random cycles
+  rather than a proof, as in release 1.3. Its equiv check proves every
+  register against the synthesized netlist, and the placed netlist's
+  equivalence run of CI proves the netlist equal to the RTL.
 - The probe bench's check of the retry place binds to the filter module, so
-  it runs on the RTL alone. In the mutant check, which flattens the design,
-  it cannot bind and prints a note instead, and the retry place is then
-  judged by the design bench's exact counts only.
+  it runs on the RTL alone; in the mutant check, which flattens the design,
+  it prints a note instead.
 - With retries on, the bench judges the hit flag and aborts in the first 7
   cycles of the freed-entry hold only, since the line can be offered again
-  in the eighth (R28); with retries off it judges all 8. The drain of an
-  aborted entry takes 8 to 13 edges, depending on its grant, and the
-  documents give no figure for it.
+  in the eighth (R28). The drain of an aborted entry takes 8 to 13 edges,
+  and the documents give no figure for it.
 - The runs of CTRL bit 2's landing window place each write's landing edge by
-  a relation calibrated from the ports in the same run (12 core edges after
-  the first core edge that follows the ring edge of the request's last
-  byte), which the run checks on every write. In silicon the landing edge can
-  move by one edge with the crossing, as the interface specification allows.
+  a relation calibrated from the ports in the same run, which the run checks
+  on every write. In silicon the landing edge can move by one edge with the
+  crossing, as the interface specification allows.
 - The clock-path limit is 32 ps, not the 25 ps at which the register trees
-  aim. The locked driver and 4 fF of every port put up to 30.4 ps on the clock
-  pins' own nets, so no limit under that can be met, and a 25 ps bound on
-  every tree net raised the tree by 51 ps, over the insertion limit (run
-  013). The worst clock pin keeps 1.6 ps of margin.
-- Insertion is judged from the clock pin. With the pin driver's 12.2 ps it is
-  347.5 ps at SS, within the limit, but with 2.5 ps left. The latest sinks
-  are the sketch write clocks, 40 ps after the register mean by the
-  schedule.
-- The skew of `clk_core` (41.9 ps at SS) comes from the spread inside the
-  sketch row gates' register trees, which moving the gates up restores only
-  as a mean. The TT figures are not tuned, only checked, and the wire parts
-  of the plan are floorplan estimates (specification, section 10.2).
-- A release run counts mutants by the design bench alone, which catches 28
-  of 30 (and 20 of 20 in control logic); the two others are caught only by
-  the probe bench, whose probes name cells inside the block.
-- `clk_dram` is delayed about 45 ps behind its pin, so that its staging clocks
-  can arrive 40 ps ahead of its registers.
+  aim, since the locked driver and 4 fF of every port put up to 30.4 ps on
+  the clock pins' own nets (run 013). The worst clock pin keeps 1.6 ps of
+  margin.
+- The worst setup path at SS is a port path with 11.4 ps of slack, 9.9 ps
+  less than release 1.3's worst; its slack rests on the shift pass's hold
+  cells, which the recheck pass sizes around.
+- The TT figures are not tuned, only checked, and the wire parts of the
+  schedule's plan are floorplan estimates (specification, section 10.2).
+- `clk_dram` is delayed about 65 ps behind its pin, so that its staging
+  clocks can arrive 40 ps ahead of its registers.
 - The timing models leave out exceptions given with `-to` or `-through`, so
   their arcs into the scan outputs are tighter than the block's sign-off.
 - The macros have typical-only views and empty GDS cells. Every figure that
@@ -212,13 +227,14 @@ Open and known weaknesses:
 | Folder | Content |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/lib/` holds the macro, clock-gate and synchronizer wrappers |
-| `models/` | behavioural models of the three macros with their LEF pins, and of the clock-gate cell |
-| `tb/` | the self-checking testbench and its reference model |
+| `models/` | behavioural models of the three macros with their LEF pins, and of the two clock-gate cells |
+| `tb/` | the self-checking testbench and its reference model, locked from release 1.4 on |
 | `tests/cases/` | inputs the bench reads |
+| `tests/probes/` | the probes of the media macro clock gates, their run script and the planted-fault script |
 | `model/` | the Murphi models of the move protocol and the store-check pipeline |
 | `constraints/` | the SDC of both modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, timing ECO and view scripts |
-| `scripts/` | the project's own checks (floorplan and scan, clock targets, cell targets, scan shift, four-state reset) |
+| `scripts/` | the project's own checks (floorplan and scan, clock targets, cell targets, scan shift, four-state reset) and the power budget script |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `views/` | the committed hand-off views: abstract, timing models and constraints, generated by `make views` |
 | `doc/` | specification, interface, integration notes, design review and the layout picture |
@@ -229,12 +245,17 @@ Open and known weaknesses:
 
 `make test` is the CI. It runs the sign-off's lock, design, bench, coverage
 and mutant checks, the flow through placement, the equivalence proof of the
-placed netlist, the sign-off's early constraint check and the floorplan and
-scan check. `make signoff` synthesizes the RTL, builds the layout to GDS with
+placed netlist, the sign-off's early constraint check, the floorplan and
+scan check and the power budget script's self-test. `make signoff` synthesizes the RTL, builds the layout to GDS with
 the timing ECO, builds the views, runs the sign-off and the project's own
 checks on the final layout, and renews `runs/signoff.csv`; `make views`
 writes the hand-off views and `make views-commit` copies them over the
 committed ones; `make bench-probes` runs the bench with its internal probes;
+`make gate-probes` runs it with the media clock gate probes as well, and
+`make gate-faults` plants faults in those gates and expects every planted run
+to fail (about 20 minutes); `make power-budget` splits a sign-off run's power
+by group, unit, macro pin and register bank (`POWER_RUN`, by default the last
+sign-off);
 `make clock-paths` splits the register clock paths into cell and wire delay
 for the schedule's ratios; `make model` runs the protocol models (outside
 CI). Release 1.2's ECO is built by `make signoff` at its commit (2a4f059).
