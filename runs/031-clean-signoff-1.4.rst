@@ -22,9 +22,9 @@ locked copies (3 of 3 items). The bench passed 17 of 17 items, gate-level
 simulation 24 of 24, coverage 99.5% of lines and 99.0% of branches by the
 design bench alone, and mutants 30 of 30 and 20 of 20. By the design bench
 alone the mutants are 27 of 30 (90%) and 20 of 20. The three caught only by
-the probe build are a move-unit enable (as in release 1.3), a staging read
-gate's enable held at 1 and a staging write gate's reset term held at 1, both
-of which leave a gate open and cost only power. The rebuilt check found the
+the probe build are a move-unit enable and a staging macro's read enable held
+at 1, as in release 1.3, and a staging write gate's reset term held at 1,
+which leaves that gate open. All three cost only power. The rebuilt check found the
 committed views equal to the new ones (8 of 8). ``runs/signoff.csv`` was
 renewed with the figures that moved.
 

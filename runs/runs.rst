@@ -39,6 +39,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 029    0d2436e  slack, power        +15.0         0             +9.6            0         0      14,081
 030    a5e9857  slack, clocks       +11.4         0             +9.6            0         0      14,098
 031    c59d34c  complete sign-off   +11.4         0             +9.6            0         0      14,109
+032    1bb917c  release sign-off    +11.4         0             +9.6            0         0      14,109
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -91,6 +92,7 @@ on run 029's routed layout, and passed every check it ran. Their area column
 is the routed standard-cell area, and their DRC column the router's. Their
 records are 027-first-build-1.4.rst, 028-eco-recheck.rst,
 029-trunk-head.rst and 030-eco-copy.rst.
-Run 031 is the clean sign-off of release 1.4, recorded in
-031-clean-signoff-1.4.rst; its DRC column is the sign-off deck's markers
-outside the stock rules, and its area the routed standard-cell area.
+Run 031 is the clean sign-off of release 1.4 and run 032 its release run,
+recorded in 031-clean-signoff-1.4.rst and 032-release-1.4.rst; their DRC
+column is the sign-off deck's markers outside the stock rules, and their area
+the routed standard-cell area.

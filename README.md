@@ -17,7 +17,7 @@ script is needed.
 
 ## Status
 
-Release 1.4. It lowers the power on the sustained workload from 101.4 mW to
+Release 1.4, release commit 1bb917c. It lowers the power on the sustained workload from 101.4 mW to
 75.3 mW, against a target of at most 90.0 mW, by gating the clock pin of each
 page buffer and staging macro with that port's own enable. It changes no
 function, and it holds every target of release 1.3 in both modes. The
@@ -35,8 +35,15 @@ in 48.8 minutes. It ended with
 and every project check passed: the clock check by sink at SS, TT and FF,
 the cell check in both modes, scan shift on all 22 chains and the four-state
 reset check on the RTL and the final netlist (`runs/031-clean-signoff-1.4.rst`).
-`signoff/pending` is empty. The release run, `signoff run --release` at the
-release commit, is run 032.
+`signoff/pending` is empty. Run 032 is `signoff run --release` at the
+release commit 1bb917c, which differs from c59d34c only in documents, records
+and `runs/signoff.csv` (`runs/032-release-1.4.rst`). It ended with
+
+    SIGNOFF PASS kersantite_hme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record within its bounds on all 19 figures. CI (`.ci/run` on a
+fresh clone of the release commit with an empty HOME) passed in 7.8
+minutes.
 
 Release 1.3 stays buildable from its release commit (ee5049f), and releases
 1.2 (2a4f059), 1.1 (f711171) and 1.0 (6e69eb4) from theirs. Release 1.2's
@@ -178,11 +185,11 @@ Open and known weaknesses:
   early read leaf) and gates on register banks that load rarely (up to
   14.5 mW by estimate, at the cost of a gate level on 11,152 registers).
 - A release run counts mutants by the design bench alone, which catches 27
-  of 30 (90%, against the bar of 85%) and 20 of 20 in control logic. The
-  three others are caught only by the probe build: a move-unit enable as in
-  release 1.3, a staging read gate whose enable is held at 1, and a staging
-  write gate held open through its reset term. A gate held open costs only
-  power, which the design bench cannot see.
+  of 30 (90%, against the bar of 85%) and 20 of 20 in control logic (run
+  032). The three others are caught only by the probe build: a move-unit
+  enable and a staging macro's read enable held at 1, as in release 1.3, and
+  a staging write gate held open through its reset term (survivor 21). Each
+  costs only power, which the design bench cannot see.
 - The gate probes leave out the runs `starve` and `forward`, which never
   use the second page buffer, since their check that every pin saw an access
   would fail there by design.
