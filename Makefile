@@ -34,6 +34,9 @@ lint:
 
 BENCH_BUILD    := build/bench
 BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The core period of every bench run, as the sign-off adds it: the first
+# clock's period in design.json
+BENCH_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 $(BENCH_BUILD)/Vkhme_tb: $(RTL_FILES) $(BENCH_FILES) $(wildcard models/*.sv)
@@ -50,7 +53,7 @@ define run_bench
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(1)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	  start=$$(date +%s.%N); \
-	  $(1)/Vkhme_tb $$args +period_ns=0.8888 > $$log 2>&1; \
+	  $(1)/Vkhme_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
 	  printf '%-40s %-12s %6.1f s\n' "$$args" "$$verdict" $$(echo "$$end - $$start" | bc); \

@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.8888,
-      "target_ns": 0.8888
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     },
     {
       "port": "clk_dram",

@@ -24,7 +24,7 @@ if {$mode ni {func shift flow}} {
 
 #                    period  setup  hold
 set clock_table {
-  clk_core           888.8    25    10
+  clk_core           833.3    25    10
   clk_dram          1250.0    35    10
   clk_ring          4000.0   100    10
 }

@@ -19,10 +19,11 @@ macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeram_256x128 = 3.0
 
 # Functional clocks
+# 1.2 GHz grade; the 1.125 GHz grade is release 1.4
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.8888
+period_ns = 0.8333
 uncertainty_ns = [0.010, 0.025]
 
 [[timing.clock]]
