@@ -48,7 +48,7 @@ CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: checks check-clock check-cells check-scan check-reset check-test clock-paths
+.PHONY: checks check-clock check-cells check-scan check-reset check-test clock-paths path-classes
 
 checks: check-clock check-cells check-scan check-reset
 
@@ -103,6 +103,22 @@ check-cells:
 	    $(OPENROAD_RUN) scripts/cell_targets.tcl > $$log 2>&1 || status=1; \
 	  sed -n '/^Cell targets/,$$p; /^cell_targets: cannot run/p' $$log; \
 	done; exit $$status
+
+# ============================================================================
+# Setup slack by path class at SS
+# ============================================================================
+
+# The placed design (ideal clocks and the written schedule) unless
+# CLASS_SPEF names the parasitics of a routed one
+CLASS_DB   ?= $(FLOW_RESULTS)/3_place.def
+CLASS_SPEF ?=
+
+path-classes:
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_ENV) CHECK_DB=$(CLASS_DB) CHECK_SPEF=$(CLASS_SPEF) CHECK_CORNER=SS \
+	  CHECK_LIBS="$(call check_libs,SS)" $(OPENROAD_RUN) scripts/path_classes.tcl \
+	  > $(CHECK_BUILD)/path_classes.log 2>&1; status=$$?; \
+	sed -n '/^Path classes/,$$p; /^path_classes: cannot run/p' $(CHECK_BUILD)/path_classes.log; exit $$status
 
 # ============================================================================
 # Scan shift and reset simulations
