@@ -100,9 +100,9 @@ ECO_SPEF_DIR ?=
 ECO_VARS = SKIP_BUFFER_REMOVAL=1 SKIP_GATE_CLONING=1 SKIP_PIN_SWAP=1 SLEW_MARGIN=10
 
 # The flow pass repairs setup and hold, the shift pass hold in the shift
-# mode, and the recheck pass the setup that the shift pass's hold cells
-# took from functional paths (release 1.4's first build lost 11 ps so at
-# the flash write-ready port).
+# mode where an endpoint misses the margin, and the recheck pass the setup
+# that hold cells took from functional paths (release 1.4's first build
+# lost 11 ps so at the flash write-ready port).
 
 flow-eco: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)

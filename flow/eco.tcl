@@ -156,7 +156,22 @@ if {$mode eq "flow"} {
   backend_repair_timing -setup {*}$repair_args
 }
 set names [backend_instance_names]
-backend_repair_timing -hold {*}$repair_args
+
+# The shift pass is there for hold that only the shift mode times, at the
+# chain ports. Where no endpoint misses the margin, the repair would only
+# pad endpoints that meet it, and in release 1.4 two such cells sat on the
+# worst functional path, the flash write-ready input, so nothing is done.
+set hold_margin 0.0
+if {[info exists ::env(HOLD_SLACK_MARGIN)] && $::env(HOLD_SLACK_MARGIN) ne ""} {
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 \
+                            -slack_max $hold_margin]]
+if {$mode eq "shift" && $hold_misses == 0} {
+  puts "ECO: no endpoint misses hold by the $hold_margin ps margin in shift, so no hold repair"
+} else {
+  backend_repair_timing -hold {*}$repair_args
+}
 backend_note_new_cells $names $::env(ECO_OUT)/6_eco_${::pass}_hold_cells.txt
 detailed_placement
 
