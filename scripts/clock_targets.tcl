@@ -38,7 +38,7 @@ set clocks          {clk_core clk_dram}
 #  group          clock     sinks  SS    TT    FF    pins
 set schedule {
   sketch_read     clk_core  8      -60   -49   -42   {u_row*/u_ram*/u_macro/rclk}
-  sketch_write    clk_core  8      +40   +28   +22   {u_row*/u_ram*/u_macro/wclk}
+  sketch_write    clk_core  8      +25   +17   +13   {u_row*/u_ram*/u_macro/wclk}
   media_core      clk_core  6      -40   -29   -24   {u_flash/u_page_ram*/u_macro/clk
                                                       u_staging/u_out_ram*/u_macro/rclk
                                                       u_staging/u_in_ram*/u_macro/wclk}
@@ -155,8 +155,9 @@ proc arrivals {} {
 # from the nominal tree.
 set late_arrivals [arrivals]
 
-# Insertion counts from the clock pin: the delay of the pin's own driver in
-# the constraints, up to the first cell on the pin's net, is the chip's.
+# Insertion counts from the clock pin with the delay of the pin's own driver
+# in the constraints, up to the first cell on the pin's net, which the
+# driver column gives.
 set pin_arrivals {}
 foreach clock $clocks {
   set loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction == input"]
@@ -217,7 +218,7 @@ foreach clock $clocks {
     fail_to_run "no registers on $clock"
   }
   dict set register_mean $clock [mean $register_arrivals]
-  set insertion [expr {$latest - [dict get $pin_arrivals $clock]}]
+  set insertion $latest
   puts [format "%-10s %7d %10d %10.1f %10.1f %8.1f  %s" $clock $count [llength $register_arrivals] \
     [dict get $pin_arrivals $clock] $insertion $insertion_limit [verdict [expr {$insertion <= $insertion_limit}]]]
 }
