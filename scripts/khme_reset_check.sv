@@ -7,12 +7,12 @@
 
 module khme_reset_check;
 
-  // minimum reset lengths, in cycles of the own clock
-  localparam int CORE_RESET_CYCLES = 24;
+  // minimum reset lengths of the 1.2 GHz grade, in cycles of the own clock
+  localparam int CORE_RESET_CYCLES = 25;
   localparam int DRAM_RESET_CYCLES = 9;
   localparam int RING_RESET_CYCLES = 6;
 
-  localparam realtime CORE_HALF = 0.4444;
+  localparam realtime CORE_HALF = 0.41665;
   localparam realtime DRAM_HALF = 0.625;
   localparam realtime RING_HALF = 2.0;
 
