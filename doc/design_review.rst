@@ -14,7 +14,9 @@ are the places where the bench of release 1.2 found the RTL and the documents
 apart, and R28 and R29 were found by the 1.3 bench while its checks were
 written from the documents. R30 to R35 come from release 1.4, which gates the
 clock pins of the page buffers and staging macros: R30 to R32 from the change
-itself, and R33 to R35 from its first layouts. Bench runs are named by their ``+test=NAME``
+itself, and R33 to R35 from its first layouts. G1 to G5 come from the review of
+the 1.2 GHz speed grade (release 1.5), and R36 to R38 from its first runs.
+Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
 ===========
@@ -23,8 +25,9 @@ argument, and the protocol models by their file in ``model/``.
 
 The table lists each finding with its failing case, severity, fix, the test or
 run that covers it and its outcome. The bench outcomes are from the bench of the
-sign-off command on the RTL of release 1.4, in which all 17 items pass (run
-031), and the model outcomes from the runs of the specification, section 15.
+sign-off command on the RTL of release 1.5 at the 1.2 GHz period, in which 16
+of 17 items pass and ``retry_edge`` fails by the bench's own aiming (R37, run
+037), and the model outcomes from the runs of the specification, section 15.
 The runs of release 1.2 named in R20 to R23 are merged into ``retry_burst``
 and ``retry_edge``, with every check kept. A check marked
 "not run" is open, and "fails" means that the run reports an error.
@@ -187,11 +190,61 @@ R35    Runs 028 and 029: with the gates, five media    serious   A trunk that st
        clock pins reached 35.4 ps of slew against 32             judges the clock pins again after sizing, and
        ps; one pin at the end of a long tree net                 a strongest driver whose pins stay slow gets a
        stayed at 34.2 ps.                                        copy beside it.
+G1     At 833.3 ps the counter loop has 531.7 ps for   serious   The schedule is derived again for 833.3 ps      the loop of all eight sketch    run 035 at +40 ps: 354.5 ps with
+       logic after OCV against the 584.6 ps to which             before the layout that judges it                macros at SS on the placed and  the driver (miss); at +25 ps:
+       the RTL is sized, and a later write clock to              (specification, section 16.3), with insertion   routed layout (``make           344.6 ps, loops met (runs 036 and
+       win it back would break the 350 ps insertion              counted from the pin with its driver and the    path-classes``), the clock      037); 351.3 ps if the latest write
+       limit: the latest sink was a sketch write leaf            full 15 ps late miss allowed: the write plan    check by sink with the driver   clock were at the full miss
+       at 334.4 ps with the pin's driver, and 15 ps              goes to +25 ps, the read plan stays at -60 ps.
+       late of a +40 ps plan reaches 347 to 353 ps.              The loops meet without a later plan.
+G2     The frozen outline holds the floorplan to 56%   serious   An area budget of 12,075 um2 of synthesized     the cell check's utilization    11,811.9 um2, 56.17% (runs 033,
+       plus or minus 1% of the core, so the                      cells, with speed taken first from              at the floorplan on every       035 and 037)
+       synthesized cells may grow only from 11,787 to            threshold-voltage swaps and sizing in the       build of the grade
+       about 12,075 um2, while precomputed loop logic            layout, and the area of every RTL change
+       or upsizing at the faster clock would add                 recorded. No RTL change was needed.
+       more.
+G3     The minimum core reset is derived from the      minor     The minimum is derived again per grade          ``+test=reset_core`` at 834     bench passes at both periods with
+       period: 25 ``clk_core`` cycles (20.8 ns) at               (specification, sections 2.4 and 16.6) and      and 830 ps, the four-state      24 cycles; the reset check passes
+       833.3 ps, while the notes gave 24 cycles.                 stated for each grade in the integration        reset check at 834 ps           with 25 at the grade's period (run
+                                                                 notes. The locked bench holds the core reset                                    037)
+                                                                 24 cycles, 20.0 ns at its period, which covers
+                                                                 the 18.5 ns path but not the stated 25 cycles.
+G4     Paths into the early-clocked sinks (sketch      minor     The baseline record lists every class, these    ``make path-classes`` on the    clock-gate enables +49.8 ps,
+       read address and enable, clock-gate enables,              included, before any plan is set.               baseline, record of run 033     sketch read address and enable
+       media macro inputs) lose the same 55.5 ps and                                                                                             +151.9 ps, media macro inputs
+       were missing from the plan's slack table.                                                                                                 +176.5 ps at SS, routed (run 033)
+G5     At 833.3 ps against 1,250 ps the core and DRAM  minor     The crossing runs (workload, migrate, forward   the extra bench at 830 ps in    all six runs pass (runs 034, 035
+       clocks meet every 2.5 ns, so the bench sees               and the three resets) run again at 830 ps,      coverage and mutants (``make    and 037)
+       few phase relations between them.                         where the phase moves 10 ps every 2.5 ns, as    bars``)
+                                                                 an extra bench of the sign-off configuration.
+R36    The shift-mode ECO pass of release 1.4 found    minor     The shift pass repairs hold only when an        sign-off slack and hold in      no shift-pass cells from run 034
+       no hold miss and still padded endpoints that              endpoint misses the margin, and the recheck     both modes                      on; hold +10.7 ps at FF, setup
+       met hold, two cells on the flash write-ready              pass pads in the flow mode as before.                                           +16.4 ps at SS (run 037)
+       input, which then carried the worst functional
+       path (+11.4 ps).
+R37    The locked bench keeps time to 1 ps, so 833.3   minor     None in the design, which applies retry         ``+test=retry_edge`` at 834,    fails at 834 ps only (listed
+       ps runs at 834 ps. There a ring register write            disable correctly at every offset reached. The  832, 830 and 888.8 ps           miss); passes at 830, 832 and
+       lands 33 or 34 core edges after its post by               run stays in and fails, listed in                                               888.8 ps
+       the ``clk_ring`` phase, ``retry_edge``'s                  ``tb/pending`` with the gate-level runs and
+       aiming loop does not land a free at w + 1 in              the coverage and mutant checks that stop at
+       six attempts, and its toggle check counts one             it; ``make bars`` judges both bars with that
+       re-insertion that the specification counts                run at 888.8 ps.
+       (section 6.5) as a miss.
+R38    Run 035: the clock check counted insertion      serious   The clock check judges insertion with the       the clock check by sink at SS,  344.6 ps at SS with the driver
+       from the clock pin without the pin's 11.8 ps              driver, and the write plan moves to +25 ps      TT and FF                       (runs 036 and 037)
+       driver, as release 1.4 did, and passed at                 (G1).
+       342.7 ps, while the grade's limit counts the
+       driver: 354.5 ps against 350 ps, at a sketch
+       write clock 9.3 ps late of +40 ps. The
+       register tree was one level deeper than in
+       release 1.4.
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================
 2 Open Outcomes
 =================
 
-Every bench run passes on the RTL and on both netlists (run 031). The physical outcomes of R7 to R11 and R17 are those
+Every bench run but ``retry_edge`` passes on the RTL and on both netlists at the
+1.2 GHz period (run 037); ``retry_edge`` fails there by the bench (R37) and
+passes at 888.8 ps, as in release 1.4 (run 031). The physical outcomes of R7 to R11 and R17 are those
 of the sign-off runs recorded in ``runs/``.

@@ -7,10 +7,11 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of release 1.4 in run 031 unless stated.
-That layout was built anew from the RTL of release 1.4, which gates the clock
-pins of the page buffers and staging macros, with the floorplan, pins, scan,
-power grid and clock structure of the earlier releases.
+gave it, and all come from the layout of release 1.5 in run 037 unless stated.
+Release 1.5 is the 1.2 GHz grade: ``clk_core`` runs at 833.3 ps with the RTL,
+function, floorplan, pins, abstract and power grid of release 1.4, which stays
+the 1.125 GHz grade. Between the grades only the timing models, the
+constraints and the minimum core reset differ for the chip.
 
 
 =======
@@ -107,25 +108,25 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 031 at TT, with the activity of the
-sustained workload at the signed-off period, against release 1.3 (run 025).
+The table gives the power and drop of run 037 at TT, with the activity of the
+sustained workload at 1.2 GHz, against release 1.4 (run 031) at 1.125 GHz.
 
 ===============================  ==========================  ==========================
-Figure                           Release 1.3, run 025        Release 1.4, run 031
+Figure                           Release 1.4, run 031        Release 1.5, run 037
 ===============================  ==========================  ==========================
-Total power                      101.4 mW                    75.3 mW
-Macros, Liberty and plan         72.4 mW                     46.3 mW
-Clock network                    10.8 mW                     10.7 mW
-Registers                        16.9 mW                     16.9 mW
+Total power                      75.3 mW                     78.6 mW
+Macros, Liberty and plan         46.3 mW                     47.5 mW
+Clock network                    10.7 mW                     11.6 mW
+Registers                        16.9 mW                     18.0 mW
 Leakage                          1.9 mW                      1.9 mW
-Static IR drop, VDD / VSS        1.59% / 1.38%               0.87% / 1.38% (limit 2.5%)
+Static IR drop, VDD / VSS        0.87% / 1.38%               0.91% / 1.44% (limit 2.5%)
 ===============================  ==========================  ==========================
 
 The clock pins of the page buffers and staging macros run only in cycles in
 which their port is read or written, so their power follows the traffic
 through the staging buffers and pages. A workload that moves more lines than
-the sustained one draws up to 3.0 mW more for each such pin that it keeps busy
-(2.2 mW on ``clk_dram``). The macro power is what their Liberty and the power
+the sustained one draws up to 3.2 mW more for each such pin that it keeps busy
+at 1.2 GHz (2.2 mW on ``clk_dram``). The macro power is what their Liberty and the power
 plan state, so the total and the drop are estimates (section 8).
 
 
@@ -143,25 +144,26 @@ buffer beside it.
 Clock          Period      Uncertainty
                            setup / hold
 =============  ==========  ================
-``clk_core``   888.8 ps    25 / 10 ps
+``clk_core``   833.3 ps    25 / 10 ps
 ``clk_dram``   1.25 ns     35 / 10 ps
 ``clk_ring``   4.0 ns      100 / 10 ps
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 031, against which the
+mean arrival at the registers, from the sign-off of run 037, against which the
 chip balances its clock tree and its port timing (section 5). It counts from
 the pin's driver of the constraints. The latest is the latest sink with the
 5% late derate and the scheduled offsets, from the clock check of the same
-run, counted from the clock pin against the 350 ps limit. The pin's
-own driver adds 12.1 ps at SS, 7.6 ps at TT and 5.6 ps at FF on ``clk_core``.
+run, counted from the clock pin with the pin's own driver against the 350 ps
+limit. The driver adds 11.8 ps at SS, 7.5 ps at TT and 5.5 ps at FF on
+``clk_core``, and 12.3, 7.8 and 5.8 ps on ``clk_dram``.
 
 =============  ==========================  ==========================
 Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
 =============  ==========================  ==========================
-``clk_core``   268.7 / 206.2 / 173.1       322.3 / 245.6 / 204.1
-``clk_dram``   203.9 / 155.1 / 129.1       207.9 / 159.3 / 133.2
-``clk_ring``   97.6 / 73.4 / 60.6          not measured
+``clk_core``   287.6 / 220.1 / 184.3       344.6 / 257.4 / 211.5
+``clk_dram``   197.8 / 151.4 / 126.7       215.1 / 165.0 / 138.5
+``clk_ring``   100.7 / 76.0 / 63.0         not measured
 =============  ==========================  ==========================
 
 ``clk_dram`` is delayed about 65 ps behind its pin as a whole domain, by three
@@ -172,28 +174,30 @@ buffers, so that its staging macro clocks can arrive early (section 4.1).
 
 Each macro clock pin has a leaf of its own and arrives at a planned offset
 from the mean register arrival of its clock. The plan of each corner follows
-from the cell and wire parts of the offset (specification, section 10.2). The
-table gives the plan, the mean of each group and the sink of the group that
-lies farthest from plan, as the clock check of run 031 measured them on the
-routed tree. Every sink must lie within 15 ps of its plan. The clock pins of
-the page buffers and staging macros are gated inside their leaves, and their
-offsets are those of the gated clock at the macro pin.
+from the cell and wire parts of the offset (specification, sections 10.2 and
+16.3). The 1.2 GHz grade plans the sketch write clocks at +25 ps at SS, 15 ps
+earlier than release 1.4, so that the insertion with the pin's driver stays
+within 350 ps. The table gives the plan, the mean of each group and the sink
+of the group that lies farthest from plan, as the clock check of run 037
+measured them on the routed tree. Every sink must lie within 15 ps of its
+plan. The clock pins of the page buffers and staging macros are gated inside
+their leaves, and their offsets are those of the gated clock at the macro pin.
 
 ==============  ============  ===================  =====================  ====================================
 Group           Clock         Plan SS / TT / FF    Mean SS / TT / FF      Worst sink error SS / TT / FF
                               (ps)                 (ps)                   (ps)
 ==============  ============  ===================  =====================  ====================================
-Sketch read     ``clk_core``  -60 / -49 / -42      -60.1 / -48.3 / -42.4  +5.4 / +6.0 / +5.0 (row 2)
-Sketch write    ``clk_core``  +40 / +28 / +22      +39.5 / +26.5 / +18.7  -3.1 / -5.0 / -8.1 (row 0)
-Media, core     ``clk_core``  -40 / -29 / -24      -45.1 / -33.9 / -27.5  -8.2 / -7.6 / -6.4 (staging wclk, rclk)
-Media, DRAM     ``clk_dram``  -40 / -30 / -25      -41.4 / -31.6 / -26.6  -5.4 / -4.4 / -3.6 (inbound 0 rclk)
+Sketch read     ``clk_core``  -60 / -49 / -42      -57.7 / -46.8 / -41.6  +5.9 / +5.4 / -3.9 (rows 0, 0, 1)
+Sketch write    ``clk_core``  +25 / +17 / +13      +29.3 / +18.4 / +11.4  +8.6 / +3.4 / -3.7 (rows 1, 1, 0)
+Media, core     ``clk_core``  -40 / -29 / -24      -38.4 / -27.7 / -21.7  +11.0 / +8.0 / +7.5 (inbound 1 wclk)
+Media, DRAM     ``clk_dram``  -40 / -30 / -25      -40.4 / -31.5 / -27.0  -6.2 / -5.2 / -4.1 (outbound 0 wclk)
 ==============  ============  ===================  =====================  ====================================
 
 The sign-off times every path with these real arrivals. Skew outside the
-schedule is 22.7 ps on ``clk_core`` and 6.7 ps on ``clk_dram`` at SS. Hold
-repair added 309.4 um2 of buffers, 2.19% of the cell area. Every clock pin
+schedule is 17.2 ps on ``clk_core`` and 9.2 ps on ``clk_dram`` at SS. Hold
+repair added 293.0 um2 of buffers, 2.08% of the cell area. Every clock pin
 stays at or below 32 ps at every corner in both modes. The worst is the
-``clk_dram`` pin's own net at 30.4 ps, whose driver and 4 fF the chip
+``clk_dram`` pin's own net at 30.3 ps, whose driver and 4 fF the chip
 must not make weaker or heavier.
 
 4.2 Resets
@@ -205,13 +209,20 @@ clock of a domain must run while its reset is asserted. The table gives the
 minimum length of each reset at the pin, from the specification's section on
 reset length.
 
-==============  ===================================  =======================
-Reset           Minimum in ``func``                  Minimum in ``shift``
-==============  ===================================  =======================
-``rst_core_n``  24 ``clk_core`` cycles (21.3 ns)     10 periods (100 ns)
-``rst_dram_n``  9 ``clk_dram`` cycles (11.25 ns)     10 periods (100 ns)
-``rst_ring_n``  6 ``clk_ring`` cycles (24.0 ns)      10 periods (100 ns)
-==============  ===================================  =======================
+The minimum of the core reset follows from the core period, so it is given
+for each grade.
+
+==============  ==================================  ==================================  =======================
+Reset           Minimum in ``func``, 1.2 GHz        Minimum in ``func``, 1.125 GHz      Minimum in ``shift``
+==============  ==================================  ==================================  =======================
+``rst_core_n``  25 ``clk_core`` cycles (20.8 ns)    24 ``clk_core`` cycles (21.3 ns)    10 periods (100 ns)
+``rst_dram_n``  9 ``clk_dram`` cycles (11.25 ns)    9 ``clk_dram`` cycles (11.25 ns)    10 periods (100 ns)
+``rst_ring_n``  6 ``clk_ring`` cycles (24.0 ns)     6 ``clk_ring`` cycles (24.0 ns)     10 periods (100 ns)
+==============  ==================================  ==================================  =======================
+
+The testbench's reset runs hold the core reset for 24 core cycles of the
+period they run at, 20.0 ns at 1.2 GHz. That covers the 18.5 ns that the reset
+needs to reach the ring station, but not the 25-cycle minimum itself.
 
 The resets may be asserted and released in any order. Each reset pin must reach
 its synchronizer within one period of its clock, which the constraints time.
@@ -240,21 +251,20 @@ ring        ``clk_ring``  2,000              2,000              3,000 each way
 ==========  ============  =================  =================  =============
 
 The table gives the setup slack that the block keeps inside these budgets at
-SS in ``func``. The inputs are from the sign-off of run 031, and the outputs
-from a timing run of the same layout with the sign-off's SS parasitics and the
-block's constraints, since the sign-off's tables list register and macro
-endpoints only. It is the block's own margin, and the chip's side of each port
-is bound by the budget alone.
+SS in ``func`` at 833.3 ps, from a timing run of the final layout of run 037
+with the sign-off's SS parasitics and the block's constraints
+(``make path-classes``). It is the block's own margin, and the chip's side of
+each port is bound by the budget alone.
 
-==========  ================================  =============================
-Interface   Worst input (ps)                  Worst output (ps)
-==========  ================================  =============================
-host        +44.2 (``host_req_line``)         +239.3 (``host_req_ready``)
-directory   +49.2 (``dir_grant_valid``)       +88.3 (``dir_upd_slot``)
-flash       +11.4 (``flash_wdata_ready``)     +77.2 (``flash_wdata``)
-DRAM        +314.9 (``dram_cmd_ready``)       +443.1 (``dram_cmd_slot``)
-ring        +1179.8 (``ring_out_ready``)      +1690.1 (``ring_out_last``)
-==========  ================================  =============================
+==========  ================================================  ============================
+Interface   Worst input (ps)                                  Worst output (ps)
+==========  ================================================  ============================
+host        +44.6 (into ``u_move.u_commit.cur_q``)            +117.4 (``host_req_ready``)
+directory   +30.7 (into ``u_inflight.state_q[112]``)          +149.3 (``dir_upd_index``)
+flash       +42.2 (into ``u_flash.stream_credit_q[1]``)       +77.1 (``flash_wdata``)
+DRAM        +293.5 (into ``u_dram.u_wdata.head_data_q[48]``)  +344.0 (``dram_cmd_slot``)
+ring        +1102.1 (into ``u_ring.error_count_q[0]``)        +1606.6 (``ring_out_valid``)
+==========  ================================================  ============================
 
 The minimum input and output delay is 0 in both modes. The reset pins and
 ``scan_en`` carry no hold relation. In ``func`` the scan ports carry no data and

@@ -28,7 +28,7 @@ These ports are on the south edge unless noted.
 ==============  ====  =====  ====================================================
 Port            Dir   Width  Description
 ==============  ====  =====  ====================================================
-``clk_core``    in    1      core clock, 1.125 GHz
+``clk_core``    in    1      core clock, 1.2 GHz (1.125 GHz in release 1.4)
 ``rst_core_n``  in    1      core reset, active low, synchronized inside
 ``clk_dram``    in    1      DRAM clock, 800 MHz, east edge
 ``rst_dram_n``  in    1      DRAM-side reset, active low, east edge

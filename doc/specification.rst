@@ -10,7 +10,7 @@ flash into a slot of the DRAM region. The line that held the slot is demoted
 into a 4 KB flash page. A host store that hits a line being moved aborts that
 move, and the line is tried again later, unless software has turned retries
 off. The block is one flat level in ASAP7 at
-1.125 GHz. The trial synthesis gives about 85,400 cells, 17,400 of them flops,
+1.2 GHz, the grade of section 16, and was first built at 1.125 GHz. The trial synthesis gives about 85,400 cells, 17,400 of them flops,
 beside 14 SRAM macros.
 
 The ports, the register map, the ring packet and the outcome of every collision
@@ -106,8 +106,10 @@ None is generated inside the block.
 Clock          Source                Period     Uncertainty       Logic
                                                 (setup / hold)
 =============  ====================  =========  ================  ===========================================
-``clk_core``   fabric clock pin      888.8 ps   25 / 10 ps        engine, host, directory and flash ports,
-                                                                  registers
+``clk_core``   fabric clock pin      833.3 ps   25 / 10 ps        engine, host, directory and flash ports,
+                                     (888.8 ps                    registers
+                                     at 1.125
+                                     GHz)
 ``clk_dram``   DRAM controller       1.25 ns    35 / 10 ps        DRAM port, DRAM side of staging
 ``clk_ring``   ring clock pin        4.0 ns     100 / 10 ps       ring station
 =============  ====================  =========  ================  ===========================================
@@ -293,10 +295,11 @@ These counts give the derivations below.
 ==============  ============================================  ==========  ==================================
 Reset           Longest path to clear                         Derived     Minimum at the pin
 ==============  ============================================  ==========  ==================================
-``rst_core_n``  3 core edges, then 4 ``clk_ring`` edges        18.7 ns    24 ``clk_core`` cycles (21.3 ns)
-                (2.7 + 16.0 ns)
+``rst_core_n``  3 core edges, then 4 ``clk_ring`` edges        18.5 ns    25 ``clk_core`` cycles (20.8 ns)
+                (2.5 + 16.0 ns at 1.2 GHz)
+``rst_core_n``  the same at 1.125 GHz (2.7 + 16.0 ns)          18.7 ns    24 ``clk_core`` cycles (21.3 ns)
 ``rst_dram_n``  4 ``clk_dram`` edges, then 4 core edges        8.6 ns     9 ``clk_dram`` cycles (11.25 ns)
-                (5.0 + 3.6 ns)
+                (5.0 + 3.6 ns, 3.3 ns at 1.2 GHz)
 ``rst_ring_n``  4 ``clk_ring`` edges (own clear)               16.0 ns    6 ``clk_ring`` cycles (24.0 ns)
 ==============  ============================================  ==========  ==================================
 
@@ -878,9 +881,10 @@ least twice the track pitch of its layer, which the pin script checks.
 Each clock has its own tree, built after placement with its wires on M5 and
 above. Insertion delay at the slow corner is at most 350 ps for ``clk_core`` and
 ``clk_dram``, scheduled offsets included, and skew outside the written schedule
-is at most 80 ps. Insertion counts from the clock pin, so the delay of the
-pin's own driver, a BUFx4 cell in the constraints, belongs to the chip. No macro pin and no sink with a scheduled offset lies on a
-port path.
+is at most 80 ps. Insertion counts from the clock pin with the delay of the
+pin's own driver, a BUFx4 cell in the constraints (in release 1.4 the driver's
+delay was left to the chip). No macro pin and no sink with a scheduled offset
+lies on a port path.
 
 The register trees aim at a 25 ps slew at the registers, which gives fewer
 levels than the library default. Every pin of a clock network, buffers, gates
@@ -968,6 +972,10 @@ Media, core    upper ``clk_core`` net      20         20         0       -40    
 Media, DRAM    ``clk_dram`` pin            12         12         0       -40     -40       -30       -25
 =============  ==========================  =========  =========  ======  ======  ========  ========  ========
 
+The table is the plan of the 1.125 GHz grade. The 1.2 GHz grade moves the
+sketch write plan to +25 ps (C = 29 ps), giving +17 ps at TT and +13 ps at FF,
+for the insertion limit (section 16.3).
+
 The sketch read leaf wire is the trunk of about 105 um from the pin to a row's
 gate and 15 um from the gate to each macro. The media trunks run about 150 um
 from their tap and about 95 um from the ``clk_dram`` pin. The plan was set from
@@ -989,7 +997,8 @@ and the realized offsets per corner are recorded in ``runs/``.
 
 The loop runs from the read clock of a sketch macro, through its read data and
 the forward, halve, select and increment logic, to the write port of the same
-macro. Its budget at SS with 5% OCV is derived below.
+macro. Its budget at SS with 5% OCV is derived below for the 1.125 GHz grade,
+and again in section 16.2 for the 1.2 GHz grade.
 
 ========================================================  ==========  ==========
 Step                                                      Change      Remaining
@@ -1090,20 +1099,21 @@ activity of the workload's gate-level run, plus the plan power of each macro
 above (32 mW in all), which no change can move. The table splits release 1.3
 (run 025) and release 1.4 (run 031) by unit, with each macro's plan power in
 its unit. The split is made by ``scripts/power_budget.py`` from the sign-off's instance
-table and activity, and it reproduces ``power_mw`` to 0.01 mW.
+table and activity, and it reproduces ``power_mw`` to 0.01 mW. Release 1.5 (run
+037) is the 1.2 GHz grade.
 
-=========================  ==========  ==========  ===============================================
-Unit                       1.3 (mW)    1.4 (mW)    Main part
-=========================  ==========  ==========  ===============================================
-Staging (``u_staging``)    28.83       8.64        1.3: macro clock pins 20.7 mW, 1.4: plan 6 mW
-Page packer (``u_flash``)  13.24       7.32        1.3: macro clock pins 6.1 mW, 1.4: plan 6 mW
-Sketch rows (4)            34.70       34.69       plan power 20 mW, macro clock pins 11.8 mW
-Clock network              10.68       10.58       leaf buffers of the register trees
-In-flight table            5.36        5.36        registers clocked every cycle
-Other units                7.34        7.35        registers of filter, host, hashes and ring
-Buffers and other logic    1.30        1.32        repair, hold and port buffers, glue logic
-Total (``power_mw``)       101.44      75.26
-=========================  ==========  ==========  ===============================================
+=========================  ==========  ==========  ==========  ===============================================
+Unit                       1.3 (mW)    1.4 (mW)    1.5 (mW)    Main part
+=========================  ==========  ==========  ==========  ===============================================
+Staging (``u_staging``)    28.83       8.64        8.80        1.3: macro clock pins 20.7 mW, later: plan 6 mW
+Page packer (``u_flash``)  13.24       7.32        7.40        1.3: macro clock pins 6.1 mW, later: plan 6 mW
+Sketch rows (4)            34.70       34.69       35.95       plan 20 mW, macro clock pins 11.8 to 12.9 mW
+Clock network              10.68       10.58       11.53       leaf buffers of the register trees
+In-flight table            5.36        5.36        5.69        registers clocked every cycle
+Other units                7.34        7.35        7.81        registers of filter, host, hashes and ring
+Buffers and other logic    1.30        1.32        1.44        repair, hold and port buffers, glue logic
+Total (``power_mw``)       101.44      75.26       78.61
+=========================  ==========  ==========  ==========  ===============================================
 
 A macro clock pin draws 1.345 pJ at each edge, against 0.013 pJ at an enable or
 address pin, so a macro pin clocked at 1.125 GHz draws 3.0 mW whether or not
@@ -1471,3 +1481,158 @@ written. A flash read of a hot fetch is not stopped by a DRAM-side reset, and
 its beats return with the entry's tag. If the entry is freed at the flush and
 its next hot fetch takes data by tag alone, the old data is written to the new
 slot and promoted. The fix of section 6.4 is finding R19 of the design review.
+
+==========================
+16 Speed Grade of 1.2 GHz
+==========================
+
+The second grade of the block runs ``clk_core`` at 1.2 GHz (833.3 ps). The
+function is unchanged cycle for cycle, and ``clk_dram`` (1.25 ns), ``clk_ring``
+(4.0 ns), the shift mode (10 ns on every pin) and every uncertainty are those
+of section 2.1. The abstract (outline, pins, their layers and the supply pins)
+is that of the 1.125 GHz grade (release 1.4), so chip integration takes only
+new timing models and constraints. Every target of the 1.125 GHz grade holds,
+power on the sustained workload at TT (at most 90.0 mW) included, now measured
+at 1.2 GHz.
+
+16.1 Ports
+----------
+
+The chip keeps its side of every port in picoseconds. The block's share of each
+``clk_core`` port path therefore shrinks by the full 55.5 ps, and no port path
+gets an exception that it did not have in the 1.125 GHz grade.
+
+==================  ============  =============  ================================
+Ports               Input (ps)    Output (ps)    Block's share at 833.3 ps (ps)
+==================  ============  =============  ================================
+``host_*, dir_*``   355           400            478.3 in, 433.3 out
+``flash_*``         445           445            388.3 both ways
+``dram_*``          500           500            750.0 both ways
+``ring_*``          2,000         2,000          2,000.0 both ways
+==================  ============  =============  ================================
+
+16.2 Counter-loop budget
+------------------------
+
+The loop of section 10.3 is derived again for 833.3 ps with the same macro,
+setup, uncertainty and OCV terms, and with the schedule of section 16.3, whose
+write plan is 15 ps earlier. The table gives both grades.
+
+========================================================  ==========  ==========
+Step                                                      1.125 GHz   1.2 GHz
+========================================================  ==========  ==========
+Clock period                                              888.8 ps    833.3 ps
+Macro access, 218 ps with 10% derate and 5% OCV           -252 ps     -252 ps
+Write setup, 50 ps with 10% derate                        -55 ps      -55 ps
+Setup uncertainty                                         -25 ps      -25 ps
+Schedule, planned less 2 x 15 ps possible miss            +70 ps      +55 ps
+                                                          (100 ps)    (85 ps)
+OCV on the clock paths below the common point             -13 ps      -13 ps
+Left before OCV on the logic                              613.8 ps    543.3 ps
+5% OCV on the logic and wires (divide by 1.05)            584.6 ps    517.4 ps
+========================================================  ==========  ==========
+
+The RTL was sized to 584.6 ps. The loop's logic and wires came out faster than
+that: on the baseline layout of this grade, with the write plan still at +40
+ps, every loop met setup at SS with 5% OCV, the worst with 40.5 ps to spare
+in the sign-off's parasitics (run 035). With the +25 ps write plan the worst
+loop keeps 51.8 ps on the final layout (run 037), since that build's synthesis
+and placement made the loop faster than the 15 ps that the plan took.
+
+16.3 Skew schedule
+------------------
+
+The schedule is derived again for 833.3 ps before the layout that judges it.
+The grade's insertion limit counts the clock pin's driver, and the latest
+``clk_core`` sinks are the sketch write clocks. On the clean layout of the
+baseline (run 035) the latest was a write clock at +49.3 ps, 9.3 ps late of
+the +40 ps plan, at 354.5 ps from the pin with the 11.8 ps driver (342.7 ps
+without it). The registers' mean arrival, with the 5% late derate and the
+driver, was therefore about 302.7 ps. A write clock that lands at the full
+15 ps late miss that the plan allows must stay within 350 ps, so
+302.7 + 1.05 x (plan + 15) <= 350, which bounds the write plan at +30 ps. The
+plan is +25 ps at SS, which leaves 5 ps under the limit at the full miss and
+gives back 15 ps of hold at FF on the write address, enable and mask. Its cell
+part is 29 ps and its wire part -4 ps (section 10.2), which gives +17 ps at
+TT and +13 ps at FF.
+
+The read side could move to about -105 ps, which would give the loop 45 ps more
+and take the same 45 ps from the sketch read address and enable paths (151.9 ps
+of slack on the baseline). The loop keeps margin with the read plan at -60 ps
+(51.8 ps at worst on the final layout), so that plan stays. The media plans are those of section 10.2.
+
+=============  ========  ========  ========  =============================
+Group          SS (ps)   TT (ps)   FF (ps)   Change from 1.125 GHz
+=============  ========  ========  ========  =============================
+Sketch read    -60       -49       -42       none
+Sketch write   +25       +17       +13       15 ps earlier at SS
+Media, core    -40       -29       -24       none
+Media, DRAM    -40       -30       -25       none
+=============  ========  ========  ========  =============================
+
+16.4 Area budget
+----------------
+
+The outline is frozen and the floorplan must stay within 56% plus or minus 1% of
+the 31,697.2 um2 core, so the synthesized cells may grow from 11,787 um2
+(release 1.4) to at most 12,075 um2. Synthesis at 833.3 ps gives 11,811.9 um2,
+which is 56.17% at the floorplan with the 5,992.4 um2 of macros (run 033).
+
+16.5 Plan
+---------
+
+The plan was written from the baseline of run 033, whose slack at SS per path
+class is recorded in ``runs/033-baseline-1.2ghz.rst``, and from the clock check
+of its clean rebuild (run 035). Every class met setup there, the worst with
+24.3 ps (registers of ``clk_core``) in the flow's extraction and 32.5 ps at
+sign-off, so no lever for setup was needed. The insertion delay with the
+pin's driver missed its limit by 4.5 ps, which the write plan answers. The
+table gives one line per change with the report figure it answers.
+
+==============================  ================================  ===============  ================================  =====
+Change                          Report figure                     Expected gain    Cost                              Taken
+==============================  ================================  ===============  ================================  =====
+SLVT or LVT swaps on the        worst class +24.3 ps, loops       not estimated,   leakage at TT, within the 32%     no
+critical cones                  +34.4 ps at SS                    since no class   share (3.7% used)
+                                                                  fails
+Sizing and placement of the     no failing endpoint at SS         none needed      none                              no
+worst paths
+RTL that computes a cycle       loops +34.4 ps, host and          none needed      area of G2, 12,075 um2 at most    no
+earlier or selects late         directory inputs +37.7 ps
+New skew schedule, read plan    loops +34.4 ps; sketch read       45 ps to the     45 ps from the read address and   no
+at -105 ps                      address and enable +151.9 ps      loop             enable paths
+Sketch write plan +25 ps in     latest sink 354.5 ps with the     16 ps of         15 ps of the loop's 40.5 ps       yes
+place of +40 ps                 pin's driver against 350 ps       insertion and
+                                (run 035)                         15 ps of hold
+Shift-mode ECO pass repairs     the shift pass of release 1.4     setup on the     none, since no endpoint misses    yes
+hold only where an endpoint     padded endpoints that met hold,   flash inputs     hold in shift
+misses the margin               two cells on the worst path
+Crossing runs at a second core  at 833.3 ps against 1,250 ps the  more phases of   six bench runs more in coverage   yes
+period of 830 ps                clocks meet every 2.5 ns          each crossing    and mutants
+==============================  ================================  ===============  ================================  =====
+
+16.6 Reset length
+-----------------
+
+The minimum reset length of section 2.4 is derived again for 833.3 ps. The
+core reset's path is 3 core edges (2.5 ns) and then 4 ``clk_ring`` edges (16.0
+ns), 18.5 ns in all. Rounded up to 23 whole core cycles, with two more for the
+skew between the pin and the synchronizer clock, it gives 25 ``clk_core``
+cycles (20.8 ns), against 24 cycles (21.3 ns) in the 1.125 GHz grade. The DRAM
+reset's path is 5.0 ns and then 3.3 ns, which still gives 9 ``clk_dram`` cycles
+(11.25 ns), and the ring reset is unchanged at 6 ``clk_ring`` cycles (24.0 ns).
+The locked testbench holds the core reset for 24 core cycles of its period,
+20.0 ns at 833.3 ps, which covers the 18.5 ns path but is one cycle short of
+the grade's stated minimum, so the bench's minimum-length runs do not test the
+25-cycle figure itself.
+
+16.7 Simulation period
+----------------------
+
+The testbench keeps time to 1 ps and rounds each half period, so a core period
+of 833.3 ps runs at 834 ps in simulation, and the second period of 830 ps runs
+as given. At 834 ps a register write from the ring lands 33 or 34 core edges
+after it is posted, by the ``clk_ring`` phase, and the ``retry_edge`` run's own
+aiming does not land a free at every offset it needs (``tb/pending``). The
+design applies retry disable by section 6.5 at every offset that the run
+reaches.

@@ -40,6 +40,11 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 030    a5e9857  slack, clocks       +11.4         0             +9.6            0         0      14,098
 031    c59d34c  complete sign-off   +11.4         0             +9.6            0         0      14,109
 032    1bb917c  release sign-off    +11.4         0             +9.6            0         0      14,109
+033    875a764  slack, clocks       +32.5         0             +8.5            0         0      14,128
+034    b9fdf7a  slack, function     +32.5         0             +8.5            0         0      14,128
+035    e75b6e5  complete sign-off   +32.5         0             +8.5            0         0      14,127
+036    21a7eb5  slack, clocks       +16.4         0             +10.7           0         0      14,114
+037    bb0b116  complete sign-off   +16.4         0             +10.7           0         0      14,114
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -96,3 +101,15 @@ Run 031 is the clean sign-off of release 1.4 and run 032 its release run,
 recorded in 031-clean-signoff-1.4.rst and 032-release-1.4.rst; their DRC
 column is the sign-off deck's markers outside the stock rules, and their area
 the routed standard-cell area.
+Runs 033 to 038 build release 1.5, the 1.2 GHz grade. Run 033 is the
+baseline at 833.3 ps with the slack of every path class, and run 034 the
+shift pass without padding, with the bench miss of ``retry_edge`` at 834 ps
+and the bars of ``make bars``. Run 035 is a clean sign-off whose insertion,
+counted with the pin's driver, was 4.5 ps over, and run 036 the layout with
+the +25 ps write plan. Run 037 is the clean sign-off of release 1.5 and run
+038 its release run. Their area column is the routed standard-cell area, and
+the DRC column of runs 035, 037 and 038 the sign-off deck's markers outside
+the stock rules, of the others the router's. Their records are
+033-baseline-1.2ghz.rst, 034-shift-pass-bars.rst,
+035-clean-signoff-fail-1.5.rst, 036-write-plan-25.rst,
+037-clean-signoff-1.5.rst and 038-release-1.5.rst.

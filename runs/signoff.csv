@@ -3,16 +3,16 @@ kersantite_hme,bench_accesses_per_kcycle,1000
 kersantite_hme,bench_page_lines,32
 kersantite_hme,bench_peak_inflight,32
 kersantite_hme,bench_starve_accesses_per_kcycle,985
-kersantite_hme,cell_area_um2,14108.8
+kersantite_hme,cell_area_um2,14113.6
 kersantite_hme,core_area_um2,31697.2
 kersantite_hme,die_area_um2,33287.2
 kersantite_hme,excepted_endpoints,436
 kersantite_hme,exceptions,10
-kersantite_hme,hold_slack_ns,0.009645
-kersantite_hme,max_delays_ns,16.1388
-kersantite_hme,period_ns,0.8888
-kersantite_hme,power_mw,75.2607
-kersantite_hme,setup_slack_ns,0.011353
-kersantite_hme,synth_cells,86474
+kersantite_hme,hold_slack_ns,0.010702
+kersantite_hme,max_delays_ns,16.0833
+kersantite_hme,period_ns,0.8333
+kersantite_hme,power_mw,78.6058
+kersantite_hme,setup_slack_ns,0.016427
+kersantite_hme,synth_cells,86848
 kersantite_hme,timed_endpoints,75382
-kersantite_hme,wire_length_um,713843
+kersantite_hme,wire_length_um,682520
