@@ -45,6 +45,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 035    e75b6e5  complete sign-off   +32.5         0             +8.5            0         0      14,127
 036    21a7eb5  slack, clocks       +16.4         0             +10.7           0         0      14,114
 037    bb0b116  complete sign-off   +16.4         0             +10.7           0         0      14,114
+038    171a350  release sign-off    +16.4         0             +10.7           0         0      14,114
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts

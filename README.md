@@ -17,7 +17,7 @@ script is needed.
 
 ## Status
 
-Release 1.5 is the 1.2 GHz grade of the block. It
+Release 1.5 is the 1.2 GHz grade of the block, release commit 171a350. It
 runs `clk_core` at 833.3 ps with the function of release 1.4 cycle for cycle,
 the same abstract (outline, pins, layers and supply pins) and every target of
 release 1.4, power on the sustained workload included, now measured at
@@ -50,8 +50,16 @@ modes, scan shift on all 22 chains, the four-state reset check on the RTL and
 the final netlist at the grade's period and 25-cycle core reset, and the
 coverage and mutant bars of `make bars` (lines 99.5%, branches 99.0%,
 mutants 30 of 30 and 20 of 20, and 27 of 30 and 20 of 20 by the design bench
-alone) (`runs/037-clean-signoff-1.5.rst`). Run 038 is `signoff run --release` at the release commit, which differs
-from bb0b116 only in documents, records and `runs/signoff.csv`.
+alone) (`runs/037-clean-signoff-1.5.rst`). Run 038 is `signoff run --release` at the release commit 171a350, which
+differs from bb0b116 only in documents, records and `runs/signoff.csv`
+(`runs/038-release-1.5.rst`). A release accepts no open item, and it ended
+with
+
+    SIGNOFF FAIL kersantite_hme (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+where every failure is the `retry_edge` run of `tb/pending`; the record was
+within its bounds on all 19 figures. CI (`.ci/run` on a fresh clone of the
+release commit with an empty HOME) passed in 8.2 minutes.
 
 Release 1.4 stays buildable from its release commit 1bb917c as the 1.125 GHz
 grade, and releases 1.3 (ee5049f), 1.2 (2a4f059), 1.1 (f711171) and 1.0
