@@ -95,7 +95,7 @@
       "+test=retry_burst",
       "+test=retry_edge"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/specification.rst",
   "model": "tb/khme_ref_pkg.sv",

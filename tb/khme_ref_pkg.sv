@@ -6,7 +6,7 @@
 package khme_ref_pkg;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   // ==========================================================================
   // Error log

@@ -8,13 +8,12 @@ module khme_tb;
   import khme_ref_pkg::*;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   // ==========================================================================
   // Minimum reset lengths
   // ==========================================================================
 
-  localparam int  CORE_RESET_MIN_CYCLES = 24;
   localparam int  DRAM_RESET_MIN_CYCLES = 9;
   localparam int  RING_RESET_MIN_CYCLES = 6;
 
@@ -66,10 +65,16 @@ module khme_tb;
   logic rst_dram_n;
   logic rst_ring_n;
 
+  // The core reset's path is 3 core edges and then 4 ring edges. It is
+  // rounded up to whole core cycles, and two cycles are added for the skew
+  // between the pin and the synchronizer clock.
+  int core_reset_min_cycles;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.8888;
     end
+    core_reset_min_cycles = int'($ceil((3.0 * core_period_ns + 4.0 * RING_PERIOD_NS) / core_period_ns - 1.0e-6)) + 2;
     clk_core = 1'b0;
     forever begin
       #(core_period_ns / 2.0) clk_core = ~clk_core;
@@ -508,6 +513,7 @@ module khme_tb;
   // model numbers of CTRL writes, and the ring request and landing edge of
   // each register access
   int     ctrl_write_number [int];
+  int     register_sent_id [int];
   int     register_ring_id [int];
   longint register_landing [int];
 
@@ -534,6 +540,7 @@ module khme_tb;
         id = u_ring.request(op.write, op.address, op.data);
         if (first_id < 0) begin
           first_id = id;
+          register_sent_id[register_done] = id;
         end
         while (u_ring.completed_id < id) @(u_ring.completed_id);
       end while (u_ring.response_lost[id]);
@@ -593,6 +600,79 @@ module khme_tb;
     return 1;
   endfunction
 
+  // Landing of a request whose last byte is taken at ring edge last_byte,
+  // planned from the times of the latest clock edges: the core edges that
+  // come before ring edge last_byte + landing_ring_edges, plus
+  // landing_core_edges. Called between edges, so the edge counts are settled.
+  realtime core_rise [2];
+  realtime ring_rise [2];
+
+  initial begin
+    core_rise = '{0.0, 0.0};
+    ring_rise = '{0.0, 0.0};
+  end
+
+  always @(posedge clk_core) begin
+    core_rise[1] = core_rise[0];
+    core_rise[0] = $realtime;
+  end
+
+  // counts every rising edge, as u_ring.ring_edge does
+  longint ring_rises;
+
+  initial begin
+    ring_rises = 0;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_rise[1] = ring_rise[0];
+    ring_rise[0] = $realtime;
+    ring_rises++;
+  end
+
+  function automatic longint core_edges_before(realtime at);
+    real    spans;
+    longint whole;
+    spans = (at - core_rise[0]) / (core_rise[0] - core_rise[1]);
+    whole = longint'($floor(spans + 0.5));
+    // a core edge at the same time as the ring edge is counted after it
+    if (spans - real'(whole) < 1.0e-6 && real'(whole) - spans < 1.0e-6) begin
+      return core_edge + whole - 1;
+    end
+    return core_edge + longint'($floor(spans));
+  endfunction
+
+  function automatic longint planned_landing(longint last_byte);
+    realtime ring_at;
+    ring_at = ring_rise[0] + real'(last_byte + landing_ring_edges - ring_rises) * (ring_rise[0] - ring_rise[1]);
+    return core_edges_before(ring_at) + landing_core_edges;
+  endfunction
+
+  // A request posted now with the ring port idle: its first byte goes out
+  // at the next falling ring edge, and the port takes a byte at every
+  // rising edge.
+  function automatic longint planned_last_byte();
+    bit high;
+    high = $realtime - ring_rise[0] < (ring_rise[0] - ring_rise[1]) / 2.0;
+    return ring_rises + (high ? 4 : 5) + u_ring.send_queue.size();
+  endfunction
+
+  // landing that the last ring byte of register access number fixes, -1
+  // when the byte is not taken within 200 core cycles
+  task automatic wait_last_byte(int number, output longint landing);
+    int waited;
+    landing = -1;
+    waited = 0;
+    while (!(register_sent_id.exists(number) && u_ring.last_byte_ring_edge.exists(register_sent_id[number]))) begin
+      if (waited == 200) begin
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+    landing = planned_landing(u_ring.last_byte_ring_edge[register_sent_id[number]]);
+  endtask
+
   // accesses accepted before each core edge since the core reset
   longint accepted_before [longint];
   longint accepted_total;
@@ -642,7 +722,7 @@ module khme_tb;
   // these trials show w only up to a lag, which must not change.
   localparam int LANDING_TRIALS = 6;
   localparam int LANDING_LOADS  = 90;
-  localparam int LANDING_PROBES = 40;
+  localparam int LANDING_PROBES = 16;
 
   // edge at which the access counted as event number count was accepted, with
   // accesses also at the edges either side of it; -1 if none
@@ -691,7 +771,10 @@ module khme_tb;
   // THRESHOLD trials give w itself. Fresh probes are loaded once each, one
   // a cycle, across a write of THRESHOLD from 1 to 2. A probe accepted at
   // edge a is compared at its edge 4, so it is hot, and inserted, only when
-  // a + 4 <= w. Identity seeds keep the probes apart in the sketch.
+  // a + 4 <= w. Identity seeds keep the probes apart in the sketch. The
+  // probes start 8 edges ahead of the landing that the EVENT[0] relation
+  // gives, so that only a few go in before w. The filter holds 16 lines,
+  // and once full it would end the inserts before w.
   task automatic threshold_trial(int phase, output int ring_id, output longint landing);
     bit [39:0] probes [$];
     bit [39:0] avoid [$];
@@ -700,6 +783,7 @@ module khme_tb;
     int        ids;
     int        number;
     int        inserted;
+    longint    first;
     landing = -1;
     wait_moves_idle(6000);
     reg_write(REG_THRESHOLD, 8'd1);
@@ -708,9 +792,10 @@ module khme_tb;
     wait_epoch_room(400);
     repeat (1 + phase / 5) @(negedge clk_ring);
     core_cycles(phase % 5);
+    first = planned_landing(planned_last_byte()) - 8;
     ids = directed_ids(LANDING_PROBES);
     foreach (probes[k]) begin
-      u_host.push(probes[k], 1'b0, core_edge + 8 + k, ids + k);
+      u_host.push(probes[k], 1'b0, first + k, ids + k);
     end
     number = register_post(1'b1, REG_THRESHOLD, 8'd2);
     while (register_done <= number) @(register_done);
@@ -728,13 +813,18 @@ module khme_tb;
   endtask
 
   // The relation is taken from the THRESHOLD trials, and the EVENT[0]
-  // trials must show one lag behind it
+  // trials must show one lag behind it. The EVENT[0] trials run first and
+  // place the THRESHOLD probes.
   task automatic calibrate_landing();
     int     ring_ids [2][$];
     longint landings [2][$];
     bit     fits;
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int kind = 1; kind >= 0; kind--) begin
       int tries;
+      if (kind == 0 && !fit_landing(ring_ids[1], landings[1])) begin
+        tb_error("EVENT[0] snapshots and clears land at no fixed number of edges after their last ring byte");
+        return;
+      end
       tries = 0;
       while (landings[kind].size() < LANDING_TRIALS && tries < 3 * LANDING_TRIALS) begin
         int     ring_id;
@@ -783,6 +873,20 @@ module khme_tb;
     end
     if (!fits) begin
       tb_error("register accesses land at no fixed number of edges after their last ring byte");
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (landings[kind][t]) begin
+          string offsets;
+          offsets = "";
+          for (int r = 0; r < 4; r++) begin
+            longint ring_at;
+            ring_at = u_ring.last_byte_ring_edge[ring_ids[kind][t]] + r;
+            offsets = {offsets, u_ring.core_edge_at_ring.exists(ring_at) ?
+                       $sformatf(" %0d", landings[kind][t] - u_ring.core_edge_at_ring[ring_at]) : " -"};
+          end
+          tb_note($sformatf("%s write landing at %0d, edges after ring edges 0 to 3 past its last byte:%s",
+                            kind == 0 ? "THRESHOLD" : "EVENT[0]", landings[kind][t], offsets));
+        end
+      end
       return;
     end
     landing_known = 1;
@@ -790,6 +894,33 @@ module khme_tb;
                       landing_core_edges, landing_ring_edges));
     tb_note($sformatf("EVENT[0] counts an access %0d edges after its acceptance edge, by its snapshot and clear", event_lag));
   endtask
+
+  // fewest ring edges after the last byte with one core-edge offset for
+  // every trial, kept as the landing relation
+  function automatic bit fit_landing(int ring_ids [$], longint landings [$]);
+    for (int r = 0; r < 8; r++) begin
+      bit     fits;
+      longint offset;
+      fits = 1;
+      foreach (landings[t]) begin
+        longint ring_at;
+        ring_at = u_ring.last_byte_ring_edge[ring_ids[t]] + r;
+        if (!u_ring.core_edge_at_ring.exists(ring_at)) begin
+          fits = 0;
+        end else if (t == 0) begin
+          offset = landings[t] - u_ring.core_edge_at_ring[ring_at];
+        end else if (landings[t] - u_ring.core_edge_at_ring[ring_at] != offset) begin
+          fits = 0;
+        end
+      end
+      if (fits) begin
+        landing_ring_edges = r;
+        landing_core_edges = int'(offset);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // Landing edge of a read of EVENT[0] byte 0 in traffic that offers an
   // access in every cycle, from the accesses in its snapshot; -1 where the
@@ -2464,7 +2595,7 @@ module khme_tb;
 
   task automatic fire_reset(int domain);
     case (domain)
-      DOMAIN_CORE: pulse_core_reset(CORE_RESET_MIN_CYCLES);
+      DOMAIN_CORE: pulse_core_reset(core_reset_min_cycles);
       DOMAIN_DRAM: pulse_dram_reset(DRAM_RESET_MIN_CYCLES);
       default:     pulse_ring_reset(RING_RESET_MIN_CYCLES * RING_PERIOD_NS);
     endcase
@@ -2848,7 +2979,7 @@ module khme_tb;
     core_cycles(1000);
     for (int round = 0; round < 6; round++) begin
       real lengths [3];
-      lengths[0] = CORE_RESET_MIN_CYCLES * core_period_ns;
+      lengths[0] = core_reset_min_cycles * core_period_ns;
       lengths[1] = DRAM_RESET_MIN_CYCLES * DRAM_PERIOD_NS;
       lengths[2] = RING_RESET_MIN_CYCLES * RING_PERIOD_NS;
       #(0.1 + 0.37 * round);
@@ -2892,7 +3023,7 @@ module khme_tb;
     rst_ring_n = 1'b0;
     fork
       begin
-        #(CORE_RESET_MIN_CYCLES * core_period_ns + 0.21);
+        #(core_reset_min_cycles * core_period_ns + 0.21);
         rst_core_n = 1'b1;
       end
       begin
@@ -2964,7 +3095,6 @@ module khme_tb;
   localparam int HOLD_CYCLES = 8;
 
   int offer_delay;
-  int landing_delay;
   int release_delay;
   int park_delay;
 
@@ -3012,6 +3142,8 @@ module khme_tb;
     u_directory.hold_grants = 1;
     u_directory.grant_release_edge = NEVER;
     requests_before = u_directory.request_count;
+    // a halving between the loads would leave the line cold
+    wait_epoch_room(40);
     preload(line, setting_threshold);
     waited = 0;
     while (u_directory.request_count == requests_before && waited < 600) begin
@@ -3222,6 +3354,7 @@ module khme_tb;
       end
       default: begin
         longint expected_start;
+        int     expected_seen;
         longint run_start [$];
         longint run_end [$];
         bit     in_move;
@@ -3252,6 +3385,7 @@ module khme_tb;
         // on its grant, but a free that releases a slot is at the release.
         expected_aborts = 1;
         expected_inserts = 1;
+        expected_seen = 1;
         for (int k = 1; k <= run_end.size(); k++) begin
           longint free_edge_k;
           free_edge_k = run_end[k - 1];
@@ -3267,10 +3401,12 @@ module khme_tb;
           end
           expected_start = free_edge_k + HOLD_CYCLES + offer_delay;
           expected_inserts++;
-          // offered after the last store, the move goes on to its promote
+          // offered after the last store, the move goes on to its promote,
+          // and no store sees its hit flag
           if (expected_start > last_store) begin
             break;
           end
+          expected_seen++;
           if (k >= run_start.size() || run_start[k] != expected_start) begin
             tb_error($sformatf("%s: H freed at edge %0d, offered again at %s, edge %0d expected", name, free_edge_k,
                                k < run_start.size() ? $sformatf("edge %0d", run_start[k]) : "no edge", expected_start));
@@ -3278,9 +3414,9 @@ module khme_tb;
           end
           expected_aborts++;
         end
-        if (run_start.size() != expected_inserts) begin
+        if (run_start.size() != expected_seen) begin
           tb_error($sformatf("%s: %0d moves of %h seen in the store hit flags, %0d expected", name, run_start.size(),
-                             hot, expected_inserts));
+                             hot, expected_seen));
         end
         if (promoted != (expected_inserts > expected_aborts)) begin
           tb_error($sformatf("%s: line %h %s, %0d moves and %0d aborts expected", name, hot,
@@ -3438,8 +3574,8 @@ module khme_tb;
     wait_epoch_room(600);
     align_to_ring();
     post_edge = core_edge;
+    landing_plan = planned_landing(planned_last_byte());
     request = register_post(1'b1, REG_CTRL, {6'd0, new_count, 1'b1});
-    landing_plan = post_edge + landing_delay;
     ids = directed_ids(probes.size());
     foreach (probes[k]) begin
       u_host.push(probes[k], 1'b0, landing_plan - 8 + k, ids + k);
@@ -3459,9 +3595,8 @@ module khme_tb;
       check_count_landing(probe_edges, counted, request, new_count, name);
     end
     if (register_landing.exists(request)) begin
-      landing_delay = int'(register_landing[request] - post_edge);
-      tb_note($sformatf("%s: landing at edge %0d, %0d of %0d probes counted", name, register_landing[request], counted,
-                        probes.size()));
+      tb_note($sformatf("%s: posted at %0d, landing planned at %0d and seen at %0d, %0d of %0d probes counted", name,
+                        post_edge, landing_plan, register_landing[request], counted, probes.size()));
     end
     reg_write(REG_THRESHOLD, 8'(setting_threshold));
   endtask
@@ -3497,7 +3632,7 @@ module khme_tb;
     longint    release_plan;
     longint    free_edge;
     longint    earliest;
-    longint    latest;
+    longint    landing_fixed;
     longint    probe_edges [$];
     int        ids;
     int        request;
@@ -3507,6 +3642,7 @@ module khme_tb;
     bit        read_again;
 
     offset = 1000;
+    earliest = -1;
     wait_moves_idle(6000);
     set_ctrl(1'b1, 1'b1, old_value);
     reg_write(REG_THRESHOLD, 8'(setting_threshold));
@@ -3525,14 +3661,25 @@ module khme_tb;
     wait_epoch_room(600);
     align_to_ring();
     post_edge = core_edge;
+    landing_plan = planned_landing(planned_last_byte());
     request = register_post(1'b1, REG_CTRL, {5'd0, new_value, 2'b11});
-    landing_plan = post_edge + landing_delay;
     ids = directed_ids(window);
     foreach (probes[k]) begin
       u_host.push(probes[k], 1'b0, landing_plan - window / 2 + k, ids + k);
     end
     release_plan = landing_plan + target - release_delay;
     u_directory.grant_release_edge = release_plan;
+
+    // The last byte fixes w, still ahead of the release.
+    wait_last_byte(request, landing_fixed);
+    if (landing_fixed != landing_plan) begin
+      tb_note($sformatf("CTRL write at a free: landing planned at edge %0d, its last ring byte gives %0d",
+                        landing_plan, landing_fixed));
+      if (landing_fixed >= 0 && landing_fixed + target - release_delay > core_edge + 1) begin
+        release_plan = landing_fixed + target - release_delay;
+        u_directory.grant_release_edge = release_plan;
+      end
+    end
     while (register_done <= request) @(register_done);
     wait_host_idle();
     while (core_edge <= release_plan + 2) begin
@@ -3559,8 +3706,6 @@ module khme_tb;
     end
     if (register_landing.exists(request)) begin
       earliest = register_landing[request];
-      latest = earliest;
-      landing_delay = int'(earliest - post_edge);
       offset = int'(free_edge - earliest);
     end
 
@@ -3581,35 +3726,34 @@ module khme_tb;
       tb_error($sformatf("CTRL write of retry disable %0d landed at edge %0d: line %h freed at edge %0d was %s",
                          new_value, earliest, hot, free_edge, put_back ? "put back" : "left out"));
     end
-    tb_note($sformatf("retry disable %0d to %0d posted at %0d, landing at %0d, free at %0d (w + %0d): line %s",
-                      old_value, new_value, post_edge, earliest, free_edge, offset,
+    tb_note($sformatf("retry disable %0d to %0d posted at %0d, landing planned at %0d and seen at %0d, release at %0d, free at %0d (w + %0d): line %s",
+                      old_value, new_value, post_edge, landing_plan, earliest, release_plan, free_edge, offset,
                       put_back ? "put back" : "left out"));
     reg_write(REG_THRESHOLD, 8'(setting_threshold));
   endtask
 
+  // Each trial aims at its target from its own landing plan and the release
+  // delay last measured, so a miss is not carried into the next aim.
   task automatic run_retry_edge();
     int offset;
     int seen [2][int];
     int targets [4];
     u_directory.empty_percent = 100;
     media_pressure(100, 20, 30);
-    landing_delay = 24;
     release_delay = 3;
     targets = '{1, 0, 2, 3};
     edge_trial(1'b0, 1'b1, 1, 48, offset);
-    // aim moved by each miss
     for (int direction = 0; direction < 2; direction++) begin
       foreach (targets[t]) begin
-        int aim;
-        aim = targets[t];
-        for (int attempt = 0; attempt < 6 && !seen[direction].exists(targets[t]); attempt++) begin
-          ring_wait = attempt % 2;
-          edge_trial(direction == 1, direction == 0, aim, 12, offset);
+        int attempts;
+        attempts = 0;
+        while (attempts < 6 && !seen[direction].exists(targets[t])) begin
+          ring_wait = attempts % 2;
+          edge_trial(direction == 1, direction == 0, targets[t], 12, offset);
           seen[direction][offset] = 1;
-          if (offset < 100 && offset != targets[t]) begin
-            aim += (targets[t] > offset) ? 1 : -1;
-          end
+          attempts++;
         end
+        aim_note("CTRL write at a free", direction, targets[t], attempts, seen[direction].exists(targets[t]));
       end
       for (int k = 0; k <= 3; k++) begin
         if (!seen[direction].exists(k)) begin
@@ -3619,6 +3763,14 @@ module khme_tb;
     end
     set_ctrl(1'b1, 1'b1);
   endtask
+
+  function automatic void aim_note(string name, int direction, int target, int attempts, bit reached);
+    aim_result($sformatf("%s, bit %s, w + %0d", name, direction == 0 ? "set" : "cleared", target), attempts, reached);
+  endfunction
+
+  function automatic void aim_result(string name, int attempts, bit reached);
+    tb_note($sformatf("aim: %s: %0d attempts, %s", name, attempts, reached ? "reached" : "missed"));
+  endfunction
 
   // ==========================================================================
   // Run: CTRL write while lines wait in the retry queue
@@ -3644,7 +3796,7 @@ module khme_tb;
     longint    frees [3];
     longint    probe_edges [$];
     longint    earliest;
-    longint    latest;
+    longint    landing_fixed;
     int        request;
     int        probe_ids [$];
     int        store_ids [3];
@@ -3654,6 +3806,7 @@ module khme_tb;
     int        waited;
 
     offset = 1000;
+    earliest = -1;
     wait_moves_idle(6000);
     reg_write32(REG_PAGE_TIMER, 32'd0);
     set_ctrl(1'b1, 1'b1, old_value);
@@ -3671,6 +3824,7 @@ module khme_tb;
       end while (!fresh);
       memory.plan_hot(slots[i], lines[i]);
       u_directory.force_grant(slots[i], 1'b1);
+      wait_epoch_room(40);
       preload(lines[i], setting_threshold);
       waited = 0;
       while (!(memory.held.exists(slots[i]) && memory.held[slots[i]].victim_read) && waited < 2000) begin
@@ -3695,8 +3849,8 @@ module khme_tb;
     wait_epoch_room(600);
     align_to_ring();
     post_edge = core_edge;
+    landing_plan = planned_landing(planned_last_byte());
     request = register_post(1'b1, REG_CTRL, {5'd0, new_value, 2'b11});
-    landing_plan = post_edge + landing_delay;
     store_plan = landing_plan + target - park_delay;
     for (longint at = landing_plan - 8; at <= landing_plan + 7; at++) begin
       if (at >= store_plan && at < store_plan + 3) begin
@@ -3706,6 +3860,11 @@ module khme_tb;
         probe_ids.push_back(directed_ids(1));
         u_host.push(probes[probe_ids.size() - 1], 1'b0, at, probe_ids[$]);
       end
+    end
+    wait_last_byte(request, landing_fixed);
+    if (landing_fixed != landing_plan) begin
+      tb_note($sformatf("retry queue: landing planned at edge %0d, its last ring byte gives %0d", landing_plan,
+                        landing_fixed));
     end
     while (register_done <= request) @(register_done);
     wait_host_idle();
@@ -3734,8 +3893,6 @@ module khme_tb;
     end
     if (register_landing.exists(request)) begin
       earliest = register_landing[request];
-      latest = earliest;
-      landing_delay = int'(earliest - post_edge);
       offset = int'(frees[0] - earliest);
     end
     wait_moves_idle(6000);
@@ -3759,9 +3916,9 @@ module khme_tb;
       tb_error($sformatf("retry queue: EVENT[1] rose by %0d and EVENT[4] by %0d, %0d lines put back and 3 aborts",
                          8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before), put_back_count));
     end
-    tb_note($sformatf("retry queue: retry disable %0d to %0d posted at %0d, landing at %0d, stores from %0d, frees at %0d %0d %0d, %0d put back",
-                      old_value, new_value, post_edge, earliest, u_host.accepted_edge[store_ids[0]], frees[0],
-                      frees[1], frees[2], put_back_count));
+    tb_note($sformatf("retry queue: retry disable %0d to %0d posted at %0d, landing planned at %0d and seen at %0d, stores from %0d, frees at %0d %0d %0d (w + %0d), %0d put back",
+                      old_value, new_value, post_edge, landing_plan, earliest, u_host.accepted_edge[store_ids[0]],
+                      frees[0], frees[1], frees[2], offset, put_back_count));
 
     // lines left out stay out once the bit is cleared
     read_event_low(EVENT_INSERTS, inserts_after);
@@ -3789,22 +3946,20 @@ module khme_tb;
     int seen [2][int];
     u_directory.empty_percent = 100;
     media_pressure(100, 20, 30);
-    landing_delay = 24;
     release_delay = 3;
     park_delay = 6;
     edge_trial(1'b0, 1'b1, 1, 48, offset);
     for (int direction = 0; direction < 2; direction++) begin
       for (int target = 1; target >= 0; target--) begin
-        int aim;
-        aim = target;
-        for (int attempt = 0; attempt < 6 && !seen[direction].exists(target); attempt++) begin
-          ring_wait = attempt % 2;
-          queue_trial(direction == 1, direction == 0, aim, offset);
+        int attempts;
+        attempts = 0;
+        while (attempts < 6 && !seen[direction].exists(target)) begin
+          ring_wait = attempts % 2;
+          queue_trial(direction == 1, direction == 0, target, offset);
           seen[direction][offset] = 1;
-          if (offset < 100 && offset != target) begin
-            aim += (target > offset) ? 1 : -1;
-          end
+          attempts++;
         end
+        aim_note("retry queue", direction, target, attempts, seen[direction].exists(target));
         if (!seen[direction].exists(target)) begin
           tb_error($sformatf("retry queue, bit %s: no first free at w + %0d", direction == 0 ? "set" : "cleared",
                              target));
@@ -3852,6 +4007,22 @@ module khme_tb;
     snapshots_exact = 0;
     u_directory.empty_percent = 100;
     media_pressure(100, 20, 40);
+
+    // Earlier runs demoted some resident lines to flash. Traffic on those
+    // would make candidates whose stores can abort them ahead of their fetch,
+    // so the background stays on lines still held in DRAM.
+    u_host.resident_lines.delete();
+    foreach (resident_lines[k]) begin
+      if (memory.location_of(resident_lines[k]).kind == LOC_SLOT && !memory.hot_possible.exists(resident_lines[k])) begin
+        u_host.resident_lines.push_back(resident_lines[k]);
+      end
+    end
+    if (u_host.resident_lines.size() < 16) begin
+      tb_error($sformatf("retry toggle: %0d resident lines left in DRAM for the background traffic, 16 needed",
+                         u_host.resident_lines.size()));
+    end
+    tb_note($sformatf("retry toggle: background traffic on %0d of %0d resident lines, the rest were demoted",
+                      u_host.resident_lines.size(), resident_lines.size()));
     traffic(0, 100, 10);
     mark = core_edge;
     retry_bit = 0;
@@ -3911,6 +4082,7 @@ module khme_tb;
       end
     end
     u_host.random_enable = 0;
+    u_host.resident_lines = resident_lines;
     while (register_done != register_posted) @(register_done);
     tb_note($sformatf("retry toggle: %0d of %0d EVENT[0] snapshots beside the writes fell between accesses taken edge by edge, and landed where their last ring byte puts them",
                       snapshots_exact, snapshots_placed));
@@ -4079,7 +4251,7 @@ module khme_tb;
       preload(lines[2], setting_threshold);
       core_cycles(20);
     end
-    pulse_core_reset(CORE_RESET_MIN_CYCLES);
+    pulse_core_reset(core_reset_min_cycles);
     reset_edge = core_edge;
     u_directory.hold_grants = 0;
     wait_dram_side_ready();
@@ -4226,10 +4398,15 @@ module khme_tb;
   task automatic hold_cases();
     for (int kind = 0; kind < 4; kind++) begin
       bit judged;
+      int attempts;
       judged = 0;
-      for (int attempt = 0; attempt < 3 && !judged; attempt++) begin
+      attempts = 0;
+      while (attempts < 3 && !judged) begin
         hold_case(kind < 2, kind % 2 == 0, judged);
+        attempts++;
       end
+      aim_result($sformatf("freed-entry hold, %s, retries %s", kind < 2 ? "stores" : "loads", kind % 2 == 0 ? "off" : "on"),
+                 attempts, judged);
       if (!judged) begin
         tb_error($sformatf("accesses never covered the freed-entry hold (case %0d)", kind));
       end
@@ -4430,9 +4607,11 @@ module khme_tb;
   task automatic retry_place_cases();
     int seen [int];
     int apart;
+    int attempts;
     consecutive_frees_case();
     promote_delay = 6;
     park_delay = 6;
+    attempts = 0;
     for (int attempt = 0; attempt < 8 && !(seen.exists(-1) && seen.exists(1)); attempt++) begin
       int aim;
       aim = (attempt % 2 == 0) ? 1 : -1;
@@ -4440,7 +4619,9 @@ module khme_tb;
       if (apart < 100) begin
         seen[apart] = 1;
       end
+      attempts++;
     end
+    aim_result("promote one edge before and after a release", attempts, seen.exists(-1) && seen.exists(1));
     if (!seen.exists(-1) || !seen.exists(1)) begin
       tb_error("retry place: no promote presented one edge before and one edge after a release");
     end
@@ -4930,6 +5111,8 @@ module khme_tb;
     end else begin
       power_on();
     end
+    tb_note($sformatf("core period %0.3f ps as simulated, core reset held %0d cycles",
+                      1000.0 * (core_rise[0] - core_rise[1]), core_reset_min_cycles));
     select_settings(test_name);
     configure(setting_seeds, setting_epoch, setting_threshold, setting_timer);
     build_lines(setting_hot, setting_resident, setting_slots);

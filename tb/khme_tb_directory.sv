@@ -34,7 +34,7 @@ module khme_tb_directory
 );
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   khme_random_stream stream = new("directory", STREAM_DIRECTORY);
 

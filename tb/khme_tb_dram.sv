@@ -21,7 +21,7 @@ module khme_tb_dram
 );
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   khme_random_stream stream = new("dram", STREAM_DRAM);
 

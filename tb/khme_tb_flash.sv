@@ -29,7 +29,7 @@ module khme_tb_flash
 );
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   khme_random_stream stream = new("flash", STREAM_FLASH);
 

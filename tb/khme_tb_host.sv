@@ -17,7 +17,7 @@ module khme_tb_host
 );
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   khme_random_stream stream = new("host", STREAM_HOST);
   khme_random_stream victim_stream = new("victims", STREAM_VICTIMS);

@@ -23,7 +23,7 @@ module khme_tb_ring
 );
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   khme_random_stream stream = new("ring", STREAM_RING);
 

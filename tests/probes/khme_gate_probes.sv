@@ -9,7 +9,7 @@
 package khme_gate_probe_pkg;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   import khme_ref_pkg::*;
 
