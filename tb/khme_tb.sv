@@ -3271,6 +3271,7 @@ module khme_tb;
       tb_error($sformatf("%s: the aborted move of %h released nothing", name, hot));
       return;
     end
+    release_delay = int'(free_edge - (start + free_at));
     if (memory.retry_off_at_free(free_edge) != int'(retry_off)) begin
       tb_error($sformatf("%s: the model reads retry disable %0d at the free at edge %0d, %0d was written", name,
                          memory.retry_off_at_free(free_edge), free_edge, retry_off));
@@ -4515,7 +4516,83 @@ module khme_tb;
   // aborted H, whose line goes to the retry place. G is held at the last
   // beat of its DRAM write, H waits for its page. H must be put back once
   // and move again, and G stay promoted.
-  int promote_delay;
+  //
+  // The promote follows the DRAM edge that takes the last beat by a fixed
+  // number of DRAM edges and then core edges, so its edge depends on the
+  // clk_dram phase. Each trial plans it from the DRAM edge that will take
+  // the beat and the relation that the earlier trials fit.
+  int      promote_delay;
+  realtime promote_take [$];
+  longint  promote_seen [$];
+  int      promote_dram_edges;
+  int      promote_core_edges;
+  bit      promote_known;
+  realtime dram_rise [2];
+
+  initial begin
+    dram_rise = '{0.0, 0.0};
+    promote_known = 0;
+  end
+
+  always @(posedge clk_dram) begin
+    dram_rise[1] = dram_rise[0];
+    dram_rise[0] = $realtime;
+  end
+
+  // the fewest DRAM edges after the take with one core-edge offset for
+  // every trial, dropping the oldest trials until one fits
+  function automatic void fit_promote();
+    realtime period;
+    period = dram_rise[0] - dram_rise[1];
+    promote_known = 0;
+    while (!promote_known && promote_take.size() > 0) begin
+      fit_promote_trials(period);
+      if (!promote_known) begin
+        void'(promote_take.pop_front());
+        void'(promote_seen.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void fit_promote_trials(realtime period);
+    for (int m = 0; m < 4 && !promote_known; m++) begin
+      bit     fits;
+      longint offset;
+      fits = 1;
+      foreach (promote_take[t]) begin
+        longint seen;
+        seen = promote_seen[t] - core_edges_before(promote_take[t] + real'(m) * period);
+        if (t == 0) begin
+          offset = seen;
+        end else if (seen != offset) begin
+          fits = 0;
+        end
+      end
+      if (fits && promote_take.size() > 0) begin
+        promote_dram_edges = m;
+        promote_core_edges = int'(offset);
+        promote_known = 1;
+      end
+    end
+  endfunction
+
+  // The hold is lifted a quarter period after the falling core edge that
+  // follows edge release_edge. The DRAM bench raises ready at the next falling
+  // DRAM edge, and the beat is taken at the rising edge after it.
+  function automatic realtime planned_take(longint release_edge);
+    realtime core_period;
+    realtime dram_period;
+    realtime lifted;
+    realtime fall;
+    core_period = core_rise[0] - core_rise[1];
+    dram_period = dram_rise[0] - dram_rise[1];
+    lifted = core_rise[0] + real'(release_edge - core_edge) * core_period + 0.75 * core_period;
+    fall = dram_rise[0] + dram_period / 2.0;
+    while (fall <= lifted) begin
+      fall += dram_period;
+    end
+    return fall + dram_period / 2.0;
+  endfunction
 
   task automatic promote_by_retry_case(int aim, output int apart);
     bit [39:0] hot;
@@ -4533,6 +4610,8 @@ module khme_tb;
     longint    store_edge;
     longint    free_edge;
     longint    promote_at;
+    longint    promote_plan;
+    realtime   take_plan;
     int        waited;
 
     apart = 1000;
@@ -4570,7 +4649,14 @@ module khme_tb;
 
     // beat released and store placed so that promote and free are aim apart
     beat_release = core_edge + 20;
-    store_edge = beat_release + promote_delay - park_delay - aim;
+    take_plan = planned_take(beat_release);
+    if (promote_known) begin
+      promote_plan = core_edges_before(take_plan + real'(promote_dram_edges) * (dram_rise[0] - dram_rise[1])) +
+                     promote_core_edges;
+    end else begin
+      promote_plan = beat_release + promote_delay;
+    end
+    store_edge = promote_plan - park_delay - aim;
     u_host.push(hot, 1'b1, store_edge, directed_ids(1));
     while (core_edge < beat_release) begin
       core_cycles(1);
@@ -4589,6 +4675,16 @@ module khme_tb;
     promote_delay = int'(promote_at - beat_release);
     park_delay = int'(free_edge - store_edge);
     apart = int'(promote_at - free_edge);
+    if (!u_dram.write_done_time.exists(other_slot) || u_dram.write_done_time[other_slot] > take_plan + 0.001 ||
+        u_dram.write_done_time[other_slot] < take_plan - 0.001) begin
+      tb_note($sformatf("retry place: last beat of %h planned at %0t, taken at %0t", other, take_plan,
+                        u_dram.write_done_time.exists(other_slot) ? u_dram.write_done_time[other_slot] : 0.0));
+    end
+    if (u_dram.write_done_time.exists(other_slot)) begin
+      promote_take.push_back(u_dram.write_done_time[other_slot]);
+      promote_seen.push_back(promote_at);
+      fit_promote();
+    end
     if (!was_promoted(hot, free_edge) || memory.location_of(other).kind != LOC_SLOT ||
         memory.location_of(other).slot != other_slot) begin
       tb_error($sformatf("retry place: release of %h at edge %0d, promote of %h at %0d: %h %s, %h at %s", hot,
@@ -4599,7 +4695,8 @@ module khme_tb;
       tb_error($sformatf("retry place: promote %0d edges from a release, EVENT[1] rose by %0d and EVENT[4] by %0d, 1 and 1 expected",
                          apart, 8'(inserts_after - inserts_before), 8'(aborts_after - aborts_before)));
     end
-    tb_note($sformatf("retry place: promote of %h at edge %0d, release of %h at %0d", other, promote_at, hot, free_edge));
+    tb_note($sformatf("retry place: promote of %h planned at edge %0d and seen at %0d, release of %h at %0d", other,
+                      promote_plan, promote_at, hot, free_edge));
     reg_write32(REG_PAGE_TIMER, 32'd16);
     wait_moves_idle(6000);
   endtask
