@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/kersantite_hme.toml
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power \
-        lint bench bench-probes gate-probes gate-faults layout signoff signoff-timing power-budget bars clean
+        lint bench bench-probes gate-probes gate-faults layout signoff signoff-timing power-budget retry-faults clean
 
 all: lint
 
@@ -90,6 +90,10 @@ gate-probes:
 gate-faults:
 	tests/probes/gate_faults.sh build/gate-faults
 
+# Retry disable read one edge late and one edge early: retry_edge must fail
+retry-faults:
+	tests/probes/retry_faults.sh build/retry-faults
+
 # ============================================================================
 # Continuous integration: the README's test
 # ============================================================================
@@ -100,14 +104,8 @@ test: ci
 
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power
 
-ci-function: bars
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
-
-# Coverage and mutants on every run, with retry_edge at the 1.125 GHz period
-# where the bench's own aiming passes (tb/pending)
-bars:
-	python3 scripts/bars_config.py --out build/bars
-	signoff run build/bars/kersantite_hme_bars.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bars
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 ci-flow: flow-place
 
@@ -150,7 +148,7 @@ signoff: layout
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	for check in check-clock check-cells check-scan check-reset bars; do \
+	for check in check-clock check-cells check-scan check-reset; do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECKS) || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

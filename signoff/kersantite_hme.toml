@@ -39,15 +39,18 @@ plusargs = ["+test=migrate +internal_probes +random_check", "+test=reinsert +int
 # The crossing runs again at a second core period. At 833.3 ps against
 # 1,250 ps the core and DRAM clocks meet every 2.5 ns, so few phases between
 # them are seen. At 830 ps the phase moves by 10 ps every 2.5 ns and sweeps
-# the whole DRAM period within a run. The period given first is the one the
-# bench takes, ahead of the one that the sign-off appends.
+# the whole DRAM period within a run. The retry runs go with them, and
+# retry_edge also runs at 834 ps, where release 1.5's bench missed its aim.
+# The period given first is the one the bench takes, ahead of the one that
+# the sign-off appends.
 [[extra_bench]]
 top      = "khme_tb"
 files    = ["tb/khme_ref_pkg.sv", "tb/khme_tb.sv", "tb/khme_tb_directory.sv", "tb/khme_tb_dram.sv",
             "tb/khme_tb_flash.sv", "tb/khme_tb_host.sv", "tb/khme_tb_ring.sv"]
 plusargs = ["+test=workload +period_ns=0.8300", "+test=migrate +period_ns=0.8300",
             "+test=forward +period_ns=0.8300", "+test=reset_core +period_ns=0.8300",
-            "+test=reset_dram +period_ns=0.8300", "+test=reset_ring +period_ns=0.8300"]
+            "+test=reset_dram +period_ns=0.8300", "+test=reset_ring +period_ns=0.8300",
+            "+test=retry_burst +period_ns=0.8300", "+test=retry_edge +period_ns=0.8340"]
 
 # ============================================================================
 # Modes
