@@ -102,8 +102,8 @@ def main():
         lines.append("")
     (out / "period_sweep.rst").write_text("\n".join(lines))
     print("\n".join(table))
-    print(f"PERIOD SWEEP {'PASS' if failures == 0 else 'FAIL'}: {len(rows) - failures} of {len(rows)} runs pass, "
-          f"every aim reached in each")
+    print(f"PERIOD SWEEP {'PASS' if failures == 0 else 'FAIL'}: {len(rows) - failures} of {len(rows)} runs pass "
+          f"with every aim reached")
     return 0 if failures == 0 else 1
 
 
