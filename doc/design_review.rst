@@ -16,6 +16,9 @@ written from the documents. R30 to R35 come from release 1.4, which gates the
 clock pins of the page buffers and staging macros: R30 to R32 from the change
 itself, and R33 to R35 from its first layouts. G1 to G5 come from the review of
 the 1.2 GHz speed grade (release 1.5), and R36 to R38 from its first runs.
+R39 to R48 come from release 1.5.1, which corrects the testbench. Each gives a
+check's release 1.5 form, its new form, the failing case that it answers and
+why the new form is not weaker.
 Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
@@ -25,9 +28,9 @@ argument, and the protocol models by their file in ``model/``.
 
 The table lists each finding with its failing case, severity, fix, the test or
 run that covers it and its outcome. The bench outcomes are from the bench of the
-sign-off command on the RTL of release 1.5 at the 1.2 GHz period, in which 16
-of 17 items pass and ``retry_edge`` fails by the bench's own aiming (R37, run
-037), and the model outcomes from the runs of the specification, section 15.
+sign-off command on the RTL of release 1.5.1 at the 1.2 GHz period, in which
+every item passes (run 039), and the model outcomes from the runs of the
+specification, section 15.
 The runs of release 1.2 named in R20 to R23 are merged into ``retry_burst``
 and ``retry_edge``, with every check kept. A check marked
 "not run" is open, and "fails" means that the run reports an error.
@@ -203,12 +206,12 @@ G2     The frozen outline holds the floorplan to 56%   serious   An area budget 
        about 12,075 um2, while precomputed loop logic            layout, and the area of every RTL change
        or upsizing at the faster clock would add                 recorded. No RTL change was needed.
        more.
-G3     The minimum core reset is derived from the      minor     The minimum is derived again per grade          ``+test=reset_core`` at 834     bench passes at both periods with
-       period: 25 ``clk_core`` cycles (20.8 ns) at               (specification, sections 2.4 and 16.6) and      and 830 ps, the four-state      24 cycles; the reset check passes
-       833.3 ps, while the notes gave 24 cycles.                 stated for each grade in the integration        reset check at 834 ps           with 25 at the grade's period (run
-                                                                 notes. The locked bench holds the core reset                                    037)
-                                                                 24 cycles, 20.0 ns at its period, which covers
-                                                                 the 18.5 ns path but not the stated 25 cycles.
+G3     The minimum core reset is derived from the      minor     The minimum is derived again per grade          ``+test=reset_core`` at 833.3   bench passes at both periods with
+       period: 25 ``clk_core`` cycles (20.8 ns) at               (specification, sections 2.4 and 16.6) and      and 830 ps, the four-state      25 cycles (run 039); the reset
+       833.3 ps, while the notes gave 24 cycles.                 stated for each grade in the integration        reset check at 834 ps           check passes with 25 (run 037)
+                                                                 notes. The bench of release 1.5 held the core
+                                                                 reset 24 cycles at every period, and the bench
+                                                                 now derives it from its period (R46).
 G4     Paths into the early-clocked sinks (sketch      minor     The baseline record lists every class, these    ``make path-classes`` on the    clock-gate enables +49.8 ps,
        read address and enable, clock-gate enables,              included, before any plan is set.               baseline, record of run 033     sketch read address and enable
        media macro inputs) lose the same 55.5 ps and                                                                                             +151.9 ps, media macro inputs
@@ -222,14 +225,14 @@ R36    The shift-mode ECO pass of release 1.4 found    minor     The shift pass 
        met hold, two cells on the flash write-ready              pass pads in the flow mode as before.                                           +16.4 ps at SS (run 037)
        input, which then carried the worst functional
        path (+11.4 ps).
-R37    The locked bench keeps time to 1 ps, so 833.3   minor     None in the design, which applies retry         ``+test=retry_edge`` at 834,    fails at 834 ps only (listed
-       ps runs at 834 ps. There a ring register write            disable correctly at every offset reached. The  832, 830 and 888.8 ps           miss); passes at 830, 832 and
-       lands 33 or 34 core edges after its post by               run stays in and fails, listed in                                               888.8 ps
-       the ``clk_ring`` phase, ``retry_edge``'s                  ``tb/pending`` with the gate-level runs and
-       aiming loop does not land a free at w + 1 in              the coverage and mutant checks that stop at
-       six attempts, and its toggle check counts one             it; ``make bars`` judges both bars with that
-       re-insertion that the specification counts                run at 888.8 ps.
-       (section 6.5) as a miss.
+R37    The bench of release 1.5 kept time to 1 ps, so  minor     None in the design, which applies retry         ``+test=retry_edge`` at 833.3   passes at every period from 800 to
+       833.3 ps ran at 834 ps. There a ring register             disable correctly at every offset reached.      and 834 ps, period sweep        900 ps (run 039)
+       write lands 33 or 34 core edges after its post            Release 1.5 listed the run in ``tb/pending``,
+       by the ``clk_ring`` phase, ``retry_edge``'s               and the bench of release 1.5.1 corrects it
+       aiming loop did not land a free at w+1 in six             (R39 to R43).
+       attempts, and its toggle check counted one
+       re-insertion that the specification (section
+       6.5) allows as a miss.
 R38    Run 035: the clock check counted insertion      serious   The clock check judges insertion with the       the clock check by sink at SS,  344.6 ps at SS with the driver
        from the clock pin without the pin's 11.8 ps              driver, and the write plan moves to +25 ps      TT and FF                       (runs 036 and 037)
        driver, as release 1.4 did, and passed at                 (G1).
@@ -238,13 +241,75 @@ R38    Run 035: the clock check counted insertion      serious   The clock check
        write clock 9.3 ps late of +40 ps. The
        register tree was one level deeper than in
        release 1.4.
+R39    The bench kept time to 1 ps, so the 833.3 ps    minor     Release 1.5: half periods rounded to 1 ps.      every bench run;                all pass at 833.3 ps and 834 ps
+       grade ran at 834 ps and no run saw the grade's            Now: time kept to 1 fs, every half period       ``+test=retry_edge`` at 834 ps  (run 039)
+       own period.                                               exact, and each run prints the period as        among the second-period runs
+                                                                 simulated. Not weaker: every run moves to the
+                                                                 exact period, and 834 ps stays as a run of its
+                                                                 own.
+R40    At 834 ps a CTRL write lands 33 or 34 edges     minor     Release 1.5: landing planned as the post plus   ``+test=retry_edge`` (free at   every offset in one trial at all
+       after its post by the ``clk_ring`` phase.                 the last trial's delay. Now: planned from the   an edge, retry queue,           eight periods (run 039)
+       ``retry_edge`` took each trial's landing from             ring phase at the post and the calibrated       CTRL.count), period sweep,
+       the trial before, so its error changed sign               relation to the ring edge of the last byte,     ``make retry-faults``
+       every trial and no free landed at w+1 within              and checked against that byte before the
+       six trials.                                               release. Not weaker: a trial is still judged
+                                                                 only by the w that its probes show, with the
+                                                                 same checks and six trials.
+R41    After each miss ``retry_edge`` moved its aim    minor     Release 1.5: aim moved by each miss. Now:       ``+test=retry_edge``, period    as R40
+       by one and also measured the release delay                every trial aims at its target from its own     sweep
+       again, so one error was corrected twice and               landing plan and the release or park delay
+       the aim swung past its target.                            last measured. Not weaker: the targets, the
+                                                                 limit of six trials and the checks of each
+                                                                 trial are unchanged.
+R42    At 800 ps the THRESHOLD trials put 40 probes    minor     Release 1.5: 40 probes from the post. Now: the  calibration of                  one relation at all eight periods
+       from 8 edges after the post, w fell after the             EVENT[0] trials run first, and 16 THRESHOLD     ``+test=retry_edge``, period    (run 039)
+       16-line filter had filled, and two of six                 probes start 8 edges before the landing that    sweep
+       trials read w one edge early, so the                      their relation gives. Not weaker: both kinds
+       calibration found no relation.                            must still fit one ring-edge count, six trials
+                                                                 each.
+R43    At 833.3 ps the retry toggle's background       minor     Release 1.5: background on all 64 resident      ``+test=retry_edge`` (retry     passes at all eight periods (run
+       traffic reached lines that earlier trials had             lines. Now: only on lines still held in DRAM    toggle)                         039)
+       demoted. A store aborted one before its fetch,            (39 to 55 of 64 in run 039), and an error
+       so it was inserted twice for one flash read               below 16. Not weaker: one insert per flash
+       (EVENT[1] 195 against 194 moves), and a line              read and one release per abort stay exact, and
+       left out came back as its own candidate and               every free is judged by the bit read at it.
+       moved again, both as section 6.5 of the
+       specification allows.
+R44    In ``retry_burst``, stores in every cycle with  minor     Release 1.5: moves in the hit flags equal to    ``+test=retry_burst``           passes at all eight periods (run
+       retries off at 833.3 ps, the last insertion               the inserts. Now: equal to the moves offered                                    039)
+       was offered after the last store, so no store             at or before the last store. Not weaker:
+       saw its hit flag: 10 moves in the flags                   EVENT[1] and EVENT[4] stay exact, the promote
+       against 11 expected, with EVENT[1] at 11,                 must follow from more inserts than aborts, and
+       EVENT[4] at 10 and the line promoted, as the              the start edge of every move seen is checked.
+       model gives.
+R45    At 830 ps an epoch halving fell between the     minor     Release 1.5: loads at once. Now: the loads of   ``+test=retry_burst``,          passes at 830 ps (run 039)
+       loads that make a held line hot, so it stayed             a held or parked move wait for 40 edges of      ``+test=retry_edge`` (retry
+       cold and never requested a slot                           epoch room. Not weaker: only the start of a     queue)
+       (``retry_burst``, stores in every cycle and               case moves.
+       the freed-entry hold).
+R46    The bench held the core reset 24 cycles at      minor     Release 1.5: 24 cycles. Now: derived from the   ``+test=reset_core``,           pass at 833.3 ps and 830 ps (run
+       every period, one short of the 25 that section            period of the run by the count of section 2.4   ``+test=reset_ring`` (all       039)
+       2.4 derives for 833.3 ps (G3).                            (25 cycles at 833.3 ps and 830 ps, 24 at 888.8  pins), ``+test=random_start``
+                                                                 ps). Not weaker: the minimum-length runs test
+                                                                 the stated figure of each grade.
+R47    ``retry_burst`` placed the store beside a       minor     Release 1.5: store from the last promote        ``+test=retry_burst``, period   both offsets in three trials at
+       promote from the promote delay of the trial               delay. Now: the DRAM edge that takes the last   sweep                           all eight periods (run 039)
+       before, which moves by one edge with the                  beat is planned from the clock edge times, and
+       ``clk_dram`` phase at the beat release, so at             the promote from the relation to that edge
+       830 ps it used all 8 of its trials.                       that the earlier trials fit. Not weaker: both
+                                                                 offsets, the limit of eight trials and every
+                                                                 check of a trial are unchanged.
+R48    The freed-entry hold cases started from no      minor     Release 1.5: release delay from the hold case   ``+test=retry_burst``, period   each case in one trial at all
+       measured release delay, so the first case                 before. Now: from the burst cases, which        sweep                           eight periods (run 039)
+       always missed its aim once.                               release a held move the same way. Not weaker:
+                                                                 the limit of three trials and the checks are
+                                                                 unchanged.
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================
 2 Open Outcomes
 =================
 
-Every bench run but ``retry_edge`` passes on the RTL and on both netlists at the
-1.2 GHz period (run 037); ``retry_edge`` fails there by the bench (R37) and
-passes at 888.8 ps, as in release 1.4 (run 031). The physical outcomes of R7 to R11 and R17 are those
-of the sign-off runs recorded in ``runs/``.
+Every bench run passes on the RTL and on both netlists at the 1.2 GHz period
+(run 039). The physical outcomes of R7 to R11 and R17 are those of the sign-off
+runs recorded in ``runs/``.

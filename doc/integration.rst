@@ -220,9 +220,8 @@ Reset           Minimum in ``func``, 1.2 GHz        Minimum in ``func``, 1.125 G
 ``rst_ring_n``  6 ``clk_ring`` cycles (24.0 ns)     6 ``clk_ring`` cycles (24.0 ns)     10 periods (100 ns)
 ==============  ==================================  ==================================  =======================
 
-The testbench's reset runs hold the core reset for 24 core cycles of the
-period they run at, 20.0 ns at 1.2 GHz. That covers the 18.5 ns that the reset
-needs to reach the ring station, but not the 25-cycle minimum itself.
+The testbench's reset runs hold the core reset for the minimum of the period
+that they run at, 25 cycles at 1.2 GHz and 24 cycles at 1.125 GHz.
 
 The resets may be asserted and released in any order. Each reset pin must reach
 its synchronizer within one period of its clock, which the constraints time.

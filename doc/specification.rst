@@ -1242,6 +1242,31 @@ together, in mid-traffic, at their minimum length, from a random start state and
 in every cycle of a transfer between clocks. The findings of the design review
 and the test of each are listed in the design review table.
 
+The testbench keeps time to 1 fs and runs every core period exactly. It holds
+the core reset for the minimum that section 2.4 derives for the period that it
+runs. Register accesses come over the ring, so a write lands at a core edge w
+that depends on the ``clk_ring`` phase. The runs that need a CTRL write on a
+given edge (``retry_edge``) first find how w follows the ring edge that takes
+the request's last byte: EVENT[0] snapshots and clears give the relation up to
+a fixed lag, and THRESHOLD writes placed by it give w itself. Each trial then
+plans w from the ring phase at its post, checks it against the ring edge of
+the last byte, and places the release or the aborting stores from w and the
+release or park delay last measured. A trial is judged only against the w
+that its probes show. Each offset w to w+3 must be reached in both directions
+within six trials each, and every trial checks one free, EVENT[4] up by one,
+the line put back exactly when the bit read at the free was 0, and which
+probes counted under CTRL.count. ``retry_burst`` plans a promote beside a
+release in the same way, from the ``clk_dram`` edge that takes the last write
+beat and the relation of the promote to it that its earlier trials fit.
+
+The sign-off also runs the crossing runs (workload, migrate, forward, the three
+resets) and both retry runs at a second core period of 830 ps, and
+``retry_edge`` at 834 ps. ``scripts/period_sweep.py`` runs ``retry_edge`` and
+``retry_burst`` at eight periods from 800 to 900 ps and lists the trials used
+for each aim. ``make retry-faults`` plants retry disable read one edge late (a
+free at w+1 handled under the new value) and one edge early (a free at w+2
+under the old value), and ``retry_edge`` must fail on each.
+
 The clock gate and staging read rules of sections 2.1 and 8 show at no port.
 The testbench checks them through probes bound to the gate cells and the
 staging macros, which it holds only when it is built with
@@ -1621,18 +1646,18 @@ skew between the pin and the synchronizer clock, it gives 25 ``clk_core``
 cycles (20.8 ns), against 24 cycles (21.3 ns) in the 1.125 GHz grade. The DRAM
 reset's path is 5.0 ns and then 3.3 ns, which still gives 9 ``clk_dram`` cycles
 (11.25 ns), and the ring reset is unchanged at 6 ``clk_ring`` cycles (24.0 ns).
-The locked testbench holds the core reset for 24 core cycles of its period,
-20.0 ns at 833.3 ps, which covers the 18.5 ns path but is one cycle short of
-the grade's stated minimum, so the bench's minimum-length runs do not test the
-25-cycle figure itself.
+The testbench derives the core reset from the period that it runs by the same
+count, so it holds the pin 25 cycles at 833.3 ps and 24 cycles at 888.8 ps, and
+its minimum-length runs test the stated figure of each grade.
 
 16.7 Simulation period
 ----------------------
 
-The testbench keeps time to 1 ps and rounds each half period, so a core period
-of 833.3 ps runs at 834 ps in simulation, and the second period of 830 ps runs
-as given. At 834 ps a register write from the ring lands 33 or 34 core edges
-after it is posted, by the ``clk_ring`` phase, and the ``retry_edge`` run's own
-aiming does not land a free at every offset it needs (``tb/pending``). The
-design applies retry disable by section 6.5 at every offset that the run
-reaches.
+The testbench keeps time to 1 fs, so every half period is exact and 833.3 ps
+runs as given. The testbench of release 1.5 kept time to 1 ps and ran the
+grade at 834 ps. There a register write from the ring lands 33 or 34 core
+edges after it is posted, by the ``clk_ring`` phase, and ``retry_edge``
+planned each trial from the landing and release delays of the trial before,
+so its aim did not converge (design review R37). The runs now plan each write
+from the ring phase at its post (section 14), and ``retry_edge`` also runs at
+834 ps among the runs at a second core period.

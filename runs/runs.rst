@@ -46,6 +46,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 036    21a7eb5  slack, clocks       +16.4         0             +10.7           0         0      14,114
 037    bb0b116  complete sign-off   +16.4         0             +10.7           0         0      14,114
 038    171a350  release sign-off    +16.4         0             +10.7           0         0      14,114
+039    fc36f5d  function checks     n/a           n/a           n/a             n/a       n/a    n/a
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -114,3 +115,6 @@ the stock rules, of the others the router's. Their records are
 033-baseline-1.2ghz.rst, 034-shift-pass-bars.rst,
 035-clean-signoff-fail-1.5.rst, 036-write-plan-25.rst,
 037-clean-signoff-1.5.rst and 038-release-1.5.rst.
+Run 039 is the function part of the sign-off on the corrected testbench of
+release 1.5.1, with the period sweep of the retry runs and the planted
+retry-disable faults, recorded in 039-bench-1.5.1.rst.
