@@ -8,7 +8,8 @@ and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
 gave it, and all come from the layout of release 1.5 in run 037 unless stated.
-Release 1.5 is the 1.2 GHz grade: ``clk_core`` runs at 833.3 ps with the RTL,
+Release 1.5.1 signs that layout off unchanged (run 040), with a corrected
+testbench. Release 1.5 is the 1.2 GHz grade: ``clk_core`` runs at 833.3 ps with the RTL,
 function, floorplan, pins, abstract and power grid of release 1.4, which stays
 the 1.125 GHz grade. Between the grades only the timing models, the
 constraints and the minimum core reset differ for the chip.
@@ -108,18 +109,19 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 037 at TT, with the activity of the
+The table gives the power and drop of run 040 at TT, with the activity of the
 sustained workload at 1.2 GHz, against release 1.4 (run 031) at 1.125 GHz.
+Release 1.5 (run 037) simulated the workload at 834 ps and gave 78.6 mW.
 
 ===============================  ==========================  ==========================
-Figure                           Release 1.4, run 031        Release 1.5, run 037
+Figure                           Release 1.4, run 031        Release 1.5.1, run 040
 ===============================  ==========================  ==========================
-Total power                      75.3 mW                     78.6 mW
-Macros, Liberty and plan         46.3 mW                     47.5 mW
+Total power                      75.3 mW                     78.1 mW
+Macros, Liberty and plan         46.3 mW                     47.1 mW
 Clock network                    10.7 mW                     11.6 mW
 Registers                        16.9 mW                     18.0 mW
 Leakage                          1.9 mW                      1.9 mW
-Static IR drop, VDD / VSS        0.87% / 1.38%               0.91% / 1.44% (limit 2.5%)
+Static IR drop, VDD / VSS        0.87% / 1.38%               0.90% / 1.42% (limit 2.5%)
 ===============================  ==========================  ==========================
 
 The clock pins of the page buffers and staging macros run only in cycles in

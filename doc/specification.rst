@@ -1100,20 +1100,21 @@ above (32 mW in all), which no change can move. The table splits release 1.3
 (run 025) and release 1.4 (run 031) by unit, with each macro's plan power in
 its unit. The split is made by ``scripts/power_budget.py`` from the sign-off's instance
 table and activity, and it reproduces ``power_mw`` to 0.01 mW. Release 1.5 (run
-037) is the 1.2 GHz grade.
+037) is the 1.2 GHz grade, with the workload simulated at 834 ps, and release
+1.5.1 (run 040) the same layout with the workload at 833.3 ps.
 
-=========================  ==========  ==========  ==========  ===============================================
-Unit                       1.3 (mW)    1.4 (mW)    1.5 (mW)    Main part
-=========================  ==========  ==========  ==========  ===============================================
-Staging (``u_staging``)    28.83       8.64        8.80        1.3: macro clock pins 20.7 mW, later: plan 6 mW
-Page packer (``u_flash``)  13.24       7.32        7.40        1.3: macro clock pins 6.1 mW, later: plan 6 mW
-Sketch rows (4)            34.70       34.69       35.95       plan 20 mW, macro clock pins 11.8 to 12.9 mW
-Clock network              10.68       10.58       11.53       leaf buffers of the register trees
-In-flight table            5.36        5.36        5.69        registers clocked every cycle
-Other units                7.34        7.35        7.81        registers of filter, host, hashes and ring
-Buffers and other logic    1.30        1.32        1.44        repair, hold and port buffers, glue logic
-Total (``power_mw``)       101.44      75.26       78.61
-=========================  ==========  ==========  ==========  ===============================================
+=========================  ==========  ==========  ==========  ==========  ===============================================
+Unit                       1.3 (mW)    1.4 (mW)    1.5 (mW)    1.5.1 (mW)  Main part
+=========================  ==========  ==========  ==========  ==========  ===============================================
+Staging (``u_staging``)    28.83       8.64        8.80        8.79        1.3: macro clock pins 20.7 mW, later: plan 6 mW
+Page packer (``u_flash``)  13.24       7.32        7.40        7.40        1.3: macro clock pins 6.1 mW, later: plan 6 mW
+Sketch rows (4)            34.70       34.69       35.95       35.57       plan 20 mW, macro clock pins 11.8 to 12.9 mW
+Clock network              10.68       10.58       11.53       11.50       leaf buffers of the register trees
+In-flight table            5.36        5.36        5.69        5.71        registers clocked every cycle
+Other units                7.34        7.35        7.81        7.78        registers of filter, host, hashes and ring
+Buffers and other logic    1.30        1.32        1.44        1.38        repair, hold and port buffers, glue logic
+Total (``power_mw``)       101.44      75.26       78.61       78.14
+=========================  ==========  ==========  ==========  ==========  ===============================================
 
 A macro clock pin draws 1.345 pJ at each edge, against 0.013 pJ at an enable or
 address pin, so a macro pin clocked at 1.125 GHz draws 3.0 mW whether or not

@@ -11,7 +11,7 @@ kersantite_hme,exceptions,10
 kersantite_hme,hold_slack_ns,0.010702
 kersantite_hme,max_delays_ns,16.0833
 kersantite_hme,period_ns,0.8333
-kersantite_hme,power_mw,78.6058
+kersantite_hme,power_mw,78.1368
 kersantite_hme,setup_slack_ns,0.016427
 kersantite_hme,synth_cells,86848
 kersantite_hme,timed_endpoints,75382
