@@ -48,6 +48,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 038    171a350  release sign-off    +16.4         0             +10.7           0         0      14,114
 039    fc36f5d  function checks     n/a           n/a           n/a             n/a       n/a    n/a
 040    fc36f5d  complete sign-off   +16.4         0             +10.7           0         0      14,114
+041    79565ea  release sign-off    +16.4         0             +10.7           0         0      14,114
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -118,7 +119,8 @@ the stock rules, of the others the router's. Their records are
 037-clean-signoff-1.5.rst and 038-release-1.5.rst.
 Run 039 is the function part of the sign-off on the corrected testbench of
 release 1.5.1, with the period sweep of the retry runs and the planted
-retry-disable faults, and run 040 the clean sign-off of release 1.5.1, whose
-layout is run 037's. Their records are 039-bench-1.5.1.rst and
-040-clean-signoff-1.5.1.rst; run 040's area is the routed standard-cell area
-and its DRC column the sign-off deck's markers outside the stock rules.
+retry-disable faults, run 040 the clean sign-off of release 1.5.1, whose
+layout is run 037's, and run 041 its release run. Their records are
+039-bench-1.5.1.rst, 040-clean-signoff-1.5.1.rst and 041-release-1.5.1.rst;
+the area of runs 040 and 041 is the routed standard-cell area and their DRC
+column the sign-off deck's markers outside the stock rules.

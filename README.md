@@ -50,11 +50,17 @@ the workload seed file, the bench 17 of 17 at 0.8333 ns, gate-level
 simulation 24 of 24, coverage 99.5% of lines and 99.0% of branches, the
 mutants 30 of 30 and 20 of 20 (27 of 30 and 20 of 20 by the design bench
 alone), and the rebuilt check found the views equal to release 1.5's (8 of 8).
-Its final layout is byte for byte that of release 1.5 (run 037). The release
-run, `signoff run --release`, is made at the release commit of 1.5.1, which
+Its final layout is byte for byte that of release 1.5 (run 037). Run 041 is
+`signoff run --release` at the release commit of 1.5.1, 79565ea, which
 differs from fc36f5d only in documents, records, `runs/signoff.csv` and the
-wording of the period sweep's verdict line, and its record follows that
-commit.
+wording of the period sweep's verdict line (`runs/041-release-1.5.1.rst`). It
+ended with
+
+    SIGNOFF PASS kersantite_hme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record within its bounds on all 19 figures and the mutants 27 of 30
+and 20 of 20 by the design bench alone. CI (`.ci/run` on a fresh clone of the
+release commit with an empty HOME) passed in 9.1 minutes.
 
 The testbench's own runs are in `runs/039-bench-1.5.1.rst`: `retry_edge`
 and `retry_burst` pass at 800, 830, 833.3, 834, 850, 870, 888.8 and 900 ps
