@@ -21,6 +21,7 @@
     "rtl/khme_move_commit.sv",
     "rtl/khme_move_dir.sv",
     "rtl/khme_move_fetch.sv",
+    "rtl/khme_move_offer.sv",
     "rtl/khme_move_page.sv",
     "rtl/khme_move_pick.sv",
     "rtl/khme_registers.sv",

@@ -121,13 +121,7 @@ module khme_move (
   logic        offer_taken_q;
   logic [4:0]  alloc_entry_q;
 
-  logic [31:0] free_lower;
   logic [4:0]  free_index;
-  logic [15:0][1:0] count2;
-  logic [7:0][2:0]  count4;
-  logic [3:0][3:0]  count8;
-  logic [1:0][4:0]  count16;
-  logic [5:0]  copy_need_count;
   logic        out_line_free;
   logic        open_line_free;
   logic [67:0] buf_page;
@@ -161,18 +155,6 @@ module khme_move (
   logic        event_short;
   logic        event_void;
 
-  // OR of all lower bits, as a five-level prefix network
-  function automatic logic [31:0] lower_or(input logic [30:0] x);
-    logic [31:0] y;
-    y = {x, 1'b0};
-    y = y | {y[30:0], 1'b0};
-    y = y | {y[29:0], 2'b0};
-    y = y | {y[27:0], 4'b0};
-    y = y | {y[23:0], 8'b0};
-    y = y | {y[15:0], 16'b0};
-    lower_or = y;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
@@ -200,36 +182,16 @@ module khme_move (
   // Offer admission
   // ---------------------------------------------------------------------------
 
+  khme_move_offer u_offer (
+    .entry_free      (entry_free),
+    .entry_copy_need (entry_copy_need),
+    .media_out_free  (media_out_free),
+    .free_index      (free_index),
+    .out_line_free   (out_line_free)
+  );
+
   // These registers stay on the free-running clock, because the filter waits
   // for offer_ready before it raises the offer that would open the gate.
-  assign free_lower = lower_or(entry_free[30:0]);
-
-  always_comb begin
-    free_index = '0;
-    for (int e = 0; e < 32; e++) begin
-      free_index = free_index | ({5{entry_free[e] && !free_lower[e]}} & 5'(e));
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      count2[i] = {1'b0, entry_copy_need[2*i]} + {1'b0, entry_copy_need[2*i+1]};
-    end
-    for (int i = 0; i < 8; i++) begin
-      count4[i] = {1'b0, count2[2*i]} + {1'b0, count2[2*i+1]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      count8[i] = {1'b0, count4[2*i]} + {1'b0, count4[2*i+1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      count16[i] = {1'b0, count8[2*i]} + {1'b0, count8[2*i+1]};
-    end
-    copy_need_count = {1'b0, count16[0]} + {1'b0, count16[1]};
-  end
-
-  // Each live entry before its victim copy holds one outbound line in reserve.
-  assign out_line_free = {1'b0, media_out_free} > copy_need_count;
-
   // One offer every other cycle at most, so the reserve count is up to date.
   // The transfer is registered apart from the admission terms, so the offer
   // from the filter reaches a flop with no other logic.
