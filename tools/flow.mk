@@ -8,13 +8,15 @@
 GATESYN := gatesyn
 LAYPNR  := /usr/local/bin/laypnr
 
+# Synthesis of sources $(1) into folder $(2), holding the port times of
+# borders file $(3) where one is given
 define SYNTH_RUN
 @DESIGN_NAME=kersantite_hme \
 SYNTH_LIBS="$(FLOW_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" \
-SYNTH_FILES="$(RTL_PATHS)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT_DIR=$(dir $(SYNTH_NETLIST)) \
+SYNTH_FILES="$(1)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT_DIR=$(2) SYNTH_BORDERS="$(3)" \
 SYNTH_THREADS=$(FLOW_THREADS) \
-$(GATESYN) tools/synth.tcl > $(dir $(SYNTH_NETLIST))synth.log 2>&1 || (tail -30 $(dir $(SYNTH_NETLIST))synth.log; exit 1)
-@tail -12 $(dir $(SYNTH_NETLIST))synth.log
+$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
+@tail -12 $(2)/synth.log
 endef
 
 # The layout flow runs laypnr in place of openroad, on the gatesyn netlist.

@@ -5,7 +5,8 @@
 
 # Inputs come from the make include: SYNTH_LIBS (slow corner, every Vt),
 # SYNTH_MACRO_LIBS, SYNTH_LEFS, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT_DIR,
-# SYNTH_THREADS and DESIGN_NAME.
+# SYNTH_THREADS and DESIGN_NAME, and SYNTH_BORDERS where an earlier run's
+# port times are to be held.
 
 set out_dir $::env(SYNTH_OUT_DIR)
 file mkdir $out_dir
@@ -50,6 +51,25 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_dram_n rst_ring_n}
 
 read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(SYNTH_FILES)
+
+# Units are built once with the ports of their text, so an edit in one
+# module leaves the netlists of the others as they were. The flat names keep
+# the unit paths and match those of a flat build.
+#
+# khme_filter and khme_ring_station stay flat. A kept filter holds the 24
+# registers behind offer_estimate, which the top leaves open. A kept ring
+# station reads core_rst_n as data at its border, and the count and update
+# flops of every sketch row then lose their $_SDFF_PP0_ names. The staging
+# unit keeps khme_staging_dram as well, or alive_q is renamed the same way.
+set kept_units {
+  khme_host khme_hash khme_sketch_row khme_estimate khme_inflight
+  khme_move khme_flash_if khme_staging khme_dram_side khme_registers
+  khme_move_offer khme_move_dir khme_move_page khme_move_fetch
+  khme_move_commit khme_staging_dram
+}
+set_flatten_separator .
+set_keep_hierarchy -ports $kept_units
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesis margin: late paths are timed 12% slow here against 5% in the
@@ -63,10 +83,21 @@ set_timing_derate -late 1.12 -net_delay
 # ============================================================================
 
 # The inner stages guide the equivalence check and leave the netlist as is.
-synthesize -stages $out_dir/stages
+# A borders file from an earlier run holds the times at the kept ports, so
+# modules that an edit did not touch come out the same.
+set build_options [list -stages $out_dir/stages]
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+  lappend build_options -borders $::env(SYNTH_BORDERS)
+}
+synthesize {*}$build_options
 
 report_results                > $out_dir/results.txt
 report_cell_usage -flat       > $out_dir/cell_usage.txt
 report_checks -path_count 20  > $out_dir/paths.txt
+report_borders                > $out_dir/borders.txt
 report_results
-write_netlist $out_dir/$::env(DESIGN_NAME).v
+
+# The layout flow takes the flat netlist with the paths of the kept units in
+# its names. The hierarchical one is for comparing modules between builds.
+write_netlist -flat -paths $out_dir/$::env(DESIGN_NAME).v
+write_netlist $out_dir/$::env(DESIGN_NAME)_hier.v
