@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place_post.tcl
-# Missing port buffers, then scan stitching
+# Port buffers, scan stitching, repair and spare groups
 # ============================================================================
 
 # Port buffering can leave an input out (ring_out_ready once drove an OR2
@@ -54,3 +54,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # threshold swaps and buffers restores them before legalization.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -sequence size,buffer,swap,vt_swap
+
+# ============================================================================
+# Spare groups
+# ============================================================================
+
+# Created after stitching and repair, so the spare flops stay off the chains
+# and no repair sees the spares before they are marked.
+source [file join [file dirname [info script]] spares.tcl]
+spare_create

@@ -167,3 +167,10 @@ foreach {edge layer patterns} $edge_table {
   }
   puts [format "Pins: %3d on the %-6s edge, %.3f um apart over %.1f um" $count $edge $pitch $length]
 }
+
+# ============================================================================
+# Spare groups
+# ============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+spare_plan

@@ -12,3 +12,7 @@ foreach supply {VDD VSS} {
 }
 
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# Every spare placed near its grid point, still waiting
+source [file join [file dirname [info script]] spares.tcl]
+spare_check
