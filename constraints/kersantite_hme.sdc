@@ -62,7 +62,7 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   }
 
   set_clock_latency -60 $sketch_read
-  set_clock_latency  25 $sketch_write
+  set_clock_latency  10 $sketch_write
   set_clock_latency -40 $media_clocks
 }
 

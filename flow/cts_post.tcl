@@ -27,7 +27,7 @@ dict for {gclk entry} $::leaf_gates {
 #  group          SS     TT     FF     pins
 set ::schedule {
   sketch_read    -60.0  -49.0  -42.0  {u_row*u_ram*u_macro/rclk}
-  sketch_write   +25.0  +17.0  +13.0  {u_row*u_ram*u_macro/wclk}
+  sketch_write   +10.0   +6.0   +4.0  {u_row*u_ram*u_macro/wclk}
   media_core     -40.0  -29.0  -24.0  {u_flash*u_page_ram*u_macro/clk u_staging*u_out_ram*u_macro/rclk
                                        u_staging*u_in_ram*u_macro/wclk}
   media_dram     -40.0  -30.0  -25.0  {u_staging*u_out_ram*u_macro/wclk u_staging*u_in_ram*u_macro/rclk}

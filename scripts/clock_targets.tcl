@@ -38,7 +38,7 @@ set clocks          {clk_core clk_dram}
 #  group          clock     sinks  SS    TT    FF    pins
 set schedule {
   sketch_read     clk_core  8      -60   -49   -42   {u_row*/u_ram*/u_macro/rclk}
-  sketch_write    clk_core  8      +25   +17   +13   {u_row*/u_ram*/u_macro/wclk}
+  sketch_write    clk_core  8      +10   +6    +4    {u_row*/u_ram*/u_macro/wclk}
   media_core      clk_core  6      -40   -29   -24   {u_flash/u_page_ram*/u_macro/clk
                                                       u_staging/u_out_ram*/u_macro/rclk
                                                       u_staging/u_in_ram*/u_macro/wclk}
