@@ -12,6 +12,7 @@ figures. Exits 1 on any failure.
 """
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -172,6 +173,109 @@ def read_netlist_area(path, masters):
 
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE = re.compile(r"spare_g(\d\d)_(inv[01]|buf[24]|nand[01]|nor[01]|aoi|oai|xor|flop[01]|tiehi|tielo)$")
+TIE_CELLS = {"tielo": ("TIELO", "L"), "tiehi": ("TIEHI", "H")}
+
+
+def read_spare_plan(path):
+    """Groups and area of the floorplan's spare plan, or an error text."""
+    if not os.path.exists(path):
+        return None, "no spare plan at %s" % path
+    groups = set()
+    area = 0.0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if (len(fields) != 5 or not re.fullmatch(r"spare_g\d\d", fields[0]) or fields[0] in groups
+                    or not all(re.fullmatch(r"-?\d+(\.\d*)?", value) for value in fields[1:4])):
+                return None, "line %d of %s not understood: %s" % (number, path, line.strip())
+            groups.add(fields[0])
+            area += float(fields[3])
+    return (len(groups), area), None
+
+
+def connectivity(design, masters):
+    """Pins by cell, loads and driver by net, from the DEF's nets."""
+    components = design["components"]
+    pin_of = defaultdict(dict)
+    net_loads = {}
+    net_driver = {}
+    for net, terminals in design["nets"].items():
+        loads = []
+        for owner, pin in terminals:
+            if owner == "PIN":
+                port = design["pins"].get(pin)
+                if port and port["direction"] == "INPUT":
+                    net_driver[net] = ("PIN", pin)
+                else:
+                    loads.append(("PIN", pin))
+                continue
+            if owner not in components:
+                continue
+            pin_of[owner][pin] = net
+            direction = masters[components[owner]["master"]]["pins"].get(pin, "INPUT")
+            if direction == "OUTPUT":
+                net_driver[net] = (owner, pin)
+            else:
+                loads.append((owner, pin))
+        net_loads[net] = loads
+    return pin_of, net_loads, net_driver
+
+
+def spare_census(design, masters, pin_of, net_loads):
+    """Cells named spare_ that wait, and those in use. A spare waits while
+    every input but CLK is on a net of its own group's tie cells, and a tie
+    cell while it loads only waiting spares of its group."""
+    components = design["components"]
+    tie_nets = defaultdict(set)
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if match and match.group(2) in TIE_CELLS:
+            prefix, pin = TIE_CELLS[match.group(2)]
+            net = pin_of[name].get(pin)
+            if component["master"].startswith(prefix) and net:
+                tie_nets[match.group(1)].add(net)
+
+    waiting = set()
+    in_use = []
+    ties = []
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if match and match.group(2) in TIE_CELLS:
+            ties.append((name, match.group(1)))
+            continue
+        inputs = [pin for pin, direction in masters[component["master"]]["pins"].items()
+                  if direction == "INPUT" and pin != "CLK"]
+        if match and inputs and all(pin_of[name].get(pin) in tie_nets[match.group(1)] for pin in inputs):
+            waiting.add(name)
+        else:
+            in_use.append(name)
+    for name, group in ties:
+        loads = [owner for net in pin_of[name].values() for owner, _ in net_loads.get(net, [])]
+        if all(owner in waiting and SPARE.match(owner).group(1) == group for owner in loads):
+            waiting.add(name)
+        else:
+            in_use.append(name)
+    return waiting, sorted(in_use)
+
+
+def spare_summary(waiting, in_use):
+    groups = {SPARE.match(name).group(1) for name in waiting}
+    lines = ["spares left out: %d group%s, %d cells (waiting)"
+             % (len(groups), "" if len(groups) == 1 else "s", len(waiting))]
+    if in_use:
+        lines.append("spares in use: %d (%s)" % (len(in_use), ", ".join(in_use)))
+    return lines
+
+
+# ============================================================================
 # Geometry
 # ============================================================================
 
@@ -212,7 +316,8 @@ class Report:
         print("     %s" % text)
 
 
-def check_utilization(report, design, masters, netlist, target):
+def check_utilization(report, design, masters, netlist, target, spares):
+    """spares is (text, area) of the spare cells, or an error text."""
     rows = design["rows"]
     if not rows:
         report.result("utilization", False, "the DEF has no rows")
@@ -226,7 +331,8 @@ def check_utilization(report, design, masters, netlist, target):
     cell_area, cell_count = read_netlist_area(netlist, masters)
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
                      for c in design["components"].values() if masters[c["master"]]["class"] == "BLOCK")
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    spare_area = spares[1] if isinstance(spares, tuple) else 0.0
+    utilization = 100.0 * (cell_area + spare_area + macro_area) / core_area
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     report.figure("die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um at (%.3f, %.3f)"
@@ -234,8 +340,12 @@ def check_utilization(report, design, masters, netlist, target):
                      core[2] - core[0], core[3] - core[1], core[0], core[1]))
     report.figure("synthesized cells %d, %.1f um2; macros %.1f um2; core %.1f um2"
                   % (cell_count, cell_area, macro_area, core_area))
+    if not isinstance(spares, tuple):
+        report.result("utilization", False, spares)
+        return tuple(core)
+    report.figure("spares %s, %.1f um2" % spares)
     report.result("utilization", abs(utilization - target) <= 1.0,
-                  "%.2f%% at the floorplan, target %.0f%% +- 1" % (utilization, target))
+                  "%.2f%% at the floorplan with the spares, target %.0f%% +- 1" % (utilization, target))
     return tuple(core)
 
 
@@ -414,30 +524,9 @@ def check_orientation(report, design, masters, core, macros, channel):
                   % ((": " + "; ".join(bad[:5])) if bad else ""))
 
 
-def check_chains(report, design, masters, limit):
+def check_chains(report, design, masters, limit, nets, waiting):
     components = design["components"]
-    pin_of = defaultdict(dict)
-    net_loads = {}
-    net_driver = {}
-    for net, terminals in design["nets"].items():
-        loads = []
-        for owner, pin in terminals:
-            if owner == "PIN":
-                port = design["pins"].get(pin)
-                if port and port["direction"] == "INPUT":
-                    net_driver[net] = ("PIN", pin)
-                else:
-                    loads.append(("PIN", pin))
-                continue
-            if owner not in components:
-                continue
-            pin_of[owner][pin] = net
-            direction = masters[components[owner]["master"]]["pins"].get(pin, "INPUT")
-            if direction == "OUTPUT":
-                net_driver[net] = (owner, pin)
-            else:
-                loads.append((owner, pin))
-        net_loads[net] = loads
+    pin_of, net_loads, net_driver = nets
 
     def master(name):
         return components[name]["master"]
@@ -486,7 +575,10 @@ def check_chains(report, design, masters, limit):
     # The last two chains serve clk_dram and clk_ring, all others clk_core.
     ports = sum(1 for name in design["pins"] if name.startswith("scan_in["))
     chain_clocks = ["clk_core"] * (ports - 2) + ["clk_dram", "clk_ring"]
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # A waiting spare flop is off every chain with SE tied low. One in use
+    # must be stitched and enabled like any other.
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDFH") and name not in waiting}
     plain_flops = sorted(name for name, component in components.items() if component["master"].startswith("DFF"))
     stitched = set()
     bad = []
@@ -536,8 +628,9 @@ def check_chains(report, design, masters, limit):
         if "reset_stage" not in flop and "stage1_q" not in flop:
             bad.append("%s is no scan flop" % flop)
     if lengths:
-        report.figure("chains: %d, %d to %d flops, %d scan flops, %d plain flops left out"
-                      % (len(lengths), min(lengths), max(lengths), len(stitched), len(plain_flops)))
+        report.figure("chains: %d, %d to %d flops, %d scan flops, %d plain flops and %d waiting spare flops left out"
+                      % (len(lengths), min(lengths), max(lengths), len(stitched), len(plain_flops),
+                         sum(1 for name in waiting if components[name]["master"].startswith("SDFH"))))
     report.result("chains", not bad and len(lengths) == len(chain_clocks),
                   "%d chains of at most %d flops, one clock each%s"
                   % (len(chain_clocks), limit, (": " + "; ".join(bad[:5])) if bad else ""))
@@ -590,6 +683,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spare-plan", help="the floorplan's spare plan, by default spare_plan.txt beside the DEF")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -599,9 +693,24 @@ def main():
     halo = float(settings["MACRO_HALO"])
     channel = float(settings["MACRO_CHANNEL"])
 
+    # Spares are planned at the floorplan and exist from global placement on.
+    if args.stage == "floorplan":
+        plan = args.spare_plan or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "spare_plan.txt")
+        planned, error = read_spare_plan(plan)
+        spares = error or ("%d groups planned in %s" % (planned[0], os.path.basename(plan)), planned[1])
+    else:
+        nets = connectivity(design, masters)
+        waiting, in_use = spare_census(design, masters, nets[0], nets[1])
+        placed = [name for name in design["components"] if SPARE.match(name)]
+        groups = len({SPARE.match(name).group(1) for name in placed})
+        spares = ("%d group%s, %d cells in the layout" % (groups, "" if groups == 1 else "s", len(placed)),
+                  sum(masters[design["components"][name]["master"]]["width"]
+                      * masters[design["components"][name]["master"]]["height"] for name in placed))
+
     report = Report()
     print("Floorplan check of %s (%s)" % (args.def_file, args.stage))
-    core = check_utilization(report, design, masters, args.netlist, float(settings["FLOORPLAN_UTILIZATION"]))
+    core = check_utilization(report, design, masters, args.netlist, float(settings["FLOORPLAN_UTILIZATION"]),
+                             spares)
     if core is None:
         return 1
     check_outline(report, design, core, settings)
@@ -610,7 +719,9 @@ def main():
     check_orientation(report, design, masters, core, macros, channel)
     check_layers(report, design, settings, layers)
     if args.stage == "placed":
-        check_chains(report, design, masters, int(settings["SCAN_CHAIN_LIMIT"]))
+        for line in spare_summary(waiting, in_use):
+            report.figure(line)
+        check_chains(report, design, masters, int(settings["SCAN_CHAIN_LIMIT"]), nets, waiting)
     else:
         print("---- chains       not judged: the chains are stitched after global placement")
 

@@ -153,6 +153,8 @@ check-test: $(PLACED_NETLIST)
 	  echo "clock_targets self-test: FAIL, see $(CHECK_BUILD)/clock_self_test.log"; status=1; \
 	fi; \
 	$(CHECK_ENV) CHECK_DB=$(PLACED_DB) CHECK_NETLIST=$(SYNTH_RESULT) CHECK_SELF_TEST=1 \
+	  CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LIBS_TT="$(call check_libs,TT)" \
+	  CHECK_LIBS_FF="$(call check_libs,FF)" \
 	  $(OPENROAD_RUN) scripts/cell_targets.tcl > $(CHECK_BUILD)/cells_self_test.log 2>&1 || status=1; \
 	tail -1 $(CHECK_BUILD)/cells_self_test.log; \
 	CHECK_BUILD=$(CHECK_BUILD) scripts/scan_shift --self-test --threads $(CHECK_THREADS) \

@@ -3,18 +3,25 @@
 // Four-state reset testbench for the control outputs
 // ============================================================================
 
-`timescale 1ns/1ps
-
 module khme_reset_check;
+
+  // A half period of 416.65 ps needs a precision finer than 1 ps, or the
+  // core clock runs at 834 ps.
+  timeunit 1ns;
+  timeprecision 1fs;
 
   // minimum reset lengths of the 1.2 GHz grade, in cycles of the own clock
   localparam int CORE_RESET_CYCLES = 25;
   localparam int DRAM_RESET_CYCLES = 9;
   localparam int RING_RESET_CYCLES = 6;
 
-  localparam realtime CORE_HALF = 0.41665;
-  localparam realtime DRAM_HALF = 0.625;
-  localparam realtime RING_HALF = 2.0;
+  localparam realtime CORE_PERIOD = 0.8333;
+  localparam realtime DRAM_PERIOD = 1.25;
+  localparam realtime RING_PERIOD = 4.0;
+
+  localparam realtime CORE_HALF = CORE_PERIOD / 2.0;
+  localparam realtime DRAM_HALF = DRAM_PERIOD / 2.0;
+  localparam realtime RING_HALF = RING_PERIOD / 2.0;
 
   logic clk_core = 1'b0;
   logic clk_dram = 1'b0;
@@ -172,43 +179,90 @@ module khme_reset_check;
   end
 
   // ==========================================================================
+  // Periods and reset lengths as simulated
+  // ==========================================================================
+
+  realtime core_first;
+  realtime core_last;
+  realtime dram_first;
+  realtime dram_last;
+  realtime ring_first;
+  realtime ring_last;
+  int      core_edges = 0;
+  int      dram_edges = 0;
+  int      ring_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_first = (core_edges == 0) ? $realtime : core_first;
+    core_last  = $realtime;
+    core_edges++;
+  end
+
+  always @(posedge clk_dram) begin
+    dram_first = (dram_edges == 0) ? $realtime : dram_first;
+    dram_last  = $realtime;
+    dram_edges++;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_first = (ring_edges == 0) ? $realtime : ring_first;
+    ring_last  = $realtime;
+    ring_edges++;
+  end
+
+  // shortest pulse of each pin, in ns
+  realtime core_reset_shortest = 1.0e9;
+  realtime dram_reset_shortest = 1.0e9;
+  realtime ring_reset_shortest = 1.0e9;
+
+  function automatic bit off_by(realtime measured, realtime wanted);
+    return measured - wanted > 1.0e-6 || wanted - measured > 1.0e-6;
+  endfunction
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
+  // Each pin is held for its minimum in time, so a pulse that starts
+  // between edges still spans the whole count of cycles.
   task automatic pulse_core_reset();
+    realtime start = $realtime;
     rst_core_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
-    #0.1 rst_core_n = 1'b1;
+    #(CORE_RESET_CYCLES * CORE_PERIOD);
+    core_checked = 1'b1;
+    rst_core_n   = 1'b1;
+    if ($realtime - start < core_reset_shortest) core_reset_shortest = $realtime - start;
   endtask
 
   task automatic pulse_dram_reset();
+    realtime start = $realtime;
     rst_dram_n = 1'b0;
-    repeat (DRAM_RESET_CYCLES) @(posedge clk_dram);
-    #0.1 rst_dram_n = 1'b1;
+    #(DRAM_RESET_CYCLES * DRAM_PERIOD);
+    dram_checked = 1'b1;
+    rst_dram_n   = 1'b1;
+    if ($realtime - start < dram_reset_shortest) dram_reset_shortest = $realtime - start;
   endtask
 
   task automatic pulse_ring_reset();
+    realtime start = $realtime;
     rst_ring_n = 1'b0;
-    repeat (RING_RESET_CYCLES) @(posedge clk_ring);
-    #0.1 rst_ring_n = 1'b1;
+    #(RING_RESET_CYCLES * RING_PERIOD);
+    ring_checked = 1'b1;
+    rst_ring_n   = 1'b1;
+    if ($realtime - start < ring_reset_shortest) ring_reset_shortest = $realtime - start;
   endtask
 
   initial begin
+    realtime core_period;
+    realtime dram_period;
+    realtime ring_period;
+
     // Power-up: every register unknown, all three resets asserted together
     // and each released at its own minimum.
     fork
-      begin
-        pulse_core_reset();
-        core_checked = 1'b1;
-      end
-      begin
-        pulse_dram_reset();
-        dram_checked = 1'b1;
-      end
-      begin
-        pulse_ring_reset();
-        ring_checked = 1'b1;
-      end
+      pulse_core_reset();
+      pulse_dram_reset();
+      pulse_ring_reset();
     join
     repeat (200) @(posedge clk_core);
 
@@ -220,7 +274,24 @@ module khme_reset_check;
     #0.7 pulse_ring_reset();
     repeat (200) @(posedge clk_core);
 
+    core_period = (core_last - core_first) / (core_edges - 1);
+    dram_period = (dram_last - dram_first) / (dram_edges - 1);
+    ring_period = (ring_last - ring_first) / (ring_edges - 1);
+    $display("CLOCKS clk_core %0.3f ps, clk_dram %0.3f ps, clk_ring %0.3f ps over %0d, %0d and %0d edges",
+             core_period * 1.0e3, dram_period * 1.0e3, ring_period * 1.0e3, core_edges, dram_edges,
+             ring_edges);
+    $display("RESETS rst_core_n %0.4f ns, rst_dram_n %0.4f ns, rst_ring_n %0.4f ns at the shortest",
+             core_reset_shortest, dram_reset_shortest, ring_reset_shortest);
     $display("RESULT reset_check samples %0d unknown %0d", samples, unknown_samples);
+    if (off_by(core_period, CORE_PERIOD) || off_by(dram_period, DRAM_PERIOD)
+        || off_by(ring_period, RING_PERIOD)) begin
+      $error("a clock does not run at its period");
+    end
+    if (off_by(core_reset_shortest, CORE_RESET_CYCLES * CORE_PERIOD)
+        || off_by(dram_reset_shortest, DRAM_RESET_CYCLES * DRAM_PERIOD)
+        || off_by(ring_reset_shortest, RING_RESET_CYCLES * RING_PERIOD)) begin
+      $error("a reset pulse is not its minimum length");
+    end
     if (unknown_samples != 0) begin
       $error("control outputs unknown after reset");
     end
