@@ -74,6 +74,34 @@ foreach {pattern text} $groups {
   puts $labels "fill white stroke none text [expr {$left + 4}],[expr {$top + 15}] '$text'"
 }
 
+# Spare groups, one ring a group around the middle of its cells
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+    set box [$inst getBBox]
+    dict lappend spare_groups $group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+dict for {group points} $spare_groups {
+  set x 0.0; set y 0.0
+  foreach {px py} $points {
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [expr {[llength $points] / 2}]
+  set cx [pixel_x [ord::dbu_to_microns [expr {round($x / $count)}]]]
+  set cy [pixel_y [ord::dbu_to_microns [expr {round($y / $count)}]]]
+  puts $labels "fill none stroke cyan circle $cx,$cy [expr {$cx + 9}],$cy"
+}
+if {[dict size $spare_groups] > 0} {
+  set text "[dict size $spare_groups] spare groups (cyan rings)"
+  set width [expr {round(9.5 * [string length $text]) + 8}]
+  set x [expr {[pixel_x $die_x] - $width - 20}]
+  set y [pixel_y 6]
+  puts $labels "fill black stroke none rectangle [expr {$x - 4}],[expr {$y - 15}] [expr {$x + $width - 4}],[expr {$y + 5}]"
+  puts $labels "fill cyan stroke none text $x,$y '$text'"
+}
+
 # Interfaces by edge, as the pin script places them
 set middle_x [pixel_x [expr {$die_x / 2}]]
 set middle_y [pixel_y [expr {$die_y / 2}]]
