@@ -472,6 +472,8 @@ if {$slew_limit eq ""} {
   set over 0
   set clock_pins 0
   set spare_pins 0
+  # A waiting spare flop's clock pin is a sink of the tree, so its slew is
+  # read like any other.
   foreach pin [get_pins -of_objects [get_cells *]] {
     if {[llength [get_property $pin clocks]] == 0} {
       continue
@@ -479,7 +481,6 @@ if {$slew_limit eq ""} {
     if {[dict size $waiting] > 0
         && [dict exists $waiting [get_full_name [get_cells -of_objects $pin]]]} {
       incr spare_pins
-      continue
     }
     incr clock_pins
     set slew [get_property $pin slew_max]
@@ -494,7 +495,7 @@ if {$slew_limit eq ""} {
   puts [format "%-28s %14.1f %14d %10s %10s  %s" "clock-pin slew (ps)" $worst $clock_pins \
     "$over over" "<= $slew_limit" [verdict [expr {$over == 0 && $clock_pins > 0}]]]
   puts "  worst at $worst_pin, over SS, TT and FF, mode $::SIGNOFF_MODE"
-  puts "  $spare_pins clock pins of waiting spares left out"
+  puts "  $spare_pins of them clock pins of waiting spares"
 }
 
 puts ""
