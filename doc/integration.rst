@@ -7,12 +7,13 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of release 1.5 in run 037 unless stated.
-Release 1.5.1 signs that layout off unchanged (run 040), with a corrected
-testbench. Release 1.5 is the 1.2 GHz grade: ``clk_core`` runs at 833.3 ps with the RTL,
-function, floorplan, pins, abstract and power grid of release 1.4, which stays
-the 1.125 GHz grade. Between the grades only the timing models, the
-constraints and the minimum core reset differ for the chip.
+gave it, and all come from the layout of release 1.6 in run 043 unless stated.
+Release 1.6 is the 1.2 GHz grade with spare cells for metal-only fixes
+(section 8). It keeps the function, floorplan, pins, abstract and power grid
+of release 1.5.1, so the chip takes only new timing models and constraints.
+The 1.2 GHz grade runs ``clk_core`` at 833.3 ps, and release 1.4 stays the
+1.125 GHz grade. Between the grades only the timing models, the constraints
+and the minimum core reset differ for the chip.
 
 
 =======
@@ -35,7 +36,7 @@ Abstract                 ``kersantite_hme.lef``               ``views``        w
 Netlist                  ``kersantite_hme.v``                 ``build/views``  fill, decap and tap cells
 Parasitics               ``kersantite_hme_CORNER.spef``       ``build/views``  nothing
 Timing model, ``func``   ``kersantite_hme_CORNER_func.lib``   ``views``        internal paths, and exceptions given with
-                                                                               ``-to`` or ``-through`` (section 8)
+                                                                               ``-to`` or ``-through`` (section 9)
 Timing model, ``shift``  ``kersantite_hme_CORNER_shift.lib``  ``views``        as for ``func``
 Constraints              ``kersantite_hme_MODE.sdc``          ``views``        nothing
 =======================  ===================================  ===============  ==========================================
@@ -109,19 +110,20 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 040 at TT, with the activity of the
-sustained workload at 1.2 GHz, against release 1.4 (run 031) at 1.125 GHz.
-Release 1.5 (run 037) simulated the workload at 834 ps and gave 78.6 mW.
+The table gives the power and drop of run 043 at TT, with the activity of the
+sustained workload at 1.2 GHz, against release 1.5.1 (run 040). The 140
+spare flops are clocked in every cycle. Release 1.5 (run 037) simulated the
+workload at 834 ps and gave 78.6 mW.
 
 ===============================  ==========================  ==========================
-Figure                           Release 1.4, run 031        Release 1.5.1, run 040
+Figure                           Release 1.5.1, run 040      Release 1.6, run 043
 ===============================  ==========================  ==========================
-Total power                      75.3 mW                     78.1 mW
-Macros, Liberty and plan         46.3 mW                     47.1 mW
-Clock network                    10.7 mW                     11.6 mW
-Registers                        16.9 mW                     18.0 mW
+Total power                      78.1 mW                     78.4 mW
+Macros, Liberty and plan         47.1 mW                     47.1 mW
+Clock network                    11.6 mW                     11.6 mW
+Registers                        18.0 mW                     18.2 mW
 Leakage                          1.9 mW                      1.9 mW
-Static IR drop, VDD / VSS        0.87% / 1.38%               0.90% / 1.42% (limit 2.5%)
+Static IR drop, VDD / VSS        0.90% / 1.42%               0.90% / 1.42% (limit 2.5%)
 ===============================  ==========================  ==========================
 
 The clock pins of the page buffers and staging macros run only in cycles in
@@ -129,7 +131,7 @@ which their port is read or written, so their power follows the traffic
 through the staging buffers and pages. A workload that moves more lines than
 the sustained one draws up to 3.2 mW more for each such pin that it keeps busy
 at 1.2 GHz (2.2 mW on ``clk_dram``). The macro power is what their Liberty and the power
-plan state, so the total and the drop are estimates (section 8).
+plan state, so the total and the drop are estimates (section 9).
 
 
 ========
@@ -152,20 +154,20 @@ Clock          Period      Uncertainty
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 037, against which the
+mean arrival at the registers, from the sign-off of run 043, against which the
 chip balances its clock tree and its port timing (section 5). It counts from
 the pin's driver of the constraints. The latest is the latest sink with the
 5% late derate and the scheduled offsets, from the clock check of the same
 run, counted from the clock pin with the pin's own driver against the 350 ps
-limit. The driver adds 11.8 ps at SS, 7.5 ps at TT and 5.5 ps at FF on
-``clk_core``, and 12.3, 7.8 and 5.8 ps on ``clk_dram``.
+limit. The driver adds 11.9 ps at SS, 7.5 ps at TT and 5.5 ps at FF on
+``clk_core``, and 12.6, 8.0 and 5.9 ps on ``clk_dram``.
 
 =============  ==========================  ==========================
 Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
 =============  ==========================  ==========================
-``clk_core``   287.6 / 220.1 / 184.3       344.6 / 257.4 / 211.5
-``clk_dram``   197.8 / 151.4 / 126.7       215.1 / 165.0 / 138.5
-``clk_ring``   100.7 / 76.0 / 63.0         not measured
+``clk_core``   270.7 / 206.7 / 172.5       309.6 / 229.9 / 191.1
+``clk_dram``   196.6 / 149.9 / 125.0       212.0 / 162.1 / 135.7
+``clk_ring``   102.3 / 76.1 / 62.1         not measured
 =============  ==========================  ==========================
 
 ``clk_dram`` is delayed about 65 ps behind its pin as a whole domain, by three
@@ -177,10 +179,11 @@ buffers, so that its staging macro clocks can arrive early (section 4.1).
 Each macro clock pin has a leaf of its own and arrives at a planned offset
 from the mean register arrival of its clock. The plan of each corner follows
 from the cell and wire parts of the offset (specification, sections 10.2 and
-16.3). The 1.2 GHz grade plans the sketch write clocks at +25 ps at SS, 15 ps
-earlier than release 1.4, so that the insertion with the pin's driver stays
+16.3 and 17.2). Release 1.6 plans the sketch write clocks at +10 ps at SS,
+15 ps earlier than release 1.5.1, so that a tree built again with the spare
+cells, one level deeper, would still keep the insertion with the pin's driver
 within 350 ps. The table gives the plan, the mean of each group and the sink
-of the group that lies farthest from plan, as the clock check of run 037
+of the group that lies farthest from plan, as the clock check of run 043
 measured them on the routed tree. Every sink must lie within 15 ps of its
 plan. The clock pins of the page buffers and staging macros are gated inside
 their leaves, and their offsets are those of the gated clock at the macro pin.
@@ -189,15 +192,15 @@ their leaves, and their offsets are those of the gated clock at the macro pin.
 Group           Clock         Plan SS / TT / FF    Mean SS / TT / FF      Worst sink error SS / TT / FF
                               (ps)                 (ps)                   (ps)
 ==============  ============  ===================  =====================  ====================================
-Sketch read     ``clk_core``  -60 / -49 / -42      -57.7 / -46.8 / -41.6  +5.9 / +5.4 / -3.9 (rows 0, 0, 1)
-Sketch write    ``clk_core``  +25 / +17 / +13      +29.3 / +18.4 / +11.4  +8.6 / +3.4 / -3.7 (rows 1, 1, 0)
-Media, core     ``clk_core``  -40 / -29 / -24      -38.4 / -27.7 / -21.7  +11.0 / +8.0 / +7.5 (inbound 1 wclk)
-Media, DRAM     ``clk_dram``  -40 / -30 / -25      -40.4 / -31.5 / -27.0  -6.2 / -5.2 / -4.1 (outbound 0 wclk)
+Sketch read     ``clk_core``  -60 / -49 / -42      -57.9 / -45.9 / -39.6  +8.4 / +8.3 / +7.1 (row 3)
+Sketch write    ``clk_core``  +10 / +6 / +4        +9.0 / +4.3 / +1.4     +7.4 / -4.2 / -3.7 (rows 1, 3, 0)
+Media, core     ``clk_core``  -40 / -29 / -24      -39.9 / -29.4 / -23.6  +6.3 / -3.3 / +2.5 (inbound 1 wclk)
+Media, DRAM     ``clk_dram``  -40 / -30 / -25      -39.5 / -30.1 / -25.1  -5.9 / -4.8 / -3.8 (inbound 0 rclk)
 ==============  ============  ===================  =====================  ====================================
 
 The sign-off times every path with these real arrivals. Skew outside the
-schedule is 17.2 ps on ``clk_core`` and 9.2 ps on ``clk_dram`` at SS. Hold
-repair added 293.0 um2 of buffers, 2.08% of the cell area. Every clock pin
+schedule is 17.4 ps on ``clk_core`` and 9.7 ps on ``clk_dram`` at SS. Hold
+repair added 216.1 um2 of buffers, 1.53% of the cell area. Every clock pin
 stays at or below 32 ps at every corner in both modes. The worst is the
 ``clk_dram`` pin's own net at 30.3 ps, whose driver and 4 fF the chip
 must not make weaker or heavier.
@@ -324,11 +327,52 @@ the other 16 of 0-19  ``clk_core``  853       yes
 gate through its test enable. It is static in each mode (1 in ``shift``, 0 in
 ``func``) and changes only with the clocks stopped. In ``shift`` every clock
 runs at 100 MHz. The reset synchronizer flops and the first stage of every
-synchronizer are kept out of the chains.
+synchronizer are kept out of the chains, and so are the 140 spare flops
+(section 8).
+
+
+==================================
+8 Spare Cells and Metal-Only Fixes
+==================================
+
+From release 1.6 the block carries 70 spare groups, spread over the
+standard-cell rows and densest at the control units (specification, section
+17.1). Each group holds two inverters, a BUFx2 and a BUFx4, two NAND2, two
+NOR2, an AOI22, an OAI22, an XOR2, two scan flops and its own tie-high and
+tie-low cells. The spare inputs are tied low, their outputs are open, and the
+spare flops are clocked by the tree of the domain around them and left off
+the scan chains. The spares draw about 0.25 mW on the workload.
+
+A late functional fix that these cells can build is made in metal and vias
+alone. The chip team asks for it with the change to the block's RTL as a
+patch against the released RTL. The block is then changed in this order.
+
+1. The released layout is rebuilt from its commit, since no database is
+   kept.
+2. The patched RTL is synthesized with the port times of the release, so
+   every unit that the patch does not touch keeps its netlist.
+3. A change file lists each new gate by function, inputs and output, and each
+   connection that is cut. The change script takes the nearest waiting spare
+   of each function, for a flop only one on the clock of the logic that it
+   joins, and reconnects it. A cell that the change frees stays in place with
+   its inputs tied. A used spare flop is spliced into a scan chain.
+4. Only the changed nets are routed again, on M2 to M7, and the fill stays.
+5. The sign-off compares the result with the released layout, which must keep
+   every cell, its place, M1 and the layers below it, the pins and the
+   outline, and proves it equal to the patched RTL register by register. The
+   timing, clock, cell and scan checks run again on the changed layout.
+
+The chip keeps the block's outline, pins and abstract, and its own floorplan
+and routing. Only the block's M2 to M7 wiring and vias change, so the chip
+takes a new GDS, new timing models and new constraints. A chain that takes a
+spare flop is one flop longer, which changes the scan patterns of that chain.
+A fix that needs more cells of one kind than the groups near it hold, or a
+kind that they lack, needs a new layout. The trial change of release 1.6
+(run 044) shows the path.
 
 
 =============================
-8 Estimates and Open Figures
+9 Estimates and Open Figures
 =============================
 
 The macros have a typical-only Liberty view, derated by 10% each way in the

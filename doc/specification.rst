@@ -11,7 +11,8 @@ into a 4 KB flash page. A host store that hits a line being moved aborts that
 move, and the line is tried again later, unless software has turned retries
 off. The block is one flat level in ASAP7 at
 1.2 GHz, the grade of section 16, and was first built at 1.125 GHz. The trial synthesis gives about 85,400 cells, 17,400 of them flops,
-beside 14 SRAM macros.
+beside 14 SRAM macros. From release 1.6 it carries spare cells, so that a late
+functional fix can be made in metal alone (section 17).
 
 The ports, the register map, the ring packet and the outcome of every collision
 of requests are given in the interface specification. This document gives the
@@ -974,7 +975,9 @@ Media, DRAM    ``clk_dram`` pin            12         12         0       -40    
 
 The table is the plan of the 1.125 GHz grade. The 1.2 GHz grade moves the
 sketch write plan to +25 ps (C = 29 ps), giving +17 ps at TT and +13 ps at FF,
-for the insertion limit (section 16.3).
+for the insertion limit (section 16.3). Release 1.6, whose tree is built again
+with the spare cells, moves it to +10 ps (C = 14 ps), giving +6 ps at TT and
++4 ps at FF (section 17.2).
 
 The sketch read leaf wire is the trunk of about 105 um from the pin to a row's
 gate and 15 um from the gate to each macro. The media trunks run about 150 um
@@ -1300,6 +1303,10 @@ The RTL is frozen at commit e73706a, the last commit that changed ``rtl/`` or
 starting utilization. From the freeze on, a change to the RTL needs a reason
 from a report, a review or a failing test, written in its commit and in
 ``runs/``, and CI runs the coverage check beside the bench and the mutants.
+Release 1.6 moved the move unit's offer-count logic into a module of its own
+(commit 0da096a, section 17.3), with no register added, removed or renamed,
+for the review finding S2. The placed netlist of the new synthesis is proved
+equal to the RTL before and after the move.
 
 
 ===================
@@ -1586,6 +1593,8 @@ The read side could move to about -105 ps, which would give the loop 45 ps more
 and take the same 45 ps from the sketch read address and enable paths (151.9 ps
 of slack on the baseline). The loop keeps margin with the read plan at -60 ps
 (51.8 ps at worst on the final layout), so that plan stays. The media plans are those of section 10.2.
+The table gives the schedule of release 1.5.1. Release 1.6 plans the write
+clocks at +10 ps (section 17.2).
 
 =============  ========  ========  ========  =============================
 Group          SS (ps)   TT (ps)   FF (ps)   Change from 1.125 GHz
@@ -1662,3 +1671,158 @@ planned each trial from the landing and release delays of the trial before,
 so its aim did not converge (design review R37). The runs now plan each write
 from the ring phase at its post (section 14), and ``retry_edge`` also runs at
 834 ps among the runs at a second core period.
+
+17 Spare Cells and Metal-Only Changes
+=====================================
+
+From release 1.6 the block carries spare cells, so that a late functional fix
+can be made in metal and vias alone, with every layer up to M1 unchanged. The
+function, the testbench, the outline, the pins and every target of section 16
+stay as they are.
+
+17.1 Spare groups
+-----------------
+
+Each spare group is one cluster of cells of the RVT flavour, at the smallest
+drives that the flow allows. The table gives the mix of one group.
+
+=====================  =====  =====================  ========================================
+Cell                   Count  Master                 Use in a fix
+=====================  =====  =====================  ========================================
+Inverter               2      ``INVx1``              sense of a bit or an enable
+Buffer                 2      ``BUFx2``, ``BUFx4``   a longer wire or a larger fan-out
+NAND2 and NOR2         2 + 2  ``NAND2x1``,           a term added to or taken from a condition
+                              ``NOR2x1``
+AOI22 and OAI22        1 + 1  ``AOI22x1``,           a two-way select or a masked update
+                              ``OAI22x1``
+XOR2                   1      ``XOR2x1``             a compare bit or a parity
+Scan flop              2      ``SDFHx1``             a new state bit, stage or sticky flag
+Tie-high and tie-low   1 + 1  ``TIEHIx1``,           the group's own tie-offs
+                              ``TIELOx1``
+=====================  =====  =====================  ========================================
+
+A group is 15 cells of 1.895 um2 on a footprint of 3.564 x 0.540 um (two
+rows). The block carries 70 groups, 132.7 um2 in all, which is 1.1% of the
+standard-cell area. The utilization at floorplan, with the spares counted,
+is (11,812.5 + 132.7 + 5,992.4) / 31,697.2 = 56.59%, inside the band of 55
+to 57%. The floorplan stage stops outside that band.
+
+The grid is computed at the floorplan by ``flow/spares.tcl`` from the macro
+boxes, their halos and the rows, all found by query. A group may stand only
+where its footprint fits in rows outside the macros and halos, outside the
+channel between the two macros of each sketch pair (the counter loops), and
+outside the staging channel (the 128-bit buses). Each group is put beside the
+point of the core that is worst served, where every point of the west strip
+and of the ring strip must have a group within 10 um and every other point
+within 15 um. After global placement the points are chosen again with the
+registers as well: a register of the host front end, the in-flight table, the
+filter, the move unit, the register file or the ring station must have a group
+within 10 um, and any other within 15 um. The grid is therefore densest in the
+west strip, around the filter and the move unit, and beside the ring station
+and the register file. The staging channel has a group at its south mouth and
+one in the 4 um gap between the outbound and the inbound pair. Its north end
+lies on the core edge and has no rows.
+
+Every input of a logic spare, and ``D``, ``SI`` and ``SE`` of each spare flop,
+is on the group's tie-low net (``spare_gNN_lo``). The tie-high net
+(``spare_gNN_hi``) has no load until a fix uses it. Every spare output is
+open. The logic spares and the tie cells are created after global placement,
+legalized at their grid point and marked dont_touch, so that no repair
+resizes, buffers or removes them. The spare flops are left free for the tree
+builder and join the tree of their clock as ordinary sinks. Each takes the
+clock of the registers around it: ``clk_dram`` or ``clk_ring`` where that clock
+has at least 15% of the register sinks within 12 um, ``clk_core`` elsewhere,
+and one ``clk_core`` and one ``clk_dram`` flop in each staging group. The spare
+flops are left off the scan chains. Every instance name begins with
+``spare_gNN_``.
+
+The project's scan, cell and hold-buffer checks leave a spare out of their
+counts only while every input but its clock is on a tie net of its own group,
+and print how many they left out. A spare that a fix uses is held to every
+rule of a functional cell, so a used flop that is not spliced into a chain, or
+whose ``SE`` stays on the tie net, fails the chain check.
+
+.. include:: spare_groups.rst
+
+17.2 Skew schedule with spares
+------------------------------
+
+The clock tree is built again with the spares, about 140 more sinks to about
+17,100. Rebuilds at this grade have added a tree level with the same sinks
+(runs 035 and 036), which raised the mean register arrival by about 13.5 ps.
+In release 1.5.1 (run 040) the latest write clock was at 344.6 ps from the pin
+with its driver, 33.6 ps after the mean register arrival, so that mean was
+311.0 ps. With one more level it would be 324.5 ps, and a write clock at its
+plan plus the full 15 ps late miss must stay within 350 ps. The write plan is
+therefore at most 350 - 324.5 - 15 = 10.5 ps, and is set to +10 ps at SS. Its
+wire part stays -4 ps (section 10.2), so the cell part is 14 ps, which gives
++6 ps at TT and +4 ps at FF.
+
+==============  ========  ========  ========  ==============================
+Group           SS (ps)   TT (ps)   FF (ps)   Change from release 1.5.1
+==============  ========  ========  ========  ==============================
+Sketch read     -60       -49       -42       none
+Sketch write    +10       +6        +4        15 ps earlier at SS
+Media, core     -40       -29       -24       none
+Media, DRAM     -40       -30       -25       none
+==============  ========  ========  ========  ==============================
+
+The counter loop pays the 15 ps. Its schedule term of section 16.2 falls from
+55 to 40 ps, which leaves 528.3 ps before OCV on the logic and 503.1 ps after
+it. The worst loop kept 51.8 ps on the final layout of release 1.5.1, so about
+37 ps are expected. The hold at the write address, enable and mask gains the
+same 15 ps.
+
+17.3 Synthesis by unit
+----------------------
+
+Release 1.2 compared a changed netlist with a new synthesis of the changed
+RTL, and the equivalence check left ``u_move.offer_open_q``, which that change
+did not touch, undecided at its limit, because the new synthesis had built the
+move unit's offer counts differently (482 cells against 474, runs 017 to 020).
+From release 1.6 synthesis keeps the boundary of each unit: it builds each
+kept module once with the ports of its text, and writes the times at those
+ports. A new synthesis of a changed RTL holds the times of the base run, so
+every module that the change does not touch comes out the same. The move
+unit's offer-count logic (the free-entry index, the count of entries that
+still hold an outbound line in reserve and its compare with the free
+outbound lines) is a module of its own, ``khme_move_offer``, instantiated in
+the move unit as ``u_offer``. The netlist that the layout takes is written
+flat, with the unit paths in its names, and every register, clock gate and
+macro keeps the name of the flat build.
+
+Kept as modules are the host front end, the four hash units, the four sketch
+rows, the estimate unit, the in-flight table, the move unit with its
+sub-units and ``khme_move_offer``, the flash interface, the staging unit with
+its DRAM side, the DRAM side and the register file. Two units stay flat in
+the top. A kept filter keeps the 24 registers behind its offer estimate
+output, which the top leaves open and a flat build removes. A kept ring
+station reads the core reset as data at its boundary, and 456 count and
+update flops of the sketch rows are then built with their reset in the data
+path, under other names. The top, which holds both, is built again with any
+change elsewhere.
+
+The table gives what keeping the boundaries costs, against release 1.5.1.
+Setup is the worst slack at SS of each path class with the sign-off's
+parasitics on the final layout (``make path-classes``).
+
+================================  ==================  ==================
+Figure                            Release 1.5.1       Release 1.6
+                                  (run 040)           (run 042)
+================================  ==================  ==================
+Synthesized cells                 86,862              87,998
+Registers                         17,725              17,725
+Synthesized cell area             11,811.9 um2        11,812.5 um2
+Counter loops, worst of 8         +51.8 ps            +54.3 ps
+Sketch read address and enable    +150.4 ps           +130.4 ps
+Clock-gate enables                +61.2 ps            +73.9 ps
+Host / directory inputs           +44.6 / +30.7 ps    +50.4 / +46.6 ps
+Flash inputs / outputs            +42.2 / +77.1 ps    +37.0 / +81.4 ps
+Directory outputs                 +149.3 ps           +89.2 ps
+Registers of ``clk_core``         +16.4 ps            +18.9 ps
+================================  ==================  ==================
+
+The kept ports get no buffers in synthesis, which leaves 1,136 more cells
+and a synthesis estimate 13 ps short of the clock, but placement repairs
+those nets, and every class still meets setup with margin. No boundary was
+dropped for timing.
