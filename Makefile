@@ -17,6 +17,7 @@ include flow/backend.mk
 include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/trial.mk
 
 # ============================================================================
 # RTL checks
