@@ -18,7 +18,8 @@ itself, and R33 to R35 from its first layouts. G1 to G5 come from the review of
 the 1.2 GHz speed grade (release 1.5), and R36 to R38 from its first runs.
 R39 to R48 come from release 1.5.1, which corrects the testbench. Each gives a
 check's release 1.5 form, its new form, the failing case that it answers and
-why the new form is not weaker.
+why the new form is not weaker. S1 to S5 come from the review of the spare
+cells and metal-only changes of release 1.6.
 Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
@@ -304,6 +305,32 @@ R48    The freed-entry hold cases started from no      minor     Release 1.5: re
        always missed its aim once.                               release a held move the same way. Not weaker:
                                                                  the limit of three trials and the checks are
                                                                  unchanged.
+S1     Release 1.6 builds the tree again, and          serious   The write plan is derived again before the      the clock check by sink at SS,  the tree came out a level
+       rebuilds at this grade added a level (13.5 ps,            first layout with spares (specification,        TT and FF with the pin's        shallower: 309.6 ps, worst sink
+       runs 035 and 036). With the +25 ps write plan             section 17.2): +10 / +6 / +4 ps at SS / TT /    driver, on every build of 1.6   +8.4 ps, loops +54.3 ps (runs 042,
+       the latest write clock would reach about 344.6            FF, so one more level and the full 15 ps late   and on the trial                043); trial: trial passes at SS,
+       + 13.5 = 358 ps against the 350 ps limit.                 miss fit under 350 ps with the pin's driver.                                    TT and FF (run 044)
+                                                                 The loop pays 15 ps.
+S2     A new synthesis of changed RTL built the move   serious   Synthesis keeps the boundary of each unit and   the trial's equiv against the   every register proved, nothing
+       unit's offer counts differently, and equiv                builds each once with the ports of its text,    patched RTL synthesized with    undecided (run 044); the 17
+       stopped undecided on ``u_move.offer_open_q``,             holding the base run's port times; the offer-   the base port times; ``make     untouched unit modules come out
+       which the change did not touch (runs 017 to               count logic is the module ``khme_move_offer``.  trial-compare``                 identical
+       020).                                                     The filter and the ring station stay flat
+                                                                 (specification, section 17.3).
+S3     A spare flop of clk_core beside the ring        minor     Each spare flop takes the clock of the          the spare table by clock        132 clk_core, 6 clk_dram, 2
+       station, the DRAM strip or a staging channel              registers around it, each staging group has     (specification, section 17.1);  clk_ring flops (run 043); trial
+       would make an unlisted crossing for a fix that            one clk_core and one clk_dram flop, and the     the trial's crossings check     crossings pass, flag on a clk_core
+       takes the nearest flop.                                   change script takes a flop only on the clock                                    spare (run 044)
+                                                                 of the logic that it joins.
+S4     A used spare flop keeps its ``spare_`` name,    minor     The scan, cell and hold-buffer checks leave a   self-tests of the checks with   self-tests fail on each planted
+       so checks that skip ``spare_*`` would pass a              spare out only while every input but its clock  planted spares; the trial's     fault (4ee8a12); the trial's flop
+       used flop that was never spliced into a chain             is on its own group's tie net, and print how    flop through the chain check    spliced into chain 8 (854 flops),
+       or whose SE stayed tied.                                  many they left out.                             and the scan shift simulation   chain check and scan shift pass
+                                                                                                                                                 (run 044)
+S5     Two scan flops alone take 0.73 um2, so a group  minor     The plan states 1.6 to 1.9 um2 a group, at      utilization at floorplan and    1.895 um2 a group, 132.7 um2,
+       is 1.6 to 1.9 um2, not 1.5, and 70 groups                 most 135 um2 and about 0.25 mW.                 the workload's power on the     56.59% at the floorplan; 78.38 mW,
+       reach 133 um2; about 140 flops clocked every                                                              first build with spares         +0.24 mW on run 040 (runs 042,
+       cycle cost about 0.25 mW, not 0.08 mW.                                                                                                    043)
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================

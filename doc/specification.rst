@@ -1826,3 +1826,76 @@ The kept ports get no buffers in synthesis, which leaves 1,136 more cells
 and a synthesis estimate 13 ps short of the clock, but placement repairs
 those nets, and every class still meets setup with margin. No boundary was
 dropped for timing.
+
+17.4 Metal-only change
+----------------------
+
+A metal-only change starts from the routed database of the base release,
+rebuilt from its commit, since no database is committed. The RTL change is a
+patch against the base RTL (``eco/NAME/rtl.patch``). The patched RTL is
+synthesized with the port times of the base run (section 17.3), and the change
+itself is a change file (``eco/NAME/changes.txt``) of three kinds of line.
+
+=============================================================  ==============================================
+Line                                                           Meaning
+=============================================================  ==============================================
+``gate NAME FUNCTION out=NET in=NET,...``                      a new gate: ``inv``, ``buf2``, ``buf4``,
+                                                               ``nand2``, ``nor2``, ``aoi22``, ``oai22``,
+                                                               ``xor2`` or ``flop``, inputs in pin order
+``gate NAME flop out=NET in=NET clock=CLOCK``                  a new flop on a spare of that clock
+``connect INSTANCE/PIN NET``                                   a pin moved onto a net
+``cut INSTANCE/PIN``                                           a pin taken off its net
+=============================================================  ==============================================
+
+A net of the base is named by a pin on it, as the base has it before the
+change, and ``low`` and ``high`` are the tie nets of the spare's own group. The
+change script (``flow/metal_eco.tcl``) takes for each gate the nearest waiting
+spare of its function, counted from the pins that the gate joins, and for a
+flop only a spare on the named clock. It reconnects the spare, ties the inputs
+of every cell that the change frees to the nearest tie net and opens its
+output, and splices a used flop into the nearest link of a scan chain of its
+clock, so the chain grows by one. It creates, deletes, moves and resizes
+nothing, and stops if a cell was added, moved or resized, or an input left
+open. Only the changed nets are routed again, on M2 to M7, and the fill stays.
+The change file names repair cells of the base by the names that the base
+build gives them, so it is written for one base and checked again when that
+base is rebuilt.
+
+The result is a flow variant of its own (``trial`` for the trial), with its
+final report, DEF, GDS, netlist and parasitics, in a scratch build folder that
+only reads the base. Its sign-off configuration holds the base's limits and a
+``[frozen]`` table against the base's final DEF: every cell keeps its master
+and place, fill included, the clock tree keeps its cells and sinks, and the
+pins, their order and the outline stay, as do the layers V0 and M1. The check
+counts a V1 via onto a cell pin as a change of M1, so the nets whose V1 vias
+the change adds or removes are named as the only exceptions. ``equiv``
+compares the changed netlist with the patched RTL synthesized, every register
+proved and nothing undecided, and ``rtl`` with the patched RTL. Timing,
+crossings and the layout checks of the sign-off and the project's clock, cell
+and scan checks run again on the changed layout. The testbench tests the
+released function, so a change that alters the function is judged by
+equivalence, not by the bench, until the bench is changed with it.
+
+17.5 Trial change
+-----------------
+
+Release 1.6 proves the path on a trial change that is built by ``make trial``
+and recorded, and not released (run 044). It adds a term to the offer
+condition of the move unit (no offer opens in a cycle of ``media_flush``),
+inverts the sense of retry disable (CTRL bit 2) at the move unit while the
+CTRL read-back keeps the register, and adds a sticky flag of move aborts,
+set by EVENT[4]'s pulse and cleared by the core reset, read at bit 3 of
+STATUS. The table gives how each is built.
+
+=======================  ==============================================  ==========================================
+Change                   Gates                                           Spares taken
+=======================  ==============================================  ==========================================
+Offer term               the OA211 ahead of ``offer_open_q`` takes the   ``spare_g29_inv0``, ``spare_g29_nor0``
+                         term on its input with the most setup slack,
+                         as NOR2 of the inverted input and the flush
+Retry sense              the move unit's AND3 reads ``ctrl_q[2]`` from   none; its inverter is freed and tied
+                         the net ahead of its own inverter
+Abort flag               flop D = AOI22(!reset, 1, !pulse, QN); STATUS   ``spare_g51_flop0``, ``spare_g51_aoi``,
+                         bit 3 = OAI22(!D, 0, NAND2(load, address 2),    ``spare_g51_oai``, ``spare_g51_nand1``,
+                         QN) on the read register                        ``spare_g51_inv1``, ``spare_g41_inv0``
+=======================  ==============================================  ==========================================

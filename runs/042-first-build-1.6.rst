@@ -50,25 +50,25 @@ with 86.7% by the design's own bench.
 The table compares run 042 with run 040. Setup by class is ``make
 path-classes`` with the sign-off's parasitics at SS.
 
-=====================================  ==================  ==================
-Figure                                 Run 040             Run 042
-=====================================  ==================  ==================
-Setup SS / TT / FF                     +16.4 / +137.4 /    +19.0 / +128.6 /
-                                       +184.0 ps           +181.0 ps
-Hold SS / TT / FF                      +30.8 / +18.2 /     +21.7 / +11.5 /
-                                       +10.7 ps            +6.5 ps
-Counter loops, worst of 8              +51.8 ps            +54.3 ps
-Registers of ``clk_core``              +16.4 ps            +18.9 ps
-Host / directory / flash inputs        +44.6 / +30.7 /     +50.4 / +46.6 /
-                                       +42.2 ps            +37.0 ps
-Insertion ``clk_core`` SS, with driver 344.6 ps            309.6 ps
-Skew ``clk_core`` SS / TT / FF         17.2 / 14.6 /       17.4 / 16.5 /
-                                       16.4 ps             16.0 ps
-Hold buffers                           293.0 um2 (2.08%)   216.1 um2 (1.53%)
-SLVT                                   3.36%               4.17%
-Power on the workload, TT              78.14 mW            78.38 mW
-IR drop, worst rail                    1.42%               1.42%
-=====================================  ==================  ==================
+========================================  ==================  ==================
+Figure                                    Run 040             Run 042
+========================================  ==================  ==================
+Setup SS / TT / FF                        +16.4 / +137.4 /    +19.0 / +128.6 /
+                                          +184.0 ps           +181.0 ps
+Hold SS / TT / FF                         +30.8 / +18.2 /     +21.7 / +11.5 /
+                                          +10.7 ps            +6.5 ps
+Counter loops, worst of 8                 +51.8 ps            +54.3 ps
+Registers of ``clk_core``                 +16.4 ps            +18.9 ps
+Host / directory / flash inputs           +44.6 / +30.7 /     +50.4 / +46.6 /
+                                          +42.2 ps            +37.0 ps
+Insertion ``clk_core`` SS, with driver    344.6 ps            309.6 ps
+Skew ``clk_core`` SS / TT / FF            17.2 / 14.6 /       17.4 / 16.5 /
+                                          16.4 ps             16.0 ps
+Hold buffers                              293.0 um2 (2.08%)   216.1 um2 (1.53%)
+SLVT                                      3.36%               4.17%
+Power on the workload, TT                 78.14 mW            78.38 mW
+IR drop, worst rail                       1.42%               1.42%
+========================================  ==================  ==================
 
 The hold-buffer figure of run 040 counted 164 functional flops named
 ``hold_q`` of the in-flight table, which the check no longer does (4ee8a12);

@@ -49,6 +49,8 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 039    fc36f5d  function checks     n/a           n/a           n/a             n/a       n/a    n/a
 040    fc36f5d  complete sign-off   +16.4         0             +10.7           0         0      14,114
 041    79565ea  release sign-off    +16.4         0             +10.7           0         0      14,114
+042    1dc671b  complete sign-off   +19.0         0             +6.5            0         0      14,213
+043    07a7334  complete sign-off   +19.0         0             +6.5            0         0      14,213
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -124,3 +126,9 @@ layout is run 037's, and run 041 its release run. Their records are
 039-bench-1.5.1.rst, 040-clean-signoff-1.5.1.rst and 041-release-1.5.1.rst;
 the area of runs 040 and 041 is the routed standard-cell area and their DRC
 column the sign-off deck's markers outside the stock rules.
+Runs 042 and 043 build release 1.6 with spare cells. Run 042 is the first
+layout with spares, whose sign-off failed only on the views that were not yet
+committed, and run 043 the clean sign-off of release 1.6, whose final layout
+is run 042's. Their records are 042-first-build-1.6.rst and
+043-clean-signoff-1.6.rst; their area is the routed standard-cell area and
+their DRC column the sign-off deck's markers outside the stock rules.
