@@ -76,4 +76,6 @@ trial-checks:
 	  CHECK_SPEF=$(TRIAL_RESULTS)/6_final.spef SYNTH_RESULT=$(TRIAL_SYNTH) CHECK_BUILD=$(TRIAL_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(TRIAL_RESULTS)/6_final.v \
 	  SCAN_CHAINS=$(TRIAL_RESULTS)/scan_chains.txt CHECK_BUILD=$(TRIAL_BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory spare-paths SPARE_DB=$(TRIAL_RESULTS)/6_final.def \
+	  SPARE_SPEF=$(TRIAL_RESULTS)/6_final.spef CHECK_BUILD=$(TRIAL_BUILD)/checks || status=1; \
 	exit $$status

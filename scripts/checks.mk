@@ -48,7 +48,7 @@ CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: checks check-clock check-cells check-scan check-reset check-test clock-paths path-classes
+.PHONY: checks check-clock check-cells check-scan check-reset check-test clock-paths path-classes spare-paths
 
 checks: check-clock check-cells check-scan check-reset
 
@@ -119,6 +119,30 @@ path-classes:
 	  CHECK_LIBS="$(call check_libs,SS)" $(OPENROAD_RUN) scripts/path_classes.tcl \
 	  > $(CHECK_BUILD)/path_classes.log 2>&1; status=$$?; \
 	sed -n '/^Path classes/,$$p; /^path_classes: cannot run/p' $(CHECK_BUILD)/path_classes.log; exit $$status
+
+# ============================================================================
+# Paths through spares in use
+# ============================================================================
+
+# Setup at SS and hold at FF through each pin of every spare that a
+# metal-only change uses (SPARE_DB, SPARE_SPEF)
+SPARE_DB   ?= $(CELL_DB)
+SPARE_SPEF ?= $(CHECK_SPEF)
+
+spare-paths:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for run in SS:max FF:min; do \
+	  corner=$${run%:*}; delay=$${run#*:}; \
+	  case $$corner in \
+	    SS) libs="$(call check_libs,SS)" ;; \
+	    FF) libs="$(call check_libs,FF)" ;; \
+	  esac; \
+	  log=$(CHECK_BUILD)/spare_paths_$$corner.log; \
+	  $(CHECK_ENV) CHECK_DB=$(SPARE_DB) CHECK_SPEF=$(SPARE_SPEF) CHECK_CORNER=$$corner CHECK_DELAY=$$delay \
+	    CHECK_LIBS="$$libs" $(OPENROAD_RUN) scripts/spare_paths.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^Spare paths/,$$p; /^spare_paths: cannot run/p' $$log; \
+	done; exit $$status
 
 # ============================================================================
 # Scan shift and reset simulations
