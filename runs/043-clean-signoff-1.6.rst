@@ -51,3 +51,47 @@ The coverage and mutant checks ran the crossing and retry runs at 830 and
 (``u_move.u_offer.count2[9]`` bit 1 stuck at 0); the design bench alone
 catches 26 of 30 and 20 of 20. The rtl check again rests
 ``u_move.offer_open_q`` on random cycles, 1 of 55,710 points.
+
+The table compares run 043 with run 040, release 1.5.1. Setup by class is
+``make path-classes`` with the sign-off's parasitics at SS. The layout picture
+(``doc/layout.png``, drawn by ``make flow-image`` from this layout) marks each
+spare group with a ring.
+
+==========================================  ======================  ======================
+Figure                                      Run 040                 Run 043
+==========================================  ======================  ======================
+Synthesized cells / placed cells            86,848 / 97,353         87,998 / 98,631
+Registers                                   17,725                  17,725 and 140 spare
+                                                                    flops
+Synthesized cell area                       11,811.9 um2            11,812.5 um2
+Spare groups, cells, area                   none                    70, 1,050, 132.7 um2
+Utilization at floorplan                    56.17%                  56.59% with spares
+Routed standard-cell area                   14,113.6 um2            14,213.1 um2
+Setup SS / TT / FF                          +16.4 / +137.4 /        +19.0 / +128.6 /
+                                            +184.0 ps               +181.0 ps
+Hold SS / TT / FF, both modes               +30.8 / +18.2 /         +21.7 / +11.5 /
+                                            +10.7 ps                +6.5 ps
+Counter loops, worst of 8                   +51.8 ps                +54.3 ps
+Sketch read address and enable              +150.4 ps               +130.4 ps
+Clock-gate enables                          +61.2 ps                +73.9 ps
+Media macro inputs                          +142.1 ps               +193.7 ps
+Host inputs / outputs                       +44.6 / +117.4 ps       +50.4 / +135.8 ps
+Directory inputs / outputs                  +30.7 / +149.3 ps       +46.6 / +89.2 ps
+Flash inputs / outputs                      +42.2 / +77.1 ps        +37.0 / +81.4 ps
+DRAM inputs / outputs                       +293.5 / +344.0 ps      +288.1 / +451.4 ps
+Ring inputs / outputs                       +1102.1 / +1606.6 ps    +1346.5 / +1652.1 ps
+Registers of ``clk_core``                   +16.4 ps                +18.9 ps
+Insertion ``clk_core`` SS / TT / FF         344.6 / 257.4 /         309.6 / 229.9 /
+                                            211.5 ps                191.1 ps
+Worst sink off plan SS / TT / FF            +11.0 / +8.0 / +7.5 ps  +8.4 / +8.3 / +7.1 ps
+Skew ``clk_core`` SS / TT / FF              17.2 / 14.6 / 16.4 ps   17.4 / 16.5 / 16.0 ps
+Hold buffers                                233.2 um2 (1.65%)       216.1 um2 (1.53%)
+SLVT                                        3.36%                   4.17%
+Clock-pin slew, worst                       30.3 ps                 30.6 ps
+Power on the workload, TT                   78.14 mW                78.38 mW
+IR drop, VDD / VSS                          0.90% / 1.42%           0.90% / 1.42%
+==========================================  ======================  ======================
+
+The hold-buffer figure of run 040 is given as the corrected check counts it;
+release 1.5.1 recorded 293.0 um2 (2.08%) with the in-flight table's
+``hold_q`` flops among the buffers.

@@ -51,6 +51,8 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 041    79565ea  release sign-off    +16.4         0             +10.7           0         0      14,114
 042    1dc671b  complete sign-off   +19.0         0             +6.5            0         0      14,213
 043    07a7334  complete sign-off   +19.0         0             +6.5            0         0      14,213
+044    aa430ad  metal-only trial    +19.1         0             +6.5            0         0      14,213
+045    aa430ad  release sign-off    +19.0         0             +6.5            0         0      14,213
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -132,3 +134,7 @@ committed, and run 043 the clean sign-off of release 1.6, whose final layout
 is run 042's. Their records are 042-first-build-1.6.rst and
 043-clean-signoff-1.6.rst; their area is the routed standard-cell area and
 their DRC column the sign-off deck's markers outside the stock rules.
+Run 044 is the trial of the metal-only change path on run 043's layout,
+which is not released, and run 045 the release run of 1.6. Their records are
+044-trial-metal-change.rst and 045-release-1.6.rst; their area is the
+routed standard-cell area, the same in both, since the trial adds no cell.

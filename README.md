@@ -64,8 +64,30 @@ four-state reset check on the RTL and the final netlist at 833.3 ps with the
 grade's 25-cycle core reset (`runs/043-clean-signoff-1.6.rst`). The lock
 check passed on the limits, the workload seed file and the testbench.
 Its final layout is byte for byte that of run 042, the first layout with
-spares. CI (`.ci/run` on a fresh clone with an empty HOME) passed in 9.2
-minutes at d2d4b2d, which holds the release's code.
+spares. Run 045 is `signoff run --release` at the release commit of 1.6,
+aa430ad, which differs from 07a7334 only in documents, records,
+`runs/signoff.csv` and the trial's own files (`runs/045-release-1.6.rst`).
+It ended with
+
+    SIGNOFF PASS kersantite_hme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the record within its bounds on all 19 figures and the mutants 26 of 30
+and 20 of 20 by the design bench alone. CI (`.ci/run` on a fresh clone with
+an empty HOME) passed in 9.2 minutes at d2d4b2d, whose code is the release's.
+
+Run 044 is the trial of the metal-only change path, built by `make trial` on
+run 043's layout and not released (`runs/044-trial-metal-change.rst`). It
+adds a term to the move unit's offer condition, inverts the sense of retry
+disable at the move unit, and adds a sticky abort flag read at STATUS bit 3,
+on eight spares of three groups, with one freed inverter tied and the flag's
+flop spliced into chain 8. No cell was added, removed, resized or moved, and
+25 nets were routed again on M2 to M7. Its sign-off passed the 18 checks that
+it ran, among them `frozen` against the base (cells, places, clock tree, V0
+and M1, pins and outline kept, with the V1 vias of 22 listed nets as the only
+exceptions) and `equiv` against the patched RTL synthesized with the base
+port times, with all 17,740 registers proved and nothing undecided. The
+bench, gate-level simulation, coverage, mutants, power and IR drop were not
+run on the trial, because the locked testbench tests the released function.
 
 Release 1.5.1 stays named at its release commit 79565ea, and release 1.4
 stays buildable from 1bb917c as the 1.125 GHz grade, with releases 1.5
