@@ -323,7 +323,7 @@ S3     A spare flop of clk_core beside the ring        minor     Each spare flop
        takes the nearest flop.                                   change script takes a flop only on the clock                                    spare (run 044)
                                                                  of the logic that it joins.
 S4     A used spare flop keeps its ``spare_`` name,    minor     The scan, cell and hold-buffer checks leave a   self-tests of the checks with   self-tests fail on each planted
-       so checks that skip ``spare_*`` would pass a              spare out only while every input but its clock  planted spares; the trial's     fault (4ee8a12); the trial's flop
+       so checks that skip ``spare_*`` would pass a              spare out only while every input but its clock  planted spares; the trial's     fault (2a941da); the trial's flop
        used flop that was never spliced into a chain             is on its own group's tie net, and print how    flop through the chain check    spliced into chain 8 (854 flops),
        or whose SE stayed tied.                                  many they left out.                             and the scan shift simulation   chain check and scan shift pass
                                                                                                                                                  (run 044)

@@ -71,6 +71,6 @@ IR drop, worst rail                       1.42%               1.42%
 ========================================  ==================  ==================
 
 The hold-buffer figure of run 040 counted 164 functional flops named
-``hold_q`` of the in-flight table, which the check no longer does (4ee8a12);
+``hold_q`` of the in-flight table, which the check no longer does (2a941da);
 without them run 040 reads 233.2 um2 (1.65%). Hold at FF fell by 4.2 ps, with
 the tree and the repairs built again, and stays positive in both modes.
