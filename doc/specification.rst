@@ -1712,14 +1712,21 @@ boxes, their halos and the rows, all found by query. A group may stand only
 where its footprint fits in rows outside the macros and halos, outside the
 channel between the two macros of each sketch pair (the counter loops), and
 outside the staging channel (the 128-bit buses). Each group is put beside the
-point of the core that is worst served, where every point of the west strip
-and of the ring strip must have a group within 10 um and every other point
-within 15 um. After global placement the points are chosen again with the
-registers as well: a register of the host front end, the in-flight table, the
-filter, the move unit, the register file or the ring station must have a group
-within 10 um, and any other within 15 um. The grid is therefore densest in the
-west strip, around the filter and the move unit, and beside the ring station
-and the register file. The staging channel has a group at its south mouth and
+point of the core that is worst served, with an aim of a group within 10 um
+of every point of the west strip and of the ring strip and within 15 um of
+every other point. After global placement the points are chosen again with
+the registers as well, with an aim of 10 um from each register of the host
+front end, the in-flight table, the filter, the move unit, the register file
+and the ring station, and 15 um from any other. The grid is therefore densest
+in the west strip, around the filter and the move unit, and beside the ring
+station and the register file. The aim is not met everywhere. In release 1.6
+(run 043) the farthest register of those units outside the sketch channels,
+``u_inflight.hot_q[976]``, lies 28.4 um from a group, against the plan's
+about 15 um, because 70 groups cannot reach the whole of the in-flight table's
+spread at that distance. The 1,027 registers of those units that the placer
+put inside a sketch channel, where no group may stand, lie up to 44.5 um from
+one. A fix there takes a spare that far away, or wires one group's cells
+across the channel. The staging channel has a group at its south mouth and
 one in the 4 um gap between the outbound and the inbound pair. Its north end
 lies on the core edge and has no rows.
 

@@ -16,7 +16,7 @@ stage planned 70 spare groups of 15 cells (132.7 um2) and stopped nowhere::
     Floorplan: utilization 56.17% of the frozen core, target 56% +- 1
 
 With the spares counted, the cell check reads 56.59% at the floorplan. Every
-spare was legalized within 1.5 um of its point, the flow's repairs changed
+spare was legalized within 1.57 um of its point, the flow's repairs changed
 none of the 910 logic spares and ties, and each of the 140 spare flops took a
 tree leaf of its own clock (132 ``clk_core``, 6 ``clk_dram``, 2 ``clk_ring``).
 

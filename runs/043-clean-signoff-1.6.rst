@@ -35,6 +35,18 @@ passes on the RTL and the final netlist at 833.300 ps::
     reset_check netlist: clk_core 833.300 ps, clk_dram 1250.000 ps, clk_ring 4000.000 ps over 895, 597 and 187 edges
     reset_check netlist: PASS
 
+The placement stage reports the groups against their plan::
+
+    Spares: 70 groups created, 1050 cells, 132.7 um2
+    Spares: flops by clock clk_core 132 clk_dram 6 clk_ring 2
+    Spares: worst control register 28.4 um from a group (u_inflight.hot_q[976])
+    Spares: 1027 control registers in closed channels, up to 44.5 um from a group
+    Spares: 1050 of 1050 cells placed, worst displacement 1.57 um (spare_g64_xor)
+
+The plan's aim of about 15 um from every control register is not met: the
+in-flight table spreads farther than 70 groups reach at that distance, and no
+group may stand in a sketch channel.
+
 ``--record`` renewed ``runs/signoff.csv``: synthesized cells 86,848 to
 87,984, cell area 14,113.6 to 14,213.1 um2, power 78.14 to 78.38 mW, setup
 +16.4 to +19.0 ps, hold +10.7 to +6.5 ps. The placed design, timed with ideal

@@ -180,10 +180,14 @@ Open and known weaknesses:
   comparison. No M1 wire exists in either layout.
 - The trial used inverters, a NOR2, a NAND2, an AOI22, an OAI22 and a flop,
   but no buffer or XOR2 spare, which its logic did not need.
+- The plan asks for a group within about 15 um of every register of the
+  control units. Outside the sketch channels the farthest, in the in-flight
+  table, is 28.4 um from a group, and the 1,027 control registers that the
+  placer put inside the sketch channels, where no group may stand, are up to
+  44.5 um from one (run 043, specification section 17.1).
 - The staging channel's north end lies on the core edge, which has no rows,
   so one group in the gap between the outbound and inbound pairs serves both
-  pairs' channels. Registers placed inside the sketch channels, where no
-  group may stand, are up to 28 um from a group.
+  pairs' channels.
 - The filter and the ring station stay flat in synthesis (section 17.3), so
   the top module is built again with any change, and `make trial-compare`
   lists it with the edited units.
