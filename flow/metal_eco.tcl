@@ -218,9 +218,9 @@ while {[gets $channel line] >= 0} {
       if {![dict exists $functions $function]} {
         fail "line $number: unknown function '$function'"
       }
-      set entry [dict create function $function line $number clock "" near "" out "" in {}]
+      set entry [dict create function $function line $number clock "" near "" link near out "" in {}]
       foreach word [lrange $words 3 end] {
-        if {![regexp {^(out|in|clock|near)=(.+)$} $word -> key value]} {
+        if {![regexp {^(out|in|clock|near|link)=(.+)$} $word -> key value]} {
           fail "line $number: cannot read '$word'"
         }
         dict set entry $key [expr {$key eq "in" ? [split $value ,] : $value}]
@@ -231,6 +231,9 @@ while {[gets $channel line] >= 0} {
       }
       if {$function eq "flop" && [dict get $entry clock] eq ""} {
         fail "line $number: a flop needs clock="
+      }
+      if {[dict get $entry link] ni {near leaf}} {
+        fail "line $number: link= takes near or leaf"
       }
       dict set gates $name $entry
       lappend order $name
@@ -529,7 +532,9 @@ puts "Metal: $freed cells freed"
 
 # A used flop goes into the chain link nearest to it on its own clock. It
 # takes the next flop's SI net and SE net, and its QN feeds that SI.
-# SDFHx1 has no Q, so the chain gains one inversion with the flop.
+# SDFHx1 has no Q, so the chain gains one inversion with the flop. With
+# link=leaf only links whose first flop hangs on the spare's own clock leaf
+# are taken, so that the new SI link has no skew to hold against.
 set chains {}
 set channel [open $::env(METAL_CHAINS)]
 while {[gets $channel line] >= 0} {
@@ -549,6 +554,7 @@ foreach entry $used {
   set spare [$block findInst $spare_name]
   lassign [$spare getLocation] sx sy
   set clock [dict get $gates $name clock]
+  set leaf [[$spare findITerm CLK] getNet]
   set best ""
   foreach chain $chains {
     lassign $chain number chain_clock flops
@@ -561,6 +567,9 @@ foreach entry $used {
       if {$first eq "NULL" || $next eq "NULL"} {
         fail "chain $number names a flop that the design lacks"
       }
+      if {[dict get $gates $name link] eq "leaf" && [[$first findITerm CLK] getNet] ne $leaf} {
+        continue
+      }
       lassign [$first getLocation] fx fy
       lassign [$next getLocation] nx ny
       set cost [expr {abs($fx - $sx) + abs($fy - $sy) + abs($nx - $sx) + abs($ny - $sy)}]
@@ -570,7 +579,7 @@ foreach entry $used {
     }
   }
   if {$best eq ""} {
-    fail "no chain on $clock for $spare_name"
+    fail "no chain link on $clock for $spare_name (link=[dict get $gates $name link])"
   }
   lassign $best cost number index next
   move_pin [$spare findITerm SI] [[$next findITerm SI] getNet]
