@@ -110,25 +110,28 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
    task automatic build_lines(int hot_count, int resident_count, int region_slots);
      resident_lines.delete();
      hot_lines.delete();
-@@ -1696,6 +1709,168 @@
+@@ -1696,6 +1709,177 @@
    endtask
  
    // ==========================================================================
 +  // Run: outbound line reserve at the offer
 +  // ==========================================================================
 +
-+  localparam int RESERVE_COPIES  = 14;
-+  localparam int RESERVE_EMPTY   = 4;
-+  localparam int RESERVE_LIVE    = RESERVE_COPIES + RESERVE_EMPTY;
-+  localparam int RESERVE_WAITING = 2;
-+  localparam int RESERVE_OFFERS  = RESERVE_LIVE + RESERVE_WAITING;
-+  localparam int RESERVE_SPARE   = 4;
++  localparam int RESERVE_LINES = 16;
++  localparam int RESERVE_SPARE = 4;
 +
-+  // Victim copies whose DRAM reads are held keep 14 of the 16 outbound lines
-+  // taken, and 4 moves of empty slots stay live behind their held DRAM
-+  // writes. Entries 18 and 19 then wait for the directory with one line each
-+  // in reserve, so the 2 free lines allow no further offer.
-+  task automatic run_offer_reserve();
++  // Victim copies whose DRAM reads are held keep some outbound lines taken,
++  // and moves of empty slots stay live behind their held DRAM writes. The
++  // next entries then wait for the directory, each with one line in reserve,
++  // until the reserving entries match the free lines and the rule allows no
++  // further offer. With 14 copies and 4 empty slots, entries 18 and 19 wait
++  // with 2 lines free; with 8 copies, entries 8 to 15 wait with 8 free. The
++  // offer counts add entries in pairs, so each case holds one pair of
++  // reserving entries that a lost carry of its pair sum would miss.
++  task automatic run_offer_reserve(int copies, int empty);
++    int        live;
++    int        waiting;
++    int        offers;
 +    bit [23:0] occupied_slots [$];
 +    bit [23:0] empty_slots [$];
 +    bit [39:0] lines [$];
@@ -142,6 +145,12 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
 +    bit [7:0]  occupancy;
 +    bit [7:0]  peak;
 +
++    live = copies + empty;
++    waiting = RESERVE_LINES - copies;
++    offers = live + waiting;
++    reg_write32(REG_PAGE_TIMER, 32'd0);
++    // a read restarts PEAK_OCC from the idle table
++    reg_read(REG_PEAK_OCC, peak);
 +    start_edge = core_edge;
 +    requests_before = u_directory.request_count;
 +    grants_before = memory.grants;
@@ -156,25 +165,25 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
 +      if (memory.held.exists(slot)) begin
 +        continue;
 +      end
-+      if (memory.slot_line.exists(slot) && occupied_slots.size() < RESERVE_COPIES + RESERVE_WAITING + RESERVE_SPARE) begin
++      if (memory.slot_line.exists(slot) && occupied_slots.size() < copies + waiting + RESERVE_SPARE) begin
 +        occupied_slots.push_back(slot);
-+      end else if (!memory.slot_line.exists(slot) && empty_slots.size() < RESERVE_EMPTY) begin
++      end else if (!memory.slot_line.exists(slot) && empty_slots.size() < empty) begin
 +        empty_slots.push_back(slot);
 +      end
 +    end
-+    for (int k = 0; k < RESERVE_COPIES; k++) begin
++    for (int k = 0; k < copies; k++) begin
 +      u_directory.force_grant(occupied_slots[k], 1'b1);
 +    end
 +    foreach (empty_slots[k]) begin
 +      u_directory.force_grant(empty_slots[k], 1'b0);
 +    end
-+    for (int k = RESERVE_COPIES; k < occupied_slots.size(); k++) begin
++    for (int k = copies; k < occupied_slots.size(); k++) begin
 +      u_directory.force_grant(occupied_slots[k], 1'b1);
 +    end
 +    u_dram.hold_commands = 1;
 +
-+    // entries 0 to 17, each requested before the next line is hot
-+    for (int i = 0; i < RESERVE_LIVE && reached; i++) begin
++    // the live entries, each requested before the next line is hot
++    for (int i = 0; i < live && reached; i++) begin
 +      lines.push_back(fresh_line());
 +      u_host.push(lines[i], 1'b0, 0, directed_ids(1));
 +      waited = 0;
@@ -188,29 +197,29 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
 +      end
 +    end
 +
-+    // The request of entry 17 was taken at the last edge and its grant is
-+    // still to come. The port is closed now, before the next request can be
-+    // taken.
++    // The request of the last live entry was taken at the last edge and its
++    // grant is still to come. The port is closed now, before the next
++    // request can be taken.
 +    u_directory.request_ready_percent = 0;
 +
-+    // entry 18 at the directory port, entry 19 behind it
++    // the first waiting entry at the directory port, the others behind it
 +    if (reached) begin
 +      lines.push_back(fresh_line());
-+      u_host.push(lines[RESERVE_LIVE], 1'b0, 0, directed_ids(1));
++      u_host.push(lines[live], 1'b0, 0, directed_ids(1));
 +      waited = 0;
 +      while (!(dir_req_valid === 1'b1 && !u_directory.grant_pending) && waited < 400) begin
 +        core_cycles(1);
 +        waited++;
 +      end
 +      if (dir_req_valid !== 1'b1 || u_directory.grant_pending) begin
-+        tb_error($sformatf("entry %0d never presented its directory request", RESERVE_LIVE));
++        tb_error($sformatf("entry %0d never presented its directory request", live));
 +        reached = 0;
 +      end
 +    end
-+    // entry 19 offered ahead of the spare lines
-+    if (reached) begin
++    // the other waiting entries, offered ahead of the spare lines
++    for (int i = 1; i < waiting && reached; i++) begin
 +      lines.push_back(fresh_line());
-+      u_host.push(lines[RESERVE_LIVE + 1], 1'b0, 0, directed_ids(1));
++      u_host.push(lines[live + i], 1'b0, 0, directed_ids(1));
 +      core_cycles(60);
 +    end
 +
@@ -222,11 +231,11 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
 +      end
 +      wait_host_idle();
 +      core_cycles(100);
-+      if (memory.grants - grants_before != RESERVE_LIVE || memory.empty_grants - empty_before != RESERVE_EMPTY ||
-+          u_directory.request_count - requests_before != RESERVE_LIVE || dir_req_valid !== 1'b1) begin
++      if (memory.grants - grants_before != live || memory.empty_grants - empty_before != empty ||
++          u_directory.request_count - requests_before != live || dir_req_valid !== 1'b1) begin
 +        tb_error($sformatf("reserve set-up: %0d grants (%0d empty) and %0d requests taken, %0d (%0d) and %0d expected",
 +                           memory.grants - grants_before, memory.empty_grants - empty_before,
-+                           u_directory.request_count - requests_before, RESERVE_LIVE, RESERVE_EMPTY, RESERVE_LIVE));
++                           u_directory.request_count - requests_before, live, empty, live));
 +        reached = 0;
 +      end
 +    end
@@ -247,19 +256,19 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
 +        if (!found) begin
 +          tb_error($sformatf("load of hot line %0d (%h) at edge %0d not logged", k, lines[k],
 +                             u_host.accepted_edge[ids + k]));
-+        end else if (hit != (k < RESERVE_OFFERS)) begin
-+          tb_error($sformatf("hot line %0d (%h) %s with %0d outbound lines held by victim copies and entries %0d and %0d waiting for a grant",
-+                             k, lines[k], outcome, RESERVE_COPIES, RESERVE_LIVE, RESERVE_LIVE + 1));
++        end else if (hit != (k < offers)) begin
++          tb_error($sformatf("hot line %0d (%h) %s with %0d outbound lines held by victim copies and entries %0d to %0d waiting for a grant",
++                             k, lines[k], outcome, copies, live, offers - 1));
 +        end
 +      end
 +      reg_read(REG_OCCUPANCY, occupancy);
 +      reg_read(REG_PEAK_OCC, peak);
-+      if (occupancy != RESERVE_OFFERS || peak != RESERVE_OFFERS) begin
-+        tb_error($sformatf("OCCUPANCY reads %0d and PEAK_OCC %0d with 2 outbound lines free for the 2 entries waiting for a grant, %0d expected",
-+                           occupancy, peak, RESERVE_OFFERS));
++      if (occupancy != offers || peak != offers) begin
++        tb_error($sformatf("OCCUPANCY reads %0d and PEAK_OCC %0d with %0d outbound lines free for the %0d entries waiting for a grant, %0d expected",
++                           occupancy, peak, waiting, waiting, offers));
 +      end
-+      tb_note($sformatf("outbound reserve: %0d entries allocated, %0d hot lines left in the filter", occupancy,
-+                        lines.size() - occupancy));
++      tb_note($sformatf("outbound reserve with %0d copies: %0d entries allocated, %0d hot lines left in the filter",
++                        copies, occupancy, lines.size() - occupancy));
 +    end
 +
 +    // release, then every line moved
@@ -279,7 +288,7 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
    // Run: stores around each step of a move
    // ==========================================================================
  
-@@ -2833,7 +3008,7 @@
+@@ -2833,7 +3017,7 @@
      bit [7:0]  data;
      bit [31:0] value;
      reg_write(REG_CTRL, 8'hFF);
@@ -288,7 +297,7 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
      set_ctrl(1'b1, 1'b1);
      reg_write(REG_THRESHOLD, 8'h00);
      expect_register(REG_THRESHOLD, 8'h00, "THRESHOLD 0");
-@@ -3613,6 +3788,442 @@
+@@ -3613,6 +3797,442 @@
    endtask
  
    // ==========================================================================
@@ -731,7 +740,7 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
    // Run: CTRL write at the edge of a free
    // ==========================================================================
  
-@@ -4146,15 +4757,15 @@
+@@ -4146,15 +4766,15 @@
      longint    requests_before;
      longint    mark;
  
@@ -750,14 +759,15 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
            tb_error($sformatf("model holds CTRL %h after a write of %h", memory.ctrl_value(), value));
          end
        end
-@@ -5223,7 +5834,13 @@
+@@ -5223,7 +5843,14 @@
      case (test_name)
        "workload":      run_workload();
        "starve":        run_starve();
 -      "migrate":       run_migrate();
 +      "migrate": begin
 +        reg_write(REG_THRESHOLD, 8'd1);
-+        run_offer_reserve();
++        run_offer_reserve(14, 4);
++        run_offer_reserve(8, 0);
 +        reg_write(REG_THRESHOLD, 8'(setting_threshold));
 +        reg_write32(REG_PAGE_TIMER, 32'(setting_timer));
 +        run_migrate();
@@ -765,7 +775,7 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
        "store_offsets": run_store_offsets();
        "reinsert": begin
          run_reinsert();
-@@ -5251,6 +5868,8 @@
+@@ -5251,6 +5878,8 @@
          run_retry_burst();
          hold_cases();
          retry_place_cases();
@@ -774,7 +784,7 @@ diff -ruN a/tb/khme_tb.sv b/tb/khme_tb.sv
        end
        "retry_edge": begin
          landing_log = 1;
-@@ -5260,6 +5879,7 @@
+@@ -5260,6 +5889,7 @@
          count_edge_cases();
          run_retry_queue();
          run_retry_toggle();
