@@ -19,7 +19,9 @@ the 1.2 GHz speed grade (release 1.5), and R36 to R38 from its first runs.
 R39 to R48 come from release 1.5.1, which corrects the testbench. Each gives a
 check's release 1.5 form, its new form, the failing case that it answers and
 why the new form is not weaker. S1 to S5 come from the review of the spare
-cells and metal-only changes of release 1.6.
+cells and metal-only changes of release 1.6, and E1 to E4 from the review of
+store-only counting, the metal-only change of release 1.7. R49 was found by
+the 1.7 bench work and is open.
 Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
@@ -331,6 +333,30 @@ S5     Two scan flops alone take 0.73 um2, so a group  minor     The plan states
        is 1.6 to 1.9 um2, not 1.5, and 70 groups                 most 135 um2 and about 0.25 mW.                 the workload's power on the     56.59% at the floorplan; 78.38 mW,
        reach 133 um2; about 140 flops clocked every                                                              first build with spares         +0.24 mW on run 040 (runs 042,
        cycle cost about 0.25 mW, not 0.08 mW.                                                                                                    043)
+E1     With the gate after the count register,         serious   The gate sits ahead of the count register and   landing-edge cases of the       pass; fail on the 1.6 RTL and on
+       CTRL.count is used at the acceptance edge and             takes the store bit from the host request       patched ``retry_edge`` on the   the bit taken one edge late;
+       store_only one edge later. CTRL at 0x0B and a             pins, so both bits share the acceptance edge    RTL and both netlists; host     +130.8 ps at SS (runs 046, 047)
+       write of 0x01 landing at the edge of a load's             and one row of the use-edge table               input slack through the gate
+       acceptance: the load counts under neither                 (specification, section 18.1).
+       value.
+E2     The bench writes 0xF8 to 0xFF and 0xFF to CTRL  serious   The bench patch moves the reserved-bit checks   every run of the patched bench  every run passes (run 047); the
+       and expects bits 7:3 to read 0. On the changed            to bits 7:4 and takes bit 3 into the model's    on the RTL and both netlists    locked bench fails ``reset_ring``
+       RTL bit 3 reads back 1 (17 errors), and the               CTRL mask and counting rule. The integration                                    on the changed RTL (run 046)
+       writes turn the mode on mid-run.                          notes warn that 0xFF turns the mode on.
+E3     The test for the surviving offer-count mutant   serious   ``tb/`` and its lock stay. The bit's tests,     lock in both configurations,    lock passes in both; mutant 16
+       in ``tb/`` would fail the lock, or leave the              the E2 fix and the mutant's test go into        the change's mutant check       caught in ``migrate``, 27 of 30 by
+       release judged by an unlocked bench.                      ``eco/store_only/tb.patch``, applied to a copy                                  the design bench (run 047)
+                                                                 that the change's design description names.
+E4     The trial's M1 exceptions needed base nets      serious   The exceptions are the change's own nets and    the change's ``frozen`` check   frozen 10 of 10 with 13 base nets;
+       beside its own (tie nets, tapped nets), and               the base nets that the change script lists as   and                             the script fails on a planted name
+       the store-only change moves V1 vias on more               routed again whose V1 vias change, and those    ``scripts/frozen_except.py``    (runs 046, 047)
+       (splice, scan enable, read-back).                         alone, renewed with the change file.
+R49    Found while the offer-count mutant's test was   minor     None in 1.7, whose RTL is release 1.6's. By     a scratch run outside the       OCCUPANCY 17 where 16 is expected,
+       written: when an entry starts its victim copy             the media rules a DRAM read is never sent       bench (16 lines taken, one      on 3 seeds; no bench run covers it
+       it stops holding an outbound line in reserve              without a free outbound line, so the extra      grant released)
+       two edges before staging takes the line, so               entry waits for one. The bench has shown no
+       for two cycles one offer can be taken that the            other effect.
+       rule of section 5.2 forbids.
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================

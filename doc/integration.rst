@@ -15,6 +15,13 @@ The 1.2 GHz grade runs ``clk_core`` at 833.3 ps, and release 1.4 stays the
 1.125 GHz grade. Between the grades only the timing models, the constraints
 and the minimum core reset differ for the chip.
 
+Release 1.7 adds a store-only counting mode at CTRL bit 3 by a metal-only
+change of the release 1.6 layout (specification, section 18). It keeps the
+abstract, the pins, the power grid and the constraints of release 1.6, so the
+chip takes only its new timing models (section 1). Scan chain 7 gains one
+flop (section 7), and software must note that a write of 0xFF to CTRL now
+turns the mode on (section 6).
+
 
 =======
 1 Views
@@ -42,7 +49,11 @@ Constraints              ``kersantite_hme_MODE.sdc``          ``views``        n
 =======================  ===================================  ===============  ==========================================
 
 CORNER is SS, TT or FF (SS and FF for ``shift``), and MODE is ``func`` or
-``shift``. Each constraint file reads in a stand-alone timing session with the
+``shift``. The timing models of release 1.7 are built by ``make
+store-only-views`` from the changed layout and committed under
+``views/store_only/``. Its abstract and constraints are those of release 1.6
+under ``views/``, and the sign-off of the change checks that the changed
+layout gives them again byte for byte. Each constraint file reads in a stand-alone timing session with the
 netlist, without the sign-off installation or any script of the project. The
 three parasitics files hold the same wires, because the kit has one set of
 extraction rules.
@@ -289,10 +300,18 @@ CTRL write counts in the sketch under the old CTRL.count, and EVENT[0] counts
 an access two edges after it is accepted (interface specification, sections
 5.3 and 6.9).
 
+CTRL bit 3 (store only) comes with release 1.7. While it is 1, only stores
+count in the sketch, and loads are still answered, checked and counted in
+EVENT[0]. It is taken with CTRL.count at the acceptance edge of each access.
+Software that writes 0xFF to CTRL, as a set-all or a test of the reserved
+bits, turns the mode on from release 1.7, so write only the bits that are
+meant. On release 1.6 bit 3 reads 0 and ignores writes.
+
 ==================  ==========  ======  ============  ==============================================
 Address             Name        Access  Reset         Content
 ==================  ==========  ======  ============  ==============================================
-0x0000              CTRL        RW      0x00          migrate enable, count enable, retry disable
+0x0000              CTRL        RW      0x00          migrate enable, count enable, retry disable,
+                                                      store only (release 1.7)
 0x0001              THRESHOLD   RW      0x10          hot threshold
 0x0002              STATUS      RO                    out of reset, DRAM side up, page streaming
 0x0003              OCCUPANCY   RO                    allocated in-flight entries
@@ -322,6 +341,11 @@ the other 16 of 0-19  ``clk_core``  853       yes
 20                    ``clk_dram``  500       no
 21                    ``clk_ring``  137       yes
 ====================  ============  ========  =========
+
+In release 1.7 chain 7 holds the flop of CTRL bit 3 (``spare_g44_flop0``)
+between ``u_estimate.epoch_cycle_q[25]`` and ``u_row2.stamp_q[157]``, so it has 854
+flops and no longer inverts. The chain order is in the change's
+``scan_chains.txt``.
 
 ``scan_en`` at 1 selects the scan input of every flop and opens every clock
 gate through its test enable. It is static in each mode (1 in ``shift``, 0 in

@@ -307,7 +307,8 @@ addresses read 0 and ignore writes. The map is given below.
 Address             Name        Access  Reset         Meaning
 ==================  ==========  ======  ============  ================================================
 0x0000              CTRL        RW      0x00          bit 0 migrate enable, bit 1 count enable,
-                                                      bit 2 retry disable, bits 7:3 read 0
+                                                      bit 2 retry disable, bit 3 store only (from
+                                                      release 1.7), bits 7:4 read 0
 0x0001              THRESHOLD   RW      0x10          a line is hot when its estimate is at least
                                                       THRESHOLD (0 acts as 1)
 0x0002              STATUS      RO                    bit 0 core out of reset (1 whenever readable),
@@ -324,6 +325,15 @@ Address             Name        Access  Reset         Meaning
 0x0100 + 64h + b    SEED[h][b]  RW      pattern       byte b (0 to 54) of the seed matrix of hash h
                                                       (0 to 3), bytes 55 to 63 read 0
 ==================  ==========  ======  ============  ================================================
+
+CTRL bit 3 (store_only) is released in 1.7. While it is 1, an accepted load
+does not count in the sketch and gives no candidate, and a store counts as
+before while CTRL.count is 1. Loads keep their store check, their response and
+hit flag, their EVENT[0] count and their effect on the filter through a match
+with an in-flight hot line. With the bit at 0 the block behaves as release 1.6.
+Note that a write of 0xFF to CTRL sets the bit. The RTL of record is that of
+release 1.6, and the bit is carried as the patch under ``eco/store_only/``
+until a respin takes it in. In release 1.6 bit 3 reads 0 and ignores writes.
 
 OCCUPANCY counts entries from their offer edge until they are freed, DRAIN
 included. A write to a byte of a multi-byte field takes effect at once on that
@@ -559,28 +569,28 @@ packet and the first byte of its acknowledge. A use registered at edge w sees
 the old value, and a use registered at w + 1 or later sees the new value. The
 edge of each use is given below.
 
-==========================  =========================================================================
-Register                    Use and its edge
-==========================  =========================================================================
-CTRL.count                  acceptance edge of the access
-CTRL.migrate                offer edge, moves already offered go on
-CTRL.retry_disable          one edge before an aborted entry is freed, so an entry freed at w or
-                            w + 1 is handled under the old value, one freed at w + 2 or later
-                            under the new value, and a line already in the retry place is
-                            re-inserted
-THRESHOLD                   edge 4 of a candidate, so a compare in the cycle of the write uses the
-                            old value
-EPOCH_LEN                   every edge, the epoch advances at the first edge where the cycle count
-                            reaches the new length, at once if it is already past it
-PAGE_TIMER                  every edge, the timer of the open page is not restarted
-PAGE_BASE byte 0x0010       loads the page counter, a page opened at edge w takes the old value and
-                            the load wins over its advance
-SEED                        edge 1 of an access, counts made with the old seed stay in the sketch
-EVENT[k] clear              the counter is 0 after w, and an event at w is not counted
-EVENT[k] snapshot           holds the count before w, and an event at w is counted in the counter
-PEAK_OCC read               returns the peak before w, and the register then holds the occupancy
-                            at w
-==========================  =========================================================================
+============================  =========================================================================
+Register                      Use and its edge
+============================  =========================================================================
+CTRL.count, CTRL.store_only   acceptance edge of the access, both bits with the request at edge 0
+CTRL.migrate                  offer edge, moves already offered go on
+CTRL.retry_disable            one edge before an aborted entry is freed, so an entry freed at w or
+                              w + 1 is handled under the old value, one freed at w + 2 or later
+                              under the new value, and a line already in the retry place is
+                              re-inserted
+THRESHOLD                     edge 4 of a candidate, so a compare in the cycle of the write uses the
+                              old value
+EPOCH_LEN                     every edge, the epoch advances at the first edge where the cycle count
+                              reaches the new length, at once if it is already past it
+PAGE_TIMER                    every edge, the timer of the open page is not restarted
+PAGE_BASE byte 0x0010         loads the page counter, a page opened at edge w takes the old value and
+                              the load wins over its advance
+SEED                          edge 1 of an access, counts made with the old seed stay in the sketch
+EVENT[k] clear                the counter is 0 after w, and an event at w is not counted
+EVENT[k] snapshot             holds the count before w, and an event at w is counted in the counter
+PEAK_OCC read                 returns the peak before w, and the register then holds the occupancy
+                              at w
+============================  =========================================================================
 
 Ring requests are handled one at a time, in arrival order. A multi-byte field
 passes through mixed values while it is written byte by byte, so software

@@ -12,7 +12,8 @@ move, and the line is tried again later, unless software has turned retries
 off. The block is one flat level in ASAP7 at
 1.2 GHz, the grade of section 16, and was first built at 1.125 GHz. The trial synthesis gives about 85,400 cells, 17,400 of them flops,
 beside 14 SRAM macros. From release 1.6 it carries spare cells, so that a late
-functional fix can be made in metal alone (section 17).
+functional fix can be made in metal alone (section 17). Release 1.7 adds a
+store-only counting mode by such a change (section 18).
 
 The ports, the register map, the ring packet and the outcome of every collision
 of requests are given in the interface specification. This document gives the
@@ -369,7 +370,10 @@ line register, one per quarter of the table. An access counts in the sketch only
 when CTRL.count is 1 in the cycle in which it is accepted. The bit is
 registered with the request at edge 0, so an access accepted at the landing
 edge of a CTRL write counts under the old value. Loads and stores count
-alike. An access that does not count gives no candidate.
+alike. An access that does not count gives no candidate. From release 1.7,
+while CTRL.store_only (bit 3) is 1, only stores count. That bit is taken with
+the request at edge 0 as well, so both bits share the acceptance edge
+(section 18).
 
 Index bit 10 selects the macro of a row (``u_row<r>/u_ram<k>``), bits 9 to 3 the
 word (128 words) and bits 2 to 0 the counter. Counter c occupies word bits
@@ -1849,7 +1853,9 @@ Line                                                           Meaning
 ``gate NAME FUNCTION out=NET in=NET,...``                      a new gate: ``inv``, ``buf2``, ``buf4``,
                                                                ``nand2``, ``nor2``, ``aoi22``, ``oai22``,
                                                                ``xor2`` or ``flop``, inputs in pin order
-``gate NAME flop out=NET in=NET clock=CLOCK``                  a new flop on a spare of that clock
+``gate NAME flop out=NET in=NET clock=CLOCK``                  a new flop on a spare of that clock, spliced
+                                                               into the nearest chain link, or with
+                                                               ``link=leaf`` after a flop of its own leaf
 ``connect INSTANCE/PIN NET``                                   a pin moved onto a net
 ``cut INSTANCE/PIN``                                           a pin taken off its net
 =============================================================  ==============================================
@@ -1906,3 +1912,149 @@ Abort flag               flop D = AOI22(!reset, 1, !pulse, QN); STATUS   ``spare
                          bit 3 = OAI22(!D, 0, NAND2(load, address 2),    ``spare_g51_oai``, ``spare_g51_nand1``,
                          QN) on the read register                        ``spare_g51_inv1``, ``spare_g41_inv0``
 =======================  ==============================================  ==========================================
+
+
+=====================================
+18 Store-Only Counting (Release 1.7)
+=====================================
+
+Flash wears and slows with writes, not reads, so a line that the host stores
+to often gains most from a DRAM slot, while a line that is only read is served
+well enough from flash. Release 1.7 adds a mode that ranks lines by their
+stores alone. It is made as a metal-only change on the spares of release 1.6
+(section 17.4), whose layout, outline, pins and abstract it keeps. The RTL and
+testbench of record stay those of release 1.6, and the change is carried as
+two patches, ``eco/store_only/rtl.patch`` and ``eco/store_only/tb.patch``,
+until a respin takes them in.
+
+18.1 Function
+-------------
+
+CTRL bit 3 (``store_only``) resets to 0 with the core reset, reads back as
+written, and bits 7:4 still read 0. An access counts in the sketch as given
+below, and an access that does not count gives no candidate.
+
+==========  ==========  ===============  ====================
+Access      CTRL.count  CTRL.store_only  Counts in the sketch
+==========  ==========  ===============  ====================
+any         0           any              no
+store       1           any              yes
+load        1           0                yes
+load        1           1                no
+==========  ==========  ===============  ====================
+
+The count register of the host front end loads ``count & (store |
+!store_only)`` at edge 0 from the host request pins, so both bits are taken
+at the acceptance edge. An access accepted at the landing edge w of a CTRL
+write takes the old value of both bits, and one accepted at w + 1 takes the new
+value of both (interface specification, section 6.9). Nothing else changes. A
+load still takes the store check, gets its response and hit flag within 4
+cycles, and counts in EVENT[0], and a load that matches an in-flight hot line
+still keeps that line out of the filter. Halving, the sweep stall, the retry
+place, the offers and the move protocol are untouched, and with the bit at 0
+the block is cycle for cycle release 1.6. Software that writes 0xFF to CTRL
+now turns the mode on.
+
+18.2 Change on the spares
+-------------------------
+
+The change file ``eco/store_only/changes.txt`` takes nine logic spares and one
+``clk_core`` spare flop, as the table gives. Every gate reads existing nets of
+the register file and the host front end, named by pins of the routed base.
+
+=====================  ==================================================  ======================================
+Part                   Gates                                               Spares taken
+=====================  ==================================================  ======================================
+Bit register           flop D = AOI22(en, !data, !en, QN), where en is     ``spare_g44_flop0``, ``spare_g44_aoi``,
+                       the CTRL write select or the core reset that        ``spare_g44_inv1``
+                       loads ``ctrl_q[2:0]`` and data is ``data_q[3]``
+                       gated by the reset
+Read-back              ``local_rd_q[3]`` D = OAI22(!D, 0, NAND2(load,      ``spare_g51_inv1``, ``spare_g51_nand1``,
+                       address 0), QN)                                     ``spare_g51_oai``
+Count gate             the count register's AO32 takes NAND2(NAND2(count,  ``spare_g35_nand1``, ``spare_g35_nand0``,
+                       QN), NAND2(count, store)) in place of CTRL.count    ``spare_g34_nand1``
+Store bit              a BUFx4 on the ``host_req_store`` pin net, ahead    ``spare_g04_buf4``
+                       of the pin's input buffer, drives the 142 um net
+                       to the count gate
+=====================  ==================================================  ======================================
+
+The flop is spliced into scan chain 7 between ``u_estimate.epoch_cycle_q[25]``
+and ``u_row2.stamp_q[157]``, which grows from 853 to 854 flops and no longer
+inverts. The change file asks for a link after a flop of the spare's own clock
+leaf (``link=leaf``), because the nearest link started at a sketch stamp flop
+on the row's early gated clock, 27 ps ahead of the spare's leaf, and that SI
+link missed hold at FF by 2.9 ps (run 046). No cell is added, removed, moved
+or resized, and no cell is freed. The count register sits beside the register
+file in this layout, so the long net is the store bit's, from the west pin to
+the count gate, and not CTRL's. The buffer takes the pin net ahead of the
+pin's input buffer, because a first build that tapped the buffered net made
+the router move the vias of two in-flight comparator nets beside it (run 046).
+
+18.3 Build and sign-off
+-----------------------
+
+``make store-only`` builds the change from a base rebuilt by ``make layout``.
+It applies both patches to copies under ``build/store_only``, writes a design
+description that names the patched RTL and bench and the bench runs of
+``eco/store_only/bench_runs.txt``, synthesizes the patched RTL with the port
+times of the base (section 17.3), and checks that every module but the top,
+``khme_host`` and ``khme_registers`` comes out identical. It then checks that
+the base's final DEF has the digest of run 043's (``eco/store_only/base.md5``),
+runs the change script on the base, and builds the views of the changed layout.
+The change script lists every net that it routed again, the nets that the
+router moved to make room among them, in ``rerouted_nets.txt``.
+
+The change has its own sign-off configuration,
+``signoff/kersantite_hme_store_only.toml``. It includes the locked limits,
+adds targets of 0 cells added, removed, resized and moved, and holds a
+``[frozen]`` table against the base's final DEF (base layers, placement, clock
+tree, ports, pins, pin order and outline, layers V0 and M1). Its M1 exception
+list holds the nets whose V1 vias onto cell pins the change adds or removes,
+and those alone. The frozen check fails a changed net that is not listed and
+a listed net that did not change, and ``scripts/frozen_except.py`` checks on
+every build that each listed net is one of ``rerouted_nets.txt``. ``equiv`` compares the
+changed netlist with the patched RTL synthesized, and every other check of
+release 1.6 runs on the changed layout with the patched RTL and bench. The
+project's clock, cell, scan-shift and reset checks and the paths through the
+spares (``make spare-paths``) run on it as well. ``make signoff`` signs off
+the base and then the change, and fails if either fails.
+
+18.4 Testbench patch
+--------------------
+
+The testbench of record stays locked, and ``eco/store_only/tb.patch`` changes
+a copy for the change (design review E2 and E3). The reference model takes
+bit 3 into its CTRL mask (0x0F) and counts an accepted access when CTRL.count
+is 1 and the access is a store or CTRL.store_only is 0. As for CTRL.count,
+the model takes the bit as cleared from the request of a write that clears
+it and as written from the acknowledge, so its set of counted lines is never
+too small. The reserved-bit checks of the register and ring runs expect bits
+7:4 to read 0. The sign-off allows twelve runs, so the change's cases run
+inside the design's runs of the same settings, as listed below.
+
+=================  ===========================================================
+Run                Cases added
+=================  ===========================================================
+``retry_edge``     16 loads accepted from w - 8 to w + 7 around the landing
+                   edge w of CTRL writes that change store_only alone (0x03
+                   to 0x0B and back) and count and store_only together (0x01
+                   to 0x0B, 0x03 to 0x09 and back), each at both landing
+                   parities, with each load judged at its own edge
+``retry_burst``    read-back of bits 3 to 7, exact counts of loads and stores
+                   on five lines with the bit at 1, at 0 and switched, loads
+                   of a line being moved (hit flag, no insert), 12,000 cycles
+                   of random traffic with 19 writes that toggle the bit, and
+                   a core reset with the bit at 1
+``migrate``        the outbound reserve at the offer, with 14 victim copies
+                   held (entries 18 and 19 waiting for a grant with 2 lines
+                   free) and with 8 (entries 8 to 15 waiting with 8 free),
+                   before the run's own moves
+=================  ===========================================================
+
+The last case answers the mutant that release 1.6 left alive,
+``u_move.u_offer.count2[9]`` stuck at 0. The sign-off names bit 9 of the whole
+``count2`` vector, which is bit 1 of the sum of entries 8 and 9, so the case
+with 8 copies is the one that catches it (run 046). Note that the design
+itself can take one offer that the rule of section 5.2 forbids, for two
+cycles after an entry starts its victim copy (design review R49). The case
+checks long after every copy has started, so that window is not tested.
