@@ -126,7 +126,7 @@ store-only-checks:
 	@status=0; \
 	python3 scripts/frozen_except.py $(STORE_CONFIG) $(STORE_RESULTS)/rerouted_nets.txt --self-test || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(STORE_RESULTS)/6_final.def \
-	  CHECK_BUILD=$(STORE_BUILD)/checks || status=1; \
+	  CHECK_SPEF=$(STORE_RESULTS)/6_final.spef CHECK_BUILD=$(STORE_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory check-cells CELL_DB=$(STORE_RESULTS)/6_final.def \
 	  CHECK_SPEF=$(STORE_RESULTS)/6_final.spef SYNTH_RESULT=$(STORE_SYNTH) CHECK_BUILD=$(STORE_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(STORE_RESULTS)/6_final.v \
