@@ -20,7 +20,9 @@ change of the release 1.6 layout (specification, section 18). It keeps the
 abstract, the pins, the power grid and the constraints of release 1.6, so the
 chip takes only its new timing models (section 1). Scan chain 7 gains one
 flop (section 7), and software must note that a write of 0xFF to CTRL now
-turns the mode on (section 6).
+turns the mode on (section 6). The slack, clock, hold-buffer, power and IR
+figures of the changed layout (run 047) equal those of release 1.6 given
+below, the counter loop and the clk_core registers within 0.3 ps.
 
 
 =======

@@ -66,7 +66,7 @@ change that is not excepted. The second build listed every net that the
 script routed again and failed on ``host_req_store`` and
 ``u_registers._0554_``, which changed above M1 only. The third build lists
 the change's own nets (``store_only_*``) and the 13 base nets whose V1 vias
-change. The pin net and the scan enable net that the flop joins are routed
+change. The pin net and the scan link that the flop's SI joins are routed
 again without a V1 change and are not listed. ``scripts/frozen_except.py`` passes with each
 exception among the 25 nets of ``rerouted_nets.txt``, and fails on the
 trial's list and on a planted extra name.

@@ -53,6 +53,8 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 043    07a7334  complete sign-off   +19.0         0             +6.5            0         0      14,213
 044    aa430ad  metal-only trial    +19.1         0             +6.5            0         0      14,213
 045    aa430ad  release sign-off    +19.0         0             +6.5            0         0      14,213
+046    2314c55  metal-only change   +19.0         0             +6.5            0         0      14,213
+047    238cb55  complete sign-off   +19.0         0             +6.5            0         0      14,213
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -138,3 +140,10 @@ Run 044 is the trial of the metal-only change path on run 043's layout,
 which is not released, and run 045 the release run of 1.6. Their records are
 044-trial-metal-change.rst and 045-release-1.6.rst; their area is the
 routed standard-cell area, the same in both, since the trial adds no cell.
+Runs 046 to 048 build release 1.7, the store-only change on the spares of
+release 1.6. Run 046 is the first builds of the change on the base of run
+043, run 047 the clean sign-off of the base and the change, and run 048 the
+release run of the change's configuration. Their records are
+046-first-build-1.7.rst, 047-clean-signoff-1.7.rst and 048-release-1.7.rst;
+their figures are those of the changed layout, and their area the routed
+standard-cell area, the base's, since the change adds no cell.

@@ -33,7 +33,7 @@ gds   = "$store/flow/results/asap7/kersantite_hme/store_only/6_final.gds"
 # that flow/metal_eco.tcl lists as routed again in rerouted_nets.txt: the
 # tie nets of the groups used, the nets that gain a pin, the scan links of
 # the splice and the net that the read-back leaves. The pin net of
-# host_req_store and the scan enable net that the flop joins were routed
+# host_req_store and the scan link that the flop's SI joins were routed
 # again above M1 only. Neither layout has an M1 wire. The base names follow
 # the routed base of base.md5 and are renewed with
 # eco/store_only/changes.txt.
