@@ -55,6 +55,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 045    aa430ad  release sign-off    +19.0         0             +6.5            0         0      14,213
 046    2314c55  metal-only change   +19.0         0             +6.5            0         0      14,213
 047    238cb55  complete sign-off   +19.0         0             +6.5            0         0      14,213
+048    6eccafd  release sign-off    +19.0         0             +6.5            0         0      14,213
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts

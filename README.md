@@ -17,8 +17,9 @@ script is needed.
 
 ## Status
 
-Release 1.7 adds a store-only counting mode to release 1.6 and is made as a
-metal-only change on release 1.6's spare cells. CTRL bit 3 (`store_only`)
+Release 1.7 is the signed-off release of the block, at commit 6eccafd (runs
+047 and 048). It adds a store-only counting mode to release 1.6 and is made
+as a metal-only change on release 1.6's spare cells. CTRL bit 3 (`store_only`)
 resets to 0, and while it is 1 an accepted load does not count in the sketch,
 while a store counts as before (specification, section 18). With the bit at 0
 the block is release 1.6 cycle for cycle. The layout of release 1.6 keeps
@@ -66,14 +67,18 @@ the four-state reset check on the RTL and the final netlist (the patched RTL
 for the change), with `frozen_except` and the paths through the spares on the
 change (`runs/047-clean-signoff-1.7.rst`). The lock check passed in both,
 and the change's final DEF is byte for byte that of its development build
-(run 046). Run 048, `signoff run --release` on the change's configuration,
-is made at the release commit that holds these records and `runs/signoff.csv`
-as run 047 renewed it, and its record follows that commit.
+(run 046). Run 048 is `signoff run --release` on the change's configuration
+at the release commit of 1.7, 6eccafd, which differs from 238cb55 only in
+documents, records, `runs/signoff.csv` and a comment of the change's
+configuration (`runs/048-release-1.7.rst`). It ended with
 
-CI (`.ci/run` on a fresh clone with an empty HOME, which now also runs the
-change's patched bench) passed in 9.9 minutes at 26741f1. It does not run the
-change's equivalence proof, which needs the routed base and runs under `make
-signoff` only.
+    SIGNOFF PASS kersantite_hme_store_only: 31 passed; not applicable: antenna, levels, faults
+
+with the record within its bounds on all 19 figures and the mutants 27 of 30
+and 20 of 20 by the design bench alone. CI (`.ci/run` on a fresh clone with
+an empty HOME, which now also runs the change's patched bench) passed in 9.3
+minutes at 6eccafd. It does not run the change's equivalence proof, which
+needs the routed base and runs under `make signoff` only.
 
 Release 1.6 stays the grade of the RTL of record at its release commit
 aa430ad (runs 043 and 045), with its spares and the trial of the metal-only
