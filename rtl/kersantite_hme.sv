@@ -144,6 +144,7 @@ module kersantite_hme #(
   logic            acc_hot_match_q;
   logic            ctrl_migrate;
   logic            ctrl_retry_off;
+  logic            ctrl_store_only;
   logic            offer_valid;
   logic            offer_ready;
   logic [39:0]     offer_line;
@@ -284,6 +285,7 @@ module kersantite_hme #(
     .sketch_stall    (sketch_stall),
     .rsp_hit_q       (rsp_hit_q),
     .ctrl_count      (ctrl_count),
+    .ctrl_store_only (ctrl_store_only),
     .acc_valid       (acc_valid),
     .acc_line        (acc_line),
     .acc_store       (acc_store),
@@ -778,6 +780,7 @@ module kersantite_hme #(
     .ctrl_migrate   (ctrl_migrate),
     .ctrl_count     (ctrl_count),
     .ctrl_retry_off (ctrl_retry_off),
+    .ctrl_store_only (ctrl_store_only),
     .threshold      (threshold),
     .epoch_len      (epoch_len),
     .page_timer     (page_timer),

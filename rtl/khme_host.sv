@@ -18,6 +18,7 @@ module khme_host (
   input  logic         sketch_stall,
   input  logic         rsp_hit_q,
   input  logic         ctrl_count,
+  input  logic         ctrl_store_only,
 
   output logic         acc_valid,
   output logic [39:0]  acc_line,
@@ -77,8 +78,9 @@ module khme_host (
 
   // The line is copied per in-flight table quarter, apart for the hot and
   // the victim compare, and once per hash unit, so no compare or hash tree
-  // waits on a shared buffer tree. CTRL.count is taken with the request, so
-  // an access accepted at the landing edge of a CTRL write sees the old bit.
+  // waits on a shared buffer tree. CTRL.count and CTRL.store_only are taken
+  // with the request, so an access accepted at the landing edge of a CTRL
+  // write sees the old bits of both.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,7 +98,7 @@ module khme_host (
         line_q      <= host_req_line;
         store_q     <= host_req_store;
         flash_q     <= host_req_flash;
-        count_q     <= ctrl_count;
+        count_q     <= ctrl_count & (host_req_store | !ctrl_store_only);
         line_copy_q   <= {4{host_req_line}};
         line_victim_q <= {4{host_req_line}};
         line_hash_q   <= {4{host_req_line}};

@@ -23,6 +23,7 @@ module khme_registers (
   output logic        ctrl_migrate,
   output logic        ctrl_count,
   output logic        ctrl_retry_off,
+  output logic        ctrl_store_only,
   output logic [7:0]  threshold,
   output logic [31:0] epoch_len,
   output logic [31:0] page_timer,
@@ -140,7 +141,7 @@ module khme_registers (
   // Settings
   // ---------------------------------------------------------------------------
 
-  logic [2:0]  ctrl_q;
+  logic [3:0]  ctrl_q;
   logic [7:0]  threshold_q;
   logic [31:0] epoch_len_q;
   logic [31:0] page_timer_q;
@@ -149,7 +150,7 @@ module khme_registers (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctrl_q       <= 3'b000;
+      ctrl_q       <= 4'b0000;
       threshold_q  <= 8'h10;
       epoch_len_q  <= 32'h0001_0000;
       page_timer_q <= 32'h0000_1000;
@@ -159,7 +160,7 @@ module khme_registers (
       page_load_q <= 1'b0;
       if (wr_pulse_q) begin
         case (addr_q)
-          ADDR_CTRL:           ctrl_q             <= data_q[2:0];
+          ADDR_CTRL:           ctrl_q             <= data_q[3:0];
           ADDR_THRESHOLD:      threshold_q        <= data_q;
           ADDR_EPOCH_LEN:      epoch_len_q[7:0]   <= data_q;
           16'h0005:            epoch_len_q[15:8]  <= data_q;
@@ -187,6 +188,7 @@ module khme_registers (
   assign ctrl_migrate   = ctrl_q[0];
   assign ctrl_count     = ctrl_q[1];
   assign ctrl_retry_off = ctrl_q[2];
+  assign ctrl_store_only = ctrl_q[3];
   assign threshold      = threshold_q;
   assign epoch_len      = epoch_len_q;
   assign page_timer     = page_timer_q;
@@ -284,7 +286,7 @@ module khme_registers (
 
   always_comb begin
     case (addr_q)
-      ADDR_CTRL:           local_rd = {5'd0, ctrl_q};
+      ADDR_CTRL:           local_rd = {4'd0, ctrl_q};
       ADDR_THRESHOLD:      local_rd = threshold_q;
       ADDR_STATUS:         local_rd = {5'd0, page_streaming, dram_up, 1'b1};
       ADDR_OCCUPANCY:      local_rd = {2'd0, occupancy};

@@ -32,6 +32,9 @@ package khme_ref_pkg;
   // an edge no run reaches
   localparam longint NEVER_EDGE = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // CTRL bits that hold a write, the rest read 0
+  localparam bit [7:0] CTRL_WRITABLE = 8'h0F;
+
   // ==========================================================================
   // Random streams
   // ==========================================================================
@@ -468,6 +471,7 @@ package khme_ref_pkg;
     bit          hot_flagged [bit [39:0]];
     bit          exact_sketch;
     bit          count_enable;
+    bit          store_only;
     int          flash_reads_open [bit [39:0]];
     bit [39:0]   tag_line [32];
     int          tag_busy [32];
@@ -528,6 +532,7 @@ package khme_ref_pkg;
       reset_counts();
       exact_sketch = 0;
       count_enable = 0;
+      store_only = 0;
       core_reset_grace_ns = 10.0;
       keep_count_log = 1;
       program_open = 0;
@@ -659,7 +664,7 @@ package khme_ref_pkg;
       item.number = ctrl_numbers;
       item.earliest = at_cycle;
       item.latest = NEVER_EDGE;
-      item.value = value;
+      item.value = value & CTRL_WRITABLE;
       ctrl_writes.push_back(item);
       return item.number;
     endfunction
@@ -951,8 +956,8 @@ package khme_ref_pkg;
         stale_tier_accesses++;
       end
 
-      // sketch and filter eligibility
-      if (count_enable) begin
+      // sketch and filter eligibility, loads only with CTRL.store_only 0
+      if (count_enable && (store || !store_only)) begin
         if (keep_count_log) begin
           counted_t item;
           item.at_cycle = at_cycle;
@@ -1255,6 +1260,7 @@ package khme_ref_pkg;
       page_sequence_known = 0;
       page_base_pending = 0;
       count_enable = 0;
+      store_only = 0;
       first_grant_edge = -1;
       hot_possible.delete();
       hot_flagged.delete();
