@@ -171,7 +171,7 @@ module khme_inflight (
       hot_group_q     <= '0;
     end else begin
       hot_match_q     <= {32{acc_valid}} & hot_equal & live;
-      victim_match_q  <= {32{acc_valid}} & victim_equal & victim_live;
+      victim_match_q  <= {32{acc_valid}} & victim_equal & victim_live & ~aborted_q;
       store_hit_q     <= {32{acc_valid && acc_store}} & ((hot_equal & live) | (victim_equal & victim_live));
       for (int q = 0; q < 4; q++) begin
         hot_group_q[q] <= acc_valid && (|(hot_equal[8*q +: 8] & (live[8*q +: 8] | held[8*q +: 8])));
@@ -389,7 +389,8 @@ module khme_inflight (
                                (state_q[e] == ST_DEMOTE) ||
                                (state_q[e] == ST_FETCH_WAIT) ||
                                (state_q[e] == ST_PROMOTE));
-      entry_copy_need[e]    = !aborted_q[e] && live[e] && (state_q[e] <= ST_COPY_WAIT);
+      entry_copy_need[e]    = (!aborted_q[e] && live[e] && (state_q[e] <= ST_COPY_WAIT)) ||
+                              (state_q[e] == ST_COPY_START);
       entry_copy_open[e]    = (state_q[e] == ST_COPY_START) || (state_q[e] == ST_COPY);
       entry_page_wait[e]    = !aborted_q[e] && (state_q[e] >= ST_COPY_START) && (state_q[e] <= ST_PAGE);
       entry_demote_open[e]  = !aborted_q[e] && (state_q[e] == ST_DEMOTE);
