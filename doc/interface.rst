@@ -225,7 +225,7 @@ command is presented only after the last beat of the previous page. With
 ``flash_wdata_ready`` held high the beats come at two in three cycles. Void
 lines are sent like other lines,
 and their contents are not defined. Page numbers start at PAGE_BASE and rise by
-one per page.
+one per page. The order of program commands is free.
 
 3.3 DRAM commands
 -----------------
@@ -273,9 +273,9 @@ The station handles packets in arrival order, as follows.
 1. A request (op 0 or 1) for ``STATION_ID`` is consumed. The register access is
    made in the core, and the station then sends the same packet on with op 2 and
    the read data in byte 3 for a read, or op 3 with byte 3 unchanged for a write.
-2. While it holds a consumed packet, the station keeps ``ring_in_ready`` low
-   for the bytes after that packet, until the core access is done and the
-   response is sent on.
+2. While it holds a consumed packet, the station takes at most two more bytes
+   into its input buffer and then keeps ``ring_in_ready`` low until the core
+   access is done and the response is sent on.
 3. Every other packet, responses to this station included, is forwarded
    unchanged, in order.
 4. A malformed packet is one with ``ring_in_last`` on a byte other than byte 3,
@@ -456,7 +456,7 @@ and a store there aborts nothing in it, since that move has ended. It keeps H
 out of the filter as a candidate, and the store is performed where the
 directory maps H after the release, so no later move of H loses it. With
 CTRL.retry_disable read as 0, H can be offered again from the retry place
-before the hold ends, at the earliest 7 edges after the free. From that offer
+before the hold ends, at the earliest 4 edges after the free. From that offer
 edge an access to H meets the new move as in section 6.1, so it sets the hit
 flag and a store aborts the new move.
 
@@ -504,9 +504,10 @@ Same line in two consecutive accesses               each counter of the line ris
 ----------
 
 The filter takes one candidate and makes at most one offer per cycle, and the
-move unit takes at most one offer in two cycles. An offer taken at edge f names
-the line with the highest estimate among the lines held after edge f-5. The
-outcomes are as follows.
+move unit takes at most one offer in two cycles. An offer taken at edge f is of
+the place that held the highest estimate after edge f-5, and carries the line
+held in that place after edge f-2. A line written into that place at edges f-4
+to f-2 is offered in its stead. The outcomes are as follows.
 
 ================================================  ==================================================
 Case                                              Outcome
@@ -602,8 +603,8 @@ changes EPOCH_LEN and PAGE_TIMER while the feature is idle or accepts that.
 =========================
 
 Each reset may be asserted alone, in any cycle of traffic. Its minimum length
-is given in the specification, section 2.4 (24 ``clk_core`` cycles, 9
-``clk_dram`` cycles and 6 ``clk_ring`` cycles). The outcome at each port is
+is given in the specification, section 2.4 (25 ``clk_core`` cycles at 1.2 GHz
+and 24 at 1.125 GHz, 9 ``clk_dram`` cycles and 6 ``clk_ring`` cycles). The outcome at each port is
 given below.
 
 ================  ================================================  ================================================

@@ -510,7 +510,9 @@ The pick tree finds the highest estimate, the lower place winning a tie, in
 three registered levels of 4-way reduction, and the offer register is loaded
 from it at the next edge with the line then held in that place. An offer taken
 at edge f therefore rests on the estimates held after edge f-5, and a line
-written at edges f-4 to f-1 may be passed over. The victim tree breaks ties the
+written at edges f-4 to f-1 may be passed over. A line written into the picked
+place at edges f-4 to f-2 is offered in the stead of the line picked, whatever
+its estimate. The victim tree breaks ties the
 other way, so the pick and the victim never name the same place.
 
 The filter presents ``offer_valid`` while CTRL.migrate is 1 and the pick names a
@@ -523,8 +525,10 @@ most one offer is taken in two cycles.
 
 * CTRL.migrate is 1 and the DRAM link is up.
 * An in-flight entry is free.
-* More outbound staging lines are free than the live entries that have not yet
-  sent their victim copy, each of which holds one in reserve.
+* More outbound staging lines are free than the live entries that hold one in
+  reserve. An entry holds its reserve until the staging core accepts its victim
+  copy command. An entry granted an empty slot, or aborted before its victim
+  copy starts, holds no reserve.
 * The open page has a free line. The offer does not reserve it, and a granted
   entry of an occupied slot waits for a page line before its victim copy.
 
@@ -555,8 +559,8 @@ by its id (0 to 31), which is also the tag of its flash read.
 3. Victim copy. For an occupied slot the entry takes page position (P, i) in the
    open page, and a DRAM read of S brings V through outbound staging into line i
    of the page buffer. An empty slot skips this step and the demote.
-4. Page. The page is closed by the rules of section 7 once all its victim copies
-   are done, and is streamed to flash. When the flash port takes the last beat,
+4. Page. The page stops taking lines by the rules of section 7, and is streamed
+   to flash once all its victim copies are done. When the flash port takes the last beat,
    each live entry of that page presents its demote of V to (P, i), one per cycle.
 5. Hot fetch. After its demote, or at once for an empty slot, the entry reserves
    an inbound staging line and sends a flash read of H (tag = entry id). The four
@@ -699,8 +703,8 @@ number from the page counter when it receives its first line, and the counter
 then advances by one. Writing PAGE_BASE byte 0x10 loads the counter, and the
 open page keeps its number.
 
-The open page is closed, once all its victim copies are done, when one of the
-following holds:
+A page stops taking lines when one of the following holds, and its command is
+presented once all its victim copies are done:
 
 * it holds 64 lines,
 * every in-flight entry is valid and every valid entry waits on this page,
@@ -709,7 +713,9 @@ following holds:
 
 The program command carries the line count (1 to 64, void lines included), and
 the beats follow in line order. The page has gone when the flash port accepts
-the beat with ``flash_wdata_last``. One page streams at a time. A command is
+the beat with ``flash_wdata_last``. One page streams at a time, and when both
+pages are ready together buffer 0 goes first, so the order of program commands
+is free. A command is
 presented only when no page is streaming and no victim copy is writing the
 buffer of the page, and the beats of a page are read from its buffer only after
 its command has been accepted. After the page has gone its buffer opens again
