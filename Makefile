@@ -7,7 +7,7 @@ SHELL          := /bin/bash
 SIGNOFF_CONFIG := signoff/kersantite_hme.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all test ci ci-function ci-store-only ci-flow ci-equiv ci-early ci-floorplan ci-power \
+.PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power \
         lint bench bench-probes gate-probes gate-faults layout signoff signoff-timing power-budget retry-faults clean
 
 all: lint
@@ -17,8 +17,10 @@ include flow/backend.mk
 include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
-include flow/trial.mk
-include flow/store_only.mk
+
+# flow/trial.mk and flow/store_only.mk hold the metal-only changes made on
+# release 1.6's layout. They need that layout, so they are not included here
+# (see the README for the commit at which they run).
 
 # ============================================================================
 # RTL checks
@@ -104,15 +106,10 @@ CI_OUT := build/signoff
 
 test: ci
 
-ci: ci-function ci-store-only ci-flow ci-equiv ci-early ci-floorplan ci-power
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
-
-# The release 1.7 change's patched RTL and bench. Its equivalence proof
-# needs the routed base and runs only under make signoff.
-ci-store-only: store-only-sources
-	signoff run $(STORE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/store_only
 
 ci-flow: flow-place
 
@@ -151,8 +148,6 @@ SIGNOFF_CHECKS = CLOCK_DB=$(ECO_RESULTS)/6_final.def CELL_DB=$(ECO_RESULTS)/6_fi
 # The record of runs/signoff.csv is renewed unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
-# The base of release 1.6 first, then the metal-only change of release 1.7
-# on it (flow/store_only.mk); either failing fails the run.
 signoff: layout
 	$(MAKE) --no-print-directory views
 	@status=0; \
@@ -160,7 +155,6 @@ signoff: layout
 	for check in check-clock check-cells check-scan check-reset; do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECKS) || { echo "$$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory store-only SIGNOFF_RECORD="$(SIGNOFF_RECORD)" || { echo "store-only FAILED"; status=1; }; \
 	exit $$status
 
 signoff-timing:

@@ -56,7 +56,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RTL_FILES="$(RTL_PATHS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS) \
   $(FLOW_TOOL_VARS) -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-.PHONY: synth synth-trial trial-compare trial-compare-test flow-floorplan flow-place flow-check flow-check-test flow-timing flow-clean
+.PHONY: synth flow-floorplan flow-place flow-check flow-check-test flow-timing flow-clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -64,35 +64,8 @@ $(SYNTH_NETLIST): $(RTL_PATHS) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(dir $@)
 	$(call SYNTH_RUN,$(RTL_PATHS),$(dir $@),)
 
-# ============================================================================
-# Trial RTL change
-# ============================================================================
-
-# The patched copy of rtl/ is built with the port times of the base run, so
-# only the modules that the patch edits may come out different.
-TRIAL_BUILD ?= $(abspath $(FLOW_BUILD)/../trial)
-TRIAL_PATCH := eco/trial/rtl.patch
-TRIAL_FILES  = $(patsubst $(abspath rtl)/%,$(TRIAL_BUILD)/rtl/%,$(RTL_PATHS))
-
-synth-trial: $(SYNTH_NETLIST) $(TRIAL_PATCH)
-	rm -rf $(TRIAL_BUILD)/rtl $(TRIAL_BUILD)/synth
-	mkdir -p $(TRIAL_BUILD)/synth
-	cp -r rtl $(TRIAL_BUILD)/rtl
-	patch -p1 -d $(TRIAL_BUILD) --no-backup-if-mismatch < $(TRIAL_PATCH)
-	$(call SYNTH_RUN,$(TRIAL_FILES),$(TRIAL_BUILD)/synth,$(SYNTH_BORDERS))
-
-# Every module but those that the patch edits must come out identical. The
-# top holds the filter and the ring station flat and is built again with any
-# edit, so it is listed with the edited modules.
-TRIAL_EDITED := kersantite_hme khme_move khme_registers
-SYNTH_HIER   := $(FLOW_BUILD)/synth/kersantite_hme_hier.v
-
-trial-compare:
-	python3 scripts/compare_modules.py $(SYNTH_HIER) $(TRIAL_BUILD)/synth/kersantite_hme_hier.v \
-	  --edited $(TRIAL_EDITED)
-
-trial-compare-test:
-	python3 scripts/compare_modules.py --self-test $(SYNTH_HIER) --edited $(TRIAL_EDITED)
+# Hierarchical netlist, with the times at each kept module's ports
+SYNTH_HIER := $(FLOW_BUILD)/synth/kersantite_hme_hier.v
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(dir $@)

@@ -3,6 +3,33 @@
 # Metal-only trial change on the spare cells
 # ============================================================================
 
+# The patched copy of rtl/ is built with the port times of the base run, so
+# only the modules that the patch edits may come out different.
+TRIAL_BUILD ?= $(abspath $(FLOW_BUILD)/../trial)
+TRIAL_PATCH := eco/trial/rtl.patch
+TRIAL_FILES  = $(patsubst $(abspath rtl)/%,$(TRIAL_BUILD)/rtl/%,$(RTL_PATHS))
+
+synth-trial: $(SYNTH_NETLIST) $(TRIAL_PATCH)
+	rm -rf $(TRIAL_BUILD)/rtl $(TRIAL_BUILD)/synth
+	mkdir -p $(TRIAL_BUILD)/synth
+	cp -r rtl $(TRIAL_BUILD)/rtl
+	patch -p1 -d $(TRIAL_BUILD) --no-backup-if-mismatch < $(TRIAL_PATCH)
+	$(call SYNTH_RUN,$(TRIAL_FILES),$(TRIAL_BUILD)/synth,$(SYNTH_BORDERS))
+
+# Every module but those that the patch edits must come out identical. The
+# top holds the filter and the ring station flat and is built again with any
+# edit, so it is listed with the edited modules.
+TRIAL_EDITED := kersantite_hme khme_move khme_registers
+
+.PHONY: synth-trial trial-compare trial-compare-test
+
+trial-compare:
+	python3 scripts/compare_modules.py $(SYNTH_HIER) $(TRIAL_BUILD)/synth/kersantite_hme_hier.v \
+	  --edited $(TRIAL_EDITED)
+
+trial-compare-test:
+	python3 scripts/compare_modules.py --self-test $(SYNTH_HIER) --edited $(TRIAL_EDITED)
+
 # The trial runs in TRIAL_BUILD, the scratch folder of synth-trial beside
 # the base build, and only reads the base: the ECO variant's routed
 # database and the base scan chains.
