@@ -384,13 +384,15 @@ package khme_ref_pkg;
     bit [5:0]       index;
   } location_t;
 
-  typedef enum int {HIT_ANY, HIT_MUST, HIT_NEVER} hit_expect_t;
+  typedef enum int {HIT_ANY, HIT_MUST, HIT_NEVER, HIT_ABORTED} hit_expect_t;
 
   typedef struct {
     longint      at_cycle;
     bit [39:0]   line;
     bit          store;
     hit_expect_t expectation;
+    longint      abort_store_edge;
+    bit [23:0]   abort_slot;
   } pending_response_t;
 
   typedef struct {
@@ -413,6 +415,8 @@ package khme_ref_pkg;
     int        write_beats;
     bit        hot_known;
     bit [39:0] hot_line;
+    // first store seen to abort the move, -1 while none
+    longint    abort_store_edge;
   endclass
 
   class khme_memory_ref;
@@ -519,6 +523,7 @@ package khme_ref_pkg;
     longint dram_reads;
     longint dram_writes;
     longint hits_seen;
+    longint aborted_victim_accesses;
     int     last_estimate;
     longint stale_tier_accesses;
     longint updates_seen;
@@ -579,6 +584,7 @@ package khme_ref_pkg;
       dram_reads = 0;
       dram_writes = 0;
       hits_seen = 0;
+      aborted_victim_accesses = 0;
       stale_tier_accesses = 0;
       updates_seen = 0;
       first_grant_edge = -1;
@@ -765,6 +771,7 @@ package khme_ref_pkg;
       move.write_commands = 0;
       move.write_beats = 0;
       move.hot_known = 0;
+      move.abort_store_edge = -1;
       if (planned_hot.exists(slot)) begin
         move.hot_known = 1;
         move.hot_line = planned_hot[slot];
@@ -846,6 +853,10 @@ package khme_ref_pkg;
         tb_error($sformatf("demote of line %h from slot %h does not match its grant", line, from.slot));
         return;
       end
+      if (move.abort_store_edge >= 0) begin
+        tb_error($sformatf("demote of line %h from slot %h, whose move the store at edge %0d aborted", line,
+                           from.slot, move.abort_store_edge));
+      end
       if (!page_programmed.exists(page)) begin
         tb_error($sformatf("demote of line %h to page %h before the page was taken", line, page));
       end
@@ -881,6 +892,10 @@ package khme_ref_pkg;
       move = held[slot];
       if (slot_line.exists(slot)) begin
         tb_error($sformatf("promote of line %h to slot %h, which still maps line %h", line, slot, slot_line[slot]));
+      end
+      if (move.abort_store_edge >= 0) begin
+        tb_error($sformatf("promote of line %h to slot %h, whose move the store at edge %0d aborted", line, slot,
+                           move.abort_store_edge));
       end
       if (from.kind == LOC_SLOT) begin
         tb_error($sformatf("promote of line %h, already mapped to slot %h (second move of the line)", line, from.slot));
@@ -932,10 +947,23 @@ package khme_ref_pkg;
     // A line is involved when some held move has it as victim or it could be a
     // hot line; only then may the response carry a hit. The rule that a move's
     // own lines must hit is checked when its demote or promote is taken.
-    function hit_expect_t expected_hit(bit [39:0] line, longint at_cycle);
+    // The victim of a move that a store aborted two or more edges earlier
+    // must not hit, unless the line could also be a hot line. Aborts by a
+    // store to an H that the bench does not know, or by a DRAM-side reset,
+    // leave the victim open until its release.
+    function hit_expect_t expected_hit(bit [39:0] line, longint at_cycle, output longint abort_store_edge,
+                                       output bit [23:0] abort_slot);
+      abort_store_edge = -1;
+      abort_slot = 0;
       foreach (held[slot]) begin
         if (held[slot].occupied && held[slot].victim == line && !held[slot].demoted &&
             held[slot].grant_edge <= at_cycle) begin
+          if (held[slot].abort_store_edge >= 0 && at_cycle >= held[slot].abort_store_edge + 2 &&
+              !hot_possible.exists(line)) begin
+            abort_store_edge = held[slot].abort_store_edge;
+            abort_slot = slot;
+            return HIT_ABORTED;
+          end
           return HIT_ANY;
         end
       end
@@ -943,6 +971,21 @@ package khme_ref_pkg;
         return HIT_ANY;
       end
       return HIT_NEVER;
+    endfunction
+
+    // A store to V from the grant until the demote, or to a known H before
+    // the promote, aborts the move (interface specification, section 6.1).
+    // Held moves are those granted up to this edge and not yet ended by an
+    // update taken at it.
+    function void note_store_abort(longint at_cycle, bit [39:0] line);
+      foreach (held[slot]) begin
+        khme_move_rec move;
+        move = held[slot];
+        if (move.abort_store_edge < 0 && move.grant_edge <= at_cycle &&
+            ((move.occupied && !move.demoted && move.victim == line) || (move.hot_known && move.hot_line == line))) begin
+          move.abort_store_edge = at_cycle;
+        end
+      end
     endfunction
 
     function void access(longint at_cycle, bit [39:0] line, bit store, bit flash_tier, bit answered);
@@ -983,13 +1026,14 @@ package khme_ref_pkg;
       response.at_cycle = at_cycle;
       response.line = line;
       response.store = store;
-      response.expectation = expected_hit(line, at_cycle);
+      response.expectation = expected_hit(line, at_cycle, response.abort_store_edge, response.abort_slot);
       if (answered) begin
         responses.push_back(response);
       end
 
       if (store) begin
         int unsigned value;
+        note_store_abort(at_cycle, line);
         value = version_of(line) + 1;
         version[line] = value;
         write_location(line, location, value);
@@ -1020,6 +1064,20 @@ package khme_ref_pkg;
         if (response.expectation == HIT_NEVER && hit) begin
           tb_error($sformatf("access to line %h accepted at edge %0d reported a hit, no move holds it",
                              response.line, response.at_cycle));
+        end
+        if (response.expectation == HIT_ABORTED) begin
+          access_record_t record;
+          record.at_cycle = response.at_cycle;
+          record.hit = hit;
+          access_log[response.line].push_back(record);
+          aborted_victim_accesses++;
+          if (hit) begin
+            tb_error($sformatf("access to victim line %h of slot %h accepted at edge %0d reported a hit, the store at edge %0d aborted its move",
+                               response.line, response.abort_slot, response.at_cycle, response.abort_store_edge));
+          end
+          if (access_log[response.line].size() > 512) begin
+            void'(access_log[response.line].pop_front());
+          end
         end
         if (response.expectation == HIT_ANY) begin
           access_record_t record;

@@ -1440,6 +1440,7 @@ module khme_tb;
                       memory.accesses, memory.hits_seen, memory.flash_reads, memory.dram_reads,
                       u_dram.max_reads_outstanding, memory.dram_writes,
                       memory.stale_tier_accesses, bench_stall_cycles, stall_run_max));
+    tb_note($sformatf("accesses to the victims of aborted moves %0d, none may hit", memory.aborted_victim_accesses));
   endtask
 
   task automatic finish_checks();
@@ -1880,6 +1881,68 @@ module khme_tb;
   endtask
 
   // ==========================================================================
+  // Run: outbound reserve under a stream of offers
+  // ==========================================================================
+
+  localparam int PEAK_LINES = 40;
+
+  // Every DRAM read is held, so no victim copy ever frees its outbound line
+  // and at most RESERVE_LINES entries of occupied slots can be allocated.
+  // A new hot line every few edges keeps an offer waiting while entries
+  // start their copies, which is where a copy start not yet counted in the
+  // reserve lets one offer too many through.
+  task automatic offer_peak_case(int spacing);
+    bit [39:0] lines [$];
+    longint    start_edge;
+    longint    reads_before;
+    longint    empty_before;
+    int        empty_percent;
+    int        ids;
+    bit [7:0]  occupancy;
+    bit [7:0]  peak;
+
+    wait_host_idle();
+    wait_moves_idle(20000);
+    empty_percent = u_directory.empty_percent;
+    u_directory.empty_percent = 0;
+    u_dram.hold_read_data = 1;
+    reads_before = u_dram.reads_completed;
+    empty_before = memory.empty_grants;
+    reg_read(REG_PEAK_OCC, peak);
+
+    // two loads of each line on consecutive edges
+    start_edge = core_edge + 4;
+    ids = directed_ids(2 * PEAK_LINES);
+    for (int i = 0; i < PEAK_LINES; i++) begin
+      lines.push_back(fresh_line());
+      u_host.push(lines[i], 1'b0, start_edge + i * spacing, ids + 2 * i);
+      u_host.push(lines[i], 1'b0, start_edge + i * spacing + 1, ids + 2 * i + 1);
+    end
+    wait_host_idle();
+    core_cycles(200);
+
+    reg_read(REG_PEAK_OCC, peak);
+    reg_read(REG_OCCUPANCY, occupancy);
+    if (u_dram.reads_completed != reads_before || memory.empty_grants != empty_before) begin
+      tb_error($sformatf("offer peak, spacing %0d: %0d DRAM reads returned and %0d empty slots granted while the data was held",
+                         spacing, u_dram.reads_completed - reads_before, memory.empty_grants - empty_before));
+    end
+    if (peak > RESERVE_LINES) begin
+      tb_error($sformatf("offer peak, spacing %0d: PEAK_OCC reads %0d with every victim copy held, at most %0d entries of occupied slots fit the outbound reserve",
+                         spacing, peak, RESERVE_LINES));
+    end else if (peak != RESERVE_LINES || occupancy != RESERVE_LINES) begin
+      tb_error($sformatf("offer peak, spacing %0d: PEAK_OCC %0d and OCCUPANCY %0d, the offers should fill the outbound reserve of %0d",
+                         spacing, peak, occupancy, RESERVE_LINES));
+    end
+    tb_note($sformatf("offer peak, spacing %0d: PEAK_OCC %0d with %0d hot lines", spacing, peak, PEAK_LINES));
+
+    // data released, every move ended
+    u_dram.hold_read_data = 0;
+    u_directory.empty_percent = empty_percent;
+    wait_moves_idle(20000);
+  endtask
+
+  // ==========================================================================
   // Run: stores around each step of a move
   // ==========================================================================
 
@@ -2140,6 +2203,121 @@ module khme_tb;
     if (offset_cases_run != 35) begin
       tb_error($sformatf("%0d store offset cases ran, 35 planned", offset_cases_run));
     end
+    aborted_victim_case();
+  endtask
+
+  // ==========================================================================
+  // Run: hit flag of an aborted move's victim
+  // ==========================================================================
+
+  localparam int VICTIM_LOADS = 20;
+
+  // The victim copy of an occupied slot is kept in flight by holding the
+  // DRAM read data, so the move stays in DRAIN after a store to V aborts it.
+  // The store lands its abort two edges later, and from then on V is no
+  // longer a live victim. Loads of V follow in every cycle until the data is
+  // released, and the slot must come back with V.
+  task automatic aborted_victim_case();
+    bit [39:0] hot;
+    bit [39:0] victim;
+    bit [23:0] slot;
+    int        threshold;
+    int        ids;
+    int        waited;
+    int        judged;
+    longint    store_edge;
+    longint    last_load_edge;
+    longint    release_edge;
+    longint    releases_before;
+    longint    reads_before;
+    bit        found;
+    bit        hit;
+
+    wait_host_idle();
+    wait_moves_idle(6000);
+    threshold = int'(memory.sketch.threshold);
+    hot = fresh_line();
+    if (!u_directory.pick_slot(stream, 1'b0, slot)) begin
+      tb_error("aborted victim: no occupied slot left in the region");
+      return;
+    end
+    victim = memory.slot_line[slot];
+    u_directory.force_grant(slot, 1'b1);
+    u_dram.hold_read_data = 1;
+    reads_before = u_dram.reads_completed;
+
+    // H hot, then its grant and the DRAM read of S
+    ids = directed_ids(threshold);
+    for (int i = 0; i < threshold; i++) begin
+      u_host.push(hot, 1'b0, 0, ids + i);
+    end
+    waited = 0;
+    while (!(memory.held.exists(slot) && memory.held[slot].victim_read) && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!memory.held.exists(slot) || !memory.held[slot].victim_read) begin
+      tb_error($sformatf("aborted victim: hot line %h never read slot %h for its victim copy", hot, slot));
+      u_dram.hold_read_data = 0;
+      return;
+    end
+
+    // store to V, then loads of V in every cycle
+    wait_host_idle();
+    releases_before = u_directory.update_count[1];
+    store_edge = core_edge + 4;
+    ids = directed_ids(VICTIM_LOADS + 1);
+    u_host.push(victim, 1'b1, store_edge, ids);
+    for (int i = 1; i <= VICTIM_LOADS; i++) begin
+      u_host.push(victim, 1'b0, store_edge + i, ids + i);
+    end
+    wait_host_idle();
+    store_edge = u_host.accepted_edge[ids];
+    last_load_edge = u_host.accepted_edge[ids + VICTIM_LOADS];
+    if (!memory.held.exists(slot) || u_dram.reads_completed != reads_before) begin
+      tb_error($sformatf("aborted victim: slot %h released or its read data returned before the last load of V at edge %0d",
+                         slot, last_load_edge));
+    end
+
+    // data released, then the release with V
+    u_dram.hold_read_data = 0;
+    waited = 0;
+    while (memory.held.exists(slot) && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    release_edge = u_directory.last_update_edge[1];
+    if (u_directory.update_count[1] != releases_before + 1 || u_directory.last_update_slot[1] != slot ||
+        u_directory.last_update_line[1] != victim) begin
+      tb_error($sformatf("aborted victim: slot %h of V %h not released with V after the store at edge %0d", slot,
+                         victim, store_edge));
+    end
+    wait_host_idle();
+
+    // the store hits V while it is live, and no access from two edges on
+    judged = 0;
+    for (int i = 0; i <= VICTIM_LOADS; i++) begin
+      longint at;
+      at = u_host.accepted_edge[ids + i];
+      hit = access_hit(victim, at, found);
+      if (!found) begin
+        tb_error($sformatf("aborted victim: access to V %h at edge %0d not logged", victim, at));
+      end else if (i == 0 && !hit) begin
+        tb_error($sformatf("aborted victim: store to live V %h at edge %0d reported no hit", victim, at));
+      end else if (at >= store_edge + 2 && hit) begin
+        tb_error($sformatf("aborted victim: load of V %h at edge %0d reported a hit, %0d edges after the store that aborted its move (release at %0d)",
+                           victim, at, at - store_edge, release_edge));
+      end
+      if (at >= store_edge + 2) begin
+        judged++;
+      end
+    end
+    if (judged < VICTIM_LOADS - 1) begin
+      tb_error($sformatf("aborted victim: %0d loads of V judged after the abort, %0d planned", judged, VICTIM_LOADS - 1));
+    end
+    tb_note($sformatf("aborted victim: store to V at edge %0d, %0d loads of V to edge %0d, release with V at %0d",
+                      store_edge, judged, last_load_edge, release_edge));
+    wait_moves_idle(6000);
   endtask
 
   // ==========================================================================
@@ -5847,6 +6025,10 @@ module khme_tb;
         reg_write(REG_THRESHOLD, 8'd1);
         run_offer_reserve(14, 4);
         run_offer_reserve(8, 0);
+        reg_write(REG_THRESHOLD, 8'd2);
+        for (int spacing = 2; spacing <= 5; spacing++) begin
+          offer_peak_case(spacing);
+        end
         reg_write(REG_THRESHOLD, 8'(setting_threshold));
         reg_write32(REG_PAGE_TIMER, 32'(setting_timer));
         run_migrate();
