@@ -187,15 +187,16 @@ module khme_dram_side (
   logic         hwrite_done_q;
   logic         hwrite_done_late_q;
   logic         hwrite_done_last_q;
+  logic         hwrite_done_out_q;
 
-  // The DRAM controller ignores the port from the first edge at which the
-  // reset pin is low. The pin may reach the first synchronizer flop up to one
-  // period late, or its first sample may resolve high, so the synchronized
-  // reset clears these flops two or three edges after that first ignoring
-  // edge (specification, section 2.4). The done of a last beat is therefore
-  // held two edges more, so that a beat taken at or after the first ignoring
-  // edge reaches the line pointer no earlier than the reset, and such a write
-  // is never reported done.
+  // The DRAM controller ignores the port from the first edge after its reset
+  // pin falls. The pin may reach the first synchronizer flop up to one period
+  // later, and that flop may take one more edge to resolve, so the
+  // synchronized reset clears these flops two to four edges after the first
+  // ignoring edge. The done of a last beat is therefore held three edges
+  // more, so that a beat taken at or after that edge reaches the line
+  // pointer no earlier than the reset, and such a write is never reported
+  // done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_q             <= 1'b0;
@@ -204,12 +205,14 @@ module khme_dram_side (
       hwrite_done_q      <= 1'b0;
       hwrite_done_late_q <= 1'b0;
       hwrite_done_last_q <= 1'b0;
+      hwrite_done_out_q  <= 1'b0;
     end else begin
       push_q             <= beat_read;
       credit_q           <= credit_q + {1'b0, beat_read} - {1'b0, beat_taken};
       hwrite_done_q      <= beat_taken & (taken_beat_q == 2'd3);
       hwrite_done_late_q <= hwrite_done_q;
       hwrite_done_last_q <= hwrite_done_late_q;
+      hwrite_done_out_q  <= hwrite_done_last_q;
       if (beat_taken) begin
         taken_beat_q <= taken_beat_q + 2'd1;
       end
@@ -229,7 +232,7 @@ module khme_dram_side (
     .out_accept (beat_taken)
   );
 
-  assign hwrite_done = hwrite_done_last_q;
+  assign hwrite_done = hwrite_done_out_q;
   assign side_idle   = !cmd_valid_q & (write_count_q == 2'd0) & (credit_q == 2'd0) &
                        (reads_q == 5'd0);
 
