@@ -413,6 +413,7 @@ package khme_ref_pkg;
     bit [5:0]  index;
     int        write_commands;
     int        write_beats;
+    bit        write_dropped;
     bit        hot_known;
     bit [39:0] hot_line;
     // first store seen to abort the move, -1 while none
@@ -770,6 +771,7 @@ package khme_ref_pkg;
       move.demoted = 0;
       move.write_commands = 0;
       move.write_beats = 0;
+      move.write_dropped = 0;
       move.hot_known = 0;
       move.abort_store_edge = -1;
       if (planned_hot.exists(slot)) begin
@@ -899,6 +901,12 @@ package khme_ref_pkg;
       end
       if (from.kind == LOC_SLOT) begin
         tb_error($sformatf("promote of line %h, already mapped to slot %h (second move of the line)", line, from.slot));
+      end
+      // the DRAM controller must have taken all 4 beats out of its reset
+      if (move.write_commands == 0 || move.write_beats < 4) begin
+        tb_error($sformatf("promote of line %h to slot %h, whose write had %0d of its 4 beats taken by the DRAM controller%s",
+                           line, slot, move.write_beats,
+                           move.write_dropped ? " and the rest dropped in its reset" : ""));
       end
       if (dram_line.exists(slot) ? dram_line[slot] != line_signature(line, version_of(line)) : 1'b1) begin
         tb_error($sformatf("promote of line %h to slot %h: slot holds%s, latest is version %0d",
@@ -1154,12 +1162,19 @@ package khme_ref_pkg;
       end
     endfunction
 
+    // Called at the DRAM controller's first edge in reset, which drops the
+    // write in progress.
     function void dram_reset();
       for (int t = 0; t < 32; t++) begin
         tag_flushed[t] = tag_busy[t];
       end
       foreach (flash_reads_open[line]) begin
         line_flushed[line] = flash_reads_open[line];
+      end
+      foreach (held[slot]) begin
+        if (held[slot].write_commands > 0 && held[slot].write_beats < 4) begin
+          held[slot].write_dropped = 1;
+        end
       end
     endfunction
 
@@ -1266,6 +1281,7 @@ package khme_ref_pkg;
         tb_error($sformatf("DRAM write of slot %h, which the block does not hold", slot));
       end else begin
         held[slot].write_commands++;
+        held[slot].write_beats = 0;
       end
       if (slot_line.exists(slot)) begin
         tb_error($sformatf("DRAM write of slot %h while line %h is mapped to it", slot, slot_line[slot]));
@@ -1284,6 +1300,9 @@ package khme_ref_pkg;
         dram_line[slot] = '0;
       end
       dram_line[slot][128 * beat +: 128] = data;
+      if (held.exists(slot)) begin
+        held[slot].write_beats++;
+      end
       if (held.exists(slot) && decode_beat(data, line, value, index)) begin
         if (index != beat) begin
           tb_error($sformatf("DRAM write of slot %h: beat %0d carries beat %0d of line %h", slot, beat, index, line));

@@ -65,6 +65,15 @@ module khme_tb;
   logic rst_dram_n;
   logic rst_ring_n;
 
+  // The DRAM controller takes its own reset, equal to the pin. A case can
+  // assert it one or two DRAM edges ahead of the pin, which is how a pin
+  // routed late to the block's synchronizer looks from the block, without
+  // or with an edge of resolution.
+  bit   dram_controller_reset;
+  logic rst_dram_controller_n;
+
+  assign rst_dram_controller_n = rst_dram_n & !dram_controller_reset;
+
   // The core reset's path is 3 core edges and then 4 ring edges. It is
   // rounded up to whole core cycles, and two cycles are added for the skew
   // between the pin and the synchronizer clock.
@@ -302,7 +311,7 @@ module khme_tb;
 
   khme_tb_dram u_dram (
     .clk_dram         (clk_dram),
-    .rst_dram_n       (rst_dram_n),
+    .rst_dram_n       (rst_dram_controller_n),
     .dram_cmd_valid   (dram_cmd_valid),
     .dram_cmd_ready   (dram_cmd_ready),
     .dram_cmd_write   (dram_cmd_write),
@@ -453,6 +462,7 @@ module khme_tb;
     rst_core_n = 1'b0;
     rst_dram_n = 1'b0;
     rst_ring_n = 1'b0;
+    dram_controller_reset = 1'b0;
   end
 
   // ==========================================================================
@@ -5590,6 +5600,156 @@ module khme_tb;
   endtask
 
   // ==========================================================================
+  // Last write beat at the DRAM controller's reset
+  // ==========================================================================
+
+  localparam int LATE_PIN_TRIALS     = 4;
+  localparam int LATE_PIN_CANDIDATES = 24;
+
+  // fraction of a core period from the last core edge
+  function automatic real core_phase_at(realtime at);
+    real spans;
+    spans = (at - core_rise[0]) / (core_rise[0] - core_rise[1]);
+    return spans - $floor(spans);
+  endfunction
+
+  // H moves to an empty slot S, and beats 0 to 2 of its DRAM write are
+  // taken. Beat 3 is offered with ready high at edge e0, picked among the
+  // next DRAM edges for its core phase. The controller is in reset from e0
+  // and drops the beat, and the block's pin falls pin_edges DRAM edges
+  // later: one for a pin routed a period late, two when its first sample
+  // also resolves high. The write is not complete, so the reset must abort
+  // the move and release S empty, with H never mapped to it.
+  task automatic late_pin_write_case(real aim, int pin_edges, output bit aborted);
+    bit [39:0] hot;
+    bit [23:0] slot;
+    longint    mark;
+    longint    free_edge;
+    realtime   first;
+    real       distance;
+    real       phase;
+    int        ahead;
+    int        waited;
+    int        ready_percent;
+    bit        released;
+
+    aborted = 0;
+    u_host.random_enable = 0;
+    wait_host_idle();
+    wait_moves_idle(20000);
+    mark = core_edge;
+    hot = fresh_line();
+    if (!u_directory.pick_slot(stream, 1'b1, slot)) begin
+      tb_error("late DRAM pin: no empty slot to grant");
+      return;
+    end
+    ready_percent = u_dram.wdata_ready_percent;
+    u_dram.wdata_ready_percent = 100;
+    memory.plan_hot(slot, hot);
+    u_directory.force_grant(slot, 1'b0);
+    u_dram.hold_last_wdata = 1;
+    wait_epoch_room(40);
+    preload(hot, setting_threshold);
+    waited = 0;
+    while (!(u_dram.writes.size() > 0 && u_dram.writes[0] == slot && u_dram.write_beat == 3) && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      tb_error($sformatf("late DRAM pin: the write of line %h to slot %h never reached its last beat", hot, slot));
+      u_dram.hold_last_wdata = 0;
+      u_dram.wdata_ready_percent = ready_percent;
+      return;
+    end
+    traffic(0, 100, 10);
+
+    // edge e0 nearest the aimed core phase
+    @(posedge clk_dram);
+    first = $realtime;
+    ahead = 1;
+    distance = 1.0;
+    for (int m = 1; m <= LATE_PIN_CANDIDATES; m++) begin
+      real gap;
+      gap = core_phase_at(first + real'(m) * DRAM_PERIOD_NS) - aim;
+      gap = gap - $floor(gap + 0.5);
+      if ((gap < 0.0 ? -gap : gap) < distance) begin
+        distance = gap < 0.0 ? -gap : gap;
+        ahead = m;
+      end
+    end
+    phase = core_phase_at(first + real'(ahead) * DRAM_PERIOD_NS);
+
+    // The hold is lifted after the edge before e0, so ready rises at the
+    // falling edge before e0. Both resets fall after that falling edge.
+    repeat (ahead - 1) @(posedge clk_dram);
+    #(DRAM_PERIOD_NS * 0.1);
+    u_dram.hold_last_wdata = 0;
+    @(negedge clk_dram);
+    #(DRAM_PERIOD_NS * 0.3);
+    if ($test$plusargs("trace")) begin
+      $display("[%0t] DRAM controller reset, block pin one edge later", $time);
+    end
+    if (dram_wdata_valid !== 1'b1 || dram_wdata_ready !== 1'b1) begin
+      tb_error($sformatf("late DRAM pin: last beat to slot %h not offered with ready high before e0 (valid %b ready %b)",
+                         slot, dram_wdata_valid, dram_wdata_ready));
+    end
+    dram_controller_reset = 1'b1;
+    #(DRAM_PERIOD_NS * real'(pin_edges));
+    rst_dram_n = 1'b0;
+    dram_controller_reset = 1'b0;
+    if (!memory.held.exists(slot) || !memory.held[slot].write_dropped) begin
+      tb_error($sformatf("late DRAM pin: the DRAM controller did not drop the write to slot %h at its reset", slot));
+    end
+    #(DRAM_PERIOD_NS * DRAM_RESET_MIN_CYCLES);
+    rst_dram_n = 1'b1;
+    u_dram.wdata_ready_percent = ready_percent;
+
+    // host traffic runs on until the moves have ended
+    wait_dram_side_ready();
+    core_cycles(100);
+    u_host.random_enable = 0;
+    wait_host_idle();
+    wait_moves_idle(8000);
+
+    // With retries on, H may move again after its free, so only a promote
+    // with no free before it is the move under test.
+    released = frees_of(hot, mark, free_edge) > 0;
+    if (memory.promote_edge.exists(hot) && memory.promote_edge[hot] >= mark &&
+        (!released || memory.promote_edge[hot] < free_edge)) begin
+      tb_error($sformatf("late DRAM pin: line %h promoted at edge %0d, its last write beat offered at core phase %.2f as the DRAM controller entered its reset, pin %0d edges later",
+                         hot, memory.promote_edge[hot], phase, pin_edges));
+      return;
+    end
+    if (!released) begin
+      tb_error($sformatf("late DRAM pin: the move of line %h to slot %h was not aborted by the DRAM reset", hot, slot));
+      return;
+    end
+    foreach (memory.frees[k]) begin
+      if (memory.frees[k].line == hot && memory.frees[k].at_cycle == free_edge && memory.frees[k].slot != slot) begin
+        tb_error($sformatf("late DRAM pin: line %h freed from slot %h, granted slot %h", hot, memory.frees[k].slot, slot));
+      end
+    end
+    aborted = 1;
+    tb_note($sformatf("late DRAM pin: line %h, last beat offered at core phase %.2f, pin %0d edges later, slot %h released empty at edge %0d",
+                      hot, phase, pin_edges, slot, free_edge));
+  endtask
+
+  // The outcome can depend on the core phase at e0, so the trials aim at
+  // phases spread over the core period.
+  task automatic late_pin_write_cases();
+    bit aborted;
+    int count;
+    count = 0;
+    for (int pin_edges = 1; pin_edges <= 2; pin_edges++) begin
+      for (int k = 0; k < LATE_PIN_TRIALS; k++) begin
+        late_pin_write_case((real'(k) + 0.5) / real'(LATE_PIN_TRIALS), pin_edges, aborted);
+        count += int'(aborted);
+      end
+    end
+    tb_note($sformatf("late DRAM pin: %0d of %0d moves aborted and released empty", count, 2 * LATE_PIN_TRIALS));
+  endtask
+
+  // ==========================================================================
   // Move unit idle windows
   // ==========================================================================
 
@@ -6046,6 +6206,8 @@ module khme_tb;
         run_retry_reset();
       end
       "reset_dram": begin
+        // first, while the region still has empty slots
+        late_pin_write_cases();
         run_reset_dram();
         dram_abort_case(1'b0);
         dram_abort_case(1'b1);
