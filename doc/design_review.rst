@@ -21,7 +21,8 @@ check's release 1.5 form, its new form, the failing case that it answers and
 why the new form is not weaker. S1 to S5 come from the review of the spare
 cells and metal-only changes of release 1.6, and E1 to E4 from the review of
 store-only counting, the metal-only change of release 1.7. R49 was found by
-the 1.7 bench work and is open.
+the 1.7 bench work, and R50 and R51 in the RTL of release 1.7. Release 1.8
+mends all three.
 Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
@@ -339,24 +340,39 @@ E1     With the gate after the count register,         serious   The gate sits a
        write of 0x01 landing at the edge of a load's             and one row of the use-edge table               input slack through the gate
        acceptance: the load counts under neither                 (specification, section 18.1).
        value.
-E2     The bench writes 0xF8 to 0xFF and 0xFF to CTRL  serious   The bench patch moves the reserved-bit checks   every run of the patched bench  every run passes (run 047); the
-       and expects bits 7:3 to read 0. On the changed            to bits 7:4 and takes bit 3 into the model's    on the RTL and both netlists    locked bench fails ``reset_ring``
-       RTL bit 3 reads back 1 (17 errors), and the               CTRL mask and counting rule. The integration                                    on the changed RTL (run 046)
-       writes turn the mode on mid-run.                          notes warn that 0xFF turns the mode on.
-E3     The test for the surviving offer-count mutant   serious   ``tb/`` and its lock stay. The bit's tests,     lock in both configurations,    lock passes in both; mutant 16
-       in ``tb/`` would fail the lock, or leave the              the E2 fix and the mutant's test go into        the change's mutant check       caught in ``migrate``, 27 of 30 by
-       release judged by an unlocked bench.                      ``eco/store_only/tb.patch``, applied to a copy                                  the design bench (run 047)
-                                                                 that the change's design description names.
+E2     The bench writes 0xF8 to 0xFF and 0xFF to CTRL  serious   The bench's reserved-bit checks read bits 7:4,  every run of the bench on the   every run passes (runs 047, 049);
+       and expects bits 7:3 to read 0. On the changed            and bit 3 is in the model's CTRL mask and       RTL and both netlists           the 1.6 bench fails ``reset_ring``
+       RTL bit 3 reads back 1 (17 errors), and the               counting rule. The integration notes warn that                                  on the 1.7 RTL (run 046)
+       writes turn the mode on mid-run.                          0xFF turns the mode on.
+E3     The test for the surviving offer-count mutant   serious   Release 1.7 carried the bit's tests, the E2     the lock and the mutant check   lock passes; mutant 16 caught in
+       in ``tb/`` would fail the lock, or leave the              fix and the mutant's test in                                                    ``migrate``, 27 of 30 by the
+       release judged by an unlocked bench.                      ``eco/store_only/tb.patch`` while ``tb/``                                       design bench (runs 047, 049)
+                                                                 stayed locked. From release 1.8 they are in
+                                                                 ``tb/``, which has left the lock.
 E4     The trial's M1 exceptions needed base nets      serious   The exceptions are the change's own nets and    the change's ``frozen`` check   frozen 10 of 10 with 13 base nets;
        beside its own (tie nets, tapped nets), and               the base nets that the change script lists as   and                             the script fails on a planted name
        the store-only change moves V1 vias on more               routed again whose V1 vias change, and those    ``scripts/frozen_except.py``    (runs 046, 047)
        (splice, scan enable, read-back).                         alone, renewed with the change file.
-R49    Found while the offer-count mutant's test was   minor     None in 1.7, whose RTL is release 1.6's. By     a scratch run outside the       OCCUPANCY 17 where 16 is expected,
-       written: when an entry starts its victim copy             the media rules a DRAM read is never sent       bench (16 lines taken, one      on 3 seeds; no bench run covers it
-       it stops holding an outbound line in reserve              without a free outbound line, so the extra      grant released)
-       two edges before staging takes the line, so               entry waits for one. The bench has shown no
-       for two cycles one offer can be taken that the            other effect.
-       rule of section 5.2 forbids.
+R49    Found while the offer-count mutant's test was   minor     Release 1.8: an entry in COPY_START holds its   ``+test=migrate`` (40 hot       PEAK_OCC 16 at every spacing; 17
+       written: an entry stopped holding its outbound            reserve until staging accepts its copy          lines at spacings of 2 to 5     at every spacing on the 1.7 RTL
+       line in reserve when it started its victim                command, aborted or not (specification,         edges with every DRAM read      (run 049)
+       copy, two or more edges before staging took               section 5.2).                                   held)
+       the line, so one offer could be taken that the
+       rule of section 5.2 forbids. With every victim
+       copy held, PEAK_OCC read 17 where 16 is the
+       most.
+R50    A DRAM reset whose pin reached the              serious   Release 1.8: the write done passes four flops,  ``+test=reset_dram``            every move aborted and released
+       synchronizer late cleared the DRAM side after             so a beat taken at or after the controller's    (controller reset one and two   empty; promotes on the 1.7 RTL
+       the write done of a last beat that the                    first ignoring edge reaches the pointer no      edges ahead of the pin, four    and, with the pin two edges late,
+       controller had dropped had stepped the inbound            earlier than the reset, for a pin up to one     core phases each); the model's  on three flops (run 049)
+       pointer. The core saw the step with both link             period late that also takes an edge to resolve  promote check in every run
+       flags high and promoted H to a slot without               (specification, section 2.3).
+       its data.
+R51    The victim line of an aborted move still set    minor     Release 1.8: the victim term of the hit flag    ``+test=store_offsets`` (20     no hit from two edges after the
+       ``host_rsp_hit`` while the entry drained,                 is masked by the entry's aborted bit. The       loads of V after the abort      store; every judged load hits on
+       against the rule of the interface                         store check keeps the unmasked term, so a       with the victim copy held) and  the 1.7 RTL (run 049)
+       specification, section 2.1. A store to V                  store to V still holds back the release with    the model's hit check in every
+       aborted the move, and 17 later loads of V hit.            V.                                              run
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================

@@ -238,7 +238,9 @@ write commands in order. The beats of a write are sent only after its command
 has been accepted. The command port takes at most one command every two cycles,
 and with ``dram_wdata_ready`` held high the write beats come at two in three
 cycles. A hot-line write is complete when its 4 beats have been
-accepted. The block writes a slot only when the directory maps no line to it,
+accepted. A beat handed over at or after the first ``clk_dram`` edge of a DRAM
+reset is not accepted (section 8, rule 7), so such a write is never complete
+and its move is aborted. The block writes a slot only when the directory maps no line to it,
 that is after the demote of its victim or for a slot granted empty.
 
 
@@ -307,8 +309,8 @@ addresses read 0 and ignore writes. The map is given below.
 Address             Name        Access  Reset         Meaning
 ==================  ==========  ======  ============  ================================================
 0x0000              CTRL        RW      0x00          bit 0 migrate enable, bit 1 count enable,
-                                                      bit 2 retry disable, bit 3 store only (from
-                                                      release 1.7), bits 7:4 read 0
+                                                      bit 2 retry disable, bit 3 store only,
+                                                      bits 7:4 read 0
 0x0001              THRESHOLD   RW      0x10          a line is hot when its estimate is at least
                                                       THRESHOLD (0 acts as 1)
 0x0002              STATUS      RO                    bit 0 core out of reset (1 whenever readable),
@@ -326,14 +328,13 @@ Address             Name        Access  Reset         Meaning
                                                       (0 to 3), bytes 55 to 63 read 0
 ==================  ==========  ======  ============  ================================================
 
-CTRL bit 3 (store_only) is released in 1.7. While it is 1, an accepted load
-does not count in the sketch and gives no candidate, and a store counts as
-before while CTRL.count is 1. Loads keep their store check, their response and
-hit flag, their EVENT[0] count and their effect on the filter through a match
-with an in-flight hot line. With the bit at 0 the block behaves as release 1.6.
-Note that a write of 0xFF to CTRL sets the bit. The RTL of record is that of
-release 1.6, and the bit is carried as the patch under ``eco/store_only/``
-until a respin takes it in. In release 1.6 bit 3 reads 0 and ignores writes.
+While CTRL bit 3 (store_only) is 1, an accepted load does not count in the
+sketch and gives no candidate, and a store counts as before while CTRL.count
+is 1. Loads keep their store check, their response and hit flag, their
+EVENT[0] count and their effect on the filter through a match with an
+in-flight hot line. Note that a write of 0xFF to CTRL sets the bit. The bit
+came with release 1.7, and in releases up to 1.6 it reads 0 and ignores
+writes.
 
 OCCUPANCY counts entries from their offer edge until they are freed, DRAIN
 included. A write to a byte of a multi-byte field takes effect at once on that

@@ -12,8 +12,8 @@ move, and the line is tried again later, unless software has turned retries
 off. The block is one flat level in ASAP7 at
 1.2 GHz, the grade of section 16, and was first built at 1.125 GHz. The trial synthesis gives about 85,400 cells, 17,400 of them flops,
 beside 14 SRAM macros. From release 1.6 it carries spare cells, so that a late
-functional fix can be made in metal alone (section 17). Release 1.7 adds a
-store-only counting mode by such a change (section 18).
+functional fix can be made in metal alone (section 17). A store-only counting
+mode (section 18) is part of the RTL.
 
 The ports, the register map, the ring packet and the outcome of every collision
 of requests are given in the interface specification. This document gives the
@@ -255,6 +255,15 @@ drives ``side_alive`` and ``side_ack``. The steps are as follows.
    ``link_req`` at the edge that sees the flags fall, and pulses ``media_flush``
    in the next cycle.
 
+The DRAM controller ignores the port from the first ``clk_dram`` edge after its
+reset pin falls. The pin may reach the synchronizer up to one period later
+(integration notes, section 4.2) and take one more edge to resolve (section
+2.4), so the DRAM side's registers clear two to four edges after that edge.
+The done of a hot-line write's last beat therefore passes four flops before
+it steps the inbound pointer, so a write whose last beat is taken at or after
+that first edge is never reported done, and the DRAM reset aborts its move
+(section 6.4).
+
 While the link is down both sides hold their staging pointers at zero and the
 core shows no free staging line (``media_out_free`` and ``media_in_free`` read
 0), so the pointers restart together. At the edge that brings the link up both
@@ -370,10 +379,10 @@ line register, one per quarter of the table. An access counts in the sketch only
 when CTRL.count is 1 in the cycle in which it is accepted. The bit is
 registered with the request at edge 0, so an access accepted at the landing
 edge of a CTRL write counts under the old value. Loads and stores count
-alike. An access that does not count gives no candidate. From release 1.7,
-while CTRL.store_only (bit 3) is 1, only stores count. That bit is taken with
-the request at edge 0 as well, so both bits share the acceptance edge
-(section 18).
+alike. An access that does not count gives no candidate. While
+CTRL.store_only (bit 3) is 1, only stores count. That bit is taken with the
+request at edge 0 as well, so both bits share the acceptance edge (section
+18).
 
 Index bit 10 selects the macro of a row (``u_row<r>/u_ram<k>``), bits 9 to 3 the
 word (128 words) and bits 2 to 0 the counter. Counter c occupies word bits
@@ -1895,11 +1904,16 @@ and scan checks run again on the changed layout. The testbench tests the
 released function, so a change that alters the function is judged by
 equivalence, not by the bench, until the bench is changed with it.
 
-17.5 Trial change
------------------
+17.5 Changes made on release 1.6
+---------------------------------
 
-Release 1.6 proves the path on a trial change that is built by ``make trial``
-and recorded, and not released (run 044). It adds a term to the offer
+Two changes were made on release 1.6's layout by this path, and both need that
+layout, so the build leaves them out and they run at their own commits (see
+the README). Release 1.7's store-only mode (``eco/store_only``,
+``flow/store_only.mk``, ``signoff/kersantite_hme_store_only.toml``) took nine
+logic spares and one ``clk_core`` spare flop, and is now part of the RTL
+(section 18). The trial change (``eco/trial``, ``flow/trial.mk``) proves the
+path and was recorded, not released (run 044). It adds a term to the offer
 condition of the move unit (no offer opens in a cycle of ``media_flush``),
 inverts the sense of retry disable (CTRL bit 2) at the move unit while the
 CTRL read-back keeps the register, and adds a sticky flag of move aborts,
@@ -1920,18 +1934,14 @@ Abort flag               flop D = AOI22(!reset, 1, !pulse, QN); STATUS   ``spare
 =======================  ==============================================  ==========================================
 
 
-=====================================
-18 Store-Only Counting (Release 1.7)
-=====================================
+=======================
+18 Store-Only Counting
+=======================
 
 Flash wears and slows with writes, not reads, so a line that the host stores
 to often gains most from a DRAM slot, while a line that is only read is served
-well enough from flash. Release 1.7 adds a mode that ranks lines by their
-stores alone. It is made as a metal-only change on the spares of release 1.6
-(section 17.4), whose layout, outline, pins and abstract it keeps. The RTL and
-testbench of record stay those of release 1.6, and the change is carried as
-two patches, ``eco/store_only/rtl.patch`` and ``eco/store_only/tb.patch``,
-until a respin takes them in.
+well enough from flash. A mode at CTRL bit 3 therefore ranks lines by their
+stores alone.
 
 18.1 Function
 -------------
@@ -1957,86 +1967,20 @@ value of both (interface specification, section 6.9). Nothing else changes. A
 load still takes the store check, gets its response and hit flag within 4
 cycles, and counts in EVENT[0], and a load that matches an in-flight hot line
 still keeps that line out of the filter. Halving, the sweep stall, the retry
-place, the offers and the move protocol are untouched, and with the bit at 0
-the block is cycle for cycle release 1.6. Software that writes 0xFF to CTRL
-now turns the mode on.
+place, the offers and the move protocol do not depend on the bit. Software
+that writes 0xFF to CTRL turns the mode on.
 
-18.2 Change on the spares
--------------------------
+18.2 Testbench
+--------------
 
-The change file ``eco/store_only/changes.txt`` takes nine logic spares and one
-``clk_core`` spare flop, as the table gives. Every gate reads existing nets of
-the register file and the host front end, named by pins of the routed base.
-
-=====================  ==================================================  ======================================
-Part                   Gates                                               Spares taken
-=====================  ==================================================  ======================================
-Bit register           flop D = AOI22(en, !data, !en, QN), where en is     ``spare_g44_flop0``, ``spare_g44_aoi``,
-                       the CTRL write select or the core reset that        ``spare_g44_inv1``
-                       loads ``ctrl_q[2:0]`` and data is ``data_q[3]``
-                       gated by the reset
-Read-back              ``local_rd_q[3]`` D = OAI22(!D, 0, NAND2(load,      ``spare_g51_inv1``, ``spare_g51_nand1``,
-                       address 0), QN)                                     ``spare_g51_oai``
-Count gate             the count register's AO32 takes NAND2(NAND2(count,  ``spare_g35_nand1``, ``spare_g35_nand0``,
-                       QN), NAND2(count, store)) in place of CTRL.count    ``spare_g34_nand1``
-Store bit              a BUFx4 on the ``host_req_store`` pin net, ahead    ``spare_g04_buf4``
-                       of the pin's input buffer, drives the 142 um net
-                       to the count gate
-=====================  ==================================================  ======================================
-
-The flop is spliced into scan chain 7 between ``u_estimate.epoch_cycle_q[25]``
-and ``u_row2.stamp_q[157]``, which grows from 853 to 854 flops and no longer
-inverts. The change file asks for a link after a flop of the spare's own clock
-leaf (``link=leaf``), because the nearest link started at a sketch stamp flop
-on the row's early gated clock, 27 ps ahead of the spare's leaf, and that SI
-link missed hold at FF by 2.9 ps (run 046). No cell is added, removed, moved
-or resized, and no cell is freed. The count register sits beside the register
-file in this layout, so the long net is the store bit's, from the west pin to
-the count gate, and not CTRL's. The buffer takes the pin net ahead of the
-pin's input buffer, because a first build that tapped the buffered net made
-the router move the vias of two in-flight comparator nets beside it (run 046).
-
-18.3 Build and sign-off
------------------------
-
-``make store-only`` builds the change from a base rebuilt by ``make layout``.
-It applies both patches to copies under ``build/store_only``, writes a design
-description that names the patched RTL and bench and the bench runs of
-``eco/store_only/bench_runs.txt``, synthesizes the patched RTL with the port
-times of the base (section 17.3), and checks that every module but the top,
-``khme_host`` and ``khme_registers`` comes out identical. It then checks that
-the base's final DEF has the digest of run 043's (``eco/store_only/base.md5``),
-runs the change script on the base, and builds the views of the changed layout.
-The change script lists every net that it routed again, the nets that the
-router moved to make room among them, in ``rerouted_nets.txt``.
-
-The change has its own sign-off configuration,
-``signoff/kersantite_hme_store_only.toml``. It includes the locked limits,
-adds targets of 0 cells added, removed, resized and moved, and holds a
-``[frozen]`` table against the base's final DEF (base layers, placement, clock
-tree, ports, pins, pin order and outline, layers V0 and M1). Its M1 exception
-list holds the nets whose V1 vias onto cell pins the change adds or removes,
-and those alone. The frozen check fails a changed net that is not listed and
-a listed net that did not change, and ``scripts/frozen_except.py`` checks on
-every build that each listed net is one of ``rerouted_nets.txt``. ``equiv`` compares the
-changed netlist with the patched RTL synthesized, and every other check of
-release 1.6 runs on the changed layout with the patched RTL and bench. The
-project's clock, cell, scan-shift and reset checks and the paths through the
-spares (``make spare-paths``) run on it as well. ``make signoff`` signs off
-the base and then the change, and fails if either fails.
-
-18.4 Testbench patch
---------------------
-
-The testbench of record stays locked, and ``eco/store_only/tb.patch`` changes
-a copy for the change (design review E2 and E3). The reference model takes
-bit 3 into its CTRL mask (0x0F) and counts an accepted access when CTRL.count
-is 1 and the access is a store or CTRL.store_only is 0. As for CTRL.count,
-the model takes the bit as cleared from the request of a write that clears
-it and as written from the acknowledge, so its set of counted lines is never
-too small. The reserved-bit checks of the register and ring runs expect bits
-7:4 to read 0. The sign-off allows twelve runs, so the change's cases run
-inside the design's runs of the same settings, as listed below.
+The reference model takes bit 3 into its CTRL mask (0x0F) and counts an
+accepted access when CTRL.count is 1 and the access is a store or
+CTRL.store_only is 0. As for CTRL.count, the model takes the bit as cleared
+from the request of a write that clears it and as written from the
+acknowledge, so its set of counted lines is never too small. The
+reserved-bit checks of the register and ring runs expect bits 7:4 to read 0
+(design review E2). The sign-off allows twelve runs, so the mode's cases run
+inside runs of the same settings, as listed below.
 
 =================  ===========================================================
 Run                Cases added
