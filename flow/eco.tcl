@@ -74,13 +74,15 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
                    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_slew_aim 27.0
 
-# A second round judges the pins again with the new sizes: a pin at the
-# end of a long wire stays slow behind a stronger driver, and then gets a
-# copy of the driver instead.
+# Each further round judges the pins again with the new sizes: a pin at
+# the end of a long wire stays slow behind a stronger driver, and then gets
+# a copy of the driver instead. The third round is for a driver that the
+# first two rounds took to the strongest size. A copy is never copied
+# again, since each copy loads the net above it with another input.
 if {$::pass eq "flow"} {
   set resized 0
   set copied 0
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 3} {incr round} {
     set drivers {}
     foreach pin [get_pins -of_objects [get_cells *]] {
       if {![llength [get_property $pin clocks]] || [get_property $pin direction] ne "input"
@@ -107,7 +109,8 @@ if {$::pass eq "flow"} {
       # its net take different names, since a netlist gives both one
       # namespace.
       set pins [dict get $drivers $name]
-      if {$index < 0 || [llength $pins] < 2 || [$block findInst ${name}_copy] ne "NULL"} {
+      if {$index < 0 || [llength $pins] < 2 || [string match *_copy $name]
+          || [$block findInst ${name}_copy] ne "NULL"} {
         puts "ECO: clock driver $name ([[$inst getMaster] getName]) has no stronger size"
         continue
       }
