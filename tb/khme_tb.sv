@@ -736,6 +736,7 @@ module khme_tb;
   // accepted access reaches the counter some edges after its acceptance, so
   // these trials show w only up to a lag, which must not change.
   localparam int LANDING_TRIALS = 6;
+  localparam int LANDING_ROUNDS = 4;
   localparam int LANDING_LOADS  = 90;
   localparam int LANDING_PROBES = 16;
 
@@ -833,60 +834,82 @@ module khme_tb;
   task automatic calibrate_landing();
     int     ring_ids [2][$];
     longint landings [2][$];
-    bit     fits;
-    for (int kind = 1; kind >= 0; kind--) begin
-      int tries;
-      if (kind == 0 && !fit_landing(ring_ids[1], landings[1])) begin
-        tb_error("EVENT[0] snapshots and clears land at no fixed number of edges after their last ring byte");
-        return;
-      end
-      tries = 0;
-      while (landings[kind].size() < LANDING_TRIALS && tries < 3 * LANDING_TRIALS) begin
-        int     ring_id;
-        longint landing;
-        if (kind == 0) begin
-          threshold_trial((7 * tries) % 20, ring_id, landing);
-        end else begin
-          event_trial(tries % 2 == 1, (7 * tries + 3) % 20, ring_id, landing);
-        end
-        tries++;
-        if (landing >= 0 && u_ring.last_byte_ring_edge.exists(ring_id)) begin
-          ring_ids[kind].push_back(ring_id);
-          landings[kind].push_back(landing);
-        end
-      end
-      if (landings[kind].size() < LANDING_TRIALS) begin
-        tb_error($sformatf("landing edge found for %0d of %0d %s writes", landings[kind].size(), tries,
-                           kind == 0 ? "THRESHOLD" : "EVENT[0]"));
-        return;
-      end
-    end
+    int     tries [2];
+    int     wanted;
+    int     fitting;
+    tries[0] = 0;
+    tries[1] = 0;
+    fitting = 0;
 
-    // the fewest ring edges with one core-edge offset for every trial
-    fits = 0;
-    for (int r = 0; r < 8 && !fits; r++) begin
-      longint offset [2];
-      fits = 1;
-      for (int kind = 0; kind < 2; kind++) begin
-        foreach (landings[kind][t]) begin
-          longint ring_at;
-          ring_at = u_ring.last_byte_ring_edge[ring_ids[kind][t]] + r;
-          if (!u_ring.core_edge_at_ring.exists(ring_at)) begin
-            fits = 0;
-          end else if (t == 0) begin
-            offset[kind] = landings[kind][t] - u_ring.core_edge_at_ring[ring_at];
-          end else if (landings[kind][t] - u_ring.core_edge_at_ring[ring_at] != offset[kind]) begin
-            fits = 0;
+    // Several relations can fit trials whose ring periods all span the same
+    // number of core edges; more trials are then taken until one is left.
+    for (int round = 0; round < LANDING_ROUNDS && fitting != 1; round++) begin
+      wanted = LANDING_TRIALS * (round + 1);
+      for (int kind = 1; kind >= 0; kind--) begin
+        if (kind == 0 && !fit_landing(ring_ids[1], landings[1])) begin
+          tb_error("EVENT[0] snapshots and clears land at no fixed number of edges after their last ring byte");
+          return;
+        end
+        while (landings[kind].size() < wanted && tries[kind] < 3 * wanted) begin
+          int     ring_id;
+          longint landing;
+          if (kind == 0) begin
+            threshold_trial((7 * tries[kind]) % 20, ring_id, landing);
+          end else begin
+            event_trial(tries[kind] % 2 == 1, (7 * tries[kind] + 3) % 20, ring_id, landing);
+          end
+          tries[kind]++;
+          if (landing >= 0 && u_ring.last_byte_ring_edge.exists(ring_id)) begin
+            ring_ids[kind].push_back(ring_id);
+            landings[kind].push_back(landing);
           end
         end
+        if (landings[kind].size() < wanted) begin
+          tb_error($sformatf("landing edge found for %0d of %0d %s writes", landings[kind].size(), tries[kind],
+                             kind == 0 ? "THRESHOLD" : "EVENT[0]"));
+          return;
+        end
       end
-      if (fits) begin
-        landing_ring_edges = r;
-        landing_core_edges = int'(offset[0]);
-        event_lag = int'(offset[0] - offset[1]);
+
+      // ring-edge counts with one core-edge offset for every trial; the
+      // fewest is kept
+      fitting = 0;
+      for (int r = 7; r >= 0; r--) begin
+        longint offset [2];
+        bit     fits;
+        fits = 1;
+        for (int kind = 0; kind < 2; kind++) begin
+          foreach (landings[kind][t]) begin
+            longint ring_at;
+            ring_at = u_ring.last_byte_ring_edge[ring_ids[kind][t]] + r;
+            if (!u_ring.core_edge_at_ring.exists(ring_at)) begin
+              fits = 0;
+            end else if (t == 0) begin
+              offset[kind] = landings[kind][t] - u_ring.core_edge_at_ring[ring_at];
+            end else if (landings[kind][t] - u_ring.core_edge_at_ring[ring_at] != offset[kind]) begin
+              fits = 0;
+            end
+          end
+        end
+        if (fits) begin
+          fitting++;
+          landing_ring_edges = r;
+          landing_core_edges = int'(offset[0]);
+          event_lag = int'(offset[0] - offset[1]);
+        end
+      end
+      if (fitting > 1) begin
+        tb_note($sformatf("%0d landing relations fit %0d trials, more trials taken", fitting,
+                          landings[0].size() + landings[1].size()));
       end
     end
-    if (!fits) begin
+    // Trials that never tell the relations apart leave the fewest ring edges,
+    // and every landing planned from it is still checked against its effect.
+    if (fitting > 1) begin
+      tb_note($sformatf("%0d landing relations still fit %0d trials, the fewest ring edges kept", fitting,
+                        landings[0].size() + landings[1].size()));
+    end
+    if (fitting == 0) begin
       tb_error("register accesses land at no fixed number of edges after their last ring byte");
       for (int kind = 0; kind < 2; kind++) begin
         foreach (landings[kind][t]) begin
