@@ -7,22 +7,15 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of release 1.6 in run 043 unless stated.
-Release 1.6 is the 1.2 GHz grade with spare cells for metal-only fixes
-(section 8). It keeps the function, floorplan, pins, abstract and power grid
-of release 1.5.1, so the chip takes only new timing models and constraints.
+gave it, and all come from the layout of release 1.8 in run 050 unless stated.
+Release 1.8 is the 1.2 GHz grade with spare cells for metal-only fixes
+(section 8) and the store-only counting mode at CTRL bit 3 (specification,
+section 18). It keeps the floorplan, pins, abstract and power grid of
+release 1.5.1, so the chip takes only new timing models and constraints.
 The 1.2 GHz grade runs ``clk_core`` at 833.3 ps, and release 1.4 stays the
 1.125 GHz grade. Between the grades only the timing models, the constraints
-and the minimum core reset differ for the chip.
-
-Release 1.7 adds a store-only counting mode at CTRL bit 3 by a metal-only
-change of the release 1.6 layout (specification, section 18). It keeps the
-abstract, the pins, the power grid and the constraints of release 1.6, so the
-chip takes only its new timing models (section 1). Scan chain 7 gains one
-flop (section 7), and software must note that a write of 0xFF to CTRL now
-turns the mode on (section 6). The slack, clock, hold-buffer, power and IR
-figures of the changed layout (run 047) equal those of release 1.6 given
-below, the counter loop and the clk_core registers within 0.3 ps.
+and the minimum core reset differ for the chip. Software must note that a
+write of 0xFF to CTRL turns the store-only mode on (section 6).
 
 
 =======
@@ -51,11 +44,7 @@ Constraints              ``kersantite_hme_MODE.sdc``          ``views``        n
 =======================  ===================================  ===============  ==========================================
 
 CORNER is SS, TT or FF (SS and FF for ``shift``), and MODE is ``func`` or
-``shift``. The timing models of release 1.7 are built by ``make
-store-only-views`` from the changed layout and committed under
-``views/store_only/``. Its abstract and constraints are those of release 1.6
-under ``views/``, and the sign-off of the change checks that the changed
-layout gives them again byte for byte. Each constraint file reads in a stand-alone timing session with the
+``shift``. Each constraint file reads in a stand-alone timing session with the
 netlist, without the sign-off installation or any script of the project. The
 three parasitics files hold the same wires, because the kit has one set of
 extraction rules.
@@ -302,18 +291,18 @@ CTRL write counts in the sketch under the old CTRL.count, and EVENT[0] counts
 an access two edges after it is accepted (interface specification, sections
 5.3 and 6.9).
 
-CTRL bit 3 (store only) comes with release 1.7. While it is 1, only stores
-count in the sketch, and loads are still answered, checked and counted in
-EVENT[0]. It is taken with CTRL.count at the acceptance edge of each access.
-Software that writes 0xFF to CTRL, as a set-all or a test of the reserved
-bits, turns the mode on from release 1.7, so write only the bits that are
-meant. On release 1.6 bit 3 reads 0 and ignores writes.
+While CTRL bit 3 (store only) is 1, only stores count in the sketch, and
+loads are still answered, checked and counted in EVENT[0]. It is taken with
+CTRL.count at the acceptance edge of each access. Software that writes 0xFF
+to CTRL, as a set-all or a test of the reserved bits, turns the mode on, so
+write only the bits that are meant. Releases up to 1.6 read bit 3 as 0 and
+ignore writes to it.
 
 ==================  ==========  ======  ============  ==============================================
 Address             Name        Access  Reset         Content
 ==================  ==========  ======  ============  ==============================================
 0x0000              CTRL        RW      0x00          migrate enable, count enable, retry disable,
-                                                      store only (release 1.7)
+                                                      store only
 0x0001              THRESHOLD   RW      0x10          hot threshold
 0x0002              STATUS      RO                    out of reset, DRAM side up, page streaming
 0x0003              OCCUPANCY   RO                    allocated in-flight entries
@@ -340,14 +329,11 @@ Chains                Clock         Flops     Inverts
 ====================  ============  ========  =========
 0, 5, 10, 15          ``clk_core``  852       no
 the other 16 of 0-19  ``clk_core``  853       yes
-20                    ``clk_dram``  500       no
+20                    ``clk_dram``  502       no
 21                    ``clk_ring``  137       yes
 ====================  ============  ========  =========
 
-In release 1.7 chain 7 holds the flop of CTRL bit 3 (``spare_g44_flop0``)
-between ``u_estimate.epoch_cycle_q[25]`` and ``u_row2.stamp_q[157]``, so it has 854
-flops and no longer inverts. The chain order is in the change's
-``scan_chains.txt``.
+The chain order is the flow's ``scan_chains.txt``.
 
 ``scan_en`` at 1 selects the scan input of every flop and opens every clock
 gate through its test enable. It is static in each mode (1 in ``shift``, 0 in
@@ -394,7 +380,7 @@ takes a new GDS, new timing models and new constraints. A chain that takes a
 spare flop is one flop longer, which changes the scan patterns of that chain.
 A fix that needs more cells of one kind than the groups near it hold, or a
 kind that they lack, needs a new layout. The trial change of release 1.6
-(run 044) shows the path.
+(run 044) and release 1.7's store-only change (run 047) show the path.
 
 
 =============================

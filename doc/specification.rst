@@ -1316,8 +1316,7 @@ to fail.
 14.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit e73706a, the last commit that changed ``rtl/`` or
-``models/``. The outline is frozen with it at a die of 223.344 x 149.040 um
+The RTL was frozen at commit e73706a. The outline is frozen with it at a die of 223.344 x 149.040 um
 (33,287.2 um2) and a core of 219.024 x 144.720 um (31,697.2 um2), at 56.0%
 starting utilization. From the freeze on, a change to the RTL needs a reason
 from a report, a review or a failing test, written in its commit and in
@@ -1325,7 +1324,9 @@ from a report, a review or a failing test, written in its commit and in
 Release 1.6 moved the move unit's offer-count logic into a module of its own
 (commit 0da096a, section 17.3), with no register added, removed or renamed,
 for the review finding S2. The placed netlist of the new synthesis is proved
-equal to the RTL before and after the move.
+equal to the RTL before and after the move. Release 1.8 takes the store-only
+mode of section 18 into the RTL (commit cf1354a) and mends the design review
+findings R49 to R51 (commits e60a5ef and f4645d2, run 049).
 
 
 ===================
@@ -2004,7 +2005,6 @@ Run                Cases added
 The last case answers the mutant that release 1.6 left alive,
 ``u_move.u_offer.count2[9]`` stuck at 0. The sign-off names bit 9 of the whole
 ``count2`` vector, which is bit 1 of the sum of entries 8 and 9, so the case
-with 8 copies is the one that catches it (run 046). Note that the design
-itself can take one offer that the rule of section 5.2 forbids, for two
-cycles after an entry starts its victim copy (design review R49). The case
-checks long after every copy has started, so that window is not tested.
+with 8 copies is the one that catches it (run 046). It checks long after every
+copy has started, so the window after a copy start is covered by the stream of
+offers that ``migrate`` runs next (design review R49).

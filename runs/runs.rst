@@ -56,6 +56,8 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 046    2314c55  metal-only change   +19.0         0             +6.5            0         0      14,213
 047    238cb55  complete sign-off   +19.0         0             +6.5            0         0      14,213
 048    6eccafd  release sign-off    +19.0         0             +6.5            0         0      14,213
+049    d018074  complete sign-off   +32.7         0             +4.2            0         0      14,213
+050    4c80f16  complete sign-off   +33.4         0             +5.2            0         0      14,302
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -148,3 +150,10 @@ release run of the change's configuration. Their records are
 046-first-build-1.7.rst, 047-clean-signoff-1.7.rst and 048-release-1.7.rst;
 their figures are those of the changed layout, and their area the routed
 standard-cell area, the base's, since the change adds no cell.
+Runs 049 and 050 build release 1.8, the respin that takes the store-only
+mode into the RTL and mends design review R49 to R51. Run 049 is the first
+builds, with the full sign-off of the first layout (three-flop write done),
+whose only failure was the record of release 1.6's wire length, and run 050
+the clean sign-off of release 1.8. Their records are 049-first-build-1.8.rst
+and 050-clean-signoff-1.8.rst; their area is the routed standard-cell area
+and their DRC column the sign-off deck's markers outside the stock rules.
