@@ -22,7 +22,7 @@ why the new form is not weaker. S1 to S5 come from the review of the spare
 cells and metal-only changes of release 1.6, and E1 to E4 from the review of
 store-only counting, the metal-only change of release 1.7. R49 was found by
 the 1.7 bench work, and R50 and R51 in the RTL of release 1.7. Release 1.8
-mends all three.
+mends all three, and R52 was found in its bench.
 Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
@@ -373,6 +373,15 @@ R51    The victim line of an aborted move still set    minor     Release 1.8: th
        against the rule of the interface                         store check keeps the unmasked term, so a       with the victim copy held) and  the 1.7 RTL (run 049)
        specification, section 2.1. A store to V                  store to V still holds back the release with    the model's hit check in every
        aborted the move, and 17 later loads of V hit.            V.                                              run
+R52    With the 1.8 RTL's timing, the first 12         minor     The calibration takes 12 more trials while      ``+test=retry_edge`` at 834     passes at both; fails at 834 ps
+       landing trials of ``retry_edge`` at 834 ps                more than one relation fits, up to 48. At 834   and 833.3 ps                    with the old calibration (runs
+       fitted two relations between a register                   ps 36 trials leave one. Where the trials never                                  049, 050)
+       access's last ring byte and its landing edge              tell them apart, as at 833.3 ps, the fewest
+       (1 ring edge and 8 core edges, 2 and 3),                  ring edges is kept as before, and each landing
+       because every ring period that they spanned               planned from it is still checked against its
+       held 5 core edges. The bench kept the fewest              effect.
+       ring edges, the wrong one, and judged later
+       landings one edge off (24 errors).
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================

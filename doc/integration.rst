@@ -112,19 +112,19 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 043 at TT, with the activity of the
-sustained workload at 1.2 GHz, against release 1.5.1 (run 040). The 140
+The table gives the power and drop of run 050 at TT, with the activity of the
+sustained workload at 1.2 GHz, against release 1.6 (run 043). The 140
 spare flops are clocked in every cycle. Release 1.5 (run 037) simulated the
 workload at 834 ps and gave 78.6 mW.
 
 ===============================  ==========================  ==========================
-Figure                           Release 1.5.1, run 040      Release 1.6, run 043
+Figure                           Release 1.6, run 043        Release 1.8, run 050
 ===============================  ==========================  ==========================
-Total power                      78.1 mW                     78.4 mW
+Total power                      78.4 mW                     79.1 mW
 Macros, Liberty and plan         47.1 mW                     47.1 mW
-Clock network                    11.6 mW                     11.6 mW
-Registers                        18.0 mW                     18.2 mW
-Leakage                          1.9 mW                      1.9 mW
+Clock network                    11.6 mW                     11.8 mW
+Registers                        18.2 mW                     18.6 mW
+Leakage                          1.9 mW                      2.0 mW
 Static IR drop, VDD / VSS        0.90% / 1.42%               0.90% / 1.42% (limit 2.5%)
 ===============================  ==========================  ==========================
 
@@ -156,20 +156,20 @@ Clock          Period      Uncertainty
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 043, against which the
+mean arrival at the registers, from the sign-off of run 050, against which the
 chip balances its clock tree and its port timing (section 5). It counts from
 the pin's driver of the constraints. The latest is the latest sink with the
 5% late derate and the scheduled offsets, from the clock check of the same
 run, counted from the clock pin with the pin's own driver against the 350 ps
-limit. The driver adds 11.9 ps at SS, 7.5 ps at TT and 5.5 ps at FF on
-``clk_core``, and 12.6, 8.0 and 5.9 ps on ``clk_dram``.
+limit. The driver adds 12.1 ps at SS, 7.7 ps at TT and 5.7 ps at FF on
+``clk_core``, and 12.5, 7.9 and 5.8 ps on ``clk_dram``.
 
 =============  ==========================  ==========================
 Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
 =============  ==========================  ==========================
-``clk_core``   270.7 / 206.7 / 172.5       309.6 / 229.9 / 191.1
-``clk_dram``   196.6 / 149.9 / 125.0       212.0 / 162.1 / 135.7
-``clk_ring``   102.3 / 76.1 / 62.1         not measured
+``clk_core``   279.4 / 215.0 / 181.0       314.8 / 241.5 / 207.4
+``clk_dram``   205.3 / 156.0 / 129.7       221.7 / 168.0 / 139.9
+``clk_ring``   78.8 / 58.6 / 47.9          not measured
 =============  ==========================  ==========================
 
 ``clk_dram`` is delayed about 65 ps behind its pin as a whole domain, by three
@@ -185,7 +185,7 @@ from the cell and wire parts of the offset (specification, sections 10.2 and
 15 ps earlier than release 1.5.1, so that a tree built again with the spare
 cells, one level deeper, would still keep the insertion with the pin's driver
 within 350 ps. The table gives the plan, the mean of each group and the sink
-of the group that lies farthest from plan, as the clock check of run 043
+of the group that lies farthest from plan, as the clock check of run 050
 measured them on the routed tree. Every sink must lie within 15 ps of its
 plan. The clock pins of the page buffers and staging macros are gated inside
 their leaves, and their offsets are those of the gated clock at the macro pin.
@@ -194,17 +194,17 @@ their leaves, and their offsets are those of the gated clock at the macro pin.
 Group           Clock         Plan SS / TT / FF    Mean SS / TT / FF      Worst sink error SS / TT / FF
                               (ps)                 (ps)                   (ps)
 ==============  ============  ===================  =====================  ====================================
-Sketch read     ``clk_core``  -60 / -49 / -42      -57.9 / -45.9 / -39.6  +8.4 / +8.3 / +7.1 (row 3)
-Sketch write    ``clk_core``  +10 / +6 / +4        +9.0 / +4.3 / +1.4     +7.4 / -4.2 / -3.7 (rows 1, 3, 0)
-Media, core     ``clk_core``  -40 / -29 / -24      -39.9 / -29.4 / -23.6  +6.3 / -3.3 / +2.5 (inbound 1 wclk)
-Media, DRAM     ``clk_dram``  -40 / -30 / -25      -39.5 / -30.1 / -25.1  -5.9 / -4.8 / -3.8 (inbound 0 rclk)
+Sketch read     ``clk_core``  -60 / -49 / -42      -63.5 / -52.2 / -46.8  -8.8 / -5.9 / -6.7 (rows 3, 3, 1)
+Sketch write    ``clk_core``  +10 / +6 / +4        +7.5 / +0.6 / -4.3     -8.4 / -8.2 / -10.8 (rows 3, 3, 1)
+Media, core     ``clk_core``  -40 / -29 / -24      -44.3 / -33.8 / -28.1  -9.3 / -9.6 / -9.0 (inbound 1 wclk)
+Media, DRAM     ``clk_dram``  -40 / -30 / -25      -41.4 / -31.1 / -25.7  -5.0 / -4.6 / -4.2 (inbound 0 rclk)
 ==============  ============  ===================  =====================  ====================================
 
 The sign-off times every path with these real arrivals. Skew outside the
-schedule is 17.4 ps on ``clk_core`` and 9.7 ps on ``clk_dram`` at SS. Hold
-repair added 216.1 um2 of buffers, 1.53% of the cell area. Every clock pin
+schedule is 18.6 ps on ``clk_core`` and 6.6 ps on ``clk_dram`` at SS. Hold
+repair added 257.0 um2 of buffers, 1.81% of the cell area. Every clock pin
 stays at or below 32 ps at every corner in both modes. The worst is the
-``clk_dram`` pin's own net at 30.3 ps, whose driver and 4 fF the chip
+``clk_dram`` pin's own net at 30.5 ps, whose driver and 4 fF the chip
 must not make weaker or heavier.
 
 4.2 Resets
@@ -257,20 +257,20 @@ ring        ``clk_ring``  2,000              2,000              3,000 each way
 ==========  ============  =================  =================  =============
 
 The table gives the setup slack that the block keeps inside these budgets at
-SS in ``func`` at 833.3 ps, from a timing run of the final layout of run 037
+SS in ``func`` at 833.3 ps, from a timing run of the final layout of run 050
 with the sign-off's SS parasitics and the block's constraints
 (``make path-classes``). It is the block's own margin, and the chip's side of
 each port is bound by the budget alone.
 
-==========  ================================================  ============================
-Interface   Worst input (ps)                                  Worst output (ps)
-==========  ================================================  ============================
-host        +44.6 (into ``u_move.u_commit.cur_q``)            +117.4 (``host_req_ready``)
-directory   +30.7 (into ``u_inflight.state_q[112]``)          +149.3 (``dir_upd_index``)
-flash       +42.2 (into ``u_flash.stream_credit_q[1]``)       +77.1 (``flash_wdata``)
-DRAM        +293.5 (into ``u_dram.u_wdata.head_data_q[48]``)  +344.0 (``dram_cmd_slot``)
-ring        +1102.1 (into ``u_ring.error_count_q[0]``)        +1606.6 (``ring_out_valid``)
-==========  ================================================  ============================
+==========  =================================================  ==============================
+Interface   Worst input (ps)                                   Worst output (ps)
+==========  =================================================  ==============================
+host        +31.1 (into ``u_move.u_commit.check_cur_q``)       +182.9 (``host_req_ready``)
+directory   +71.4 (into ``u_move.u_gate.u_cell/ENA``)          +143.3 (``dir_grant_ready``)
+flash       +34.8 (into ``u_flash.u_wdata.skid_valid_q``)      +77.4 (``flash_wdata[100]``)
+DRAM        +278.9 (into ``u_dram.u_wdata.head_data_q[114]``)  +427.3 (``dram_cmd_valid``)
+ring        +1289.0 (into ``u_ring.state_q[1]``)               +1716.5 (``ring_out_data[4]``)
+==========  =================================================  ==============================
 
 The minimum input and output delay is 0 in both modes. The reset pins and
 ``scan_en`` carry no hold relation. In ``func`` the scan ports carry no data and
