@@ -84,10 +84,15 @@ module khme_flash_if (
   logic         rd_valid_q;
   logic [39:0]  rd_line_q;
   logic [4:0]   rd_tag_q;
+  logic [5:0]   outstanding_q;
+  logic         read_room;
   logic         fetch_take;
 
-  assign fetch_ready = !rd_valid_q;
-  assign fetch_take  = fetch_valid & !rd_valid_q;
+  // Discarded reads are counted with the kept ones, and each DRAM reset can
+  // add up to 16 of them, so a read waits while the count is full.
+  assign read_room   = outstanding_q != 6'd63;
+  assign fetch_ready = !rd_valid_q & read_room;
+  assign fetch_take  = fetch_valid & !rd_valid_q & read_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,7 +121,6 @@ module khme_flash_if (
   // the link is back. A beat of a kept read must carry the tag of the line it
   // fills; any other beat is stray and dropped. The tag is not checked while
   // the link is down, because the fill pointer is already cleared then.
-  logic [5:0]   outstanding_q;
   logic [5:0]   discard_q;
   logic [1:0]   fetch_beat_q;
   logic         up_seen_q;
