@@ -2495,6 +2495,230 @@ module khme_tb;
     end
   endtask
 
+  // The grant of the first line is held while a second line waits for its
+  // request. Then 63 lines are offered one every 40 edges, each aborted by a
+  // store before its request, and a last line is offered behind them. Once
+  // the grant is given, the waiting and the last line must be requested in
+  // that order and moved, and no entry may stay allocated.
+  localparam int ABORTED_OFFERS = 63;
+  localparam int OFFER_SPACING  = 40;
+  localparam int PROBE_FIRST    = 14;
+  localparam int PROBE_LAST     = 18;
+  localparam int ABORT_STORE    = 20;
+
+  // every counter of the line unused, and none shared with the other lines
+  function automatic bit counters_apart(bit [39:0] line, bit [39:0] others [$]);
+    for (int h = 0; h < 4; h++) begin
+      int index;
+      index = memory.sketch.hash(h, line);
+      if (memory.sketch.word_valid[h][index >> 3] && memory.sketch.counter[h][index] != 0) begin
+        return 0;
+      end
+      foreach (others[k]) begin
+        if (memory.sketch.hash(h, others[k]) == index) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic longint update_total();
+    return u_directory.update_count[0] + u_directory.update_count[1] + u_directory.update_count[2] +
+           u_directory.update_count[3];
+  endfunction
+
+  // Two loads make the line hot at THRESHOLD 2, and the probe loads hit once
+  // it is offered. The store comes after the probes.
+  task automatic offer_line(bit [39:0] line, longint start, bit abort, output bit offered);
+    int ids;
+    int probes;
+    probes = PROBE_LAST - PROBE_FIRST + 1;
+    ids = directed_ids(2 + probes + int'(abort));
+    u_host.push(line, 1'b0, start, ids);
+    u_host.push(line, 1'b0, start + 1, ids + 1);
+    for (int k = 0; k < probes; k++) begin
+      u_host.push(line, 1'b0, start + PROBE_FIRST + k, ids + 2 + k);
+    end
+    if (abort) begin
+      u_host.push(line, 1'b1, start + ABORT_STORE, ids + 2 + probes);
+    end
+    wait_host_idle();
+    offered = 0;
+    for (int k = 0; k < probes; k++) begin
+      bit found;
+      offered |= access_hit(line, u_host.accepted_edge[ids + 2 + k], found);
+    end
+  endtask
+
+  // hit flag of one load, read at the port in its response cycle
+  task automatic load_response(bit [39:0] line, output longint accepted, output bit hit);
+    int id;
+    int waited;
+    id = directed_ids(1);
+    u_host.push(line, 1'b0, core_edge + 2, id);
+    waited = 0;
+    while (!(u_host.accepted_edge.exists(id) && core_edge >= u_host.accepted_edge[id] + 4) && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    accepted = u_host.accepted_edge.exists(id) ? u_host.accepted_edge[id] : -1;
+    hit = host_rsp_valid === 1'b1 && host_rsp_hit === 1'b1;
+    if (accepted < 0 || core_edge != accepted + 4 || host_rsp_valid !== 1'b1) begin
+      tb_error($sformatf("load of line %h: no response seen 4 edges after its acceptance at edge %0d", line,
+                         accepted));
+    end
+  endtask
+
+  task automatic aborted_offers_case();
+    bit [39:0] chosen [$];
+    bit [39:0] lines [3];
+    bit [23:0] slots [3];
+    string     roles [3];
+    longint    start;
+    longint    requests_before;
+    longint    updates_before;
+    longint    load_edge;
+    int        ids;
+    int        waited;
+    bit [7:0]  occupancy;
+    bit        offered;
+    bit        hit;
+    roles = '{"first", "waiting", "last"};
+    wait_moves_idle(4000);
+    reg_write(REG_THRESHOLD, 8'd2);
+    reg_write32(REG_PAGE_TIMER, 32'd20);
+    set_ctrl(1'b1, 1'b1, 1'b1);
+
+    // lines and empty slots
+    while (chosen.size() < 3 + ABORTED_OFFERS) begin
+      bit [39:0] line;
+      line = fresh_line();
+      if (counters_apart(line, chosen)) begin
+        chosen.push_back(line);
+      end
+    end
+    lines = '{chosen[0], chosen[1], chosen[2]};
+    for (int i = 0; i < 3; i++) begin
+      bit fresh;
+      do begin
+        fresh = u_directory.pick_slot(stream, 1'b1, slots[i]);
+        for (int j = 0; j < i; j++) begin
+          if (slots[j] == slots[i]) begin
+            fresh = 0;
+          end
+        end
+      end while (!fresh);
+      u_directory.force_grant(slots[i], 1'b0);
+    end
+
+    // first line requested, its grant held
+    u_directory.hold_grants = 1;
+    u_directory.grant_release_edge = NEVER;
+    requests_before = u_directory.request_count;
+    start = core_edge + 10;
+    ids = directed_ids(2);
+    u_host.push(lines[0], 1'b0, start, ids);
+    u_host.push(lines[0], 1'b0, start + 1, ids + 1);
+    waited = 0;
+    while (u_directory.request_count == requests_before && waited < 600) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (u_directory.request_count == requests_before) begin
+      tb_error($sformatf("aborted offers: first line %h never requested a slot", lines[0]));
+    end
+
+    // waiting line
+    updates_before = update_total();
+    start = core_edge + 10;
+    offer_line(lines[1], start, 1'b0, offered);
+    if (!offered) begin
+      tb_error($sformatf("aborted offers: waiting line %h loaded at edges %0d and %0d was never offered", lines[1],
+                         start, start + 1));
+    end
+
+    // offers aborted before their request
+    for (int i = 0; i < ABORTED_OFFERS; i++) begin
+      start += OFFER_SPACING;
+      if (start < core_edge + 4) begin
+        start = core_edge + 4;
+      end
+      offer_line(chosen[3 + i], start, 1'b1, offered);
+      if (!offered) begin
+        tb_error($sformatf("aborted offers: line %h (number %0d) loaded at edges %0d and %0d was never offered",
+                           chosen[3 + i], i, start, start + 1));
+      end
+    end
+
+    // last line
+    start += OFFER_SPACING;
+    if (start < core_edge + 4) begin
+      start = core_edge + 4;
+    end
+    offer_line(lines[2], start, 1'b0, offered);
+    if (!offered) begin
+      tb_error($sformatf("aborted offers: last line %h loaded at edges %0d and %0d was never offered", lines[2],
+                         start, start + 1));
+    end
+    if (update_total() != updates_before) begin
+      tb_error($sformatf("aborted offers: %0d directory updates while the grant of the first line was held, none expected",
+                         update_total() - updates_before));
+    end
+    reg_read(REG_OCCUPANCY, occupancy);
+    if (occupancy != 3) begin
+      tb_error($sformatf("aborted offers: OCCUPANCY reads %0d with the first, waiting and last lines in flight, 3 expected",
+                         occupancy));
+    end
+
+    // grant given, then every line moved
+    u_directory.grant_release_edge = core_edge + 5;
+    waited = 0;
+    while (waited < 6000 && !(memory.location_of(lines[0]).kind == LOC_SLOT &&
+                              memory.location_of(lines[1]).kind == LOC_SLOT &&
+                              memory.location_of(lines[2]).kind == LOC_SLOT)) begin
+      core_cycles(1);
+      waited++;
+    end
+    wait_moves_idle(6000);
+    u_directory.hold_grants = 0;
+    if (u_directory.forced_grants.size() > 0) begin
+      u_directory.forced_grants.delete();
+    end
+
+    // requests in offer order, one slot each
+    if (u_directory.request_count - requests_before != 3) begin
+      tb_error($sformatf("aborted offers: %0d directory requests after the first, 2 expected (waiting line %h, then last line %h)",
+                         u_directory.request_count - requests_before - 1, lines[1], lines[2]));
+    end
+    for (int i = 0; i < 3; i++) begin
+      location_t location;
+      location = memory.location_of(lines[i]);
+      if (location.kind != LOC_SLOT || location.slot != slots[i]) begin
+        tb_error($sformatf("aborted offers: %s line %h is at %s; the grant of request %0d was slot %h", roles[i],
+                           lines[i], memory.location_text(location), i, slots[i]));
+      end
+    end
+
+    // no entry left
+    reg_read(REG_OCCUPANCY, occupancy);
+    if (occupancy != 0) begin
+      tb_error($sformatf("aborted offers: OCCUPANCY reads %0d after the moves ended, 0 expected", occupancy));
+    end
+    load_response(lines[2], load_edge, hit);
+    if (hit) begin
+      tb_error($sformatf("aborted offers: load of last line %h at edge %0d hit with no move open, the model has it at %s",
+                         lines[2], load_edge, memory.location_text(memory.location_of(lines[2]))));
+    end
+    tb_note($sformatf("aborted offers: %0d offers aborted behind the held grant of %h, waiting and last lines promoted at edges %0d and %0d",
+                      ABORTED_OFFERS, lines[0], memory.promote_edge.exists(lines[1]) ? memory.promote_edge[lines[1]] : -1,
+                      memory.promote_edge.exists(lines[2]) ? memory.promote_edge[lines[2]] : -1));
+
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    reg_write32(REG_PAGE_TIMER, 32'(setting_timer));
+    set_ctrl(1'b1, 1'b1);
+  endtask
+
   function automatic bit line_unused(bit [39:0] line);
     return !memory.map.exists(line) && !memory.version.exists(line) && !memory.hot_possible.exists(line);
   endfunction
@@ -2595,6 +2819,7 @@ module khme_tb;
       reentry_case(i < 8 ? 1 + 2 * i : i - 5, i < 8 ? 1 + (i % 4) : i - 7, i >= 8);
     end
     request_order_case();
+    aborted_offers_case();
     history_neighbour_case();
     u_directory.grant_latency_min = 1;
     u_directory.grant_latency_max = 6;
