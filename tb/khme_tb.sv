@@ -3422,6 +3422,167 @@ module khme_tb;
     u_flash.read_latency_max = 40;
   endtask
 
+  localparam int DISCARD_LINES        = 16;
+  localparam int DISCARD_RESETS       = 3;
+  localparam int DISCARD_LATENCY      = 8000;
+  localparam int DISCARD_BATCH_CYCLES = 3000;
+  // The last hot fetch may wait for the first discarded read to come back,
+  // and its own read then takes a full latency.
+  localparam int DISCARD_END_CYCLES   = 2 * DISCARD_LATENCY + 4000;
+
+  // Sixteen hot lines move to empty slots while flash reads take 8,000
+  // cycles, and a DRAM reset follows each batch of 16 reads, three times.
+  // Reads out at a DRAM reset are counted and their beats dropped, and the
+  // aborted entries are freed at once (interface specification, section
+  // 3.1, and specification, section 6.4). Their lines come back through the
+  // retry place and are fetched again after each link-up, so the fourth
+  // batch would put 64 reads out, 48 of them discarded. Every move must
+  // still end with its line in DRAM.
+  task automatic discard_wrap_case();
+    bit [39:0] lines [$];
+    bit [23:0] region [$];
+    int        latency_min;
+    int        latency_max;
+    int        empty_percent;
+    int        loads;
+    int        ids;
+    int        waited;
+    int        peak;
+    int        outside;
+    int        stale;
+    bit [39:0] first_outside;
+    longint    reads_before;
+    longint    completed_before;
+    bit [7:0]  occupancy;
+    string     name;
+    name = "discarded flash reads";
+
+    u_host.random_enable = 0;
+    wait_host_idle();
+    wait_moves_idle(20000);
+    waited = 0;
+    while (u_flash.reads.size() > 0 && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+
+    // long reads, empty slots
+    latency_min = u_flash.read_latency_min;
+    latency_max = u_flash.read_latency_max;
+    empty_percent = u_directory.empty_percent;
+    region = u_directory.region;
+    // By now the region has no empty slot left, so the case gets slots of
+    // its own on the region's spacing. The region is put back at the end.
+    for (int k = 0; k < DISCARD_LINES; k++) begin
+      u_directory.region.push_back(region[0] + 24'((region.size() + k) * 37));
+    end
+    u_flash.read_latency_min = DISCARD_LATENCY;
+    u_flash.read_latency_max = DISCARD_LATENCY;
+    u_directory.empty_percent = 100;
+    set_ctrl(1'b1, 1'b1);
+
+    // Each line takes twice THRESHOLD loads, so a halving among them still
+    // leaves it hot.
+    for (int k = 0; k < DISCARD_LINES; k++) begin
+      lines.push_back(fresh_line());
+    end
+    reads_before = u_flash.read_count;
+    completed_before = u_flash.reads_completed;
+    loads = 2 * setting_threshold;
+    ids = directed_ids(DISCARD_LINES * loads);
+    foreach (lines[k]) begin
+      for (int i = 0; i < loads; i++) begin
+        u_host.push(lines[k], 1'b0, 0, ids + k * loads + i);
+      end
+    end
+    wait_host_idle();
+
+    // a DRAM reset after each batch
+    peak = 0;
+    for (int batch = 1; batch <= DISCARD_RESETS; batch++) begin
+      waited = 0;
+      while (u_flash.read_count - reads_before < DISCARD_LINES * batch && waited < DISCARD_BATCH_CYCLES) begin
+        core_cycles(1);
+        waited++;
+        peak = u_flash.reads.size() > peak ? u_flash.reads.size() : peak;
+      end
+      if (u_flash.read_count - reads_before < DISCARD_LINES * batch) begin
+        tb_error($sformatf("%s: %0d of the %0d flash reads of batch %0d sent within %0d cycles", name,
+                           u_flash.read_count - reads_before - longint'(DISCARD_LINES * (batch - 1)), DISCARD_LINES, batch,
+                           DISCARD_BATCH_CYCLES));
+        break;
+      end
+      if (u_flash.reads_completed != completed_before) begin
+        tb_error($sformatf("%s: %0d flash reads returned before DRAM reset %0d, the latency of %0d cycles is too short",
+                           name, u_flash.reads_completed - completed_before, batch, DISCARD_LATENCY));
+      end
+      pulse_dram_reset(DRAM_RESET_MIN_CYCLES);
+      wait_dram_side_ready();
+    end
+
+    // moves end once the flash has returned every read
+    waited = 0;
+    while (!(memory.held.size() == 0 && !u_directory.grant_pending && dir_req_valid !== 1'b1 &&
+             u_flash.reads.size() == 0) && waited < DISCARD_END_CYCLES) begin
+      core_cycles(1);
+      waited++;
+      peak = u_flash.reads.size() > peak ? u_flash.reads.size() : peak;
+    end
+    if (memory.held.size() != 0) begin
+      tb_error($sformatf("%s: %0d moves still open %0d cycles after DRAM reset %0d, with %0d flash reads sent, %0d returned and at most %0d out",
+                         name, memory.held.size(), waited, DISCARD_RESETS, u_flash.read_count - reads_before,
+                         u_flash.reads_completed - completed_before, peak));
+    end
+    if (u_flash.reads.size() != 0) begin
+      tb_error($sformatf("%s: %0d flash reads still out %0d cycles after DRAM reset %0d", name, u_flash.reads.size(),
+                         waited, DISCARD_RESETS));
+    end
+    if (memory.held.size() == 0) begin
+      wait_moves_idle(2000);
+    end
+    reg_read(REG_OCCUPANCY, occupancy);
+    if (occupancy != 0) begin
+      tb_error($sformatf("%s: OCCUPANCY reads %0d after the flash returned every read", name, occupancy));
+    end
+
+    // every line promoted, with its latest data
+    outside = 0;
+    stale = 0;
+    foreach (lines[k]) begin
+      if (memory.location_of(lines[k]).kind != LOC_SLOT) begin
+        if (outside == 0) begin
+          first_outside = lines[k];
+        end
+        outside++;
+      end else if (!memory.line_current(lines[k])) begin
+        stale++;
+        tb_error($sformatf("%s: line %h in slot %h holds%s, latest is version %0d", name, lines[k],
+                           memory.location_of(lines[k]).slot,
+                           describe_line_data(memory.content_at(lines[k], memory.location_of(lines[k]))),
+                           memory.version_of(lines[k])));
+      end
+    end
+    if (outside > 0) begin
+      tb_error($sformatf("%s: %0d of the %0d hot lines not in DRAM at the end, line %h at %s", name, outside,
+                         DISCARD_LINES, first_outside, memory.location_text(memory.location_of(first_outside))));
+    end
+    tb_note($sformatf("%s: %0d reads sent over %0d DRAM resets, at most %0d out at once, %0d of %0d lines promoted",
+                      name, u_flash.read_count - reads_before, DISCARD_RESETS, peak, DISCARD_LINES - outside - stale,
+                      DISCARD_LINES));
+
+    // A DRAM reset aborts any move left in its hot fetch, so the cases
+    // after this one start with the move unit idle.
+    u_flash.read_latency_min = latency_min;
+    u_flash.read_latency_max = latency_max;
+    if (memory.held.size() != 0) begin
+      pulse_dram_reset(DRAM_RESET_MIN_CYCLES);
+      wait_dram_side_ready();
+      wait_moves_idle(20000);
+    end
+    u_directory.empty_percent = empty_percent;
+    u_directory.region = region;
+  endtask
+
   task automatic run_reset_dram();
     bit [7:0] status;
     media_pressure(85, 20, 40);
@@ -3431,6 +3592,7 @@ module khme_tb;
     for (int delay = 0; delay < 60; delay += 20) begin
       late_flash_case(delay);
     end
+    discard_wrap_case();
     traffic(70, 20, 5);
 
     // a long DRAM reset shows in STATUS, and the host keeps running
