@@ -211,7 +211,9 @@ Reads return in request order and cannot be back-pressured. The block sends a
 read only when an inbound staging line is reserved for it, so every beat is
 taken. The read port takes at most one read every two cycles. When the DRAM
 side link drops, every read then outstanding is counted, and its beats are
-taken and dropped when they return.
+taken and dropped when they return. At most 63 reads are outstanding,
+discarded ones included, so after DRAM resets that come faster than the
+flash returns reads, a new read can wait for old ones to return.
 
 3.2 Page programs
 -----------------

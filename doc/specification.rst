@@ -561,10 +561,12 @@ by its id (0 to 31), which is also the tag of its flash read.
 1. Offer. The entry is written with H and state WAIT_GRANT at the offer edge,
    and every access accepted from that edge is compared with H.
 2. Grant. The move unit presents ``dir_req`` for the oldest entry waiting for a
-   grant and holds it until ``dir_req_ready``. At most one request is
-   outstanding, and the next is presented only after its grant is accepted. The
-   grant {S, V, occupied} is written into the entry at the edge that accepts it,
-   and V is compared from that edge when the slot is occupied.
+   grant and holds it until ``dir_req_ready``. Age is the order of the offers,
+   and an entry that stops waiting leaves that order, so any number of entries
+   aborted before their request leaves the others in turn. At most one request
+   is outstanding, and the next is presented only after its grant is accepted.
+   The grant {S, V, occupied} is written into the entry at the edge that
+   accepts it, and V is compared from that edge when the slot is occupied.
 3. Victim copy. For an occupied slot the entry takes page position (P, i) in the
    open page, and a DRAM read of S brings V through outbound staging into line i
    of the page buffer. An empty slot skips this step and the demote.
@@ -653,7 +655,10 @@ core sees a DRAM reset (section 2.3). A flash read sent for such an entry is not
 stopped by the DRAM reset and still returns its beats with the entry's tag. The
 flash interface therefore counts every flash read outstanding at
 ``media_flush`` and discards the beats of those reads, so the entry can be freed
-at once and a later read with the same tag never takes the old data. A slot is
+at once and a later read with the same tag never takes the old data. The count
+holds up to 63 reads, discarded ones included, and a hot fetch waits while it
+is full, because resets that come faster than the flash returns reads would
+otherwise carry it past that. A slot is
 never written while the directory maps a line to it, because S is written only
 after the demote or for an empty slot.
 
