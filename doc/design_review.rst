@@ -22,7 +22,9 @@ why the new form is not weaker. S1 to S5 come from the review of the spare
 cells and metal-only changes of release 1.6, and E1 to E4 from the review of
 store-only counting, the metal-only change of release 1.7. R49 was found by
 the 1.7 bench work, and R50 and R51 in the RTL of release 1.7. Release 1.8
-mends all three, and R52 was found in its bench.
+mends all three, and R52 was found in its bench. R53 is a defect of the
+request order of release 1.8, and R54 and R55 come from the review of every
+count and order of the RTL that followed it. Release 1.9 mends R53 and R54.
 Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
@@ -382,6 +384,29 @@ R52    With the 1.8 RTL's timing, the first 12         minor     The calibration
        held 5 core edges. The bench kept the fewest              effect.
        ring edges, the wrong one, and judged later
        landings one edge off (24 errors).
+R53    The directory held the grant of A while B       serious   Release 1.9: each allocated entry holds a       ``+test=reinsert`` (held        B then D requested and moved,
+       waited for its request, and 63 offers were                rank, the number of entries in the order        grant, waiting entry, 63        OCCUPANCY 0; on the 1.8 RTL one
+       aborted by a store before their request. Each             allocated before it. An entry that stops        offers aborted before their     request where two are due, D at
+       left a dead ticket of the 6-bit request order             waiting leaves the order and the ranks above    request, a last entry)          flash home, OCCUPANCY 1 (run 051)
+       behind B, so the next entry D took B's ticket.            it step down, so any number of aborts leaves
+       After the grant of A, B was requested and D               the others in turn (specification, section
+       never was: OCCUPANCY stayed at 1 and loads of             6.1).
+       D hit (interface specification, section 2.2).
+R54    Found by the review of every count of the RTL   serious   Release 1.9: a hot fetch waits while 63 reads   ``+test=reset_dram`` (16        every line promoted, OCCUPANCY 0,
+       that R53 led to. Each DRAM reset marks the                are out, discarded ones included, so neither    lines, reads of 8,000 cycles,   at most 63 reads out; on the 1.8
+       flash reads then out as discarded and frees               count wraps (specification, section 6.4;        three DRAM resets, one after    RTL 16 moves never end (run 051)
+       their entries, whose lines are fetched again              interface specification, section 3.1).          each batch of 16 reads)
+       after link-up. Three resets within one flash
+       read latency put 64 reads out, the 6-bit count
+       wrapped to 0, every later beat was ignored and
+       16 entries waited in FETCH for ever.
+R55    Found by the same review. While PAGE_TIMER is   minor     Open, not mended in release 1.9, because the    not covered: a bench run        not run
+       0 the timer of an open page with a line in it             timer does not depend on aborted or freed       cannot reach 2^32 cycles
+       keeps counting, and after 2^32 cycles (3.6 s)             entries. The comment over the timer in the
+       it wraps. A write of PAGE_TIMER then closes               RTL, that it reaches any PAGE_TIMER value
+       the page up to 2^32 cycles late, against                  before it could wrap, holds only while
+       section 7 and the interface specification,                PAGE_TIMER is not 0.
+       section 6.9.
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================

@@ -7,8 +7,8 @@ Kersantite-HME is delivered as one hardened ASAP7 block, ``kersantite_hme``, of
 and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
-gave it, and all come from the layout of release 1.8 in run 050 unless stated.
-Release 1.8 is the 1.2 GHz grade with spare cells for metal-only fixes
+gave it, and all come from the layout of release 1.9 in run 052 unless stated.
+Release 1.9 is the 1.2 GHz grade with spare cells for metal-only fixes
 (section 8) and the store-only counting mode at CTRL bit 3 (specification,
 section 18). It keeps the floorplan, pins, abstract and power grid of
 release 1.5.1, so the chip takes only new timing models and constraints.
@@ -112,19 +112,19 @@ the M9 strap of each of these points, or feed the straps more densely, and
 hold VDD at each pad. The drop of the chip's own grid above the pads comes on
 top of the block's.
 
-The table gives the power and drop of run 050 at TT, with the activity of the
-sustained workload at 1.2 GHz, against release 1.6 (run 043). The 140
+The table gives the power and drop of run 052 at TT, with the activity of the
+sustained workload at 1.2 GHz, against release 1.8 (run 050). The 140
 spare flops are clocked in every cycle. Release 1.5 (run 037) simulated the
 workload at 834 ps and gave 78.6 mW.
 
 ===============================  ==========================  ==========================
-Figure                           Release 1.6, run 043        Release 1.8, run 050
+Figure                           Release 1.8, run 050        Release 1.9, run 052
 ===============================  ==========================  ==========================
-Total power                      78.4 mW                     79.1 mW
-Macros, Liberty and plan         47.1 mW                     47.1 mW
-Clock network                    11.6 mW                     11.8 mW
-Registers                        18.2 mW                     18.6 mW
-Leakage                          1.9 mW                      2.0 mW
+Total power                      79.1 mW                     78.1 mW
+Macros, Liberty and plan         47.1 mW                     47.2 mW
+Clock network                    11.8 mW                     11.3 mW
+Registers                        18.6 mW                     18.1 mW
+Leakage                          2.0 mW                      1.9 mW
 Static IR drop, VDD / VSS        0.90% / 1.42%               0.90% / 1.42% (limit 2.5%)
 ===============================  ==========================  ==========================
 
@@ -156,20 +156,20 @@ Clock          Period      Uncertainty
 =============  ==========  ================
 
 The second table gives the insertion delay at each corner. The mean is the
-mean arrival at the registers, from the sign-off of run 050, against which the
+mean arrival at the registers, from the sign-off of run 052, against which the
 chip balances its clock tree and its port timing (section 5). It counts from
 the pin's driver of the constraints. The latest is the latest sink with the
 5% late derate and the scheduled offsets, from the clock check of the same
 run, counted from the clock pin with the pin's own driver against the 350 ps
-limit. The driver adds 12.1 ps at SS, 7.7 ps at TT and 5.7 ps at FF on
-``clk_core``, and 12.5, 7.9 and 5.8 ps on ``clk_dram``.
+limit. The driver adds 12.0 ps at SS, 7.6 ps at TT and 5.6 ps at FF on
+``clk_core``, and 12.3, 7.8 and 5.8 ps on ``clk_dram``.
 
 =============  ==========================  ==========================
 Clock          Mean, SS / TT / FF (ps)     Latest, SS / TT / FF (ps)
 =============  ==========================  ==========================
-``clk_core``   279.4 / 215.0 / 181.0       314.8 / 241.5 / 207.4
-``clk_dram``   205.3 / 156.0 / 129.7       221.7 / 168.0 / 139.9
-``clk_ring``   78.8 / 58.6 / 47.9          not measured
+``clk_core``   286.3 / 219.4 / 183.5       329.1 / 246.3 / 206.0
+``clk_dram``   206.7 / 157.4 / 131.2       223.7 / 169.8 / 141.9
+``clk_ring``   78.6 / 58.5 / 47.9          not measured
 =============  ==========================  ==========================
 
 ``clk_dram`` is delayed about 65 ps behind its pin as a whole domain, by three
@@ -185,7 +185,7 @@ from the cell and wire parts of the offset (specification, sections 10.2 and
 15 ps earlier than release 1.5.1, so that a tree built again with the spare
 cells, one level deeper, would still keep the insertion with the pin's driver
 within 350 ps. The table gives the plan, the mean of each group and the sink
-of the group that lies farthest from plan, as the clock check of run 050
+of the group that lies farthest from plan, as the clock check of run 052
 measured them on the routed tree. Every sink must lie within 15 ps of its
 plan. The clock pins of the page buffers and staging macros are gated inside
 their leaves, and their offsets are those of the gated clock at the macro pin.
@@ -194,17 +194,17 @@ their leaves, and their offsets are those of the gated clock at the macro pin.
 Group           Clock         Plan SS / TT / FF    Mean SS / TT / FF      Worst sink error SS / TT / FF
                               (ps)                 (ps)                   (ps)
 ==============  ============  ===================  =====================  ====================================
-Sketch read     ``clk_core``  -60 / -49 / -42      -63.5 / -52.2 / -46.8  -8.8 / -5.9 / -6.7 (rows 3, 3, 1)
-Sketch write    ``clk_core``  +10 / +6 / +4        +7.5 / +0.6 / -4.3     -8.4 / -8.2 / -10.8 (rows 3, 3, 1)
-Media, core     ``clk_core``  -40 / -29 / -24      -44.3 / -33.8 / -28.1  -9.3 / -9.6 / -9.0 (inbound 1 wclk)
-Media, DRAM     ``clk_dram``  -40 / -30 / -25      -41.4 / -31.1 / -25.7  -5.0 / -4.6 / -4.2 (inbound 0 rclk)
+Sketch read     ``clk_core``  -60 / -49 / -42      -57.1 / -46.7 / -41.7  +8.4 / +6.4 / +5.4 (rows 3, 2, 2)
+Sketch write    ``clk_core``  +10 / +6 / +4        +14.2 / +6.3 / +1.0    +9.9 / +3.2 / -5.6 (rows 3, 3, 0)
+Media, core     ``clk_core``  -40 / -29 / -24      -40.7 / -30.1 / -24.3  -2.5 / -2.7 / +3.1 (inbound 1, 0, outbound 1)
+Media, DRAM     ``clk_dram``  -40 / -30 / -25      -42.9 / -32.4 / -27.0  -5.2 / -5.0 / -4.7 (inbound 0 rclk)
 ==============  ============  ===================  =====================  ====================================
 
 The sign-off times every path with these real arrivals. Skew outside the
-schedule is 18.6 ps on ``clk_core`` and 6.6 ps on ``clk_dram`` at SS. Hold
-repair added 257.0 um2 of buffers, 1.81% of the cell area. Every clock pin
+schedule is 19.0 ps on ``clk_core`` and 6.7 ps on ``clk_dram`` at SS. Hold
+repair added 221.8 um2 of buffers, 1.57% of the cell area. Every clock pin
 stays at or below 32 ps at every corner in both modes. The worst is the
-``clk_dram`` pin's own net at 30.5 ps, whose driver and 4 fF the chip
+``clk_dram`` pin's own net at 30.3 ps, whose driver and 4 fF the chip
 must not make weaker or heavier.
 
 4.2 Resets
@@ -257,20 +257,20 @@ ring        ``clk_ring``  2,000              2,000              3,000 each way
 ==========  ============  =================  =================  =============
 
 The table gives the setup slack that the block keeps inside these budgets at
-SS in ``func`` at 833.3 ps, from a timing run of the final layout of run 050
+SS in ``func`` at 833.3 ps, from a timing run of the final layout of run 052
 with the sign-off's SS parasitics and the block's constraints
 (``make path-classes``). It is the block's own margin, and the chip's side of
 each port is bound by the budget alone.
 
-==========  =================================================  ==============================
+==========  =================================================  ============================
 Interface   Worst input (ps)                                   Worst output (ps)
-==========  =================================================  ==============================
-host        +31.1 (into ``u_move.u_commit.check_cur_q``)       +182.9 (``host_req_ready``)
-directory   +71.4 (into ``u_move.u_gate.u_cell/ENA``)          +143.3 (``dir_grant_ready``)
-flash       +34.8 (into ``u_flash.u_wdata.skid_valid_q``)      +77.4 (``flash_wdata[100]``)
-DRAM        +278.9 (into ``u_dram.u_wdata.head_data_q[114]``)  +427.3 (``dram_cmd_valid``)
-ring        +1289.0 (into ``u_ring.state_q[1]``)               +1716.5 (``ring_out_data[4]``)
-==========  =================================================  ==============================
+==========  =================================================  ============================
+host        +38.1 (into ``u_host.flash_q``)                    +162.8 (``host_req_ready``)
+directory   +34.1 (into ``u_inflight.state_q[3]``)             +159.6 (``dir_grant_ready``)
+flash       +41.2 (into ``u_flash.u_wdata.head_data_q[105]``)  +71.4 (``flash_wdata[50]``)
+DRAM        +286.7 (into ``u_dram.u_wdata.head_data_q[10]``)   +432.2 (``dram_cmd_valid``)
+ring        +1272.3 (into ``u_ring.error_count_q[30]``)        +1716.2 (``ring_out_last``)
+==========  =================================================  ============================
 
 The minimum input and output delay is 0 in both modes. The reset pins and
 ``scan_en`` carry no hold relation. In ``func`` the scan ports carry no data and
@@ -324,14 +324,14 @@ needed. Chains 0 to 19 run on ``clk_core``, chain 20 on ``clk_dram`` and chain
 21 on ``clk_ring``. The scan flops have an inverting output, so a chain with an
 odd number of flops inverts its data.
 
-====================  ============  ========  =========
-Chains                Clock         Flops     Inverts
-====================  ============  ========  =========
-0, 5, 10, 15          ``clk_core``  852       no
-the other 16 of 0-19  ``clk_core``  853       yes
-20                    ``clk_dram``  502       no
-21                    ``clk_ring``  137       yes
-====================  ============  ========  =========
+=================================  ============  =====  =======
+Chains                             Clock         Flops  Inverts
+=================================  ============  =====  =======
+0, 1, 3, 5, 7, 10, 11, 13, 15, 17  ``clk_core``  852    no
+2, 4, 6, 8, 9, 12, 14, 16, 18, 19  ``clk_core``  853    yes
+20                                 ``clk_dram``  502    no
+21                                 ``clk_ring``  137    yes
+=================================  ============  =====  =======
 
 The chain order is the flow's ``scan_chains.txt``.
 

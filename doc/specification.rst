@@ -1331,7 +1331,9 @@ Release 1.6 moved the move unit's offer-count logic into a module of its own
 for the review finding S2. The placed netlist of the new synthesis is proved
 equal to the RTL before and after the move. Release 1.8 takes the store-only
 mode of section 18 into the RTL (commit cf1354a) and mends the design review
-findings R49 to R51 (commits e60a5ef and f4645d2, run 049).
+findings R49 to R51 (commits e60a5ef and f4645d2, run 049). Release 1.9 mends
+the request order and the count of flash reads outstanding, R53 and R54
+(commits e779f39 and 8623e52, run 051).
 
 
 ===================
@@ -1729,8 +1731,8 @@ Tie-high and tie-low   1 + 1  ``TIEHIx1``,           the group's own tie-offs
 A group is 15 cells of 1.895 um2 on a footprint of 3.564 x 0.540 um (two
 rows). The block carries 70 groups, 132.7 um2 in all, which is 1.1% of the
 standard-cell area. The utilization at floorplan, with the spares counted,
-is (11,812.5 + 132.7 + 5,992.4) / 31,697.2 = 56.59%, inside the band of 55
-to 57%. The floorplan stage stops outside that band.
+is (11,890.7 + 132.7 + 5,992.4) / 31,697.2 = 56.84% in release 1.9 (run
+051), inside the band of 55 to 57%. The floorplan stage stops outside that band.
 
 The grid is computed at the floorplan by ``flow/spares.tcl`` from the macro
 boxes, their halos and the rows, all found by query. A group may stand only

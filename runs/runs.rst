@@ -58,6 +58,8 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 048    6eccafd  release sign-off    +19.0         0             +6.5            0         0      14,213
 049    d018074  complete sign-off   +32.7         0             +4.2            0         0      14,213
 050    4c80f16  complete sign-off   +33.4         0             +5.2            0         0      14,302
+051    b323474  complete sign-off   +28.4         0             +5.1            0         0      14,255
+052    7d1f67d  complete sign-off   +28.4         0             +5.1            0         0      14,255
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -157,3 +159,11 @@ whose only failure was the record of release 1.6's wire length, and run 050
 the clean sign-off of release 1.8. Their records are 049-first-build-1.8.rst
 and 050-clean-signoff-1.8.rst; their area is the routed standard-cell area
 and their DRC column the sign-off deck's markers outside the stock rules.
+Runs 051 and 052 build release 1.9, the respin that mends the request order
+and the count of flash reads outstanding (design review R53 and R54). Run
+051 is the first build, with the full sign-off of its layout on the bench of
+release 1.8, whose only failure was the record of release 1.8's wire length,
+and run 052 the clean sign-off of release 1.9. Their records are
+051-first-build-1.9.rst and 052-clean-signoff-1.9.rst; their area is the
+routed standard-cell area and their DRC column the sign-off deck's markers
+outside the stock rules.

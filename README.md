@@ -17,125 +17,110 @@ script is needed.
 
 ## Status
 
-Release 1.8 is the signed-off release of the block, by run 050 at commit
-4c80f16; the commits after it change only documents, records and
-`runs/signoff.csv`. It is a respin of release 1.7 with a new layout. CTRL bit 3
-(`store_only`), which release 1.7 made as a metal-only change on release 1.6's
-spare cells, is now part of the RTL and the testbench of record
-(specification, section 18), and three defects of the 1.7 RTL are mended. The
-outline, pins, power grid and abstract are those of release 1.7, so the chip
-takes new timing models and constraints only.
+Release 1.9 is the signed-off release of the block, by run 052 at commit
+7d1f67d; the commits after it change only documents, records and
+`runs/signoff.csv`. It is a respin of release 1.8 with a new layout, and
+mends two counts of the RTL that aborted or freed entries could carry past
+their range. The outline, pins, power grid and abstract are those of
+release 1.8, so the chip takes new timing models and constraints only.
 
-Changes since release 1.7:
+Changes since release 1.8:
 
-- A hot-line write whose last beat the DRAM controller drops at its reset is
-  never reported done. The done passes four flops, so it reaches the inbound
-  pointer no earlier than the DRAM side's reset, for a reset pin that reaches
-  the synchronizer up to one period late and then takes an edge to resolve.
-  Before, at about half of the clock phases, such a move was promoted and the
-  directory mapped H to a slot without its data (design review R50,
-  specification section 2.3).
-- The victim line of an aborted move no longer sets `host_rsp_hit` while its
-  entry drains (R51, interface specification section 2.1).
-- An entry in COPY_START keeps its outbound line in reserve until staging
-  accepts its copy command, so no offer is taken beyond the reserve rule
-  (R49, specification section 5.2).
-- The testbench of record has left the lock. It takes release 1.7's
-  store-only cases and a case for each mend, each seen to fail on the 1.7
-  RTL (run 049): a dropped last write beat with the DRAM controller's reset
-  one and two edges ahead of the pin in `reset_dram`, loads of an aborted
-  move's victim in `store_offsets` with an exact hit check in the reference
-  model, and a stream of offers with every victim copy held in `migrate`.
-- The bench's landing calibration takes more trials while more than one
-  relation between a register access's last ring byte and its landing edge
-  fits them. With the new RTL's timing, the first 12 trials of `retry_edge`
-  at 834 ps fitted two relations, the bench kept the wrong one, and the run
-  failed with 24 errors, one edge off each (design review R52).
-- The ECO's clock-slew step takes a third round, so a driver that reaches the
-  strongest size in the second round can still get a copy for its slow pins.
-- `make signoff` and CI sign off one configuration again. The metal-only
-  changes made on release 1.6's layout stay in the tree outside the build:
-  the store-only change (`eco/store_only`, `flow/store_only.mk`,
-  `signoff/kersantite_hme_store_only.toml`) runs by `make signoff` at
-  release 1.7's commit 3d1ef16, and the trial (`eco/trial`, `flow/trial.mk`)
-  by `make trial` at release 1.6's commit 4d9c544.
+- Directory requests follow the order of the offers however many entries are
+  aborted before their request. The request order took a 6-bit ticket for
+  each allocation, and while the directory held a grant every offer aborted
+  before its request left a dead ticket behind the waiting entry. After 64
+  allocations a new entry took the ticket of a waiting one and was never
+  requested, and OCCUPANCY stayed above 0 for ever. Each allocated entry now
+  holds a rank among the entries in the order, and an entry that stops
+  waiting leaves it (design review R53, specification section 6.1).
+- A hot fetch waits while 63 flash reads are outstanding, discarded ones
+  included. Three DRAM resets within one flash read latency carried the
+  6-bit count of reads outstanding to 64, where it wrapped to 0, every later
+  beat was ignored and 16 moves never ended (R54, specification section 6.4,
+  interface specification section 3.1). This count was found by a review of
+  every count and order of the RTL that R53 led to.
+- The testbench takes a case for each mend, each seen to fail on the 1.8 RTL
+  with its own messages (run 051): 63 offers aborted behind a held grant in
+  `reinsert`, and three DRAM resets inside one flash read latency of 8,000
+  cycles in `reset_dram`.
 
-Run 050 is the sign-off of release 1.8 at commit 4c80f16: one `make signoff`
+Run 052 is the sign-off of release 1.9 at commit 7d1f67d: one `make signoff`
 from a fresh clone with an empty `build/` synthesized the RTL, built the
 layout to GDS with the timing ECO, built the views, and ran the sign-off with
-`--record` and the project's checks, in 72.9 minutes. It ended with
+`--record` and the project's checks, in 79.0 minutes. It ended with
 
     SIGNOFF PASS kersantite_hme: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 and every project check passed: the clock check by sink at SS, TT and FF,
 the cell check in both modes, scan shift on all 22 chains, and the four-state
-reset check on the RTL and the final netlist (`runs/050-clean-signoff-1.8.rst`).
+reset check on the RTL and the final netlist (`runs/052-clean-signoff-1.9.rst`).
 Its final DEF is byte for byte that of the development build whose views are
-committed (run 049). No `signoff run --release` was made for release 1.8,
-for lack of time after run 050, so the release bars were judged only as run
-050 reports them: the mutants by the design bench alone are 27 of 30 and 20
-of 20, and the record was renewed rather than compared. CI (`.ci/run` on a
-fresh clone with an empty HOME) passed in 16.2 minutes at 4c80f16, run
-beside run 050's sign-off on the same machine.
+committed (run 051). No release run (`signoff run --release`) of release
+1.9 is recorded at this commit. CI (`.ci/run` on a fresh clone with an empty
+HOME) passed in 17.1 minutes at 7d1f67d, run beside run 052's sign-off on the
+same machine.
 
-Release 1.7 stays named at 6eccafd (runs 047 and 048, final commit 3d1ef16),
-and release 1.6 at aa430ad (runs 043 and 045, final commit 4d9c544). Release
-1.5.1 stays named at 79565ea, and release 1.4 stays buildable from 1bb917c as
-the 1.125 GHz grade, with releases 1.5 (171a350), 1.3 (ee5049f), 1.2
-(2a4f059), 1.1 (f711171) and 1.0 (6e69eb4). The RTL's outline is frozen with a
-die of 223.344 x 149.040 um (33,287.2 um2) and a core of 219.024 x 144.720 um.
+Release 1.8 stays named at 4c80f16 (runs 049 and 050, final commit 0e0c55a),
+release 1.7 at 6eccafd (runs 047 and 048, final commit 3d1ef16), and release
+1.6 at aa430ad (runs 043 and 045, final commit 4d9c544). Release 1.5.1 stays
+named at 79565ea, and release 1.4 stays buildable from 1bb917c as the
+1.125 GHz grade, with releases 1.5 (171a350), 1.3 (ee5049f), 1.2 (2a4f059),
+1.1 (f711171) and 1.0 (6e69eb4). The RTL's outline is frozen with a die of
+223.344 x 149.040 um (33,287.2 um2) and a core of 219.024 x 144.720 um.
 
-The table compares the targets with the figures of run 050 (commit 4c80f16) on
-the layout of release 1.8, except the placed-setup row, which is from the
-placed timing report of the same placement (`make flow-timing`, run 049).
+The table compares the targets with the figures of run 052 (commit 7d1f67d) on
+the layout of release 1.9, except the placed-setup row, which is from the
+placed timing report of the same placement (`make flow-timing`, run 051).
 
 | Target | Limit | Measured | Run | Result |
 |---|---|---|---|---|
-| Power on the sustained workload, TT, at 1.2 GHz | <= 90.0 mW | 79.06 mW | 050 | met |
-| Setup, SS, 5% OCV, func | slack >= 0 | +33.4 ps (TT +129.9, FF +175.1) | 050 | met |
-| Setup at placement, SS | clk_core >= -44 ps | clk_core +32.6, clk_dram +327.2 ps | 049 | met |
-| Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS; host inputs +31.1 ps, flash inputs +34.8 ps | 050 | met |
-| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 050 | met |
-| Hold, SS / TT / FF, func and shift | slack >= 0 | +19.8 / +10.3 / +5.2 ps | 050 | met |
-| Insertion delay clk_core, SS / TT / FF, from the pin with its driver | <= 350 ps | 314.8 / 241.5 / 207.4 ps | 050 | met |
-| Insertion delay clk_dram, SS, from the pin with its driver | <= 350 ps | 221.7 ps | 050 | met |
-| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 18.6 / 6.6 ps | 050 | met |
-| Scheduled offsets, every sink, SS / TT / FF | within 15 ps, <= 120 ps | worst sink 9.3 / 9.6 / 10.8 ps off plan | 050 | met |
-| Clock-path slew, every clock pin, every corner, both modes | <= 32 ps (constraints) | 30.5 ps (`clk_dram` pin net), spare flops included | 050 | met |
-| Hold buffers | < 10% of cell area | 1.81% (257.0 um2) | 050 | met |
-| SLVT cells | <= 32% | 8.49% | 050 | met |
-| Utilization at floorplan, spares counted | 56% (55% to 57%) | 56.63% (132.7 um2 spares) | 050 | met |
-| Spare cells | about 70 groups, at most 135 um2 | 70 groups, 132.7 um2, none in use | 050 | met |
-| Outline | 3:2 | 1.4986 on the placement grid | 050 | met |
-| Signal layers | M1 to M7 | M2 to M7 | 050 | met |
-| Static IR drop, VDD / VSS | <= 2.5% | 0.90% / 1.42% | 050 | met |
-| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 050 | met |
-| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 050 | met |
-| Bench runs at the grade's period, RTL and both netlists | every run passes | 17 of 17 on the RTL and 24 of 24 on the two netlists | 050 | met |
-| Coverage and mutants, design bench alone | lines and branches >= 90%, mutants 26 of 30 and 14 of 20 | 99.5% / 99.0%, 27 of 30 and 20 of 20 | 050 | met |
-| Placed cells | about 50,000 (plan) | 99,191 final | 050 | plan corrected |
+| Power on the sustained workload, TT, at 1.2 GHz | <= 90.0 mW | 78.06 mW | 052 | met |
+| Setup, SS, 5% OCV, func | slack >= 0 | +28.4 ps (TT +137.8, FF +184.7) | 052 | met |
+| Setup at placement, SS | clk_core >= -44 ps | clk_core +28.1, clk_dram +332.2 ps | 051 | met |
+| Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS; directory inputs +34.1 ps, host inputs +38.1 ps, flash inputs +41.2 ps | 052 | met |
+| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 052 | met |
+| Hold, SS / TT / FF, func and shift | slack >= 0 | +19.3 / +10.0 / +5.1 ps | 052 | met |
+| Insertion delay clk_core, SS / TT / FF, from the pin with its driver | <= 350 ps | 329.1 / 246.3 / 206.0 ps | 052 | met |
+| Insertion delay clk_dram, SS, from the pin with its driver | <= 350 ps | 223.7 ps | 052 | met |
+| Skew outside the schedule, clk_core / clk_dram, SS | <= 80 ps | 19.0 / 6.7 ps | 052 | met |
+| Scheduled offsets, every sink, SS / TT / FF | within 15 ps, <= 120 ps | worst sink 9.9 / 6.4 / 5.6 ps off plan | 052 | met |
+| Clock-path slew, every clock pin, every corner, both modes | <= 32 ps (constraints) | 30.3 ps (`clk_dram` pin net), spare flops included | 052 | met |
+| Hold buffers | < 10% of cell area | 1.57% (221.8 um2) | 052 | met |
+| SLVT cells | <= 32% | 5.40% | 052 | met |
+| Utilization at floorplan, spares counted | 56% (55% to 57%) | 56.84% (132.7 um2 spares) | 052 | met |
+| Spare cells | about 70 groups, at most 135 um2 | 70 groups, 132.7 um2, none in use | 052 | met |
+| Outline | 3:2 | 1.4986 on the placement grid | 052 | met |
+| Signal layers | M1 to M7 | M2 to M7 | 052 | met |
+| Static IR drop, VDD / VSS | <= 2.5% | 0.90% / 1.42% | 052 | met |
+| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 052 | met |
+| DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 052 | met |
+| Bench runs at the grade's period, RTL and both netlists | every run passes | 17 of 17 on the RTL and 24 of 24 on the two netlists | 052 | met |
+| Coverage and mutants, design bench alone | lines and branches >= 90%, mutants 26 of 30 and 14 of 20 | 99.5% / 98.9%, 27 of 30 and 20 of 20 | 052 | met |
+| Placed cells | about 50,000 (plan) | 98,601 final | 052 | plan corrected |
 
-The before-and-after table compares release 1.7 (run 047) with release 1.8
-(run 050); `runs/050-clean-signoff-1.8.rst` has every path class. Port slack,
+The before-and-after table compares release 1.8 (run 050) with release 1.9
+(run 052); `runs/052-clean-signoff-1.9.rst` has every path class. Port slack,
 the counter loop and the register paths are from `make path-classes` with the
 sign-off's SS parasitics.
 
-| Figure | Release 1.7 (run 047) | Release 1.8 (run 050) |
+| Figure | Release 1.8 (run 050) | Release 1.9 (run 052) |
 |---|---|---|
-| Synthesized cells / registers | 87,984 / 17,725 and 1 spare flop in use | 87,856 / 17,728 |
-| Setup clk_core, func, SS / TT / FF | +19.0 / +128.6 / +181.0 ps | +33.4 / +129.9 / +175.1 ps |
-| Hold, SS / TT / FF, func and shift | +21.7 / +11.5 / +6.5 ps | +19.8 / +10.3 / +5.2 ps |
-| Counter loop, worst of eight, SS | +54.6 ps | +63.7 ps |
-| Host inputs / outputs, SS | +50.4 / +135.8 ps | +31.1 / +182.9 ps |
-| Registers of clk_core / clk_dram / clk_ring, SS | +19.0 / +307.0 / +546.3 ps | +47.9 / +298.6 / +504.6 ps |
-| Insertion clk_core, SS / TT / FF | 309.6 / 229.9 / 191.1 ps | 314.8 / 241.5 / 207.4 ps |
-| Worst sink off plan, SS / TT / FF | +8.4 / +8.3 / +7.1 ps | -9.3 / -9.6 / -10.8 ps |
-| Skew outside the schedule, clk_core, SS / TT / FF | 17.4 / 16.5 / 16.0 ps | 18.6 / 22.9 / 29.7 ps |
-| Hold buffers / SLVT | 216.1 um2 (1.53%) / 4.17% | 257.0 um2 (1.81%) / 8.49% |
-| Clock-pin slew, worst | 30.6 ps | 30.5 ps |
-| Scan chain 7 / chain 20 | 854 flops, does not invert / 500 | 853, inverts / 502 |
-| Wire length | 678,222 um | 710,345 um |
-| Power on the workload, TT | 78.38 mW | 79.06 mW |
+| Synthesized cells / registers | 87,856 / 17,728 | 88,164 / 17,721 |
+| Utilization at floorplan, spares counted | 56.63% | 56.84% |
+| Setup clk_core, func, SS / TT / FF | +33.4 / +129.9 / +175.1 ps | +28.4 / +137.8 / +184.7 ps |
+| Hold, SS / TT / FF, func and shift | +19.8 / +10.3 / +5.2 ps | +19.3 / +10.0 / +5.1 ps |
+| Counter loop, worst of eight, SS | +63.7 ps | +64.7 ps |
+| Host inputs / outputs, SS | +31.1 / +182.9 ps | +38.1 / +162.8 ps |
+| Directory inputs, SS | +71.4 ps | +34.1 ps |
+| Registers of clk_core / clk_dram / clk_ring, SS | +47.9 / +298.6 / +504.6 ps | +28.4 / +311.5 / +545.8 ps |
+| Insertion clk_core, SS / TT / FF | 314.8 / 241.5 / 207.4 ps | 329.1 / 246.3 / 206.0 ps |
+| Worst sink off plan, SS / TT / FF | -9.3 / -9.6 / -10.8 ps | +9.9 / +6.4 / -5.6 ps |
+| Skew outside the schedule, clk_core, SS / TT / FF | 18.6 / 22.9 / 29.7 ps | 19.0 / 17.8 / 18.7 ps |
+| Hold buffers / SLVT | 257.0 um2 (1.81%) / 8.49% | 221.8 um2 (1.57%) / 5.40% |
+| Clock-pin slew, worst | 30.5 ps | 30.3 ps |
+| Wire length | 710,345 um | 729,005 um |
+| Power on the workload, TT | 79.06 mW | 78.06 mW |
 | Static IR drop, VDD / VSS | 0.90% / 1.42% | 0.90% / 1.42% |
 | Mutants by the design bench alone | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 
@@ -144,8 +129,8 @@ corner, timing models at SS, TT and FF for `func` and at SS and FF for
 `shift`, and the constraints of both modes. `make views` builds them from the
 final layout into `build/views/`; the abstract, the models and the
 constraints are committed under `views/`, and the sign-off's rebuilt check
-compares them with each new build (8 of 8 in run 050). The abstract is byte
-for byte that of releases 1.7, 1.6, 1.5.1 and 1.4. The integration notes are
+compares them with each new build (8 of 8 in run 052). The abstract is byte
+for byte that of releases 1.8, 1.7, 1.6, 1.5.1 and 1.4. The integration notes are
 the datasheet for the chip: views, pins, power feed, clocks and the realized
 skew schedule, port budgets, reset lengths per grade, registers, scan, the
 spare cells and how a metal-only fix is asked for, and what is estimated.
@@ -156,8 +141,31 @@ Open and known weaknesses:
   synchronizer up to one `clk_dram` period late and then takes one edge to
   resolve, as the constraints and the specification's section 2.4 allow. A
   pin routed later than the constraints time is not covered. Each hot-line
-  write now reports done two `clk_dram` cycles (2.5 ns) later than in
-  release 1.7, which lengthens each move but not the host's throughput.
+  write reports done two `clk_dram` cycles (2.5 ns) later than in release
+  1.7, which lengthens each move but not the host's throughput.
+- The page timer keeps counting while PAGE_TIMER is 0 and a page with a line
+  in it stays open, and it wraps after 2^32 cycles (3.6 s). A PAGE_TIMER
+  write after that closes the page up to 2^32 cycles late, and the RTL's
+  comment over the timer holds only while PAGE_TIMER is not 0 (design review
+  R55). The page number counts up from PAGE_BASE and wraps after 2^34
+  pages, and no document says what software must do at the end of the range.
+  Neither depends on aborted or freed entries, so release 1.9 leaves both.
+- The outline is frozen, so the band of 55 to 57% at the floorplan leaves
+  about 50 um2 for any further change of the RTL. An age matrix for the
+  request order would have taken 57.35% (run 051).
+- The case of R53 runs at one seed with exactly 63 aborted offers, and reads
+  the request order from the slot that each line ends in, because a request
+  carries no entry id. On the 1.8 RTL the stranded entry is requested about
+  2,000 edges later, once the ticket head has gone round again, so the
+  end-of-run OCCUPANCY check passes there and only the new case finds it.
+- No bench run reaches the request order's branch for an entry allocated
+  while its old place in the order is still held, because an entry is
+  allocated again only after its release and the eight-cycle hold, and the
+  order takes one leaving entry a cycle. It is the one branch of the new RTL
+  that coverage reports as missed (run 052).
+- The case of R54 runs at one seed and one read latency. It reports the peak
+  of 63 reads out but does not require it, and stale beats filling a new
+  line after a wrap are not reached, because the 1.8 RTL stops first.
 - The reference model cannot place an abort by a store to a hot line that
   the bench has not seen, or by a DRAM reset, so after such an abort it
   leaves the victim line's hit flag unjudged until the release. The directed
@@ -176,11 +184,12 @@ Open and known weaknesses:
   planned from it is still checked against its effect (design review R52).
 - The ECO's clock-slew step judges pins on the wires routed before it and
   copies a driver at most once, so a copy's own net is first seen by the
-  final extraction. In this layout it copies 2 drivers, and the clock pins
-  keep 1.5 ps of margin to the 32 ps limit, at the `clk_dram` pin net.
-- Wire length is 4.7% above release 1.7's (710,345 um), with a new placement of
-  the changed netlist; power rose by 0.68 mW and setup at SS by 14.4 ps.
-  Host inputs keep +31.1 ps at SS, against +50.4 ps in release 1.7.
+  final extraction. In this layout it makes 2 drivers stronger and copies
+  none, and the clock pins keep 1.7 ps of margin to the 32 ps limit, at the
+  `clk_dram` pin net.
+- Wire length is 2.6% above release 1.8's (729,005 um), with a new placement
+  of the changed netlist; power fell by 1.00 mW and setup at SS by 5.0 ps.
+  Directory inputs keep +34.1 ps at SS, against +71.4 ps in release 1.8.
 - The store-only landing-edge cases probe loads only, with one seed at one
   core period. The checks for a missing probe around the landing edge, for no
   move under one of the two values, for the moving line's loads missing the
@@ -191,15 +200,16 @@ Open and known weaknesses:
   only at their own commits (3d1ef16 and 4d9c544), and `make signoff` no
   longer runs them.
 - The plan asks for a group within about 15 um of every register of the
-  control units. Outside the sketch channels the farthest is 13.0 um from a
-  group, and the 216 control registers that the placer put inside the sketch
-  channels, where no group may stand, are up to 41.3 um from one (run 049).
+  control units. Outside the sketch channels the farthest is 12.6 um from a
+  group, and the 365 control registers that the placer put inside the sketch
+  and staging channels, where no group may stand, are up to 30.4 um from one
+  (run 051).
 - The staging channel's north end lies on the core edge, which has no rows,
   so one group in the gap between the outbound and inbound pairs serves both
   pairs' channels.
 - The filter and the ring station stay flat in synthesis (specification,
   section 17.3), so the top module is built again with any change.
-- Hold at FF is +5.2 ps, against +10.7 ps in release 1.5.1.
+- Hold at FF is +5.1 ps, against +10.7 ps in release 1.5.1.
 - The crossing and retry runs at 830 and 834 ps run in the coverage and mutant
   checks of `make signoff` and CI. A release run counts only the design
   bench, so it does not run them.
