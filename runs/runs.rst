@@ -60,6 +60,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 050    4c80f16  complete sign-off   +33.4         0             +5.2            0         0      14,302
 051    b323474  complete sign-off   +28.4         0             +5.1            0         0      14,255
 052    7d1f67d  complete sign-off   +28.4         0             +5.1            0         0      14,255
+053    a961fed  release sign-off    +28.4         0             +5.1            0         0      14,255
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -163,7 +164,8 @@ Runs 051 and 052 build release 1.9, the respin that mends the request order
 and the count of flash reads outstanding (design review R53 and R54). Run
 051 is the first build, with the full sign-off of its layout on the bench of
 release 1.8, whose only failure was the record of release 1.8's wire length,
-and run 052 the clean sign-off of release 1.9. Their records are
-051-first-build-1.9.rst and 052-clean-signoff-1.9.rst; their area is the
-routed standard-cell area and their DRC column the sign-off deck's markers
-outside the stock rules.
+run 052 the clean sign-off of release 1.9, and run 053 its release run on
+run 052's build. Their records are 051-first-build-1.9.rst,
+052-clean-signoff-1.9.rst and 053-release-1.9.rst; their area is the routed
+standard-cell area and their DRC column the sign-off deck's markers outside
+the stock rules.

@@ -18,8 +18,8 @@ script is needed.
 ## Status
 
 Release 1.9 is the signed-off release of the block, by run 052 at commit
-7d1f67d; the commits after it change only documents, records and
-`runs/signoff.csv`. It is a respin of release 1.8 with a new layout, and
+7d1f67d and the release run 053 at commit a961fed; the commits after
+7d1f67d change only documents, records and `runs/signoff.csv`. It is a respin of release 1.8 with a new layout, and
 mends two counts of the RTL that aborted or freed entries could carry past
 their range. The outline, pins, power grid and abstract are those of
 release 1.8, so the chip takes new timing models and constraints only.
@@ -56,10 +56,13 @@ and every project check passed: the clock check by sink at SS, TT and FF,
 the cell check in both modes, scan shift on all 22 chains, and the four-state
 reset check on the RTL and the final netlist (`runs/052-clean-signoff-1.9.rst`).
 Its final DEF is byte for byte that of the development build whose views are
-committed (run 051). No release run (`signoff run --release`) of release
-1.9 is recorded at this commit. CI (`.ci/run` on a fresh clone with an empty
-HOME) passed in 17.1 minutes at 7d1f67d, run beside run 052's sign-off on the
-same machine.
+committed (run 051). The release run (`signoff run --release`, run 053) at
+commit a961fed, on run 052's build with the record that run 052 renewed,
+passed with 30 checks in 34.8 minutes; it counts the mutants by the design
+bench alone, 27 of 30 and 20 of 20, and every figure is within the record.
+CI (`.ci/run` on a fresh clone with an empty HOME) passed in 17.1 minutes at
+7d1f67d beside run 052's sign-off, and in 12.0 minutes at a961fed beside run
+053.
 
 Release 1.8 stays named at 4c80f16 (runs 049 and 050, final commit 0e0c55a),
 release 1.7 at 6eccafd (runs 047 and 048, final commit 3d1ef16), and release
