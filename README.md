@@ -181,6 +181,13 @@ Open and known weaknesses:
   reads outstanding as discarded at the DRAM controller's first reset edge,
   one edge before the block's own flush when a case runs the controller's
   reset ahead of the pin; no flash read is outstanding in that case (run 049).
+  `late_flash_case` finds no empty slot either and falls back to occupied
+  slots, so neither case runs as its comment describes (run 051).
+- `make lint` (Verilator `-Wall`) stops on four warnings of the top module
+  that predate release 1.9: two instance pins left open on purpose
+  (`event_stall`, `offer_estimate`), the unread `scan_in` port, whose
+  chains the flow inserts, and four unread bits of `move_event`. Neither
+  CI nor `make signoff` runs it, and the new RTL adds no warning.
 - At 833.3 ps the landing trials of `retry_edge` cannot tell two relations
   of a register access's landing to its last ring byte apart, so the bench
   keeps the fewest ring edges, as releases up to 1.7 did; each landing
