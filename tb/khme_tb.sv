@@ -3706,6 +3706,94 @@ module khme_tb;
     expect_register(REG_EVENT + 16'(4 * EVENT_RING_ERRORS), 8'h00, "EVENT[8] byte 0 after its clear");
   endtask
 
+  // EVENT[8] across core register accesses, reads and clears of its own
+  // byte 0, and a clear written while the core is in reset
+  task automatic ring_error_count_case();
+    bit [15:0] address;
+    bit [7:0]  data;
+    int        last_id;
+    int        number;
+    address = REG_EVENT + 16'(4 * EVENT_RING_ERRORS);
+
+    // count kept over core register accesses
+    for (int i = 0; i < 23; i++) begin
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 2 == 0) ? 8'h01 : 8'h42, stream);
+    end
+    wait_ring(last_id);
+    reg_write(REG_THRESHOLD, 8'(setting_threshold));
+    reg_read(REG_CTRL, data);
+    reg_read(address, data);
+    if (data != 8'(u_ring.malformed_sent)) begin
+      tb_error($sformatf("EVENT[8] byte 0 reads %0d after a THRESHOLD write and a CTRL read, expected %0d", data,
+                         u_ring.malformed_sent));
+    end
+
+    // count kept over a read of byte 0
+    for (int i = 0; i < 17; i++) begin
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 2 == 0) ? 8'h01 : 8'h07, stream);
+    end
+    wait_ring(last_id);
+    reg_read(address, data);
+    if (data != 8'(u_ring.malformed_sent)) begin
+      tb_error($sformatf("EVENT[8] byte 0 reads %0d after a read of it and 17 more errors, expected %0d", data,
+                         u_ring.malformed_sent));
+    end
+
+    // No request of this station comes between the clear and the read, so
+    // the count read depends on the write alone.
+    reg_write(address, 8'h3C);
+    u_ring.malformed_sent = 0;
+    for (int i = 0; i < 11; i++) begin
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 2 == 0) ? 8'h81 : 8'h07, stream);
+    end
+    wait_ring(last_id);
+    reg_read(address, data);
+    if (data != 8'(u_ring.malformed_sent)) begin
+      tb_error($sformatf("EVENT[8] byte 0 reads %0d after its clear and 11 errors, expected %0d", data,
+                         u_ring.malformed_sent));
+    end
+
+    // errors ahead of the core reset
+    for (int i = 0; i < 9; i++) begin
+      last_id = u_ring.malformed(1 + i % 3, 8'hC1, stream);
+    end
+    wait_ring(last_id);
+
+    // event counters of the run so far, since the core reset clears them
+    check_events();
+
+    // clear written in core reset, more errors before the release
+    core_cycles(1);
+    rst_core_n = 1'b0;
+    core_cycles(60);
+    u_ring.write_ack_zero_allowed = 1;
+    number = register_post(1'b1, address, 8'hA5);
+    while (register_done <= number) @(register_done);
+    u_ring.write_ack_zero_allowed = 0;
+    if (register_result[number] != 8'h00) begin
+      tb_error($sformatf("EVENT[8] byte 0 write in core reset acknowledged with %h, 00 expected",
+                         register_result[number]));
+    end
+    for (int i = 0; i < 13; i++) begin
+      last_id = u_ring.malformed((i % 4 == 3) ? 6 : 1 + i % 3, (i % 2 == 0) ? 8'h81 : 8'h42, stream);
+    end
+    wait_ring(last_id);
+    core_cycles(1);
+    rst_core_n = 1'b1;
+
+    // The count is read after a fixed wait for the core flag at the station
+    // and not after a STATUS poll, so that no other request comes between the
+    // write in reset and the read.
+    core_cycles(core_reset_min_cycles);
+    reg_read(address, data);
+    if (data != 8'(u_ring.malformed_sent)) begin
+      tb_error($sformatf("EVENT[8] byte 0 reads %0d after a write of it in core reset and 13 more errors, expected %0d",
+                         data, u_ring.malformed_sent));
+    end
+    wait_dram_side_ready();
+    reconfigure();
+  endtask
+
   // every seed byte after writes to the other registers
   task automatic seed_readback();
     for (int h = 0; h < 4; h++) begin
@@ -3720,6 +3808,7 @@ module khme_tb;
     register_checks();
     seed_readback();
     ring_error_snapshot();
+    ring_error_count_case();
     traffic(60, 20, 5);
     for (int point = 0; point < 16; point++) begin
       int id;
