@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/kersantite_hme.toml
 SIGNOFF_JOBS   ?= 8
 
 .PHONY: all test ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-power \
-        lint bench bench-probes gate-probes gate-faults layout signoff signoff-timing power-budget retry-faults clean
+        lint bench bench-probes gate-probes gate-faults layout signoff signoff-timing power-budget retry-faults ring-faults clean
 
 all: lint
 
@@ -97,6 +97,11 @@ gate-faults:
 # Retry disable read one edge late and one edge early: retry_edge must fail
 retry-faults:
 	tests/probes/retry_faults.sh build/retry-faults
+
+# EVENT[8] cleared by other accesses or by a write in core reset: reset_ring
+# must fail
+ring-faults:
+	tests/probes/ring_faults.sh build/ring-faults
 
 # ============================================================================
 # Continuous integration: the README's test
