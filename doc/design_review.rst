@@ -25,6 +25,8 @@ the 1.7 bench work, and R50 and R51 in the RTL of release 1.7. Release 1.8
 mends all three, and R52 was found in its bench. R53 is a defect of the
 request order of release 1.8, and R54 and R55 come from the review of every
 count and order of the RTL that followed it. Release 1.9 mends R53 and R54.
+R56 is a gap of the bench that a one-line fault of the ring station showed,
+closed by the bench of release 1.9.1.
 Bench runs are named by their ``+test=NAME``
 argument, and the protocol models by their file in ``model/``.
 
@@ -407,6 +409,14 @@ R55    Found by the same review. While PAGE_TIMER is   minor     Open, not mende
        the page up to 2^32 cycles late, against                  before it could wrap, holds only while
        section 7 and the interface specification,                PAGE_TIMER is not 0.
        section 6.9.
+R56    The bench judged EVENT[8] only right after its  minor     Release 1.9.1: the bench checks byte 0 after a  ``+test=reset_ring`` (23, 17,   passes; fails at all four checks
+       errors and at the end of ``reset_ring``, whose            THRESHOLD write and a CTRL read, after a read   11 and 13 malformed packets)    with that clear term, and at the
+       ring resets had zeroed it. A clear on every               of byte 0 and more errors, after a clear and                                    last alone with only ``core_up``
+       register access that the station executes with            errors in packets for other stations, and                                       dropped from the term (run 054)
+       the core up, and on a held write of byte 0                after a write of byte 0 in core reset and more
+       after it is done or made in core reset, passed            errors.
+       every run (interface specification, sections
+       4.2 and 5.3).
 =====  ==============================================  ========  ==============================================  ==============================  ==================================
 
 =================

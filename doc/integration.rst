@@ -8,7 +8,9 @@ and M9 straps of its own grid. It has three asynchronous clocks and two modes,
 ``func`` and ``shift``. This note gives what the chip needs to place, feed,
 clock and time the block. Every measured figure names the run of ``runs/`` that
 gave it, and all come from the layout of release 1.9 in run 052 unless stated.
-Release 1.9 is the 1.2 GHz grade with spare cells for metal-only fixes
+Release 1.9.1 has the RTL, layout and views of release 1.9 and a larger
+testbench, and its sign-off (run 055) read the same figures. Release 1.9 is
+the 1.2 GHz grade with spare cells for metal-only fixes
 (section 8) and the store-only counting mode at CTRL bit 3 (specification,
 section 18). It keeps the floorplan, pins, abstract and power grid of
 release 1.5.1, so the chip takes only new timing models and constraints.

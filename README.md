@@ -17,9 +17,28 @@ script is needed.
 
 ## Status
 
-Release 1.9 is the signed-off release of the block, by run 052 at commit
-7d1f67d and the release run 053 at commit a961fed; the commits after
-7d1f67d change only documents, records and `runs/signoff.csv`. It is a respin of release 1.8 with a new layout, and
+Release 1.9.1 is the signed-off release of the block, by run 055 at commit
+cbfef10. It is release 1.9 with one more bench case,
+and its RTL, layout, views and figures are those of release 1.9: run 055's
+final DEF is byte for byte that of run 052. The case, in `reset_ring`, reads
+the ring error count (EVENT[8]) after core register accesses, after a read of
+its own byte 0, after a clear, and after a write of byte 0 in core reset,
+each followed by malformed packets (design review R56). A clear term of the
+ring station that clears the count at every access it executes, or that
+leaves out the core flag, fails the run with the case's own messages, and
+`make ring-faults` plants both (run 054). The commits after cbfef10 add that
+script and change only documents and records.
+
+Run 055 is one `make signoff` from a fresh clone of cbfef10 with an empty
+`build/`, in 94 minutes beside CI and run 054. It ended with
+
+    SIGNOFF PASS kersantite_hme: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and every project check passed with the figures of run 052
+(`runs/055-clean-signoff-1.9.1.rst`). CI (`.ci/run` on a fresh
+clone with an empty HOME) passed in 18.8 minutes at cbfef10 beside run 055.
+
+Release 1.9 is a respin of release 1.8 with a new layout, and
 mends two counts of the RTL that aborted or freed entries could carry past
 their range. The outline, pins, power grid and abstract are those of
 release 1.8, so the chip takes new timing models and constraints only.
@@ -75,6 +94,9 @@ named at 79565ea, and release 1.4 stays buildable from 1bb917c as the
 The table compares the targets with the figures of run 052 (commit 7d1f67d) on
 the layout of release 1.9, except the placed-setup row, which is from the
 placed timing report of the same placement (`make flow-timing`, run 051).
+Run 055 rebuilt the same layout and read the same sign-off and project
+figures; the rows of the bench, coverage and mutants, whose bench changed in
+release 1.9.1, are its own.
 
 | Target | Limit | Measured | Run | Result |
 |---|---|---|---|---|
@@ -82,7 +104,7 @@ placed timing report of the same placement (`make flow-timing`, run 051).
 | Setup, SS, 5% OCV, func | slack >= 0 | +28.4 ps (TT +137.8, FF +184.7) | 052 | met |
 | Setup at placement, SS | clk_core >= -44 ps | clk_core +28.1, clk_dram +332.2 ps | 051 | met |
 | Port delays: host 355 in / 400 out, flash 445, DRAM 500 ps, ring 2 ns | in the constraints | every port path met at SS; directory inputs +34.1 ps, host inputs +38.1 ps, flash inputs +41.2 ps | 052 | met |
-| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 052 | met |
+| In-flight hit flag | <= 4 cycles after acceptance | 4 cycles, checked on every access by the bench | 055 | met |
 | Hold, SS / TT / FF, func and shift | slack >= 0 | +19.3 / +10.0 / +5.1 ps | 052 | met |
 | Insertion delay clk_core, SS / TT / FF, from the pin with its driver | <= 350 ps | 329.1 / 246.3 / 206.0 ps | 052 | met |
 | Insertion delay clk_dram, SS, from the pin with its driver | <= 350 ps | 223.7 ps | 052 | met |
@@ -96,10 +118,10 @@ placed timing report of the same placement (`make flow-timing`, run 051).
 | Outline | 3:2 | 1.4986 on the placement grid | 052 | met |
 | Signal layers | M1 to M7 | M2 to M7 | 052 | met |
 | Static IR drop, VDD / VSS | <= 2.5% | 0.90% / 1.42% | 052 | met |
-| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 052 | met |
+| Throughput, sustained workload | 1000 accesses per kcycle | 1000 | 055 | met |
 | DRC, LVS, routing, antenna | clean | clean (no antenna rules in the kit) | 052 | met |
-| Bench runs at the grade's period, RTL and both netlists | every run passes | 17 of 17 on the RTL and 24 of 24 on the two netlists | 052 | met |
-| Coverage and mutants, design bench alone | lines and branches >= 90%, mutants 26 of 30 and 14 of 20 | 99.5% / 98.9%, 27 of 30 and 20 of 20 | 052 | met |
+| Bench runs at the grade's period, RTL and both netlists | every run passes | 17 of 17 on the RTL and 24 of 24 on the two netlists | 055 | met |
+| Coverage and mutants, design bench alone | lines and branches >= 90%, mutants 26 of 30 and 14 of 20 | 99.5% / 98.9%, 27 of 30 and 20 of 20 | 055 | met |
 | Placed cells | about 50,000 (plan) | 98,601 final | 052 | plan corrected |
 
 The before-and-after table compares release 1.8 (run 050) with release 1.9
@@ -169,6 +191,14 @@ Open and known weaknesses:
 - The case of R54 runs at one seed and one read latency. It reports the peak
   of 63 reads out but does not require it, and stale beats filling a new
   line after a wrap are not reached, because the 1.8 RTL stops first.
+- The EVENT[8] case of `reset_ring` judges byte 0 alone, at counts below
+  256, at one seed, and uses THRESHOLD and CTRL as its core accesses. It does
+  not read EVENT[8] while the core is in reset, because that read would end
+  the held write that its last check looks for, and sends no malformed
+  request for this station right after a clear. After the core reset it waits
+  a fixed `core_reset_min_cycles` for the station's core flag instead of
+  polling STATUS, so that no other request comes between the write and the
+  read (run 054).
 - The reference model cannot place an abort by a store to a hot line that
   the bench has not seen, or by a DRAM reset, so after such an abort it
   leaves the victim line's hit flag unjudged until the release. The directed
@@ -255,7 +285,7 @@ Open and known weaknesses:
 | `models/` | behavioural models of the three macros with their LEF pins, and of the two clock-gate cells |
 | `tb/` | the self-checking testbench and its reference model |
 | `tests/cases/` | inputs the bench reads |
-| `tests/probes/` | the probes of the media macro clock gates, their run script and the planted-fault scripts of the gates and of retry disable |
+| `tests/probes/` | the probes of the media macro clock gates, their run script and the planted-fault scripts of the gates, of retry disable and of the ring error clear |
 | `model/` | the Murphi models of the move protocol and the store-check pipeline |
 | `constraints/` | the SDC of both modes |
 | `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, timing ECO, metal-only change and view scripts; `trial.mk` and `store_only.mk` are not included by the Makefile |
@@ -282,6 +312,9 @@ committed ones; `make bench-probes` runs the bench with its internal probes;
 `make gate-faults` plants faults in those gates and expects every planted run
 to fail (about 20 minutes); `make retry-faults` plants retry disable read one
 edge late and one edge early and expects `retry_edge` to fail on each;
+`make ring-faults` plants two faults of the ring error clear and expects
+`reset_ring` to fail on each with the EVENT[8] case's message (about 25
+minutes);
 `python3 scripts/period_sweep.py --bench BENCH --out FOLDER` runs the retry
 runs of a built bench at eight core periods; `make power-budget` splits a sign-off run's power
 by group, unit, macro pin and register bank (`POWER_RUN`, by default the last
