@@ -63,6 +63,7 @@ Run    Commit   Stage reached       WNS (ps)      TNS (ps)      Hold FF (ps)    
 053    a961fed  release sign-off    +28.4         0             +5.1            0         0      14,255
 054    83e8aeb  planted faults      n/a           n/a           n/a             n/a       n/a    n/a
 055    cbfef10  complete sign-off   +28.4         0             +5.1            0         0      14,255
+056    07f0198  release sign-off    +28.4         0             +5.1            0         0      14,255
 =====  =======  ==================  ============  ============  ==============  ========  =====  ==========
 
 Run 001's slack is synthesis's own estimate before buffering, which counts
@@ -171,10 +172,11 @@ run 052's build. Their records are 051-first-build-1.9.rst,
 052-clean-signoff-1.9.rst and 053-release-1.9.rst; their area is the routed
 standard-cell area and their DRC column the sign-off deck's markers outside
 the stock rules.
-Runs 054 and 055 build release 1.9.1, release 1.9 with the bench case of
+Runs 054 to 056 build release 1.9.1, release 1.9 with the bench case of
 design review R56. Run 054 plants two faults of the ring error clear and
 runs ``reset_ring`` on the benches of 1.9 and 1.9.1, and run 055 is the
-clean sign-off of release 1.9.1, whose final DEF is that of run 052. Their
-records are 054-bench-1.9.1.rst and 055-clean-signoff-1.9.1.rst; the area of
-run 055 is the routed standard-cell area and its DRC column the sign-off
-deck's markers outside the stock rules.
+clean sign-off of release 1.9.1, whose final DEF is that of run 052, and
+run 056 its release run on run 055's build. Their records are
+054-bench-1.9.1.rst, 055-clean-signoff-1.9.1.rst and 056-release-1.9.1.rst;
+the area of runs 055 and 056 is the routed standard-cell area and their DRC
+column the sign-off deck's markers outside the stock rules.

@@ -18,7 +18,7 @@ script is needed.
 ## Status
 
 Release 1.9.1 is the signed-off release of the block, by run 055 at commit
-cbfef10. It is release 1.9 with one more bench case,
+cbfef10 and the release run 056 at commit 07f0198. It is release 1.9 with one more bench case,
 and its RTL, layout, views and figures are those of release 1.9: run 055's
 final DEF is byte for byte that of run 052. The case, in `reset_ring`, reads
 the ring error count (EVENT[8]) after core register accesses, after a read of
@@ -35,8 +35,12 @@ Run 055 is one `make signoff` from a fresh clone of cbfef10 with an empty
     SIGNOFF PASS kersantite_hme: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 and every project check passed with the figures of run 052
-(`runs/055-clean-signoff-1.9.1.rst`). CI (`.ci/run` on a fresh
-clone with an empty HOME) passed in 18.8 minutes at cbfef10 beside run 055.
+(`runs/055-clean-signoff-1.9.1.rst`). The release run (`signoff run
+--release`, run 056) at commit 07f0198, on run 055's build, passed with 30
+checks in 62.1 minutes; it counts the mutants by the design bench alone, 27
+of 30 and 20 of 20, and every figure is within the record. CI (`.ci/run` on
+a fresh clone with an empty HOME) passed in 18.8 minutes at cbfef10 beside
+run 055, and in 17.5 minutes at 07f0198 beside run 056.
 
 Release 1.9 is a respin of release 1.8 with a new layout, and
 mends two counts of the RTL that aborted or freed entries could carry past
@@ -83,7 +87,8 @@ CI (`.ci/run` on a fresh clone with an empty HOME) passed in 17.1 minutes at
 7d1f67d beside run 052's sign-off, and in 12.0 minutes at a961fed beside run
 053.
 
-Release 1.8 stays named at 4c80f16 (runs 049 and 050, final commit 0e0c55a),
+Release 1.9 stays named at 7d1f67d (runs 051 to 053, final commit 71f71b6),
+release 1.8 at 4c80f16 (runs 049 and 050, final commit 0e0c55a),
 release 1.7 at 6eccafd (runs 047 and 048, final commit 3d1ef16), and release
 1.6 at aa430ad (runs 043 and 045, final commit 4d9c544). Release 1.5.1 stays
 named at 79565ea, and release 1.4 stays buildable from 1bb917c as the
